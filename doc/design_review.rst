@@ -1,0 +1,184 @@
+==========================
+Malvern-RAKE design review
+==========================
+
+The plan was reviewed against the statement of work before design work began,
+by working concrete cases through it. Findings R1 to R14 come from that
+review. R15 and R20 were found while the specification was written, and R16
+to R19 come from a second review of the plan. Each row gives the failing case,
+its severity, the fix that the design takes, and the test or run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The front-end NCO is fixed and the resampler only rescales time, so the
+       carrier Doppler stays on every replayed sample. At 0.1% the phase turns
+       by 3.2 rad over a code period (4.1 dB lost), and at 0.2% the sum nulls.
+     - Serious
+     - ``derotator`` after ``farrow``, its increment set per bin in search
+       and by ``doppler_loop`` in tracking.
+     - bench run test=search and test=track with a moving source at 0.2% and
+       more
+   * - R2
+     - One tracking slot per written sample keeps the output count equal to
+       the input count, so at +0.2% each finger's code slips a chip per
+       integration.
+     - Serious
+     - Slots from a tracking phase accumulator per channel, zero, one or two
+       per written sample.
+     - bench run test=track at the highest and lowest supported rate offset
+   * - R3
+     - All fingers shared one interpolated sample on the half-chip grid, so a
+       path a quarter chip off lost 2.5 dB and the DLL hopped between lags.
+     - Serious
+     - A fractional delay per finger and one shared linear interpolator.
+     - bench run test=track with a path at a quarter-chip offset
+   * - R4
+     - The chip delay line needed ``LANES`` - 1 cycles of refill at every pass
+       boundary, so a pass took 1,045 cycles against the limit of 1,040.
+     - Serious
+     - A double-buffered chip register, filled by a look-ahead generator and
+       swapped in one cycle.
+     - bench run test=workload, FIGURE pass_cycles
+   * - R5
+     - The phase-base correction ignored the bin's Doppler. At 0.5% and
+       k = 400 a peak was reported a chip off, and bins no longer referred to
+       one instant.
+     - Serious
+     - The correction uses k and the bin's rate word, integer part to the
+       code offset and fraction to the Farrow's start phase.
+     - bench run test=search, one path at the same phase in every bin of a
+       long search with samples arriving
+   * - R6
+     - An SPI reset synchronizer released only on the first SCK edges of the
+       next frame, and a read's return through two synchronizers took about 4
+       SCK cycles, so the first access after a reset and every read failed.
+     - Serious
+     - SPI flops cleared asynchronously and released while SCK is idle, a
+       least time from ``rst_n`` high to ``spi_cs_n`` low, and 8 turnaround
+       cycles in a read.
+     - bench run test=spi and test=reset, an access in the first frame after
+       each reset and reads at 25 MHz
+   * - R7
+     - With ``spi_cs_n`` idle high in test mode, the SPI flops stayed cleared
+       and every chain through them shifted zeros.
+     - Serious
+     - The ``spi_cs_n`` clear is gated off by ``test_mode``.
+     - Scan shift simulation through every chain on the final netlist
+   * - R8
+     - BIST switched the SRAM ports while the front end was writing, against
+       the datasheet's rule on A_BIST_EN, which timing analysis cannot see.
+     - Serious
+     - Idle handshake before BIST, one idle cycle on each side of the
+       A_BIST_EN change, BIST ending with the search idle and no finger
+       assigned.
+     - bench run test=bist during traffic with an assertion on the rule, and
+       the BIST simulation on the final netlist
+   * - R9
+     - No lane count from 16 to 28 divides 1,022, so at 24 lanes the last pass
+       covered phases up to 1,031 and added them onto sum words 0 to 3.
+     - Serious
+     - Lanes at phase 1,022 or more are masked.
+     - bench run test=search with paths near phase 0 and at the last phases,
+       at 16, 24 and 28 lanes
+   * - R10
+     - At a die edge of 2.33 mm the pad row was 1,690 um, with no room for the
+       bond pads and seal ring, against the 1,840 um that the east side needs.
+     - Serious
+     - Die edge about 2,550 um and pad rows of about 1,910 um, core unchanged.
+     - First floorplan, with pad placement and the seal ring checked in the
+       GDS
+   * - R11
+     - Two 40 um halos across a 60 to 80 um history channel left no rows for
+       the wrappers, and each mouth carries about 256 nets.
+     - Serious
+     - 40 um halos only on the sides without pins, 5 um on the pin edge,
+       channels of about 120 um, no buffer on A_DOUT.
+     - Placement and global route, with the wrapper flops in the channels and
+       no overflow at the mouths
+   * - R12
+     - The output bus launched by core_clk is paired with the out_clk edge
+       one core period later and fails the 15 ns budget by about 7 ns.
+     - Serious
+     - Port registers on the falling edge of out_div_clk next to the east
+       pads, 17.02 ns against 15 ns with no exception.
+     - Sign-off timing of the output ports in func at the slow and fast
+       corners
+   * - R13
+     - Metal5 and Metal1 are both horizontal, so Metal5 straps met few
+       followpins and the lane rows were fed over 900 um of Metal1 (39 mV,
+       0.28 mA in a rail).
+     - Serious
+     - TopMetal1 straps drop via stacks to every followpin, and Metal5 straps
+       stand only over the macros.
+     - Sign-off grid and ir, and the EM check of every segment and via
+   * - R14
+     - Side by side the 64x64 pair needs 1,649 um and ran under the history
+       block, far from ``finger``, over 90% of the south edge.
+     - Serious
+     - A facing pair in the south-east corner, about 824 by 250 um.
+     - First floorplan, and placement and global route
+   * - R15
+     - The 1,024-sample history cannot hold a code period plus the Farrow's
+       four taps at a receding source. At a replay rate of 1.003, 1,022
+       outputs need 1,021 x 1.003 + 4 = 1,028 samples, so a pass reads
+       overwritten samples.
+     - Serious
+     - A pass replays 1,012 outputs, which supports rate offsets up to 0.5%
+       with one write of margin. Correlating over 1,012 of 1,022 code samples
+       costs 0.04 dB, and passes get shorter.
+     - bench run test=search at the highest and lowest supported rate offset
+       with samples arriving, and test=workload
+   * - R16
+     - ``spi_cs_n`` high cleared the SPI write toggle and held data. Raised
+       20 ns after the last edge it could wipe the write before the core saw
+       it, and raised later it gave a second, false write of zero data.
+     - Serious
+     - The request toggles and held data are reset by the core reset only.
+       ``spi_cs_n`` clears the bit counter and frame state.
+     - bench run test=spi with ``spi_cs_n`` raised at once and late after
+       writes and reads, counting writes, and test=reset
+   * - R17
+     - A history write between the code fill of the next pass and its first
+       read moved the oldest sample, so the prefilled code was half a chip off
+       for the whole pass.
+     - Serious
+     - The pass's start sample, fraction and code offset are latched together
+       when the fill starts, and the start leaves one write of margin.
+     - bench run test=search with a history write in each cycle around the
+       pass boundary
+   * - R18
+     - A search started between the writes of one sample gave channels k
+       values one apart, so the same instant was added at two adjacent
+       phases.
+     - Serious
+     - The search starts only when all four channels have written the same
+       sample number, and k counts per channel from that sample.
+     - bench run test=search with the start request in each cycle between
+       the channel writes
+   * - R19
+     - Scan capture between clock domains was timed in no mode. A capture
+       from an ADC held-data flop into the core is a hold race on scan_clk
+       that func treats as asynchronous and shift skips.
+     - Serious
+     - A capture check in the shift mode, with ``scan_en`` free, ``test_mode``
+       high and no asynchronous clock groups.
+     - Shift-mode timing
+   * - R20
+     - The front end gated each channel's write by ``fe_enable`` and the BIST
+       stop on its own. A change between the writes of one sample left the
+       write counts unequal for good, so no search or tracking could start
+       again.
+     - Serious
+     - ``fe_enable`` and the BIST stop take effect only where all four
+       channels have written the same number of samples.
+     - bench run test=search and test=bist with ``fe_enable`` toggled and
+       BIST started in each cycle between the channel writes

@@ -1,0 +1,1128 @@
+==========================
+Malvern-RAKE specification
+==========================
+
+Malvern-RAKE is a four-channel DSSS RAKE receiver for seabed acoustic
+transponders, built in IHP SG13G2. Two TDM serial ADC ports bring in four
+hydrophone channels. The front end turns each channel into complex baseband at
+two samples per chip and stores one code period of it. A search engine replays
+that history at 16 Doppler hypotheses and correlates it against the spreading
+code at every code phase. A finger engine then tracks eight paths per channel,
+a combiner weights them by their path gains, and a common Doppler loop keeps
+the resampler on the source's rate. Peaks and tracking results leave on a
+16-bit bus with a forwarded clock, and you control the chip through registers
+on an SPI port.
+
+The core runs at 117.5 MHz and holds about 33,000 cells and twelve SRAMs inside
+a ring of 64 pads. The chip is hardened flat as one level, ``malvern_rake``,
+with the core in ``rake_core``. What you see at the pins and registers is
+specified in the Malvern-RAKE interface document. This document covers the
+structure, arithmetic, timing, floorplan and power grid.
+
+
+Data flow
+=========
+
+The acquisition path runs west to east across the die. ``adc_rx`` deserializes
+each TDM frame and hands it to ``front_end``, which mixes, decimates and filters
+every channel and writes it into that channel's history. For each pass,
+``replay`` reads one channel's history at one sample a cycle, ``farrow``
+resamples it to the Doppler hypothesis of the bin, and ``derotator`` removes
+the carrier part of that Doppler. The ``LANES`` correlator lanes then despread
+the result at ``LANES`` adjacent code phases. At the end of a pass the lane sums
+move to shadow registers, and ``ncs`` adds their power into the non-coherent
+sums of the bin while the next pass runs. When the fourth channel of a bin is
+added, ``peak_search`` keeps the four best phases, and ``out_fmt`` sends them
+as peak records once the bin ends.
+
+The tracking path shares ``farrow`` and ``derotator``. After every history
+write, ``replay`` inserts a tracking slot for each output instant of that
+channel that has become due, so the number of tracking outputs follows the
+Doppler. ``finger`` updates the eight fingers of the channel from each tracking
+output. At the end of a finger's integration period, ``combiner`` weights its
+prompt sum by the conjugate path gain, and ``doppler_loop`` turns the combined
+prompt into a new tracking rate word and carrier increment. ``out_fmt`` sends
+one tracking record per period.
+
+Code and sample conventions
+---------------------------
+
+A complex sample is 32 bits, ``{I[15:0], Q[15:0]}``, in two's complement
+(``cplx16_t`` in ``rake_pkg``). Every ``>>>`` below is an arithmetic shift
+that rounds toward minus infinity, and ``sat16`` clamps to -32,768..32,767.
+
+The spreading code is the m-sequence of x^9 + x^4 + 1, generated as
+s[n+9] = s[n+4] xor s[n] with s[0] to s[8] all one, so its period is 511
+chips. A chip is +1 for bit 0 and -1 for bit 1. Code sample u, for u in
+0..1,021, is chip u >> 1, since there are two samples per chip. A code phase
+phi is counted in samples, and a lane at phase phi correlates replay output m
+with code sample (m - phi) mod 1,022. ``rake_pkg`` holds the code as ``MSEQ``
+and the lookup as ``code_bit``.
+
+The sine table in ``rake_pkg`` holds a quarter wave,
+S[i] = round(16,383 sin(2 pi (i + 0.5) / 256)) for i = 0..63. An 8-bit phase p
+with quadrant q = p[7:6] and index i = p[5:0] gives S[i], S[63 - i], -S[i] and
+-S[63 - i] for q = 0 to 3, and cos(p) = sin(p + 64).
+
+
+Units
+=====
+
+The cell counts are estimates, checked at the first synthesis. ``LANES`` is
+then set within 16 to 28 to come nearest 33,000 cells, and it is 24 at
+present.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 12 20
+
+   * - Unit
+     - Job
+     - Cells
+     - Memories
+   * - ``adc_rx``
+     - TDM deserializer in the adc_bclk domain and held-data handshake to the
+       core
+     - 400
+     -
+   * - ``front_end``
+     - NCO mixer, CIC decimator and compensation filter, shared by the four
+       channels
+     - 4,500
+     -
+   * - ``history``
+     - Write and read arbitration of the channel histories
+     - 1,200
+     - eight ``sram_512x32``
+   * - ``replay``
+     - Pass sequencer, search and tracking rate accumulators, tracking slots
+     - 1,500
+     -
+   * - ``farrow``
+     - Cubic Farrow interpolator, complex, fully pipelined
+     - 3,500
+     -
+   * - ``derotator``
+     - Carrier NCO and complex multiplier after ``farrow``
+     - 2,000
+     -
+   * - ``code_gen``
+     - Code lookup, look-ahead fill and the double-buffered chip line
+     - 400
+     -
+   * - ``lane_array``
+     - Copy registers and ``LANES`` instances of ``corr_lane``, each with its
+       despreading accumulators and shadow registers
+     - 9,000
+     -
+   * - ``ncs``
+     - Lane power and read-modify-write of the non-coherent sums
+     - 1,800
+     - two ``sram_512x64``
+   * - ``peak_search``
+     - Four best peaks per bin, with phase, bin and power
+     - 900
+     -
+   * - ``finger``
+     - 32 early-prompt-late fingers, DLL and fractional-delay interpolator
+     - 4,800
+     - ``sram_64x64`` (finger state)
+   * - ``combiner``, ``doppler_loop``
+     - Conjugate-gain weighting, discriminator and loop filter
+     - 2,500
+     - ``sram_64x64`` (path gains)
+   * - ``out_fmt``
+     - Result records, FIFO, out_clk divider and the output port registers
+     - 800
+     -
+   * - ``spi_regs``
+     - SPI slave in the spi_sck domain and the register file
+     - 1,500
+     -
+   * - ``mbist``
+     - March test of all twelve SRAMs through their BIST ports
+     - 1,000
+     -
+   * - ``clk_rst``
+     - Test clock muxes, clock gates and reset synchronizers
+     - 200
+     -
+
+ADC receiver
+------------
+
+``adc_rx`` shifts in both ports on the rising edge of adc_bclk. When a port's
+frame is complete, its two samples go into a held register in the ADC domain
+and the port's request toggle flips. The core side passes each toggle through
+a ``sync2`` synchronizer and turns each change into a one-cycle
+``frame_valid`` with the held samples captured into core registers. A frame
+sync seen at the wrong bit count realigns the port and flips the port's error
+toggle, which crosses to the core through its own synchronizer. The frame
+format is given in the interface document.
+
+Front end
+---------
+
+The front end processes the two channels of a port in order, even channel
+first, every time that port's ``frame_valid`` arrives. It takes at most 12
+cycles for four channel samples and accepts a frame of each port every 16 core
+cycles or more. At the highest ADC rate a port's frames come every 612 core
+cycles, and the front end writes 48 kS/s a channel into the history. Each
+channel sample x (16 bits) is processed as follows::
+
+    theta_p        per-port 32-bit NCO phase, reset 0
+    c = sin_lut(theta_p[31:24] + 64)
+    s = sin_lut(theta_p[31:24])
+    mI = (x * c) >>> 14
+    mQ = -((x * s) >>> 14)
+    theta_p += NCO_INC              after both channels of the frame
+
+    CIC order 3, R = 4, M = 1, 22-bit wrapping, per channel and rail
+    i1n = i1 + m;  i2n = i2 + i1n;  i3n = i3 + i2n
+    on every fourth frame of the port (decimation count 3):
+    v1 = i3n - d1;  d1 = i3n
+    v2 = v1 - d2;   d2 = v1
+    v3 = v2 - d3;   d3 = v2
+    w = v3 >>> 6
+
+    compensation filter at the decimated rate
+    y = sat16((-w + 10*w1 - w2) >>> 3);  w2 = w1;  w1 = w
+
+The front end then writes ``{yI, yQ}`` into the channel's history. Every state
+resets to zero, and the decimation count of each port starts at zero with the
+first frame after reset.
+
+The front end writes all four channels of a sample number or none of them.
+A change of ``CTRL.fe_enable`` or a BIST request takes effect only at a point
+where all four channels have written the same number of samples. This keeps
+the four write counts equal after each complete set, which the search and
+tracking starts rely on.
+
+History
+-------
+
+Each channel has a live circular buffer of 1,024 samples in two
+``sram_512x32`` macros. Sample number n of channel c is held in bank n[0] at
+row n[9:1], so a single read returns two consecutive samples. The write
+pointer of each channel is the sample number, mod 1,024, of the next write.
+``history`` serves four kinds of request: front-end writes (one bank of one
+channel), search reads (one row of both banks of one channel), tracking reads
+(likewise) and BIST (all macros, exclusive). A granted read returns its data,
+registered at the SRAM pins, three cycles later with the requester's tag. The
+priority between requests on one channel is given in the interface document
+under Where requests meet.
+
+Replay and the search sequence
+------------------------------
+
+A search covers the bins from 0 to ``BIN_LAST``, within each bin the channels
+0 to 3, and within each channel the passes from ``PASS_FIRST`` to
+``PASS_LAST``. Pass q
+covers phases q x ``LANES`` to q x ``LANES`` + ``LANES`` - 1, and lanes at
+phase 1,022 or more are masked, so they write no sum and enter no compare.
+The configuration registers are copied into working registers when the search
+starts. Bin b uses the rate offset R_b = ``RATE_BASE`` + b x ``RATE_STEP`` and
+the carrier increment C_b = ``CARR_BASE`` + b x ``CARR_STEP``, both 32-bit
+wrapping. The replay rate is rho_b = 1 + R_b / 2^32 input samples per output,
+so a positive R_b stands for a receding source.
+
+A search starts at the first history write after the request at which all
+four channels have written the same number of samples. The sample number of
+that last write is n_s, and k_c counts the writes to channel c since then
+(12 bits, saturating at 4,095). All channels share the reference position
+X_ref = n_s - 1,021. When a pass of channel c is prepared (its look-ahead code
+fill starts), ``replay`` computes with k = k_c at that moment::
+
+    M   = k - floor(k * R_b / 2^32) + 2          output index
+    P   = M * R_b                                 signed, 44 bits
+    S   = X_ref + M + floor(P / 2^32)             start sample
+    mu0 = P mod 2^32                              start fraction
+    U   = (M - q * LANES) mod 1022                lane-0 code start
+
+Output t of the pass, for t = 0..1,011, lies at input position
+S + mu0 / 2^32 + t x rho_b, and lane j correlates it with code sample
+(U + t - j) mod 1,022. The three values S, mu0 and U are latched together and
+belong to the pass, so a history write between the latch and the pass's first
+read cannot shift the code against the data. With these formulas every phase
+of every bin refers to the same sample instant X_ref.
+
+The first tap of a pass is at least two samples newer than the oldest sample
+at the time of the latch, and its last tap is no newer than the newest sample.
+One history write between the latch and the first read is therefore harmless.
+The arithmetic holds across the supported Doppler range and for k up to
+1,300, as given under Search timing.
+
+Phase accumulator
+~~~~~~~~~~~~~~~~~
+
+For each search output, ``replay`` advances a 32-bit unsigned fraction mu by
+the 32-bit signed rate offset R::
+
+    s       = {2'b0, mu} + sign_extend_34(R)
+    advance = 1 + signed(s[33:32])                0, 1 or 2 samples
+    mu      = s[31:0]
+
+This add and the 2:1 select of its start value are the only logic in the loop,
+which closes in one cycle. The four taps of an output at integer position I
+and fraction mu are x[I - 1], x[I], x[I + 1] and x[I + 2], with I = S for the
+first output, and I then moves on by ``advance``. ``replay`` reads rows ahead
+of this window into a small FIFO and inserts a bubble when the FIFO cannot
+supply the taps. The Farrow input is the four taps and mu16 = mu[31:16].
+
+Tracking slots
+~~~~~~~~~~~~~~
+
+Each channel has a tracking position, an integer sample number T_c (12 bits,
+compared mod 4,096 with the write count) and a 32-bit fraction tmu_c. All
+channels share the tracking rate offset ``TRACK_RATE``. Tracking starts at the
+first point after ``CTRL.track_enable`` rises at which all four write counts
+are equal at W. Then T_c = W - 3, tmu_c = 0 and the carrier phase of every
+channel is zero. After every write of channel c, and while T_c + 2 is at most
+the newest sample number written to c, ``replay`` emits a slot with the taps
+x[T_c - 1] to x[T_c + 2] and mu16 = tmu_c[31:16], and then advances tmu_c by
+``TRACK_RATE`` with the same rule as the phase accumulator. A written sample
+thus gives zero, one or two slots. Each slot reads two rows of channel c and
+takes the place of one search output in ``farrow``.
+
+Farrow resampler
+----------------
+
+``farrow`` is a Catmull-Rom cubic in Farrow form, computed alike on the I and Q
+rails with mu16 unsigned (0..65,535)::
+
+    d1 = x1 - xm1
+    d2 = 2*xm1 - 5*x0 + 4*x1 - x2
+    d3 = 3*(x0 - x1) + x2 - xm1
+    h3 = (d3 * mu16) >>> 16
+    h2 = ((d2 + h3) * mu16) >>> 16
+    h1 = ((d1 + h2) * mu16) >>> 16
+    y  = sat16(x0 + (h1 >>> 1))
+
+It takes one output a cycle, and the tags (valid, search or tracking, channel,
+first and last of a pass) travel with the data.
+
+Derotator
+---------
+
+The derotator multiplies each Farrow output by exp(-j 2 pi phase / 2^32).
+For search outputs the 32-bit phase is zero at the first output of a pass and
+grows by C_b per output. For tracking outputs each channel has its own phase,
+cleared at the tracking start and advanced by ``TRACK_CARR`` per tracking
+output of that channel. With p = phase[31:24], c = cos_lut(p) and
+s = sin_lut(p)::
+
+    zI = sat16((yI*c + yQ*s) >>> 14)
+    zQ = sat16((yQ*c - yI*s) >>> 14)
+
+Lanes and code
+--------------
+
+The derotated search sample reaches the lanes through one stage of copy
+registers for each group of up to six lanes, so no broadcast net spans the
+lane array. The chips are aligned to that stage. For the current output t the
+chip line holds line[j] = code sample (U + t - j) mod 1,022. It is double
+buffered. During a pass, ``code_gen`` fills the second register with the next
+pass's line[j] = code(U' - j) for j from 0 to ``LANES`` - 1, and the two swap at
+the pass boundary without losing a cycle. ``code_gen`` reads the chips from
+``MSEQ``, so it needs no LFSR jump.
+
+Lane j keeps 26-bit accumulators acc_I and acc_Q, reset to zero. For each
+valid search output it adds z for chip bit 0 and subtracts it for chip bit 1.
+On the last output of the pass it copies the final sums, that output included,
+into its shadow registers, clears the accumulators and marks the shadow valid
+unless the lane is masked.
+
+Non-coherent sums
+-----------------
+
+For each unmasked lane j of a finished pass at phase phi, ``ncs`` computes::
+
+    Ic = sat16(acc_I >>> POWER_SHIFT)
+    Qc = sat16(acc_Q >>> POWER_SHIFT)
+    pw = Ic*Ic + Qc*Qc                             31 bits, unsigned
+
+The sum of phase phi is word phi[9:1] of bank phi[0], stored as
+``{31'b0, sum[32:0]}``. Channel 0 of a bin writes pw without a read. Channels 1
+to 3 read the word, add pw and write it back, with the three-cycle read
+latency. For channel 3 the new sum, saturated to 32 bits, also goes to
+``peak_search``. All lanes of a pass are finished long before the next pass
+ends. Should they not be, ``replay`` holds the next pass end, and the next
+shadow copy waits.
+
+Peak search
+-----------
+
+``peak_search`` keeps the four highest sums of the bin with their phases,
+sorted, rank 0 being the highest. A new sum enters only if it is strictly
+greater than rank 3, so among equal sums the earlier phase stays. Phases arrive
+in ascending order within a pass, and passes ascend. The table starts each bin
+at power 0 and phase 0, and entries of power 0 are reported as well. When the
+last channel-3 sum of a bin is done, the four peak records go to ``out_fmt``,
+rank 0 first, and the table is cleared for the next bin. After the last bin the
+search ends.
+
+Fingers
+-------
+
+Finger f, for f = 0..31, belongs to channel f / 8 and takes that channel's
+tracking outputs. For every channel, ``finger`` keeps the previous tracking
+output y_prev, reset to zero. A finger's state lives in the finger-state SRAM
+as two 64-bit words::
+
+    word 2f     {18'b0, frac[45:30], count[29:20], P_I[19:0]}
+    word 2f+1   {4'b0, P_Q[59:40], D_I[39:20], D_Q[19:0]}
+
+Here frac is a 16-bit unsigned fractional delay, count the number of outputs
+in the current period, and P and D are 20-bit signed prompt and discriminator
+accumulators. The code sample index p (0..1,021) and the assigned flag of
+every finger are kept in flops, so that the ``FINGER`` registers can read
+them at once. For each tracking output y of channel c, every assigned finger
+of c computes, per rail::
+
+    z  = y_prev + ((frac * (y - y_prev)) >>> 16)
+    zs = z >>> 6
+    P += code_bit(p) ? -zs : zs
+    D += zs * (cE - cL) / 2        cE = chip(p + 1), cL = chip(p - 1), +1 or -1
+    p  = (p + 1) mod 1022
+    count += 1
+
+and then y_prev = y, after all eight fingers have used the old value. The
+accumulators cannot overflow, since zs stays within 512 in magnitude and a
+period holds at most 1,022 outputs. When count reaches ``TRACK_LEN``, the
+finger sends (f, P, D) to the combiner and applies its DLL update::
+
+    e     = clamp((D_I*P_I + D_Q*P_Q) >>> DLL_SHIFT, -16384, 16383)
+    f_new = frac - e                               18-bit signed
+    f_new < 0:        frac = f_new + 65536, p = p + 1
+    f_new >= 65536:   frac = f_new - 65536, p = p - 1
+    otherwise:        frac = f_new
+    P = D = 0, count = 0
+
+The eight fingers of a channel must be finished within 48 cycles of each
+tracking output. ``finger`` queues up to eight tracking outputs, and one that
+finds the queue full is dropped and sets ``STATUS.finger_overrun``.
+
+Combiner
+--------
+
+On a dump of finger f with prompt P, ``combiner`` reads the path gain g_f from
+the gain SRAM (word 2f, complex 20 + 20 bits) and computes::
+
+    w   = sat24((P * conj(g_f)) >>> 16)            per part
+    C  += w                                        30-bit complex
+    g_f = g_f + ((P - g_f) >>> 2)                  written back
+
+A period ends at the dump at which every channel that has an assigned finger
+has dumped at least one of them since the last period end. Channels without an
+assigned finger do not hold the period, and with no finger assigned there are
+no periods. At the period end C goes to ``doppler_loop`` and into a tracking
+record, and C is cleared.
+
+Doppler loop
+------------
+
+``doppler_loop`` keeps the previous combined prompt C_(k-1), reset to zero::
+
+    disc  = CQ_k * CI_(k-1) - CI_k * CQ_(k-1)
+    e     = sat32(disc >>> DISC_SHIFT)
+    integ = integ + (e >>> KI_SHIFT)
+    u     = integ + (e >>> KP_SHIFT)
+    TRACK_CARR = TRACK_CARR_NOM + u
+    TRACK_RATE = TRACK_RATE_NOM - ((u * CARR_RATIO) >>> 16)
+
+Here integ, u and both words are 32 bits and wrap, and ``CARR_RATIO`` is
+unsigned. Both words are written in the same cycle. A tracking start loads the
+working words from ``TRACK_RATE_NOM`` and ``TRACK_CARR_NOM`` and clears integ,
+and the first period after it only stores C. Between tracking sessions the
+working words keep their last values.
+
+Output formatter
+----------------
+
+``out_fmt`` holds a FIFO of four records (16 words) in the core domain and
+divides core_clk by four for the output port registers. Tracking records take
+precedence over peak records in the same cycle. The record formats and the bus
+timing are in the interface document.
+
+SPI and registers
+-----------------
+
+``spi_regs`` holds the SPI shifter in the spi_sck domain and the register file
+in the core domain. Writes and reads cross between them as held data with a
+request toggle. The frame format and every register are in the interface
+document.
+
+Memory BIST
+-----------
+
+``mbist`` runs March C- at speed on core_clk through each SRAM's BIST port,
+all twelve macros in parallel, each at its own depth. The elements are up(w0),
+up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0) and up(r0), with all-zero
+and all-one data words. The start sequence, the idle handshake and the results
+are described under Memories.
+
+
+Pipeline and latencies
+======================
+
+The search path issues one history read every cycle in which the replay FIFO
+has room, and delivers one output to the lanes every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Search path stage
+     - Cycles
+   * - History read (address register, access, capture at the pins)
+     - 3
+   * - Replay row buffer and tap register
+     - 2
+   * - ``farrow``
+     - 5
+   * - ``derotator``
+     - 3
+   * - Copy registers to the lane groups
+     - 1
+   * - Lane accumulate
+     - 1
+   * - From read grant to lane sum
+     - 15
+
+The tracking path runs through the same stages up to ``derotator`` and then
+into the finger queue. ``finger`` has 48 cycles for the eight fingers of a
+channel.
+
+The Doppler loop must bring the last prompt sum of a period to the tracking
+rate word within 14 cycles, counted from the cycle in which the dump leaves the
+finger state to the cycle in which the rate word register changes. An
+assertion in the RTL checks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Doppler loop step
+     - Cycles
+   * - Gain read (address register, access, capture)
+     - 3
+   * - Complex multiply
+     - 3
+   * - Combine
+     - 1
+   * - Discriminator
+     - 3
+   * - Loop filter
+     - 2
+   * - Rate word
+     - 1
+   * - Total, against 14
+     - 13
+
+The phase accumulator of ``replay`` and its sample-advance decision close in a
+single cycle, as described under Replay.
+
+
+Search timing
+=============
+
+A pass covers one channel, one bin and ``LANES`` phases. It replays 1,012
+outputs at one a cycle plus about 8 cycles of fill at the pass boundary. The
+front end writes at most one sample a channel every 2,448 core cycles, so
+about 1.7 samples are written over all four channels during a pass. Each gives
+at most two tracking slots, so tracking takes up to 4 cycles of a pass. A
+history write holds a search read for one cycle, but the replay FIFO absorbs
+it because a read brings two samples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Part of a pass
+     - Cycles
+   * - Search outputs
+     - 1,012
+   * - Fill at the pass boundary
+     - about 8
+   * - Tracking slots in the peak workload
+     - up to 4
+   * - Pass, from one pass start to the next
+     - about 1,024
+
+The testbench prints ``FIGURE pass_cycles N``, the mean number of cycles from
+one pass start to the next in the peak workload, and the specification holds it
+to 1,040 or less. ``PASS_CYCLES`` reads the last completed pass. The peak
+workload is a full search with tracking enabled and all 32 fingers assigned,
+with both ADC ports at their highest rate.
+
+A bin takes ceil(1,022 / ``LANES``) passes a channel, which is 43 at 24 lanes.
+A full search of 16 bins and four channels takes 16 x 4 x 43 = 2,752 passes,
+which is 2.86 million cycles (24.4 ms) at 1,040 cycles a pass. Add up to one
+sample period for the start, when the write counts must be equal.
+
+The reference arithmetic of a search holds while k, the number of samples a
+channel has written since the start, is 1,300 or less. The full search above
+ends at k of about 1,170. The limit therefore binds the length of a search. At
+the highest ADC rate a search of 3,060 passes or more exceeds it, so a full
+16-bin search over all phases needs ``LANES`` of 22 or more. With fewer lanes,
+search fewer bins or passes at a time.
+
+Doppler range
+-------------
+
+The chip supports rate offsets up to 0.5% in magnitude, which is plus or minus
+21,474,836 in the 32-bit rate words, for every search bin and for the tracking
+rate. You must choose ``RATE_BASE`` and ``RATE_STEP`` so that every bin up to
+``BIN_LAST`` stays within that range. The chip does not check it, and a pass
+outside the range reads samples that are overwritten or not yet written.
+
+The pass length follows from the history. One code period of 1,022 outputs at
+a replay rate of 1.003 spans 1,021 x 1.003 + 4 = 1,028 input samples with the
+Farrow's four taps, which is more than the 1,024 that the history holds.
+A pass of 1,012 outputs spans at most 1,011 x 1.005 + 4 = 1,020 samples at
+0.5%, and the start offset leaves the first tap two samples above the oldest.
+Correlating over 1,012 of the 1,022 code samples costs
+10 log10(1,022 / 1,012) = 0.04 dB.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Count
+     - Macro
+     - Use
+   * - 8
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - History of channel c, bank b (even or odd sample number), instances
+       ``u_hist_c{c}_b{b}``
+   * - 2
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - Non-coherent sums of one bin, even and odd code phase
+   * - 1
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - Finger state, two words a finger
+   * - 1
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - Path gains, one word a finger and one spare
+
+Every SRAM sits behind a wrapper (``sram_512x32``, ``sram_512x64``,
+``sram_64x64``) that registers all its inputs and captures A_DOUT in flops at
+the pin edge, with no logic between. At the slow corner the clock-to-output
+time is 6.45 ns for 512x32, 6.48 ns for 512x64 and 5.22 ns for 64x64. That
+leaves about 1.2 ns of the 8.51 ns period after 5% OCV, the 0.26 ns setup
+uncertainty and a scan flop's setup, so nothing may stand between A_DOUT and
+its capture flop. Input hold at the slow corner is 0.85 to 0.94 ns, so hold
+buffers may stand between the input flops and the pins. A_DLY is tied high,
+A_BM is all ones in function, and A_BIST_CLK shares the A_CLK net, because the
+Liberty times A_DOUT from A_CLK alone. The capture flops have no reset. The
+tags that qualify their data do.
+
+BIST enable rule
+----------------
+
+The SRAM datasheet allows no read or write in the cycle before or after a
+change of A_BIST_EN, and the Liberty has no arc on that pin, so timing analysis
+cannot show a violation. The design keeps the rule as follows:
+
+* ``BIST_CTRL.start`` makes ``mbist`` raise ``bist_request`` to
+  ``front_end``, ``replay``, ``ncs`` and ``finger``.
+* ``front_end`` stops writing the history after the current sample set.
+  ``replay`` ends the search at the end of the current pass and sets
+  ``STATUS.search_aborted``. ``ncs`` finishes the work in hand, and ``finger``
+  unassigns every finger and stops tracking.
+* Each unit answers with a level ``idle``. Only when all four are idle does
+  ``mbist`` set ``bist_en`` to the twelve wrappers.
+* Every wrapper holds A_MEN and A_BIST_MEN low for one cycle on each side of a
+  change of A_BIST_EN.
+* After the March test ``mbist`` drops ``bist_en``, sets the results and
+  releases ``bist_request``. BIST thus ends with the search idle and every
+  finger unassigned.
+
+An assertion in each wrapper checks the rule in simulation. After BIST the
+memories hold test data. The write pointers keep their values, so the history
+is valid again once 1,024 new samples a channel have been written.
+
+Memory maps
+-----------
+
+The sum banks hold one bin, word phi[9:1] of bank phi[0] for phase phi. The
+finger-state words are listed under Fingers. In the gain SRAM, word 2f holds
+g_f as ``{24'b0, g_I[39:20], g_Q[19:0]}``, and word 2f + 1 is spare. A
+write of a ``FINGER`` register clears the gain of that finger once the
+finger's own pipeline has drained.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 42
+
+   * - Clock
+     - Source
+     - Period
+     - Registers
+   * - ``core_clk``
+     - pad ``clk``, north
+     - 8.51 ns
+     - Everything except the ADC bit side and the SPI shifter
+   * - ``adc_bclk``
+     - pad ``adc_bclk``, west
+     - 81.38 ns
+     - ``adc_rx`` bit side
+   * - ``spi_sck``
+     - pad ``spi_sck``, south
+     - 40 ns
+     - SPI shifter, MISO launched on the falling edge
+   * - ``out_div_clk``
+     - core_clk divided by 4, defined at the clock gate after the divider
+       register
+     - 34.04 ns
+     - Output port registers, on the falling edge
+   * - ``out_clk``
+     - out_div_clk forwarded, generated on the ``out_clk`` port
+     - 34.04 ns
+     - None. The output budgets count from it.
+   * - ``scan_clk``
+     - pad ``scan_clk``, south, shift mode only
+     - 40 ns
+     - Every flop, through the test clock muxes
+
+Setup uncertainty is 0.26 ns and hold uncertainty 50 ps on every clock.
+Clock gates use the wrapper ``clock_gate`` around sg13g2_slgcp_1, with the test
+enable on ``scan_en``. The lanes, ``farrow``, ``derotator``, ``finger``,
+``front_end`` and ``ncs`` are gated when idle. The divider of ``out_fmt``
+drives the out_clk pad through a clock gate whose enable is tied high, so the
+generated clock has a cell output to be defined on. In test mode the output
+port registers take the core clock, because the divider flop shifts scan data.
+
+Crossings
+=========
+
+A data crossing holds its data stable for the whole transfer and flips a
+toggle through a ``sync2`` two-flop synchronizer, so that the crossing check
+finds it. The table lists every crossing of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Crossing
+     - From, to
+     - Scheme
+   * - ADC frame, per port
+     - adc_bclk, core_clk
+     - Held samples, stable for 64 bit periods (5.2 us). Request toggle
+       through ``sync2``, edge detect, capture of the held samples.
+   * - ADC sync error, per port
+     - adc_bclk, core_clk
+     - Toggle through its own ``sync2``.
+   * - ADC reset request
+     - core_clk, adc_bclk
+     - ``CTRL.adc_reset`` into the asynchronous input of the ADC reset
+       synchronizer. The core ignores the ADC toggles while it is set and for
+       4 cycles after.
+   * - Reset
+     - pad, core_clk and adc_bclk
+     - ``rst_n`` asserts asynchronously and is released through a
+       ``reset_sync`` in each domain.
+   * - SPI write
+     - spi_sck, core_clk
+     - Held address and data, loaded with the write toggle at the last data
+       bit and stable until the next write frame ends (1 us or more at 25
+       MHz). The core takes them within 4 cycles of the toggle.
+   * - SPI read request
+     - spi_sck, core_clk
+     - Held address and read toggle, loaded at the last address bit.
+   * - SPI read data
+     - core_clk, spi_sck
+     - Core hold register, loaded into the SPI shift register on the falling
+       edge after bit 15, 8.5 SCK periods (340 ns at 25 MHz) after the
+       request. The core needs about 6 cycles (51 ns). No synchronizer is
+       needed, because the data are stable long before the load.
+   * - SPI frame clear
+     - pad, spi_sck
+     - ``spi_cs_n`` high or the core reset clears the frame flops
+       asynchronously. They are released while SCK idles low.
+   * - Output bus
+     - core_clk, out_div_clk
+     - Synchronous, since out_div_clk is divided from core_clk, and timed
+       as such.
+
+``test_mode`` and ``scan_en`` are static in function.
+
+
+Resets
+======
+
+Each domain is cleared asynchronously and released on its own clock. The
+following table gives what each reset clears and what it leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 36 26
+
+   * - Reset
+     - Asserted by
+     - Clears
+     - Leaves
+   * - Core
+     - ``rst_n`` low. It also resets the ADC domain and the SPI frame logic.
+     - Every register to the reset value in the interface document. The search
+       is idle, tracking off, every finger unassigned, the FIFO empty, the
+       output port registers zero, the out_clk divider held, the write
+       pointers and counts zero, the NCO and filter states zero, BIST idle.
+       The SPI request toggles and held data, which nothing else clears.
+     - The contents of all twelve SRAMs.
+   * - ADC domain
+     - ``CTRL.adc_reset`` high, or the core reset
+     - The bit counters, held samples, request and error toggles and the frame
+       alignment of both ports. Each port waits for its next frame sync.
+     - The whole core, including the front-end states, the history and
+       ``STATUS.adc_sync_error``.
+   * - SPI frame
+     - ``spi_cs_n`` high, or the core reset
+     - The bit counter, frame type, input shift register and MISO shift
+       register. MISO is driven low.
+     - The SPI request toggles and held address and data, and the whole
+       core. A write is lost only if the frame ends before its last data bit.
+
+There is no reset of the core alone, because ``rst_n`` is the chip reset.
+
+Minimum lengths
+---------------
+
+``rst_n`` must stay low for at least 250 ns. The reset asserts asynchronously,
+so every flop is cleared within the delay of the pad and the reset tree,
+whatever the clocks are doing. The length is set by what has no reset pin and
+is cleared through its clock. The enable latch of each clock gate takes its
+cleared enable only while its clock is low, and each SRAM finishes the access
+in flight only at its next clock edge with its enables low. Every clock must
+therefore run for two periods inside the reset, and the same rule is applied
+to every domain. The slowest clock is adc_bclk, whose two periods take
+162.8 ns. The figure of 250 ns adds margin for the pad and the reset tree and
+allows a bit clock down to 8 MHz. The core is released two core_clk edges after
+``rst_n`` rises, and the ADC domain two adc_bclk edges after it.
+
+``CTRL.adc_reset`` must stay high for at least two adc_bclk periods, by the
+same rule. The core's synchronizers settle on the cleared toggles within three
+core cycles of the set. Two register writes are always at least one SPI write
+frame apart (about 1 us at 25 MHz), so clearing the bit with the next write
+meets the rule.
+
+``spi_cs_n`` must stay high for at least one SCK period (40 ns at 25 MHz)
+between frames. The frame flops need no clock to clear, and one period covers
+the clear's distribution and its release before the first rising edge of the
+next frame.
+
+The least time from ``rst_n`` high to ``spi_cs_n`` low is 100 ns. The SPI frame
+logic is held by the core reset, which is released two core cycles after
+``rst_n`` rises. Four more core cycles are allowed for the spread of the reset
+tree, so that the SPI flops and the core synchronizers are released before the
+first SCK edge. That makes six core cycles (51 ns), and 100 ns leaves margin
+for the pads. SCK must stay low from ``rst_n`` rising until the first frame,
+and a frame that was in progress when the reset began is lost.
+
+Which ports are held off during each reset, and from when each accepts a
+transfer again, is listed in the interface document.
+
+
+Modes
+=====
+
+The design is timed in three modes, main mode first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 28 36
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - What is timed
+   * - func
+     - 0
+     - 0
+     - core_clk, adc_bclk, spi_sck, out_div_clk, out_clk
+     - All functional paths and port budgets. Crossings keep a bounded delay
+       and no hold check.
+   * - shift
+     - 1
+     - Free, no case analysis
+     - scan_clk at 25 MHz on every domain, through the test clock muxes
+     - Shift paths, and capture paths with ``scan_en`` low, including those
+       between domains, for setup and hold against scan_clk. No asynchronous
+       clock groups are set.
+   * - bist
+     - 0
+     - 0
+     - As in func
+     - The BIST paths from ``mbist`` to the SRAM BIST pins at core_clk,
+       with ``bist_en`` high.
+
+In shift mode every domain runs on scan_clk, so a capture path from the ADC
+held-data flops into the core is an ordinary path on one clock, skewed by the
+separate muxes and trees. The shift mode therefore checks capture as well as
+shift, and the func mode's asynchronous treatment of the crossings does not
+hide such a path.
+
+
+Test
+====
+
+The design has full scan with four chains of equal length (within one flop),
+stitched by placement, from ``scan_in[3:0]`` to ``scan_out[3:0]``. With
+``test_mode`` high, every clock domain takes scan_clk through its test clock
+mux, the reset synchronizers are bypassed so that ``rst_n`` drives the domain
+resets directly, the ``spi_cs_n`` clear is gated off so that the SPI flops
+shift like the rest, and ``CTRL.adc_reset`` is masked from the ADC reset. No
+chain ends on the first stage of a synchronizer. Falling-edge flops (the
+output port registers and the MISO shift register) are ordered in their chains
+so that shift has no hold race between edges. Keep ``rst_n`` high while the
+chains shift.
+
+Memory BIST is started over SPI and reports on the ``bist_done`` and
+``bist_fail`` pins and in registers. The March test of the twelve macros in
+parallel takes about 5,120 operations on the 512-word macros, and BIST ends
+within 20,000 core cycles (170 us) of the request.
+
+
+Pads
+====
+
+Inputs use sg13g2_IOPadIn and outputs sg13g2_IOPadOut16mA into the 10 pF board
+load. The forwarded clock leaves through the same pad type as the data. Core
+supply pads are sg13g2_IOPadVdd and sg13g2_IOPadVss, and I/O supply pads
+sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 48 14 14 8
+
+   * - Side
+     - Signal pads
+     - Core supply
+     - I/O supply
+     - Pads
+   * - North
+     - clk, rst_n
+     - 2 VDD, 2 VSS
+     - 1 pair
+     - 8
+   * - West
+     - adc_bclk, adc_fsync[1:0], adc_sdata[1:0]
+     - 2 VDD, 2 VSS
+     - 1 pair
+     - 11
+   * - East
+     - out_clk, out_valid, out_last, out_data[15:0]
+     - 1 VDD, 1 VSS
+     - 1 pair
+     - 23
+   * - South
+     - spi_sck, spi_cs_n, spi_mosi, spi_miso, irq, test_mode, scan_clk,
+       scan_en, scan_in[3:0], scan_out[3:0], bist_done, bist_fail
+     - 1 VDD, 1 VSS
+     - 1 pair
+     - 22
+
+That makes 44 signal pads, 12 core supply pads and 8 I/O supply pads. Pad
+instances are named ``u_pad_<port>`` (a bus bit as in ``u_pad_out_data_3``),
+and supply pads ``u_pad_vdd_<side><n>``, ``u_pad_vss_<side><n>``,
+``u_pad_iovdd_<side>`` and ``u_pad_iovss_<side>``.
+
+
+Floorplan
+=========
+
+Utilization counts cells and macros over the core area. The outline is set
+from the first synthesis and fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Size
+   * - Eight 512x32 macros, 416.64 x 191.34 um
+     - 0.638 mm2
+   * - Two 512x64 macros, 784.48 x 191.34 um
+     - 0.300 mm2
+   * - Two 64x64 macros, 784.48 x 64.36 um
+     - 0.101 mm2
+   * - Macros
+     - 1.039 mm2
+   * - Cells after scan, clock tree and repair (estimate)
+     - 0.83 mm2
+   * - Core at 56% utilization, (1.039 + 0.83) / 0.56
+     - 3.34 mm2, a square of about 1,830 um
+   * - Die edge, 1,830 + 2 x (40 + 180 + 70 + 70)
+     - about 2,550 um
+   * - Pad row between the 180 um corner cells
+     - about 1,910 um
+
+The ring around the core is 40 um of room for the core ring, the 180 um pad
+cell, the 70 um bond pad outside it and 70 um for the seal ring. The east side
+carries 23 pads of 80 um, which is 1,840 um of the 1,910 um row. The core is
+484 rows of 3.78 um (1,829.5 um) by 3,811 sites of 0.48 um (1,829.3 um).
+
+Macro placement
+---------------
+
+Every macro keeps orientation R0 or MX, so that its upright Metal4 supply pins
+run under horizontal Metal5 straps. The SRAM pins lie on the south edge in R0
+and on the north edge in MX.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Macros
+     - Place
+     - Orientation
+   * - Sum banks, even and odd phase
+     - Along the north edge, even bank west and odd bank east, with a gap of
+       about 260 um at the centre for the clock entry
+     - R0, pins facing south
+   * - ``u_hist_c0_b*``, ``u_hist_c1_b*``
+     - Upper history pair, channel 0 in the west column and channel 1 in the
+       east column, below a band of 200 um for ``ncs`` and ``peak_search``
+     - bank 0 R0 above its channel, bank 1 MX below it
+   * - ``u_hist_c2_b*``, ``u_hist_c3_b*``
+     - Lower history pair, 40 um below the upper pair, same columns
+     - as above
+   * - Finger state and path gains
+     - South-east corner, a block of about 824 x 250 um under ``finger``
+     - finger state R0 above, path gains MX below
+
+The eight history macros stand in the west half as two columns of facing
+pairs. The two macros of a channel face each other across a channel of about
+120 um that holds their wrappers, so their even and odd read data leave
+together. The channels run east and west, so front-end writes enter at their
+west ends and read data leave at their east ends toward ``farrow``. Each
+channel mouth carries about 256 nets on Metal3 and Metal5. At the 0.42 um
+pitch of those layers, 256 nets take 108 um of one layer, so about 120 um over
+two layers leaves half the tracks for the grid and the wrappers' own wiring.
+The history block is about 913 um wide and 1,045 um tall, and the space south
+of it holds ``front_end``, ``spi_regs``, ``mbist`` and the test logic.
+
+The 64x64 pair stands in the south-east corner because side by side the two
+macros need 1,649 um and would run under the history block, far from
+``finger``. As a facing pair they take 784 um plus one 40 um halo by
+2 x 64.36 + 120 um.
+
+Halos are 40 um on the sides without pins and about 5 um on the pin edge. The
+narrow halo lets the wrapper flops sit at the pins, and two 40 um halos would
+fill a 120 um channel.
+
+
+Power grid
+==========
+
+A core ring on TopMetal1 and TopMetal2 is fed from the six VDD and six VSS
+pads. TopMetal2 straps run east and west, and TopMetal1 straps north and south.
+Metal1 and Metal5 are both horizontal in this kit, so in the standard-cell area
+the TopMetal1 straps drop via stacks straight to every Metal1 followpin they
+cross. Metal5 straps stand only over the macros, as a macro grid that crosses
+the SRAMs' upright Metal4 supply pins (VDD, VDDARRAY and VSS) and joins
+TopMetal1 through TopVia1. Metal5 also carries signals, so the macro grid
+leaves tracks between its straps for the history channel exits.
+
+IR drop limit
+-------------
+
+The static drop may reach 2% of the 1.2 V supply at 1.25 times the peak
+workload's power. Drop scales with current, so the limit is 1.6% (19.2 mV) at
+the workload's own power, which is the figure that the IR run is held to. The
+chip is one level, so the whole limit belongs to it.
+
+Electromigration limit
+----------------------
+
+Every core-rail segment and via must carry less than 50% of the technology
+LEF's DC limit at 1.25 times the peak current, which is 40% of the limit at the
+workload's current. The technology LEF of the SG13G2 standard-cell library
+gives the figures below in the ``DCCURRENTDENSITY AVERAGE`` entry of each
+layer. It gives the metals in mA per um of width and each cut layer as one
+figure, which this design applies to each cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Layer
+     - LEF DC limit
+     - Allowed at the workload's current
+   * - Metal1
+     - 1.0 mA/um
+     - 0.4 mA/um
+   * - Metal2 to Metal5
+     - 2.0 mA/um
+     - 0.8 mA/um
+   * - Via1 to Via4
+     - 0.4 mA a cut
+     - 0.16 mA a cut
+   * - TopVia1
+     - 1.4 mA a cut
+     - 0.56 mA a cut
+   * - TopMetal1
+     - 15 mA/um
+     - 6 mA/um
+   * - TopVia2
+     - 10 mA a cut
+     - 4 mA a cut
+   * - TopMetal2
+     - 16 mA/um
+     - 6.4 mA/um
+
+The densest rows, in the lane array, draw about 0.31 uA per um of followpin.
+This is the estimate behind finding R13 of the design review, 0.28 mA over a
+900 um rail. A followpin is 0.44 um wide, so it may carry 0.176 mA. Between two
+TopMetal1 straps at pitch p, a rail segment carries at most 0.31 uA/um x p / 2
+at its ends, and the via stack at each crossing carries 0.31 uA/um x p. The
+rail thus limits the strap pitch to about 1,130 um, and one cut per via layer
+limits it to about 500 um. The rail's own drop, 0.31 uA/um x 0.307 ohm/um x p^2
+/ 8, is 0.04 mV at the 60 um pitch of the first grid. The strap pitch is
+therefore set by the drop in the TopMetal mesh and is chosen from the IR run.
+The figures here are estimates until the IR run on the routed design reports
+the currents.
+
+
+Clock trunk
+===========
+
+The core clock enters from the north pad at the centre, passes the test clock
+mux and reaches the root of the tree. Every net from the pad to the buffers
+that drive leaf clusters is routed on Metal3 to Metal5 at twice the minimum
+width and spacing, because these nets toggle every cycle for 15 years. The
+LEF's minimum on those layers is 0.20 um width and 0.21 um spacing, so the
+trunk is 0.40 um wide with 0.42 um spacing.
+
+
+Departures from the plan
+========================
+
+The design departs from the plan as it stood before design work in the
+following points. Each follows from a finding of the Malvern-RAKE design
+review, named in brackets.
+
+* A pass replays 1,012 outputs, not 1,022, because a full code period plus the
+  Farrow's four taps does not fit in the 1,024-sample history at a receding
+  source (R15). This costs 0.04 dB and makes a pass 10 cycles shorter.
+* A pass does not simply start at the oldest sample. Its start sample,
+  fraction and code offset are computed from k once, when its code fill
+  starts, and are latched together (R17).
+* A search or a tracking start waits until all four channels have written the
+  same number of samples, and k counts per channel from that sample (R18). The
+  front end applies ``fe_enable`` and the BIST stop only at such a point
+  (R20).
+* ``spi_cs_n`` clears only the SPI bit counter and frame state. The request
+  toggles and held data are cleared by the core reset alone (R16).
+* The shift mode times capture paths between clock domains as well as shift
+  paths, with ``scan_en`` left free (R19).
