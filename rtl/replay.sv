@@ -106,18 +106,20 @@ module replay
   logic counts_equal;
   logic common_event;
 
+  // The pointer has already moved in the strobe cycle, so its wrap is added here
+  // to give one consistent count for every channel in that cycle.
+  assign write_event = wr_strobe;
+
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      write_count[c] = {write_wrap[c], wr_ptr[c]};
+      write_count[c] = {write_wrap[c] + 2'(wr_strobe[c] && (wr_ptr[c] == 10'd0)), wr_ptr[c]};
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_event <= '0;
       write_wrap <= '0;
     end else begin
-      write_event <= wr_strobe;
       for (int c = 0; c < 4; c++) begin
         if (bist_request) begin
           write_wrap[c] <= 2'd0;
@@ -770,9 +772,25 @@ module replay
     end
   end
 
-  // Answer the memory test once no read is outstanding
+  // Count down the stream still in the Farrow, derotator and lanes
+  // The last pass reaches the lane shadows about 11 cycles after it leaves
+  // here, and ncs only turns busy then, so idle waits 16 cycles.
+  logic [3:0] drain_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_count <= '0;
+    end else if (fr_valid) begin
+      drain_count <= 4'd15;
+    end else if (drain_count != 4'd0) begin
+      drain_count <= drain_count - 4'd1;
+    end
+  end
+
+  // Answer the memory test once no read or output is outstanding
   assign replay_idle = !search_pending && !search_running && (slot_state == SLOT_IDLE)
-                    && !sr_req && !tr_req && (reads_in_flight == 2'd0);
+                    && !sr_req && !tr_req && (reads_in_flight == 2'd0)
+                    && (drain_count == 4'd0) && !fr_valid;
 
   // Check the write and buffer rules
   // The reset disables these checks synchronously, which lint reports as a
