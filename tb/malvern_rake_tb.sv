@@ -380,7 +380,7 @@ module malvern_rake_tb;
         join
       end
       "adc_frame": begin
-        wait (adc_port_bit(0) == SAMPLE_BIT);
+        while (adc_port_bit(0) != SAMPLE_BIT) @(adc_bit);
         @(posedge adc_bclk);
         #(offset * period_ns + 1.0);
         chip_reset(low_ns);
