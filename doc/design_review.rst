@@ -5,9 +5,11 @@ Malvern-RAKE design review
 The plan was reviewed against the statement of work before design work began,
 by working concrete cases through it. Findings R1 to R14 come from that
 review. R15 and R20 were found while the specification was written, and R16
-to R19 come from a second review of the plan. Each row gives the failing case,
-its severity, the fix that the design takes, and the test or run that covers
-it.
+to R19 come from a second review of the plan. R21 to R28 come from a review of
+the specification, made by reading it against the requirements, with small
+scripts that work three of the cases through the arithmetic. Each row gives
+the failing case, its severity, the fix that the design takes, and the test
+or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +184,78 @@ it.
        channels have written the same number of samples.
      - bench run test=search and test=bist with ``fe_enable`` toggled and
        BIST started in each cycle between the channel writes
+   * - R21
+     - The lane power was given as 31 bits, but it reaches 2^31 when both
+       rails are -32,768, so a model or test written from the specification
+       wrapped the largest sums.
+     - Serious
+     - The documents give pw as 32 bits, the sum of channels 0 to 2 as 33
+       bits and the channel-3 sum clamped to 2^32 - 1 for the peak search,
+       as the RTL already computed.
+     - bench run test=search
+   * - R22
+     - ``out_fmt`` was ready for peak records whatever the FIFO held. With a
+       tracking record just taken into the FIFO at a bin end, only three of
+       the four peak records found a place and the rank-3 record was
+       dropped, and a record offered in a flush cycle was lost.
+     - Serious
+     - A valid and ready handshake that is ready only with a free record and
+       outside a flush cycle. ``peak_search`` holds its record, and a
+       tracking record waits and is replaced only by the next period's
+       record.
+     - bench run test=workload
+   * - R23
+     - Word 3 of the tracking record carried ``TRACK_RATE`` bits 23:8, which
+       hold at most 8,388,352 (0.195%), so a rate inside the supported 0.5%
+       (21,474,836) wrapped in the record.
+     - Serious
+     - Word 3 carries bits 25:10, a signed range of 33,554,432.
+     - bench run test=tracking
+   * - R24
+     - ``CARR_RATIO`` in units of 2^-16 stopped below 1.0, but a 24 kHz
+       carrier with 48 kS/s outputs needs 2.0, and the reset value meant 0.5,
+       so the loop corrected the rate by a quarter of the carrier's Doppler.
+     - Serious
+     - ``CARR_RATIO`` is unsigned Q2.14 with the product shifted by 14, reset
+       0x8000 (2.0).
+     - bench run test=tracking
+   * - R25
+     - The 4-bit shift fields stopped at 15. There the DLL gain
+       A^2 N^2 / (2 x 2^15 x 65536) is about 64 for a full-scale path
+       (A = 512) over 1,022 outputs, so the delay loop diverged, and
+       ``DISC_SHIFT`` could not bring a discriminator of up to 2^59 into 32
+       bits.
+     - Serious
+     - ``LOOP_CFG`` holds 5-bit ``DLL_SHIFT``, ``KP_SHIFT`` and ``KI_SHIFT``
+       (reset 22, 8 and 12), and the 6-bit ``DISC_SHIFT`` (reset 32) has a
+       register of its own. The specification gives the gain formula and the
+       rule G < 1 for choosing ``DLL_SHIFT``. The shifts are barrel shifters
+       within the existing stages, so the loop keeps 13 cycles against 14.
+     - bench run test=tracking
+   * - R26
+     - The interface promised that every read after a write returns the
+       written value, but a ``FINGER`` read returns the live state, which
+       changes up to 52 cycles after the write and with every tracking
+       output, and W1 and W1C bits never read back what was written.
+     - Minor
+     - The interface gives the ``FINGER`` read rule, the 52-cycle limit for a
+       write to take effect, and the exemption of ``FINGER``, W1 and W1C bits
+       from read-after-write.
+     - Documents
+   * - R27
+     - A stray frame sync on one ADC port drops that port's frame, so its two
+       channels stay one sample behind the other port's, and no search or
+       tracking can start again.
+     - Minor
+     - None now. The specification lists it as an open weakness, and
+       ``rst_n`` recovers.
+     - Open, listed
+   * - R28
+     - The specification held k to 1,300 and so required 22 lanes or more for
+       a full search, inside the 16 to 28 lanes that are accepted, although k
+       saturates only at 4,095.
+     - Minor
+     - The limit is k of 4,095 or less, about 9,600 passes, and the window
+       check holds for every k up to it at 0.5%. The lane condition is
+       dropped.
+     - Window check over every k from 0 to 4,095, specification

@@ -179,7 +179,10 @@ port accepts no frame until its first frame sync.
 Drive both ports with the same frame timing, with ``adc_fsync[0]`` and
 ``adc_fsync[1]`` high in the same bit period. The chip then takes the four
 channels at one sample instant, and it keeps their sample counts equal, which
-the search and tracking starts wait for.
+the search and tracking starts wait for. A frame lost on one port alone, for
+example to a stray frame sync, leaves the counts of the two ports one sample
+apart for good, so no search or tracking can start again until you reset the
+chip with ``rst_n``. The specification lists this under Open weaknesses.
 
 At 12.288 MHz a frame takes 5.21 us (192 kHz). The front end decimates by 4,
 so it writes 48 kS/s a channel at most, two samples per chip. The front end
@@ -260,7 +263,9 @@ Frame timing
 Lower ``spi_cs_n`` and set the first MOSI bit at least half an SCK period
 before the first rising edge. Keep ``spi_cs_n`` high for at least one SCK
 period between frames. Frames are performed in their order, and a read that
-follows a write to the same address returns the written value. The first
+follows a write to the same address returns the written value, except for
+``FINGER`` registers and W1 and W1C bits, as described under Register
+behaviour. The first
 frame after a reset must begin no earlier than the least time after ``rst_n``
 rises that the specification gives under Resets.
 
@@ -398,13 +403,15 @@ to it.
    * - 0x21
      - LOOP_CFG
      - RW
-     - 0xC848
-     - [3:0] DLL_SHIFT, [7:4] KP_SHIFT, [11:8] KI_SHIFT, [15:12] DISC_SHIFT
+     - 0x3116
+     - [4:0] DLL_SHIFT (22), [9:5] KP_SHIFT (8), [14:10] KI_SHIFT (12),
+       [15] reserved, reads 0
    * - 0x22
      - CARR_RATIO
      - RW
      - 0x8000
-     - [15:0] unsigned ratio from carrier to rate correction, in 2^-16
+     - [15:0] unsigned ratio from carrier to rate correction, Q2.14
+       (0x8000 is 2.0)
    * - 0x23
      - SEARCH_POS
      - RO
@@ -416,11 +423,17 @@ to it.
      - 0x0000
      - [15:0] core cycles from the start of the last completed pass to the
        start of the next, saturating at 0xFFFF
+   * - 0x25
+     - DISC_SHIFT
+     - RW
+     - 0x0020
+     - [5:0] shift of the Doppler discriminator
    * - 0x40 to 0x5F
      - FINGER[0] to FINGER[31]
      - RW
      - 0x0000
-     - [15] assigned, [9:0] code sample index p. Reads return the live p.
+     - [15] assigned, [9:0] code sample index p. Reads return the live
+       assigned bit and p.
    * - 0x60
      - BIST_CTRL
      - W1
@@ -440,8 +453,11 @@ A 32-bit value is two registers, LO for bits 15:0 and HI for bits 31:16, and
 each half takes effect when it is written. The search registers (0x0A to
 0x17) are copied when a search starts. The front end reads ``NCO_INC`` for
 every frame, and the tracking path reads ``TRACK_RATE_NOM``,
-``TRACK_CARR_NOM``, ``TRACK_LEN``, ``LOOP_CFG`` and ``CARR_RATIO`` when it
-uses them. Between the two writes of a live 32-bit value the chip uses the new
+``TRACK_CARR_NOM``, ``TRACK_LEN``, ``LOOP_CFG``, ``CARR_RATIO`` and
+``DISC_SHIFT`` when it uses them. The loop arithmetic and the rule for
+choosing ``DLL_SHIFT`` are in the specification under Fingers and Doppler
+loop. The reset values of the four shifts give a low loop gain, and you set
+them for your signal level. Between the two writes of a live 32-bit value the chip uses the new
 half with the old one, so write such values while they are not in use, or
 accept one frame or one loop update with the mixed value. ``TRACK_RATE`` and
 ``TRACK_CARR`` change only at a tracking start and at each loop update. Read
@@ -450,6 +466,14 @@ HI has changed.
 
 Write ``TRACK_LEN`` between 2 and 1,022 and the p field of ``FINGER`` below
 1,022. The chip does not check either range.
+
+Every RW register returns the value last written to it, with three
+exceptions. W1 bits read 0, W1C bits read their flags (``STATUS_CLEAR``
+reads 0), and a ``FINGER`` register reads the live state of the finger. A ``FINGER`` write
+takes effect within 52 core cycles, after the update of its channel in
+progress. Until then a read returns the old assigned bit and p, and while the
+finger tracks, p moves on by one or two samples with every tracking output of
+its channel.
 
 ``CTRL.search_start`` requests a search. ``STATUS.search_busy`` rises with the
 request and stays high while the search waits for its start, runs and sends
@@ -533,7 +557,9 @@ Tracking record, one per tracking period:
    * - 2
      - Q part of the combined prompt, sat16(C_Q >>> 8)
    * - 3
-     - ``TRACK_RATE`` bits 23:8 after the update of this period
+     - ``TRACK_RATE`` bits 25:10 after the update of this period. The
+       supported rate range of plus or minus 0.5% (21,474,836) fits this
+       signed word.
 
 Bus timing
 ----------
@@ -608,10 +634,11 @@ register, memory or resource, or says that the order is free.
        a second time.
    * - SPI frames back to back
      - They are performed in frame order. A read that follows a write to the
-       same address returns the written value.
+       same address returns the written value, except for ``FINGER``
+       registers and W1 and W1C bits.
    * - ``FINGER`` write during tracking
-     - It is applied between two updates of the fingers of its channel, before
-       the next SPI write can arrive. An assigned finger starts with the next
+     - It is applied within 52 core cycles, between two updates of the
+       fingers of its channel, and before the next SPI write can arrive. An assigned finger starts with the next
        tracking output of its channel, and an integration period in progress
        ends without a dump. An unassigned finger sends no further dumps, and
        tracking periods no longer wait for it.
@@ -619,14 +646,17 @@ register, memory or resource, or says that the order is free.
      - Up to eight outputs queue. One that finds the queue full is dropped
        and ``STATUS.finger_overrun`` is set.
    * - Record offered to a full output FIFO
-     - The FIFO holds four records. A record that finds no free place is
-       dropped whole and ``STATUS.fifo_overflow`` is set.
+     - The FIFO holds four records. A record that finds no free place waits
+       until one is free. A peak record is never dropped. A waiting tracking
+       record is replaced by the next period's record, and
+       ``STATUS.fifo_overflow`` is then set.
    * - Tracking record and peak record offered in one cycle
      - The tracking record goes first and the peak record one cycle later.
    * - ``CTRL.fifo_flush`` while records wait or are sent
      - The record on the bus finishes, so no record is sent without
-       ``out_last``. Every record waiting behind it is discarded, and so is a
-       record offered in the cycle of the flush, without a flag.
+       ``out_last``. Every record in the FIFO behind it is discarded without
+       a flag. A record offered in the cycle of the flush waits and enters
+       the FIFO in the next cycle.
    * - Sticky flag or IRQ_PENDING bit set in the cycle of its W1C clear
      - The bit stays set.
    * - ``CTRL.fe_enable`` changed between the writes of one sample set

@@ -249,8 +249,8 @@ of every bin refers to the same sample instant X_ref.
 The first tap of a pass is at least two samples newer than the oldest sample
 at the time of the latch, and its last tap is no newer than the newest sample.
 One history write between the latch and the first read is therefore harmless.
-The arithmetic holds across the supported Doppler range and for k up to
-1,300, as given under Search timing.
+This window check holds for every k from 0 to 4,095 at rate offsets up to
+0.5% in magnitude. The limit on k is given under Search timing.
 
 Phase accumulator
 ~~~~~~~~~~~~~~~~~
@@ -339,12 +339,14 @@ For each unmasked lane j of a finished pass at phase phi, ``ncs`` computes::
 
     Ic = sat16(acc_I >>> POWER_SHIFT)
     Qc = sat16(acc_Q >>> POWER_SHIFT)
-    pw = Ic*Ic + Qc*Qc                             31 bits, unsigned
+    pw = Ic*Ic + Qc*Qc                             32 bits, unsigned
 
-The sum of phase phi is word phi[9:1] of bank phi[0], stored as
+The lane power needs all 32 bits, because it reaches 2^31 when both rails are
+-32,768. The sum of phase phi is word phi[9:1] of bank phi[0], stored as
 ``{31'b0, sum[32:0]}``. Channel 0 of a bin writes pw without a read. Channels 1
 to 3 read the word, add pw and write it back, with the three-cycle read
-latency. For channel 3 the new sum, saturated to 32 bits, also goes to
+latency. The sum of channels 0 to 2 is below 3 x 2^31 and fits the 33 bits of
+the word. For channel 3 the new sum, clamped to 2^32 - 1, also goes to
 ``peak_search``. All lanes of a pass are finished long before the next pass
 ends. Should they not be, ``replay`` holds the next pass end, and the next
 shadow copy waits.
@@ -358,7 +360,8 @@ greater than rank 3, so among equal sums the earlier phase stays. Phases arrive
 in ascending order within a pass, and passes ascend. The table starts each bin
 at power 0 and phase 0, and entries of power 0 are reported as well. When the
 last channel-3 sum of a bin is done, the four peak records go to ``out_fmt``,
-rank 0 first, and the table is cleared for the next bin. After the last bin the
+rank 0 first, and the table is cleared for the next bin. Each record is held
+until ``out_fmt`` takes it, so no peak record is ever dropped. After the last bin the
 search ends.
 
 Fingers
@@ -398,6 +401,19 @@ finger sends (f, P, D) to the combiner and applies its DLL update::
     otherwise:        frac = f_new
     P = D = 0, count = 0
 
+``DLL_SHIFT`` (0 to 31) sets the gain of the delay loop. For a path whose zs
+has magnitude A, and a period of N = ``TRACK_LEN`` outputs, one update moves
+the fractional delay by G times its error, with::
+
+    G = A^2 * N^2 / (2 * 2^DLL_SHIFT * 65536)
+
+The loop is stable only for G < 1, so you must set ``DLL_SHIFT`` to give
+G < 1 at your signal level. The smallest suitable value is the least
+``DLL_SHIFT`` with 2^DLL_SHIFT > A^2 N^2 / 131,072. At the reset value of 22,
+G is at most 0.5 for every signal level and period, because A is at most 512
+and N at most 1,022. The reset value is thus a low-gain starting point, and a
+weak path tracks slowly until you lower ``DLL_SHIFT``.
+
 The eight fingers of a channel must be finished within 48 cycles of each
 tracking output. ``finger`` queues up to eight tracking outputs, and one that
 finds the queue full is dropped and sets ``STATUS.finger_overrun``.
@@ -428,10 +444,17 @@ Doppler loop
     integ = integ + (e >>> KI_SHIFT)
     u     = integ + (e >>> KP_SHIFT)
     TRACK_CARR = TRACK_CARR_NOM + u
-    TRACK_RATE = TRACK_RATE_NOM - ((u * CARR_RATIO) >>> 16)
+    TRACK_RATE = TRACK_RATE_NOM - ((u * CARR_RATIO) >>> 14)
 
-Here integ, u and both words are 32 bits and wrap, and ``CARR_RATIO`` is
-unsigned. Both words are written in the same cycle. A tracking start loads the
+Here integ, u and both words are 32 bits and wrap. ``DISC_SHIFT`` runs from 0
+to 63, because disc can reach 2^59 in magnitude, and ``KI_SHIFT`` and
+``KP_SHIFT`` from 0 to 31. The reset values (32, 12 and 8) are low-gain
+starting points that you set for your signal level. ``CARR_RATIO`` is
+unsigned Q2.14, the output rate of a channel divided by the carrier frequency.
+Its reset value 0x8000 (2.0) suits a carrier of 24 kHz, one eighth of the
+192 kHz ADC frame rate (``NCO_INC`` = 2^29), with 48 kS/s outputs. A ratio
+below 4.0 covers every carrier from 12 kHz up at that output rate. Both words
+are written in the same cycle. A tracking start loads the
 working words from ``TRACK_RATE_NOM`` and ``TRACK_CARR_NOM`` and clears integ,
 and the first period after it only stores C. Between tracking sessions the
 working words keep their last values.
@@ -440,8 +463,15 @@ Output formatter
 ----------------
 
 ``out_fmt`` holds a FIFO of four records (16 words) in the core domain and
-divides core_clk by four for the output port registers. Tracking records take
-precedence over peak records in the same cycle. The record formats and the bus
+divides core_clk by four for the output port registers. Both sources offer a
+record with a valid and ready handshake, and ``out_fmt`` is ready only while
+the FIFO has a free record (4 words). ``peak_search`` holds its record until
+it is taken, so a peak record is never dropped. ``combiner`` also holds its
+tracking record until it is taken, and replaces it only with the next
+period's record, which sets ``STATUS.fifo_overflow``. The bus empties a full
+FIFO in 64 core cycles, far less than a tracking period, so a replaced
+tracking record is not expected in operation. Tracking records take precedence over peak records in the same
+cycle. The record formats and the bus
 timing are in the interface document.
 
 SPI and registers
@@ -519,6 +549,13 @@ assertion in the RTL checks it.
    * - Total, against 14
      - 13
 
+The three loop shifts are barrel shifters inside their stages. The
+``DISC_SHIFT`` shift and the 32-bit clamp share the last discriminator cycle,
+and the ``KI_SHIFT`` and ``KP_SHIFT`` shifts share the first loop-filter cycle
+with the two 32-bit adds. The multipliers, not the shifts, set the longest
+paths of ``doppler_loop`` and ``finger``, which both meet 8.51 ns in a
+synthesis of each unit alone at the slow corner (an estimate before layout).
+
 The phase accumulator of ``replay`` and its sample-advance decision close in a
 single cycle, as described under Replay.
 
@@ -560,12 +597,11 @@ A full search of 16 bins and four channels takes 16 x 4 x 43 = 2,752 passes,
 which is 2.86 million cycles (24.4 ms) at 1,040 cycles a pass. Add up to one
 sample period for the start, when the write counts must be equal.
 
-The reference arithmetic of a search holds while k, the number of samples a
-channel has written since the start, is 1,300 or less. The full search above
-ends at k of about 1,170. The limit therefore binds the length of a search. At
-the highest ADC rate a search of 3,060 passes or more exceeds it, so a full
-16-bin search over all phases needs ``LANES`` of 22 or more. With fewer lanes,
-search fewer bins or passes at a time.
+The count k of samples that a channel has written since the search start
+saturates at 4,095, and a search must end before k gets there. At the highest
+ADC rate k grows by about 0.42 a pass, so the limit is about 9,600 passes. A
+full 16-bin search over all phases needs 4,096 passes at 16 lanes and fewer
+at more lanes, so it stays within the limit at every lane count.
 
 Doppler range
 -------------
@@ -1105,6 +1141,19 @@ LEF's minimum on those layers is 0.20 um width and 0.21 um spacing, so the
 trunk is 0.40 um wide with 0.42 um spacing.
 
 
+Open weaknesses
+===============
+
+A stray frame sync on one ADC port realigns that port alone and drops the
+frame in progress, so the channels of that port write one sample fewer than
+the channels of the other port. The four write counts are then never equal
+again. A search or tracking start waits for equal counts and never comes, and
+a change of ``CTRL.fe_enable`` is never applied. ``CTRL.adc_reset`` does not
+help, because the write counts are in the core. The only recovery is
+``rst_n``. The design does not correct this skew (R27), and
+``STATUS.adc_sync_error`` tells you that it may have happened.
+
+
 Departures from the plan
 ========================
 
@@ -1124,5 +1173,10 @@ review, named in brackets.
   (R20).
 * ``spi_cs_n`` clears only the SPI bit counter and frame state. The request
   toggles and held data are cleared by the core reset alone (R16).
+* ``out_fmt`` takes records with a valid and ready handshake and never drops
+  a peak record (R22).
+* The tracking record carries ``TRACK_RATE`` bits 25:10, ``CARR_RATIO`` is
+  Q2.14, and the loop shifts are 5 and 6 bits wide, with ``DISC_SHIFT`` in a
+  register of its own (R23 to R25).
 * The shift mode times capture paths between clock domains as well as shift
   paths, with ``scan_en`` left free (R19).

@@ -331,7 +331,7 @@ module combiner
         track_rec_period <= period_count;
         track_rec_ci <= sat16(36'(period_ci >>> 8));
         track_rec_cq <= sat16(36'(period_cq >>> 8));
-        track_rec_rate <= track_rate[23:8];
+        track_rec_rate <= track_rate[25:10];
       end else if (track_rec_ready) begin
         track_rec_valid <= 1'b0;
       end

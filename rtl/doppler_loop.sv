@@ -6,9 +6,9 @@ module doppler_loop (
 
   // Loop settings
   input  logic track_enable,
-  input  logic [3:0] disc_shift,
-  input  logic [3:0] kp_shift,
-  input  logic [3:0] ki_shift,
+  input  logic [5:0] disc_shift,
+  input  logic [4:0] kp_shift,
+  input  logic [4:0] ki_shift,
   input  logic [15:0] carr_ratio,
   input  logic [31:0] track_rate_nom,
   input  logic [31:0] track_carr_nom,
@@ -46,8 +46,8 @@ module doppler_loop (
   logic signed [31:0] integral;
   logic signed [31:0] integral_next;
   logic signed [31:0] control;
-  logic [31:0] low_product;
-  logic signed [32:0] rate_high;
+  logic [29:0] low_product;
+  logic signed [34:0] rate_high;
   logic [15:0] rate_low;
 
   // Detect the tracking start
@@ -152,17 +152,18 @@ module doppler_loop (
   end
 
   // Scale the control by the carrier ratio
-  // The product is split at bit 16 of the control, so the high part is
-  // already shifted down by 16 and the low part adds its top 16 bits.
-  assign low_product = control[15:0] * carr_ratio;
+  // The ratio has 14 fraction bits. The product is split at bit 14 of the
+  // control, so the high part is already shifted down by 14 and the low
+  // part adds its top 16 bits.
+  assign low_product = control[13:0] * carr_ratio;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rate_high <= '0;
       rate_low <= 16'd0;
     end else if (stage_update[4]) begin
-      rate_high <= $signed(control[31:16]) * $signed({1'b0, carr_ratio});
-      rate_low <= low_product[31:16];
+      rate_high <= $signed(control[31:14]) * $signed({1'b0, carr_ratio});
+      rate_low <= low_product[29:14];
     end
   end
 

@@ -23,7 +23,7 @@ module finger
 
   // Loop settings
   input  logic [9:0] track_len,
-  input  logic [3:0] dll_shift,
+  input  logic [4:0] dll_shift,
   input  logic track_enable,
 
   // Dumps and gain clears to the combiner

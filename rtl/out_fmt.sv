@@ -50,6 +50,9 @@ module out_fmt (
   logic                   keep_current;
   logic                   available;
   logic                   free_record;
+  logic                   room;
+  logic                   track_waiting;
+  logic [11:0]            waiting_period;
 
   logic [15:0]            word_data;
   logic                   word_valid;
@@ -87,17 +90,19 @@ module out_fmt (
   );
 
   // Format and accept one record a cycle
-  // Tracking records go first, so a peak record waits one cycle at most.
-  assign take_track = track_rec_valid;
-  assign take_peak = peak_rec_valid && !track_rec_valid;
-  assign track_rec_ready = 1'b1;
-  assign peak_rec_ready = !track_rec_valid;
+  // Both sources hold their record until there is a free slot, and a
+  // tracking record goes first. No record is taken in the cycle of a flush.
+  assign room = !fifo_flush && (count != 3'(SLOTS));
+  assign take_track = track_rec_valid && room;
+  assign take_peak = peak_rec_valid && !track_rec_valid && room;
+  assign track_rec_ready = room;
+  assign peak_rec_ready = room && !track_rec_valid;
 
   assign record = take_track
                   ? {4'h2, track_rec_period, track_rec_ci, track_rec_cq, track_rec_rate}
                   : {4'h1, peak_rec_bin, peak_rec_rank, 6'b0, 6'b0, peak_rec_phase, peak_rec_sum};
 
-  assign write_record = (take_track || take_peak) && !fifo_flush && (count != 3'(SLOTS));
+  assign write_record = take_track || take_peak;
 
   // Load a word at the rising edge of the divided clock
   // The port registers take it two core cycles later, at the falling edge.
@@ -115,17 +120,30 @@ module out_fmt (
     end
   end
 
+  // Flag a tracking record replaced while it waited
+  // The combiner offers the next period's record in place of one that
+  // found no slot, and the period number tells the two apart.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_waiting <= 1'b0;
+      waiting_period <= '0;
+      fifo_overflow <= 1'b0;
+    end else begin
+      track_waiting <= track_rec_valid && !room;
+      waiting_period <= track_rec_period;
+      fifo_overflow <= track_waiting && track_rec_valid && (track_rec_period != waiting_period);
+    end
+  end
+
   // Track the occupied slots
-  // A flush drops every waiting record, and a record already on the bus
+  // A flush drops every record in the FIFO, and a record already on the bus
   // finishes so that the receiver never sees one without out_last.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_slot <= '0;
       read_slot <= '0;
       count <= '0;
-      fifo_overflow <= 1'b0;
     end else begin
-      fifo_overflow <= (take_track || take_peak) && !fifo_flush && (count == 3'(SLOTS));
       if (free_record) begin
         read_slot <= read_slot + 2'd1;
       end

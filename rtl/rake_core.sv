@@ -67,10 +67,10 @@ module rake_core
   logic [31:0] track_rate_nom;
   logic [31:0] track_carr_nom;
   logic [9:0]  track_len;
-  logic [3:0]  dll_shift;
-  logic [3:0]  kp_shift;
-  logic [3:0]  ki_shift;
-  logic [3:0]  disc_shift;
+  logic [4:0]  dll_shift;
+  logic [4:0]  kp_shift;
+  logic [4:0]  ki_shift;
+  logic [5:0]  disc_shift;
   logic [15:0] carr_ratio;
 
   // ADC frames

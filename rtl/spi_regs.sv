@@ -37,10 +37,10 @@ module spi_regs
   output logic [31:0] track_rate_nom,
   output logic [31:0] track_carr_nom,
   output logic [9:0]  track_len,
-  output logic [3:0]  dll_shift,
-  output logic [3:0]  kp_shift,
-  output logic [3:0]  ki_shift,
-  output logic [3:0]  disc_shift,
+  output logic [4:0]  dll_shift,
+  output logic [4:0]  kp_shift,
+  output logic [4:0]  ki_shift,
+  output logic [5:0]  disc_shift,
   output logic [15:0] carr_ratio,
 
   // Finger assignment and readback
@@ -107,6 +107,7 @@ module spi_regs
   localparam logic [6:0] ADDR_CARR_RATIO = 7'h22;
   localparam logic [6:0] ADDR_SEARCH_POS = 7'h23;
   localparam logic [6:0] ADDR_PASS_CYCLES = 7'h24;
+  localparam logic [6:0] ADDR_DISC_SHIFT = 7'h25;
   localparam logic [6:0] ADDR_BIST_CTRL = 7'h60;
   localparam logic [6:0] ADDR_BIST_FAIL_MAP = 7'h61;
 
@@ -278,10 +279,10 @@ module spi_regs
       track_rate_nom <= '0;
       track_carr_nom <= '0;
       track_len <= 10'd1022;
-      dll_shift <= 4'd8;
-      kp_shift <= 4'd4;
-      ki_shift <= 4'd8;
-      disc_shift <= 4'd12;
+      dll_shift <= 5'd22;
+      kp_shift <= 5'd8;
+      ki_shift <= 5'd12;
+      disc_shift <= 6'd32;
       carr_ratio <= 16'h8000;
     end else if (write_apply && !locked_write) begin
       case (write_address)
@@ -311,12 +312,12 @@ module spi_regs
         ADDR_TRACK_CARR_NOM_HI: track_carr_nom[31:16] <= write_data;
         ADDR_TRACK_LEN: track_len <= write_data[9:0];
         ADDR_LOOP_CFG: begin
-          dll_shift <= write_data[3:0];
-          kp_shift <= write_data[7:4];
-          ki_shift <= write_data[11:8];
-          disc_shift <= write_data[15:12];
+          dll_shift <= write_data[4:0];
+          kp_shift <= write_data[9:5];
+          ki_shift <= write_data[14:10];
         end
         ADDR_CARR_RATIO: carr_ratio <= write_data;
+        ADDR_DISC_SHIFT: disc_shift <= write_data[5:0];
         default: ;
       endcase
     end
@@ -416,8 +417,9 @@ module spi_regs
       ADDR_TRACK_CARR_LO: read_value = track_carr[15:0];
       ADDR_TRACK_CARR_HI: read_value = track_carr[31:16];
       ADDR_TRACK_LEN: read_value = {6'b0, track_len};
-      ADDR_LOOP_CFG: read_value = {disc_shift, ki_shift, kp_shift, dll_shift};
+      ADDR_LOOP_CFG: read_value = {1'b0, ki_shift, kp_shift, dll_shift};
       ADDR_CARR_RATIO: read_value = carr_ratio;
+      ADDR_DISC_SHIFT: read_value = {10'b0, disc_shift};
       ADDR_SEARCH_POS: read_value = {4'b0, search_position};
       ADDR_PASS_CYCLES: read_value = pass_cycles;
       ADDR_BIST_FAIL_MAP: read_value = {4'b0, bist_fail_map};
