@@ -260,7 +260,8 @@ def arrival_search(case, stream, config, frame_ns):
         best = max(low_total, key=lambda phase: low_total[phase])
         rival = max(high_total[phase] for phase in high_total if phase != best)
         assert low_total[best] > rival, "peak phase not certain in bin %d" % bin_index
-        peaks_expected.append((bin_index, best, low_total[best], min(high_total[best], model.MASK32)))
+        peaks_expected.append((bin_index, best, min(low_total[best], model.MASK32),
+                               min(high_total[best], model.MASK32)))
     phases = set(phase for _, phase, _, _ in peaks_expected)
     assert len(phases) == 1, "peak phase differs between bins"
     for bin_index, phase, low, high in peaks_expected:
@@ -333,6 +334,7 @@ def configure_tracking(case, config):
     case.write(0x20, config.track_len)
     case.write(0x21, config.loop_word())
     case.write(0x22, config.carr_ratio)
+    case.write(0x25, config.disc_word())
 
 
 def path_code(path, reference, sample):
@@ -369,17 +371,43 @@ def check_tracking_state(case, tracker):
             case.read(0x40 + index, 0x8000 | finger.code, 0x83FF)
 
 
-def make_tracking(name="tracking", doppler=0.002, change=-0.001):
+# Tracking cases: bit clock period, 240 core cycles a sample, and length in samples
+TRACK_BIT_NS = 8.0
+TRACK_SAMPLES = 250
+
+# Largest rate that TRACK_RATE[23:8] holds as a signed word; the tracking cases run beyond it
+OLD_RATE_LIMIT = 1 << 23
+
+
+def largest_amplitude(paths):
+    """Largest |zs| of the fingers: the mixer halves the ADC amplitude and the finger drops 6 bits"""
+    return max(path.amplitude for path in paths) / 2.0 / 64.0
+
+
+def tracking_config(track_len, dll_shift, doppler):
+    """Loop settings of the tracking cases.
+
+    The discriminator works on the combined prompt after each finger's gain
+    estimate, which follows a steady carrier rotation; the discriminator output
+    therefore follows changes of the frequency error, and the integrator acts as
+    the proportional path. KP_SHIFT 31 leaves the direct path at 0 or -1."""
+    return model.TrackConfig(track_len=track_len, dll_shift=dll_shift, kp_shift=31, ki_shift=1, disc_shift=0,
+                             carr_ratio=0x8000, rate_nominal=rate_word(doppler),
+                             carrier_nominal=carrier_word(doppler))
+
+
+def make_tracking(name="tracking", doppler=-0.003, change=0.0005):
     """A moving source tracked by all 32 fingers, one path a quarter sample off"""
     case = Case(name, [
-        "All 32 fingers track a source whose Doppler moves from %+.1f%% to %+.1f%%;"
+        "All 32 fingers track a source whose Doppler moves from %+.2f%% to %+.2f%%;"
         % (100 * doppler, 100 * (doppler + change)),
-        "channel 1 holds a path a quarter sample off the grid; records compared exactly"])
+        "channel 1 holds a path a quarter sample off the grid; records compared exactly.",
+        "Every rate offset of the case lies beyond 0.195%, so that record word 3 holds",
+        "TRACK_RATE[25:10] where TRACK_RATE[23:8] would overflow"])
     case.add("watchdog", 900)
-    samples_total = 170
-    frames = samples_total * 4
+    frames = TRACK_SAMPLES * 4
     reference = 0
-    drift = change / samples_total
+    drift = change / TRACK_SAMPLES
     paths = [Path(0, 22000, 40.0, doppler, 0.3, drift),
              Path(0, 8000, 47.0, doppler, 1.9, drift),
              Path(1, 28000, 100.25, doppler, 1.0, drift),
@@ -389,14 +417,14 @@ def make_tracking(name="tracking", doppler=0.002, change=-0.001):
     samples = adc_samples(frames, paths, reference, noise=300.0, seed=23)
     write_adc(case.name, samples)
     offsets = (ADC_LEAD_BITS, ADC_LEAD_BITS + 32)
-    config = model.TrackConfig(track_len=24, dll_shift=10, kp_shift=0, ki_shift=4, disc_shift=0,
-                               carr_ratio=0x8000, rate_nominal=rate_word(doppler),
-                               carrier_nominal=carrier_word(doppler))
+    config = tracking_config(48, 11, doppler)
+    gain = config.dll_gain(largest_amplitude(paths))
+    assert gain < 1.0, "DLL loop gain %.2f" % gain
     stream = AdcStream(samples, offsets)
     stream.tracker = model.Tracker(stream.history, config)
     case.add("adc_file", "tests/cases/%s.adc.hex" % name)
     case.add("adc_offset", *offsets)
-    case.add("adc_period_ps", 12000)
+    case.add("adc_period_ps", int(TRACK_BIT_NS * 1000))
     case.write(0x08, NCO_INC & 0xFFFF)
     case.write(0x09, NCO_INC >> 16)
     configure_tracking(case, config)
@@ -421,21 +449,39 @@ def make_tracking(name="tracking", doppler=0.002, change=-0.001):
 
     # Track the source, checking the loop words on the way
     seen = 0
+    tracker = stream.tracker
     for stop in (frames // 2, frames - 5):
         case.comment("Track up to frame %d" % stop)
         bits = stream.bits_to_frame(1, stop)
         stream.advance(bits)
-        seen = expect_tracking(case, stream.tracker, seen)
+        check_rate_word(case, tracker, seen)
+        seen = expect_tracking(case, tracker, seen)
         case.add("bits", bits)
         case.add("adc_wait")
         case.add("records", 100)
-        check_tracking_state(case, stream.tracker)
+        check_tracking_state(case, tracker)
     case.save()
-    tracker = stream.tracker
-    print("tracking: %d records, largest accumulator %d, DLL errors %s" % (
-        len(tracker.records), tracker.max_accumulator, tracker.dll_errors[:16]))
+
+    # Lock: the carrier error at the end against the error left by the nominal words
+    now = stream.history.count[3]
+    true_carrier = carrier_word(doppler + drift * now)
+    closed = abs(model.signed32(tracker.carrier - true_carrier))
+    opened = abs(model.signed32(config.carrier_nominal - true_carrier))
+    assert 4 * closed < opened, "carrier error %d, %d without the loop" % (closed, opened)
+    print("%s: %d records, DLL gain %.2f, largest accumulator %d, carrier error %d (%d without the loop)" % (
+        name, len(tracker.records), gain, tracker.max_accumulator, closed, opened))
     for record in tracker.records:
         print("  ", " ".join("%04x" % w for w in record))
+
+
+def check_rate_word(case, tracker, first):
+    """Record word 3 is TRACK_RATE[25:10] and differs from TRACK_RATE[23:8] at these rates"""
+    for record, rate in zip(tracker.records[first:], tracker.record_rates[first:]):
+        assert abs(rate) > OLD_RATE_LIMIT, "rate %d inside the range of TRACK_RATE[23:8]" % rate
+        assert record[3] == (rate >> 10) & 0xFFFF
+        assert record[3] != (rate >> 8) & 0xFFFF
+    case.comment("Word 3 of the records below is TRACK_RATE[25:10], rates %+.4f%% to %+.4f%%" % (
+        100.0 * tracker.record_rates[first] / 2 ** 32, 100.0 * tracker.record_rates[-1] / 2 ** 32))
 
 
 RESET_LOW_NS = 163
@@ -506,7 +552,9 @@ def make_workload():
     samples = stimulus(case.name, 200, paths, 31)
     offsets = (ADC_LEAD_BITS, ADC_LEAD_BITS + 32)
     stream = AdcStream(samples, offsets)
-    config = model.TrackConfig(track_len=2, dll_shift=10, kp_shift=0, ki_shift=4, disc_shift=0)
+    config = tracking_config(2, 1, 0.0)
+    gain = config.dll_gain(largest_amplitude(paths))
+    assert gain < 1.0, "DLL loop gain %.2f" % gain
     stream.tracker = model.Tracker(stream.history, config)
     case.add("adc_file", "tests/cases/workload.adc.hex")
     case.add("adc_offset", *offsets)
@@ -551,12 +599,18 @@ def make_spi():
     registers = [(0x06, 0x001F), (0x08, 0xFFFF), (0x09, 0xFFFF), (0x0A, 0x000F), (0x0B, 0x003F),
                  (0x0D, 0x000F), (0x10, 0xFFFF), (0x11, 0xFFFF), (0x12, 0xFFFF), (0x13, 0xFFFF),
                  (0x14, 0xFFFF), (0x15, 0xFFFF), (0x16, 0xFFFF), (0x17, 0xFFFF), (0x18, 0xFFFF),
-                 (0x19, 0xFFFF), (0x1A, 0xFFFF), (0x1B, 0xFFFF), (0x21, 0xFFFF), (0x22, 0xFFFF)]
+                 (0x19, 0xFFFF), (0x1A, 0xFFFF), (0x1B, 0xFFFF), (0x21, 0x7FFF), (0x22, 0xFFFF),
+                 (0x25, 0x003F)]
     for pattern in (0xA5C3, 0x5A3C):
         for address, mask in registers:
             case.write(address, pattern & mask)
         for address, mask in registers:
             case.read(address, pattern & mask, mask)
+    case.comment("Reserved bits of LOOP_CFG and DISC_SHIFT read 0")
+    case.write(0x21, 0xFFFF)
+    case.read(0x21, 0x7FFF)
+    case.write(0x25, 0xFFFF)
+    case.read(0x25, 0x003F)
     case.write(0x0C, 0x0011)
     case.read(0x0C, 0x0011, 0x003F)
     case.write(0x20, 0x0155)
@@ -936,7 +990,7 @@ if __name__ == "__main__":
     os.makedirs(CASES, exist_ok=True)
     make_search()
     make_tracking()
-    make_tracking("tracking_low", -0.002, 0.001)
+    make_tracking("tracking_low", 0.003, -0.0005)
     make_workload()
     make_reset_core()
     make_reset_adc()

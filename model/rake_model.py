@@ -385,7 +385,7 @@ class Finger:
 
 
 class TrackConfig:
-    def __init__(self, track_len=1022, dll_shift=8, kp_shift=4, ki_shift=8, disc_shift=12,
+    def __init__(self, track_len=1022, dll_shift=22, kp_shift=8, ki_shift=12, disc_shift=32,
                  carr_ratio=0x8000, rate_nominal=0, carrier_nominal=0):
         self.track_len = track_len
         self.dll_shift = dll_shift
@@ -397,7 +397,16 @@ class TrackConfig:
         self.carrier_nominal = carrier_nominal & MASK32
 
     def loop_word(self):
-        return self.dll_shift | (self.kp_shift << 4) | (self.ki_shift << 8) | (self.disc_shift << 12)
+        """LOOP_CFG: DLL_SHIFT [4:0], KP_SHIFT [9:5], KI_SHIFT [14:10]"""
+        return (self.dll_shift & 31) | ((self.kp_shift & 31) << 5) | ((self.ki_shift & 31) << 10)
+
+    def disc_word(self):
+        """DISC_SHIFT [5:0]"""
+        return self.disc_shift & 63
+
+    def dll_gain(self, amplitude):
+        """DLL loop gain for a despread amplitude |zs|"""
+        return amplitude * amplitude * self.track_len ** 2 / (2.0 * 2 ** self.dll_shift * 65536)
 
 
 class Tracker:
@@ -422,6 +431,7 @@ class Tracker:
         self.period = 0
         self.dumped = [False] * CHANNELS
         self.records = []
+        self.record_rates = []
         self.outputs = [[] for _ in range(CHANNELS)]
         self.dll_errors = []
         self.max_accumulator = 0
@@ -538,14 +548,15 @@ class Tracker:
             previous = self.combined_previous
             disc = combined[1] * previous[0] - combined[0] * previous[1]
             error = max(-(1 << 31), min((1 << 31) - 1, disc >> config.disc_shift))
-            self.integrator = self.integrator + (error >> config.ki_shift)
-            update = self.integrator + (error >> config.kp_shift)
+            self.integrator = signed32(self.integrator + (error >> config.ki_shift))
+            update = signed32(self.integrator + (error >> config.kp_shift))
             self.carrier = (config.carrier_nominal + update) & MASK32
-            self.rate = signed32(config.rate_nominal - ((update * config.carr_ratio) >> 16))
+            self.rate = signed32(config.rate_nominal - ((update * config.carr_ratio) >> 14))
         self.first_period = False
         self.combined_previous = combined
         self.records.append([0x2000 | (self.period & 0xFFF), sat16(combined[0] >> 8) & 0xFFFF,
-                             sat16(combined[1] >> 8) & 0xFFFF, (self.rate >> 8) & 0xFFFF])
+                             sat16(combined[1] >> 8) & 0xFFFF, (self.rate >> 10) & 0xFFFF])
+        self.record_rates.append(self.rate)
         self.period += 1
         self.combined = [0, 0]
         self.dumped = [False] * CHANNELS

@@ -341,8 +341,9 @@ module malvern_rake_tb;
     spi_check(7'h0C, 16'(PASSES - 1), 16'hFFFF);
     spi_check(7'h0D, 16'd8, 16'hFFFF);
     spi_check(7'h20, 16'd1022, 16'hFFFF);
-    spi_check(7'h21, 16'hC848, 16'hFFFF);
+    spi_check(7'h21, 16'h3116, 16'hFFFF);
     spi_check(7'h22, 16'h8000, 16'hFFFF);
+    spi_check(7'h25, 16'h0020, 16'hFFFF);
   endtask
 
   // Reset at a chosen moment of a transfer between clocks

@@ -14,8 +14,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 bits 792
 adc_wait
 write 40 83d5
@@ -89,7 +90,7 @@ track 2017 ffff ffff 0000
 bits 7766
 adc_wait
 records 200
-read 1c 000c ffff
+read 1c 0030 ffff
 read 1d 0000 ffff
 read 1e ffe8 ffff
 read 1f ffff ffff

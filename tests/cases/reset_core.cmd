@@ -13,8 +13,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 write 0a 0000
 write 0b 0000
 write 0c 0002
@@ -54,8 +55,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 bits 1814
 adc_wait
 write 40 83d9
@@ -65,19 +67,19 @@ write 58 8145
 write 02 000c
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
-track 2002 ffff ffff 0000
+track 2002 ffff ffff ffff
 track 2003 ffff ffff 0000
 bits 2112
 adc_wait
 records 200
-read 1c 0001 ffff
+read 1c 0004 ffff
 read 1d 0000 ffff
 read 1e fffe ffff
 read 1f ffff ffff
-read 40 83e2 83ff
-read 48 83a4 83ff
-read 50 82de 83ff
-read 58 814d 83ff
+read 40 83e3 83ff
+read 48 83a5 83ff
+read 50 82df 83ff
+read 58 814e 83ff
 # Reset in each core cycle after the 24th SCK edge of a write
 reset_at spi_write 0 163
 wait_ns 100
@@ -169,8 +171,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 bits 1516
 adc_wait
 write 40 83d8
@@ -184,7 +187,7 @@ track 2002 ffff ffff 0000
 bits 1600
 adc_wait
 records 200
-read 1c 0003 ffff
+read 1c 000c ffff
 read 1d 0000 ffff
 read 1e fffa ffff
 read 1f ffff ffff
@@ -209,8 +212,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 bits 1516
 adc_wait
 write 40 83d8
@@ -224,7 +228,7 @@ track 2002 ffff ffff 0000
 bits 1600
 adc_wait
 records 200
-read 1c 0002 ffff
+read 1c 0008 ffff
 read 1d 0000 ffff
 read 1e fffc ffff
 read 1f ffff ffff
@@ -249,8 +253,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 bits 1516
 adc_wait
 write 40 83d8
@@ -265,7 +270,7 @@ track 2003 ffff ffff 0000
 bits 1600
 adc_wait
 records 200
-read 1c 0002 ffff
+read 1c 0006 ffff
 read 1d 0000 ffff
 read 1e fffd ffff
 read 1f ffff ffff
@@ -290,8 +295,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 bits 1516
 adc_wait
 write 40 83d8
@@ -305,7 +311,7 @@ track 2002 ffff ffff 0000
 bits 1600
 adc_wait
 records 200
-read 1c 0004 ffff
+read 1c 000e ffff
 read 1d 0000 ffff
 read 1e fff9 ffff
 read 1f ffff ffff
@@ -330,8 +336,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 bits 1516
 adc_wait
 write 40 83d8
@@ -345,7 +352,7 @@ track 2002 ffff ffff 0000
 bits 1600
 adc_wait
 records 200
-read 1c 0005 ffff
+read 1c 0012 ffff
 read 1d 0000 ffff
 read 1e fff7 ffff
 read 1f ffff ffff
@@ -370,8 +377,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 bits 1516
 adc_wait
 write 40 83d8
@@ -385,7 +393,7 @@ track 2002 ffff ffff 0000
 bits 1600
 adc_wait
 records 200
-read 1c 0006 ffff
+read 1c 0016 ffff
 read 1d 0000 ffff
 read 1e fff5 ffff
 read 1f ffff ffff
@@ -404,8 +412,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -430,8 +439,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -456,8 +466,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -482,8 +493,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -508,8 +520,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -534,8 +547,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -560,8 +574,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -586,8 +601,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -612,8 +628,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -638,8 +655,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -664,8 +682,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -690,8 +709,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -716,8 +736,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -742,8 +763,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -768,8 +790,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -794,8 +817,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -827,8 +851,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 bits 1814
 adc_wait
 write 40 83d9
@@ -843,7 +868,7 @@ track 2003 ffff ffff ffff
 bits 2112
 adc_wait
 records 200
-read 1c fffd ffff
+read 1c fff2 ffff
 read 1d ffff ffff
 read 1e 0007 ffff
 read 1f 0000 ffff

@@ -25,8 +25,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 bits 1216
 adc_wait
 write 40 83d9
@@ -45,7 +46,7 @@ track 2003 ffff ffff ffff
 bits 2112
 adc_wait
 records 200
-read 1c fffe ffff
+read 1c fff8 ffff
 read 1d ffff ffff
 read 1e 0004 ffff
 read 1f 0000 ffff
@@ -68,8 +69,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 100a
 write 22 8000
+write 25 0000
 bits 1814
 adc_wait
 write 40 83d9
@@ -88,7 +90,7 @@ track 2003 ffff ffff 0000
 bits 2112
 adc_wait
 records 200
-read 1c 0006 ffff
+read 1c 0018 ffff
 read 1d 0000 ffff
 read 1e fff4 ffff
 read 1f ffff ffff

@@ -25,8 +25,9 @@ write 18 a5c3
 write 19 a5c3
 write 1a a5c3
 write 1b a5c3
-write 21 a5c3
+write 21 25c3
 write 22 a5c3
+write 25 0003
 read 06 0003 001f
 read 08 a5c3 ffff
 read 09 a5c3 ffff
@@ -45,8 +46,9 @@ read 18 a5c3 ffff
 read 19 a5c3 ffff
 read 1a a5c3 ffff
 read 1b a5c3 ffff
-read 21 a5c3 ffff
+read 21 25c3 7fff
 read 22 a5c3 ffff
+read 25 0003 003f
 write 06 001c
 write 08 5a3c
 write 09 5a3c
@@ -67,6 +69,7 @@ write 1a 5a3c
 write 1b 5a3c
 write 21 5a3c
 write 22 5a3c
+write 25 003c
 read 06 001c 001f
 read 08 5a3c ffff
 read 09 5a3c ffff
@@ -85,8 +88,14 @@ read 18 5a3c ffff
 read 19 5a3c ffff
 read 1a 5a3c ffff
 read 1b 5a3c ffff
-read 21 5a3c ffff
+read 21 5a3c 7fff
 read 22 5a3c ffff
+read 25 003c 003f
+# Reserved bits of LOOP_CFG and DISC_SHIFT read 0
+write 21 ffff
+read 21 7fff ffff
+write 25 ffff
+read 25 003f ffff
 write 0c 0011
 read 0c 0011 003f
 write 20 0155

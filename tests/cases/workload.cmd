@@ -13,8 +13,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 040a
+write 21 07e1
 write 22 8000
+write 25 0000
 write 0a 0000
 write 0b 0000
 write 0c 0002
@@ -70,26 +71,26 @@ track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
 track 2002 ffff ffff ffff
 track 2003 ffff ffff ffff
-track 2004 ffff ffff 0000
-track 2005 ffff ffff 0000
+track 2004 ffff ffff ffff
+track 2005 ffff ffff ffff
 track 2006 ffff ffff ffff
-track 2007 ffff ffff 0000
-track 2008 ffff ffff ffff
+track 2007 ffff ffff ffff
+track 2008 0000 ffff ffff
 track 2009 0000 ffff ffff
-track 200a ffff ffff 0000
-track 200b ffff ffff 0000
+track 200a 0000 ffff ffff
+track 200b ffff ffff ffff
 track 200c 0000 ffff ffff
 track 200d 0000 ffff ffff
-track 200e ffff ffff 0000
+track 200e 0000 ffff ffff
 bits 7744
 measure_passes 11 400
 adc_wait
 records 100
 read 03 0002 0023
-read 1c 001f ffff
-read 1d 0000 ffff
-read 1e ffc3 ffff
-read 1f ffff ffff
+read 1c fef8 ffff
+read 1d ffff ffff
+read 1e 0084 ffff
+read 1f 0000 ffff
 read 40 83f4 83ff
 read 41 83ee 83ff
 read 42 83f6 83ff
@@ -105,7 +106,7 @@ read 4b 83ba 83ff
 read 4c 83b6 83ff
 read 4d 83ba 83ff
 read 4e 83b4 83ff
-read 4f 83bc 83ff
+read 4f 83bb 83ff
 read 50 82f0 83ff
 read 51 82ec 83ff
 read 52 82f2 83ff
