@@ -68,9 +68,15 @@ with quadrant q = p[7:6] and index i = p[5:0] gives S[i], S[63 - i], -S[i] and
 Units
 =====
 
-The cell counts are estimates, checked at the first synthesis. ``LANES`` is
-then set within 16 to 28 to come nearest 33,000 cells, and it is 24 at
-present.
+The cell counts below are the plan's estimates. The first synthesis at 24
+lanes gave 85,927 cells, 82,838 of them not buffers, about 2.5 times the
+plan's 33,000 (see the run record of the first synthesis). The arithmetic
+units cost far more than planned. The Doppler loop's discriminator and
+carrier-ratio products alone take about 13,700 cells, because its 14-cycle
+budget leaves no room to share a multiplier. ``LANES`` was then set to 16,
+the value in the allowed range of 16 to 28 that comes nearest 33,000 cells.
+A bin then takes 64 passes a channel, so a full search takes 1.5 times as
+long as at 24 lanes.
 
 .. list-table::
    :header-rows: 1
@@ -592,9 +598,9 @@ to 1,040 or less. ``PASS_CYCLES`` reads the last completed pass. The peak
 workload is a full search with tracking enabled and all 32 fingers assigned,
 with both ADC ports at their highest rate.
 
-A bin takes ceil(1,022 / ``LANES``) passes a channel, which is 43 at 24 lanes.
-A full search of 16 bins and four channels takes 16 x 4 x 43 = 2,752 passes,
-which is 2.86 million cycles (24.4 ms) at 1,040 cycles a pass. Add up to one
+A bin takes ceil(1,022 / ``LANES``) passes a channel, which is 64 at 16 lanes.
+A full search of 16 bins and four channels takes 16 x 4 x 64 = 4,096 passes,
+which is 4.26 million cycles (36.3 ms) at 1,040 cycles a pass. Add up to one
 sample period for the start, when the write counts must be equal.
 
 The count k of samples that a channel has written since the search start

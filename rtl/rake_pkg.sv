@@ -3,7 +3,7 @@
 package rake_pkg;
 
   // Sizing
-  localparam int LANES = 24;
+  localparam int LANES = 16;
   localparam int LANE_GROUP = 6;
   localparam int CHANNELS = 4;
   localparam int FINGERS = 32;
