@@ -149,7 +149,9 @@ module malvern_rake_tb;
       delay = adc_data_delay_ns < adc_period_ns / 2.0 ? adc_data_delay_ns : adc_period_ns / 2.0;
       #(delay);
       adc_drive();
-      #(adc_period_ns / 2.0 - delay);
+      // A zero delay here would resume in the inactive region, where the simulator
+      // misses the falling edge in clocks derived from adc_bclk.
+      if (delay < adc_period_ns / 2.0) #(adc_period_ns / 2.0 - delay);
       adc_bclk = 1'b0;
       #(adc_period_ns / 2.0);
     end
@@ -395,6 +397,19 @@ module malvern_rake_tb;
     endcase
   endtask
 
+  // SPI write whose 24th rising SCK edge falls offset core cycles after the bit clock edge
+  // that takes bit 47 of a port 0 frame; the write starts lead bits before that edge
+  task automatic write_at_frame(input int offset, input logic [6:0] address, input logic [15:0] data);
+    int lead;
+    real delay;
+    lead = int'($ceil(48.0 * spi_half_ns / adc_period_ns)) + 1;
+    while (adc_port_bit(0) != (SAMPLE_BIT - lead + 64) % 64) @(adc_bit);
+    @(posedge adc_bclk);
+    delay = lead * adc_period_ns + offset * period_ns + 1.0 - 48.0 * spi_half_ns;
+    #(delay);
+    spi_write(address, data);
+  endtask
+
   // Bit position of a port within its frame
   function automatic int adc_port_bit(input int port);
     longint local_bit;
@@ -617,6 +632,10 @@ module malvern_rake_tb;
         "reset_at": begin
           count = $sscanf(line, "%s %s %d %d", command, text, a, b);
           reset_at(text, int'(a), real'(b));
+        end
+        "write_at_frame": begin
+          count = $sscanf(line, "%s %d %h %h", command, a, b, c);
+          write_at_frame(int'(a), b[6:0], c[15:0]);
         end
         "reset_quiet": begin
           count = $sscanf(line, "%s %d", command, a);
