@@ -1,0 +1,6 @@
+# Router hooks
+
+# Move the tracks into step with the rows
+proc hook_tracks {} {
+  align_tracks
+}
