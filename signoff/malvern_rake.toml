@@ -4,9 +4,9 @@ include = "signoff/malvern_rake.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/malvern_rake.v"
-def = "build/final/malvern_rake.def"
-gds = "build/final/malvern_rake.gds"
+synth = "build/flow/synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 # Pad views at each corner
 [[corner]]
@@ -53,6 +53,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en and test_mode low"
+
+# Scan shift ports at 25 MHz, budgets of the tester
+[[timing.port]]
+name = ["scan_en", "scan_in*", "rst_n", "adc_fsync*", "adc_sdata*", "spi_mosi", "spi_cs_n"]
+modes = ["shift"]
+input_ns = [10.0, 10.0]
+against = "pin"
+
+[[timing.port]]
+name = ["scan_out*", "out_clk", "out_valid", "out_last", "out_data*", "spi_miso", "irq", "bist_done", "bist_fail"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+against = "pin"
 
 [power]
 workload = "test=workload"

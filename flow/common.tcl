@@ -1,0 +1,80 @@
+# Shared stage steps
+
+source flow/settings.tcl
+
+set build_dir $::env(FLOW_BUILD)
+file mkdir $build_dir
+file mkdir $build_dir/reports
+
+# Call a stage hook of the installed router, if it has one
+proc stage_hook {name} {
+  if {![info exists ::env(ROUTER_HOOKS)] || $::env(ROUTER_HOOKS) eq ""} {
+    return
+  }
+  if {[info commands hook_$name] eq ""} {
+    source $::env(ROUTER_HOOKS)
+  }
+  if {[info commands hook_$name] ne ""} {
+    hook_$name
+  }
+}
+
+# Read the physical views
+proc read_views {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  read_lef $::env(IO_LEF)
+  read_lef $::env(BOND_LEF)
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+}
+
+# Read the timing views of the slow and the fast corner
+proc read_corners {} {
+  set ::slow_libs [concat $::env(LIB_SLOW) $::env(MACRO_LIBS_SLOW) $::env(IO_LIB_SLOW)]
+  set ::fast_libs [concat $::env(LIB_FAST) $::env(MACRO_LIBS_FAST) $::env(IO_LIB_FAST)]
+  foreach lib [concat $::slow_libs $::fast_libs] {
+    read_liberty $lib
+  }
+}
+
+# Time the functional and the shift mode at both corners
+# The bist mode times a subset of the functional paths, so the flow leaves it to sign-off.
+proc read_constraints {} {
+  read_sdc -mode func $::env(FLOW_SDC)
+  read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+  define_scene func_slow -mode func -liberty $::slow_libs
+  define_scene func_fast -mode func -liberty $::fast_libs
+  define_scene shift_slow -mode shift -liberty $::slow_libs
+  define_scene shift_fast -mode shift -liberty $::fast_libs
+  set_mode func
+  source $::env(RC_SETUP)
+}
+
+# Open the database of an earlier stage
+proc open_stage {name} {
+  read_views
+  read_corners
+  read_db $::build_dir/$name.odb
+  read_constraints
+}
+
+# Save a stage as database and DEF
+proc save_stage {name} {
+  write_db $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+  puts "flow: wrote $::build_dir/$name.odb and $name.def"
+}
+
+# Report setup and hold in each scene
+proc report_stage_timing {name} {
+  set report $::build_dir/reports/$name.timing.rpt
+  report_checks -path_delay max -scenes func_slow -group_path_count 5 > $report
+  report_checks -path_delay min -scenes {func_fast shift_fast} -group_path_count 5 >> $report
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    puts [format "flow: %s %s setup WNS %.3f ns TNS %.2f ns, hold WNS %.3f ns TNS %.2f ns" $name $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
+}

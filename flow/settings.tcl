@@ -1,0 +1,65 @@
+# Flow settings
+
+# Design
+set design_top malvern_rake
+set supply_net VDD
+set ground_net VSS
+
+# Core outline, a square at 56% utilization of the first synthesis at 16 lanes
+# Cells of 1.171 mm2, with 0.146 mm2 more for the scan flops and 15% for the clock tree and repair,
+# and macros of 1.039 mm2 make 2.553 mm2, which at 56% asks for 4.559 mm2: 565 rows of 4,449 sites.
+# Placement has spent about a third of that growth on repair, so 10% is still to come after it.
+set core_rows 565
+set core_sites 4449
+set core_utilization_target 56.0
+set core_growth_after_placement 0.10
+
+# Ring around the core: core ring room, pad cells, bond pads and seal ring
+set core_ring_room 40.0
+set pad_height 180.0
+set bond_pad_size 70.0
+set seal_ring_room 70.0
+
+# Pad order by side, west and east from south to north, north and south from west to east
+set pads(north) {vss_north_0 vdd_north_0 iovss_north clk rst_n iovdd_north vdd_north_1 vss_north_1}
+set pads(west) {vss_west_0 vdd_west_0 adc_bclk adc_fsync_0 adc_sdata_0 iovss_west iovdd_west adc_fsync_1 adc_sdata_1 vdd_west_1 vss_west_1}
+set pads(east) {
+  vss_east_0 out_data_0 out_data_1 out_data_2 out_data_3 out_data_4 out_data_5 out_data_6 out_data_7
+  iovss_east out_clk out_valid out_last iovdd_east
+  out_data_8 out_data_9 out_data_10 out_data_11 out_data_12 out_data_13 out_data_14 out_data_15 vdd_east_0
+}
+set pads(south) {
+  vss_south_0 spi_sck spi_cs_n spi_mosi spi_miso irq vdd_south_0 test_mode scan_clk scan_en
+  iovss_south scan_in_0 scan_in_1 scan_in_2 scan_in_3 iovdd_south scan_out_0 scan_out_1 scan_out_2 scan_out_3
+  bist_done bist_fail
+}
+
+# Macro keep-outs and channels
+set halo_pin_edge 5.0
+set halo_side 40.0
+set history_channel 120.0
+set finger_channel 120.0
+set history_back_gap 40.0
+set ncs_band 200.0
+
+# Scan
+set scan_chains 4
+set scan_main_clock core_clk
+set scan_swap {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_enable_buffer sg13g2_buf_4
+set scan_enable_fanout 16
+
+# Routing layers
+set signal_layer_bottom Metal1
+set signal_layer_top Metal5
+set route_layer_bottom Metal2
+set clock_layer_bottom Metal3
+set clock_layer_top Metal5
+
+# Placement
+set place_density 0.62
