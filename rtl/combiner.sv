@@ -234,8 +234,22 @@ module combiner
   // Multiply by the conjugate gain in two passes
   // The first cycle forms PI*gI and PQ*gQ from the read data, the second
   // PI*gQ and PQ*gI from the held gain, so two multipliers serve all four.
-  assign factor_x = stage_valid[3] ? gain_i : held_gain_q;
-  assign factor_y = stage_valid[3] ? gain_q : held_gain_i;
+  // A copy of stage_valid[3] drives only these selects, which keeps its load
+  // small ahead of the 20-bit multipliers.
+  logic factor_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      factor_select <= 1'b0;
+    end else if (track_start) begin
+      factor_select <= 1'b0;
+    end else begin
+      factor_select <= stage_valid[2];
+    end
+  end
+
+  assign factor_x = factor_select ? gain_i : held_gain_q;
+  assign factor_y = factor_select ? gain_q : held_gain_i;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -215,6 +215,25 @@ module mbist (
   assign mismatch[10] = (fstate_rdata != {64{compare_value[READ_LATENCY-1]}});
   assign mismatch[11] = (fgain_rdata != {64{compare_value[READ_LATENCY-1]}});
 
+  // Register each memory's compare result
+  // The twelve memories lie across the die, so the compare and the map update
+  // take one cycle each.
+  logic [11:0] mismatch_held;
+  logic compare_valid_held;
+  logic compare_small_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mismatch_held <= '0;
+      compare_valid_held <= 1'b0;
+      compare_small_held <= 1'b0;
+    end else begin
+      mismatch_held <= mismatch;
+      compare_valid_held <= compare_valid[READ_LATENCY-1];
+      compare_small_held <= compare_small[READ_LATENCY-1];
+    end
+  end
+
   // Record the failing memories
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -222,11 +241,11 @@ module mbist (
     end else if (state == STATE_IDLE && bist_start) begin
       bist_fail_map <= '0;
     end else begin
-      if (compare_valid[READ_LATENCY-1]) begin
-        bist_fail_map[9:0] <= bist_fail_map[9:0] | mismatch[9:0];
+      if (compare_valid_held) begin
+        bist_fail_map[9:0] <= bist_fail_map[9:0] | mismatch_held[9:0];
       end
-      if (compare_small[READ_LATENCY-1]) begin
-        bist_fail_map[11:10] <= bist_fail_map[11:10] | mismatch[11:10];
+      if (compare_small_held) begin
+        bist_fail_map[11:10] <= bist_fail_map[11:10] | mismatch_held[11:10];
       end
     end
   end
