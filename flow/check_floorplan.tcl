@@ -338,6 +338,52 @@ if {$high_wires > 0} {
   pass "no signal wire above $signal_layer_top"
 }
 
+# Check that every macro lies inside the core and overlaps no other macro
+set illegal_macros 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "[$inst getName] reaches outside the core"
+    incr illegal_macros
+  }
+  foreach other $macros {
+    if {[$other getName] <= [$inst getName]} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      fail "[$inst getName] overlaps [$other getName]"
+      incr illegal_macros
+    }
+  }
+}
+if {$illegal_macros == 0} {
+  pass "every macro lies inside the core and apart from the others"
+}
+
+# Check that every supply pin of every instance is on a supply net
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || !([$net getSigType] in {POWER GROUND})} {
+      incr open_supplies
+      if {$open_supplies <= 10} {
+        fail "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+      }
+    }
+  }
+}
+if {$open_supplies == 0} {
+  pass "every supply pin is on a supply net"
+} elseif {$open_supplies > 10} {
+  fail "[expr {$open_supplies - 10}] more supply pins are on no supply net"
+}
+
 if {$failures > 0} {
   puts "check_floorplan: $failures rules failed"
   exit 1

@@ -3,10 +3,19 @@
 include = "signoff/malvern_rake.limits.toml"
 design = "design.json"
 
+# Layout stage that the layout checks read; final unless set with -D
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth.v"
-def = "build/flow/final.def"
+def = "build/flow/$stage.def"
 gds = "build/flow/final.gds"
+
+# Flow platform views, which add the bond pad to the kit's cells and pads
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 
 # Pad views at each corner
 [[corner]]
@@ -46,6 +55,39 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[timing.macro_pin]]
 name = ["u_pad_out_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_bist_*/pad", "u_pad_scan_out_*/pad"]
 reason = "the 10 pF board load lies above the pad's Liberty capacitance limit but inside its delay tables"
+
+# Request toggles into the other domain, each held until its transfer is taken
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_adc_rx.error_toggle", "u_core.u_adc_rx.frame_toggle", "u_core.u_spi_regs.read_toggle", "u_core.u_spi_regs.write_toggle"]
+reason = "a toggle per ADC frame, sync error or SPI request, through a two-flop synchronizer in the receiving domain"
+
+# Data held stable while its toggle crosses
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_adc_rx.held_even", "u_core.u_adc_rx.held_odd", "u_core.u_spi_regs.held_write_data", "u_core.u_spi_regs.held_write_address", "u_core.u_spi_regs.held_read_address"]
+reason = "held from the toggle until the next transfer, at least 24 SCK or 64 bit-clock periods, and taken on the synchronized toggle edge"
+
+# Read data into the SPI shifter
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi_regs.read_data"]
+to = ["u_core.u_spi_regs.shift_out"]
+reason = "the core holds the read data from 4 core cycles after the address, and the SPI side loads it 8 SCK periods later at the end of the turnaround; the SPI domain runs only while spi_cs_n is low and has no synchronizer"
+
+# Chip reset and the ADC receiver reset bit
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_spi_regs.adc_reset"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously and released through the reset synchronizers of core_clk and adc_bclk"
+
+# Core reset into the SPI domain
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clk_rst.u_core_reset.stage2"]
+modes = ["func", "bist"]
+reason = "clears the SPI flops asynchronously; it is released while SCK is idle, because the host keeps spi_cs_n high for 100 ns after rst_n rises"
 
 # Scan added by the flow
 [[inserted]]
