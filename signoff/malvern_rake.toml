@@ -101,13 +101,11 @@ reason = "scan flops and chains are inserted after synthesis; functional mode ho
 name = ["scan_en", "scan_in*", "rst_n", "adc_fsync*", "adc_sdata*", "spi_mosi", "spi_cs_n"]
 modes = ["shift"]
 input_ns = [10.0, 10.0]
-against = "pin"
 
 [[timing.port]]
 name = ["scan_out*", "out_clk", "out_valid", "out_last", "out_data*", "spi_miso", "irq", "bist_done", "bist_fail"]
 modes = ["shift"]
 output_ns = [0.0, 5.0]
-against = "pin"
 
 [power]
 workload = "test=workload"
