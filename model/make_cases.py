@@ -503,14 +503,17 @@ def standard_paths(doppler=0.0, drift=0.0):
             Path(3, 28000, 700.0, doppler, 2.8, drift)]
 
 
-def finger_words(paths, start_sample, count_per_channel):
+def finger_words(paths, start_sample, count_per_channel, slots=None):
+    """Finger words on the paths of each channel, in slots 0 up or in the slots given"""
     words = []
     per_channel = {c: [p for p in paths if p.channel == c] for c in range(model.CHANNELS)}
+    if slots is None:
+        slots = range(count_per_channel)
     for channel in range(model.CHANNELS):
-        for slot in range(count_per_channel):
-            path = per_channel[channel][slot % len(per_channel[channel])]
+        for order, slot in enumerate(slots):
+            path = per_channel[channel][order % len(per_channel[channel])]
             code = path_code(path, 0, start_sample - 4)
-            spread = (0, 1, -1, 2, -2, 3, -3, 4)[slot // len(per_channel[channel])]
+            spread = (0, 1, -1, 2, -2, 3, -3, 4)[order // len(per_channel[channel])]
             words.append((8 * channel + slot, 0x8000 | (int(math.floor(code)) + spread) % model.CODE_SAMPLES))
     return words
 
@@ -528,13 +531,13 @@ def run_frames(case, stream, port, frame, expect=True, wait=True):
     return bits
 
 
-def tracking_session(case, stream, config, paths, fingers_per_channel, samples):
+def tracking_session(case, stream, config, paths, fingers_per_channel, samples, slots=None):
     """Tracking from a stopped bit clock for some samples, checked exactly"""
     stream.tracker = model.Tracker(stream.history, config)
     configure_tracking(case, config)
     if min(stream.history.count) < TRACK_HISTORY:
         run_frames(case, stream, 1, 4 * TRACK_HISTORY + 3, expect=False)
-    fingers = finger_words(paths, stream.history.count[3], fingers_per_channel)
+    fingers = finger_words(paths, stream.history.count[3], fingers_per_channel, slots)
     start_tracking(case, stream, fingers)
     frame = stream.completed[1] + 4 * samples
     run_frames(case, stream, 1, frame)
@@ -542,14 +545,19 @@ def tracking_session(case, stream, config, paths, fingers_per_channel, samples):
     check_tracking_state(case, stream.tracker)
 
 
+# Frames of the search with tracking records, 20 core cycles each
+FAST_FRAMES = 3800
+
+
 def make_workload():
     """Peak workload: replay at one sample a cycle while all 32 fingers track"""
     case = Case("workload", [
         "Peak workload at the nominal clocks: a search of one bin, four channels and",
-        "three passes runs while all 32 fingers track; prints FIGURE pass_cycles"])
+        "three passes runs while all 32 fingers track; prints FIGURE pass_cycles. Then",
+        "peak records of 16 bins meet tracking records at the output FIFO"])
     case.add("watchdog", 900)
     paths = standard_paths()
-    samples = stimulus(case.name, 200, paths, 31)
+    samples = stimulus(case.name, 200 + FAST_FRAMES + 20, paths, 31)
     offsets = (ADC_LEAD_BITS, ADC_LEAD_BITS + 32)
     stream = AdcStream(samples, offsets)
     config = tracking_config(2, 1, 0.0)
@@ -581,6 +589,31 @@ def make_workload():
     case.add("records", 100)
     case.read(0x03, 0x0002, 0x0023)
     check_tracking_state(case, stream.tracker)
+
+    # Peak records meeting tracking records at the output FIFO
+    case.comment("Sixteen bins of one pass while the fingers of channel 0 track with a record every")
+    case.comment("160 cycles: each bin's four peak records meet tracking records at the FIFO, and")
+    case.comment("every record arrives, tracking records exactly, with no flag")
+    case.add("watchdog", 1000)
+    case.write(0x02, 0x0008)
+    for index in range(8, model.FINGERS):
+        case.write(0x40 + index, 0x0000)
+    case.add("adc_period_ps", int(FAST_BIT_NS * 1000))
+    configure_search(case, model.SearchConfig(bin_last=15, pass_first=0, pass_last=0))
+    stream.tracker = model.Tracker(stream.history, config)
+    for index, word in finger_words(paths, stream.history.count[3], 8):
+        if index < 8:
+            case.write(0x40 + index, word)
+            stream.tracker.fingers[index].assign(word)
+    case.write(0x02, 0x000D)
+    stream.tracker.enable()
+    for bin_index in range(16):
+        for rank in range(4):
+            case.add("peak_any", "%04x" % (0x1000 | (bin_index << 8) | (rank << 6)))
+    run_frames(case, stream, 1, stream.completed[1] + FAST_FRAMES)
+    case.add("records", 200)
+    case.read(0x03, 0x0002, 0x0063)
+    check_tracking_state(case, stream.tracker)
     case.save()
 
 
@@ -589,7 +622,8 @@ def make_spi():
     case = Case("spi", [
         "SPI at 25 MHz: a read in the first frame after reset, reset values, every RW",
         "register, ignored addresses, cs_n raised 20 ns after the last edge, a slow cs_n,",
-        "extra clocks, an aborted frame, a locked configuration write and the irq pin"])
+        "extra clocks, an aborted frame, a locked configuration write, the irq pin, and",
+        "search_start with cs_n raised 20 ns after the last edge (one search each)"])
     case.add("watchdog", 900)
     case.comment("First frame after reset")
     case.read(0x00, 0x4D52)
@@ -652,7 +686,7 @@ def make_spi():
     # Exactly one search from a search_start with a slow cs_n
     case.comment("search_start with cs_n held low 60 us, longer than the search: one search only")
     paths = standard_paths()
-    samples = stimulus(case.name, 64, paths, 41)
+    samples = stimulus(case.name, 150, paths, 41)
     case.add("adc_file", "tests/cases/spi.adc.hex")
     case.add("adc_offset", ADC_LEAD_BITS, ADC_LEAD_BITS + 32)
     case.add("adc_period_ps", int(NOMINAL_BIT_NS * 1000))
@@ -660,7 +694,7 @@ def make_spi():
     configure_search(case, search)
     case.write(0x06, 0x0002)
     case.write(0x05, 0x001F)
-    case.add("bits", 64 * 60)
+    case.add("bits", 64 * 140)
     for rank in range(4):
         case.add("peak_any", "%04x" % (0x1000 | (rank << 6)))
     case.add("write_lag", "02", "0009", 0, 60000)
@@ -687,7 +721,21 @@ def make_spi():
     case.read(0x03, 0x0000, 0x0100)
     case.add("records", 100)
     case.add("count_records", 8, 0)
-    case.add("adc_wait")
+
+    # A W1 bit with cs_n raised soon after the last edge acts once
+    case.comment("search_start with cs_n raised 20 ns after the last rising edge, SCK still high,")
+    case.comment("and 20 ns after the last falling edge: one search each")
+    case.add("wait_ns", 2000)
+    case.read(0x03, 0x0000, 0x0001)
+    for mode, count in ((1, 12), (0, 16)):
+        for rank in range(4):
+            case.add("peak_any", "%04x" % (0x1000 | (rank << 6)))
+        case.add("write_lag", "02", "0009", mode, 20)
+        case.add("records", 100)
+        case.add("wait_ns", 40000)
+        case.add("count_records", count, 0)
+        case.read(0x03, 0x0000, 0x0101)
+    case.add("adc_stop")
     case.save()
 
 
@@ -696,10 +744,10 @@ def make_bist():
     case = Case("bist", [
         "Memory BIST started during traffic: frames arriving, a search and 32 fingers",
         "tracking; then bist_done and bist_fail, the status, a search after BIST,",
-        "and a second BIST"])
+        "and a second BIST during which track_enable rises and starts no tracking"])
     case.add("watchdog", 2000)
     paths = standard_paths()
-    samples = stimulus(case.name, 240, paths, 51)
+    samples = stimulus(case.name, 400, paths, 51)
     case.add("adc_file", "tests/cases/bist.adc.hex")
     case.add("adc_offset", ADC_LEAD_BITS, ADC_LEAD_BITS + 32)
     case.add("adc_period_ps", int(NOMINAL_BIT_NS * 1000))
@@ -708,7 +756,7 @@ def make_bist():
     case.write(0x20, 2)
     search = model.SearchConfig(bin_last=1, pass_first=0, pass_last=2)
     configure_search(case, search)
-    case.add("bits", 64 * 230)
+    case.add("bits", 64 * 390)
     for index, word in finger_words(paths, 8, 8):
         case.write(0x40 + index, word)
     case.add("strict", 0)
@@ -736,14 +784,29 @@ def make_bist():
         case.add("peak_any", "%04x" % (0x1000 | (rank << 6)))
     case.write(0x02, 0x0009)
     case.add("records", 200)
-    case.comment("A second BIST clears bist_done while it runs")
+    case.comment("A second BIST clears bist_done while it runs; track_enable rises during it")
     case.write(0x60, 0x0001)
     case.read(0x03, 0x0004, 0x000C)
     case.add("pin", "bist_done", 0)
+    case.write(0x02, 0x000C)
+    case.read(0x03, 0x0004, 0x0006)
     case.add("wait_pin", "bist_done", 1, 500)
     case.add("pin", "bist_fail", 0)
     case.read(0x61, 0x0000)
     case.add("count_records", 4, 0)
+    case.comment("Fingers assigned after BIST send nothing until track_enable is written 0 and 1")
+    for index, word in finger_words(paths, 8, 1):
+        case.write(0x40 + index, word)
+    case.add("wait_ns", 150000)
+    case.read(0x03, 0x0000, 0x0002)
+    case.add("count_records", 4, 0)
+    case.write(0x02, 0x0008)
+    case.write(0x02, 0x000C)
+    for period in range(2):
+        case.add("track_any", "%04x" % (0x2000 | period))
+    case.add("records", 300)
+    case.read(0x03, 0x0002, 0x0006)
+    case.add("count_records", 4, 2)
     case.save()
 
 
@@ -895,10 +958,11 @@ def make_reset_adc():
     case = Case("reset_adc", [
         "CTRL.adc_reset alone in mid-frame while all fingers track; the frames in flight",
         "are lost, the next frame has its fsync on the third bit clock edge after the",
-        "release, and the records stay exact; then a misplaced fsync sets adc_sync_error"])
+        "release, and the records stay exact; a misplaced fsync sets adc_sync_error, twice",
+        "on each port; then CTRL.adc_reset in each core cycle of a frame hand-off"])
     case.add("watchdog", 2000)
     paths = standard_paths()
-    samples = stimulus(case.name, 400, paths, 71)
+    samples = stimulus(case.name, 600, paths, 71)
     offsets = (ADC_LEAD_BITS, ADC_LEAD_BITS + 32)
     stream = AdcStream(samples, offsets)
     stream.tracker = model.Tracker(stream.history, TRACK_SHORT)
@@ -932,19 +996,60 @@ def make_reset_adc():
     case.add("records", 200)
     check_tracking_state(case, stream.tracker)
 
-    # Misplaced fsync
-    case.comment("A misplaced fsync on port 1 sets the sticky sync error")
+    # Misplaced fsync, twice on each port
+    case.comment("A misplaced fsync sets the sticky sync error, twice on each port with a clear between")
     case.add("strict", 0)
     case.read(0x03, 0x0000, 0x0080)
-    case.add("adc_offset", 2, 50)
-    case.add("bits", 64 * 3)
-    case.add("adc_wait")
+    for port, offsets in ((1, (2, 50)), (0, (18, 50)), (1, (18, 66)), (0, (34, 66))):
+        case.comment("fsync of port %d moved 16 bits late" % port)
+        case.add("adc_offset", *offsets)
+        case.add("bits", 64 * 3)
+        case.add("adc_wait")
+        case.add("wait_ns", 200)
+        case.read(0x03, 0x0080, 0x0080)
+        case.read(0x05, 0x0010, 0x0010)
+        case.write(0x04, 0x0080)
+        case.write(0x05, 0x0010)
+        case.read(0x03, 0x0000, 0x0080)
+        case.read(0x05, 0x0000, 0x0010)
+
+    # ADC reset in each cycle of a frame hand-off
+    # Both ports send their frames in step, so that each point keeps or loses a frame
+    # on both; a frame kept on one port only would leave the channels a frame apart.
+    case.comment("CTRL.adc_reset taking effect in each core cycle after the bit clock edge that")
+    case.comment("completes a frame of both ports; whether that frame is kept is free, so each point checks")
+    case.comment("no sync error and tracking still on, and a tracking restart follows the sweep")
+    case.write(0x02, 0x001C)
+    case.add("wait_ns", 500)
+    case.write(0x02, 0x000C)
     case.add("wait_ns", 200)
-    case.read(0x03, 0x0080, 0x0080)
-    case.read(0x05, 0x0010, 0x0010)
-    case.write(0x04, 0x0080)
-    case.write(0x05, 0x0010)
-    case.read(0x03, 0x0000, 0x0080)
+    case.add("adc_restart", base + 40, 2, 2)
+    case.add("bits", 64 * 8)
+    base += 60
+    for cycle in range(10):
+        case.add("write_at_frame", cycle, "02", "001c")
+        case.add("adc_stop")
+        case.write(0x02, 0x000C)
+        case.add("wait_ns", 200)
+        case.add("adc_restart", base, 2, 2)
+        case.add("bits", 64 * 12)
+        case.add("wait_ns", 4000)
+        case.read(0x03, 0x0002, 0x00C2)
+        base += 14
+    case.add("adc_wait")
+    case.write(0x02, 0x0008)
+    case.add("wait_ns", 2000)
+    case.add("clear_expected")
+    case.add("strict", 1)
+    case.add("reset_counts")
+    case.write(0x02, 0x000C)
+    for period in range(3):
+        case.add("track_any", "%04x" % (0x2000 | period))
+    case.add("bits", 64 * 4 * 7)
+    case.add("records", 200)
+    case.add("strict", 0)
+    case.add("adc_wait")
+    case.read(0x03, 0x0002, 0x00E2)
     case.save()
 
 
@@ -982,7 +1087,8 @@ def make_reset_random():
     base = stream.completed[0] + 2
     case.add("adc_restart", base, 2, 34)
     stream = fresh_stream(samples, base, (2, 34))
-    tracking_session(case, stream, TRACK_SHORT, paths, 2, 8)
+    case.comment("Fingers in slots 0 and 7 of each channel: the last slot of an update follows an empty one")
+    tracking_session(case, stream, TRACK_SHORT, paths, 2, 8, slots=(0, 7))
     case.save()
 
 

@@ -2,7 +2,7 @@
 # Commands of case bist
 # Memory BIST started during traffic: frames arriving, a search and 32 fingers
 # tracking; then bist_done and bist_fail, the status, a search after BIST,
-# and a second BIST
+# and a second BIST during which track_enable rises and starts no tracking
 watchdog 2000
 adc_file tests/cases/bist.adc.hex
 adc_offset 4 36
@@ -22,7 +22,7 @@ write 14 0000
 write 15 0000
 write 16 0000
 write 17 0000
-bits 14720
+bits 24960
 write 40 83da
 write 41 83d3
 write 42 83db
@@ -122,12 +122,29 @@ peak_any 1080
 peak_any 10c0
 write 02 0009
 records 200
-# A second BIST clears bist_done while it runs
+# A second BIST clears bist_done while it runs; track_enable rises during it
 write 60 0001
 read 03 0004 000c
 pin bist_done 0
+write 02 000c
+read 03 0004 0006
 wait_pin bist_done 1 500
 pin bist_fail 0
 read 61 0000 ffff
 count_records 4 0
+# Fingers assigned after BIST send nothing until track_enable is written 0 and 1
+write 40 83da
+write 48 839d
+write 50 82d6
+write 58 8146
+wait_ns 150000
+read 03 0000 0002
+count_records 4 0
+write 02 0008
+write 02 000c
+track_any 2000
+track_any 2001
+records 300
+read 03 0002 0006
+count_records 4 2
 end

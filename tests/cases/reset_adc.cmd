@@ -2,7 +2,8 @@
 # Commands of case reset_adc
 # CTRL.adc_reset alone in mid-frame while all fingers track; the frames in flight
 # are lost, the next frame has its fsync on the third bit clock edge after the
-# release, and the records stay exact; then a misplaced fsync sets adc_sync_error
+# release, and the records stay exact; a misplaced fsync sets adc_sync_error, twice
+# on each port; then CTRL.adc_reset in each core cycle of a frame hand-off
 watchdog 2000
 adc_file tests/cases/reset_adc.adc.hex
 adc_offset 4 36
@@ -126,9 +127,10 @@ read 5c 816f 83ff
 read 5d 8175 83ff
 read 5e 816f 83ff
 read 5f 8175 83ff
-# A misplaced fsync on port 1 sets the sticky sync error
+# A misplaced fsync sets the sticky sync error, twice on each port with a clear between
 strict 0
 read 03 0000 0080
+# fsync of port 1 moved 16 bits late
 adc_offset 2 50
 bits 192
 adc_wait
@@ -138,4 +140,142 @@ read 05 0010 0010
 write 04 0080
 write 05 0010
 read 03 0000 0080
+read 05 0000 0010
+# fsync of port 0 moved 16 bits late
+adc_offset 18 50
+bits 192
+adc_wait
+wait_ns 200
+read 03 0080 0080
+read 05 0010 0010
+write 04 0080
+write 05 0010
+read 03 0000 0080
+read 05 0000 0010
+# fsync of port 1 moved 16 bits late
+adc_offset 18 66
+bits 192
+adc_wait
+wait_ns 200
+read 03 0080 0080
+read 05 0010 0010
+write 04 0080
+write 05 0010
+read 03 0000 0080
+read 05 0000 0010
+# fsync of port 0 moved 16 bits late
+adc_offset 34 66
+bits 192
+adc_wait
+wait_ns 200
+read 03 0080 0080
+read 05 0010 0010
+write 04 0080
+write 05 0010
+read 03 0000 0080
+read 05 0000 0010
+# CTRL.adc_reset taking effect in each core cycle after the bit clock edge that
+# completes a frame of both ports; whether that frame is kept is free, so each point checks
+# no sync error and tracking still on, and a tracking restart follows the sweep
+write 02 001c
+wait_ns 500
+write 02 000c
+wait_ns 200
+adc_restart 122 2 2
+bits 512
+write_at_frame 0 02 001c
+adc_stop
+write 02 000c
+wait_ns 200
+adc_restart 142 2 2
+bits 768
+wait_ns 4000
+read 03 0002 00c2
+write_at_frame 1 02 001c
+adc_stop
+write 02 000c
+wait_ns 200
+adc_restart 156 2 2
+bits 768
+wait_ns 4000
+read 03 0002 00c2
+write_at_frame 2 02 001c
+adc_stop
+write 02 000c
+wait_ns 200
+adc_restart 170 2 2
+bits 768
+wait_ns 4000
+read 03 0002 00c2
+write_at_frame 3 02 001c
+adc_stop
+write 02 000c
+wait_ns 200
+adc_restart 184 2 2
+bits 768
+wait_ns 4000
+read 03 0002 00c2
+write_at_frame 4 02 001c
+adc_stop
+write 02 000c
+wait_ns 200
+adc_restart 198 2 2
+bits 768
+wait_ns 4000
+read 03 0002 00c2
+write_at_frame 5 02 001c
+adc_stop
+write 02 000c
+wait_ns 200
+adc_restart 212 2 2
+bits 768
+wait_ns 4000
+read 03 0002 00c2
+write_at_frame 6 02 001c
+adc_stop
+write 02 000c
+wait_ns 200
+adc_restart 226 2 2
+bits 768
+wait_ns 4000
+read 03 0002 00c2
+write_at_frame 7 02 001c
+adc_stop
+write 02 000c
+wait_ns 200
+adc_restart 240 2 2
+bits 768
+wait_ns 4000
+read 03 0002 00c2
+write_at_frame 8 02 001c
+adc_stop
+write 02 000c
+wait_ns 200
+adc_restart 254 2 2
+bits 768
+wait_ns 4000
+read 03 0002 00c2
+write_at_frame 9 02 001c
+adc_stop
+write 02 000c
+wait_ns 200
+adc_restart 268 2 2
+bits 768
+wait_ns 4000
+read 03 0002 00c2
+adc_wait
+write 02 0008
+wait_ns 2000
+clear_expected
+strict 1
+reset_counts
+write 02 000c
+track_any 2000
+track_any 2001
+track_any 2002
+bits 1792
+records 200
+strict 0
+adc_wait
+read 03 0002 00e2
 end

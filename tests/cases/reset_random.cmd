@@ -64,6 +64,7 @@ reset_at spi_bit 9 163
 wait_ns 100
 reset_values
 adc_restart 63 2 34
+# Fingers in slots 0 and 7 of each channel: the last slot of an update follows an empty one
 write 18 0000
 write 19 0000
 write 1a 0000
@@ -75,13 +76,13 @@ write 25 0000
 bits 1814
 adc_wait
 write 40 83d9
-write 41 83d2
+write 47 83d2
 write 48 839c
-write 49 839d
+write 4f 839d
 write 50 82d5
-write 51 82d1
+write 57 82d1
 write 58 8145
-write 59 8146
+write 5f 8146
 write 02 000c
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
@@ -95,11 +96,11 @@ read 1d 0000 ffff
 read 1e fff4 ffff
 read 1f ffff ffff
 read 40 83e3 83ff
-read 41 83db 83ff
+read 47 83db 83ff
 read 48 83a5 83ff
-read 49 83a6 83ff
+read 4f 83a6 83ff
 read 50 82df 83ff
-read 51 82da 83ff
+read 57 82da 83ff
 read 58 814f 83ff
-read 59 814f 83ff
+read 5f 814f 83ff
 end

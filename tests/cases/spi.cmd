@@ -2,7 +2,8 @@
 # Commands of case spi
 # SPI at 25 MHz: a read in the first frame after reset, reset values, every RW
 # register, ignored addresses, cs_n raised 20 ns after the last edge, a slow cs_n,
-# extra clocks, an aborted frame, a locked configuration write and the irq pin
+# extra clocks, an aborted frame, a locked configuration write, the irq pin, and
+# search_start with cs_n raised 20 ns after the last edge (one search each)
 watchdog 900
 # First frame after reset
 read 00 4d52 ffff
@@ -154,7 +155,7 @@ write 16 0000
 write 17 0000
 write 06 0002
 write 05 001f
-bits 3840
+bits 8960
 peak_any 1000
 peak_any 1040
 peak_any 1080
@@ -183,5 +184,27 @@ write 04 0100
 read 03 0000 0100
 records 100
 count_records 8 0
-adc_wait
+# search_start with cs_n raised 20 ns after the last rising edge, SCK still high,
+# and 20 ns after the last falling edge: one search each
+wait_ns 2000
+read 03 0000 0001
+peak_any 1000
+peak_any 1040
+peak_any 1080
+peak_any 10c0
+write_lag 02 0009 1 20
+records 100
+wait_ns 40000
+count_records 12 0
+read 03 0000 0101
+peak_any 1000
+peak_any 1040
+peak_any 1080
+peak_any 10c0
+write_lag 02 0009 0 20
+records 100
+wait_ns 40000
+count_records 16 0
+read 03 0000 0101
+adc_stop
 end
