@@ -259,3 +259,22 @@ or run that covers it.
        check holds for every k up to it at 0.5%. The lane condition is
        dropped.
      - Window check over every k from 0 to 4,095, specification
+   * - R29
+     - With the two ADC ports not frame-aligned, ``CTRL.adc_reset`` can let
+       one port keep a finished frame that the other loses. Repeated resets
+       add up until the write counts are never equal, and no search or
+       tracking starts. Found by the bench's ``adc_reset`` sweep.
+     - Minor
+     - None now. The specification lists it, and ``rst_n`` or a BIST run
+       recovers. The sweep runs with the ports in step.
+     - Open, listed. bench run test=reset_adc
+   * - R30
+     - The Doppler discriminator works on gain-weighted prompts, and the
+       gain estimates follow a steady carrier rotation, so it sees the change
+       of the frequency error rather than the error. Found while tuning the
+       tracking cases in the reference model.
+     - Minor
+     - None now. The cases lock through the integral path with the
+       proportional path off. Long-run tracking of a steady offset is not
+       simulated.
+     - Open, listed. bench runs test=tracking and test=tracking_low

@@ -648,8 +648,10 @@ register, memory or resource, or says that the order is free.
    * - Record offered to a full output FIFO
      - The FIFO holds four records. A record that finds no free place waits
        until one is free. A peak record is never dropped. A waiting tracking
-       record is replaced by the next period's record, and
-       ``STATUS.fifo_overflow`` is then set.
+       record would be replaced by the next period's record, with
+       ``STATUS.fifo_overflow`` set. Because tracking records go first and a
+       period lasts at least 32 cycles while a record slot frees every 16, no
+       input rate makes this happen, and the flag stays a guard.
    * - Tracking record and peak record offered in one cycle
      - The tracking record goes first and the peak record one cycle later.
    * - ``CTRL.fifo_flush`` while records wait or are sent
@@ -664,7 +666,16 @@ register, memory or resource, or says that the order is free.
        have written the same number of samples.
    * - ``CTRL.adc_reset`` during a frame
      - The frame in progress is lost. No frame is accepted until the bit is
-       cleared and each port has seen its next frame sync.
+       cleared and each port has seen its next frame sync. If the two ports
+       are not frame-aligned, one port can keep a finished frame that the
+       other loses, so channels 0 and 1 then run a frame ahead of 2 and 3.
+       Repeated resets can add up until the write counts are never equal,
+       and no search or tracking can start. Only ``rst_n`` or BIST brings the
+       channels back together. This is an open weakness.
+   * - ``BIST_CTRL.start`` and the start of tracking in one cycle
+     - The order is free. Tracking either does not start, or starts for one
+       cycle, reloading ``TRACK_RATE`` and ``TRACK_CARR`` from their NOM
+       registers, and then stops for BIST.
    * - ``rst_n`` during BIST
      - Everything is reset, BIST stops and the SRAM contents are undefined.
        Run BIST again if you need its result.

@@ -1159,6 +1159,20 @@ help, because the write counts are in the core. The only recovery is
 ``rst_n``. The design does not correct this skew (R27), and
 ``STATUS.adc_sync_error`` tells you that it may have happened.
 
+``CTRL.adc_reset`` can cause the same skew. When the two ports are not
+frame-aligned, one port can keep a finished frame that the other loses, and
+repeated resets add up. Keep the ports frame-aligned, or follow a sequence of
+ADC resets with ``rst_n`` or a BIST run, which restarts the write pointers
+together (R29).
+
+In the Doppler loop, the combined prompt is weighted by each finger's gain
+estimate, and that estimate follows a steady carrier rotation. The
+discriminator therefore sees the change of the frequency error from one
+period to the next more than the error itself, and the integral path does the
+correcting. The tracking cases lock with the proportional path off
+(KP_SHIFT 31) over five periods. Long-run tracking of a steady Doppler offset
+with these loop settings has not been simulated (R30).
+
 
 Departures from the plan
 ========================
