@@ -27,8 +27,8 @@ or run that covers it.
      - Serious
      - ``derotator`` after ``farrow``, its increment set per bin in search
        and by ``doppler_loop`` in tracking.
-     - bench run test=search and test=track with a moving source at 0.2% and
-       more
+     - bench run test=search over bins from -0.4% to +0.4%, and test=tracking
+       and test=tracking_low with a source moving between 0.30% and 0.25%
    * - R2
      - One tracking slot per written sample keeps the output count equal to
        the input count, so at +0.2% each finger's code slips a chip per
@@ -36,13 +36,17 @@ or run that covers it.
      - Serious
      - Slots from a tracking phase accumulator per channel, zero, one or two
        per written sample.
-     - bench run test=track at the highest and lowest supported rate offset
+     - bench runs test=tracking and test=tracking_low, rate offsets from
+       -0.30% to -0.25% and from +0.30% to +0.25%. The extremes of 0.5% are
+       not run in tracking
    * - R3
      - All fingers shared one interpolated sample on the half-chip grid, so a
        path a quarter chip off lost 2.5 dB and the DLL hopped between lags.
      - Serious
      - A fractional delay per finger and one shared linear interpolator.
-     - bench run test=track with a path at a quarter-chip offset
+     - bench run test=tracking, paths 100.25 samples (an eighth of a chip off
+       the grid) and 303.5 samples (a quarter chip off), records compared
+       exactly with the model
    * - R4
      - The chip delay line needed ``LANES`` - 1 cycles of refill at every pass
        boundary, so a pass took 1,045 cycles against the limit of 1,040.
@@ -67,8 +71,8 @@ or run that covers it.
      - SPI flops cleared asynchronously and released while SCK is idle, a
        least time from ``rst_n`` high to ``spi_cs_n`` low, and 8 turnaround
        cycles in a read.
-     - bench run test=spi and test=reset, an access in the first frame after
-       each reset and reads at 25 MHz
+     - bench run test=spi and test=reset_core, an access in the first frame
+       after each reset and reads at 25 MHz
    * - R7
      - With ``spi_cs_n`` idle high in test mode, the SPI flops stayed cleared
        and every chain through them shifted zeros.
@@ -90,7 +94,8 @@ or run that covers it.
      - Serious
      - Lanes at phase 1,022 or more are masked.
      - bench run test=search with paths near phase 0 and at the last phases,
-       at 16, 24 and 28 lanes
+       at 16 lanes and, before the lane count changed, at 24. 28 lanes was
+       not run
    * - R10
      - At a die edge of 2.33 mm the pad row was 1,690 um, with no room for the
        bond pads and seal ring, against the 1,840 um that the east side needs.
@@ -137,8 +142,8 @@ or run that covers it.
      - A pass replays 1,012 outputs, which supports rate offsets up to 0.5%
        with one write of margin. Correlating over 1,012 of 1,022 code samples
        costs 0.04 dB, and passes get shorter.
-     - bench run test=search at the highest and lowest supported rate offset
-       with samples arriving, and test=workload
+     - bench run test=search at +0.48% and +0.50% with samples arriving, and
+       test=workload. -0.5% with samples arriving is not run
    * - R16
      - ``spi_cs_n`` high cleared the SPI write toggle and held data. Raised
        20 ns after the last edge it could wipe the write before the core saw
@@ -147,7 +152,7 @@ or run that covers it.
      - The request toggles and held data are reset by the core reset only.
        ``spi_cs_n`` clears the bit counter and frame state.
      - bench run test=spi with ``spi_cs_n`` raised at once and late after
-       writes and reads, counting writes, and test=reset
+       writes and reads, counting writes, and test=reset_core
    * - R17
      - A history write between the code fill of the next pass and its first
        read moved the oldest sample, so the prefilled code was half a chip off
@@ -155,8 +160,7 @@ or run that covers it.
      - Serious
      - The pass's start sample, fraction and code offset are latched together
        when the fill starts, and the start leaves one write of margin.
-     - bench run test=search with a history write in each cycle around the
-       pass boundary
+     - bench run test=search with samples written during look-ahead fills
    * - R18
      - A search started between the writes of one sample gave channels k
        values one apart, so the same instant was added at two adjacent
@@ -164,8 +168,8 @@ or run that covers it.
      - Serious
      - The search starts only when all four channels have written the same
        sample number, and k counts per channel from that sample.
-     - bench run test=search with the start request in each cycle between
-       the channel writes
+     - bench run test=search with the start request after the writes of
+       channels 0 and 1 of a sample and before those of 2 and 3
    * - R19
      - Scan capture between clock domains was timed in no mode. A capture
        from an ADC held-data flop into the core is a hold race on scan_clk
@@ -180,10 +184,11 @@ or run that covers it.
        write counts unequal for good, so no search or tracking could start
        again.
      - Serious
-     - ``fe_enable`` and the BIST stop take effect only where all four
-       channels have written the same number of samples.
-     - bench run test=search and test=bist with ``fe_enable`` toggled and
-       BIST started in each cycle between the channel writes
+     - ``fe_enable`` takes effect only where all four channels have written
+       the same number of samples. BIST stops the writes at once and restarts
+       the four write pointers together.
+     - bench run test=bist, BIST started during traffic. A change of
+       ``fe_enable`` between channel writes is not run
    * - R21
      - The lane power was given as 31 bits, but it reaches 2^31 when both
        rails are -32,768, so a model or test written from the specification
