@@ -1,0 +1,102 @@
+#!/usr/bin/env bash
+# Equivalence of the placed netlist with the RTL
+
+set -euo pipefail
+
+# Inputs
+for name in EQUIV_RUN EQUIV_ODB EQUIV_RTL EQUIV_TOP EQUIV_CLOCKS THREADS EQUIV_BUDGET_S \
+            LIB_SLOW IO_LIB_SLOW MACRO_LIBS_SLOW; do
+  if [[ -z "${!name:-}" ]]; then
+    echo "equivalence: $name is not set" >&2
+    exit 5
+  fi
+done
+if [[ ! -s "$EQUIV_ODB" ]]; then
+  echo "equivalence: no placed database $EQUIV_ODB" >&2
+  exit 5
+fi
+libraries=("$LIB_SLOW" "$IO_LIB_SLOW")
+read -r -a macro_libraries <<< "$MACRO_LIBS_SLOW"
+libraries+=("${macro_libraries[@]}")
+
+# Fresh run folder, by its real path
+# eqcheck refuses a path through a symbolic link, and inputs in its own folder.
+mkdir -p "$EQUIV_RUN"
+run=$(realpath "$EQUIV_RUN")
+rm -rf "$run/in" "$run/raw" "$run/report.json" "$run/eqcheck.log" "$run/run.log"
+mkdir -p "$run/in" "$run/raw"
+start=$(date +%s)
+
+# Reference from the RTL, without the scan outputs
+# --all-boxes keeps the scan input pads, which the RTL leaves unread and the netlist keeps.
+lib_flags=()
+for lib in "${libraries[@]}"; do
+  lib_flags+=(--lib "$lib")
+done
+read -r -a rtl_files <<< "$EQUIV_RTL"
+gatesyn ref --top "$EQUIV_TOP" "${lib_flags[@]}" --all-boxes --remove-port scan_out \
+  --findings "$run/raw/ref.findings" -o "$run/raw/ref.v" "${rtl_files[@]}" > "$run/ref.log" 2>&1 \
+  || { tail -20 "$run/ref.log" >&2; echo "equivalence: the reference was not written" >&2; exit 4; }
+if grep -q '^stop' "$run/raw/ref.findings"; then
+  echo "equivalence: the reference stopped, see $run/raw/ref.findings" >&2
+  exit 4
+fi
+grep '^x ' "$run/raw/ref.findings" | sed 's/^/equivalence: reference finding /' || true
+
+# Netlist from the placed database, without the scan outputs
+EQUIV_NETLIST="$run/raw/net.v" laypnr -threads "$THREADS" -exit "$(dirname "$0")/equiv_netlist.tcl" \
+  > "$run/netlist.log" 2>&1 \
+  || { tail -20 "$run/netlist.log" >&2; echo "equivalence: the netlist was not written" >&2; exit 3; }
+
+# Same pad edits on both sides
+# The scan output pads go, and the scan_en and test_mode pads become wires, because a pad is
+# compared at its pins alone and a held port would not pass it.
+edits=(--drop u_pad_scan_out_0 u_pad_scan_out_1 u_pad_scan_out_2 u_pad_scan_out_3
+       --through u_pad_scan_en u_pad_test_mode)
+python3 "$(dirname "$0")/equiv_strip.py" "$run/raw/ref.v" "$run/in/ref.v" "${edits[@]}"
+python3 "$(dirname "$0")/equiv_strip.py" "$run/raw/net.v" "$run/in/net.v" "${edits[@]}"
+cp "$run/raw/ref.v.boxes" "$run/in/ref.v.boxes"
+
+# Job
+# golden_x dont_care: the RTL reads past the end of the 511-entry code table (SV-276), which the
+# chip never addresses; the reference writes that read as x. control_rule off: several clocks.
+quote_list() {
+  local out="" item
+  for item in "$@"; do
+    out+="${out:+, }'$item'"
+  done
+  echo "[$out]"
+}
+read -r -a clocks <<< "$EQUIV_CLOCKS"
+cat > "$run/job.yaml" <<EOF
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$EQUIV_TOP'
+verilog_design2_top: '$EQUIV_TOP'
+liberty_files: $(quote_list "${libraries[@]}")
+mode: replace
+golden_x: dont_care
+coarse_cells: true
+clock: $(quote_list "${clocks[@]}")
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+budget_wall_s: $EQUIV_BUDGET_S
+threads: $THREADS
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+EOF
+
+# Prove
+status=0
+(cd "$run" && timeout $((EQUIV_BUDGET_S + 120)) eqcheck --config job.yaml) > "$run/run.log" 2>&1 || status=$?
+grep -E 'Verdict|Found difference|diagnosis' "$run/run.log" | sort -u | cut -c1-400 || true
+verdict=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1])).get('verdict', ''))" "$run/report.json" 2>/dev/null || true)
+echo "equivalence: exit $status, verdict ${verdict:-none}, $(( $(date +%s) - start )) s, log $run/run.log"
+if [[ $status -ne 0 ]]; then
+  exit "$status"
+fi
+if [[ "$verdict" != "EQUIVALENT" ]]; then
+  echo "equivalence: exit 0 without the verdict EQUIVALENT in report.json" >&2
+  exit 5
+fi
