@@ -545,19 +545,32 @@ def tracking_session(case, stream, config, paths, fingers_per_channel, samples, 
     check_tracking_state(case, stream.tracker)
 
 
-# Frames of the search with tracking records, 20 core cycles each
-FAST_FRAMES = 3800
+# Samples written after reset before the workload raises track_enable, the specification's least
+WORKLOAD_SAMPLES = 4
+
+# Search of the workload: three Doppler bins of pass 0 over the four channels, twelve passes
+WORKLOAD_BINS = 3
+
+# Bit clock edges between the port 0 frame that completes a channel 0 and 1 write and the
+# start of the CTRL write, which then lands about 1 us before the channel 2 and 3 write
+WORKLOAD_WRITE_LAG_BITS = 6
+
+# Samples of tracking after the search start, enough for the twelve passes
+WORKLOAD_TRACK_SAMPLES = 6
 
 
 def make_workload():
-    """Peak workload: replay at one sample a cycle while all 32 fingers track"""
+    """Peak workload from reset with every clock at its nominal period"""
     case = Case("workload", [
-        "Peak workload at the nominal clocks: a search of one bin, four channels and",
-        "three passes runs while all 32 fingers track; prints FIGURE pass_cycles. Then",
-        "peak records of 16 bins meet tracking records at the output FIFO"])
-    case.add("watchdog", 900)
+        "Peak workload with every clock at its nominal period from reset on: the",
+        "configuration goes over SPI at 25 MHz while the first samples arrive, all 32",
+        "fingers are assigned, and tracking and a search of three Doppler bins over",
+        "pass 0 of the four channels start together once four samples are written;",
+        "prints FIGURE pass_cycles over ten passes"])
+    case.add("watchdog", 400)
     paths = standard_paths()
-    samples = stimulus(case.name, 200 + FAST_FRAMES + 20, paths, 31)
+    last_frame = 4 * (WORKLOAD_SAMPLES + WORKLOAD_TRACK_SAMPLES + 1) - 1
+    samples = stimulus(case.name, last_frame + 16, paths, 31)
     offsets = (ADC_LEAD_BITS, ADC_LEAD_BITS + 32)
     stream = AdcStream(samples, offsets)
     config = tracking_config(2, 1, 0.0)
@@ -569,42 +582,74 @@ def make_workload():
     case.add("adc_period_ps", int(NOMINAL_BIT_NS * 1000))
     case.write(0x08, NCO_INC & 0xFFFF)
     case.write(0x09, NCO_INC >> 16)
+
+    # Frames run from here to the end, with the configuration written meanwhile
+    case.comment("The bit clock runs without a stop from here until the search has ended")
+    total_bits = stream.bits_to_frame(1, last_frame)
+    case.add("bits", total_bits)
     configure_tracking(case, config)
-    search = model.SearchConfig(bin_last=0, pass_first=0, pass_last=2)
+    search = doppler_bins(-0.002, 0.002, WORKLOAD_BINS, 0, 0)
     configure_search(case, search)
-    run_frames(case, stream, 1, 4 * 3 - 1)
-    fingers = finger_words(paths, stream.history.count[3], 8)
+    fingers = finger_words(paths, WORKLOAD_SAMPLES + 1, 8)
     for index, word in fingers:
         case.write(0x40 + index, word)
         stream.tracker.fingers[index].assign(word)
 
-    # Start tracking and the search at the same channel 3 write
+    # Tracking and the search start together at the next channel 3 write
+    case.comment("CTRL written between the channel 1 and channel 3 writes of sample %d" % WORKLOAD_SAMPLES)
+    enable_bit = stream.frame_done_bit(0, 4 * WORKLOAD_SAMPLES + 3) + WORKLOAD_WRITE_LAG_BITS
+    stream.advance(enable_bit)
+    assert stream.history.count == [WORKLOAD_SAMPLES + 1] * 2 + [WORKLOAD_SAMPLES] * 2
+    case.add("adc_wait_bit", enable_bit)
     case.write(0x02, 0x000D)
     stream.tracker.enable()
-    for rank in range(4):
-        case.add("peak_any", "%04x" % (0x1000 | (rank << 6)))
-    run_frames(case, stream, 1, 4 * 3 + 4 * 30, wait=False)
-    case.add("measure_passes", 4 * 3 - 1, 400)
+    stream.advance(total_bits - enable_bit)
+    assert stream.tracker.enabled and stream.tracker.records, "no tracking record in the workload"
+
+    # Peak records over a history that is mostly unwritten since reset
+    case.comment("The search reads rows never written since reset, whose contents are unknown,")
+    case.comment("so its peak records are checked for bin, rank and count only")
+    for bin_index in range(WORKLOAD_BINS):
+        for rank in range(4):
+            case.add("peak_any", "%04x" % (0x1000 | (bin_index << 8) | (rank << 6)))
+    case.comment("Tracking records exact: the taps of the first slot are samples %d to %d, all written"
+                 % (WORKLOAD_SAMPLES - 3, WORKLOAD_SAMPLES))
+    case.comment("since reset, so the model knows every input of the fingers")
+    expect_tracking(case, stream.tracker, 0)
+    passes = len(search.order())
+    case.add("measure_passes", passes - 1, 200)
     case.add("adc_wait")
     case.add("records", 100)
-    case.read(0x03, 0x0002, 0x0023)
+    case.add("count_records", 4 * WORKLOAD_BINS, len(stream.tracker.records))
+    case.read(0x03, 0x0002, 0x0063)
     check_tracking_state(case, stream.tracker)
+    case.save()
+    print("workload: %d frames, %d tracking records, %d passes" % (
+        stream.completed[1], len(stream.tracker.records), passes))
 
-    # Peak records meeting tracking records at the output FIFO
+
+# Frames of the search with tracking records, 20 core cycles each
+FAST_FRAMES = 3800
+
+
+def output_fifo(case, samples, base, paths):
+    """Peak and tracking records meeting at the output FIFO, after a chip reset"""
     case.comment("Sixteen bins of one pass while the fingers of channel 0 track with a record every")
     case.comment("160 cycles: each bin's four peak records meet tracking records at the FIFO, and")
     case.comment("every record arrives, tracking records exactly, with no flag")
-    case.add("watchdog", 1000)
-    case.write(0x02, 0x0008)
-    for index in range(8, model.FINGERS):
-        case.write(0x40 + index, 0x0000)
+    case.add("watchdog", 1500)
     case.add("adc_period_ps", int(FAST_BIT_NS * 1000))
-    configure_search(case, model.SearchConfig(bin_last=15, pass_first=0, pass_last=0))
+    stream = restart_after_reset(case, samples, base)
+    case.add("reset_counts")
+    config = tracking_config(2, 1, 0.0)
     stream.tracker = model.Tracker(stream.history, config)
-    for index, word in finger_words(paths, stream.history.count[3], 8):
-        if index < 8:
-            case.write(0x40 + index, word)
-            stream.tracker.fingers[index].assign(word)
+    configure_tracking(case, config)
+    configure_search(case, model.SearchConfig(bin_last=15, pass_first=0, pass_last=0))
+    run_frames(case, stream, 1, 4 * TRACK_HISTORY + 3, expect=False)
+    fingers = [(index, word) for index, word in finger_words(paths, stream.history.count[3], 8) if index < 8]
+    for index, word in fingers:
+        case.write(0x40 + index, word)
+        stream.tracker.fingers[index].assign(word)
     case.write(0x02, 0x000D)
     stream.tracker.enable()
     for bin_index in range(16):
@@ -612,9 +657,13 @@ def make_workload():
             case.add("peak_any", "%04x" % (0x1000 | (bin_index << 8) | (rank << 6)))
     run_frames(case, stream, 1, stream.completed[1] + FAST_FRAMES)
     case.add("records", 200)
+    case.add("count_records", 64, len(stream.tracker.records))
     case.read(0x03, 0x0002, 0x0063)
     check_tracking_state(case, stream.tracker)
-    case.save()
+
+
+# Frames of the searches of the SPI case; the output FIFO part starts after them
+SPI_SEARCH_FRAMES = 150
 
 
 def make_spi():
@@ -623,7 +672,9 @@ def make_spi():
         "SPI at 25 MHz: a read in the first frame after reset, reset values, every RW",
         "register, ignored addresses, cs_n raised 20 ns after the last edge, a slow cs_n,",
         "extra clocks, an aborted frame, a locked configuration write, the irq pin, and",
-        "search_start with cs_n raised 20 ns after the last edge (one search each)"])
+        "search_start with cs_n raised 20 ns after the last edge (one search each);",
+        "then, after a chip reset, peak records of 16 bins meet tracking records at the",
+        "output FIFO with adc_bclk at %.1f ns" % FAST_BIT_NS])
     case.add("watchdog", 900)
     case.comment("First frame after reset")
     case.read(0x00, 0x4D52)
@@ -686,7 +737,7 @@ def make_spi():
     # Exactly one search from a search_start with a slow cs_n
     case.comment("search_start with cs_n held low 60 us, longer than the search: one search only")
     paths = standard_paths()
-    samples = stimulus(case.name, 150, paths, 41)
+    samples = stimulus(case.name, SPI_SEARCH_FRAMES + 4 * TRACK_HISTORY + FAST_FRAMES + 40, paths, 41)
     case.add("adc_file", "tests/cases/spi.adc.hex")
     case.add("adc_offset", ADC_LEAD_BITS, ADC_LEAD_BITS + 32)
     case.add("adc_period_ps", int(NOMINAL_BIT_NS * 1000))
@@ -735,7 +786,9 @@ def make_spi():
         case.add("wait_ns", 40000)
         case.add("count_records", count, 0)
         case.read(0x03, 0x0000, 0x0101)
-    case.add("adc_stop")
+
+    # Output FIFO under peak and tracking records, from a chip reset
+    output_fifo(case, samples, SPI_SEARCH_FRAMES, paths)
     case.save()
 
 

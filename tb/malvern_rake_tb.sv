@@ -324,6 +324,9 @@ module malvern_rake_tb;
   localparam real RESET_LOW_NS = 163.0;
   localparam real RESET_TO_SPI_NS = 100.0;
 
+  // Half period of the bit clock edges given inside the first reset
+  real reset_bclk_half_ns = RESET_LOW_NS / 8.0;
+
   // Chip reset, asserted now, released after low_ns
   task automatic chip_reset(input real low_ns);
     rst_n = 1'b0;
@@ -446,6 +449,8 @@ module malvern_rake_tb;
   //--------------------------------------------------------------------------
 
   // Read PASS_CYCLES once per pass while the search runs
+  // The pass that ends at the first change seen may have begun before the first read,
+  // so it is left out; each pass from that change to the last one is counted.
   task automatic measure_passes(input int passes, input real timeout_us);
     logic [15:0] position;
     logic [15:0] last_position;
@@ -459,8 +464,7 @@ module malvern_rake_tb;
     bit pending = 1'b0;
     limit = $realtime + timeout_us * 1000.0;
     spi_read(ADDR_SEARCH_POS, last_position);
-    while (changes < passes && $realtime < limit) begin
-      spi_read(ADDR_SEARCH_POS, position);
+    while ((changes < passes || pending) && $realtime < limit) begin
       if (pending) begin
         spi_read(ADDR_PASS_CYCLES, cycles);
         total += cycles;
@@ -468,6 +472,7 @@ module malvern_rake_tb;
         $display("pass_cycles sample %0d: %0d", samples, cycles);
         pending = 1'b0;
       end
+      spi_read(ADDR_SEARCH_POS, position);
       if (position != last_position) begin
         changes++;
         if (changes == 1) first_change = $realtime;
@@ -476,8 +481,8 @@ module malvern_rake_tb;
         last_position = position;
       end
     end
-    if (samples == 0) begin
-      fail("no pass completed while the throughput was measured");
+    if (samples < passes - 1) begin
+      fail($sformatf("%0d of %0d passes measured", samples, passes - 1));
       return;
     end
     $display("FIGURE pass_cycles %0d", (total + samples / 2) / samples);
@@ -533,6 +538,10 @@ module malvern_rake_tb;
         "adc_wait": begin
           wait (adc_bit == adc_target);
           #(adc_period_ns);
+        end
+        "adc_wait_bit": begin
+          count = $sscanf(line, "%s %d", command, a);
+          wait (adc_bit >= longint'(a));
         end
         "wait_ns": begin
           count = $sscanf(line, "%s %d", command, a);
@@ -680,6 +689,9 @@ module malvern_rake_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("fault_limit=%d", fault_limit));
     $display("BENCH run %s, core period %0.3f ns, LANES %0d", test_name, period_ns, LANES);
+    // The workload's activity gives the power figure, where no clock may run faster than
+    // its constraint, so its bit clock edges inside reset keep the nominal period
+    if (test_name == "workload") reset_bclk_half_ns = adc_period_ns / 2.0;
     // Assert rst_n with an edge and clock the ADC and SPI domains inside it
     // From a random start an asynchronous clear that is already low gives no edge,
     // so the ADC flops are cleared by bit clock edges under reset and the SPI flops
@@ -688,9 +700,9 @@ module malvern_rake_tb;
     #(1.0);
     rst_n = 1'b0;
     repeat (3) begin
-      #(RESET_LOW_NS / 8.0);
+      #(reset_bclk_half_ns);
       adc_bclk = 1'b1;
-      #(RESET_LOW_NS / 8.0);
+      #(reset_bclk_half_ns);
       adc_bclk = 1'b0;
     end
     #(RESET_LOW_NS / 4.0 - 10.0);

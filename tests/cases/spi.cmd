@@ -3,7 +3,9 @@
 # SPI at 25 MHz: a read in the first frame after reset, reset values, every RW
 # register, ignored addresses, cs_n raised 20 ns after the last edge, a slow cs_n,
 # extra clocks, an aborted frame, a locked configuration write, the irq pin, and
-# search_start with cs_n raised 20 ns after the last edge (one search each)
+# search_start with cs_n raised 20 ns after the last edge (one search each);
+# then, after a chip reset, peak records of 16 bins meet tracking records at the
+# output FIFO with adc_bclk at 2.7 ns
 watchdog 900
 # First frame after reset
 read 00 4d52 ffff
@@ -206,5 +208,602 @@ records 100
 wait_ns 40000
 count_records 16 0
 read 03 0000 0101
+# Sixteen bins of one pass while the fingers of channel 0 track with a record every
+# 160 cycles: each bin's four peak records meet tracking records at the FIFO, and
+# every record arrives, tracking records exactly, with no flag
+watchdog 1500
+adc_period_ps 2700
 adc_stop
+reset 163
+wait_ns 100
+read 00 4d52 ffff
+adc_restart 150 2 34
+reset_counts
+write 18 0000
+write 19 0000
+write 1a 0000
+write 1b 0000
+write 20 0002
+write 21 07e1
+write 22 8000
+write 25 0000
+write 0a 000f
+write 0b 0000
+write 0c 0000
+write 0d 0008
+write 10 0000
+write 11 0000
+write 12 0000
+write 13 0000
+write 14 0000
+write 15 0000
+write 16 0000
+write 17 0000
+bits 1814
+adc_wait
+write 40 83d9
+write 41 83d2
+write 42 83da
+write 43 83d3
+write 44 83d8
+write 45 83d1
+write 46 83db
+write 47 83d4
+write 02 000d
+peak_any 1000
+peak_any 1040
+peak_any 1080
+peak_any 10c0
+peak_any 1100
+peak_any 1140
+peak_any 1180
+peak_any 11c0
+peak_any 1200
+peak_any 1240
+peak_any 1280
+peak_any 12c0
+peak_any 1300
+peak_any 1340
+peak_any 1380
+peak_any 13c0
+peak_any 1400
+peak_any 1440
+peak_any 1480
+peak_any 14c0
+peak_any 1500
+peak_any 1540
+peak_any 1580
+peak_any 15c0
+peak_any 1600
+peak_any 1640
+peak_any 1680
+peak_any 16c0
+peak_any 1700
+peak_any 1740
+peak_any 1780
+peak_any 17c0
+peak_any 1800
+peak_any 1840
+peak_any 1880
+peak_any 18c0
+peak_any 1900
+peak_any 1940
+peak_any 1980
+peak_any 19c0
+peak_any 1a00
+peak_any 1a40
+peak_any 1a80
+peak_any 1ac0
+peak_any 1b00
+peak_any 1b40
+peak_any 1b80
+peak_any 1bc0
+peak_any 1c00
+peak_any 1c40
+peak_any 1c80
+peak_any 1cc0
+peak_any 1d00
+peak_any 1d40
+peak_any 1d80
+peak_any 1dc0
+peak_any 1e00
+peak_any 1e40
+peak_any 1e80
+peak_any 1ec0
+peak_any 1f00
+peak_any 1f40
+peak_any 1f80
+peak_any 1fc0
+track 2000 0000 0000 0000
+track 2001 ffff ffff 0000
+track 2002 ffff ffff ffff
+track 2003 ffff ffff ffff
+track 2004 ffff ffff ffff
+track 2005 ffff ffff ffff
+track 2006 ffff ffff ffff
+track 2007 ffff ffff ffff
+track 2008 ffff ffff ffff
+track 2009 ffff ffff ffff
+track 200a ffff ffff ffff
+track 200b ffff ffff ffff
+track 200c ffff ffff 0000
+track 200d ffff ffff ffff
+track 200e ffff ffff ffff
+track 200f ffff ffff 0000
+track 2010 ffff ffff 0000
+track 2011 ffff ffff ffff
+track 2012 ffff ffff 0000
+track 2013 ffff ffff ffff
+track 2014 ffff ffff ffff
+track 2015 ffff ffff 0000
+track 2016 ffff ffff ffff
+track 2017 ffff ffff ffff
+track 2018 ffff ffff ffff
+track 2019 ffff 0000 0000
+track 201a ffff ffff ffff
+track 201b ffff ffff ffff
+track 201c ffff ffff ffff
+track 201d ffff ffff ffff
+track 201e ffff ffff ffff
+track 201f ffff ffff ffff
+track 2020 ffff ffff ffff
+track 2021 ffff ffff ffff
+track 2022 ffff ffff ffff
+track 2023 ffff ffff ffff
+track 2024 ffff ffff ffff
+track 2025 ffff ffff ffff
+track 2026 ffff ffff ffff
+track 2027 ffff ffff ffff
+track 2028 ffff ffff ffff
+track 2029 ffff ffff ffff
+track 202a ffff ffff ffff
+track 202b ffff ffff ffff
+track 202c ffff ffff ffff
+track 202d ffff ffff ffff
+track 202e ffff ffff ffff
+track 202f ffff ffff ffff
+track 2030 ffff ffff ffff
+track 2031 ffff ffff ffff
+track 2032 ffff ffff ffff
+track 2033 ffff ffff ffff
+track 2034 ffff ffff ffff
+track 2035 ffff ffff ffff
+track 2036 ffff ffff ffff
+track 2037 ffff ffff ffff
+track 2038 ffff ffff ffff
+track 2039 ffff ffff ffff
+track 203a ffff 0000 ffff
+track 203b ffff ffff ffff
+track 203c ffff ffff ffff
+track 203d ffff ffff ffff
+track 203e ffff ffff ffff
+track 203f ffff ffff ffff
+track 2040 ffff ffff ffff
+track 2041 ffff ffff ffff
+track 2042 ffff ffff ffff
+track 2043 ffff ffff ffff
+track 2044 ffff ffff ffff
+track 2045 ffff ffff ffff
+track 2046 ffff ffff ffff
+track 2047 ffff ffff ffff
+track 2048 ffff ffff ffff
+track 2049 ffff ffff ffff
+track 204a ffff ffff ffff
+track 204b ffff ffff ffff
+track 204c ffff ffff ffff
+track 204d 0000 ffff ffff
+track 204e ffff ffff ffff
+track 204f ffff ffff ffff
+track 2050 ffff ffff ffff
+track 2051 ffff ffff ffff
+track 2052 ffff ffff ffff
+track 2053 ffff ffff ffff
+track 2054 ffff ffff ffff
+track 2055 ffff ffff ffff
+track 2056 ffff ffff ffff
+track 2057 ffff ffff ffff
+track 2058 ffff ffff ffff
+track 2059 ffff ffff ffff
+track 205a ffff ffff ffff
+track 205b ffff ffff ffff
+track 205c ffff ffff ffff
+track 205d ffff ffff ffff
+track 205e ffff ffff ffff
+track 205f ffff ffff ffff
+track 2060 ffff ffff 0000
+track 2061 ffff ffff ffff
+track 2062 ffff ffff ffff
+track 2063 ffff ffff ffff
+track 2064 ffff ffff 0000
+track 2065 ffff ffff ffff
+track 2066 ffff ffff ffff
+track 2067 ffff ffff ffff
+track 2068 ffff ffff 0000
+track 2069 ffff ffff ffff
+track 206a ffff ffff ffff
+track 206b ffff ffff ffff
+track 206c ffff ffff ffff
+track 206d ffff ffff ffff
+track 206e ffff ffff ffff
+track 206f ffff ffff ffff
+track 2070 ffff ffff 0000
+track 2071 ffff ffff 0000
+track 2072 ffff ffff 0000
+track 2073 ffff ffff ffff
+track 2074 ffff ffff 0000
+track 2075 ffff ffff 0000
+track 2076 ffff ffff 0000
+track 2077 0000 ffff ffff
+track 2078 ffff ffff 0000
+track 2079 ffff ffff ffff
+track 207a ffff ffff 0000
+track 207b ffff ffff 0000
+track 207c ffff ffff 0000
+track 207d 0000 ffff 0000
+track 207e ffff ffff 0000
+track 207f ffff ffff 0000
+track 2080 ffff ffff 0000
+track 2081 ffff ffff 0000
+track 2082 ffff ffff 0000
+track 2083 ffff ffff 0000
+track 2084 ffff ffff 0000
+track 2085 ffff ffff 0000
+track 2086 ffff ffff 0000
+track 2087 0000 0000 0000
+track 2088 ffff ffff 0000
+track 2089 ffff ffff 0000
+track 208a ffff ffff 0000
+track 208b ffff ffff 0000
+track 208c ffff ffff 0000
+track 208d ffff ffff 0000
+track 208e 0000 ffff 0000
+track 208f ffff ffff 0000
+track 2090 ffff ffff 0000
+track 2091 ffff ffff ffff
+track 2092 ffff ffff 0000
+track 2093 ffff ffff 0000
+track 2094 ffff ffff ffff
+track 2095 ffff ffff ffff
+track 2096 ffff ffff ffff
+track 2097 ffff ffff 0000
+track 2098 ffff 0000 0000
+track 2099 ffff ffff ffff
+track 209a ffff ffff ffff
+track 209b ffff ffff ffff
+track 209c ffff ffff ffff
+track 209d ffff ffff ffff
+track 209e ffff ffff ffff
+track 209f ffff ffff ffff
+track 20a0 ffff ffff ffff
+track 20a1 ffff ffff ffff
+track 20a2 ffff ffff ffff
+track 20a3 ffff ffff ffff
+track 20a4 ffff ffff ffff
+track 20a5 ffff ffff ffff
+track 20a6 ffff ffff ffff
+track 20a7 ffff ffff ffff
+track 20a8 ffff ffff ffff
+track 20a9 ffff ffff ffff
+track 20aa ffff ffff ffff
+track 20ab ffff ffff ffff
+track 20ac ffff ffff ffff
+track 20ad ffff ffff ffff
+track 20ae ffff ffff ffff
+track 20af ffff ffff ffff
+track 20b0 ffff ffff ffff
+track 20b1 ffff ffff ffff
+track 20b2 ffff ffff ffff
+track 20b3 ffff ffff ffff
+track 20b4 ffff ffff ffff
+track 20b5 ffff ffff ffff
+track 20b6 ffff ffff ffff
+track 20b7 ffff ffff ffff
+track 20b8 ffff ffff ffff
+track 20b9 ffff ffff ffff
+track 20ba ffff ffff ffff
+track 20bb ffff ffff ffff
+track 20bc ffff ffff ffff
+track 20bd ffff ffff ffff
+track 20be ffff ffff ffff
+track 20bf ffff ffff ffff
+track 20c0 ffff ffff ffff
+track 20c1 ffff ffff ffff
+track 20c2 ffff ffff ffff
+track 20c3 ffff ffff ffff
+track 20c4 ffff ffff ffff
+track 20c5 ffff ffff ffff
+track 20c6 ffff ffff ffff
+track 20c7 ffff ffff ffff
+track 20c8 ffff ffff ffff
+track 20c9 ffff ffff ffff
+track 20ca ffff ffff ffff
+track 20cb ffff ffff ffff
+track 20cc ffff ffff ffff
+track 20cd ffff ffff ffff
+track 20ce ffff ffff ffff
+track 20cf ffff ffff ffff
+track 20d0 ffff ffff ffff
+track 20d1 ffff ffff ffff
+track 20d2 ffff ffff ffff
+track 20d3 ffff ffff ffff
+track 20d4 ffff ffff ffff
+track 20d5 ffff ffff ffff
+track 20d6 ffff ffff ffff
+track 20d7 ffff ffff ffff
+track 20d8 ffff ffff ffff
+track 20d9 ffff ffff ffff
+track 20da ffff ffff ffff
+track 20db ffff ffff ffff
+track 20dc ffff ffff ffff
+track 20dd ffff ffff ffff
+track 20de ffff ffff ffff
+track 20df ffff ffff ffff
+track 20e0 ffff ffff ffff
+track 20e1 ffff ffff ffff
+track 20e2 ffff ffff ffff
+track 20e3 ffff ffff ffff
+track 20e4 ffff ffff ffff
+track 20e5 ffff ffff ffff
+track 20e6 ffff ffff ffff
+track 20e7 ffff ffff ffff
+track 20e8 ffff ffff ffff
+track 20e9 ffff ffff ffff
+track 20ea ffff ffff ffff
+track 20eb ffff ffff ffff
+track 20ec ffff ffff ffff
+track 20ed ffff ffff ffff
+track 20ee ffff ffff ffff
+track 20ef ffff ffff ffff
+track 20f0 ffff ffff ffff
+track 20f1 ffff ffff ffff
+track 20f2 ffff ffff ffff
+track 20f3 ffff ffff ffff
+track 20f4 ffff ffff ffff
+track 20f5 ffff ffff ffff
+track 20f6 ffff ffff ffff
+track 20f7 ffff ffff ffff
+track 20f8 ffff ffff ffff
+track 20f9 ffff ffff ffff
+track 20fa ffff ffff ffff
+track 20fb ffff ffff ffff
+track 20fc ffff ffff ffff
+track 20fd ffff ffff ffff
+track 20fe ffff ffff ffff
+track 20ff ffff ffff 0000
+track 2100 ffff ffff 0000
+track 2101 ffff ffff ffff
+track 2102 ffff ffff ffff
+track 2103 ffff ffff ffff
+track 2104 ffff ffff ffff
+track 2105 ffff ffff ffff
+track 2106 ffff ffff ffff
+track 2107 ffff ffff ffff
+track 2108 ffff ffff ffff
+track 2109 ffff ffff ffff
+track 210a ffff ffff ffff
+track 210b ffff ffff ffff
+track 210c ffff ffff ffff
+track 210d ffff ffff ffff
+track 210e ffff ffff ffff
+track 210f ffff ffff ffff
+track 2110 ffff ffff ffff
+track 2111 ffff ffff ffff
+track 2112 ffff ffff ffff
+track 2113 ffff ffff ffff
+track 2114 ffff ffff ffff
+track 2115 ffff ffff ffff
+track 2116 ffff ffff ffff
+track 2117 ffff ffff ffff
+track 2118 ffff ffff ffff
+track 2119 ffff ffff ffff
+track 211a ffff 0000 ffff
+track 211b ffff ffff ffff
+track 211c ffff ffff 0000
+track 211d ffff ffff ffff
+track 211e ffff ffff ffff
+track 211f ffff ffff 0000
+track 2120 ffff ffff ffff
+track 2121 ffff ffff ffff
+track 2122 ffff ffff ffff
+track 2123 ffff ffff ffff
+track 2124 ffff ffff ffff
+track 2125 ffff ffff 0000
+track 2126 ffff ffff ffff
+track 2127 ffff ffff ffff
+track 2128 ffff ffff ffff
+track 2129 ffff ffff ffff
+track 212a ffff ffff ffff
+track 212b ffff ffff ffff
+track 212c ffff ffff ffff
+track 212d ffff ffff ffff
+track 212e ffff ffff ffff
+track 212f ffff ffff ffff
+track 2130 ffff ffff ffff
+track 2131 ffff 0000 0000
+track 2132 ffff ffff ffff
+track 2133 ffff ffff ffff
+track 2134 ffff ffff ffff
+track 2135 ffff ffff ffff
+track 2136 ffff ffff ffff
+track 2137 ffff ffff ffff
+track 2138 ffff ffff ffff
+track 2139 ffff 0000 0000
+track 213a ffff ffff ffff
+track 213b ffff ffff ffff
+track 213c ffff ffff ffff
+track 213d ffff ffff ffff
+track 213e ffff ffff ffff
+track 213f ffff ffff ffff
+track 2140 0000 ffff ffff
+track 2141 ffff ffff ffff
+track 2142 ffff ffff ffff
+track 2143 ffff ffff ffff
+track 2144 ffff ffff ffff
+track 2145 ffff ffff ffff
+track 2146 ffff ffff ffff
+track 2147 ffff ffff ffff
+track 2148 ffff ffff ffff
+track 2149 ffff ffff 0000
+track 214a ffff ffff ffff
+track 214b ffff ffff ffff
+track 214c ffff ffff ffff
+track 214d ffff ffff ffff
+track 214e ffff ffff ffff
+track 214f ffff ffff ffff
+track 2150 ffff ffff ffff
+track 2151 ffff ffff ffff
+track 2152 ffff ffff ffff
+track 2153 ffff ffff ffff
+track 2154 ffff ffff ffff
+track 2155 ffff ffff ffff
+track 2156 ffff ffff ffff
+track 2157 ffff ffff ffff
+track 2158 ffff ffff 0000
+track 2159 ffff ffff ffff
+track 215a ffff ffff ffff
+track 215b ffff ffff ffff
+track 215c ffff ffff ffff
+track 215d ffff ffff 0000
+track 215e ffff ffff ffff
+track 215f ffff ffff 0000
+track 2160 ffff ffff 0000
+track 2161 ffff ffff 0000
+track 2162 ffff ffff 0000
+track 2163 ffff ffff 0000
+track 2164 ffff ffff 0000
+track 2165 ffff 0000 0000
+track 2166 ffff ffff 0000
+track 2167 ffff ffff 0000
+track 2168 ffff ffff 0000
+track 2169 ffff ffff 0000
+track 216a ffff ffff 0000
+track 216b ffff ffff 0000
+track 216c ffff ffff 0000
+track 216d ffff ffff 0000
+track 216e ffff ffff 0000
+track 216f ffff ffff 0000
+track 2170 ffff ffff 0000
+track 2171 ffff ffff 0000
+track 2172 ffff ffff 0000
+track 2173 ffff ffff 0000
+track 2174 ffff ffff 0000
+track 2175 ffff ffff 0000
+track 2176 ffff ffff 0000
+track 2177 ffff ffff 0000
+track 2178 ffff ffff 0000
+track 2179 ffff ffff 0000
+track 217a ffff ffff 0000
+track 217b ffff ffff 0000
+track 217c ffff ffff 0000
+track 217d ffff ffff 0000
+track 217e ffff ffff 0000
+track 217f ffff ffff 0000
+track 2180 ffff ffff 0000
+track 2181 ffff ffff 0000
+track 2182 ffff ffff 0000
+track 2183 ffff ffff 0000
+track 2184 ffff ffff 0000
+track 2185 ffff ffff 0000
+track 2186 ffff ffff 0000
+track 2187 ffff ffff 0000
+track 2188 ffff ffff 0000
+track 2189 ffff ffff 0000
+track 218a ffff ffff 0000
+track 218b ffff ffff 0000
+track 218c ffff ffff 0000
+track 218d ffff ffff 0000
+track 218e ffff ffff 0000
+track 218f ffff ffff 0000
+track 2190 ffff ffff 0000
+track 2191 ffff ffff 0000
+track 2192 ffff ffff 0000
+track 2193 ffff ffff 0000
+track 2194 0000 ffff 0000
+track 2195 0000 ffff 0000
+track 2196 0000 ffff 0000
+track 2197 0000 0000 0000
+track 2198 ffff ffff 0000
+track 2199 ffff ffff ffff
+track 219a ffff ffff ffff
+track 219b ffff ffff ffff
+track 219c ffff 0000 0000
+track 219d ffff ffff ffff
+track 219e ffff ffff 0000
+track 219f ffff ffff ffff
+track 21a0 ffff ffff ffff
+track 21a1 ffff ffff ffff
+track 21a2 ffff ffff 0000
+track 21a3 ffff ffff ffff
+track 21a4 ffff ffff ffff
+track 21a5 ffff ffff 0000
+track 21a6 ffff ffff ffff
+track 21a7 ffff ffff 0000
+track 21a8 ffff ffff ffff
+track 21a9 ffff ffff ffff
+track 21aa ffff ffff ffff
+track 21ab ffff ffff ffff
+track 21ac ffff ffff 0000
+track 21ad ffff ffff 0000
+track 21ae ffff ffff 0000
+track 21af ffff ffff ffff
+track 21b0 ffff ffff ffff
+track 21b1 ffff ffff 0000
+track 21b2 ffff ffff 0000
+track 21b3 ffff ffff 0000
+track 21b4 ffff ffff ffff
+track 21b5 ffff ffff 0000
+track 21b6 ffff ffff ffff
+track 21b7 ffff ffff 0000
+track 21b8 0000 ffff ffff
+track 21b9 ffff ffff 0000
+track 21ba ffff ffff ffff
+track 21bb ffff ffff ffff
+track 21bc ffff ffff ffff
+track 21bd ffff ffff ffff
+track 21be ffff ffff ffff
+track 21bf ffff ffff ffff
+track 21c0 ffff ffff ffff
+track 21c1 ffff ffff ffff
+track 21c2 ffff ffff ffff
+track 21c3 ffff ffff ffff
+track 21c4 ffff ffff ffff
+track 21c5 ffff ffff ffff
+track 21c6 ffff ffff ffff
+track 21c7 ffff ffff ffff
+track 21c8 ffff ffff ffff
+track 21c9 ffff ffff ffff
+track 21ca ffff ffff ffff
+track 21cb 0000 ffff ffff
+track 21cc ffff ffff ffff
+track 21cd ffff ffff ffff
+track 21ce ffff ffff ffff
+track 21cf ffff ffff ffff
+track 21d0 ffff ffff ffff
+track 21d1 ffff ffff ffff
+track 21d2 ffff ffff ffff
+track 21d3 ffff ffff ffff
+track 21d4 ffff ffff ffff
+track 21d5 ffff ffff ffff
+track 21d6 ffff ffff ffff
+track 21d7 ffff ffff ffff
+track 21d8 ffff ffff ffff
+track 21d9 ffff ffff ffff
+track 21da ffff ffff ffff
+bits 243264
+adc_wait
+records 200
+count_records 64 475
+read 03 0002 0063
+read 1c fff4 ffff
+read 1d ffff ffff
+read 1e 0006 ffff
+read 1f 0000 ffff
+read 40 8393 83ff
+read 41 838b 83ff
+read 42 8393 83ff
+read 43 838d 83ff
+read 44 8391 83ff
+read 45 838b 83ff
+read 46 8395 83ff
+read 47 838d 83ff
 end
