@@ -142,8 +142,8 @@ or run that covers it.
      - A pass replays 1,012 outputs, which supports rate offsets up to 0.5%
        with one write of margin. Correlating over 1,012 of 1,022 code samples
        costs 0.04 dB, and passes get shorter.
-     - bench run test=search at +0.48% and +0.50% with samples arriving, and
-       test=workload. -0.5% with samples arriving is not run
+     - bench run test=search at +0.48% and +0.50% with samples arriving.
+       -0.5% with samples arriving is not run
    * - R16
      - ``spi_cs_n`` high cleared the SPI write toggle and held data. Raised
        20 ns after the last edge it could wipe the write before the core saw
@@ -208,7 +208,8 @@ or run that covers it.
        outside a flush cycle. ``peak_search`` holds its record, and a
        tracking record waits and is replaced only by the next period's
        record.
-     - bench run test=workload
+     - bench run test=spi, a 16-bin search while eight fingers dump every
+       160 cycles, every record expected
    * - R23
      - Word 3 of the tracking record carried ``TRACK_RATE`` bits 23:8, which
        hold at most 8,388,352 (0.195%), so a rate inside the supported 0.5%

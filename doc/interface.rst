@@ -484,7 +484,10 @@ a bin's four peak records have been offered to the FIFO.
 ``CTRL.track_enable`` starts tracking when it rises, at the first point at
 which all four channels have written the same number of samples.
 ``STATUS.tracking`` is high from then until the bit is cleared or BIST stops
-tracking. ``IRQ_PENDING.track_period`` is set at each tracking record.
+tracking. ``IRQ_PENDING.track_period`` is set at each tracking record. Raise
+the bit only after each channel has written at least four samples since the
+reset or the last BIST run, because the first tracking slot takes its four
+taps from the newest samples, and rows not yet written hold unknown data.
 
 ``CTRL.fe_enable`` low stops the history writes, applied at a point where all
 four channels have written the same number of samples. The filters keep

@@ -595,8 +595,10 @@ it because a read brings two samples.
 The testbench prints ``FIGURE pass_cycles N``, the mean number of cycles from
 one pass start to the next in the peak workload, and the specification holds it
 to 1,040 or less. ``PASS_CYCLES`` reads the last completed pass. The peak
-workload is a full search with tracking enabled and all 32 fingers assigned,
-with both ADC ports at their highest rate.
+workload is acquisition replay at one sample per cycle while all 32 fingers
+track, with both ADC ports at their highest rate. The bench's workload run
+holds it for 12 passes of a search over three bins, enough for the figure to
+settle, not for a full search.
 
 A bin takes ceil(1,022 / ``LANES``) passes a channel, which is 64 at 16 lanes.
 A full search of 16 bins and four channels takes 16 x 4 x 64 = 4,096 passes,
