@@ -17,13 +17,16 @@ export FLOW_SHIFT_SDC := $(SDC_SHIFT)
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 FLOORPLAN_STEPS := flow/floorplan.tcl flow/pad_ring.tcl flow/macros.tcl flow/report_units.tcl flow/scan_swap.tcl flow/power_grid.tcl
-PLACE_STEPS := flow/place.tcl flow/scan_stitch.tcl
+PLACE_STEPS := flow/place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl
 
-.PHONY: synth floorplan place check_floorplan clean
+.PHONY: synth floorplan place cts grt route report_modes check_floorplan clean
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
+route: $(BUILD)/final.def
 
 $(BUILD)/synth.v: $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
 	mkdir -p $(BUILD)/logs
@@ -41,9 +44,97 @@ $(BUILD)/place.odb: $(BUILD)/floorplan.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMO
 	$(ROUTER) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log
 	test -s $@
 
+$(BUILD)/cts.odb: $(BUILD)/place.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/cts.tcl
+	$(ROUTER) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
+	test -s $@
+
+$(BUILD)/grt.odb: $(BUILD)/cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/grt.tcl
+	$(ROUTER) flow/grt.tcl 2>&1 | tee $(BUILD)/logs/grt.log
+	test -s $@
+
+$(BUILD)/final.def: $(BUILD)/grt.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/route.tcl
+	$(ROUTER) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
+	test -s $@
+
+# Report every mode at one stage, the routed one unless STAGE is given
+STAGE ?= final
+report_modes:
+	FLOW_STAGE=$(STAGE) $(ROUTER) flow/report_modes.tcl 2>&1 | tee $(BUILD)/logs/report_modes_$(STAGE).log
+
 # Hold the placed design to the floorplan and scan rules
 check_floorplan: $(BUILD)/place.odb
 	openroad -exit -no_init flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
+# GDS finishing, from the routed DEF by default
+GDS_DEF ?= $(BUILD)/final.def
+GDS_OUT ?= $(BUILD)/final.gds
+GDS_WORK ?= $(BUILD)/gds
+PICTURE ?= $(BUILD)/layout.png
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS := $(KIT_KLAYOUT)/tech/scripts
+KIT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
+GDS_VIEWS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds \
+  $(foreach m,$(MACROS),$(call view,gds,$(m).gds))
+GDS_STEPS := flow/gds_stream.py flow/gds_fill_metal.py flow/gds_fill_activ.py
+
+
+.PHONY: gds picture gds_density
+gds: $(GDS_OUT)
+picture: $(PICTURE)
+
+# Stream with the kit's views, add the seal ring at the die edge, then fill metal and Activ
+# The kit's sealring.py draws its width argument along y and its height along x.
+$(GDS_OUT): $(GDS_DEF) $(GDS_STEPS) $(GDS_VIEWS)
+	mkdir -p $(GDS_WORK) $(dir $@)
+	klayout -zz -r flow/gds_stream.py -rd def_file=$(GDS_DEF) -rd out_file=$(GDS_WORK)/stream.gds -rd top=malvern_rake \
+	  -rd tech_file=$(PLATFORM)/sg13g2.lyt -rd map_file=$(PLATFORM)/sg13g2.map \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(BOND_LEF) $(MACRO_LEFS)" -rd gds_files="$(GDS_VIEWS)" \
+	  2>&1 | sed "/No mapping for purpose 'BLOCKAGE'/d" | tee $(GDS_WORK)/stream.log
+	read x0 y0 width height < <(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} \
+	  /^DIEAREA/ {printf "%.3f %.3f %.3f %.3f\n", $$3 / unit, $$4 / unit, ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit}' $(GDS_DEF)) && \
+	  $(KIT_RUN) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(GDS_WORK)/stream.gds -rd output=$(GDS_WORK)/sealed.gds \
+	  -rd width=$$height -rd height=$$width -rd offset_x=$$x0 -rd offset_y=$$y0 \
+	  2>&1 | sed "/not a git repository/d" | tee $(GDS_WORK)/seal.log
+	klayout -zz -r flow/gds_fill_metal.py -rd step=rails -rd in_file=$(GDS_WORK)/sealed.gds -rd out_file=$(GDS_WORK)/rails_fill.gds \
+	  2>&1 | tee $(GDS_WORK)/rails_fill.log
+	$(KIT_RUN) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(GDS_WORK)/metal_fill.gds $(GDS_WORK)/rails_fill.gds \
+	  2>&1 | tee $(GDS_WORK)/metal_fill.log
+	klayout -zz -r flow/gds_fill_metal.py -rd step=routing -rd in_file=$(GDS_WORK)/metal_fill.gds -rd out_file=$(GDS_WORK)/routing_fill.gds \
+	  2>&1 | tee $(GDS_WORK)/routing_fill.log
+	klayout -zz -r flow/gds_fill_activ.py -rd in_file=$(GDS_WORK)/routing_fill.gds -rd out_file=$@ 2>&1 | tee $(GDS_WORK)/activ_fill.log
+	test -s $@
+
+# The kit's density rules on the finished GDS
+gds_density: $(GDS_OUT)
+	rm -rf $(GDS_WORK)/density
+	$(PYTHON_EXE) $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$(GDS_OUT) --topcell=malvern_rake --density_only \
+	  --density_thr=$(THREADS) --run_dir=$(GDS_WORK)/density 2>&1 | tee $(GDS_WORK)/density.log
+
+# Layout picture with rows, macros, pads and the supply grid
+$(PICTURE): $(GDS_DEF) flow/picture.tcl
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(GDS_DEF) PICTURE_FILE=$@ openroad -no_init -exit flow/picture.tcl \
+	  2>&1 | tee $(BUILD)/logs/picture.log
+	test -s $@
+
 clean:
 	rm -rf $(BUILD)
+
+include tools/equiv.mk
+include tools/checks.mk
+
+# Checks of every landing
+# The function checks need only the sources; the flow runs through placement,
+# whose netlist is proved equal to the RTL and whose constraints, taps,
+# floorplan and chains are held to their rules.
+SIGNOFF_CONFIG := signoff/malvern_rake.toml
+SIGNOFF_CORES ?= 8
+
+.PHONY: ci
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function
+	$(MAKE) place
+	$(MAKE) check_floorplan
+	$(MAKE) equiv
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(SIGNOFF_CORES) --out build/signoff/ci_early

@@ -21,8 +21,15 @@ create_clock -name spi_sck -period $spi_period [get_ports spi_sck]
 
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Propagate the output clocks ahead of the tree
+# The bus data and the forwarded clock both leave through an output pad into the board load, and their
+# short nets behind the clock gate are built before placement, so both are timed with real delays from
+# the start, as sign-off times them. The other clocks stay ideal until the tree is built.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
+} else {
+  set_propagated_clock [get_clocks {out_div_clk out_clk}]
 }
 
 # Hold the test controls at their functional values
@@ -44,17 +51,13 @@ set adc_inputs [get_ports {adc_fsync[*] adc_sdata[*]}]
 set_input_delay -clock adc_bclk -max 33.0 $adc_inputs
 set_input_delay -clock adc_bclk -min 0.0 $adc_inputs
 
-# SPI inputs, 18 ns after the rising edge of SCK
+# SPI inputs, 18 ns after the falling edge of SCK
+# A mode 0 host launches MOSI and moves chip select on the falling edge, so the budget counts from it and
+# the inputs are held until the next falling edge. The falling-edge flops that spi_cs_n clears then see
+# a full period from that launch without an exception.
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]
-set_input_delay -clock spi_sck -max 18.0 $spi_inputs
-set_input_delay -clock spi_sck -min 0.0 $spi_inputs
-
-# Release of the SPI frame clear at the falling-edge flops
-# spi_cs_n falls only while SCK rests low, so the first SCK edge after it is a rising one and the
-# falling-edge flops next clock a full period after the edge that STA assumes.
-set spi_falling_clears [all_registers -fall_clock [get_clocks spi_sck] -async_pins]
-set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -to $spi_falling_clears
-set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -to $spi_falling_clears
+set_input_delay -clock spi_sck -clock_fall -max 18.0 $spi_inputs
+set_input_delay -clock spi_sck -clock_fall -min 0.0 $spi_inputs
 
 # MISO, launched on the falling edge, due 10 ns later
 set_output_delay -clock spi_sck -max 10.0 [get_ports spi_miso]

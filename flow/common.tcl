@@ -52,11 +52,14 @@ proc read_constraints {} {
   source $::env(RC_SETUP)
 }
 
-# Open the database of an earlier stage
+# Open the database of an earlier stage, with propagated clocks once the tree is built
 proc open_stage {name} {
   read_views
   read_corners
   read_db $::build_dir/$name.odb
+  if {$name ni {floorplan place}} {
+    set ::clock_tree_built 1
+  }
   read_constraints
 }
 

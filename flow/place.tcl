@@ -10,7 +10,7 @@ set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $clock_l
 stage_hook place
 
 # Keep the SRAM read data unbuffered, so that the capture flops take A_DOUT straight from the pins
-set read_data_nets 0
+set read_data_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -18,11 +18,11 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
       [$iterm getNet] setDoNotTouch 1
-      incr read_data_nets
+      lappend read_data_pins $iterm
     }
   }
 }
-puts "flow: $read_data_nets SRAM read data nets kept unbuffered"
+puts "flow: [llength $read_data_pins] SRAM read data nets kept unbuffered"
 
 # Place once for the scan order, then stitch the chains
 global_placement -density $place_density
@@ -33,9 +33,70 @@ global_placement -density $place_density -timing_driven -skip_initial_place
 estimate_parasitics -placement
 report_stage_timing global_place
 
+# Build a tree on each wide reset net
+# Timing repair strings dozens of buffers along a reset net that reaches thousands of registers, and the
+# recovery checks then fail at the end of the string. A tree of the fanout limit keeps every register
+# within a few buffers of the synchronizer, and the tree's nets are kept from timing repair.
+source flow/reset_tree.tcl
+set reset_nets {}
+dict for {name loads} [reset_roots] {
+  if {$loads <= $reset_tree_least_loads} {
+    continue
+  }
+  set net [$block findNet $name]
+  set old_buffers [buffers_below $net]
+  if {[llength $old_buffers] > 0} {
+    remove_buffers {*}[lmap inst $old_buffers {$inst getName}]
+  }
+  lassign [build_load_tree $net $reset_tree_fanout $reset_leaf_buffer $reset_trunk_buffer] levels buffers nets
+  puts "flow: reset net $name to $loads registers, $buffers buffers in $levels levels"
+  set reset_nets [concat $reset_nets $nets]
+}
+
+# Put each SRAM read capture flop under its pin, just outside the pin-edge keep-out
+# A read data net takes no buffer and the macro output drives 64 fF at most, so its flop must stand
+# at the pin. The flops are fixed once legal, so that later steps do not draw them away.
+set pin_gap [ord::microns_to_dbu $halo_pin_edge]
+set capture_flops {}
+foreach pin $read_data_pins {
+  set flop ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      set flop [$iterm getInst]
+    }
+  }
+  if {$flop eq ""} {
+    continue
+  }
+  lassign [$pin getAvgXY] found x y
+  set master [$flop getMaster]
+  if {[[$pin getInst] getOrient] eq "MX"} {
+    set flop_y [expr {$y + $pin_gap}]
+  } else {
+    set flop_y [expr {$y - $pin_gap - [$master getHeight]}]
+  }
+  $flop setLocation [expr {$x - [$master getWidth] / 2}] $flop_y
+  lappend capture_flops $flop
+}
+puts "flow: [llength $capture_flops] read capture flops moved to their SRAM pins"
+
 # Buffer the scan enable and the other wide nets, then legalize
 repair_design
 detailed_placement
+set_dont_touch [get_nets $reset_nets]
+foreach flop $capture_flops {
+  $flop setPlacementStatus FIRM
+}
+
+# Size the inverter of the port registers' clock for its load until the tree is built
+# The output clocks are timed with real delays from the start, and this inverter alone carries the
+# falling edge to every port register.
+set output_clock_net [[[$block findInst u_core/u_out_fmt/u_clock_gate/u_cell] findITerm GCLK] getNet]
+foreach iterm [$output_clock_net getITerms] {
+  if {[$iterm isInputSignal] && [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+    replace_cell [[$iterm getInst] getName] $output_clock_inverter
+  }
+}
 estimate_parasitics -placement
 
 # Repair setup before the clock tree

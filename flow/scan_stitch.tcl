@@ -85,6 +85,22 @@ proc samples_other_domain {inst clock} {
   return 0
 }
 
+# Tell whether a flop has no working reset, its reset pin tied off
+# Such a flop (an SRAM read-data capture flop) holds an unknown value after
+# reset, which the scan output pad would show in function mode.
+proc lacks_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 1
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [string match *tie* [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Find or make the net on an instance pin
 proc pin_net {inst pin name} {
   set iterm [$inst findITerm $pin]
@@ -108,12 +124,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [concat $head [lrange $main_flops $first [expr {$first + $fill - 1}]]]
   incr first $fill
 
-  # Move a synchronizer's first stage off the end of the chain
+  # Move a synchronizer's first stage or a flop without reset off the end of the chain
   set last [expr {$length - 1}]
-  while {[samples_other_domain [lindex $members $last 3] [lindex $members $last 4]]} {
+  while {[samples_other_domain [lindex $members $last 3] [lindex $members $last 4]]
+         || [lacks_reset [lindex $members $last 3]]} {
     incr last -1
     if {$last < 0} {
-      error "flow: chain $chain holds only first stages of synchronizers"
+      error "flow: chain $chain holds only synchronizer first stages and flops without reset"
     }
   }
   if {$last != $length - 1} {

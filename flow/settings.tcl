@@ -63,3 +63,34 @@ set clock_layer_top Metal5
 
 # Placement
 set place_density 0.62
+
+# Reset trees, at the kit's fanout limit
+set reset_tree_least_loads 64
+set reset_tree_fanout 8
+set reset_leaf_buffer sg13g2_buf_4
+set reset_trunk_buffer sg13g2_buf_8
+
+# Output clock inverter ahead of the tree
+set output_clock_inverter sg13g2_inv_8
+
+# Clock tree, leaf clusters at the kit's fanout limit
+set clock_cluster_size 8
+
+# Hold margin, for the SRAM inputs above all, and more at the ADC input ports
+set hold_margin 0.15
+set adc_hold_uncertainty 0.05
+set adc_port_hold_margin 0.8
+
+# Setup margin at global route, for the estimate that reads some long nets faster than the extracted layout
+set route_setup_margin 0.5
+
+# Global routing capacity kept free by layer
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Antennas
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 10
+
+# Detailed routing
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_time_limit 3600
