@@ -19,6 +19,7 @@ export MACRO_LIBS_FAST := $(foreach m,$(MACROS),$(call view,lib,$(m)_fast_1p32V_
 export IO_LIB_SLOW := $(PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 export IO_LIB_FAST := $(PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 export RC_SETUP := $(PLATFORM)/setRC.tcl
+export RCX_RULES := $(PLATFORM)/rcx_patterns.rules
 
 # Synthesis
 SYNTHESIS = SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
