@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   } elseif {[$master isPad]} {
     lappend pads_found $inst
-  } elseif {[$master isCore]} {
+  } elseif {[$master isCore] && ![$master isFiller]} {
     lappend cells $inst
   }
 }
@@ -54,6 +54,10 @@ if {[llength [$block getRows]] == 0} {
 }
 
 # Check utilization, counting the growth that the clock tree and repair still add
+# A routed layout (CHECK_ROUTED set) has had that growth already.
+if {[info exists ::env(CHECK_ROUTED)]} {
+  set core_growth_after_placement 0.0
+}
 set cell_area 0.0
 foreach inst $cells {
   set master [$inst getMaster]
@@ -325,8 +329,11 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getGeometry] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+        && [[$decoder getLayer] getRoutingLevel] > $top_level} {
       incr high_wires
       break
     }
