@@ -138,3 +138,4 @@ ci:
 	$(MAKE) check_floorplan
 	$(MAKE) equiv
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(SIGNOFF_CORES) --out build/signoff/ci_early
+include flow/checks.mk

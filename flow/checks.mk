@@ -1,0 +1,22 @@
+# Clock trunk and supply EM checks
+
+LAYOUT_LEFS = $(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(BOND_LEF) $(MACRO_LEFS)
+TRUNK_DEF ?= $(BUILD)/final.def
+TRUNK_REPORT ?= $(BUILD)/reports/trunk.txt
+EM_RUN ?= $(patsubst %/ir/VDD.current.csv,%,$(firstword $(shell ls -td build/signoff/ir_*/ir/VDD.current.csv 2>/dev/null)))
+EM_REPORT ?= $(BUILD)/reports/em.txt
+
+.PHONY: check_trunk check_em
+
+# Trunk width, spacing and layers on the routed layout
+check_trunk:
+	@mkdir -p $(dir $(TRUNK_REPORT)) $(BUILD)/logs
+	$(PYTHON_EXE) flow/check_trunk.py --def $(TRUNK_DEF) --lef $(LAYOUT_LEFS) --report $(TRUNK_REPORT) \
+	  --threads $(THREADS) 2>&1 | tee $(BUILD)/logs/check_trunk.log
+
+# Supply EM from the current files of a sign-off IR run
+check_em:
+	@mkdir -p $(dir $(EM_REPORT)) $(BUILD)/logs
+	@test -n "$(EM_RUN)" || { echo "check_em: FAIL no sign-off run with ir/VDD.current.csv under build/signoff; give EM_RUN"; exit 1; }
+	$(PYTHON_EXE) flow/check_em.py --run $(EM_RUN) --lef $(LAYOUT_LEFS) --report $(EM_REPORT) \
+	  2>&1 | tee $(BUILD)/logs/check_em.log
