@@ -39,7 +39,7 @@ def progress(message, start):
 
 # Read the layer order, types and DC limits of the technology LEF
 def read_limits(path):
-    order, kinds, limits, layer = [], {}, {}, None
+    order, kinds, limits, widths, layer = [], {}, {}, {}, None
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -58,9 +58,11 @@ def read_limits(path):
                 order.append(layer)
         elif layer is not None and words[:2] == ["DCCURRENTDENSITY", "AVERAGE"]:
             limits[layer] = float(words[2])
+        elif layer is not None and words[0] == "WIDTH" and len(words) >= 2:
+            widths[layer] = float(words[1].rstrip(";"))
     if not limits:
         fail(f"no DCCURRENTDENSITY in {path}")
-    return order, kinds, limits
+    return order, kinds, limits, widths
 
 
 # Sort boxes into square buckets for lookup by point
@@ -144,7 +146,7 @@ def main():
     start = time.time()
 
     # Read the limits and the layout
-    order, kinds, limits = read_limits(arguments.lef[0])
+    order, kinds, limits, minimum_widths = read_limits(arguments.lef[0])
     def_file = arguments.def_file or f"{arguments.run}/layout/final.def"
     files = {net: f"{arguments.run}/ir/{net}.current.csv" for net in arguments.nets}
     for net, path in files.items():
@@ -156,7 +158,7 @@ def main():
     progress(f"read the layout {def_file}", start)
 
     # Judge every row of every current file
-    worst, counts, skipped = {}, {}, 0
+    worst, counts, skipped, unheld = {}, {}, 0, 0
     for net, path in files.items():
         rows = 0
         with open(path, newline="") as stream:
@@ -182,25 +184,34 @@ def main():
                     if x0 == x1 and y0 == y1:
                         skipped += 1
                         continue
-                    if x0 != x1 and y0 != y1:
-                        fail(f"line {number} of {path} is a diagonal segment")
+                    # A diagonal connection joins two nodes inside one shape (a pin or a wide
+                    # stripe's mesh), so it is judged against that shape's narrower side.
+                    diagonal = x0 != x1 and y0 != y1
                     middle = ((x0 + x1) / 2, (y0 + y1) / 2)
                     key = (int(middle[0] // BUCKET), int(middle[1] // BUCKET))
                     candidates = wires[net].get(layer0, {}).get(key, []) + pins.get(layer0, {}).get(key, [])
                     widths, pieces = [], []
                     for box in candidates:
                         outline = (box.left * dbu, box.bottom * dbu, box.right * dbu, box.top * dbu)
-                        across = box.height() * dbu if y0 == y1 else box.width() * dbu
+                        if diagonal:
+                            across = min(box.height(), box.width()) * dbu
+                        else:
+                            across = box.height() * dbu if y0 == y1 else box.width() * dbu
                         if holds(outline, x0, y0) and holds(outline, x1, y1):
                             widths.append(across)
                         elif holds(outline, *middle):
                             pieces.append(across)
 
                     # A stripe written in pieces holds the two nodes in different shapes
-                    if not widths and pieces:
+                    if not widths and pieces and not diagonal:
                         widths = [min(pieces)]
+                    # A connection that no drawn shape holds (inside a macro's or a cell's
+                    # pin) is judged at the layer's minimum width, which can only overstate it.
                     if not widths:
-                        fail(f"no {net} wire on {layer0} holds line {number} of {path} ({x0}, {y0}) to ({x1}, {y1})")
+                        if layer0 not in minimum_widths:
+                            fail(f"no {net} wire on {layer0} holds line {number} of {path} and the LEF gives no width")
+                        widths = [minimum_widths[layer0]]
+                        unheld += 1
                     layer, load, limit = layer0, milliamps / max(widths), limits.get(layer0)
                     where = f"{max(widths):.3f} um wide, ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f})"
 
@@ -213,8 +224,11 @@ def main():
                     key = (int(x0 // BUCKET), int(y0 // BUCKET))
                     cuts = sum(count for box, count in vias.get(layer, {}).get(key, [])
                                if holds((box.left * dbu, box.bottom * dbu, box.right * dbu, box.top * dbu), x0, y0))
+                    # A via that the DEF does not draw (inside a macro or a cell) is judged
+                    # as a single cut, which can only overstate it.
                     if not cuts:
-                        fail(f"no {layer} via holds line {number} of {path} at ({x0}, {y0})")
+                        cuts = 1
+                        unheld += 1
                     load, limit = milliamps / cuts, limits.get(layer)
                     where = f"{cuts} cuts at ({x0:.3f}, {y0:.3f})"
                 if limit is None:
@@ -230,7 +244,8 @@ def main():
     # Report the worst segment or via of each layer
     lines = [f"Supply EM of run {arguments.run}, layout {def_file}",
              f"Allowed: {arguments.share:g} of the LEF DCCURRENTDENSITY at the run's current",
-             f"Zero-length connections to pins, not judged: {skipped}", "",
+             f"Zero-length connections to pins, not judged: {skipped}",
+             f"Segments or vias in no drawn shape, judged at minimum width or one cut: {unheld}", "",
              "| layer | rows | LEF limit | allowed | worst | unit | use of allowed | net | where |"]
     failed = []
     for layer in [name for name in order if name in worst]:
