@@ -81,3 +81,19 @@ proc report_stage_timing {name} {
       [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
   }
 }
+
+# Keep the core clock trunk to its routing layers
+proc keep_clock_trunk_layers {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq $::clock_trunk_rule} {
+      lappend nets [$net getName]
+    }
+  }
+  if {$nets eq ""} {
+    error "flow: no net carries the rule $::clock_trunk_rule"
+  }
+  set_net_routing -layers $::clock_trunk_route_bottom-$::clock_layer_top $nets
+  puts "flow: [llength $nets] core clock trunk nets routed on $::clock_trunk_route_bottom to $::clock_layer_top"
+}

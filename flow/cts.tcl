@@ -55,14 +55,14 @@ proc is_leaf_net {net} {
 # Route the core clock trunk at twice the width and spacing on Metal3 to Metal5
 # The trunk toggles every cycle for the life of the part, so its nets from the pad to the buffers
 # that drive the leaf clusters get the wider rule. Leaf nets and clock gate outputs keep the default.
-create_ndr -name clock_trunk \
+create_ndr -name $clock_trunk_rule \
   -width [list $clock_layer_bottom:$clock_layer_top *2] \
   -spacing [list $clock_layer_bottom:$clock_layer_top *2]
 set core_clock_pad_net [[[$block findInst u_pad_clk] findITerm p2c] getNet]
 set trunk_nets 0
 foreach net [lsort -unique [clock_network_nets $core_clock_pad_net]] {
   if {![is_leaf_net $net]} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
+    assign_ndr -ndr $clock_trunk_rule -net [$net getName]
     incr trunk_nets
   }
 }

@@ -6,6 +6,7 @@ open_stage cts
 set block [ord::get_db_block]
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 stage_hook grt
+keep_clock_trunk_layers
 
 # Keep capacity free on the crowded lower layers
 # Crowding on Metal2 slows the detailed router most, so Metal2 and Metal3 keep more room than the layers above.

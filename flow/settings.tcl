@@ -61,6 +61,12 @@ set route_layer_bottom Metal2
 set clock_layer_bottom Metal3
 set clock_layer_top Metal5
 
+# Core clock trunk, routed on Metal4 and Metal5 apart from the ways into pins
+# A via stack has pads and area patches of the default width on each layer that it passes. A trunk on
+# Metal2 or Metal3 changes layer through such stacks away from its pins and breaks its wider rule there.
+set clock_trunk_rule clock_trunk
+set clock_trunk_route_bottom Metal4
+
 # Placement
 set place_density 0.62
 
