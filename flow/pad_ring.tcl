@@ -50,4 +50,24 @@ connect_by_abutment
 
 # Put a bond pad outside each pad, centred on its 80 um width
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_pad_size}]] [dict values $pad_instances]
+
+# Put each port's pin on the bond pad's Metal5
+# The bond pad carries its pin on every metal from Metal2 to TopMetal2, and
+# the specification holds signal nets and ports to Metal5 and below.
+set port_layer [[[ord::get_db] getTech] findLayer $signal_layer_top]
+set moved_pins 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set boxes [$bpin getBoxes]
+    if {[llength $boxes] != 1 || [[[lindex $boxes 0] getTechLayer] getRoutingLevel] <= [$port_layer getRoutingLevel]} {
+      continue
+    }
+    set box [lindex $boxes 0]
+    set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBox_destroy $box
+    odb::dbBox_create $bpin $port_layer {*}$outline
+    incr moved_pins
+  }
+}
+puts "flow: $moved_pins port pins put on $signal_layer_top at their bond pads"
 remove_io_rows
