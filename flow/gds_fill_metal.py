@@ -7,7 +7,9 @@
 # Step rails, before the kit's fill, puts Metal1:filler bars into the 2.5 um between
 # the rails of filler cells. Step routing, after it, puts bars along the routing
 # direction of Metal2 to Metal5 into the gaps between wires, 1 um away from the kit's
-# fill, so that open areas keep the kit's pattern alone.
+# fill, so that open areas keep the kit's pattern alone. A gap pass of step routing
+# then fills what the bars leave with bars and squares of the minimum fill width,
+# 0.42 um from all fill, which need only 1 um of free width after the keep-outs.
 
 import re
 import sys
@@ -30,6 +32,16 @@ steps = {
         (67, 1.0, (3.42, 1.42), (0.0, 0.0, 3.0, 1.0)),
     ],
 }
+
+# Gap pass of step routing: shapes in um, each placed where it fits whole and kept
+# 0.42 um from all fill (MFil.b)
+gap_shapes = {
+    10: [(1.0, 3.0), (1.0, 1.0)],
+    30: [(3.0, 1.0), (1.0, 1.0)],
+    50: [(1.0, 3.0), (1.0, 1.0)],
+    67: [(3.0, 1.0), (1.0, 1.0)],
+}
+fill_space = 0.42
 
 # Keep-out in um of each metal layer's drawing, pin and slit datatypes, and of TRANS
 metal_keepout = 0.42
@@ -96,11 +108,19 @@ print(f"gds_fill_metal: step {step} fills within {fill_limit.area() * dbu * dbu 
 
 for layer, fill_keepout, (unit_width, unit_height), bar_box in steps[step]:
 
-    # Pattern cell
+    # Pattern cells
     pattern = layout.create_cell(f"sg13g2_metal_fill_{layer}_{step}")
     filler_layer = layout.layer(layer, 22)
     pattern.shapes(filler_layer).insert(pya.Box(*[um(value) for value in bar_box]))
     unit = pya.Box(0, 0, um(unit_width), um(unit_height))
+    margin = pya.Vector(um(fill_space), um(fill_space))
+    gap_patterns = []
+    for width, height in gap_shapes.get(layer, []) if step == "routing" else []:
+        gap_cell = layout.create_cell(f"sg13g2_metal_fill_{layer}_gap_{width:g}x{height:g}")
+        gap_box = pya.Box(0, 0, um(width), um(height))
+        gap_cell.shapes(filler_layer).insert(gap_box)
+        gap_patterns.append((gap_cell, gap_box))
+    scratch = layout.create_cell(f"sg13g2_metal_fill_{layer}_scratch")
 
     # Fill tile by tile
     area = fill_limit.bbox()
@@ -113,13 +133,33 @@ for layer, fill_keepout, (unit_width, unit_height), bar_box in steps[step]:
             keepout = pya.Region()
             for datatype in (0, 2, 24):
                 keepout += shapes_near(layer, datatype, search).sized(um(metal_keepout))
-            keepout += shapes_near(layer, 22, search).sized(um(fill_keepout))
             keepout += shapes_near(layer, 23, search)
             keepout += shapes_near(26, 0, search).sized(um(trans_keepout))
             keepout += shapes_near(160, 0, search)
-            fill_area = (fill_limit & pya.Region(tile.enlarged(-um(tile_margin), -um(tile_margin)))) - keepout
-            if not fill_area.is_empty():
-                top.fill_region(fill_area, pattern.cell_index(), unit, None)
+            free_area = (fill_limit & pya.Region(tile.enlarged(-um(tile_margin), -um(tile_margin)))) - keepout
+            fill_area = free_area - shapes_near(layer, 22, search).sized(um(fill_keepout))
+            if fill_area.is_empty():
+                continue
+            top.fill_region(fill_area, pattern.cell_index(), unit, None)
+
+            # Gap pass, 0.42 um from all fill, the kit's too, in the square sense
+            # Each polygon of the area takes its own lattice, and shapes of different
+            # lattices can come closer than 0.42 um: those are left out.
+            for gap_cell, gap_box in gap_patterns:
+                gap_area = free_area - shapes_near(layer, 22, search).sized(margin.x, margin.y, 4)
+                if gap_area.is_empty():
+                    break
+                row_step = pya.Vector(gap_box.width() + margin.x, 0)
+                column_step = pya.Vector(0, gap_box.height() + margin.y)
+                scratch.clear_insts()
+                scratch.fill_region(gap_area, gap_cell.cell_index(), gap_box, row_step, column_step, None, None, margin, None)
+                placed = pya.Region(scratch.begin_shapes_rec(filler_layer))
+                close = placed.space_check(um(fill_space)).polygons()
+                for polygon in placed.not_interacting(close).each():
+                    corner = polygon.bbox().p1
+                    top.insert(pya.CellInstArray(gap_cell.cell_index(), pya.Trans(pya.Vector(corner.x, corner.y))))
+
+    layout.delete_cell(scratch.cell_index())
 
     # Space between the bars of neighbouring areas and tiles
     count = sum(instance.size() for instance in top.each_inst() if instance.cell_index == pattern.cell_index())
@@ -134,6 +174,23 @@ for layer, fill_keepout, (unit_width, unit_height), bar_box in steps[step]:
         fail(f"layer {layer}: {too_close.count()} fill bars closer than 0.42 um, first at {next(too_close.each()).bbox()}")
     bar_area = (bar_box[2] - bar_box[0]) * (bar_box[3] - bar_box[1])
     print(f"gds_fill_metal: layer {layer}/22: {count} bars, {count * bar_area / 1e6:.3f} mm2, at {time.time() - start:.0f} s")
+
+    # Space of the gap pass's shapes to the bars and to each other
+    if not gap_patterns:
+        continue
+    gap_indices = [gap_cell.cell_index() for gap_cell, gap_box in gap_patterns]
+    gap_count = sum(instance.size() for instance in top.each_inst() if instance.cell_index in gap_indices)
+    gap_iterator = top.begin_shapes_rec(filler_layer)
+    gap_iterator.unselect_all_cells()
+    gap_iterator.select_cells(gap_indices)
+    gaps = pya.Region(gap_iterator)
+    if gaps.count() != gap_count:
+        fail(f"layer {layer}: {gaps.count()} gap shapes for {gap_count} placed")
+    too_close = (gaps + bars).space_check(um(fill_space))
+    if not too_close.is_empty():
+        fail(f"layer {layer}: {too_close.count()} gap fill shapes closer than {fill_space} um, first at {next(too_close.each()).bbox()}")
+    gap_total = gaps.area() * dbu * dbu
+    print(f"gds_fill_metal: layer {layer}/22: {gap_count} gap shapes, {gap_total / 1e6:.3f} mm2, at {time.time() - start:.0f} s")
 
 layout.write(out_file)
 print(f"gds_fill_metal: wrote {out_file} in {time.time() - start:.0f} s")
