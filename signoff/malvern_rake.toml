@@ -10,7 +10,7 @@ stage = "final"
 [files]
 synth = "build/flow/synth.v"
 def = "build/flow/$stage.def"
-gds = "build/flow/final.gds"
+gds = "build/flow/$stage.gds"
 
 # Flow platform views, which add the bond pad to the kit's cells and pads
 [platform]
