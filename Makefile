@@ -139,3 +139,15 @@ ci:
 	$(MAKE) equiv
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(SIGNOFF_CORES) --out build/signoff/ci_early
 include flow/checks.mk
+
+# Everything from a clean checkout to GDS, then the sign-off command and the project's own checks
+# The own checks run after sign-off, because the EM check reads its IR run's current files.
+.PHONY: signoff
+
+signoff:
+	$(MAKE) route
+	$(MAKE) gds picture
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/malvern_rake
+	CHECK_ROUTED=1 CHECK_DEF=$(BUILD)/final.def $(MAKE) check_floorplan
+	$(MAKE) checks check_trunk
+	$(MAKE) check_em EM_RUN=build/signoff/malvern_rake
