@@ -20,7 +20,8 @@ its log.
    PASS  sdc          32 of 32    PASS  constrained  26 of 26
    FAIL  routing      5 of 6      PASS  ir           2 of 2
    FAIL  gatesim      9 of 18     PASS  rtl          7 of 7
-   PASS  mutants      2 of 2
+   PASS  mutants      2 of 2      FAIL  drc          1 of 10
+   PASS  goals        1 of 1      ERROR record       0 of 1
 
 The check ``rtl`` rests 736 of 32,795 compare points (products of the
 combiner) on 20,000 random cycles rather than a proof, and says so.
@@ -49,7 +50,14 @@ all 9,558 flops in func and bist, as if the synchronizers' test bypass were
 live. Case analysis on the pad's core pin as well as the port did not change
 it (tried and taken back). The cause is not found.
 
-``drc`` had not ended when this record was written.
+``drc`` (71 minutes) failed on the same GDS mismatch, on 25 density windows
+of 800 um under 25% on Metal2 to Metal5, and on 3,436 Metal3 to Metal5 fill
+shapes off the 5 nm drawing grid. The extra gap fill (commit 2f54c7b) brings
+every window over 25% by the kit's density check, and the fill passes now
+start their lattice on the grid. The full deck was not run again.
+
+``record`` has no row to compare with, because no run has passed to be
+recorded.
 
 Runs after the fixes
 --------------------
