@@ -281,7 +281,9 @@ module malvern_rake_tb;
   // Read the bus only once the first reset has acted, because a random start can
   // hold out_valid high before it.
   always @(posedge out_clk) begin
-    if (first_reset_done && out_valid === 1'b1) begin
+    if (!first_reset_done) begin
+      partial_words = 0;
+    end else if (out_valid === 1'b1) begin
       words[partial_words] = out_data;
       partial_words++;
       if (out_last) begin
