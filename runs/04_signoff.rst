@@ -32,8 +32,9 @@ Failures and what followed
 ``gatesim`` failed every run on the final netlist from one of its random
 starts: ``BENCH FAIL out_last on word 0 of a record at 0.0 ns``. The start
 held out_valid high before reset, and the bench's record monitor read it.
-The monitor now waits for the first reset (commit c686be7). The RTL bench
-passes; gate simulation was not run again.
+Every check of the output bus now waits for the first reset (commits
+c686be7 and 59eab51). Gate simulation of the flow of commit 8f70a7e then
+passed 18 of 18 items (``flow2_gatesim``).
 
 ``routing`` failed ``top_layer``: the 44 port pins were drawn on TopMetal2
 at the bond pads, above the specification's Metal5. The port pins are now
