@@ -54,8 +54,11 @@ it (tried and taken back). The cause is not found.
 ``drc`` (71 minutes) failed on the same GDS mismatch, on 25 density windows
 of 800 um under 25% on Metal2 to Metal5, and on 3,436 Metal3 to Metal5 fill
 shapes off the 5 nm drawing grid. The extra gap fill (commit 2f54c7b) brings
-every window over 25% by the kit's density check, and the fill passes now
-start their lattice on the grid. The full deck was not run again.
+every window over 25% by the kit's density check. Starting each fill
+polygon's lattice on the grid removed every off-grid shape (0 of 1.35
+million on Metal3 to Metal5) but lost enough fill that Metal2 and Metal3
+windows fell under 25% again, so that change was not kept. The off-grid
+fill is open, and the full deck was not run again.
 
 ``record`` has no row to compare with, because no run has passed to be
 recorded.
