@@ -23,7 +23,15 @@ module reset_sync (
 
   // Bypass the flops in test mode
   // Scan must control the domain reset from the pad, so test_mode passes
-  // rst_n straight through.
-  assign rst_n_sync = test_mode ? rst_n : stage2;
+  // rst_n straight through. The bypass is a multiplexer cell of its own:
+  // left to synthesis it became three gates with a consensus term
+  // rst_n & stage2, through which rst_n reached every flop of the domain
+  // past the synchronizer even with test_mode held at 0.
+  sg13g2_mux2_1 u_bypass (
+    .X(rst_n_sync),
+    .A0(stage2),
+    .A1(rst_n),
+    .S(test_mode)
+  );
 
 endmodule
