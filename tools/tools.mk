@@ -1,6 +1,6 @@
 # Tool commands of the flow
 
-THREADS ?= 4
+THREADS ?= 8
 
 # Kit views, from the flow platform as sign-off reads them, and from the kit where the platform has none
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
