@@ -19,7 +19,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl
 FLOORPLAN_STEPS := flow/floorplan.tcl flow/pad_ring.tcl flow/macros.tcl flow/report_units.tcl flow/scan_swap.tcl flow/power_grid.tcl
 PLACE_STEPS := flow/place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl
 
-.PHONY: synth floorplan place cts grt route report_modes check_floorplan clean
+.PHONY: synth floorplan place cts grt route report_modes check_floorplan clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -28,31 +28,50 @@ cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/final.def
 
-$(BUILD)/synth.v: $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
+# Stage inputs by content
+# Each stage waits on a list of its inputs' checksums and its settings, which is
+# rewritten only when one of them changes. A file that is only touched, or a stage
+# that writes the same output again, then redoes nothing below it.
+STAMPS := $(BUILD)/stamps
+define stage_inputs
+$$(STAMPS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo "THREADS=$$(THREADS)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else echo "stage $(1): inputs changed"; mv $$@.new $$@; fi
+endef
+
+$(eval $(call stage_inputs,synth,$(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk))
+$(eval $(call stage_inputs,floorplan,$(BUILD)/synth.v $(FLOW_COMMON) $(FLOORPLAN_STEPS) tools/hooks.tcl))
+$(eval $(call stage_inputs,place,$(BUILD)/floorplan.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) $(PLACE_STEPS) tools/hooks.tcl))
+$(eval $(call stage_inputs,cts,$(BUILD)/place.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/cts.tcl tools/hooks.tcl))
+$(eval $(call stage_inputs,grt,$(BUILD)/cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/grt.tcl tools/hooks.tcl))
+$(eval $(call stage_inputs,route,$(BUILD)/grt.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/route.tcl tools/hooks.tcl))
+
+$(BUILD)/synth.v: $(STAMPS)/synth.sha256
 	mkdir -p $(BUILD)/logs
 	SYNTH_TOP=malvern_rake SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC_FUNC) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(BUILD)/reports \
 	  $(SYNTHESIS) 2>&1 | tee $(BUILD)/logs/synth.log
 	test -s $@
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(FLOW_COMMON) $(FLOORPLAN_STEPS)
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha256
 	mkdir -p $(BUILD)/logs
 	$(ROUTER) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/floorplan.log
 	test -s $@
 
-$(BUILD)/place.odb: $(BUILD)/floorplan.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) $(PLACE_STEPS)
+$(BUILD)/place.odb: $(STAMPS)/place.sha256
 	mkdir -p $(BUILD)/logs
 	$(ROUTER) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log
 	test -s $@
 
-$(BUILD)/cts.odb: $(BUILD)/place.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/cts.tcl
+$(BUILD)/cts.odb: $(STAMPS)/cts.sha256
 	$(ROUTER) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
 	test -s $@
 
-$(BUILD)/grt.odb: $(BUILD)/cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/grt.tcl
+$(BUILD)/grt.odb: $(STAMPS)/grt.sha256
 	$(ROUTER) flow/grt.tcl 2>&1 | tee $(BUILD)/logs/grt.log
 	test -s $@
 
-$(BUILD)/final.def: $(BUILD)/grt.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/route.tcl
+$(BUILD)/final.def: $(STAMPS)/route.sha256
 	$(ROUTER) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 	test -s $@
 
@@ -84,7 +103,9 @@ picture: $(PICTURE)
 
 # Stream with the kit's views, add the seal ring at the die edge, then fill metal and Activ
 # The kit's sealring.py draws its width argument along y and its height along x.
-$(GDS_OUT): $(GDS_DEF) $(GDS_STEPS) $(GDS_VIEWS)
+$(eval $(call stage_inputs,gds,$(GDS_DEF) $(GDS_STEPS) $(GDS_VIEWS)))
+
+$(GDS_OUT): $(STAMPS)/gds.sha256
 	mkdir -p $(GDS_WORK) $(dir $@)
 	klayout -zz -r flow/gds_stream.py -rd def_file=$(GDS_DEF) -rd out_file=$(GDS_WORK)/stream.gds -rd top=malvern_rake \
 	  -rd tech_file=$(PLATFORM)/sg13g2.lyt -rd map_file=$(PLATFORM)/sg13g2.map \
@@ -111,7 +132,9 @@ gds_density: $(GDS_OUT)
 	  --density_thr=$(THREADS) --run_dir=$(GDS_WORK)/density 2>&1 | tee $(GDS_WORK)/density.log
 
 # Layout picture with rows, macros, pads and the supply grid
-$(PICTURE): $(GDS_DEF) flow/picture.tcl
+$(eval $(call stage_inputs,picture,$(GDS_DEF) flow/picture.tcl))
+
+$(PICTURE): $(STAMPS)/picture.sha256
 	mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(GDS_DEF) PICTURE_FILE=$@ openroad -no_init -exit flow/picture.tcl \
 	  2>&1 | tee $(BUILD)/logs/picture.log
@@ -141,13 +164,16 @@ ci:
 include flow/checks.mk
 
 # Everything from a clean checkout to GDS, then the sign-off command and the project's own checks
-# The own checks run after sign-off, because the EM check reads its IR run's current files.
+# The own checks run after sign-off, because the EM check reads its IR run's current files,
+# and each of them runs even when an earlier one fails.
 .PHONY: signoff
 
 signoff:
 	$(MAKE) route
 	$(MAKE) gds picture
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/malvern_rake
-	CHECK_ROUTED=1 CHECK_DEF=$(BUILD)/final.def $(MAKE) check_floorplan
-	$(MAKE) checks check_trunk
-	$(MAKE) check_em EM_RUN=build/signoff/malvern_rake
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/malvern_rake || status=1; \
+	CHECK_ROUTED=1 CHECK_DEF=$(BUILD)/final.def $(MAKE) check_floorplan || status=1; \
+	$(MAKE) -k checks check_trunk || status=1; \
+	$(MAKE) check_em EM_RUN=build/signoff/malvern_rake || status=1; \
+	exit $$status
