@@ -10,6 +10,7 @@
 # fill, so that open areas keep the kit's pattern alone. A gap pass of step routing
 # then fills what the bars leave with bars and squares of the minimum fill width,
 # 0.42 um from all fill, which need only 1 um of free width after the keep-outs.
+# Every fill shape lies on the 5 nm manufacturing grid.
 
 import re
 import sys
@@ -56,6 +57,9 @@ filler_cells = re.compile(r"sg13g2_(fill|decap)_[0-9]+$")
 tile_size = 400.0
 tile_margin = 0.21
 
+# Manufacturing grid in um
+grid = 0.005
+
 
 def fail(message):
     print(f"gds_fill_metal: error: {message}")
@@ -75,6 +79,45 @@ dbu = layout.dbu
 
 def um(value):
     return int(round(value / dbu))
+
+
+def snap(value):
+    step = um(grid)
+    return step * round(value / step)
+
+
+# Fill through a scratch cell onto the grid
+# The fill tool takes each area's lattice from the area's vertices, which lie off the
+# grid wherever a keep-out has cut corners. Such areas are filled again, shrunk by one
+# grid step and less the footprints of the placements kept, and each of their
+# placements is rounded to the grid, which moves it less than the shrink.
+def fill_on_grid(cell, area, footprint, *fill_arguments):
+    step = um(grid)
+    cell.clear_insts()
+    cell.fill_region(area, *fill_arguments)
+    kept = []
+    stray = pya.Region()
+    for instance in cell.each_inst():
+        array = instance.cell_inst
+        if array.trans.disp.x % step or array.trans.disp.y % step:
+            stray.insert(array.bbox(layout))
+        else:
+            kept.append(array)
+    cell.clear_insts()
+    if stray.is_empty():
+        return kept
+    taken = pya.Region()
+    for array in kept:
+        last = array.trans.disp + array.a * max(array.na - 1, 0) + array.b * max(array.nb - 1, 0)
+        taken.insert(footprint.moved(array.trans.disp) + footprint.moved(last))
+    cell.fill_region((area.interacting(stray) - taken).sized(-step), *fill_arguments)
+    for instance in cell.each_inst():
+        array = instance.cell_inst
+        shift = array.trans.disp
+        array.trans = pya.Trans(pya.Vector(snap(shift.x), snap(shift.y)))
+        kept.append(array)
+    cell.clear_insts()
+    return kept
 
 
 def shapes_near(layer, datatype, box):
@@ -140,7 +183,8 @@ for layer, fill_keepout, (unit_width, unit_height), bar_box in steps[step]:
             fill_area = free_area - shapes_near(layer, 22, search).sized(um(fill_keepout))
             if fill_area.is_empty():
                 continue
-            top.fill_region(fill_area, pattern.cell_index(), unit, None)
+            for array in fill_on_grid(scratch, fill_area, unit, pattern.cell_index(), unit, None):
+                top.insert(array)
 
             # Gap pass, 0.42 um from all fill, the kit's too, in the square sense
             # Each polygon of the area takes its own lattice, and shapes of different
@@ -151,8 +195,10 @@ for layer, fill_keepout, (unit_width, unit_height), bar_box in steps[step]:
                     break
                 row_step = pya.Vector(gap_box.width() + margin.x, 0)
                 column_step = pya.Vector(0, gap_box.height() + margin.y)
-                scratch.clear_insts()
-                scratch.fill_region(gap_area, gap_cell.cell_index(), gap_box, row_step, column_step, None, None, margin, None)
+                gap_footprint = gap_box.enlarged(margin)
+                gap_arguments = (gap_cell.cell_index(), gap_box, row_step, column_step, None, None, margin, None)
+                for array in fill_on_grid(scratch, gap_area, gap_footprint, *gap_arguments):
+                    scratch.insert(array)
                 placed = pya.Region(scratch.begin_shapes_rec(filler_layer))
                 close = placed.space_check(um(fill_space)).polygons()
                 for polygon in placed.not_interacting(close).each():
@@ -174,6 +220,14 @@ for layer, fill_keepout, (unit_width, unit_height), bar_box in steps[step]:
         fail(f"layer {layer}: {too_close.count()} fill bars closer than 0.42 um, first at {next(too_close.each()).bbox()}")
     bar_area = (bar_box[2] - bar_box[0]) * (bar_box[3] - bar_box[1])
     print(f"gds_fill_metal: layer {layer}/22: {count} bars, {count * bar_area / 1e6:.3f} mm2, at {time.time() - start:.0f} s")
+
+    # Grid of all fill on the layer
+    fill_shapes = pya.Region(top.begin_shapes_rec(filler_layer))
+    fill_shapes.merged_semantics = False
+    off_grid = fill_shapes.grid_check(um(grid), um(grid))
+    if not off_grid.is_empty():
+        fail(f"layer {layer}: {off_grid.count()} fill vertices off the {grid * 1000:g} nm grid, first at {next(off_grid.each()).bbox()}")
+    print(f"gds_fill_metal: layer {layer}/22: {fill_shapes.count()} fill shapes on the {grid * 1000:g} nm grid")
 
     # Space of the gap pass's shapes to the bars and to each other
     if not gap_patterns:
