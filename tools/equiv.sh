@@ -4,7 +4,7 @@
 set -euo pipefail
 
 # Inputs
-for name in EQUIV_RUN EQUIV_ODB EQUIV_RTL EQUIV_TOP EQUIV_CLOCKS THREADS EQUIV_BUDGET_S \
+for name in EQUIV_RUN EQUIV_ODB EQUIV_STAGES EQUIV_RTL EQUIV_TOP EQUIV_CLOCKS THREADS EQUIV_BUDGET_S \
             LIB_SLOW IO_LIB_SLOW MACRO_LIBS_SLOW; do
   if [[ -z "${!name:-}" ]]; then
     echo "equivalence: $name is not set" >&2
@@ -13,6 +13,10 @@ for name in EQUIV_RUN EQUIV_ODB EQUIV_RTL EQUIV_TOP EQUIV_CLOCKS THREADS EQUIV_B
 done
 if [[ ! -s "$EQUIV_ODB" ]]; then
   echo "equivalence: no placed database $EQUIV_ODB" >&2
+  exit 5
+fi
+if [[ ! -s "$EQUIV_STAGES/hints.lec" ]]; then
+  echo "equivalence: no stages of synthesis in $EQUIV_STAGES" >&2
   exit 5
 fi
 libraries=("$LIB_SLOW" "$IO_LIB_SLOW")
@@ -27,14 +31,14 @@ rm -rf "$run/in" "$run/raw" "$run/report.json" "$run/eqcheck.log" "$run/run.log"
 mkdir -p "$run/in" "$run/raw"
 start=$(date +%s)
 
-# Reference from the RTL, without the scan outputs
+# Reference from the RTL
 # --all-boxes keeps the scan input pads, which the RTL leaves unread and the netlist keeps.
 lib_flags=()
 for lib in "${libraries[@]}"; do
   lib_flags+=(--lib "$lib")
 done
 read -r -a rtl_files <<< "$EQUIV_RTL"
-gatesyn ref --top "$EQUIV_TOP" "${lib_flags[@]}" --all-boxes --remove-port scan_out \
+gatesyn ref --top "$EQUIV_TOP" "${lib_flags[@]}" --all-boxes \
   --findings "$run/raw/ref.findings" -o "$run/raw/ref.v" "${rtl_files[@]}" > "$run/ref.log" 2>&1 \
   || { tail -20 "$run/ref.log" >&2; echo "equivalence: the reference was not written" >&2; exit 4; }
 if grep -q '^stop' "$run/raw/ref.findings"; then
@@ -43,19 +47,26 @@ if grep -q '^stop' "$run/raw/ref.findings"; then
 fi
 grep '^x ' "$run/raw/ref.findings" | sed 's/^/equivalence: reference finding /' || true
 
-# Netlist from the placed database, without the scan outputs
+# Netlist from the placed database
 EQUIV_NETLIST="$run/raw/net.v" laypnr -threads "$THREADS" -exit "$(dirname "$0")/equiv_netlist.tcl" \
   > "$run/netlist.log" 2>&1 \
   || { tail -20 "$run/netlist.log" >&2; echo "equivalence: the netlist was not written" >&2; exit 3; }
 
-# Same pad edits on both sides
-# The scan output pads go, and the scan_en and test_mode pads become wires, because a pad is
-# compared at its pins alone and a held port would not pass it.
-edits=(--drop u_pad_scan_out_0 u_pad_scan_out_1 u_pad_scan_out_2 u_pad_scan_out_3
-       --through u_pad_scan_en u_pad_test_mode)
-python3 "$(dirname "$0")/equiv_strip.py" "$run/raw/ref.v" "$run/in/ref.v" "${edits[@]}"
-python3 "$(dirname "$0")/equiv_strip.py" "$run/raw/net.v" "$run/in/net.v" "${edits[@]}"
+# Pad edits
+# The scan_en and test_mode pads become wires on every side, because a pad is compared at its
+# pins alone and a held port would not pass it. The RTL ties the scan output pads low, and the
+# chains drive them only in shift mode, so the netlist's scan output pads are tied low too.
+held=(--through u_pad_scan_en u_pad_test_mode)
+python3 "$(dirname "$0")/equiv_strip.py" "$run/raw/ref.v" "$run/in/ref.v" "${held[@]}"
+python3 "$(dirname "$0")/equiv_strip.py" "$run/raw/net.v" "$run/in/net.v" "${held[@]}" \
+  --tie u_pad_scan_out_0 u_pad_scan_out_1 u_pad_scan_out_2 u_pad_scan_out_3
 cp "$run/raw/ref.v.boxes" "$run/in/ref.v.boxes"
+
+# Stages of synthesis, with the same pad edits as the reference
+cp -r "$EQUIV_STAGES" "$run/in/stages"
+for stage in "$run"/in/stages/*.v; do
+  python3 "$(dirname "$0")/equiv_strip.py" "$stage" "$stage" "${held[@]}" > /dev/null
+done
 
 # Job
 # golden_x dont_care: the RTL reads past the end of the 511-entry code table (SV-276), which the
@@ -81,6 +92,7 @@ coarse_cells: true
 clock: $(quote_list "${clocks[@]}")
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
+hints: ['in/stages']
 budget_wall_s: $EQUIV_BUDGET_S
 threads: $THREADS
 report_json: 'report.json'

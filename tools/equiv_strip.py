@@ -10,6 +10,7 @@ parser.add_argument("source")
 parser.add_argument("target")
 parser.add_argument("--drop", nargs="*", default=[], help="instances to remove")
 parser.add_argument("--through", nargs="*", default=[], help="input pads to replace by a wire from pad to p2c")
+parser.add_argument("--tie", nargs="*", default=[], help="output pads whose c2p input is tied low")
 arguments = parser.parse_args()
 
 # One instance statement, and one pin connection inside it
@@ -43,7 +44,16 @@ for name in arguments.through:
         replacement = f"  assign {pins['p2c']} = {pins['pad']} ;\n"
     text = text[:match.start()] + replacement + text[match.end():]
 
+# Tie the core input of each named output pad low
+for name in arguments.tie:
+    match = find_instance(text, name)
+    pins = {pin: net.strip() for pin, net in connection.findall(match.group(1))}
+    if set(pins) != {"pad", "c2p"}:
+        sys.exit(f"equivalence: {name} in {arguments.source} is not an output pad with pins pad and c2p")
+    body = connection.sub(lambda pin: ".c2p(1'b0)" if pin.group(1) == "c2p" else pin.group(0), match.group(1))
+    text = text[:match.start(1)] + body + text[match.end(1):]
+
 # Write the edited copy
 open(arguments.target, "w").write(text)
-print(f"equivalence: wrote {arguments.target} without {len(arguments.drop)} instances "
-      f"and with {len(arguments.through)} pads as wires")
+print(f"equivalence: wrote {arguments.target} without {len(arguments.drop)} instances, "
+      f"with {len(arguments.through)} pads as wires and {len(arguments.tie)} output pads tied low")

@@ -31,8 +31,8 @@ read_sdc $::env(SYNTH_SDC)
 # Keep every pad, also the scan inputs that only the scan chains will read
 set_dont_touch [get_cells u_pad_*]
 
-# Build and report
-synthesize
+# Build, with the inner stages that guide the equivalence proof, and report
+synthesize -stages $reports/stages
 report_results
 report_checks -path_count 5 > $reports/synth_paths.rpt
 report_cell_usage > $reports/synth_cells.rpt
