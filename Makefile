@@ -152,6 +152,7 @@ include tools/checks.mk
 # floorplan and chains are held to their rules.
 SIGNOFF_CONFIG := signoff/malvern_rake.toml
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 
 .PHONY: ci
 
@@ -172,7 +173,7 @@ signoff:
 	$(MAKE) route
 	$(MAKE) gds picture
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/malvern_rake || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/malvern_rake || status=1; \
 	CHECK_ROUTED=1 CHECK_DEF=$(BUILD)/final.def $(MAKE) check_floorplan || status=1; \
 	$(MAKE) -k checks check_trunk || status=1; \
 	$(MAKE) check_em EM_RUN=build/signoff/malvern_rake || status=1; \
