@@ -893,7 +893,8 @@ def make_reset_core():
     case = Case("reset_core", [
         "rst_n at the minimum length of two adc_bclk periods: in mid-traffic, in each",
         "cycle of an SPI write, an SPI read, an ADC frame and an output word, and",
-        "together with the ADC reset bit and an SPI frame; first accesses after each"])
+        "together with the ADC reset bit and an SPI frame, and in test mode; first",
+        "accesses after each"])
     case.add("watchdog", 3000)
     paths = standard_paths()
     samples = stimulus(case.name, 2000, paths, 61)
@@ -1003,6 +1004,13 @@ def make_reset_core():
     case.add("adc_restart", base, 2, 34)
     stream = fresh_stream(samples, base, (2, 34))
     tracking_session(case, stream, TRACK_SHORT, paths, 1, 8)
+
+    # Test mode
+    case.comment("rst_n in test mode, which clears the ADC receiver without its synchronizer")
+    case.add("strict", 0)
+    case.add("test_mode_reset")
+    case.add("clear_expected")
+    case.add("strict", 1)
     case.save()
 
 

@@ -404,6 +404,60 @@ module malvern_rake_tb;
     endcase
   endtask
 
+  // One bit clock period driven by the bench, with the ADC stream stopped
+  task automatic adc_bclk_period();
+    #(adc_period_ns / 2.0);
+    adc_bclk = 1'b1;
+    #(adc_period_ns / 2.0);
+    adc_bclk = 1'b0;
+  endtask
+
+  // One scan clock period at 25 MHz
+  task automatic scan_clk_period();
+    #(20.0);
+    scan_clk = 1'b1;
+    #(20.0);
+    scan_clk = 1'b0;
+  endtask
+
+  // Chip reset in test mode, where rst_n must clear every domain without its synchronizer
+  // The ADC receiver is first aligned with its bit count at 0. A receiver that the reset
+  // missed would stay aligned and take the next fsync for a misplaced one.
+  task automatic test_mode_reset();
+    wait (adc_bit == adc_target);
+    adc_sdata = 2'b00;
+    adc_fsync = 2'b11;
+    adc_bclk_period();
+    adc_fsync = 2'b00;
+    repeat (63) adc_bclk_period();
+    adc_fsync = 2'b11;
+    adc_bclk_period();
+    adc_fsync = 2'b00;
+    #(200.0);
+    spi_write(7'h04, 16'h0080);
+    spi_check(ADDR_STATUS, 16'h0000, 16'h0080);
+
+    // Reset with the scan clock running, then leave test mode
+    test_mode = 1'b1;
+    #(100.0);
+    rst_n = 1'b0;
+    repeat (3) scan_clk_period();
+    rst_n = 1'b1;
+    repeat (10) scan_clk_period();
+    #(100.0);
+    test_mode = 1'b0;
+    #(RESET_TO_SPI_NS);
+
+    // One fsync, which only aligns a receiver that was reset
+    adc_fsync = 2'b11;
+    adc_bclk_period();
+    adc_fsync = 2'b00;
+    repeat (4) adc_bclk_period();
+    #(200.0);
+    spi_check(ADDR_STATUS, 16'h0000, 16'h0080);
+    check_reset_values();
+  endtask
+
   // SPI write whose 24th rising SCK edge falls offset core cycles after the bit clock edge
   // that takes bit 47 of a port 0 frame; the write starts lead bits before that edge
   task automatic write_at_frame(input int offset, input logic [6:0] address, input logic [15:0] data);
@@ -594,6 +648,7 @@ module malvern_rake_tb;
           chip_reset(real'(a));
         end
         "reset_values": check_reset_values();
+        "test_mode_reset": test_mode_reset();
         "pin": begin
           count = $sscanf(line, "%s %s %d", command, text, a);
           case (text)

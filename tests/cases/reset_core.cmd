@@ -2,7 +2,8 @@
 # Commands of case reset_core
 # rst_n at the minimum length of two adc_bclk periods: in mid-traffic, in each
 # cycle of an SPI write, an SPI read, an ADC frame and an output word, and
-# together with the ADC reset bit and an SPI frame; first accesses after each
+# together with the ADC reset bit and an SPI frame, and in test mode; first
+# accesses after each
 watchdog 3000
 adc_file tests/cases/reset_core.adc.hex
 adc_offset 4 36
@@ -876,4 +877,9 @@ read 40 83e2 83ff
 read 48 83a5 83ff
 read 50 82dd 83ff
 read 58 814e 83ff
+# rst_n in test mode, which clears the ADC receiver without its synchronizer
+strict 0
+test_mode_reset
+clear_expected
+strict 1
 end
