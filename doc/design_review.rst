@@ -72,13 +72,16 @@ or run that covers it.
        least time from ``rst_n`` high to ``spi_cs_n`` low, and 8 turnaround
        cycles in a read.
      - bench run test=spi and test=reset_core, an access in the first frame
-       after each reset and reads at 25 MHz
+       after each reset and reads at 25 MHz, passing in the sign-off bench
+       and gate simulation of run ``full3``
    * - R7
      - With ``spi_cs_n`` idle high in test mode, the SPI flops stayed cleared
        and every chain through them shifted zeros.
      - Serious
      - The ``spi_cs_n`` clear is gated off by ``test_mode``.
-     - Scan shift simulation through every chain on the final netlist
+     - Scan shift simulation through every chain on the final netlist,
+       passing on run 11 (``make check_scan_shift`` in ``make signoff`` of
+       run ``full3``)
    * - R8
      - BIST switched the SRAM ports while the front end was writing, against
        the datasheet's rule on A_BIST_EN, which timing analysis cannot see.
@@ -87,30 +90,32 @@ or run that covers it.
        A_BIST_EN change, BIST ending with the search idle and no finger
        assigned.
      - bench run test=bist during traffic with an assertion on the rule, and
-       the BIST simulation on the final netlist
+       the BIST simulation on the final netlist, both passing in run
+       ``full3``
    * - R9
      - No lane count from 16 to 28 divides 1,022, so at 24 lanes the last pass
        covered phases up to 1,031 and added them onto sum words 0 to 3.
      - Serious
      - Lanes at phase 1,022 or more are masked.
      - bench run test=search with paths near phase 0 and at the last phases,
-       at 16 lanes and, before the lane count changed, at 24. 28 lanes was
-       not run
+       at 16 lanes (passing in run ``full3``) and, before the lane count
+       changed, at 24. 28 lanes was not run
    * - R10
      - At a die edge of 2.33 mm the pad row was 1,690 um, with no room for the
        bond pads and seal ring, against the 1,840 um that the east side needs.
      - Serious
      - Die edge about 2,550 um and pad rows of about 1,910 um, core unchanged.
-     - First floorplan, with pad placement and the seal ring checked in the
-       GDS
+     - Floorplan of run 11 (die 2,861 um, 64 pads), and the seal ring and
+       pad ring in the sign-off drc of its GDS in run ``full3``
    * - R11
      - Two 40 um halos across a 60 to 80 um history channel left no rows for
        the wrappers, and each mouth carries about 256 nets.
      - Serious
      - 40 um halos only on the sides without pins, 5 um on the pin edge,
        channels of about 120 um, no buffer on A_DOUT.
-     - Placement and global route, with the wrapper flops in the channels and
-       no overflow at the mouths
+     - Placement and global route of run 11, with the wrapper flops in the
+       channels and no overflow, and sign-off electrical passing on the
+       A_DOUT pins in run ``full3``
    * - R12
      - The output bus launched by core_clk is paired with the out_clk edge
        one core period later and fails the 15 ns budget by about 7 ns.
@@ -118,7 +123,7 @@ or run that covers it.
      - Port registers on the falling edge of out_div_clk next to the east
        pads, 17.02 ns against 15 ns with no exception.
      - Sign-off timing of the output ports in func at the slow and fast
-       corners
+       corners, passing in run ``full3``
    * - R13
      - Metal5 and Metal1 are both horizontal, so Metal5 straps met few
        followpins and the lane rows were fed over 900 um of Metal1 (39 mV,
@@ -126,13 +131,14 @@ or run that covers it.
      - Serious
      - TopMetal1 straps drop via stacks to every followpin, and Metal5 straps
        stand only over the macros.
-     - Sign-off grid and ir, and the EM check of every segment and via
+     - Sign-off grid and ir in run ``full3``, and ``make check_em`` on its
+       current files
    * - R14
      - Side by side the 64x64 pair needs 1,649 um and ran under the history
        block, far from ``finger``, over 90% of the south edge.
      - Serious
      - A facing pair in the south-east corner, about 824 by 250 um.
-     - First floorplan, and placement and global route
+     - Floorplan, placement and global route of run 11, with no overflow
    * - R15
      - The 1,024-sample history cannot hold a code period plus the Farrow's
        four taps at a receding source. At a replay rate of 1.003, 1,022
