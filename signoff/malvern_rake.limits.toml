@@ -113,3 +113,8 @@ load_ff = 10000
 [[goal]]
 figure = "bench_pass_cycles"
 max = 1040
+
+# Die outline fixed at RTL freeze: the square core at 56% utilization inside the core ring, pads, bond pads and seal ring
+[[goal]]
+figure = "die_area_um2"
+max = 8188000
