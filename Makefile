@@ -82,7 +82,7 @@ report_modes:
 
 # Hold the placed design to the floorplan and scan rules
 check_floorplan: $(BUILD)/place.odb
-	openroad -exit -no_init flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+	$(ROUTER) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
 # GDS finishing, from the routed DEF by default
 GDS_DEF ?= $(BUILD)/final.def
