@@ -330,7 +330,9 @@ chip line holds line[j] = code sample (U + t - j) mod 1,022. It is double
 buffered. During a pass, ``code_gen`` fills the second register with the next
 pass's line[j] = code(U' - j) for j from 0 to ``LANES`` - 1, and the two swap at
 the pass boundary without losing a cycle. ``code_gen`` reads the chips from
-``MSEQ``, so it needs no LFSR jump.
+``MSEQ``, so it needs no LFSR jump. Its table is ``MSEQ`` with a 0 added as
+entry 511, so sample indices 1,022 and 1,023 read chip bit 0. Its pointers
+never reach them, but the read is defined in every state.
 
 Lane j keeps 26-bit accumulators acc_I and acc_Q, reset to zero. For each
 valid search output it adds z for chip bit 0 and subtracts it for chip bit 1.

@@ -34,6 +34,11 @@ module code_gen
   localparam logic [9:0] FILL_OFFSET = 10'(LANES - 1);
   localparam logic [9:0] FILL_WRAP = 10'(CODE_SAMPLES - LANES + 1);
 
+  // Pad the code table to 512 entries
+  // Sample indices 1022 and 1023 then read chip bit 0 rather than past the table's end.
+  // The pointers never reach them, but the read stays defined in every state.
+  localparam logic [511:0] CODE_TABLE = {1'b0, MSEQ};
+
   // Pass identity carried with a line
   typedef struct packed {
     logic [9:0] base_phase;
@@ -114,7 +119,7 @@ module code_gen
     end else if (filling) begin
       fill_remaining <= fill_remaining - 1'b1;
       fill_pointer <= next_sample(fill_pointer);
-      lookahead_line <= {lookahead_line[LANES-2:0], code_bit(fill_pointer)};
+      lookahead_line <= {lookahead_line[LANES-2:0], CODE_TABLE[fill_pointer[9:1]]};
       lookahead_full <= (fill_remaining == COUNT_BITS'(1));
     end else if (swap) begin
       lookahead_full <= 1'b0;
@@ -131,7 +136,7 @@ module code_gen
       active_line <= '0;
       active_pointer <= '0;
     end else if (search_output) begin
-      active_line <= {line_now[LANES-2:0], code_bit(pointer_now)};
+      active_line <= {line_now[LANES-2:0], CODE_TABLE[pointer_now[9:1]]};
       active_pointer <= next_sample(pointer_now);
     end
   end
