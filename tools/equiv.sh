@@ -69,8 +69,8 @@ for stage in "$run"/in/stages/*.v; do
 done
 
 # Job
-# golden_x dont_care: the RTL reads past the end of the 511-entry code table (SV-276), which the
-# chip never addresses; the reference writes that read as x. control_rule off: several clocks.
+# golden_x free: an x of the RTL is compared for every value it can take, so the netlist must
+# match each of them. control_rule off: several clocks.
 quote_list() {
   local out="" item
   for item in "$@"; do
@@ -87,7 +87,7 @@ verilog_design1_top: '$EQUIV_TOP'
 verilog_design2_top: '$EQUIV_TOP'
 liberty_files: $(quote_list "${libraries[@]}")
 mode: replace
-golden_x: dont_care
+golden_x: free
 coarse_cells: true
 clock: $(quote_list "${clocks[@]}")
 control_rule: off
