@@ -792,6 +792,16 @@ def make_spi():
     case.save()
 
 
+def bist_frames(case):
+    """Frames of the bist data at nominal rate, the carrier NCO and a two-sample track length"""
+    case.add("adc_file", "tests/cases/bist.adc.hex")
+    case.add("adc_offset", ADC_LEAD_BITS, ADC_LEAD_BITS + 32)
+    case.add("adc_period_ps", int(NOMINAL_BIT_NS * 1000))
+    case.write(0x08, NCO_INC & 0xFFFF)
+    case.write(0x09, NCO_INC >> 16)
+    case.write(0x20, 2)
+
+
 def make_bist():
     """BIST started while the ADC, the search and all fingers are busy"""
     case = Case("bist", [
@@ -801,12 +811,7 @@ def make_bist():
     case.add("watchdog", 2000)
     paths = standard_paths()
     samples = stimulus(case.name, 400, paths, 51)
-    case.add("adc_file", "tests/cases/bist.adc.hex")
-    case.add("adc_offset", ADC_LEAD_BITS, ADC_LEAD_BITS + 32)
-    case.add("adc_period_ps", int(NOMINAL_BIT_NS * 1000))
-    case.write(0x08, NCO_INC & 0xFFFF)
-    case.write(0x09, NCO_INC >> 16)
-    case.write(0x20, 2)
+    bist_frames(case)
     search = model.SearchConfig(bin_last=1, pass_first=0, pass_last=2)
     configure_search(case, search)
     case.add("bits", 64 * 390)
@@ -860,6 +865,58 @@ def make_bist():
     case.add("records", 300)
     case.read(0x03, 0x0002, 0x0006)
     case.add("count_records", 4, 2)
+    case.save()
+
+
+# Common writes of the bist data at nominal rate, measured in simulation of the RTL: the
+# first at bit 277 and then every 256 bits, four frames, 34 bits after bit 47 of a port 0 frame
+BIST_TRACK_COMMON_BIT = 277 + 3 * 256
+BIST_TRACK_FRAME = (BIST_TRACK_COMMON_BIT - 34 - ADC_LEAD_BITS - SAMPLE_BIT) // FRAME_BITS
+
+# Core cycles from bit 47 of that frame to the BIST_CTRL write that raises bist_request in
+# the cycle of the common write, also measured in simulation
+BIST_TRACK_OFFSET = 311
+
+
+def make_bist_track():
+    """BIST started in the first cycle of the first common write after track_enable rises"""
+    case = Case("bist_track", [
+        "track_enable rises, and the write of BIST_CTRL.start raises bist_request in the cycle",
+        "of the next common write; tracking must not start, during or after BIST, until",
+        "track_enable is written 0 and 1"])
+    case.add("watchdog", 1500)
+    paths = standard_paths()
+    bist_frames(case)
+    case.write(0x02, 0x0008)
+    case.add("bits", 64 * 100)
+    fingers = finger_words(paths, 8, 2)
+    for index, word in fingers:
+        case.write(0x40 + index, word)
+    case.comment("Raise track_enable after one common write, then start BIST on the next")
+    case.add("adc_wait_bit", BIST_TRACK_COMMON_BIT - 256 + 11)
+    case.write(0x02, 0x000C)
+    lead = math.ceil(48.0 * 20.0 / NOMINAL_BIT_NS) + 1
+    case.add("adc_wait_bit", ADC_LEAD_BITS + FRAME_BITS * (BIST_TRACK_FRAME - 1) + SAMPLE_BIT - lead + 1)
+    case.add("write_at_frame", BIST_TRACK_OFFSET, "60", "0001")
+    case.read(0x03, 0x0004, 0x0007)
+    case.add("wait_pin", "bist_done", 1, 1500)
+    case.add("pin", "bist_fail", 0)
+    case.read(0x03, 0x0008, 0x000F)
+    for index, _ in fingers:
+        case.read(0x40 + index, 0x0000, 0x8000)
+    case.comment("Two more common writes pass with track_enable still high")
+    case.add("wait_ns", 45000)
+    case.read(0x03, 0x0008, 0x000F)
+    case.add("count_records", 0, 0)
+    case.comment("Tracking starts again once track_enable is written 0 and 1")
+    for index, word in fingers:
+        case.write(0x40 + index, word)
+    case.write(0x02, 0x0008)
+    case.write(0x02, 0x000C)
+    for period in range(2):
+        case.add("track_any", "%04x" % (0x2000 | period))
+    case.add("records", 300)
+    case.read(0x03, 0x0002, 0x0006)
     case.save()
 
 
@@ -1164,3 +1221,4 @@ if __name__ == "__main__":
     make_reset_random()
     make_spi()
     make_bist()
+    make_bist_track()

@@ -299,6 +299,56 @@ module malvern_rake_tb;
     end
   end
 
+  // Peak records of a bin, in rank order and close together
+  // A bin's number in the lanes changes only at the end of the next pass, at least 980
+  // core cycles after the bin's last sum, so a group that leaves within PEAK_GROUP_CYCLES
+  // is always sent under its own bin. A flush or reset that drops a record starts a new group.
+  localparam int PEAK_GROUP_CYCLES = 160;
+  int group_words = 0;
+  logic [15:0] group_head;
+  real group_head_ns = 0.0;
+  real peak_group_ns = 0.0;
+  int peak_group_rank = -1;
+  logic [3:0] peak_group_bin;
+  int peak_group_widest = 0;
+
+  task automatic check_peak_group(input logic [15:0] head, input real head_ns);
+    int rank;
+    int span;
+    rank = int'(head[7:6]);
+    if (rank == 0 || rank != peak_group_rank + 1) begin
+      peak_group_ns = head_ns;
+      peak_group_bin = head[11:8];
+      peak_group_rank = rank == 0 ? 0 : -1;
+      return;
+    end
+    span = int'(($realtime - peak_group_ns) / period_ns);
+    if (span > peak_group_widest) peak_group_widest = span;
+    if (head[11:8] !== peak_group_bin)
+      fail($sformatf("peak record of rank %0d in bin %0d, the group began in bin %0d", rank, head[11:8],
+                     peak_group_bin));
+    if (span > PEAK_GROUP_CYCLES)
+      fail($sformatf("peak record of rank %0d ends %0d core cycles after its group began", rank, span));
+    peak_group_rank = rank;
+  endtask
+
+  always @(posedge out_clk) begin
+    if (!first_reset_done || rst_n !== 1'b1) begin
+      group_words = 0;
+      peak_group_rank = -1;
+    end else if (out_valid === 1'b1) begin
+      if (group_words == 0) begin
+        group_head = out_data;
+        group_head_ns = $realtime;
+      end
+      group_words++;
+      if (out_last || group_words == 4) begin
+        if (out_last && group_words == 4 && group_head[15:12] == 4'h1) check_peak_group(group_head, group_head_ns);
+        group_words = 0;
+      end
+    end
+  end
+
   // Outputs held while in reset, after the first reset has given them a value
   bit first_reset_done = 1'b0;
   always @(negedge rst_n) begin
@@ -774,6 +824,7 @@ module malvern_rake_tb;
     #(RESET_TO_SPI_NS / 2.0);
     first_reset_done = 1'b1;
     run_commands({"tests/cases/", test_name, ".cmd"});
+    if (peak_group_widest > 0) $display("peak groups within %0d core cycles", peak_group_widest);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d faults", errors);
     $finish;
