@@ -290,3 +290,29 @@ or run that covers it.
        proportional path off. Long-run tracking of a steady offset is not
        simulated.
      - Open, listed. bench runs test=tracking and test=tracking_low
+   * - R31
+     - ``code_gen`` read entry 511 of the 511-entry code table for sample
+       indices 1,022 and 1,023, which its pointers never hold. The read was
+       an x in the RTL, so the equivalence proof let every x of the RTL take
+       any value, which would have hidden any other x.
+     - Minor
+     - ``code_gen`` reads a 512-entry table whose last entry is 0, and the
+       specification states the value. The proof lets no x off. It passes
+       on the placed netlist of the new RTL and fails on the netlist of the
+       old one and on a netlist with one gate changed.
+     - Equivalence of the placed netlist (run record of the code table), and
+       bench runs as before
+   * - R32
+     - Three mutants survived the sign-off run: ``bist_request`` held at 0 in
+       the start of tracking (27), ``record_bin`` taking ``sum_bin`` in every
+       cycle (99) and ``shadow_bin`` without reset (22).
+     - Minor
+     - A directed run starts BIST in the cycle of the first common write
+       after ``track_enable`` rises. The bench checks that the four peak
+       records of a bin carry one bin number and leave within 160 core
+       cycles, far less than the 980 cycles before the bin number can
+       change. Neither kills its mutant, because 27 changes no output port
+       and 99 needs a bin change that cannot happen. All three stay listed
+       with their reasons.
+     - bench run test=bist_track, the peak group check in every bench run,
+       open and listed
