@@ -878,12 +878,23 @@ BIST_TRACK_FRAME = (BIST_TRACK_COMMON_BIT - 34 - ADC_LEAD_BITS - SAMPLE_BIT) // 
 BIST_TRACK_OFFSET = 311
 
 
+def bist_track_start(case, offset):
+    """Raise track_enable, then start BIST offset cycles after bit 47 of a frame"""
+    case.comment("Raise track_enable after one common write, then start BIST on the next")
+    case.add("adc_wait_bit", BIST_TRACK_COMMON_BIT - 256 + 11)
+    case.write(0x02, 0x000C)
+    lead = math.ceil(48.0 * 20.0 / NOMINAL_BIT_NS) + 1
+    case.add("adc_wait_bit", ADC_LEAD_BITS + FRAME_BITS * (BIST_TRACK_FRAME - 1) + SAMPLE_BIT - lead + 1)
+    case.add("write_at_frame", offset, "60", "0001")
+
+
 def make_bist_track():
     """BIST started in the first cycle of the first common write after track_enable rises"""
     case = Case("bist_track", [
         "track_enable rises, and the write of BIST_CTRL.start raises bist_request in the cycle",
         "of the next common write; tracking must not start, during or after BIST, until",
-        "track_enable is written 0 and 1"])
+        "track_enable is written 0 and 1. Then twice from reset with a search running, BIST",
+        "one cycle before that common write and in its cycle must end at the same time"])
     case.add("watchdog", 1500)
     paths = standard_paths()
     bist_frames(case)
@@ -892,12 +903,7 @@ def make_bist_track():
     fingers = finger_words(paths, 8, 2)
     for index, word in fingers:
         case.write(0x40 + index, word)
-    case.comment("Raise track_enable after one common write, then start BIST on the next")
-    case.add("adc_wait_bit", BIST_TRACK_COMMON_BIT - 256 + 11)
-    case.write(0x02, 0x000C)
-    lead = math.ceil(48.0 * 20.0 / NOMINAL_BIT_NS) + 1
-    case.add("adc_wait_bit", ADC_LEAD_BITS + FRAME_BITS * (BIST_TRACK_FRAME - 1) + SAMPLE_BIT - lead + 1)
-    case.add("write_at_frame", BIST_TRACK_OFFSET, "60", "0001")
+    bist_track_start(case, BIST_TRACK_OFFSET)
     case.read(0x03, 0x0004, 0x0007)
     case.add("wait_pin", "bist_done", 1, 1500)
     case.add("pin", "bist_fail", 0)
@@ -917,6 +923,26 @@ def make_bist_track():
         case.add("track_any", "%04x" % (0x2000 | period))
     case.add("records", 300)
     case.read(0x03, 0x0002, 0x0006)
+    case.comment("With a search running, BIST ends after the current pass. The same start from")
+    case.comment("reset, with BIST one cycle before the common write and then in its cycle, must")
+    case.comment("give the same bist_done, because no tracking slot may join that pass")
+    case.add("strict", 0)
+    for offset, action in ((BIST_TRACK_OFFSET - 1, "save"), (BIST_TRACK_OFFSET, "same")):
+        case.add("adc_stop")
+        case.add("reset", RESET_LOW_NS)
+        case.add("wait_ns", 100)
+        case.add("adc_restart", 0, ADC_LEAD_BITS, ADC_LEAD_BITS + 32)
+        case.add("mark")
+        bist_frames(case)
+        case.write(0x0A, 0)
+        case.write(0x0C, model.passes_for(model.read_lanes()) - 1)
+        case.write(0x02, 0x0009)
+        case.add("bits", 64 * 32)
+        bist_track_start(case, offset)
+        case.read(0x03, 0x0005, 0x0007)
+        case.add("wait_pin", "bist_done", 1, 1500)
+        case.read(0x03, 0x0208, 0x021F)
+        case.add("bist_span", action)
     case.save()
 
 

@@ -600,6 +600,28 @@ module malvern_rake_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Event times from a core clock edge
+  //--------------------------------------------------------------------------
+
+  real mark_ns = 0.0;
+  real bist_done_ns = 0.0;
+  real bist_span_ns = -1.0;
+
+  always @(posedge bist_done) bist_done_ns = $realtime;
+
+  // Compare the time from the mark to bist_done with the one saved before
+  task automatic bist_span(input string action);
+    real span;
+    span = bist_done_ns - mark_ns;
+    $display("bist_done %0.2f ns after the mark", span);
+    if (action == "save") begin
+      bist_span_ns = span;
+    end else if (bist_span_ns < 0.0 || span - bist_span_ns > 1.0 || bist_span_ns - span > 1.0) begin
+      fail($sformatf("bist_done %0.2f ns after the mark, %0.2f ns in the run saved", span, bist_span_ns));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
   // Command interpreter
   //--------------------------------------------------------------------------
 
@@ -785,6 +807,14 @@ module malvern_rake_tb;
         "watchdog": begin
           count = $sscanf(line, "%s %d", command, a);
           deadline_ns = $realtime + real'(a) * 1000.0;
+        end
+        "mark": begin
+          @(posedge clk);
+          mark_ns = $realtime;
+        end
+        "bist_span": begin
+          count = $sscanf(line, "%s %s", command, text);
+          bist_span(text);
         end
         "end": break;
         default: fail({"unknown command ", command});

@@ -2,7 +2,8 @@
 # Commands of case bist_track
 # track_enable rises, and the write of BIST_CTRL.start raises bist_request in the cycle
 # of the next common write; tracking must not start, during or after BIST, until
-# track_enable is written 0 and 1
+# track_enable is written 0 and 1. Then twice from reset with a search running, BIST
+# one cycle before that common write and in its cycle must end at the same time
 watchdog 1500
 adc_file tests/cases/bist.adc.hex
 adc_offset 4 36
@@ -56,4 +57,56 @@ track_any 2000
 track_any 2001
 records 300
 read 03 0002 0006
+# With a search running, BIST ends after the current pass. The same start from
+# reset, with BIST one cycle before the common write and then in its cycle, must
+# give the same bist_done, because no tracking slot may join that pass
+strict 0
+adc_stop
+reset 163
+wait_ns 100
+adc_restart 0 4 36
+mark
+adc_file tests/cases/bist.adc.hex
+adc_offset 4 36
+adc_period_ps 81380
+write 08 0000
+write 09 2000
+write 20 0002
+write 0a 0000
+write 0c 003f
+write 02 0009
+bits 2048
+# Raise track_enable after one common write, then start BIST on the next
+adc_wait_bit 800
+write 02 000c
+adc_wait_bit 935
+write_at_frame 310 60 0001
+read 03 0005 0007
+wait_pin bist_done 1 1500
+read 03 0208 021f
+bist_span save
+adc_stop
+reset 163
+wait_ns 100
+adc_restart 0 4 36
+mark
+adc_file tests/cases/bist.adc.hex
+adc_offset 4 36
+adc_period_ps 81380
+write 08 0000
+write 09 2000
+write 20 0002
+write 0a 0000
+write 0c 003f
+write 02 0009
+bits 2048
+# Raise track_enable after one common write, then start BIST on the next
+adc_wait_bit 800
+write 02 000c
+adc_wait_bit 935
+write_at_frame 311 60 0001
+read 03 0005 0007
+wait_pin bist_done 1 1500
+read 03 0208 021f
+bist_span same
 end
