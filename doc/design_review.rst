@@ -308,11 +308,12 @@ or run that covers it.
        cycle (99) and ``shadow_bin`` without reset (22).
      - Minor
      - A directed run starts BIST in the cycle of the first common write
-       after ``track_enable`` rises. The bench checks that the four peak
-       records of a bin carry one bin number and leave within 160 core
-       cycles, far less than the 980 cycles before the bin number can
-       change. Neither kills its mutant, because 27 changes no output port
-       and 99 needs a bin change that cannot happen. All three stay listed
-       with their reasons.
-     - bench run test=bist_track, the peak group check in every bench run,
-       open and listed
+       after ``track_enable`` rises, and with a search running checks that
+       BIST ends as it does when started one cycle earlier, which kills 27.
+       The bench checks that the four peak records of a bin carry one bin
+       number and leave within 160 core cycles, far less than the 980 cycles
+       before the bin number can change. 99 needs a bin change that cannot
+       happen, and 22 changes no output, so both stay listed with their
+       reasons.
+     - bench run test=bist_track (27), the peak group check in every bench
+       run (99, open), 22 open and listed

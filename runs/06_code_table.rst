@@ -2,7 +2,7 @@ Code table read and the surviving mutants
 =========================================
 
 These runs were made on the RTL of commit b554a3e and the bench of commit
-1cf650a, with the flow at four threads. The layout of run 11 is unchanged.
+7414121, with the flow at four threads. The layout of run 11 is unchanged.
 
 Code table read
 ---------------
@@ -61,26 +61,51 @@ Mutant 27
 Mutant 27 holds ``bist_request`` at 0 in ``track_begin`` of ``replay``. It
 differs from the RTL only in the cycle in which ``bist_request`` rises, and
 only if that is the cycle of the first common write after ``track_enable``
-rises. The new run ``test=bist_track`` places the BIST start in exactly that
+rises. The run ``test=bist_track`` places the BIST start in exactly that
 cycle. The common writes of its data fall 34 bit-clock periods after bit 47
 of every fourth port 0 frame, and the ``BIST_CTRL`` write is timed from that
 bit in core cycles. Both numbers were measured in simulation of the RTL, with
-a copy of the RTL that prints ``common_event`` and ``bist_request``. The run
-then checks that ``STATUS`` shows BIST busy and no tracking, that BIST passes,
-that every finger is unassigned, that no tracking starts over two more common
-writes, and that tracking records come once ``track_enable`` is written 0
-and 1.
+a copy of the RTL that prints ``common_event`` and ``bist_request``.
 
-The run passes on the RTL in 0.25 s. It also passes on a copy of the RTL with
-mutant 27, so the mutant survives. In that copy tracking starts for one cycle,
-which reloads the tracking positions, restarts the derotator's tracking phase
-and can issue one tracking slot. ``bist_request`` unassigns every finger in
-the same cycle, and BIST ended at the same time as on the RTL. All of this state is loaded again
-at the next tracking start, which needs a rising ``track_enable``. A trace of
-every output port over the whole run was the same, change for change (70
-changes), on the RTL and on the mutant. The run was seen to fail on a copy
-with the mutant and with ``bist_request`` taken out of the tracking clear,
-where ``STATUS`` read 0x0006 during BIST and 0x000A after it.
+The first part of the run checks that ``STATUS`` shows BIST busy and no
+tracking, that BIST passes, that every finger is unassigned, that no tracking
+starts over two more common writes, and that tracking records come once
+``track_enable`` is written 0 and 1. It does not tell the mutant apart. With
+the mutant, tracking starts for one cycle, which reloads the tracking
+positions, restarts the derotator's tracking phase and can issue one tracking
+slot, but ``bist_request`` unassigns every finger in the same cycle, and all
+of that state is loaded again at the next tracking start. With no search
+running, a trace of every output port over this part was the same, change for
+change (70 changes), on the RTL and on the mutant.
+
+With a search running, BIST waits for the end of the current pass, and the
+mutant's tracking slot makes that pass one cycle longer. The second part of
+the run therefore starts twice from a chip reset, with the bit clock
+restarted at frame 0 and a mark on a core clock edge, a search over bin 0 and
+the same writes. The first time, ``bist_request`` rises one cycle before the
+common write, and the second time in its cycle. Neither may start tracking,
+so ``bist_done`` must come at the same time after the mark in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - ``bist_done`` after the mark, BIST one cycle early
+     - ``bist_done`` after the mark, BIST in the cycle
+     - Run
+   * - RTL
+     - 142,516.97 ns
+     - 142,516.97 ns
+     - passes, 0.42 s
+   * - RTL with mutant 27
+     - 142,516.97 ns
+     - 142,525.48 ns
+     - fails
+
+The first part alone was seen to fail on a copy with the mutant and with
+``bist_request`` taken out of the clear of ``tracking``, where ``STATUS`` read
+0x0006 during BIST and 0x000A after it. The run also passed on the RTL from five random start states
+(``+verilator+rand+reset+2``, seeds 1 to 5) and from all ones.
 
 Mutant 99
 ---------
@@ -124,32 +149,36 @@ Sign-off
 --------
 
 ``signoff run signoff/malvern_rake.toml --only lock,design,bench,coverage,mutants
--j 4`` (run ``codetable_final``) gave these lines.
+-j 4`` (run ``codetable_final2``, bench of commit 7414121) gave these lines.
 
 .. code-block:: text
 
    N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 2 s
-   PASS  bench        16 of 16 items passed, 39 s
-   PASS  coverage     3 of 3 items passed, 41 s
-   PASS  mutants      2 of 2 items passed, 463 s
+   PASS  bench        16 of 16 items passed, 45 s
+   PASS  coverage     3 of 3 items passed, 46 s
+   PASS  mutants      2 of 2 items passed, 370 s
            note: survivor 22 (all): rtl/lane_array.sv:104: u_core.u_lane_array.shadow_bin is never reset
-           note: survivor 27 (all): rtl/replay.sv:628: u_core.u_mbist.bist_request stuck at 0 ...
            note: survivor 99 (control): rtl/peak_search.sv:86: u_core.u_ncs.sum_bin_end stuck at 1 ...
    figures: bench_pass_cycles=1020
+
+Mutant 27 is caught by ``test=bist_track``. An earlier run of the same checks
+(``codetable_final``, bench of commit 1cf650a, before the second part of
+``test=bist_track``) passed with 28 of 30 and 19 of 20, with 27 still a
+survivor.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Run ``full3``
-     - Run ``codetable_final``
+     - Run ``codetable_final2``
    * - Bench runs
      - 9
      - 10
    * - Mutants caught, all
      - 28 of 30
-     - 28 of 30
+     - 29 of 30
    * - Mutants caught, control
      - 19 of 20
      - 19 of 20
@@ -161,7 +190,7 @@ Sign-off
      - 99.03% (711 of 718)
    * - Bench simulation time, all runs
      - not recorded
-     - 6.8 s
+     - 6.5 s
 
 The lock check had no lock file to compare in this worktree. The other
 sign-off checks were not run, because the layout is that of run 11.
@@ -169,15 +198,17 @@ sign-off checks were not run, because the layout is that of run 11.
 Open
 ----
 
-* Mutants 22, 27 and 99 survive. 22 and 27 change no output port in any run
-  made, and 99 changes one only if a bin's records are held for a pass, which
-  the bench's new check shows does not happen. These are arguments from the
-  RTL and from simulation, not proofs.
+* Mutants 22 and 99 survive. 22 changes no output, and 99 changes one only
+  if a bin's records are held for a pass, which the bench's new check shows
+  does not happen. These are arguments from the RTL and from simulation, not
+  proofs.
 * The timing of ``test=bist_track`` rests on two measured numbers. A change of
   the front end's latency or of the SPI write path moves the BIST start off
   the common write. The run then still passes but no longer tests that
   cycle, so a copy that prints both events should be run again after such a
   change.
+* ``test=bist_track`` was not run on a netlist. Sign-off's gate simulation
+  was not part of this run.
 * The layout was not rebuilt with the new table. The placed netlist of this
   branch was proved equal to its RTL, but no routed layout or sign-off of the
   layout checks was made from it.
