@@ -45,7 +45,8 @@ of the netlist edited, run by hand.
      - 27 s
    * - The same netlist with one AND gate of ``code_gen`` made an OR
      - no
-     - undecided, the changed gate named as the suspect, target fails
+     - undecided (exit 2, which fails the target), the changed gate named as
+       the suspect
      - 266 s
 
 The reference of b554a3e still reports constant x's. They are the defaults
