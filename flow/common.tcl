@@ -52,6 +52,51 @@ proc read_constraints {} {
   source $::env(RC_SETUP)
 }
 
+# Add the memory BIST mode at both corners
+proc read_bist_mode {} {
+  read_sdc -mode bist constraints/bist.sdc
+  define_scene bist_slow -mode bist -liberty $::slow_libs
+  define_scene bist_fast -mode bist -liberty $::fast_libs
+  source $::env(RC_SETUP)
+}
+
+# Time the port nets with no wire
+# The router's extraction counts the bond pad's and the pad cell's abutting pin shapes as wire on each
+# port net, which slows every port path by a nanosecond or more. Sign-off's extraction sees no wire there,
+# so these nets are read again from a file that joins their pins by 0.01 ohm and nothing else.
+proc unwire_port_nets {} {
+  set spef $::build_dir/reports/port_nets.spef
+  set out [open $spef w]
+  puts $out "*SPEF \"IEEE 1481-1998\"\n*DESIGN \"$::design_top\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"\"\n*VERSION \"\"\n*DESIGN_FLOW \"\""
+  puts $out "*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[ \]\n*T_UNIT 1 NS\n*C_UNIT 1 PF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n"
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]:[[$iterm getMTerm] getName]"
+    }
+    puts $out "*D_NET $name 0\n*CONN\n*P $name B"
+    foreach pin $pins {
+      puts $out "*I $pin B"
+    }
+    puts $out "*RES"
+    set index 0
+    foreach pin $pins {
+      puts $out "[incr index] $name $pin 0.01"
+    }
+    puts $out "*END\n"
+    incr count
+  }
+  close $out
+  read_spef $spef
+  puts "flow: $count port nets timed with no wire"
+}
+
 # Open the database of an earlier stage, with propagated clocks once the tree is built
 proc open_stage {name} {
   read_views

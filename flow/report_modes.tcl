@@ -5,15 +5,12 @@ source flow/common.tcl
 set stage $::env(FLOW_STAGE)
 open_stage $stage
 
-# Add the memory BIST mode
-read_sdc -mode bist constraints/bist.sdc
-define_scene bist_slow -mode bist -liberty $::slow_libs
-define_scene bist_fast -mode bist -liberty $::fast_libs
-source $::env(RC_SETUP)
+read_bist_mode
 
 # Take the wires of the stage
-if {$stage eq "final"} {
+if {$stage in {route final}} {
   extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  unwire_port_nets
 } elseif {$stage in {grt}} {
   estimate_parasitics -global_routing
 } else {

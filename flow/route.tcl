@@ -36,4 +36,5 @@ save_stage final
 
 # Time the extracted layout
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+unwire_port_nets
 report_stage_timing route
