@@ -9,6 +9,7 @@ BUILD ?= build/flow
 RTL ?= rtl/rake_pkg.sv $(filter-out rtl/rake_pkg.sv,$(wildcard rtl/*.sv))
 SDC_FUNC ?= constraints/func.sdc
 SDC_SHIFT ?= constraints/shift.sdc
+SDC_BIST ?= constraints/bist.sdc
 
 export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth.v
@@ -19,14 +20,15 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl
 FLOORPLAN_STEPS := flow/floorplan.tcl flow/pad_ring.tcl flow/macros.tcl flow/report_units.tcl flow/scan_swap.tcl flow/power_grid.tcl
 PLACE_STEPS := flow/place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl
 
-.PHONY: synth floorplan place cts grt route report_modes check_floorplan clean FORCE
+.PHONY: synth floorplan place cts grt route eco report_modes check_floorplan clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
-route: $(BUILD)/final.def
+route: $(BUILD)/route.odb
+eco: $(BUILD)/final.def
 
 # Stage inputs by content
 # Each stage waits on a list of its inputs' checksums and its settings, which is
@@ -46,6 +48,7 @@ $(eval $(call stage_inputs,place,$(BUILD)/floorplan.odb $(SDC_FUNC) $(SDC_SHIFT)
 $(eval $(call stage_inputs,cts,$(BUILD)/place.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/cts.tcl tools/hooks.tcl))
 $(eval $(call stage_inputs,grt,$(BUILD)/cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/grt.tcl tools/hooks.tcl))
 $(eval $(call stage_inputs,route,$(BUILD)/grt.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/route.tcl tools/hooks.tcl))
+$(eval $(call stage_inputs,eco,$(BUILD)/route.odb $(SDC_FUNC) $(SDC_SHIFT) $(SDC_BIST) $(FLOW_COMMON) flow/eco.tcl tools/hooks.tcl))
 
 $(BUILD)/synth.v: $(STAMPS)/synth.sha256
 	mkdir -p $(BUILD)/logs
@@ -71,11 +74,16 @@ $(BUILD)/grt.odb: $(STAMPS)/grt.sha256
 	$(ROUTER) flow/grt.tcl 2>&1 | tee $(BUILD)/logs/grt.log
 	test -s $@
 
-$(BUILD)/final.def: $(STAMPS)/route.sha256
+$(BUILD)/route.odb: $(STAMPS)/route.sha256
 	$(ROUTER) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 	test -s $@
 
-# Report every mode at one stage, the routed one unless STAGE is given
+# Time the routed layout in every mode and repair what misses, or copy it unchanged
+$(BUILD)/final.def: $(STAMPS)/eco.sha256
+	$(ROUTER) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
+	test -s $@
+
+# Report every mode at one stage, the final one unless STAGE is given
 STAGE ?= final
 report_modes:
 	FLOW_STAGE=$(STAGE) $(ROUTER) flow/report_modes.tcl 2>&1 | tee $(BUILD)/logs/report_modes_$(STAGE).log
@@ -170,7 +178,7 @@ include flow/checks.mk
 .PHONY: signoff
 
 signoff:
-	$(MAKE) route
+	$(MAKE) eco
 	$(MAKE) gds picture
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/malvern_rake || status=1; \

@@ -32,7 +32,7 @@ detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_time_limit $
 check_antennas -report_file $build_dir/reports/route_antennas.rpt
 
 # Save before extraction, which drops the router's patches
-save_stage final
+save_stage route
 
 # Time the extracted layout
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)

@@ -100,3 +100,15 @@ set antenna_ratio_margin 10
 # Detailed routing
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_time_limit 3600
+
+# ECO on the routed layout
+# Setup and hold are repaired only where they miss, and then aimed at these margins.
+set eco_setup_margin 0.0
+set eco_hold_margin 0.05
+set eco_route_time_limit 1800
+
+# Pins that the ECO holds to other limits than Liberty's
+# The output pads drive the board's 10 pF, over their Liberty limit but inside their tables. The platform's
+# views of two SRAMs give an output load limit of 6.4e-14 pF, a slip for the 64 fF of the kit's own view.
+set eco_board_load_pins {u_pad_out_*/pad u_pad_spi_miso/pad u_pad_irq/pad u_pad_bist_*/pad u_pad_scan_out_*/pad}
+set eco_sram_output_load_limit 0.064

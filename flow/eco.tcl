@@ -1,0 +1,259 @@
+# ECO stage
+
+source flow/common.tcl
+
+open_stage route
+read_bist_mode
+set block [ord::get_db_block]
+set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
+stage_hook eco
+keep_clock_trunk_layers
+
+set scenes {func_slow func_fast shift_slow shift_fast bist_slow bist_fast}
+
+# Report setup and hold in every scene, and return the scenes that miss each
+proc report_slack {tag} {
+  set report $::build_dir/reports/eco_$tag.timing.rpt
+  report_checks -path_delay max -scenes {func_slow shift_slow bist_slow} -group_path_count 3 -format end > $report
+  report_checks -path_delay min -scenes {func_fast shift_fast bist_fast func_slow} -group_path_count 3 -format end >> $report
+  set missed {setup {} hold {}}
+  foreach scene $::scenes {
+    set setup [worst_slack -max -scene $scene]
+    set hold [worst_slack -min -scene $scene]
+    puts [format "eco: %s %s %s setup WNS %.3f ns TNS %.2f ns, hold WNS %.3f ns TNS %.2f ns" $tag \
+      {*}[split $scene _] $setup [total_negative_slack -max -scene $scene] $hold [total_negative_slack -min -scene $scene]]
+    if {$setup < 0} {
+      dict lappend missed setup $scene
+    }
+    if {$hold < 0} {
+      dict lappend missed hold $scene
+    }
+  }
+  return $missed
+}
+
+# Tell whether a pin drives the board
+proc is_board_load_pin {pin} {
+  foreach pattern $::eco_board_load_pins {
+    if {[string match $pattern $pin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Count the pins over their slew, load and fanout limits
+# Board-load pads are left out, and SRAM outputs are held to the kit's load limit.
+proc report_limits {tag} {
+  set report $::build_dir/reports/eco_$tag.limits.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 > $report
+  set over {slew 0 capacitance 0 fanout 0}
+  set board {}
+  set sram {}
+  set check ""
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^max (slew|capacitance|fanout)$} $line -> check]} {
+      continue
+    }
+    if {[string trim $line] eq "" || [regexp {^-+$} $line] || [regexp {^Pin +Limit} $line]} {
+      continue
+    }
+    if {$check eq "" || ![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \(VIOLATED\)$} $line -> pin limit value slack]} {
+      close $file
+      error "eco: unparsed line in $report: $line"
+    }
+    set inst [$::block findInst [file dirname $pin]]
+    if {$check ne "fanout" && [is_board_load_pin $pin]} {
+      dict set board $pin 1
+    } elseif {$check eq "capacitance" && $inst ne "NULL" && [[$inst getMaster] isBlock] && $limit < 0.001} {
+      dict set sram $pin 1
+      if {$value > $::eco_sram_output_load_limit} {
+        dict incr over capacitance
+      }
+    } else {
+      dict incr over $check
+    }
+  }
+  close $file
+  puts [format "eco: %s %d slew, %d capacitance and %d fanout violations (%d board-load pad pins and %d SRAM outputs held apart)" \
+    $tag [dict get $over slew] [dict get $over capacitance] [dict get $over fanout] [dict size $board] [dict size $sram]]
+  return [expr {[dict get $over slew] + [dict get $over capacitance] + [dict get $over fanout]}]
+}
+
+# Record every cell's master and place, fill aside
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $::filler_cells} {
+      dict set states [$inst getName] [list $master {*}[$inst getLocation]]
+    }
+  }
+  return $states
+}
+
+# Record the pins of every signal net
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+# Time the routed layout
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+unwire_port_nets
+set missed [report_slack before]
+set limit_violations [report_limits before]
+
+# Copy the routed database unchanged where nothing misses
+if {[dict get $missed setup] eq "" && [dict get $missed hold] eq "" && $limit_violations == 0} {
+  file copy -force $build_dir/route.odb $build_dir/final.odb
+  file copy -force $build_dir/route.def $build_dir/final.def
+  puts "eco: nothing to repair; final.odb and final.def are copies of route.odb and route.def"
+  exit
+}
+
+# Take the fill out and open an incremental global route
+remove_fillers
+set cells_before [cell_states]
+set pins_before [net_pins]
+global_route -start_incremental
+
+# Repair what misses, by sizing and buffering
+# The nets of board-load pads and SRAM outputs are held, because repair cannot bring them under
+# their Liberty limits and would buffer them in vain.
+if {$limit_violations > 0} {
+  set held_nets {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [$inst getName]/[[$iterm getMTerm] getName]
+      if {[[$inst getMaster] isBlock] || [is_board_load_pin $pin]} {
+        lappend held_nets $net
+      }
+    }
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 1
+  }
+  repair_design
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+}
+if {[dict get $missed setup] ne ""} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+}
+if {[dict get $missed hold] ne ""} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+
+# Place new and resized cells, with the others locked where they stand
+set cells_repaired [cell_states]
+set resized 0
+set inserted 0
+set moved 0
+set locked {}
+dict for {name state} $cells_repaired {
+  if {![dict exists $cells_before $name]} {
+    incr inserted
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
+    incr resized
+  } elseif {[dict get $cells_before $name] ne $state} {
+    incr moved
+  } else {
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+set removed 0
+foreach name [dict keys $cells_before] {
+  if {![dict exists $cells_repaired $name]} {
+    incr removed
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Take the wires off every net whose pins changed or moved
+set cells_after [cell_states]
+set shifted 0
+foreach inst $locked {
+  set name [$inst getName]
+  if {[dict get $cells_after $name] ne [dict get $cells_repaired $name]} {
+    incr shifted
+  }
+}
+set pins_after [net_pins]
+set touched {}
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+dict for {name state} $cells_after {
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
+    continue
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $resized cells resized, $inserted buffers inserted, $removed cells removed, $moved moved by repair and $shifted locked cells by placement, [dict size $touched] nets to reroute"
+
+# Route the touched nets again, fill the rows and join the supplies
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+filler_placement $filler_cells
+global_connect
+check_placement
+set drc_report $build_dir/reports/eco_drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -droute_time_limit $eco_route_time_limit -verbose 1
+
+# Fail on any violation that the route leaves
+if {![file exists $drc_report]} {
+  error "eco: the router wrote no violation report"
+}
+if {[file size $drc_report] > 0} {
+  error "eco: the router left violations, see $drc_report"
+}
+set antenna_violations [check_antennas -report_file $build_dir/reports/eco_antennas.rpt]
+if {$antenna_violations > 0} {
+  error "eco: $antenna_violations antenna violations left"
+}
+save_stage final
+
+# Time the repaired layout
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+unwire_port_nets
+report_slack after
+report_limits after
+puts "eco: $resized cells resized, $inserted buffers inserted, $removed cells removed, [dict size $touched] nets rerouted"
