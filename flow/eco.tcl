@@ -11,6 +11,13 @@ keep_clock_trunk_layers
 
 set scenes {func_slow func_fast shift_slow shift_fast bist_slow bist_fast}
 
+# Tighten the slew limit of every mode
+foreach mode {func shift bist} {
+  set_mode $mode
+  set_max_transition $eco_max_slew [current_design]
+}
+set_mode func
+
 # Report setup and hold in every scene, and return the scenes that miss each
 proc report_slack {tag} {
   set report $::build_dir/reports/eco_$tag.timing.rpt
@@ -32,8 +39,12 @@ proc report_slack {tag} {
   return $missed
 }
 
-# Tell whether a pin drives the board
+# Tell whether a pin drives the board, an output port among them
 proc is_board_load_pin {pin} {
+  set port [$::block findBTerm $pin]
+  if {$port ne "NULL" && [$port getIoType] eq "OUTPUT"} {
+    return 1
+  }
   foreach pattern $::eco_board_load_pins {
     if {[string match $pattern $pin]} {
       return 1
@@ -43,7 +54,7 @@ proc is_board_load_pin {pin} {
 }
 
 # Count the pins over their slew, load and fanout limits
-# Board-load pads are left out, and SRAM outputs are held to the kit's load limit.
+# Board-load pads and ports are left out, and SRAM outputs are held to the kit's load limit.
 proc report_limits {tag} {
   set report $::build_dir/reports/eco_$tag.limits.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 > $report
@@ -76,7 +87,7 @@ proc report_limits {tag} {
     }
   }
   close $file
-  puts [format "eco: %s %d slew, %d capacitance and %d fanout violations (%d board-load pad pins and %d SRAM outputs held apart)" \
+  puts [format "eco: %s %d slew, %d capacitance and %d fanout violations (%d board-load pins and %d SRAM outputs held apart)" \
     $tag [dict get $over slew] [dict get $over capacitance] [dict get $over fanout] [dict size $board] [dict size $sram]]
   return [expr {[dict get $over slew] + [dict get $over capacitance] + [dict get $over fanout]}]
 }

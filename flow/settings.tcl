@@ -107,8 +107,13 @@ set eco_setup_margin 0.0
 set eco_hold_margin 0.05
 set eco_route_time_limit 1800
 
+# Slew limit of the ECO, 10% under the cells' Liberty limit of 2.507 ns
+# Sign-off reads the slow corner with the max-RC rules, about 11% over the nominal rules that the ECO
+# extracts, so a net can meet the Liberty limit here and miss it there (2.30 ns here, 2.54 ns there).
+set eco_max_slew 2.25
+
 # Pins that the ECO holds to other limits than Liberty's
 # The output pads drive the board's 10 pF, over their Liberty limit but inside their tables. The platform's
 # views of two SRAMs give an output load limit of 6.4e-14 pF, a slip for the 64 fF of the kit's own view.
-set eco_board_load_pins {u_pad_out_*/pad u_pad_spi_miso/pad u_pad_irq/pad u_pad_bist_*/pad u_pad_scan_out_*/pad}
+set eco_board_load_pins {u_pad_out_*/pad u_pad_spi_miso/pad u_pad_irq/pad u_pad_bist_*/pad u_pad_scan_out_*/pad IO_BOND_*/pad}
 set eco_sram_output_load_limit 0.064
