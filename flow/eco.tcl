@@ -127,9 +127,12 @@ set missed [report_slack before]
 set limit_violations [report_limits before]
 
 # Copy the routed database unchanged where nothing misses
+# A copy keeps its source's time, so it is stamped now, or make would find it older than its inputs.
 if {[dict get $missed setup] eq "" && [dict get $missed hold] eq "" && $limit_violations == 0} {
-  file copy -force $build_dir/route.odb $build_dir/final.odb
-  file copy -force $build_dir/route.def $build_dir/final.def
+  foreach kind {odb def} {
+    file copy -force $build_dir/route.$kind $build_dir/final.$kind
+    file mtime $build_dir/final.$kind [clock seconds]
+  }
   puts "eco: nothing to repair; final.odb and final.def are copies of route.odb and route.def"
   exit
 }
