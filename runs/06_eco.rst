@@ -130,6 +130,8 @@ Open
 * The ECO extracts with the nominal rules only. The slew margin was set
   from one net, and setup and hold are not read at sign-off's max-RC and
   min-RC wires (on run 11 the ECO read hold 15 ps below sign-off).
+* No run has missed setup since the ECO was written, so its setup repair
+  has not yet run.
 * The ECO did not see sign-off's removal miss on run 12 (7 endpoints from
   ``spi_cs_n``, -0.003 ns). The hold repair's margin mended it.
 * Hold repair warned that switching neighbours could disturb a reset tree
