@@ -12,6 +12,8 @@ module front_end
   input  logic [31:0]      nco_inc,
   input  logic             fe_enable,
   input  logic             bist_request,
+  input  logic             realign_request,
+  output logic             history_restart,
   output logic             fe_idle,
   output logic             wr_valid,
   output logic [1:0]       wr_chan,
@@ -29,7 +31,7 @@ module front_end
   logic [1:0]         issue_chan;
   logic               issue;
   logic [1:0][31:0]   theta;
-  logic [1:0][1:0]    decimate_count;
+  logic [1:0][3:0]    decimate_count;
   logic [7:0]         issue_phase;
 
   // Mixer stages
@@ -95,6 +97,11 @@ module front_end
   // Queue frames and advance the port NCOs
   // The odd channel is the second of its port, so issuing it steps the NCO
   // and the decimation count after both channels have taken their phase.
+  // The count runs over four blocks, so that the realignment check can tell
+  // the two ports' frame counts apart. A port's restart frame starts both the
+  // count and the NCO phase again at zero.
+  logic [1:0] restart_frame;
+
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
@@ -104,7 +111,13 @@ module front_end
       pending <= (pending & ~issue_onehot) | {{2{frame_valid[1]}}, {2{frame_valid[0]}}};
       if (issue && issue_chan[0]) begin
         theta[issue_chan[1]] <= theta[issue_chan[1]] + nco_inc;
-        decimate_count[issue_chan[1]] <= decimate_count[issue_chan[1]] + 2'd1;
+        decimate_count[issue_chan[1]] <= decimate_count[issue_chan[1]] + 4'd1;
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (restart_frame[p]) begin
+          theta[p] <= '0;
+          decimate_count[p] <= '0;
+        end
       end
     end
   end
@@ -122,7 +135,7 @@ module front_end
     end else begin
       mix_valid <= issue;
       mix_chan <= issue_chan;
-      mix_step <= decimate_count[issue_chan[1]];
+      mix_step <= decimate_count[issue_chan[1]][1:0];
       mix_sample <= issue_chan[0] ? frame_sample_odd[issue_chan[1]] : frame_sample_even[issue_chan[1]];
       mix_cos <= 15'(cos_lut(issue_phase));
       mix_sin <= 15'(sin_lut(issue_phase));
@@ -205,20 +218,89 @@ module front_end
   logic [3:0] set_written;
   logic set_open;
   logic write_allowed;
+  logic set_complete;
 
-  assign write_allowed = !bist_request
+  assign write_allowed = !bist_request && !history_restart
                       && ((set_written == 4'd0) ? fe_enable : set_open);
+  assign set_complete = decimated_valid && ((set_written | (4'd1 << decimated_chan)) == 4'hf);
+
+  // Compare the frame counts of both ports after a sync error or an ADC reset
+  // Equal counts leave everything running. Unequal counts restart the
+  // decimation of both ports at their next frame and the history with it.
+  // The first five blocks after the restart are not written, because the
+  // decimator and the compensation filter still hold parts of the old blocks.
+  localparam logic [2:0] FLUSH_SETS = 3'd5;
+
+  logic [1:0] check_wait;
+  logic [1:0] checked;
+  logic [1:0][3:0] check_count;
+  logic [1:0] restart_wait;
+  logic [2:0] flush_count;
+
+  assign restart_frame = frame_valid & restart_wait & {2{!realign_request}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_wait <= '0;
+      checked <= '0;
+      check_count <= '0;
+      restart_wait <= '0;
+      flush_count <= '0;
+      history_restart <= 1'b0;
+    end else begin
+      // Arm the check, or restart again if a restart is under way
+      if (realign_request) begin
+        checked <= '0;
+        if (history_restart) begin
+          check_wait <= '0;
+          restart_wait <= 2'b11;
+        end else begin
+          check_wait <= 2'b11;
+        end
+      end else begin
+        for (int p = 0; p < 2; p++) begin
+          if (frame_valid[p] && check_wait[p]) begin
+            check_count[p] <= decimate_count[p];
+            check_wait[p] <= 1'b0;
+            checked[p] <= 1'b1;
+          end
+          if (restart_frame[p]) begin
+            restart_wait[p] <= 1'b0;
+          end
+        end
+
+        if (checked == 2'b11) begin
+          checked <= '0;
+          if (check_count[0] != check_count[1]) begin
+            restart_wait <= 2'b11;
+            history_restart <= 1'b1;
+          end
+        end
+      end
+
+      // Hold writes off until the flush is done
+      if (restart_wait != 2'b00) begin
+        flush_count <= FLUSH_SETS;
+      end else if (set_complete && (flush_count != 3'd0)) begin
+        flush_count <= flush_count - 3'd1;
+      end
+
+      if (history_restart && (restart_wait == 2'b00) && (flush_count == 3'd0)) begin
+        history_restart <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       set_written <= '0;
       set_open <= 1'b0;
-    end else if (bist_request) begin
+    end else if (bist_request || (restart_wait != 2'b00)) begin
       set_written <= '0;
       set_open <= 1'b0;
     end else if (decimated_valid) begin
       set_open <= write_allowed;
-      if ((set_written | (4'd1 << decimated_chan)) == 4'hf) begin
+      if (set_complete) begin
         set_written <= '0;
       end else begin
         set_written <= set_written | (4'd1 << decimated_chan);

@@ -8,6 +8,7 @@ module history
 
   // Front-end write
   input  logic wr_valid,
+  input  logic restart,
   input  logic [1:0] wr_chan,
   input  cplx16_t wr_data,
   output logic [3:0][9:0] wr_ptr,
@@ -87,6 +88,7 @@ module history
 
   // Advance the write pointers
   // BIST overwrites every word, so the pointers restart at zero together.
+  // A realignment of the ADC ports restarts them in the same way.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_ptr <= '0;
@@ -94,7 +96,7 @@ module history
     end else begin
       wr_strobe <= write_hit;
       for (int c = 0; c < 4; c++) begin
-        if (bist_en) begin
+        if (bist_en || restart) begin
           wr_ptr[c] <= 10'd0;
         end else if (write_hit[c]) begin
           wr_ptr[c] <= wr_ptr[c] + 10'd1;

@@ -78,6 +78,8 @@ module rake_core
   logic [1:0][15:0] frame_sample_even;
   logic [1:0][15:0] frame_sample_odd;
   logic [1:0]       sync_error_pulse;
+  logic             realign_request;
+  logic             history_restart;
 
   // History writes
   logic            wr_valid;
@@ -289,6 +291,7 @@ module rake_core
     .finger_assigned(finger_assigned),
     .search_busy(search_busy),
     .tracking(tracking),
+    .adc_realign(history_restart),
     .bist_busy(bist_busy),
     .bist_done(bist_done),
     .bist_fail(bist_fail),
@@ -321,6 +324,9 @@ module rake_core
     .sync_error_pulse(sync_error_pulse)
   );
 
+  // Check the port alignment after every sync error and ADC reset
+  assign realign_request = (|sync_error_pulse) || adc_reset;
+
   front_end u_front_end (
     .clk(core_clk),
     .rst_n(core_rst_n),
@@ -331,6 +337,8 @@ module rake_core
     .nco_inc(nco_inc),
     .fe_enable(fe_enable),
     .bist_request(bist_request),
+    .realign_request(realign_request),
+    .history_restart(history_restart),
     .fe_idle(fe_idle),
     .wr_valid(wr_valid),
     .wr_chan(wr_chan),
@@ -342,6 +350,7 @@ module rake_core
     .clk(core_clk),
     .rst_n(core_rst_n),
     .wr_valid(wr_valid),
+    .restart(history_restart),
     .wr_chan(wr_chan),
     .wr_data(wr_data),
     .wr_ptr(wr_ptr),
@@ -375,6 +384,7 @@ module rake_core
     .search_start(search_start),
     .search_abort(search_abort),
     .bist_request(bist_request),
+    .history_restart(history_restart),
     .cfg_bin_last(bin_last),
     .cfg_pass_first(pass_first),
     .cfg_pass_last(pass_last),

@@ -10,6 +10,7 @@ module replay
   input  logic search_start,
   input  logic search_abort,
   input  logic bist_request,
+  input  logic history_restart,
   input  logic [3:0] cfg_bin_last,
   input  logic [5:0] cfg_pass_first,
   input  logic [5:0] cfg_pass_last,
@@ -121,7 +122,7 @@ module replay
       write_wrap <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        if (bist_request) begin
+        if (bist_request || history_restart) begin
           write_wrap[c] <= 2'd0;
         end else if (wr_strobe[c] && (wr_ptr[c] == 10'd0)) begin
           write_wrap[c] <= write_wrap[c] + 2'd1;
@@ -160,7 +161,7 @@ module replay
   logic seq_end;
   latch_state_t latch_state;
 
-  assign abort_request = search_abort || bist_request;
+  assign abort_request = search_abort || bist_request || history_restart;
   assign search_begin = search_pending && common_event && !ncs_busy;
   assign search_started = search_begin && !abort_request;
   assign search_finish = bin_results_done && (search_running || results_wait) && (bins_reported == cfg_bin_last);
@@ -621,11 +622,14 @@ module replay
   end
 
   // Start tracking at the first common write after the enable rises
+  // BIST and a history restart stop tracking until the enable rises again.
   logic track_enable_delayed;
   logic track_pending;
   logic track_begin;
+  logic track_stop;
 
-  assign track_begin = track_pending && common_event && track_enable && !bist_request;
+  assign track_stop = bist_request || history_restart;
+  assign track_begin = track_pending && common_event && track_enable && !track_stop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -637,15 +641,15 @@ module replay
       track_enable_delayed <= track_enable;
       track_start <= track_begin;
 
-      if (track_enable && !track_enable_delayed && !bist_request) begin
+      if (track_enable && !track_enable_delayed && !track_stop) begin
         track_pending <= 1'b1;
-      end else if (track_begin || !track_enable || bist_request) begin
+      end else if (track_begin || !track_enable || track_stop) begin
         track_pending <= 1'b0;
       end
 
       if (track_begin) begin
         tracking <= 1'b1;
-      end else if (!track_enable || bist_request) begin
+      end else if (!track_enable || track_stop) begin
         tracking <= 1'b0;
       end
     end

@@ -53,6 +53,7 @@ module spi_regs
   // Status
   input  logic        search_busy,
   input  logic        tracking,
+  input  logic        adc_realign,
   input  logic        bist_busy,
   input  logic        bist_done,
   input  logic        bist_fail,
@@ -382,7 +383,7 @@ module spi_regs
     end
   end
 
-  assign status = {6'b0, sticky, bist_fail, bist_done, bist_busy, tracking, search_busy};
+  assign status = {5'b0, adc_realign, sticky, bist_fail, bist_done, bist_busy, tracking, search_busy};
 
   // Select the read data
   always_comb begin
