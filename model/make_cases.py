@@ -1014,6 +1014,17 @@ def make_reset_core():
     case.save()
 
 
+def adc_reset_point(case, cycle, base, offsets):
+    """CTRL.adc_reset in the given core cycle after a port 0 frame, then frames from base"""
+    case.add("write_at_frame", cycle, "02", "001c")
+    case.add("adc_stop")
+    case.write(0x02, 0x000C)
+    case.add("wait_ns", 200)
+    case.add("adc_restart", base, *offsets)
+    case.add("bits", 64 * 12)
+    case.add("wait_ns", 4000)
+
+
 def make_reset_adc():
     """The ADC reset bit alone in mid-frame, with tracking going on through it"""
     case = Case("reset_adc", [
@@ -1079,23 +1090,26 @@ def make_reset_adc():
     # on both; a frame kept on one port only would leave the channels a frame apart.
     case.comment("CTRL.adc_reset taking effect in each core cycle after the bit clock edge that")
     case.comment("completes a frame of both ports; whether that frame is kept is free, so each point checks")
-    case.comment("no sync error and tracking still on, and a tracking restart follows the sweep")
+    case.comment("no sync error, no realignment and tracking still on, and a tracking restart follows the sweep")
     case.write(0x02, 0x001C)
     case.add("wait_ns", 500)
     case.write(0x02, 0x000C)
     case.add("wait_ns", 200)
     case.add("adc_restart", base + 40, 2, 2)
     case.add("bits", 64 * 8)
+    case.comment("The misplaced fsyncs left port 1 most of a frame behind port 0, so the ports")
+    case.comment("realign; tracking starts again when track_enable rises after the realignment")
+    case.add("bits", 64 * REALIGN_FRAMES)
+    case.add("adc_wait")
+    case.write(0x02, 0x0008)
+    case.write(0x02, 0x000C)
+    case.add("bits", 64 * 8)
+    case.add("wait_ns", 4000)
+    case.read(0x03, 0x0002, 0x0402)
     base += 60
     for cycle in range(10):
-        case.add("write_at_frame", cycle, "02", "001c")
-        case.add("adc_stop")
-        case.write(0x02, 0x000C)
-        case.add("wait_ns", 200)
-        case.add("adc_restart", base, 2, 2)
-        case.add("bits", 64 * 12)
-        case.add("wait_ns", 4000)
-        case.read(0x03, 0x0002, 0x00C2)
+        adc_reset_point(case, cycle, base, (2, 2))
+        case.read(0x03, 0x0002, 0x04C2)
         base += 14
     case.add("adc_wait")
     case.write(0x02, 0x0008)
@@ -1153,6 +1167,223 @@ def make_reset_random():
     case.save()
 
 
+# Realignment of the ADC ports
+
+# Stray fsync position inside a frame: the frame in progress and the frame it starts are both lost
+STRAY_BIT = 30
+
+# Frames from the stray fsync to the end of the realignment, with margin: two frames to check and
+# restart, five unwritten blocks and the block of the first write
+REALIGN_FRAMES = 2 + 4 * (model.FLUSH_BLOCKS + 1) + 4
+
+# Samples of a search history after the realignment, as in the search case
+REFILL_SAMPLES = 1030
+
+# Frames in a stimulus file, the bench's limit; a longer run reads the file again from the top
+ADC_FILE_FRAMES = 8192
+
+
+class RealignStream(AdcStream):
+    """A stream whose ports the chip realigns: both restart at one frame and the history starts again"""
+
+    restart_frame = None
+
+    def advance(self, bits):
+        target = self.bit + bits
+        if self.restart_frame is not None:
+            restart_bit = min(self.frame_done_bit(p, self.restart_frame) for p in (0, 1))
+            if restart_bit < target:
+                AdcStream.advance(self, restart_bit - self.bit)
+                self.history = model.History()
+                self.tracker = None
+                for port in (0, 1):
+                    self.front_end.restart(port)
+                self.restart_frame = None
+        AdcStream.advance(self, target - self.bit)
+
+    def stray(self, case, port, frame):
+        """Extra fsync in mid-frame on one port of ports in step; both ports restart two frames on"""
+        assert self.offsets[0] == self.offsets[1], "the ports must be in step"
+        bit = frame * FRAME_BITS + self.offsets[port] + STRAY_BIT
+        case.add("adc_stray", port, bit)
+        self.restart_frame = frame + 2
+        self.restart_base = (frame + 2 + 4 * model.FLUSH_BLOCKS) // 4
+        assert (frame + 2) % 4 == 0, "restart on a block boundary of the stimulus"
+        return bit
+
+    def time_of(self, count):
+        """Stimulus sample number of a history sample number after the restart"""
+        return count + self.restart_base
+
+
+def realign_and_resume(case, stream, port, paths, search_config, searching=True):
+    """Stray fsync while tracking and a search run; after the realignment both resume exactly"""
+    aborted = 0x0200 if searching else 0
+    case.add("adc_period_ps", int(RESET_BIT_NS * 1000))
+    frame = (stream.completed[port] | 3) + 3
+    case.comment("Stray fsync on port %d, %d bits into frame %d: the frame and the one it starts are lost"
+                 % (port, STRAY_BIT, frame))
+    case.add("strict", 0)
+    stray_bit = stream.stray(case, port, frame)
+    bits = stream.bits_to_frame(1, frame + 4)
+    stream.advance(bits)
+    case.add("bits", bits)
+    case.add("adc_wait")
+    case.comment("Realigning: writes stopped, search aborted, tracking off")
+    case.read(0x03, 0x0480 | aborted, 0x0683)
+    bits = stream.bits_to_frame(1, frame + REALIGN_FRAMES)
+    stream.advance(bits)
+    case.add("bits", bits)
+    case.add("adc_wait")
+    case.add("wait_ns", 2000)
+    case.add("clear_expected")
+    case.add("strict", 1)
+    case.comment("Realigned: the history holds %d samples" % stream.history.count[0])
+    case.read(0x03, 0x0080 | aborted, 0x0783)
+    case.write(0x04, 0x0280)
+    case.write(0x05, 0x001F)
+    case.write(0x02, 0x0008)
+    assert stream.history.count == [stream.history.count[0]] * 4
+
+    # Tracking again, from new finger words
+    case.comment("Tracking restarted with track_enable cleared and set, checked exactly")
+    stream.tracker = model.Tracker(stream.history, TRACK_SHORT)
+    run_frames(case, stream, 1, stream.completed[1] + 4 * TRACK_HISTORY, expect=False)
+    fingers = finger_words(paths, stream.time_of(stream.history.count[3]), 2)
+    start_tracking(case, stream, fingers)
+    run_frames(case, stream, 1, stream.completed[1] + 4 * 12)
+    case.add("records", 200)
+    check_tracking_state(case, stream.tracker)
+    assert len(stream.tracker.records) >= 4, "too few tracking records after the realignment"
+    case.write(0x02, 0x0008)
+    stream.tracker = None
+
+    # A new search once the history is full again
+    case.comment("A new search over %d samples written since the realignment, checked exactly" % REFILL_SAMPLES)
+    case.add("adc_period_ps", int(FAST_BIT_NS * 1000))
+    bits = stream.bits_to_frame(1, stream.completed[1] + 4 * (REFILL_SAMPLES - stream.history.count[0]))
+    stream.advance(bits)
+    case.add("bits", bits)
+    case.add("adc_wait")
+    exact_search(case, stream, search_config, False)
+    case.read(0x03, 0x0000, 0x0783)
+    return stray_bit
+
+
+def stray_paths():
+    return [Path(0, 7000, 40.0, 0.0, 0.3),
+            Path(1, 7000, 100.25, 0.0, 1.0),
+            Path(2, 7000, 300.0, 0.0, 2.2),
+            Path(3, 7000, 700.0, 0.0, 2.8)]
+
+
+def adc_reset_restart(case, base, offsets):
+    """ADC reset with tracking off, then frames from base with the bit clock restarted"""
+    case.write(0x02, 0x0018)
+    case.add("wait_ns", 500)
+    case.write(0x02, 0x0008)
+    case.add("wait_ns", 200)
+    case.add("adc_stop")
+    case.add("adc_restart", base, *offsets)
+
+
+def track_and_search(case, stream, paths):
+    """Tracking checked exactly, then a search of two bins over eight passes left running"""
+    case.add("adc_period_ps", int(RESET_BIT_NS * 1000))
+    stream.tracker = model.Tracker(stream.history, TRACK_SHORT)
+    run_frames(case, stream, 1, stream.completed[1] + 4 * TRACK_HISTORY + 3, expect=False)
+    start_tracking(case, stream, finger_words(paths, stream.time_of(stream.history.count[3]), 2))
+    run_frames(case, stream, 1, stream.completed[1] + 4 * 8)
+    case.add("records", 200)
+    configure_search(case, model.SearchConfig(bin_last=1, pass_first=0, pass_last=7))
+    case.write(0x02, 0x000D)
+    case.add("strict", 0)
+    run_frames(case, stream, 1, stream.completed[1] + 4 * 2, expect=False)
+    case.read(0x03, 0x0003, 0x0783)
+
+
+def skew_sweep(case, base, count):
+    """CTRL.adc_reset in each core cycle after a port 0 frame, with port 1 half a frame later"""
+    case.comment("CTRL.adc_reset taking effect in each core cycle after the bit clock edge that")
+    case.comment("completes a frame of port 0, with port 1 half a frame later, so that one port")
+    case.comment("can keep a frame that the other loses")
+    case.add("strict", 0)
+    case.add("adc_period_ps", int(RESET_BIT_NS * 1000))
+    adc_reset_restart(case, base, (2, 34))
+    case.add("bits", 64 * 12)
+    case.write(0x02, 0x000C)
+    case.add("wait_ns", 8000)
+    base += 14
+    for cycle in range(count):
+        adc_reset_point(case, cycle, base, (2, 34))
+        base += 14
+    case.comment("Any realignment ends within %d frames, and the write counts are equal again:" % REALIGN_FRAMES)
+    case.comment("tracking starts when track_enable rises")
+    case.add("bits", 64 * REALIGN_FRAMES)
+    case.add("adc_wait")
+    case.read(0x03, 0x0000, 0x0400)
+    case.write(0x02, 0x0008)
+    case.write(0x02, 0x000C)
+    case.add("bits", 64 * 16)
+    case.add("adc_wait")
+    case.read(0x03, 0x0002, 0x0403)
+    case.write(0x02, 0x0008)
+    case.add("wait_ns", 2000)
+    case.add("clear_expected")
+    case.add("strict", 1)
+    case.write(0x04, 0x03E0)
+    case.write(0x05, 0x001F)
+    return base + 12
+
+
+def make_realign():
+    """Stray fsyncs on each port, and ADC resets with the ports out of step, recovered by realignment"""
+    case = Case("realign", [
+        "A stray fsync in mid-frame on port 0, then on port 1, with the ports in step, while",
+        "all channels track and a search runs: the ports realign, the history restarts, the",
+        "search is aborted and tracking stops. Then CTRL.adc_reset in each core cycle of a",
+        "frame hand-off with the ports out of step, after which the status settles and",
+        "tracking starts, and with the ports in step a stray fsync realigns them once more.",
+        "After each realignment, tracking from new finger words and a new search over a",
+        "refilled history are checked exactly, without rst_n or BIST"])
+    case.add("watchdog", 9000)
+    paths = stray_paths()
+    samples = stimulus(case.name, ADC_FILE_FRAMES, paths, 91)
+    samples = np.concatenate([samples, samples])
+    offsets = (ADC_LEAD_BITS, ADC_LEAD_BITS)
+    stream = RealignStream(samples, offsets)
+    stream.restart_base = 0
+    case.add("adc_file", "tests/cases/realign.adc.hex")
+    case.add("adc_offset", *offsets)
+    case.add("adc_period_ps", int(RESET_BIT_NS * 1000))
+    case.write(0x08, NCO_INC & 0xFFFF)
+    case.write(0x09, NCO_INC >> 16)
+    configure_tracking(case, TRACK_SHORT)
+    search = doppler_bins(0.0, 0.0, 1, 0, 1)
+
+    # A stray fsync on each port
+    for port in (0, 1):
+        case.comment("Port %d: tracking and a search running" % port)
+        track_and_search(case, stream, paths)
+        realign_and_resume(case, stream, port, paths, search)
+
+    # ADC resets with the ports out of step
+    base = skew_sweep(case, stream.completed[1] + 2, 10)
+
+    # In step again, and one more realignment whose outcome the model knows
+    case.comment("Ports in step from frame %d; a stray fsync then realigns them" % base)
+    adc_reset_restart(case, base, (2, 2))
+    stream = RealignStream(samples[base:], (2, 2))
+    stream.front_end.nco_inc = NCO_INC
+    stream.restart_base = 0
+    run_frames(case, stream, 1, REALIGN_FRAMES + 2, expect=False)
+    case.read(0x03, 0x0000, 0x0403)
+    realign_and_resume(case, stream, 0, paths, search, searching=False)
+    case.save()
+    assert base + stream.completed[1] < len(samples), "stimulus too short"
+    print("realign: %d frames" % (base + stream.completed[1]))
+
+
 if __name__ == "__main__":
     os.makedirs(CASES, exist_ok=True)
     make_search()
@@ -1162,5 +1393,6 @@ if __name__ == "__main__":
     make_reset_core()
     make_reset_adc()
     make_reset_random()
+    make_realign()
     make_spi()
     make_bist()

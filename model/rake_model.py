@@ -17,6 +17,9 @@ PASS_OUTPUTS = 1012
 HISTORY_SAMPLES = 1024
 MASK32 = (1 << 32) - 1
 
+# Blocks of each port left unwritten after a realignment restarts the decimation
+FLUSH_BLOCKS = 5
+
 
 # Read the lane count of the design
 def read_lanes(path=os.path.join(ROOT, "rtl", "rake_pkg.sv")):
@@ -123,6 +126,13 @@ class FrontEnd:
         self.combs = [[[0, 0, 0] for _ in range(2)] for _ in range(CHANNELS)]
         self.delays = [[[0, 0] for _ in range(2)] for _ in range(CHANNELS)]
         self.enable = True
+        self.flush = [0, 0]
+
+    def restart(self, port):
+        """Realignment: the port's next frame is step 0 with the NCO at zero, and five blocks go unwritten"""
+        self.theta[port] = 0
+        self.decimation[port] = 0
+        self.flush[port] = FLUSH_BLOCKS
 
     def _mix(self, port, sample):
         phase = self.theta[port] >> 24
@@ -168,8 +178,10 @@ class FrontEnd:
                 integrated = self._integrate(channel, rail, mixed[rail])
                 if decimate:
                     outputs.append(self._compensate(channel, rail, self._comb(channel, rail, integrated)))
-            if decimate and self.enable:
+            if decimate and self.enable and self.flush[port] == 0:
                 writes.append((channel, (outputs[0], outputs[1])))
+        if decimate and self.flush[port]:
+            self.flush[port] -= 1
         self.theta[port] = (self.theta[port] + self.nco_inc) & MASK32
         self.decimation[port] = (self.decimation[port] + 1) & 3
         return writes

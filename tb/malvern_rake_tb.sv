@@ -110,6 +110,10 @@ module malvern_rake_tb;
   real adc_data_delay_ns = 33.0;
   bit adc_fsync_off = 1'b0;
 
+  // One extra fsync on one port, at a global bit index
+  int adc_stray_port = 0;
+  longint adc_stray_bit = -1;
+
   // Serial bit of a port at a global bit index
   function automatic logic [1:0] adc_port_bits(input int port, input longint global_bit);
     longint local_bit;
@@ -136,6 +140,7 @@ module malvern_rake_tb;
     port1 = adc_port_bits(1, adc_bit);
     adc_fsync = {port1[1], port0[1]};
     adc_sdata = {port1[0], port0[0]};
+    if (adc_bit == adc_stray_bit) adc_fsync[adc_stray_port] = 1'b1;
   endtask
 
   // Bit clock, running while bits are owed
@@ -678,6 +683,11 @@ module malvern_rake_tb;
           adc_fsync_off = !a[0];
         end
         "adc_stop": adc_target = adc_bit;
+        "adc_stray": begin
+          count = $sscanf(line, "%s %d %d", command, a, b);
+          adc_stray_port = int'(a[0]);
+          adc_stray_bit = longint'(b);
+        end
         "write_lag": begin
           logic [31:0] ignored;
           count = $sscanf(line, "%s %h %h %d %d", command, a, b, c, d);

@@ -176,13 +176,22 @@ read 03 0000 0080
 read 05 0000 0010
 # CTRL.adc_reset taking effect in each core cycle after the bit clock edge that
 # completes a frame of both ports; whether that frame is kept is free, so each point checks
-# no sync error and tracking still on, and a tracking restart follows the sweep
+# no sync error, no realignment and tracking still on, and a tracking restart follows the sweep
 write 02 001c
 wait_ns 500
 write 02 000c
 wait_ns 200
 adc_restart 122 2 2
 bits 512
+# The misplaced fsyncs left port 1 most of a frame behind port 0, so the ports
+# realign; tracking starts again when track_enable rises after the realignment
+bits 1920
+adc_wait
+write 02 0008
+write 02 000c
+bits 512
+wait_ns 4000
+read 03 0002 0402
 write_at_frame 0 02 001c
 adc_stop
 write 02 000c
@@ -190,7 +199,7 @@ wait_ns 200
 adc_restart 142 2 2
 bits 768
 wait_ns 4000
-read 03 0002 00c2
+read 03 0002 04c2
 write_at_frame 1 02 001c
 adc_stop
 write 02 000c
@@ -198,7 +207,7 @@ wait_ns 200
 adc_restart 156 2 2
 bits 768
 wait_ns 4000
-read 03 0002 00c2
+read 03 0002 04c2
 write_at_frame 2 02 001c
 adc_stop
 write 02 000c
@@ -206,7 +215,7 @@ wait_ns 200
 adc_restart 170 2 2
 bits 768
 wait_ns 4000
-read 03 0002 00c2
+read 03 0002 04c2
 write_at_frame 3 02 001c
 adc_stop
 write 02 000c
@@ -214,7 +223,7 @@ wait_ns 200
 adc_restart 184 2 2
 bits 768
 wait_ns 4000
-read 03 0002 00c2
+read 03 0002 04c2
 write_at_frame 4 02 001c
 adc_stop
 write 02 000c
@@ -222,7 +231,7 @@ wait_ns 200
 adc_restart 198 2 2
 bits 768
 wait_ns 4000
-read 03 0002 00c2
+read 03 0002 04c2
 write_at_frame 5 02 001c
 adc_stop
 write 02 000c
@@ -230,7 +239,7 @@ wait_ns 200
 adc_restart 212 2 2
 bits 768
 wait_ns 4000
-read 03 0002 00c2
+read 03 0002 04c2
 write_at_frame 6 02 001c
 adc_stop
 write 02 000c
@@ -238,7 +247,7 @@ wait_ns 200
 adc_restart 226 2 2
 bits 768
 wait_ns 4000
-read 03 0002 00c2
+read 03 0002 04c2
 write_at_frame 7 02 001c
 adc_stop
 write 02 000c
@@ -246,7 +255,7 @@ wait_ns 200
 adc_restart 240 2 2
 bits 768
 wait_ns 4000
-read 03 0002 00c2
+read 03 0002 04c2
 write_at_frame 8 02 001c
 adc_stop
 write 02 000c
@@ -254,7 +263,7 @@ wait_ns 200
 adc_restart 254 2 2
 bits 768
 wait_ns 4000
-read 03 0002 00c2
+read 03 0002 04c2
 write_at_frame 9 02 001c
 adc_stop
 write 02 000c
@@ -262,7 +271,7 @@ wait_ns 200
 adc_restart 268 2 2
 bits 768
 wait_ns 4000
-read 03 0002 00c2
+read 03 0002 04c2
 adc_wait
 write 02 0008
 wait_ns 2000
