@@ -259,9 +259,14 @@ or run that covers it.
        channels stay one sample behind the other port's, and no search or
        tracking can start again.
      - Minor
-     - None now. The specification lists it as an open weakness, and
-       ``rst_n`` recovers.
-     - Open, listed
+     - After every sync error the front end compares the two ports' frame
+       counts at their next frames. Where they differ, both ports restart
+       their decimation and NCO at the following frame, the history restarts
+       at sample 0 after five unwritten blocks, a search is aborted and
+       tracking stops until ``CTRL.track_enable`` rises again
+       (``STATUS.adc_realign``). The check relies on ports driven in step.
+     - bench run test=realign, a stray fsync on each port while tracking and
+       a search run, then tracking and a new search checked exactly
    * - R28
      - The specification held k to 1,300 and so required 22 lanes or more for
        a full search, inside the 16 to 28 lanes that are accepted, although k
@@ -277,9 +282,11 @@ or run that covers it.
        add up until the write counts are never equal, and no search or
        tracking starts. Found by the bench's ``adc_reset`` sweep.
      - Minor
-     - None now. The specification lists it, and ``rst_n`` or a BIST run
-       recovers. The sweep runs with the ports in step.
-     - Open, listed. bench run test=reset_adc
+     - ``CTRL.adc_reset`` starts the same frame count check as a sync error,
+       with the same realignment where the counts differ.
+     - bench run test=realign, the sweep with port 1 half a frame behind
+       port 0, then tracking and a new search checked exactly. bench run
+       test=reset_adc, the sweep in step with no realignment
    * - R30
      - The Doppler discriminator works on gain-weighted prompts, and the
        gain estimates follow a steady carrier rotation, so it sees the change

@@ -180,9 +180,23 @@ Drive both ports with the same frame timing, with ``adc_fsync[0]`` and
 ``adc_fsync[1]`` high in the same bit period. The chip then takes the four
 channels at one sample instant, and it keeps their sample counts equal, which
 the search and tracking starts wait for. A frame lost on one port alone, for
-example to a stray frame sync, leaves the counts of the two ports one sample
-apart for good, so no search or tracking can start again until you reset the
-chip with ``rst_n``. The specification lists this under Open weaknesses.
+example to a stray frame sync, would leave the counts of the two ports apart.
+After every sync error and every ADC reset the chip therefore compares the
+frame counts of the two ports, and where they differ it realigns the ports
+and restarts the history, as the specification describes under Port
+realignment. ``STATUS.adc_realign`` is high while this runs, about 26 frames
+(135 us at 192 kHz). When it happens:
+
+* A search in progress, pending or requested before the bit falls is
+  aborted, and ``STATUS.search_aborted`` is set. Start a new search once
+  1,024 samples have been written after the bit falls (about 21 ms at
+  48 kS/s) if it must see only new samples.
+* Tracking stops and ``STATUS.tracking`` falls, while ``CTRL.track_enable``
+  stays set. Clear and set the bit again, after writing the ``FINGER``
+  registers if you want new finger positions, once the bit has fallen and
+  four samples have been written (16 frames).
+* The registers, the finger assignments and the output FIFO are left as
+  they were.
 
 At 12.288 MHz a frame takes 5.21 us (192 kHz). The front end decimates by 4,
 so it writes 48 kS/s a channel at most, two samples per chip. The front end
@@ -309,8 +323,8 @@ to it.
      - 0x0000
      - [0] search_busy, [1] tracking, [2] bist_busy, [3] bist_done,
        [4] bist_fail, [5] fifo_overflow, [6] finger_overrun,
-       [7] adc_sync_error, [8] config_locked_write, [9] search_aborted.
-       Bits 5 to 9 are sticky.
+       [7] adc_sync_error, [8] config_locked_write, [9] search_aborted,
+       [10] adc_realign. Bits 5 to 9 are sticky.
    * - 0x04
      - STATUS_CLEAR
      - W1C
@@ -483,11 +497,12 @@ a bin's four peak records have been offered to the FIFO.
 
 ``CTRL.track_enable`` starts tracking when it rises, at the first point at
 which all four channels have written the same number of samples.
-``STATUS.tracking`` is high from then until the bit is cleared or BIST stops
-tracking. ``IRQ_PENDING.track_period`` is set at each tracking record. Raise
-the bit only after each channel has written at least four samples since the
-reset or the last BIST run, because the first tracking slot takes its four
-taps from the newest samples, and rows not yet written hold unknown data.
+``STATUS.tracking`` is high from then until the bit is cleared, or BIST or a
+port realignment stops tracking. ``IRQ_PENDING.track_period`` is set at each
+tracking record. Raise the bit only after each channel has written at least
+four samples since the reset, the last BIST run or the last port realignment,
+because the first tracking slot takes its four taps from the newest samples,
+and rows not yet written hold unknown data.
 
 ``CTRL.fe_enable`` low stops the history writes, applied at a point where all
 four channels have written the same number of samples. The filters keep
@@ -671,10 +686,15 @@ register, memory or resource, or says that the order is free.
      - The frame in progress is lost. No frame is accepted until the bit is
        cleared and each port has seen its next frame sync. If the two ports
        are not frame-aligned, one port can keep a finished frame that the
-       other loses, so channels 0 and 1 then run a frame ahead of 2 and 3.
-       Repeated resets can add up until the write counts are never equal,
-       and no search or tracking can start. Only ``rst_n`` or BIST brings the
-       channels back together. This is an open weakness.
+       other loses. The frame counts of the two ports are compared at their
+       first frames after the bit is cleared, and if they differ the ports
+       are realigned and the history restarts.
+   * - Stray frame sync on one port
+     - The frame in progress is lost, ``STATUS.adc_sync_error`` is set, and
+       the port realigns to the stray sync and again to the next regular one.
+       If the port has then lost a frame against the other, the ports are
+       realigned and the history restarts. A stray sync after bit 47 of a
+       frame loses no frame and changes nothing else.
    * - ``BIST_CTRL.start`` and the start of tracking in one cycle
      - The order is free. Tracking either does not start, or starts for one
        cycle, reloading ``TRACK_RATE`` and ``TRACK_CARR`` from their NOM
@@ -719,3 +739,7 @@ No port accepts a transfer while the logic behind it is in reset.
      - Used only with ``test_mode`` high, when ``rst_n`` drives the domain
        resets directly. Keep ``rst_n`` high while the chains shift.
      - The first shift cycle after ``rst_n`` rises
+
+A port realignment is not a reset. The ADC ports keep accepting frames during
+it, and the frames pass the filters without being written. The SPI port, the
+output bus and the pins work throughout.

@@ -202,7 +202,50 @@ The front end writes all four channels of a sample number or none of them.
 A change of ``CTRL.fe_enable`` or a BIST request takes effect only at a point
 where all four channels have written the same number of samples. This keeps
 the four write counts equal after each complete set, which the search and
-tracking starts rely on.
+tracking starts rely on. A realignment of the ports, described
+next, brings the counts back together when a port has lost a frame.
+
+Port realignment
+----------------
+
+The four write counts stay equal only while both ports deliver the same
+number of frames. A stray frame sync or an ADC reset can cost one port a
+frame that the other keeps, so the front end checks the ports after every
+sync error and while ``CTRL.adc_reset`` is high. The check takes the first
+frame of each port after the last such event and compares the number of
+frames that each port had delivered before it, modulo 16. Equal numbers leave
+everything as it was, so a frame sync that realigns a port without losing a
+frame costs nothing more than the sync error.
+
+Unequal numbers start a realignment, which runs as follows.
+
+#. ``STATUS.adc_realign`` rises, history writes stop and the four write
+   pointers and counts are held at zero. A search in progress or pending, or
+   requested before ``STATUS.adc_realign`` falls, is aborted with
+   ``STATUS.search_aborted`` set, and tracking stops as it does for BIST.
+#. The next frame of each port is its restart frame. It is taken as step 0 of
+   a new decimation block, and the port's NCO phase restarts at zero with it.
+   The filter states are not cleared.
+#. The first five blocks from the restart frame are filtered but not written.
+   The comb and compensation filter stages still hold values taken at the old
+   block boundaries, and only from the sixth block on are their outputs those
+   of the filter above started on the new boundaries. ``STATUS.adc_realign``
+   falls after the fifth block.
+#. The sixth block writes sample 0 of all four channels, and writes continue
+   as after reset, with ``CTRL.fe_enable`` applied at the first sample set.
+
+With the ports in step, a realignment therefore takes two frames from the
+last sync error or ADC reset to the restart frame and 24 frames from the
+restart frame to the first write, 26 frames or 135 us at 192 kHz. The
+history then fills as after reset. Tracking may be restarted once four sample
+sets are written (another 12 frames), and a search sees only samples written
+since the realignment once 1,024 are written. A new event during a
+realignment restarts it at the next frame of each port.
+
+The check pairs the frames that follow an event, so it relies on the ports
+being driven in step as the interface document requires. With ports that are
+most of a frame apart, a sync error can start a realignment that was not
+needed, or miss a lost frame, depending on where in the frame it comes.
 
 History
 -------
@@ -828,7 +871,8 @@ following table gives what each reset clears and what it leaves.
      - The bit counters, held samples, request and error toggles and the frame
        alignment of both ports. Each port waits for its next frame sync.
      - The whole core, including the front-end states, the history and
-       ``STATUS.adc_sync_error``.
+       ``STATUS.adc_sync_error``. A port realignment follows only if the
+       ports' frame counts then differ.
    * - SPI frame
      - ``spi_cs_n`` high, or the core reset
      - The bit counter, frame type, input shift register and MISO shift
@@ -1152,20 +1196,13 @@ trunk is 0.40 um wide with 0.42 um spacing.
 Open weaknesses
 ===============
 
-A stray frame sync on one ADC port realigns that port alone and drops the
-frame in progress, so the channels of that port write one sample fewer than
-the channels of the other port. The four write counts are then never equal
-again. A search or tracking start waits for equal counts and never comes, and
-a change of ``CTRL.fe_enable`` is never applied. ``CTRL.adc_reset`` does not
-help, because the write counts are in the core. The only recovery is
-``rst_n``. The design does not correct this skew (R27), and
-``STATUS.adc_sync_error`` tells you that it may have happened.
-
-``CTRL.adc_reset`` can cause the same skew. When the two ports are not
-frame-aligned, one port can keep a finished frame that the other loses, and
-repeated resets add up. Keep the ports frame-aligned, or follow a sequence of
-ADC resets with ``rst_n`` or a BIST run, which restarts the write pointers
-together (R29).
+The port realignment pairs the frames that follow a sync error or an ADC
+reset. With ports driven out of step by a large part of a frame, a
+realignment can be started without need or a lost frame missed (R27, R29).
+A stray frame sync within the first 16 bits of a frame swaps that frame for
+one read from the wrong bits. The frame counts stay equal and the ports
+are not realigned, so about three samples of that port's two channels are
+disturbed. This follows from the frame format and has not been simulated.
 
 In the Doppler loop, the combined prompt is weighted by each finger's gain
 estimate, and that estimate follows a steady carrier rotation. The
@@ -1193,6 +1230,10 @@ review, named in brackets.
   same number of samples, and k counts per channel from that sample (R18). The
   front end applies ``fe_enable`` and the BIST stop only at such a point
   (R20).
+* After a sync error or an ADC reset the front end compares the ports' frame
+  counts and, where they differ, restarts the decimation and the history, so
+  that a lost frame no longer stops every later search and tracking start
+  (R27, R29).
 * ``spi_cs_n`` clears only the SPI bit counter and frame state. The request
   toggles and held data are cleared by the core reset alone (R16).
 * ``out_fmt`` takes records with a valid and ready handshake and never drops
