@@ -191,9 +191,11 @@ def doppler_bins(first, step, count, pass_first, pass_last):
                               carr_step=carrier_word(first + step) - carrier_word(first))
 
 
-def exact_search(case, stream, config, start_between):
-    """Search with no sample arriving, started at the next channel 3 write"""
-    next_frame = stream.completed[0] | 3
+def exact_search(case, stream, config, start_between, write_phase=3):
+    """Search with no sample arriving, started at the next channel 3 write
+
+    Sample sets are written at the frames that leave write_phase modulo 4."""
+    next_frame = stream.completed[0] + (write_phase - stream.completed[0]) % 4
     if start_between:
         case.comment("Request the search after the channel 0 and 1 writes of a sample, before 2 and 3")
         bits = stream.bits_to_frame(0, next_frame)
@@ -1207,8 +1209,7 @@ class RealignStream(AdcStream):
         bit = frame * FRAME_BITS + self.offsets[port] + STRAY_BIT
         case.add("adc_stray", port, bit)
         self.restart_frame = frame + 2
-        self.restart_base = (frame + 2 + 4 * model.FLUSH_BLOCKS) // 4
-        assert (frame + 2) % 4 == 0, "restart on a block boundary of the stimulus"
+        self.restart_base = (frame + 2 + 4 * model.FLUSH_BLOCKS) / 4.0
         return bit
 
     def time_of(self, count):
@@ -1216,21 +1217,39 @@ class RealignStream(AdcStream):
         return count + self.restart_base
 
 
-def realign_and_resume(case, stream, port, paths, search_config, searching=True):
-    """Stray fsync while tracking and a search run; after the realignment both resume exactly"""
+def realign_and_resume(case, stream, port, paths, search_config, searching=True, step=3):
+    """Stray fsync while tracking and a search run; after the realignment both resume exactly
+
+    The stray fsync falls into a frame of the given decimation step. At step 3 the
+    port loses the frame that would write its channels, so the write counts of the
+    two ports are a sample apart when the realignment starts."""
     aborted = 0x0200 if searching else 0
     case.add("adc_period_ps", int(RESET_BIT_NS * 1000))
-    frame = (stream.completed[port] | 3) + 3
+    frame = (stream.completed[port] | 3) + 1 + step
     case.comment("Stray fsync on port %d, %d bits into frame %d: the frame and the one it starts are lost"
                  % (port, STRAY_BIT, frame))
     case.add("strict", 0)
     stray_bit = stream.stray(case, port, frame)
-    bits = stream.bits_to_frame(1, frame + 4)
+    bits = stream.bits_to_frame(1, frame + 10)
     stream.advance(bits)
     case.add("bits", bits)
     case.add("adc_wait")
-    case.comment("Realigning: writes stopped, search aborted, tracking off")
+    case.comment("Realigning: writes stopped, tracking off, and the search aborted at the end of its pass")
     case.read(0x03, 0x0480 | aborted, 0x0683)
+    restart = frame + 2
+    last_flushed = restart + 4 * model.FLUSH_BLOCKS - 1
+    case.comment("Still realigning in the last unwritten block, frames %d to %d" % (last_flushed - 3, last_flushed))
+    bits = stream.bits_to_frame(1, last_flushed - 2)
+    stream.advance(bits)
+    case.add("bits", bits)
+    case.add("adc_wait")
+    case.read(0x03, 0x0400, 0x0400)
+    case.comment("Done once that block is complete")
+    bits = stream.bits_to_frame(1, last_flushed + 1)
+    stream.advance(bits)
+    case.add("bits", bits)
+    case.add("adc_wait")
+    case.read(0x03, 0x0000, 0x0400)
     bits = stream.bits_to_frame(1, frame + REALIGN_FRAMES)
     stream.advance(bits)
     case.add("bits", bits)
@@ -1265,7 +1284,7 @@ def realign_and_resume(case, stream, port, paths, search_config, searching=True)
     stream.advance(bits)
     case.add("bits", bits)
     case.add("adc_wait")
-    exact_search(case, stream, search_config, False)
+    exact_search(case, stream, search_config, False, (restart + 3) % 4)
     case.read(0x03, 0x0000, 0x0783)
     return stray_bit
 
@@ -1362,10 +1381,10 @@ def make_realign():
     search = doppler_bins(0.0, 0.0, 1, 0, 1)
 
     # A stray fsync on each port
-    for port in (0, 1):
+    for port, step in ((0, 3), (1, 2)):
         case.comment("Port %d: tracking and a search running" % port)
         track_and_search(case, stream, paths)
-        realign_and_resume(case, stream, port, paths, search)
+        realign_and_resume(case, stream, port, paths, search, step=step)
 
     # ADC resets with the ports out of step
     base = skew_sweep(case, stream.completed[1] + 2, 10)

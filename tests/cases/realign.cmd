@@ -59,14 +59,22 @@ bits 576
 adc_wait
 read 03 0003 0783
 adc_period_ps 20000
-# Stray fsync on port 0, 30 bits into frame 74: the frame and the one it starts are lost
+# Stray fsync on port 0, 30 bits into frame 75: the frame and the one it starts are lost
 strict 0
-adc_stray 0 4770
+adc_stray 0 4834
+bits 1024
+adc_wait
+# Realigning: writes stopped, tracking off, and the search aborted at the end of its pass
+read 03 0680 0683
+# Still realigning in the last unwritten block, frames 93 to 96
 bits 576
 adc_wait
-# Realigning: writes stopped, search aborted, tracking off
-read 03 0680 0683
-bits 1664
+read 03 0400 0400
+# Done once that block is complete
+bits 192
+adc_wait
+read 03 0000 0400
+bits 512
 adc_wait
 wait_ns 2000
 clear_expected
@@ -81,8 +89,8 @@ bits 1600
 adc_wait
 write 40 83f2
 write 41 83f3
-write 48 83b5
-write 49 83b6
+write 48 83b6
+write 49 83b7
 write 50 82ee
 write 51 82ef
 write 58 815e
@@ -93,18 +101,18 @@ track 2001 ffff ffff 0000
 track 2002 ffff ffff ffff
 track 2003 0000 ffff ffff
 track 2004 ffff ffff 0000
-track 2005 ffff ffff 0000
+track 2005 ffff ffff ffff
 bits 3136
 adc_wait
 records 200
-read 1c 0002 ffff
-read 1d 0000 ffff
-read 1e ffff ffff
-read 1f ffff ffff
+read 1c fffe ffff
+read 1d ffff ffff
+read 1e 0001 ffff
+read 1f 0000 ffff
 read 40 8002 83ff
 read 41 8003 83ff
-read 48 83c2 83ff
-read 49 83c4 83ff
+read 48 83c3 83ff
+read 49 83c5 83ff
 read 50 82fb 83ff
 read 51 82fd 83ff
 read 58 816b 83ff
@@ -128,10 +136,10 @@ write 15 0000
 write 16 0000
 write 17 0000
 write 02 0009
-peak 1000 0006 084b c811
-peak 1040 0005 0565 a4ae
-peak 1080 0007 016f c205
-peak 10c0 0004 0045 9d6b
+peak 1000 0005 075d 22fd
+peak 1040 0006 06b2 47d5
+peak 1080 0004 00cd a161
+peak 10c0 0007 009e 6aeb
 bits 256
 adc_wait
 records 180
@@ -142,8 +150,8 @@ bits 1792
 adc_wait
 write 40 83fb
 write 41 83fc
-write 48 83be
-write 49 83bf
+write 48 83bf
+write 49 83c0
 write 50 82f7
 write 51 82f8
 write 58 8167
@@ -177,11 +185,19 @@ adc_period_ps 20000
 # Stray fsync on port 1, 30 bits into frame 4298: the frame and the one it starts are lost
 strict 0
 adc_stray 1 275106
+bits 896
+adc_wait
+# Realigning: writes stopped, tracking off, and the search aborted at the end of its pass
+read 03 0680 0683
+# Still realigning in the last unwritten block, frames 4316 to 4319
 bits 576
 adc_wait
-# Realigning: writes stopped, search aborted, tracking off
-read 03 0680 0683
-bits 1664
+read 03 0400 0400
+# Done once that block is complete
+bits 192
+adc_wait
+read 03 0000 0400
+bits 512
 adc_wait
 wait_ns 2000
 clear_expected
@@ -362,14 +378,22 @@ bits 2102
 adc_wait
 read 03 0000 0403
 adc_period_ps 20000
-# Stray fsync on port 0, 30 bits into frame 38: the frame and the one it starts are lost
+# Stray fsync on port 0, 30 bits into frame 39: the frame and the one it starts are lost
 strict 0
-adc_stray 0 2464
-bits 640
+adc_stray 0 2528
+bits 1088
 adc_wait
-# Realigning: writes stopped, search aborted, tracking off
+# Realigning: writes stopped, tracking off, and the search aborted at the end of its pass
 read 03 0480 0683
-bits 1664
+# Still realigning in the last unwritten block, frames 57 to 60
+bits 576
+adc_wait
+read 03 0400 0400
+# Done once that block is complete
+bits 192
+adc_wait
+read 03 0000 0400
+bits 512
 adc_wait
 wait_ns 2000
 clear_expected
@@ -384,8 +408,8 @@ bits 1600
 adc_wait
 write 40 83e9
 write 41 83ea
-write 48 83ac
-write 49 83ad
+write 48 83ad
+write 49 83ae
 write 50 82e5
 write 51 82e6
 write 58 8155
@@ -395,22 +419,22 @@ track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
 track 2002 ffff ffff ffff
 track 2003 ffff ffff 0000
-track 2004 ffff ffff 0000
-track 2005 ffff ffff ffff
+track 2004 ffff ffff ffff
+track 2005 ffff ffff 0000
 bits 3136
 adc_wait
 records 200
-read 1c ffe4 ffff
-read 1d ffff ffff
-read 1e 000e ffff
-read 1f 0000 ffff
-read 40 83f5 83ff
-read 41 83f7 83ff
-read 48 83b8 83ff
-read 49 83b9 83ff
-read 50 82f1 83ff
+read 1c 000e ffff
+read 1d 0000 ffff
+read 1e fff9 ffff
+read 1f ffff ffff
+read 40 83f6 83ff
+read 41 83f8 83ff
+read 48 83ba 83ff
+read 49 83bb 83ff
+read 50 82f2 83ff
 read 51 82f3 83ff
-read 58 8161 83ff
+read 58 8162 83ff
 read 59 8163 83ff
 write 02 0008
 # A new search over 1030 samples written since the realignment, checked exactly
@@ -431,10 +455,10 @@ write 15 0000
 write 16 0000
 write 17 0000
 write 02 0009
-peak 1000 0017 0000 cdca
-peak 1040 0016 0000 c842
-peak 1080 0018 0000 abb5
-peak 10c0 0000 0000 a2a3
+peak 1000 0016 0000 d1e8
+peak 1040 0017 0000 bc8b
+peak 1080 0018 0000 a875
+peak 10c0 0000 0000 98b0
 bits 256
 adc_wait
 records 180
