@@ -1184,6 +1184,10 @@ REFILL_SAMPLES = 1030
 # Frames in a stimulus file, the bench's limit; a longer run reads the file again from the top
 ADC_FILE_FRAMES = 8192
 
+# Samples written before the first stray fsync's tracking and search, so that the stray
+# fsync takes port 0's write of sample 1,023 and only port 1's write pointers wrap
+WRAP_FILL_SAMPLES = 1005
+
 
 class RealignStream(AdcStream):
     """A stream whose ports the chip realigns: both restart at one frame and the history starts again"""
@@ -1226,6 +1230,8 @@ def realign_and_resume(case, stream, port, paths, search_config, searching=True,
     aborted = 0x0200 if searching else 0
     case.add("adc_period_ps", int(RESET_BIT_NS * 1000))
     frame = (stream.completed[port] | 3) + 1 + step
+    if step == 3:
+        case.comment("The lost frame is the one that writes port %d's channels" % port)
     case.comment("Stray fsync on port %d, %d bits into frame %d: the frame and the one it starts are lost"
                  % (port, STRAY_BIT, frame))
     case.add("strict", 0)
@@ -1368,7 +1374,7 @@ def make_realign():
     case.add("watchdog", 9000)
     paths = stray_paths()
     samples = stimulus(case.name, ADC_FILE_FRAMES, paths, 91)
-    samples = np.concatenate([samples, samples])
+    samples = np.concatenate([samples] * 3)
     offsets = (ADC_LEAD_BITS, ADC_LEAD_BITS)
     stream = RealignStream(samples, offsets)
     stream.restart_base = 0
@@ -1380,11 +1386,17 @@ def make_realign():
     configure_tracking(case, TRACK_SHORT)
     search = doppler_bins(0.0, 0.0, 1, 0, 1)
 
+    # Fill the history so that the first stray fsync takes the write of sample 1,023
+    case.comment("Fill the history to %d samples" % WRAP_FILL_SAMPLES)
+    case.add("adc_period_ps", int(FAST_BIT_NS * 1000))
+    run_frames(case, stream, 1, 4 * WRAP_FILL_SAMPLES - 1, expect=False)
+
     # A stray fsync on each port
     for port, step in ((0, 3), (1, 2)):
         case.comment("Port %d: tracking and a search running" % port)
         track_and_search(case, stream, paths)
-        realign_and_resume(case, stream, port, paths, search, step=step)
+        stray_bit = realign_and_resume(case, stream, port, paths, search, step=step)
+        assert port or stray_bit // FRAME_BITS == 4 * 1023 + 3, "stray fsync misses the write of sample 1,023"
 
     # ADC resets with the ports out of step
     base = skew_sweep(case, stream.completed[1] + 2, 10)

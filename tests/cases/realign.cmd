@@ -21,18 +21,22 @@ write 20 0002
 write 21 100a
 write 22 8000
 write 25 0000
+# Fill the history to 1005 samples
+adc_period_ps 2700
+bits 257272
+adc_wait
 # Port 0: tracking and a search running
 adc_period_ps 20000
-bits 1784
+bits 1792
 adc_wait
-write 40 83d9
-write 41 83da
-write 48 839c
-write 49 839d
-write 50 82d5
-write 51 82d6
-write 58 8145
-write 59 8146
+write 40 83c8
+write 41 83c9
+write 48 838b
+write 49 838c
+write 50 82c4
+write 51 82c5
+write 58 8134
+write 59 8135
 write 02 000c
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
@@ -59,14 +63,15 @@ bits 576
 adc_wait
 read 03 0003 0783
 adc_period_ps 20000
-# Stray fsync on port 0, 30 bits into frame 75: the frame and the one it starts are lost
+# The lost frame is the one that writes port 0's channels
+# Stray fsync on port 0, 30 bits into frame 4095: the frame and the one it starts are lost
 strict 0
-adc_stray 0 4834
+adc_stray 0 262114
 bits 1024
 adc_wait
 # Realigning: writes stopped, tracking off, and the search aborted at the end of its pass
 read 03 0680 0683
-# Still realigning in the last unwritten block, frames 93 to 96
+# Still realigning in the last unwritten block, frames 4113 to 4116
 bits 576
 adc_wait
 read 03 0400 0400
@@ -87,137 +92,14 @@ write 02 0008
 # Tracking restarted with track_enable cleared and set, checked exactly
 bits 1600
 adc_wait
-write 40 83f2
-write 41 83f3
-write 48 83b6
-write 49 83b7
-write 50 82ee
-write 51 82ef
-write 58 815e
-write 59 815f
-write 02 000c
-track 2000 0000 0000 0000
-track 2001 ffff ffff 0000
-track 2002 ffff ffff ffff
-track 2003 0000 ffff ffff
-track 2004 ffff ffff 0000
-track 2005 ffff ffff ffff
-bits 3136
-adc_wait
-records 200
-read 1c fffe ffff
-read 1d ffff ffff
-read 1e 0001 ffff
-read 1f 0000 ffff
-read 40 8002 83ff
-read 41 8003 83ff
-read 48 83c3 83ff
-read 49 83c5 83ff
-read 50 82fb 83ff
-read 51 82fd 83ff
-read 58 816b 83ff
-read 59 816d 83ff
-write 02 0008
-# A new search over 1030 samples written since the realignment, checked exactly
-adc_period_ps 2700
-bits 258624
-adc_wait
-wait_ns 200
-write 0a 0000
-write 0b 0000
-write 0c 0001
-write 0d 0008
-write 10 0000
-write 11 0000
-write 12 0000
-write 13 0000
-write 14 0000
-write 15 0000
-write 16 0000
-write 17 0000
-write 02 0009
-peak 1000 0005 075d 22fd
-peak 1040 0006 06b2 47d5
-peak 1080 0004 00cd a161
-peak 10c0 0007 009e 6aeb
-bits 256
-adc_wait
-records 180
-read 03 0000 0783
-# Port 1: tracking and a search running
-adc_period_ps 20000
-bits 1792
-adc_wait
-write 40 83fb
-write 41 83fc
-write 48 83bf
-write 49 83c0
-write 50 82f7
-write 51 82f8
-write 58 8167
-write 59 8168
-write 02 000c
-track 2000 0000 0000 0000
-track 2001 ffff ffff 0000
-track 2002 ffff ffff ffff
-track 2003 ffff ffff 0000
-bits 2112
-adc_wait
-records 200
-write 0a 0001
-write 0b 0000
-write 0c 0007
-write 0d 0008
-write 10 0000
-write 11 0000
-write 12 0000
-write 13 0000
-write 14 0000
-write 15 0000
-write 16 0000
-write 17 0000
-write 02 000d
-strict 0
-bits 576
-adc_wait
-read 03 0003 0783
-adc_period_ps 20000
-# Stray fsync on port 1, 30 bits into frame 4298: the frame and the one it starts are lost
-strict 0
-adc_stray 1 275106
-bits 896
-adc_wait
-# Realigning: writes stopped, tracking off, and the search aborted at the end of its pass
-read 03 0680 0683
-# Still realigning in the last unwritten block, frames 4316 to 4319
-bits 576
-adc_wait
-read 03 0400 0400
-# Done once that block is complete
-bits 192
-adc_wait
-read 03 0000 0400
-bits 512
-adc_wait
-wait_ns 2000
-clear_expected
-strict 1
-# Realigned: the history holds 2 samples
-read 03 0280 0783
-write 04 0280
-write 05 001f
-write 02 0008
-# Tracking restarted with track_enable cleared and set, checked exactly
-bits 1600
-adc_wait
-write 40 8016
-write 41 8017
-write 48 83d7
-write 49 83d8
-write 50 8310
-write 51 8311
-write 58 8180
-write 59 8181
+write 40 83e1
+write 41 83e2
+write 48 83a5
+write 49 83a6
+write 50 82dd
+write 51 82de
+write 58 814d
+write 59 814e
 write 02 000c
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
@@ -228,18 +110,18 @@ track 2005 ffff ffff 0000
 bits 3136
 adc_wait
 records 200
-read 1c 0010 ffff
+read 1c 0002 ffff
 read 1d 0000 ffff
-read 1e fff8 ffff
+read 1e ffff ffff
 read 1f ffff ffff
-read 40 8023 83ff
-read 41 8023 83ff
-read 48 83e3 83ff
-read 49 83e5 83ff
-read 50 831c 83ff
-read 51 831e 83ff
-read 58 818c 83ff
-read 59 818e 83ff
+read 40 83ed 83ff
+read 41 83ef 83ff
+read 48 83b1 83ff
+read 49 83b3 83ff
+read 50 82e9 83ff
+read 51 82eb 83ff
+read 58 8159 83ff
+read 59 815b 83ff
 write 02 0008
 # A new search over 1030 samples written since the realignment, checked exactly
 adc_period_ps 2700
@@ -259,10 +141,133 @@ write 15 0000
 write 16 0000
 write 17 0000
 write 02 0009
-peak 1000 001f 0254 895c
-peak 1040 001e 0006 663c
-peak 1080 0019 0004 f979
-peak 10c0 001a 0004 9713
+peak 1000 0016 0759 850f
+peak 1040 0017 06b5 df74
+peak 1080 0015 00cc 4932
+peak 10c0 0018 009f f4d6
+bits 256
+adc_wait
+records 180
+read 03 0000 0783
+# Port 1: tracking and a search running
+adc_period_ps 20000
+bits 1792
+adc_wait
+write 40 83ea
+write 41 83eb
+write 48 83ae
+write 49 83af
+write 50 82e6
+write 51 82e7
+write 58 8156
+write 59 8157
+write 02 000c
+track 2000 0000 0000 0000
+track 2001 ffff ffff 0000
+track 2002 ffff ffff 0000
+track 2003 ffff ffff ffff
+bits 2112
+adc_wait
+records 200
+write 0a 0001
+write 0b 0000
+write 0c 0007
+write 0d 0008
+write 10 0000
+write 11 0000
+write 12 0000
+write 13 0000
+write 14 0000
+write 15 0000
+write 16 0000
+write 17 0000
+write 02 000d
+strict 0
+bits 576
+adc_wait
+read 03 0003 0783
+adc_period_ps 20000
+# Stray fsync on port 1, 30 bits into frame 8318: the frame and the one it starts are lost
+strict 0
+adc_stray 1 532386
+bits 896
+adc_wait
+# Realigning: writes stopped, tracking off, and the search aborted at the end of its pass
+read 03 0680 0683
+# Still realigning in the last unwritten block, frames 8336 to 8339
+bits 576
+adc_wait
+read 03 0400 0400
+# Done once that block is complete
+bits 192
+adc_wait
+read 03 0000 0400
+bits 512
+adc_wait
+wait_ns 2000
+clear_expected
+strict 1
+# Realigned: the history holds 2 samples
+read 03 0280 0783
+write 04 0280
+write 05 001f
+write 02 0008
+# Tracking restarted with track_enable cleared and set, checked exactly
+bits 1600
+adc_wait
+write 40 8005
+write 41 8006
+write 48 83c6
+write 49 83c7
+write 50 82ff
+write 51 8300
+write 58 816f
+write 59 8170
+write 02 000c
+track 2000 0000 0000 0000
+track 2001 ffff ffff 0000
+track 2002 ffff ffff 0000
+track 2003 ffff ffff 0000
+track 2004 ffff ffff ffff
+track 2005 ffff ffff 0000
+bits 3136
+adc_wait
+records 200
+read 1c 000e ffff
+read 1d 0000 ffff
+read 1e fff9 ffff
+read 1f ffff ffff
+read 40 8012 83ff
+read 41 8013 83ff
+read 48 83d4 83ff
+read 49 83d5 83ff
+read 50 830c 83ff
+read 51 830e 83ff
+read 58 817c 83ff
+read 59 817e 83ff
+write 02 0008
+# A new search over 1030 samples written since the realignment, checked exactly
+adc_period_ps 2700
+bits 258624
+adc_wait
+wait_ns 200
+write 0a 0000
+write 0b 0000
+write 0c 0001
+write 0d 0008
+write 10 0000
+write 11 0000
+write 12 0000
+write 13 0000
+write 14 0000
+write 15 0000
+write 16 0000
+write 17 0000
+write 02 0009
+peak 1000 000f 0000 8f00
+peak 1040 000e 0000 70ed
+peak 1080 0009 0000 62b2
+peak 10c0 000d 0000 5f35
 bits 256
 adc_wait
 records 180
@@ -277,7 +282,7 @@ wait_ns 500
 write 02 0008
 wait_ns 200
 adc_stop
-adc_restart 8450 2 34
+adc_restart 12470 2 34
 bits 768
 write 02 000c
 wait_ns 8000
@@ -285,70 +290,70 @@ write_at_frame 0 02 001c
 adc_stop
 write 02 000c
 wait_ns 200
-adc_restart 8464 2 34
+adc_restart 12484 2 34
 bits 768
 wait_ns 4000
 write_at_frame 1 02 001c
 adc_stop
 write 02 000c
 wait_ns 200
-adc_restart 8478 2 34
+adc_restart 12498 2 34
 bits 768
 wait_ns 4000
 write_at_frame 2 02 001c
 adc_stop
 write 02 000c
 wait_ns 200
-adc_restart 8492 2 34
+adc_restart 12512 2 34
 bits 768
 wait_ns 4000
 write_at_frame 3 02 001c
 adc_stop
 write 02 000c
 wait_ns 200
-adc_restart 8506 2 34
+adc_restart 12526 2 34
 bits 768
 wait_ns 4000
 write_at_frame 4 02 001c
 adc_stop
 write 02 000c
 wait_ns 200
-adc_restart 8520 2 34
+adc_restart 12540 2 34
 bits 768
 wait_ns 4000
 write_at_frame 5 02 001c
 adc_stop
 write 02 000c
 wait_ns 200
-adc_restart 8534 2 34
+adc_restart 12554 2 34
 bits 768
 wait_ns 4000
 write_at_frame 6 02 001c
 adc_stop
 write 02 000c
 wait_ns 200
-adc_restart 8548 2 34
+adc_restart 12568 2 34
 bits 768
 wait_ns 4000
 write_at_frame 7 02 001c
 adc_stop
 write 02 000c
 wait_ns 200
-adc_restart 8562 2 34
+adc_restart 12582 2 34
 bits 768
 wait_ns 4000
 write_at_frame 8 02 001c
 adc_stop
 write 02 000c
 wait_ns 200
-adc_restart 8576 2 34
+adc_restart 12596 2 34
 bits 768
 wait_ns 4000
 write_at_frame 9 02 001c
 adc_stop
 write 02 000c
 wait_ns 200
-adc_restart 8590 2 34
+adc_restart 12610 2 34
 bits 768
 wait_ns 4000
 # Any realignment ends within 30 frames, and the write counts are equal again:
@@ -367,17 +372,18 @@ clear_expected
 strict 1
 write 04 03e0
 write 05 001f
-# Ports in step from frame 8616; a stray fsync then realigns them
+# Ports in step from frame 12636; a stray fsync then realigns them
 write 02 0018
 wait_ns 500
 write 02 0008
 wait_ns 200
 adc_stop
-adc_restart 8616 2 2
+adc_restart 12636 2 2
 bits 2102
 adc_wait
 read 03 0000 0403
 adc_period_ps 20000
+# The lost frame is the one that writes port 0's channels
 # Stray fsync on port 0, 30 bits into frame 39: the frame and the one it starts are lost
 strict 0
 adc_stray 0 2528
@@ -416,26 +422,26 @@ write 58 8155
 write 59 8156
 write 02 000c
 track 2000 0000 0000 0000
-track 2001 ffff ffff 0000
-track 2002 ffff ffff ffff
+track 2001 0000 ffff 0000
+track 2002 ffff ffff 0000
 track 2003 ffff ffff 0000
-track 2004 ffff ffff ffff
-track 2005 ffff ffff 0000
+track 2004 ffff ffff 0000
+track 2005 ffff ffff ffff
 bits 3136
 adc_wait
 records 200
-read 1c 000e ffff
-read 1d 0000 ffff
-read 1e fff9 ffff
-read 1f ffff ffff
-read 40 83f6 83ff
-read 41 83f8 83ff
-read 48 83ba 83ff
-read 49 83bb 83ff
+read 1c ffee ffff
+read 1d ffff ffff
+read 1e 0009 ffff
+read 1f 0000 ffff
+read 40 83f5 83ff
+read 41 83f6 83ff
+read 48 83b9 83ff
+read 49 83ba 83ff
 read 50 82f2 83ff
-read 51 82f3 83ff
+read 51 82f2 83ff
 read 58 8162 83ff
-read 59 8163 83ff
+read 59 8162 83ff
 write 02 0008
 # A new search over 1030 samples written since the realignment, checked exactly
 adc_period_ps 2700
@@ -455,10 +461,10 @@ write 15 0000
 write 16 0000
 write 17 0000
 write 02 0009
-peak 1000 0016 0000 d1e8
-peak 1040 0017 0000 bc8b
-peak 1080 0018 0000 a875
-peak 10c0 0000 0000 98b0
+peak 1000 0011 0008 8f76
+peak 1040 0012 0006 5afd
+peak 1080 000a 0005 03bd
+peak 10c0 0003 0004 48e5
 bits 256
 adc_wait
 records 180
