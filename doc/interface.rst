@@ -188,7 +188,8 @@ realignment. ``STATUS.adc_realign`` is high while this runs, about 26 frames
 (135 us at 192 kHz). When it happens:
 
 * A search in progress, pending or requested before the bit falls is
-  aborted, and ``STATUS.search_aborted`` is set. Start a new search once
+  aborted at the end of its current pass, and ``STATUS.search_aborted`` is
+  set. Start a new search once
   1,024 samples have been written after the bit falls (about 21 ms at
   48 kS/s) if it must see only new samples.
 * Tracking stops and ``STATUS.tracking`` falls, while ``CTRL.track_enable``

@@ -221,8 +221,9 @@ Unequal numbers start a realignment, which runs as follows.
 
 #. ``STATUS.adc_realign`` rises, history writes stop and the four write
    pointers and counts are held at zero. A search in progress or pending, or
-   requested before ``STATUS.adc_realign`` falls, is aborted with
-   ``STATUS.search_aborted`` set, and tracking stops as it does for BIST.
+   requested before ``STATUS.adc_realign`` falls, is aborted as by
+   ``CTRL.search_abort``, so a running pass ends first, and
+   ``STATUS.search_aborted`` is set. Tracking stops as it does for BIST.
 #. The next frame of each port is its restart frame. It is taken as step 0 of
    a new decimation block, and the port's NCO phase restarts at zero with it.
    The filter states are not cleared.
