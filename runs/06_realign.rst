@@ -72,6 +72,14 @@ The bench runs of the sign-off command (``--only lock,design,bench``, output
 recovery_bench) all pass, 10 runs in 11.0 s of simulation against the
 specification's 40 s, and ``bench_pass_cycles`` stays at 1,020.
 
+The sign-off command's coverage and mutant checks (``--only
+coverage,mutants``, output recovery_mut) pass with 95.9% of lines and 91.0%
+of branches, and 29 of 30 mutants caught over all modules and 19 of 20 in
+control logic. The two survivors lie in ``spi_regs`` (a bit of
+``RATE_BASE``) and ``peak_search``, outside this change. One drawn mutant
+fell in the new logic (a sync error bit of port 1 held low), and the realign
+run caught it.
+
 Copies of the RTL with one change each in the new logic were run through the
 realign and reset_adc runs, those for the flush length, the pointers, the
 wrap counters and the mask with the cases of commit 6d86eeb, the others with
