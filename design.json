@@ -79,7 +79,8 @@
       "+test=reset_core",
       "+test=reset_adc",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=bist_track"
+      "+test=bist_track",
+      "+test=realign"
     ]
   },
   "spec": "doc/specification.rst",
