@@ -20,3 +20,13 @@ check_em:
 	@test -n "$(EM_RUN)" || { echo "check_em: FAIL no sign-off run with ir/VDD.current.csv under build/signoff; give EM_RUN"; exit 1; }
 	$(PYTHON_EXE) flow/check_em.py --run $(EM_RUN) --lef $(LAYOUT_LEFS) --report $(EM_REPORT) \
 	  2>&1 | tee $(BUILD)/logs/check_em.log
+
+# Pad ring table of the integration guide, from the routed layout
+PAD_TABLE_ODB ?= $(BUILD)/final.odb
+
+.PHONY: pad_table
+
+pad_table:
+	@mkdir -p $(BUILD)/logs
+	PAD_TABLE_ODB=$(PAD_TABLE_ODB) PAD_TABLE_FILE=doc/pad_ring.rst $(ROUTER) flow/pad_table.tcl 2>&1 | tee $(BUILD)/logs/pad_table.log
+	@grep -q "^pad_table: wrote" $(BUILD)/logs/pad_table.log || { echo "pad_table: FAIL see $(BUILD)/logs/pad_table.log"; exit 1; }
