@@ -1137,6 +1137,33 @@ therefore set by the drop in the TopMetal mesh and is chosen from the IR run.
 The figures here are estimates until the IR run on the routed design reports
 the currents.
 
+Electromigration check
+----------------------
+
+The sign-off IR run writes one row for each connection of its solver's grid
+into a current file per supply net: two nodes, each a layer with x and y in
+um, and the current in amperes. ``flow/check_em.py`` judges every row of
+these files. A row with both nodes on one layer is a wire segment, judged as
+its current over its width against the layer's limit in mA/um. A row between
+two layers is a via, judged as its current over its cut count against the cut
+layer's limit in mA per cut. The check holds each to 40% of the LEF figure at
+the workload's current (``make check_em``). ``make em_report`` judges the same
+rows at 1.25 times that current against 50%, which is the same bar.
+
+The solver writes no width or cut count, so both are taken from the layout
+that the IR run read. A segment's width is that of the widest supply wire or
+pin shape of the net on its layer that holds both nodes, measured across the
+segment. Where a stripe is written in pieces, the narrowest piece under the
+segment's middle is taken. The solver merges parallel shapes into one wider
+connection, so taking one shape's width never understates the density. A
+diagonal connection joins two nodes inside one shape, such as a pin or the
+mesh of a wide stripe, and is judged against that shape's narrower side. A
+via's cuts are those of every via of the layout whose outline holds its node.
+A segment inside a macro's or a cell's pin, which no drawn shape holds, is
+judged at the layer's minimum width, and a via that the layout does not draw
+as one cut. Both can only overstate the density. A row whose layers no single
+cut layer joins, or that cannot be read, fails the check.
+
 
 Clock trunk
 ===========

@@ -1,20 +1,4 @@
 # Supply electromigration check
-#
-# Each row of an IR run's NET.current.csv is one connection of the solver's grid:
-# two nodes (layer, x and y in um) and the current in amperes. A row with both nodes
-# on one layer is a wire segment, judged as current over width against the layer's
-# DCCURRENTDENSITY (mA/um). A row between two layers is a via, judged as current over
-# its cut count against the cut layer's DCCURRENTDENSITY (mA per cut). Both are held
-# to --share of the LEF figure (0.4, the specification's 40% at the workload's own
-# current, which equals 50% at 1.25 times that current).
-#
-# The solver writes no width or cut count, so both are taken from the layout that the
-# run read. The width is the widest supply wire or pin shape of the net on that layer
-# that holds both nodes, measured across the segment (or the narrowest one under the
-# segment's middle where a stripe is written in pieces). The solver merges parallel
-# shapes into one wider connection, so taking one shape's width never understates the
-# density. The cuts are those of every via of the layout whose outline holds the
-# node. A row whose width or cuts cannot be found fails the check.
 
 import argparse
 import csv
@@ -141,6 +125,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cell and macro LEFs")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--share", type=float, default=0.4)
+    parser.add_argument("--scale", type=float, default=1.0, help="factor on the run's currents")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
     start = time.time()
@@ -177,7 +162,7 @@ def main():
                 if amps != amps or layer0 not in kinds or layer1 not in kinds:
                     fail(f"unparsed line {number} of {path}: {','.join(row)}")
                 rows += 1
-                milliamps = abs(amps) * 1e3
+                milliamps = abs(amps) * 1e3 * arguments.scale
 
                 # Wire segment
                 if layer0 == layer1:
@@ -243,16 +228,16 @@ def main():
 
     # Report the worst segment or via of each layer
     lines = [f"Supply EM of run {arguments.run}, layout {def_file}",
-             f"Allowed: {arguments.share:g} of the LEF DCCURRENTDENSITY at the run's current",
+             f"Allowed: {arguments.share:g} of the LEF DCCURRENTDENSITY at {arguments.scale:g} times the run's current",
              f"Zero-length connections to pins, not judged: {skipped}",
              f"Segments or vias in no drawn shape, judged at minimum width or one cut: {unheld}", "",
-             "| layer | rows | LEF limit | allowed | worst | unit | use of allowed | net | where |"]
+             "| layer | rows | LEF limit | allowed | worst | unit | share of LEF limit | use of allowed | net | where |"]
     failed = []
     for layer in [name for name in order if name in worst]:
         ratio, load, limit, net, where = worst[layer]
         unit = "mA/um" if kinds[layer] == "ROUTING" else "mA/cut"
         lines.append(f"| {layer} | {counts[layer]} | {limit:g} | {arguments.share * limit:.3g} | {load:.4g} | {unit} "
-                     f"| {100 * ratio:.1f}% | {net} | {where} |")
+                     f"| {100 * load / limit:.1f}% | {100 * ratio:.1f}% | {net} | {where} |")
         if ratio >= 1.0:
             failed.append(f"{layer} {load:.4g} {unit} against {arguments.share * limit:.3g} ({net}, {where})")
     with open(arguments.report, "w") as stream:
@@ -264,7 +249,8 @@ def main():
     if failed:
         fail(f"{len(failed)} layers over the limit: " + "; ".join(failed))
     ratio, layer = max((entry[0], name) for name, entry in worst.items())
-    print(f"check_em: PASS every segment and via under {arguments.share:g} of the LEF limit, "
+    print(f"check_em: PASS every segment and via under {arguments.share:g} of the LEF limit "
+          f"at {arguments.scale:g} times the run's current, "
           f"worst {layer} at {100 * ratio:.1f}% of the allowed")
 
 

@@ -21,6 +21,25 @@ check_em:
 	$(PYTHON_EXE) flow/check_em.py --run $(EM_RUN) --lef $(LAYOUT_LEFS) --report $(EM_REPORT) \
 	  2>&1 | tee $(BUILD)/logs/check_em.log
 
+# IR and EM reports at the peak workload, from a full sign-off run's IR and power outputs
+REPORT_RUN ?= build/signoff/malvern_rake
+IR_REPORT ?= $(BUILD)/reports/ir_peak.txt
+EM_PEAK_REPORT ?= $(BUILD)/reports/em_peak.txt
+
+.PHONY: ir_report em_report
+
+# Drop at 1.25 times the workload's power against 2%, and power by group
+ir_report:
+	@mkdir -p $(dir $(IR_REPORT)) $(BUILD)/logs
+	$(PYTHON_EXE) flow/ir_report.py --run $(REPORT_RUN) --scale 1.25 --limit 2.0 --report $(IR_REPORT) \
+	  2>&1 | tee $(BUILD)/logs/ir_report.log
+
+# Every supply segment and via at 1.25 times the workload's current against 50% of the LEF limit
+em_report:
+	@mkdir -p $(dir $(EM_PEAK_REPORT)) $(BUILD)/logs
+	$(PYTHON_EXE) flow/check_em.py --run $(REPORT_RUN) --lef $(LAYOUT_LEFS) --scale 1.25 --share 0.5 \
+	  --report $(EM_PEAK_REPORT) 2>&1 | tee $(BUILD)/logs/em_report.log
+
 # Pad ring table of the integration guide, from the routed layout
 PAD_TABLE_ODB ?= $(BUILD)/final.odb
 
