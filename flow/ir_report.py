@@ -111,6 +111,65 @@ def power_by_unit(path):
     return totals, counts
 
 
+# Read the supply pin shapes and the bond pads of the run's layout
+def read_supply_pins(path, nets):
+    pins, bond_pads, unit = {net: [] for net in nets}, {}, None
+    section, net = None, None
+    try:
+        stream = open(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    with stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[:2] == ["UNITS", "DISTANCE"]:
+                unit = float(words[3])
+            elif words[0] in ("PINS", "COMPONENTS"):
+                section = words[0]
+            elif words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+            elif section == "COMPONENTS" and words[0] == "-" and words[1].startswith("IO_BOND_") and "FIXED" in words:
+                at = words.index("FIXED")
+                bond_pads[(int(words[at + 2]), int(words[at + 3]))] = words[1][len("IO_BOND_"):]
+            elif section == "PINS" and words[0] == "-":
+                net = words[4] if len(words) > 4 and words[3] == "NET" and words[4] in pins else None
+            elif section == "PINS" and net and words[:2] == ["+", "LAYER"]:
+                box = [int(word) for word in words[4:6] + words[8:10]]
+            elif section == "PINS" and net and words[:2] in (["+", "FIXED"], ["+", "PLACED"]):
+                x, y = int(words[3]), int(words[4])
+                pins[net].append((x + box[0], y + box[1], x + box[2], y + box[3]))
+    if unit is None:
+        fail(f"{path} has no UNITS line")
+    named = {}
+    for net, boxes in pins.items():
+        if not boxes:
+            fail(f"{path} has no pin shape of {net}")
+        named[net] = [(bond_pads.get((box[0], box[1]), f"pin at ({box[0] / unit:.1f}, {box[1] / unit:.1f})"),
+                       tuple(value / unit for value in box)) for box in boxes]
+    return named
+
+
+# Sum the current of every grid connection that leaves a supply pin shape
+def pad_currents(path, boxes):
+    totals = [0.0] * len(boxes)
+    with open(path, newline="") as stream:
+        reader = csv.reader(stream)
+        next(reader, None)
+        for number, row in enumerate(reader, start=2):
+            try:
+                x0, y0, x1, y1, amps = float(row[1]), float(row[2]), float(row[4]), float(row[5]), float(row[6])
+            except (ValueError, IndexError):
+                fail(f"unparsed line {number} of {path}")
+            for index, (name, box) in enumerate(boxes):
+                first = box[0] <= x0 <= box[2] and box[1] <= y0 <= box[3]
+                second = box[0] <= x1 <= box[2] and box[1] <= y1 <= box[3]
+                if first != second:
+                    totals[index] += abs(amps)
+    return totals
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True, help="sign-off run folder with report.json, ir/ and power/")
@@ -191,6 +250,20 @@ def main():
                      f"{100 * scaled / bar_mv:.1f}% | {where} |")
         if scaled >= bar_mv:
             over.append(net)
+    # Current through each supply pad, which must add up to the solver's power
+    lines += ["", f"Current per supply pad at the workload's power and at {arguments.scale:g} times it",
+              f"| net | pad | mA | mA at {arguments.scale:g}x |"]
+    pins = read_supply_pins(f"{arguments.run}/layout/final.def", [supply, ground])
+    for net in (supply, ground):
+        totals = pad_currents(f"{arguments.run}/ir/{net}.current.csv", pins[net])
+        expected = nets[net][0]["power_w"] / volts
+        if abs(sum(totals) - expected) > 0.02 * expected:
+            fail(f"the {net} pads carry {sum(totals) * 1e3:.3f} mA, the solver's power asks for {expected * 1e3:.3f} mA")
+        for (name, box), amps in sorted(zip(pins[net], totals)):
+            lines.append(f"| {net} | {name} | {amps * 1e3:.2f} | {amps * 1e3 * arguments.scale:.2f} |")
+        lines.append(f"| {net} | all {len(totals)} | {sum(totals) * 1e3:.2f} | {sum(totals) * 1e3 * arguments.scale:.2f} |")
+        progress(f"{net}: {sum(totals) * 1e3:.2f} mA through {len(totals)} pads")
+
     lines += ["", "Sign-off IR check: " + checks["ir"].get("status", "none")]
     lines += [f"  {item['name']}: {item['text']}" for item in checks["ir"].get("items", [])]
     lines += [f"  note: {note}" for note in checks["ir"].get("notes", [])]
