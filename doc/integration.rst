@@ -1,0 +1,466 @@
+===========================
+Malvern-RAKE integration
+===========================
+
+Malvern-RAKE is a four-channel DSSS RAKE receiver in IHP SG13G2, delivered as
+one flat chip, ``malvern_rake``, with 64 pads on a die of 2,861.28 by
+2,861.46 um, seal ring included. This guide gives what you need to put the
+die into a package and onto a board: the pads, the supplies, the power-up and
+reset sequence, the clocks, the timing at the pins, the test access, the
+corners and the views that are handed over. The function, the registers and
+the frame formats are in the Malvern-RAKE interface document, and the
+structure behind them in the Malvern-RAKE specification.
+
+Unless a figure names another run, it comes from the layout of run 11 and
+from ``full3``, the full sign-off run on that layout (commit fc28ab3), which
+passed every check. The run records in ``runs/`` give the lines of both.
+
+
+Pad ring
+========
+
+The ring holds 44 signal pads, 12 core supply pads and 8 I/O supply pads.
+Every pad cell is 80 um wide and 180 um deep, and its 70 um square bond pad
+stands outside it, between the pad cell and the seal ring. The table gives
+the centre of each bond pad in um, with the origin at the lower-left corner of
+the die. The order runs from south to north on the west and east sides and
+from west to east on the north and south sides. Inputs are sg13g2_IOPadIn,
+outputs sg13g2_IOPadOut16mA, and no output is ever tri-stated.
+
+The table is generated from the routed layout by ``make pad_table``, which
+finds every pad, its bond pad and the net on the bond pad. Rerun it after a
+new layout.
+
+.. include:: pad_ring.rst
+
+
+Supplies
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 12 50
+
+   * - Supply
+     - Nominal
+     - Pads
+     - Per side
+     - Feeds
+   * - ``VDD``
+     - 1.2 V
+     - 6
+     - N 2, W 2, E 1, S 1
+     - The core ring on TopMetal1 and TopMetal2, the grid, every standard cell
+       and the twelve SRAMs
+   * - ``VSS``
+     - 0 V
+     - 6
+     - N 2, W 2, E 1, S 1
+     - The core ground, as ``VDD``
+   * - ``IOVDD``
+     - 3.3 V
+     - 4
+     - one a side
+     - The drivers and receivers of the pad ring
+   * - ``IOVSS``
+     - 0 V
+     - 4
+     - one a side
+     - The pad ring's ground
+
+The I/O supply range is that of the kit's pad library at the three corners
+(3.0, 3.3 and 3.6 V). The core supply is 1.08 V at the slow corner, 1.2 V at
+the typical and 1.32 V at the fast.
+
+Current at the peak workload
+----------------------------
+
+The peak workload is acquisition replay at one sample per cycle while all 32
+fingers track, with both ADC ports at their highest rate (the bench run
+``test=workload``). Its power, at the typical corner with the extracted
+parasitics, is 47.96 mW, of which the pad cells take 3.81 mW. The static IR
+run of ``full3`` spreads the other 44.10 mW over the core grid from the six
+``VDD`` and six ``VSS`` pads, which carry 36.79 mA together. The split
+between the pads follows from the grid and the placement, as the table shows.
+The figures come from ``make ir_report`` on ``full3``, which reads the IR
+run's current files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 36
+
+   * - Pad
+     - ``VDD`` mA
+     - ``VSS`` mA
+     - Pair
+   * - West, south pair (``_west_0``)
+     - 8.89
+     - 9.18
+     - west 0
+   * - West, north pair (``_west_1``)
+     - 11.47
+     - 9.35
+     - west 1
+   * - North, west pair (``_north_0``)
+     - 1.59
+     - 0.63
+     - north 0
+   * - North, east pair (``_north_1``)
+     - 0.60
+     - 5.81
+     - north 1
+   * - East (``_east_0``)
+     - 9.82
+     - 10.93
+     - east 0
+   * - South (``_south_0``)
+     - 4.41
+     - 0.89
+     - south 0
+   * - All six
+     - 36.79
+     - 36.79
+     -
+
+The worst pad, ``u_pad_vdd_west_1``, carries 11.47 mA, and 14.34 mA at 1.25
+times the workload's power. The IR run leaves out the pads' own current, and
+the ``IOVDD`` and ``IOVSS`` rails were not analysed, because they feed no
+logic cell or macro. The current that the output drivers draw from ``IOVDD``
+into the 10 pF loads is therefore not given here.
+
+The power of ``full3`` is an average over the whole workload run of
+285.2 us, and the replay with tracking fills only about 104 us of it. A
+power run over 115 to 200 us of the same run, on the same layout
+(``integration_power_window``, see the record of the IR and EM reports), gives
+the figures at the peak itself. Take the pad currents above as the
+average over the run, not as the peak.
+
+
+Power-up and reset
+==================
+
+The specification sets no order between the core and the I/O supplies.
+Hold ``rst_n`` low while the supplies come up, and bring the chip out of
+reset as follows.
+
+#. Keep ``test_mode`` and ``scan_en`` low, ``spi_cs_n`` high and ``spi_sck``
+   low.
+#. Start ``clk`` and ``adc_bclk`` while ``rst_n`` is low.
+#. Hold ``rst_n`` low for at least 250 ns with both clocks running. Each
+   clock must run for two periods inside the reset, because the clock gates'
+   enable latches and the SRAMs clear only through their clocks.
+#. Raise ``rst_n``. The core leaves reset two ``clk`` edges later and the
+   ADC receiver two ``adc_bclk`` edges later. ``out_clk`` starts when the
+   core leaves reset.
+#. Wait at least 100 ns after ``rst_n`` rises before you lower ``spi_cs_n``
+   for the first frame, and keep ``spi_sck`` low until then.
+#. Configure the chip over SPI. Each ADC port accepts its first frame at
+   its next frame sync.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Reset
+     - Minimum length
+     - Note
+   * - ``rst_n`` low
+     - 250 ns, with every clock running for two periods inside it
+     - Chip reset. The SRAM contents are kept, but are undefined after a
+       reset during BIST.
+   * - ``CTRL.adc_reset`` high
+     - Two ``adc_bclk`` periods
+     - ADC receiver only. Clearing the bit with the next register write
+       meets the length.
+   * - ``spi_cs_n`` high between frames
+     - One SCK period (40 ns at 25 MHz)
+     - Clears the SPI frame logic.
+   * - ``rst_n`` high to ``spi_cs_n`` low
+     - 100 ns
+     - First SPI frame after a chip reset.
+
+What each reset clears and which ports it holds off are given in the
+specification under Resets and in the interface document under Ports during
+reset.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 18 56
+
+   * - Pin
+     - Direction
+     - Frequency
+     - Use
+   * - ``clk``
+     - in
+     - 117.5 MHz (8.51 ns)
+     - Core clock, ``core_clk``
+   * - ``adc_bclk``
+     - in
+     - 12.288 MHz at most (81.38 ns)
+     - ADC bit clock, asynchronous to ``clk``
+   * - ``spi_sck``
+     - in
+     - 25 MHz at most (40 ns)
+     - SPI clock, asynchronous to ``clk``, running only while ``spi_cs_n``
+       is low
+   * - ``scan_clk``
+     - in
+     - 25 MHz (40 ns)
+     - Shift clock, used only with ``test_mode`` high
+   * - ``out_clk``
+     - out
+     - 29.375 MHz (34.04 ns)
+     - ``clk`` divided by four and forwarded with the output bus
+
+Every clock was signed off at a 50% duty cycle, and the specification gives
+no tolerance on it. ``spi_sck`` uses both edges: MISO is launched on the
+falling edge and the SPI input budgets are counted from it, so a duty cycle
+away from 50% takes time from those half-period paths. ``out_clk`` is made
+by the divider, so its duty cycle does not depend on that of ``clk``.
+
+Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns on every clock.
+The specification does not divide this budget between the clock source's
+jitter and margin, so the source's jitter and any margin that you keep must
+fit in it together. At 8.51 ns the setup figure is 3.1% of the ``clk``
+period.
+
+
+Timing at the pins
+==================
+
+The budgets are counted at the pins, against the named clock edge at the
+pin, with a board driver of the strength of sg13g2_buf_4 on every input and a
+load of 10 pF on every output. The 10 pF lie above the output pad's
+capacitance limit in its Liberty view, but inside its delay tables. The table
+gives the worst slack of each interface in the functional mode as signed off
+in ``full3``. The bist mode gives the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - Interface
+     - Budget at the pins
+     - Setup slack, slow / typical / fast (ns)
+     - Hold slack, worst corner (ns)
+   * - ``adc_fsync[1:0]``, ``adc_sdata[1:0]``
+     - Valid at most 33 ns after the rising edge of ``adc_bclk``, held until
+       the next rising edge
+     - 38.46 / 42.18 / 44.20
+     - 0.75 (fast)
+   * - ``out_data[15:0]``, ``out_valid``, ``out_last``
+     - Valid 15 ns before the rising edge of ``out_clk``, hold 0 ns
+     - 0.74 / 1.12 / 1.29
+     - 16.63 (typical)
+   * - ``spi_mosi``, ``spi_cs_n``
+     - Valid at most 18 ns after the falling edge of ``spi_sck``, held until
+       the next falling edge
+     - 1.08 / 1.33 / 1.47 (``spi_mosi``), recovery 0.56 / 1.01 / 1.27
+       (``spi_cs_n``)
+     - 19.49 (slow), removal 0.37 (fast)
+   * - ``spi_miso``
+     - Launched on the falling edge of ``spi_sck``, valid 10 ns before the
+       next rising edge
+     - 1.82 / 4.88 / 6.45
+     - 22.50 (fast)
+
+On the output bus a setup slack of 0.74 ns against 15 ns means that the data
+settle at the pins at least 15.74 ns before the rising edge of ``out_clk``,
+the 0.26 ns uncertainty aside. The budget leaves you the difference for the
+board's skew between the data and clock traces and the receiver's setup
+time. The ``rst_n``, ``test_mode`` and ``scan_en`` pins are static or
+asynchronous in function. ``irq``, ``bist_done`` and ``bist_fail`` are levels
+that you read asynchronously.
+
+
+Test
+====
+
+Scan
+----
+
+The chip has full scan with four chains, from ``scan_in[n]`` to
+``scan_out[n]``. Raise ``test_mode`` and keep it high. Every clock domain
+then takes ``scan_clk`` through its test clock mux, ``rst_n`` drives the
+domain resets directly, and the ``spi_cs_n`` clear and ``CTRL.adc_reset`` are
+masked, so that every flop shifts. Keep ``rst_n`` high while the chains shift. The chain
+lengths below were traced on the routed netlist of run 11 by
+``tb/scan_chains.py``. The output port registers and the MISO register work
+on the falling edge and sit in chains 1 and 2, so those chains take one
+cycle fewer than they have flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 22 44
+
+   * - Chain
+     - Flops
+     - Shift cycles
+     - Falling-edge flops
+   * - 0
+     - 2,518
+     - 2,518
+     - none
+   * - 1
+     - 2,518
+     - 2,517
+     - 18 (output port registers)
+   * - 2
+     - 2,517
+     - 2,516
+     - 16 (MISO shift register)
+   * - 3
+     - 2,517
+     - 2,517
+     - none
+
+Shift at 25 MHz. The shift mode was signed off with ``scan_en``, the scan
+inputs, ``rst_n`` and the other inputs applied by the tester 10 ns after the
+rising edge of ``scan_clk`` and held for that time, and with every output
+strobed 5 ns before the rising edge. Under these budgets the worst setup
+slack of ``scan_en`` and ``scan_in`` is 8.39 ns (slow corner) and their worst
+hold slack 8.19 ns, and the worst setup slack at ``scan_out`` is 25.45 ns and
+its worst hold slack 2.73 ns (fast corner), all from ``full3``. The worst
+``scan_en`` path ends at a falling-edge output register, which has half a
+period to capture it. ``make check_scan_shift`` shifts a pattern through
+every chain of the routed netlist at 25 MHz, and it passed on run 11 with
+2,774 bits a chain.
+
+Memory BIST
+-----------
+
+BIST runs a March C- test of all twelve SRAMs at speed on ``clk``. Keep
+``test_mode`` and ``scan_en`` low and run it as follows.
+
+#. Write 1 to ``BIST_CTRL.start`` (address 0x60). A running search stops
+   at the end of its pass, tracking stops and every finger is unassigned.
+   ``STATUS.bist_busy`` is high until the results are set.
+#. Wait for ``bist_done`` to rise, or for ``IRQ_PENDING.bist_done`` if you
+   enabled it. BIST ends within 20,000 ``clk`` cycles (170 us) of the
+   request.
+#. Read ``bist_fail`` or ``STATUS.bist_fail``. High means that at least one
+   SRAM failed, and ``BIST_FAIL_MAP`` (0x61) has one bit per SRAM.
+#. The SRAMs then hold test data. The history is valid again once 1,024
+   new samples a channel have been written. To resume tracking, write
+   ``CTRL.track_enable`` 0 and then 1.
+
+``bist_done`` and ``bist_fail`` rise together and stay until the next BIST
+or a reset. ``make check_bist_gate`` runs this procedure over SPI on the
+routed netlist of run 11 with the kit's SRAM models. It passed, and with one
+bit of the odd sum bank stuck at 1 it reported ``bist_fail`` with
+``BIST_FAIL_MAP`` 0x0200.
+
+
+Operating corners
+=================
+
+Sign-off timed every mode (func, shift and bist) at each of these corners,
+with parasitics extracted at the matching RC corner and 5% on-chip variation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 12 38
+
+   * - Corner
+     - ``VDD``
+     - Temperature
+     - RC
+     - Used for
+   * - ``slow_1p08V_125C``
+     - 1.08 V
+     - 125 C
+     - max
+     - Setup and hold, the design corner
+   * - ``typ_1p20V_25C``
+     - 1.20 V
+     - 25 C
+     - nom
+     - Setup and hold, power, IR drop, clock slew
+   * - ``fast_1p32V_m40C``
+     - 1.32 V
+     - -40 C
+     - min
+     - Setup and hold
+
+The worst setup slack is +0.56 ns at the slow corner and the worst hold slack
++0.08 ns at the fast corner, both in ``full3``. The supply grid is held to
+half of the LEF's DC current limit at 1.25 times the peak current, for a
+life of 15 years at up to 125 C junction.
+
+
+Hand-off views
+==============
+
+``make views`` builds the views that you integrate from the routed layout
+into ``build/views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Content
+   * - GDS
+     - The full chip with the seal ring and metal and Activ fill, as
+       signed off
+   * - LEF
+     - An abstract of the die with its bond pads as pins
+   * - Liberty
+     - One timing view for each corner above
+   * - Netlist
+     - The routed netlist, once with the physical cells (core fillers,
+       antenna diodes, pad fillers, corners and bond pads) for LVS and once
+       without them for simulation and timing
+   * - SPEF
+     - Extracted parasitics for each RC corner (max, nom and min)
+   * - SDC
+     - The constraints of each mode (func, shift and bist)
+
+
+Known weaknesses
+================
+
+.. Open weakness R27 and R29 as of run 11, to be updated with the ADC recovery change.
+
+A stray frame sync on one ADC port, or a ``CTRL.adc_reset`` while the two
+ports are not frame-aligned, leaves the channels of one port a sample apart
+from those of the other. No search or tracking can start after that, and
+only ``rst_n`` or a BIST run brings the channels back together.
+``STATUS.adc_sync_error`` tells you that it may have happened. Drive both
+ports with the same frame timing, and follow a sequence of ADC resets with
+``rst_n`` or a BIST run.
+
+.. Open weakness R30 as of run 11, to be updated with the Doppler loop change.
+
+The Doppler loop's discriminator works on prompts weighted by each finger's
+gain estimate, which follows a steady carrier rotation. The loop therefore
+corrects mostly through its integral path. The tracking cases lock with the
+proportional path off over five periods, and long-run tracking of a steady
+Doppler offset with these loop settings has not been simulated.
+
+The power, IR and EM figures of ``full3`` rest on the activity of the whole
+workload run, which includes the configuration and the wait for the first
+samples, as described under Supplies. The peak itself draws more. The
+record of the IR and EM reports gives the figures of the windowed run.
+
+At 16 lanes the ``VERSION`` register reads 0x1001 and ``PASS_LAST`` resets
+to 63 (0x003F). The register table of the interface document still gives the
+values of the 24-lane plan (0x1801 and 0x002A).
+
+The interface document gives ``scan_en`` and ``scan_in`` as valid 20 ns after
+the rising edge of ``scan_clk``, while sign-off timed them at 10 ns. The
+worst ``scan_en`` path ends at a falling-edge flop 20 ns after the rising
+edge and has 8.39 ns of slack at 10 ns, so it would fail at 20 ns. Apply the
+scan inputs within 10 ns of the rising edge.
+
+The cell count is 2.4 times the plan's estimate (78,859 cells without
+buffers and ties at 16 lanes), so a full search takes 4,096 passes and about
+36 ms. Three mutants of the RTL survive the testbench without a test that
+kills them, and the equivalence proof lets an unknown of the RTL take any
+value where the code lookup can read past its table. Neither changes what
+you see at the pins, and both are described in the sign-off run record.
