@@ -77,63 +77,71 @@ Current at the peak workload
 
 The peak workload is acquisition replay at one sample per cycle while all 32
 fingers track, with both ADC ports at their highest rate (the bench run
-``test=workload``). Its power, at the typical corner with the extracted
-parasitics, is 47.96 mW, of which the pad cells take 3.81 mW. The static IR
-run of ``full3`` spreads the other 44.10 mW over the core grid from the six
-``VDD`` and six ``VSS`` pads, which carry 36.79 mA together. The split
-between the pads follows from the grid and the placement, as the table shows.
-The figures come from ``make ir_report`` on ``full3``, which reads the IR
+``test=workload``). The static IR runs spread the core's power over the grid
+from the six ``VDD`` and six ``VSS`` pads. Two runs on the layout of run 11
+give the currents below, both with ``make ir_report``, which reads the IR
 run's current files.
+
+* ``full3`` counts the activity over the whole bench run of 285.2 us, which
+  includes the configuration and the wait for the first samples. Its power
+  is 47.96 mW at the typical corner, 3.81 mW of it in the pad cells, and the
+  grid carries the other 44.10 mW.
+* ``integration_power_window`` counts it from 115 to 200 us, inside the
+  replay with tracking, and gives the peak itself: 59.16 mW, of which the
+  grid carries 55.30 mW. Take these currents for the board and package.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 17 17 36
+   :widths: 28 18 18 18 18
 
-   * - Pad
-     - ``VDD`` mA
-     - ``VSS`` mA
-     - Pair
-   * - West, south pair (``_west_0``)
+   * - Pad pair
+     - ``VDD`` mA, peak
+     - ``VSS`` mA, peak
+     - ``VDD`` mA, ``full3``
+     - ``VSS`` mA, ``full3``
+   * - West 0 (south)
+     - 11.20
+     - 11.78
      - 8.89
      - 9.18
-     - west 0
-   * - West, north pair (``_west_1``)
+   * - West 1 (north)
+     - 14.23
+     - 11.56
      - 11.47
      - 9.35
-     - west 1
-   * - North, west pair (``_north_0``)
+   * - North 0 (west)
+     - 1.97
+     - 0.79
      - 1.59
      - 0.63
-     - north 0
-   * - North, east pair (``_north_1``)
+   * - North 1 (east)
+     - 0.76
+     - 7.41
      - 0.60
      - 5.81
-     - north 1
-   * - East (``_east_0``)
+   * - East 0
+     - 12.40
+     - 13.38
      - 9.82
      - 10.93
-     - east 0
-   * - South (``_south_0``)
+   * - South 0
+     - 5.51
+     - 1.15
      - 4.41
      - 0.89
-     - south 0
    * - All six
+     - 46.07
+     - 46.07
      - 36.79
      - 36.79
-     -
 
-The worst pad, ``u_pad_vdd_west_1``, carries 11.47 mA, and 14.34 mA at 1.25
-times the workload's power. The IR run leaves out the pads' own current, and
-the ``IOVDD`` and ``IOVSS`` rails were not analysed, because they feed no
-logic cell or macro. The current that the output drivers draw from ``IOVDD``
-into the 10 pF loads is therefore not given here.
-
-The power of ``full3`` is an average over the whole workload run of
-285.2 us, and the replay with tracking fills only about 104 us of it. A
-power run over 115 to 200 us of the same run, on the same layout
-(``integration_power_window``, see the record of the IR and EM reports), gives
-the figures at the peak itself. Take the pad currents above as the
-average over the run, not as the peak.
+The pads are named ``u_pad_vdd_<side><n>`` and ``u_pad_vss_<side><n>`` in the
+pad table. The worst pad, ``u_pad_vdd_west_1``, carries 14.23 mA at the peak
+and 17.79 mA at 1.25 times it. The split between the pads follows from the
+grid and the placement. The IR runs leave out the pads' own current, and the
+``IOVDD`` and ``IOVSS`` rails were not analysed, because they feed no logic
+cell or macro. The current that the output drivers draw from ``IOVDD`` into
+the 10 pF loads is therefore not given here.
 
 
 Power-up and reset
@@ -445,8 +453,11 @@ Doppler offset with these loop settings has not been simulated.
 
 The power, IR and EM figures of ``full3`` rest on the activity of the whole
 workload run, which includes the configuration and the wait for the first
-samples, as described under Supplies. The peak itself draws more. The
-record of the IR and EM reports gives the figures of the windowed run.
+samples, as described under Supplies. The peak draws about 23% more. Its
+drop and supply EM stay within their limits (0.69% of the supply and 29.5%
+of the LEF limit at 1.25 times the peak, against 2% and 50%), but they come
+from a trial run, not from the signed-off one. The run record of the IR and
+EM reports gives them.
 
 At 16 lanes the ``VERSION`` register reads 0x1001 and ``PASS_LAST`` resets
 to 63 (0x003F). The register table of the interface document still gives the
