@@ -1,15 +1,14 @@
-===========================
+========================
 Malvern-RAKE integration
-===========================
+========================
 
 Malvern-RAKE is a four-channel DSSS RAKE receiver in IHP SG13G2, delivered as
 one flat chip, ``malvern_rake``, with 64 pads on a die of 2,861.28 by
-2,861.46 um, seal ring included. This guide gives what you need to put the
-die into a package and onto a board: the pads, the supplies, the power-up and
-reset sequence, the clocks, the timing at the pins, the test access, the
-corners and the views that are handed over. The function, the registers and
-the frame formats are in the Malvern-RAKE interface document, and the
-structure behind them in the Malvern-RAKE specification.
+2,861.46 um, seal ring included. It runs from one 117.5 MHz core clock and
+1.2 V and 3.3 V supplies, takes two TDM ADC ports and an SPI port, and sends
+its results on a 16-bit bus with a forwarded clock. The function, the
+registers and the frame formats are in the Malvern-RAKE interface document,
+and the structure behind them in the Malvern-RAKE specification.
 
 Unless a figure names another run, it comes from the layout of run 11 and
 from ``full3``, the full sign-off run on that layout (commit fc28ab3), which
@@ -25,7 +24,7 @@ stands outside it, between the pad cell and the seal ring. The table gives
 the centre of each bond pad in um, with the origin at the lower-left corner of
 the die. The order runs from south to north on the west and east sides and
 from west to east on the north and south sides. Inputs are sg13g2_IOPadIn,
-outputs sg13g2_IOPadOut16mA, and no output is ever tri-stated.
+outputs sg13g2_IOPadOut16mA, and no output is tri-stated.
 
 The table is generated from the routed layout by ``make pad_table``, which
 finds every pad, its bond pad and the net on the bond pad. Rerun it after a
@@ -135,7 +134,7 @@ run's current files.
      - 36.79
      - 36.79
 
-The pads are named ``u_pad_vdd_<side><n>`` and ``u_pad_vss_<side><n>`` in the
+The pads are named ``u_pad_vdd_<side>_<n>`` and ``u_pad_vss_<side>_<n>`` in the
 pad table. The worst pad, ``u_pad_vdd_west_1``, carries 14.23 mA at the peak
 and 17.79 mA at 1.25 times it. The split between the pads follows from the
 grid and the placement. The IR runs leave out the pads' own current, and the
@@ -156,7 +155,8 @@ reset as follows.
 #. Start ``clk`` and ``adc_bclk`` while ``rst_n`` is low.
 #. Hold ``rst_n`` low for at least 250 ns with both clocks running. Each
    clock must run for two periods inside the reset, because the clock gates'
-   enable latches and the SRAMs clear only through their clocks.
+   enable latches and the SRAMs' accesses in flight settle only on their
+   clocks.
 #. Raise ``rst_n``. The core leaves reset two ``clk`` edges later and the
    ADC receiver two ``adc_bclk`` edges later. ``out_clk`` starts when the
    core leaves reset.
@@ -279,7 +279,7 @@ in ``full3``. The bist mode gives the same figures.
 
 On the output bus a setup slack of 0.74 ns against 15 ns means that the data
 settle at the pins at least 15.74 ns before the rising edge of ``out_clk``,
-the 0.26 ns uncertainty aside. The budget leaves you the difference for the
+with the 0.26 ns setup uncertainty still held in reserve. The budget leaves you the difference for the
 board's skew between the data and clock traces and the receiver's setup
 time. The ``rst_n``, ``test_mode`` and ``scan_en`` pins are static or
 asynchronous in function. ``irq``, ``bist_done`` and ``bist_fail`` are levels
@@ -295,10 +295,10 @@ Scan
 The chip has full scan with four chains, from ``scan_in[n]`` to
 ``scan_out[n]``. Raise ``test_mode`` and keep it high. Every clock domain
 then takes ``scan_clk`` through its test clock mux, ``rst_n`` drives the
-domain resets directly, and the ``spi_cs_n`` clear and ``CTRL.adc_reset`` are
-masked, so that every flop shifts. Keep ``rst_n`` high while the chains shift. The chain
-lengths below were traced on the routed netlist of run 11 by
-``tb/scan_chains.py``. The output port registers and the MISO register work
+domain resets directly, and the ``spi_cs_n`` clear and ``CTRL.adc_reset``
+are masked, so that every flop shifts. Keep ``rst_n`` high while the chains
+shift. The chain lengths below were traced on the routed netlist of run 11
+by ``tb/scan_chains.py``. The output port registers and the MISO register work
 on the falling edge and sit in chains 1 and 2, so those chains take one
 cycle fewer than they have flops.
 
@@ -331,9 +331,10 @@ Shift at 25 MHz. The shift mode was signed off with ``scan_en``, the scan
 inputs, ``rst_n`` and the other inputs applied by the tester 10 ns after the
 rising edge of ``scan_clk`` and held for that time, and with every output
 strobed 5 ns before the rising edge. Under these budgets the worst setup
-slack of ``scan_en`` and ``scan_in`` is 8.39 ns (slow corner) and their worst
-hold slack 8.19 ns, and the worst setup slack at ``scan_out`` is 25.45 ns and
-its worst hold slack 2.73 ns (fast corner), all from ``full3``. The worst
+slack of ``scan_en`` and ``scan_in`` is 8.39 ns and their worst hold slack
+8.19 ns, both at the slow corner. At ``scan_out`` the worst setup slack is
+25.45 ns (slow) and the worst hold slack 2.73 ns (fast). All come from
+``full3``. The worst
 ``scan_en`` path ends at a falling-edge output register, which has half a
 period to capture it. ``make check_scan_shift`` shifts a pattern through
 every chain of the routed netlist at 25 MHz, and it passed on run 11 with
