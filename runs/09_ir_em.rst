@@ -261,7 +261,10 @@ unparsed line, a solver log whose worst drop no node of the voltage file
 shows, a drop raised over 2% at 1.25 times, a run folder without
 ``report.json``, and a layout with one ``VDD`` pin moved off its pad, whose
 pads then carry 26.58 mA against the 36.75 mA of the solver's power. The
-pad table generator (``make pad_table``) failed on a missing database.
+pad table generator (``make pad_table``) failed on a missing database. The
+EM check's new current factor was seen to fail as it should: at 2.6 times
+the current of ``full3``, Metal1 carries 0.5196 mA/um against the 0.5
+allowed.
 
 Not checked: the ``IOVDD`` and ``IOVSS`` rails and the pads' own current,
 which sign-off's IR run leaves out, and EM of the pad cells' and the
