@@ -9,7 +9,140 @@ stage_hook cts
 
 # Build the trees of every clock, leaves at the kit's fanout limit
 # The trunk rule is given by hand below, so the tree builder adds no rule of its own.
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -apply_ndr none
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
+
+# Find the driver of a net
+proc net_driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Find the clock input of a clock network cell, the data input that a mux selects in this mode
+proc clock_input {inst} {
+  if {[string match sg13g2_mux2* [[$inst getMaster] getName]]} {
+    set select [sta::pin_sim_logic_value [sta::db_to_sta_pin [$inst findITerm S]]]
+    return [$inst findITerm [expr {$select eq "1" ? "A1" : "A0"}]]
+  }
+  foreach name {CLK A} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Move loads of one net behind a new cell, placed at a given instance for legalizing later
+proc buffer_loads {loads master name beside} {
+  set block [ord::get_db_block]
+  set net [[lindex $loads 0] getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block $name]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  $cell setLocation {*}[$beside getLocation]
+  $cell setPlacementStatus PLACED
+  return $output
+}
+
+# Find the registers that divide a clock, back from the sources of the generated clocks
+proc divider_clock_pins {} {
+  set pins {}
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} {
+      continue
+    }
+    foreach source [get_property $clock sources] {
+      if {[catch {sta::sta_to_db_pin $source} iterm] || $iterm in {"" NULL}} {
+        continue
+      }
+      set inst [$iterm getInst]
+      while {[set input [clock_input $inst]] ne ""} {
+        set driver [net_driver [$input getNet]]
+        if {$driver eq ""} {
+          break
+        }
+        set inst [$driver getInst]
+        if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+          lappend pins [list [$inst findITerm CLK] $driver $input]
+          break
+        }
+      }
+    }
+  }
+  lsort -unique $pins
+}
+
+# Clock each divider register from the top of its own branch
+# A divided clock reaches its registers a clock-to-output, a test clock mux, a clock gate and a small
+# tree after the divider's own clock edge, about 1.7 ns at the slow corner, so those registers would
+# capture core data that much late and need hold cells. The divider register is fed instead by a
+# buffer of its own from the highest net of its branch below the test clock mux that carries the
+# clock uninverted and has room under the fanout limit. Its data loads move behind a buffer of their
+# own, because hold repair leaves the divider's output net alone, as part of a clock's source path.
+set divider_taps 0
+foreach divider [divider_clock_pins] {
+  lassign $divider pin output clock_load
+  set branch {}
+  set iterm $pin
+  while {[set driver [net_driver [$iterm getNet]]] ne ""} {
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
+      break
+    }
+    set branch [linsert $branch 0 $driver]
+    set iterm [$inst findITerm A]
+  }
+  set inverted 0
+  set tap ""
+  foreach driver $branch {
+    if {[string match sg13g2_inv* [[[$driver getInst] getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    if {!$inverted && [llength [[$driver getNet] getITerms]] <= $clock_cluster_size} {
+      set tap $driver
+      break
+    }
+  }
+  if {$tap eq "" || [$tap getNet] eq [$pin getNet]} {
+    puts "flow: divider [[$pin getInst] getName] keeps its leaf net"
+    continue
+  }
+  $pin disconnect
+  $pin connect [$tap getNet]
+  set net [buffer_loads $pin $clock_divider_buffer clkbuf_divider_$divider_taps [$tap getInst]]
+  $net setSigType CLOCK
+  puts "flow: divider [[$pin getInst] getName] clocked from [[$tap getNet] getName]"
+
+  set data_loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal] && $iterm ne $clock_load} {
+      lappend data_loads $iterm
+    }
+  }
+  if {$data_loads ne ""} {
+    buffer_loads $data_loads $divider_data_buffer divider_data_$divider_taps [$output getInst]
+    puts "flow: [llength $data_loads] data loads of the divider moved behind a buffer"
+  }
+  incr divider_taps
+}
 
 # Time the built tree as sign-off does, with the constraints read again
 set ::clock_tree_built 1
