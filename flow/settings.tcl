@@ -82,9 +82,6 @@ set output_clock_inverter sg13g2_inv_8
 # Clock tree, leaf clusters at the kit's fanout limit
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set clock_cluster_size 8
-set clock_cluster_diameter 150
-set clock_divider_buffer sg13g2_buf_8
-set divider_data_buffer sg13g2_buf_1
 
 # Hold margin, for the SRAM inputs above all, and more at the ADC input ports
 set hold_margin 0.15
