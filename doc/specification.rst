@@ -745,6 +745,87 @@ drives the out_clk pad through a clock gate whose enable is tied high, so the
 generated clock has a cell output to be defined on. In test mode the output
 port registers take the core clock, because the divider flop shifts scan data.
 
+Clock tree
+----------
+
+Each clock has one tree below its test clock mux. The clock gates and the
+twelve SRAM clock pins are sinks of the same tree as the flops, and the tree
+builder balances each gated branch by the gate's own delay, so no latency is
+set on any pin. In run 11 the gated flops, the free flops and the SRAM clock
+pins arrived within 30 ps of each other on average at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Setting
+     - Value
+     - Reason
+   * - Tree cells
+     - sg13g2_buf_4, _8 and _16, sg13g2_inv_4, _8 and _16
+     - The kit has no dedicated clock buffer. Sizes 1 and 2 are left out
+       because their delay depends most on load and slew, and run 11 had an
+       inv_1 stage of 0.16 ns in the SPI tree. Inverters stay, because a tree
+       of buffers alone came 0.38 ns later at the tree stage.
+   * - Leaf cluster
+     - 8 sinks
+     - Liberty's fanout limit of 8 holds for clock nets too.
+   * - Cluster span
+     - not bounded
+     - At the core's mean density (9,841 sinks on 3.52 mm2 of rows) eight
+       registers fill a square of about 55 um. A bound of 150 um, three times
+       that, spread the core clock by 0.24 ns at the slow corner in run 14,
+       against 0.17 ns without it.
+   * - Skew bound
+     - the builder's default
+     - A bound of 0.1 or 0.2 ns took 20 ps off the spread at the tree stage,
+       for 90 to 270 ps more latency and up to 280 more buffers.
+
+The core clock latency at the slow corner is made up as follows (run 11, from
+the sign-off parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Free flops
+     - Gated flops
+     - SRAM clock pins
+   * - Pad and its board driver
+     - 0.44 ns
+     - 0.44 ns
+     - 0.44 ns
+   * - Test clock mux
+     - 0.21 ns
+     - 0.21 ns
+     - 0.21 ns
+   * - Clock gate
+     - none
+     - 0.17 ns
+     - none
+   * - Tree buffers and wire
+     - 1.43 ns
+     - 1.27 ns
+     - 1.39 ns
+
+The divided clock out_div_clk adds the divider's clock-to-output (0.82 ns), the
+output test mux (0.35 ns), the clock gate (0.20 ns) and its own small tree to
+the core clock at the divider, so the output registers capture about 1.6 ns
+after the core registers that feed them. Their hold is met with delay cells
+(40 in run 11). Feeding the divider from the top of its branch takes about
+half of that away, but the divider then counts as a core register clocked
+0.9 ns early, and its output net, part of the clock's source path, gets no
+hold repair (run 12).
+
+The input pads pass a falling edge 0.5 to 0.7 ns later than a rising one at
+the slow corner, and about 0.2 ns later at the fast one. Registers on a falling
+edge, behind their own inverter, are late by that much: the 16 flops of the SPI
+MISO shifter in functional mode, and in shift mode those flops and the 18
+output registers on scan_clk. They set the largest clock skew and port skew of
+the design. The tree cannot take the difference out without delaying every
+rising-edge register of the same clock, which the delay cells do differently
+at each corner.
+
 Crossings
 =========
 
