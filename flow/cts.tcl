@@ -9,7 +9,7 @@ stage_hook cts
 
 # Build the trees of every clock, leaves at the kit's fanout limit
 # The trunk rule is given by hand below, so the tree builder adds no rule of its own.
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -apply_ndr none
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size -apply_ndr none
 
 # Time the built tree as sign-off does, with the constraints read again
 set ::clock_tree_built 1

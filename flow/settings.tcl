@@ -80,6 +80,7 @@ set reset_trunk_buffer sg13g2_buf_8
 set output_clock_inverter sg13g2_inv_8
 
 # Clock tree, leaf clusters at the kit's fanout limit
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set clock_cluster_size 8
 
 # Hold margin, for the SRAM inputs above all, and more at the ADC input ports

@@ -47,10 +47,10 @@ against 2.25 ns, 10% under the cells' 2.507 ns, because sign-off reads the
 slow corner with the max-RC rules and the ECO with the nominal ones (one
 net read 2.30 ns in the ECO and 2.54 ns at sign-off, below).
 
-Run 12, hold repair left out at global route
+Run 16, hold repair left out at global route
 --------------------------------------------
 
-To give the ECO a real violation, run 12 takes the tree-stage database of
+To give the ECO a real violation, run 16 takes the tree-stage database of
 run 11 and redoes global and detailed routing with the flow of commit
 f27dc98 less one line, the hold repair of the global-route stage. The tree
 stage had repaired hold to 0.15 ns on placement estimates. The global-route
@@ -85,7 +85,7 @@ slack (63 of 63) and electrical (28 of 28).
 .. list-table::
    :header-rows: 1
 
-   * - Run 12, sign-off
+   * - Run 16, sign-off
      - Routed (``route.def``)
      - After the ECO (``final.def``)
    * - Setup WNS, func slow
@@ -121,7 +121,7 @@ eight threads, and the ECO found nothing to repair. Since commit dbeb8df a
 second ``make eco`` with unchanged inputs redoes nothing.
 
 The stage was seen to fail once. With a route time limit of 1 s, the ECO
-route of run 12 stopped with 407 violations, the stage ended with an error
+route of run 16 stopped with 407 violations, the stage ended with an error
 and wrote no ``final.def``.
 
 Open
@@ -132,7 +132,7 @@ Open
   min-RC wires (on run 11 the ECO read hold 15 ps below sign-off).
 * No run has missed setup since the ECO was written, so its setup repair
   has not yet run.
-* The ECO did not see sign-off's removal miss on run 12 (7 endpoints from
+* The ECO did not see sign-off's removal miss on run 16 (7 endpoints from
   ``spi_cs_n``, -0.003 ns). The hold repair's margin mended it.
 * Hold repair warned that switching neighbours could disturb a reset tree
   net (``reset_tree12274``). Sign-off has no crosstalk check, and this was
