@@ -460,16 +460,6 @@ of the LEF limit at 1.25 times the peak, against 2% and 50%), but they come
 from a trial run, not from the signed-off one. The run record of the IR and
 EM reports gives them.
 
-At 16 lanes the ``VERSION`` register reads 0x1001 and ``PASS_LAST`` resets
-to 63 (0x003F). The register table of the interface document still gives the
-values of the 24-lane plan (0x1801 and 0x002A).
-
-The interface document gives ``scan_en`` and ``scan_in`` as valid 20 ns after
-the rising edge of ``scan_clk``, while sign-off timed them at 10 ns. The
-worst ``scan_en`` path ends at a falling-edge flop 20 ns after the rising
-edge and has 8.39 ns of slack at 10 ns, so it would fail at 20 ns. Apply the
-scan inputs within 10 ns of the rising edge.
-
 The cell count is 2.4 times the plan's estimate (78,859 cells without
 buffers and ties at 16 lanes), so a full search takes 4,096 passes and about
 36 ms. Three mutants of the RTL survive the testbench without a test that

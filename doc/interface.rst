@@ -108,14 +108,14 @@ clock edge at which the input is valid.
      - south
      - IOPadIn
      - scan_clk, rising
-     - Valid 20 ns after the rising edge at the latest. Tie ``scan_en`` low
+     - Valid 10 ns after the rising edge at the latest. Tie ``scan_en`` low
        in function.
    * - ``scan_out[3:0]``
      - out
      - south
      - IOPadOut16mA
      - scan_clk, rising
-     - Valid 20 ns after the rising edge at the latest
+     - Valid 35 ns after the rising edge at the latest, 5 ns before the next
    * - ``bist_done``, ``bist_fail``
      - out
      - south
@@ -310,8 +310,8 @@ to it.
    * - 0x01
      - VERSION
      - RO
-     - 0x1801
-     - [15:8] ``LANES`` (24 here), [7:0] revision 0x01
+     - 0x1001
+     - [15:8] ``LANES`` (16 here), [7:0] revision 0x01
    * - 0x02
      - CTRL
      - RW, W1
@@ -361,9 +361,9 @@ to it.
    * - 0x0C
      - PASS_LAST
      - RW
-     - 0x002A
+     - 0x003F
      - [5:0] last pass of each channel. A value above ceil(1,022 /
-       ``LANES``) - 1, which is 42 here, is stored as that value.
+       ``LANES``) - 1, which is 63 here, is stored as that value.
    * - 0x0D
      - POWER_SHIFT
      - RW

@@ -107,6 +107,9 @@ name = ["scan_out*", "out_clk", "out_valid", "out_last", "out_data*", "spi_miso"
 modes = ["shift"]
 output_ns = [0.0, 5.0]
 
+# Activity over the passes that the workload run measures, where replay and all 32 fingers run together
 [power]
 workload = "test=workload"
 mode = "func"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"

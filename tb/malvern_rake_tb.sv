@@ -599,6 +599,10 @@ module malvern_rake_tb;
       return;
     end
     $display("FIGURE pass_cycles %0d", (total + samples / 2) / samples);
+
+    // Mark the measured passes as the window of the peak workload's activity
+    $display("FIGURE peak_from_ns %0.0f", first_change);
+    $display("FIGURE peak_to_ns %0.0f", last_change);
     if (changes > 2)
       $display("pass interval from SEARCH_POS: %0.1f cycles",
                (last_change - first_change) / period_ns / (changes - 1));
