@@ -163,8 +163,9 @@ ci:
 	$(MAKE) equiv
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(SIGNOFF_CORES) --out build/signoff/ci_early
 include flow/checks.mk
+include flow/views.mk
 
-# Everything from a clean checkout to GDS, then the sign-off command and the project's own checks
+# Everything from a clean checkout to GDS and the views, then the sign-off command and the project's own checks
 # The own checks run after sign-off, because the EM check reads its IR run's current files,
 # and each of them runs even when an earlier one fails.
 .PHONY: signoff
@@ -173,6 +174,7 @@ signoff:
 	$(MAKE) route
 	$(MAKE) gds picture
 	status=0; \
+	$(MAKE) views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/malvern_rake || status=1; \
 	CHECK_ROUTED=1 CHECK_DEF=$(BUILD)/final.def $(MAKE) check_floorplan || status=1; \
 	$(MAKE) -k checks check_trunk || status=1; \

@@ -1,0 +1,180 @@
+# Views of the signed-off chip for integration
+
+VIEWS ?= build/views
+VIEWS_WORK := $(VIEWS)/work
+VIEWS_LOGS := $(VIEWS)/logs
+VIEWS_REPORTS := $(VIEWS)/reports
+VIEWS_DEF ?= $(BUILD)/final.def
+VIEWS_GDS ?= $(BUILD)/final.gds
+VIEWS_NETLIST := $(VIEWS)/malvern_rake.v
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES := func shift bist
+STA_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# Liberty of each corner as sign-off reads it, with the pads' views from the kit
+IO_LIBS := $(KIT)/sg13g2_io/lib
+VIEW_LIBS_slow_1p08V_125C := $(LIB_SLOW) $(IO_LIBS)/sg13g2_io_slow_1p08V_3p0V_125C.lib $(MACRO_LIBS_SLOW)
+VIEW_LIBS_typ_1p20V_25C := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(IO_LIBS)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(foreach m,$(MACROS),$(call view,lib,$(m)_typ_1p20V_25C.lib))
+VIEW_LIBS_fast_1p32V_m40C := $(LIB_FAST) $(IO_LIBS)/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(MACRO_LIBS_FAST)
+
+# RC corner and core and pad supplies of each corner
+VIEW_RC_slow_1p08V_125C := max
+VIEW_RC_typ_1p20V_25C := nom
+VIEW_RC_fast_1p32V_m40C := min
+VIEW_SUPPLY_slow_1p08V_125C := 1.08 3.0
+VIEW_SUPPLY_typ_1p20V_25C := 1.2 3.3
+VIEW_SUPPLY_fast_1p32V_m40C := 1.32 3.6
+
+VIEW_FILES := $(VIEWS)/malvern_rake.gds $(VIEWS)/malvern_rake.lef $(VIEWS_NETLIST) $(VIEWS)/malvern_rake_lvs.v \
+  $(foreach rc,max nom min,$(VIEWS)/malvern_rake_rc_$(rc).spef) \
+  $(foreach c,$(VIEW_CORNERS),$(VIEWS)/malvern_rake_$(c).lib) \
+  $(foreach m,$(VIEW_MODES),$(VIEWS)/malvern_rake_$(m).sdc)
+
+.PHONY: views views_files views_check views_check_lef views_check_spef views_check_models views_check_timing views_check_netlist views_compare
+
+# Build every view, then read each one back with a tool that uses it
+views:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) views_files || status=1; \
+	if [ $$status -eq 0 ]; then \
+	  $(MAKE) -k views_check || status=1; \
+	fi; \
+	echo "views: $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -eq 0 ]; then echo "views: PASS, views in $(VIEWS)"; else echo "views: FAIL"; fi; \
+	exit $$status
+
+views_files: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+views_check: views_check_lef views_check_spef views_check_models views_check_timing views_check_netlist views_compare
+
+# Signed-off layout by content
+# The layout files are not prerequisites, so that the views never start a flow stage. The list
+# of their checksums is rewritten only when one of them changes.
+VIEWS_LAYOUT_STAMP := $(VIEWS_WORK)/layout.sha256
+$(VIEWS_LAYOUT_STAMP): FORCE
+	@for file in $(VIEWS_DEF) $(VIEWS_GDS); do \
+	  test -s $$file || { echo "views: FAIL no signed-off layout file $$file"; exit 1; }; \
+	done
+	@mkdir -p $(@D)
+	@sha256sum $(VIEWS_DEF) $(VIEWS_GDS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else echo "views: layout changed"; mv $@.new $@; fi
+
+# Signed-off GDS with seal ring and fill
+$(VIEWS)/malvern_rake.gds: $(VIEWS_LAYOUT_STAMP)
+	mkdir -p $(@D)
+	cp $(VIEWS_GDS) $@
+	cmp $(VIEWS_GDS) $@
+
+# Netlists, parasitics and abstract from the routed layout
+# The layout's names are flat and hold '/', so the SPEF divider is set to '|', as sign-off reads it.
+# Timing then reads the SPEF with the netlist, whose escaped names hold the same '/'.
+VIEW_LAYOUT := $(VIEWS)/malvern_rake.lef $(VIEWS_NETLIST) $(VIEWS)/malvern_rake_lvs.v $(foreach rc,max nom min,$(VIEWS)/malvern_rake_rc_$(rc).spef)
+$(VIEW_LAYOUT) &: $(VIEWS_LAYOUT_STAMP) flow/views_layout.tcl flow/views_lef.tcl $(FLOW_COMMON)
+	mkdir -p $(VIEWS_LOGS)
+	VIEWS_DIR=$(VIEWS) VIEWS_DEF=$(VIEWS_DEF) $(STA_RUN) flow/views_layout.tcl 2>&1 \
+	  | grep -v 'wires extracted' | tee $(VIEWS_LOGS)/layout.log
+	for rc in max nom min; do \
+	  sed -i '1,20s/^\*DIVIDER \/$$/*DIVIDER |/' $(VIEWS)/malvern_rake_rc_$$rc.spef && \
+	  grep -q '^\*DIVIDER |$$' $(VIEWS)/malvern_rake_rc_$$rc.spef || exit 1; \
+	done
+	test -s $(VIEWS)/malvern_rake.lef && test -s $(VIEWS_NETLIST) && test -s $(VIEWS)/malvern_rake_lvs.v
+
+# Constraints of each mode as sign-off reads them
+$(VIEWS)/malvern_rake_%.sdc: constraints/%.sdc $(SDC_FUNC) flow/views_sdc.tcl $(VIEWS_LAYOUT_STAMP)
+	mkdir -p $(VIEWS_LOGS)
+	VIEWS_LIBS="$(VIEW_LIBS_slow_1p08V_125C)" VIEWS_DEF=$(VIEWS_DEF) VIEWS_MODE_SDC=$< VIEWS_SDC=$@ \
+	  $(STA_RUN) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_LOGS)/sdc_$*.log
+	test -s $@
+
+# Functional SDC without the board drivers, whose delay the model would otherwise count into every arc
+$(VIEWS_WORK)/func_model.sdc: $(SDC_FUNC)
+	mkdir -p $(@D)
+	grep -q '^ *set_driving_cell' $<
+	grep -v '^ *set_driving_cell' $< > $@
+
+# Timing model of each corner, one session a corner
+define view_model
+$$(VIEWS)/malvern_rake_$(1).lib: $$(VIEWS_WORK)/func_model.sdc $$(VIEWS)/malvern_rake_rc_$$(VIEW_RC_$(1)).spef $$(VIEWS_NETLIST) \
+  flow/views_model.tcl flow/views_ports.tcl flow/views_liberty.py
+	mkdir -p $$(VIEWS_LOGS)
+	VIEWS_CORNER=$(1) VIEWS_LIBS="$$(VIEW_LIBS_$(1))" VIEWS_NETLIST=$$(VIEWS_NETLIST) VIEWS_WORK=$$(VIEWS_WORK) \
+	  VIEWS_MODEL_SDC=$$(VIEWS_WORK)/func_model.sdc VIEWS_SPEF=$$(VIEWS)/malvern_rake_rc_$$(VIEW_RC_$(1)).spef \
+	  $$(STA_RUN) flow/views_model.tcl 2>&1 | tee $$(VIEWS_LOGS)/model_$(1).log
+	$$(PYTHON) flow/views_liberty.py --model $$(VIEWS_WORK)/model_$(1).lib --arcs $$(VIEWS_WORK)/arcs_$(1).tsv \
+	  --supply VDD:primary_power:$$(word 1,$$(VIEW_SUPPLY_$(1))) --supply VSS:primary_ground:0 \
+	  --supply IOVDD:primary_power:$$(word 2,$$(VIEW_SUPPLY_$(1))) --supply IOVSS:primary_ground:0 --output $$@
+endef
+$(foreach c,$(VIEW_CORNERS),$(eval $(call view_model,$(c))))
+
+# Read the abstract back in the router and hold it to the layout's outline and pins
+views_check_lef: $(VIEWS)/malvern_rake.lef $(VIEWS_LAYOUT_STAMP)
+	@mkdir -p $(VIEWS_WORK) $(VIEWS_LOGS)
+	@awk '/^PINS/ {inside = 1; next} /^END PINS/ {inside = 0} \
+	  inside && /^ *- / {name = $$2; direction = ""; use = "SIGNAL"} \
+	  inside {for (i = 1; i <= NF; i++) {if ($$i == "DIRECTION") direction = $$(i + 1); if ($$i == "USE") use = $$(i + 1)}} \
+	  inside && /;$$/ && name != "" {print name, direction, use; name = ""}' $(VIEWS_DEF) > $(VIEWS_WORK)/pins.txt
+	@VIEWS_LEF=$< VIEWS_PINS=$(VIEWS_WORK)/pins.txt \
+	  VIEWS_DIE="$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit}' $(VIEWS_DEF))" \
+	  $(ROUTER) flow/views_check_lef.tcl 2>&1 | tee $(VIEWS_LOGS)/check_lef.log; \
+	$(call verdict,$(VIEWS_LOGS)/check_lef.log,^views: LEF PASS,LEF read back)
+
+# Hold the max and min SPEF to 1.12 and 0.88 times the nominal capacitance, net by net in sum
+VIEW_RC_SCALE := max:1.12 min:0.88
+views_check_spef: $(foreach rc,max nom min,$(VIEWS)/malvern_rake_rc_$(rc).spef)
+	@nominal=$$(awk '/^\*D_NET/ {sum += $$3; nets++} END {if (nets) printf "%.6f", sum}' $(VIEWS)/malvern_rake_rc_nom.spef); \
+	test -n "$$nominal" || { echo "$@: FAIL no nets in $(VIEWS)/malvern_rake_rc_nom.spef"; exit 1; }; \
+	for pair in $(VIEW_RC_SCALE); do \
+	  rc=$${pair%%:*}; scale=$${pair##*:}; \
+	  awk -v nominal=$$nominal -v scale=$$scale -v rc=$$rc '/^\*D_NET/ {sum += $$3} \
+	    END {ratio = sum / nominal; printf "$@: %s corner %.2f pF, %.4f of nominal (%s expected)\n", rc, sum, ratio, scale; \
+	    exit (ratio < scale - 0.001 || ratio > scale + 0.001)}' $(VIEWS)/malvern_rake_rc_$$rc.spef \
+	    || { echo "$@: FAIL $$rc corner is not $$scale times nominal"; fail=1; }; \
+	done; exit $${fail:-0}
+
+# Read each model back at the board, with the chip's port budgets
+views_check_models: $(foreach c,$(VIEW_CORNERS),$(VIEWS)/malvern_rake_$(c).lib)
+	@mkdir -p $(VIEWS_WORK) $(VIEWS_LOGS)
+	@for lib in $^; do \
+	  name=$$(basename $$lib .lib); \
+	  VIEWS_MODEL=$$lib VIEWS_WORK=$(VIEWS_WORK) sta -no_init -no_splash -exit flow/views_check_model.tcl \
+	    > $(VIEWS_LOGS)/check_$$name.log 2>&1; \
+	  status=$$?; \
+	  unexpected=$$(grep -E '^(Warning|Error|\[WARNING|\[ERROR)' $(VIEWS_LOGS)/check_$$name.log | grep -v -f flow/views_expected.txt); \
+	  if [ $$status -eq 0 ] && [ -z "$$unexpected" ] && grep -q '^views: model PASS' $(VIEWS_LOGS)/check_$$name.log; then \
+	    echo "$@: $$name read back: $$(grep '^views: model at the board' $(VIEWS_LOGS)/check_$$name.log)"; \
+	  else \
+	    echo "$@: FAIL $$name (exit $$status, see $(VIEWS_LOGS)/check_$$name.log)"; echo "$$unexpected"; fail=1; \
+	  fi; \
+	done; exit $${fail:-0}
+
+# Time the simulation netlist from each corner's Liberty and SPEF in each mode, one session each
+views_check_timing: $(VIEWS_NETLIST) $(foreach rc,max nom min,$(VIEWS)/malvern_rake_rc_$(rc).spef) \
+  $(foreach m,$(VIEW_MODES),$(VIEWS)/malvern_rake_$(m).sdc)
+	@mkdir -p $(VIEWS_WORK) $(VIEWS_LOGS) $(VIEWS_REPORTS)
+	@$(foreach c,$(VIEW_CORNERS),$(foreach m,$(VIEW_MODES), \
+	  VIEWS_LIBS="$(VIEW_LIBS_$(c))" VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_SDC=$(VIEWS)/malvern_rake_$(m).sdc \
+	    VIEWS_SPEF=$(VIEWS)/malvern_rake_rc_$(VIEW_RC_$(c)).spef VIEWS_WORK=$(VIEWS_WORK)/$(m)_$(c) \
+	    VIEWS_FIGURES=$(if $(filter func,$(m)),$(VIEWS_REPORTS)/flat_ports_$(c).tsv) \
+	    $(STA_RUN) flow/views_timing.tcl > $(VIEWS_LOGS)/timing_$(m)_$(c).log 2>&1; \
+	  status=$$?; \
+	  unexpected=$$(grep -E '^(Warning|Error|\[WARNING|\[ERROR)' $(VIEWS_LOGS)/timing_$(m)_$(c).log | grep -v -f flow/views_expected.txt); \
+	  if [ $$status -eq 0 ] && [ -z "$$unexpected" ] && grep -q '^views: worst setup slack' $(VIEWS_LOGS)/timing_$(m)_$(c).log; then \
+	    echo "$@: $(m) $(c) $$(grep '^views: worst setup slack' $(VIEWS_LOGS)/timing_$(m)_$(c).log | cut -d' ' -f2-)"; \
+	  else \
+	    echo "$@: FAIL $(m) $(c) (exit $$status, see $(VIEWS_LOGS)/timing_$(m)_$(c).log)"; echo "$$unexpected"; fail=1; \
+	  fi;)) exit $${fail:-0}
+
+# Run the four-state bench on the simulation netlist
+views_check_netlist: $(VIEWS_NETLIST) $(CELL_MODELS) tb/four_state_tb.sv
+	@mkdir -p $(VIEWS_LOGS)
+	@echo "$@: four-state bench on $(VIEWS_NETLIST)"
+	@$(SIMULATE) --top four_state_tb $(CELL_MODELS) $(SRAM_MODELS) $(VIEWS_NETLIST) tb/four_state_tb.sv \
+	  2>&1 | tee $(VIEWS_LOGS)/check_netlist.log; \
+	$(call verdict,$(VIEWS_LOGS)/check_netlist.log,^FOUR STATE PASS,PASS)
+
+# Compare the models' port timing with the flat netlist's at each corner
+views_compare: views_check_timing $(foreach c,$(VIEW_CORNERS),$(VIEWS)/malvern_rake_$(c).lib)
+	@$(PYTHON) flow/views_compare.py --load 10 --output $(VIEWS_REPORTS)/port_timing.txt \
+	  $(foreach c,$(VIEW_CORNERS),--corner $(c) $(VIEWS)/malvern_rake_$(c).lib $(VIEWS_REPORTS)/flat_ports_$(c).tsv)
