@@ -78,7 +78,8 @@
       "+test=bist",
       "+test=reset_core",
       "+test=reset_adc",
-      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=doppler"
     ]
   },
   "spec": "doc/specification.rst",

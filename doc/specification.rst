@@ -375,8 +375,8 @@ Fingers
 
 Finger f, for f = 0..31, belongs to channel f / 8 and takes that channel's
 tracking outputs. For every channel, ``finger`` keeps the previous tracking
-output y_prev, reset to zero. A finger's state lives in the finger-state SRAM
-as two 64-bit words::
+output y_prev, reset to zero and cleared at a tracking start. A finger's state
+lives in the finger-state SRAM as two 64-bit words::
 
     word 2f     {18'b0, frac[45:30], count[29:20], P_I[19:0]}
     word 2f+1   {4'b0, P_Q[59:40], D_I[39:20], D_Q[19:0]}
@@ -427,43 +427,208 @@ finds the queue full is dropped and sets ``STATUS.finger_overrun``.
 Combiner
 --------
 
-On a dump of finger f with prompt P, ``combiner`` reads the path gain g_f from
-the gain SRAM (word 2f, complex 20 + 20 bits) and computes::
+On a dump of finger f with prompt P_k, ``combiner`` reads the path gain g_f
+from word 2f of the gain SRAM (complex 20 + 20 bits) and the finger's previous
+prompt P_(k-1) from word 2f + 1, and computes::
 
-    w   = sat24((P * conj(g_f)) >>> 16)            per part
+    w   = sat24((P_k * conj(g_f)) >>> 16)          per part
     C  += w                                        30-bit complex
-    g_f = g_f + ((P - g_f) >>> 2)                  written back
+    X  += PQ_k * PI_(k-1) - PI_k * PQ_(k-1)        48-bit, only with a reference
+    g_f = g_f + ((P_k - g_f) >>> 2)                written back to word 2f
+    P_k                                            written to word 2f + 1
+
+C is the combined prompt that the tracking record carries. X is the Doppler
+discriminator, the sum over the period's dumps of Im(P_k conj(P_(k-1))) of
+each finger, which turns with the carrier error between two dumps of the same
+finger and does not depend on the gain estimates. A dump adds to X only when
+its finger has a reference, that is when the finger's last dump was itself
+neither the first after the tracking start nor the first after the finger's
+``FINGER`` register was written. The first dump after a start may hold outputs
+from before it, with another carrier phase, so it is not used as a reference.
+
+A write of a ``FINGER`` register marks the finger's gain as cleared and drops
+its reference. A cleared gain reads as zero at the finger's next dump, which
+then writes a new gain, so the gain SRAM needs no clearing after reset or
+BIST. A tracking start drops the reference of every finger and clears C and
+X. The three marks of each finger (gain valid, dumped, reference) are flops.
 
 A period ends at the dump at which every channel that has an assigned finger
 has dumped at least one of them since the last period end. Channels without an
 assigned finger do not hold the period, and with no finger assigned there are
-no periods. At the period end C goes to ``doppler_loop`` and into a tracking
-record, and C is cleared.
+no periods. At the period end C goes into a tracking record, X goes to
+``doppler_loop``, and both are cleared.
+
+Every channel receives the same number of tracking outputs, so each active
+channel dumps within any ``TRACK_LEN`` outputs, and a finger dumps at most
+twice in a period. ``|P|`` is at most 523,264, so a dump adds less than 2^39
+to X, and 64 dumps stay below 2^45. The 48 bits of X cannot overflow.
 
 Doppler loop
 ------------
 
-``doppler_loop`` keeps the previous combined prompt C_(k-1), reset to zero::
+Requirements
+~~~~~~~~~~~~
 
-    disc  = CQ_k * CI_(k-1) - CI_k * CQ_(k-1)
-    e     = sat32(disc >>> DISC_SHIFT)
+A search leaves a rate error of up to half of ``RATE_STEP``. A pass of 1,012
+outputs turns the carrier by 1,012 x d / ``CARR_RATIO`` turns at a Doppler
+error d, so at ``CARR_RATIO`` 2.0 a bin spacing of 0.2% (``RATE_STEP``
+8,589,935) loses 4.0 dB at the bin edge, and wider spacings are not useful.
+The loop is therefore specified for a start error of up to 0.1% at either
+edge of a bin, which is 4,294,967 in the rate word and 2,147,484 in the
+carrier word at ``CARR_RATIO`` 2.0. With N = ``TRACK_LEN`` and the settings of
+the next section, the loop must do the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Property
+     - Requirement
+   * - Pull-in
+     - From any start error d with d x N / ``CARR_RATIO`` of at most 1/4
+       turn, the rate error falls within the steady-state bound within five
+       loop time constants after the first update, without a false lock.
+       A start error of 0.1% at ``CARR_RATIO`` 2.0 needs N of 500 or less.
+   * - Steady-state error
+     - For a steady Doppler, after the pull-in, the rate error stays within
+       ``CARR_RATIO`` x 2^32 / (200 N), so that the residual carrier turns by
+       less than 1/200 turn in a finger period (671,088 at N = 64 and
+       ``CARR_RATIO`` 2.0). The mean error is zero.
+   * - Ramp lag
+     - For a Doppler ramp that moves the true rate word by r every period,
+       the rate error after five time constants of the ramp stays within
+       r / b plus the steady-state bound, where b is the integral loop gain
+       below.
+
+Discriminator and loop filter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At each period end ``doppler_loop`` computes::
+
+    e     = sat32(X >>> DISC_SHIFT)
     integ = integ + (e >>> KI_SHIFT)
     u     = integ + (e >>> KP_SHIFT)
     TRACK_CARR = TRACK_CARR_NOM + u
     TRACK_RATE = TRACK_RATE_NOM - ((u * CARR_RATIO) >>> 14)
 
-Here integ, u and both words are 32 bits and wrap. ``DISC_SHIFT`` runs from 0
-to 63, because disc can reach 2^59 in magnitude, and ``KI_SHIFT`` and
-``KP_SHIFT`` from 0 to 31. The reset values (32, 12 and 8) are low-gain
-starting points that you set for your signal level. ``CARR_RATIO`` is
-unsigned Q2.14, the output rate of a channel divided by the carrier frequency.
-Its reset value 0x8000 (2.0) suits a carrier of 24 kHz, one eighth of the
-192 kHz ADC frame rate (``NCO_INC`` = 2^29), with 48 kS/s outputs. A ratio
-below 4.0 covers every carrier from 12 kHz up at that output rate. Both words
-are written in the same cycle. A tracking start loads the
-working words from ``TRACK_RATE_NOM`` and ``TRACK_CARR_NOM`` and clears integ,
-and the first period after it only stores C. Between tracking sessions the
-working words keep their last values.
+Here integ, u and both words are 32 bits and wrap. Both words are written in
+the same cycle. ``CARR_RATIO`` is unsigned Q2.14, the output rate of a channel
+divided by the carrier frequency. Its reset value 0x8000 (2.0) suits a carrier
+of 24 kHz, one eighth of the 192 kHz ADC frame rate (``NCO_INC`` = 2^29), with
+48 kS/s outputs. A ratio below 4.0 covers every carrier from 12 kHz up at that
+output rate.
+
+A tracking start loads the working words from ``TRACK_RATE_NOM`` and
+``TRACK_CARR_NOM`` and clears integ. The first period after it makes no
+update. Because no finger has a reference in the first two periods, X is zero
+in the second, and its update leaves the words at their nominal values. The
+first update that moves the words follows the third period. Between tracking
+sessions the working words keep their last values. A finger whose ``FINGER``
+register is written adds to X again from its third dump on.
+
+Loop gain
+~~~~~~~~~
+
+Let the residual carrier error be c in units of the carrier word (2^-32 turn
+per output). Two dumps of a finger are N outputs apart, so its prompt turns by
+2 pi N c / 2^32 between them and, for small errors::
+
+    X = S sin(2 pi N c / 2^32)  ~  2 pi N S c / 2^32,    S = sum of |P_k| |P_(k-1)|
+
+With the error c_k during period k, P_k refers to the middle of period k, so
+X_k measures (c_k + c_(k-1)) / 2. The loop gains of the integral and
+proportional paths are::
+
+    b = 2 pi N S / 2^(32 + DISC_SHIFT + KI_SHIFT)
+    a = 2 pi N S / 2^(32 + DISC_SHIFT + KP_SHIFT)
+
+and the loop's characteristic equation, in periods, is::
+
+    z^3 - z^2 + ((a + b) z - a) (z + 1) / 2 = 0
+
+Set ``KP_SHIFT`` to ``KI_SHIFT`` + 2, so that a = b / 4. The table gives the
+largest root and the time constant tau = -1 / ln|z| in periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - b
+     - Largest root
+     - tau (periods)
+     - Note
+   * - 0.25
+     - 0.73
+     - 3.2
+     - slowest recommended
+   * - 0.5
+     - 0.44
+     - 1.2
+     - nominal
+   * - 1.0
+     - 0.69
+     - 2.7
+     - fastest recommended
+   * - 1.83
+     - 1.00
+     - unstable
+     - stability limit
+
+The loop is stable for b below 1.83 with a = b / 4 (for b below 2.0 with the
+proportional path off, and for a below 2.0 whatever b). S grows with the
+square of the signal level, so set the shifts for b near 0.5 at your expected
+level. That leaves a factor of 3.6 (5.6 dB of amplitude) up to the stability
+limit, and a factor of 2 down to the slowest recommended gain. Choose
+``DISC_SHIFT`` first so that the largest S stays below 2^(31 + DISC_SHIFT),
+where sat32 does not act, and then ``KI_SHIFT`` for b. ``DISC_SHIFT`` runs
+from 0 to 63 (X has 48 bits), and ``KI_SHIFT`` and ``KP_SHIFT`` from 0 to 31.
+The reset values (32, 12 and 8) give a low, stable gain at every signal level,
+with b below 10^-6.
+
+The steady-state error has no systematic part. The integrator stops moving
+only when e >>> ``KI_SHIFT`` is 0, which leaves at most 1 / b units of the
+carrier word. What remains is jitter of X. Over short periods the prompt of a
+finger also holds part of the other paths of its channel, because the code's
+cross-correlation over N outputs is not small, and this jitter falls as N
+grows.
+
+The sine limits the pull-in. The gain falls to 0.52 of its small-error value
+at a quarter turn per period (sin and the coherent loss over the period
+together), and to zero at half a turn, beyond which the loop can lock one
+turn per period off. The quarter-turn limit of the requirements keeps the
+start error at half the gain or more.
+
+Settings
+~~~~~~~~
+
+The recommended settings for a bin spacing of 0.2% at ``CARR_RATIO`` 2.0 are
+N = 256, which turns the carrier by 0.128 turn a period at the bin edge,
+``KP_SHIFT`` = ``KI_SHIFT`` + 2, and ``DISC_SHIFT`` and ``KI_SHIFT`` for
+b = 0.5 at your signal level. The bench's ``doppler`` run uses N = 64 so that
+the run fits its time limit, with the settings below. Its b is measured from
+the prompts of the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Setting or figure
+     - bench run ``doppler``
+   * - ``TRACK_LEN``, ``DLL_SHIFT``
+     - 64, 11
+   * - ``DISC_SHIFT``, ``KI_SHIFT``, ``KP_SHIFT``
+     - 0, 6, 8
+   * - b, tau
+     - 0.425, 1.5 periods
+   * - Start errors
+     - +0.1% and -0.1% (half a 0.2% bin)
+   * - Steady-state bound
+     - 671,088
+   * - Checks
+     - 11 periods after each start, at the end of a steady stretch, and at
+       the end of a ramp of 0.0375% over 7.5 periods (r = 214,748 a period)
+   * - Ramp lag bound
+     - 1,175,841
 
 Output formatter
 ----------------
@@ -540,27 +705,34 @@ assertion in the RTL checks it.
 
    * - Doppler loop step
      - Cycles
-   * - Gain read (address register, access, capture)
+   * - Gain read (address register, access, capture), with the previous
+       prompt read and the new prompt written in the two cycles after the
+       gain read is issued
      - 3
-   * - Complex multiply
+   * - Gain weighting (two passes) and cross product (third pass) on the
+       two 20 x 20 multipliers
      - 3
-   * - Combine
+   * - Combine and add the cross product into X
      - 1
-   * - Discriminator
-     - 3
-   * - Loop filter
-     - 2
+   * - ``DISC_SHIFT`` shift and 32-bit clamp
+     - 1
+   * - Loop filter adds
+     - 1
+   * - Carrier-ratio product
+     - 1
    * - Rate word
      - 1
    * - Total, against 14
-     - 13
+     - 11
 
-The three loop shifts are barrel shifters inside their stages. The
-``DISC_SHIFT`` shift and the 32-bit clamp share the last discriminator cycle,
-and the ``KI_SHIFT`` and ``KP_SHIFT`` shifts share the first loop-filter cycle
-with the two 32-bit adds. The multipliers, not the shifts, set the longest
-paths of ``doppler_loop`` and ``finger``, which both meet 8.51 ns in a
-synthesis of each unit alone at the slow corner (an estimate before layout).
+A dump takes the gain SRAM for four cycles: read word 2f, read word 2f + 1,
+write word 2f + 1 and write word 2f. Dumps come at least four cycles apart,
+so the port is never asked twice in a cycle, and a ``FINGER`` write needs no
+SRAM cycle because it only clears flops. The prompt of a dump is held for four
+cycles, one too few for the third pass, so it is copied for that pass with the
+previous prompt. The ``KI_SHIFT`` and ``KP_SHIFT`` shifts share the loop filter
+cycle with the two 32-bit adds. The multipliers, not the shifts, set the
+longest paths of ``combiner``, ``doppler_loop`` and ``finger``.
 
 The phase accumulator of ``replay`` and its sample-advance decision close in a
 single cycle, as described under Replay.
@@ -651,7 +823,7 @@ Memories
      - Finger state, two words a finger
    * - 1
      - RM_IHPSG13_1P_64x64_c2_bm_bist
-     - Path gains, one word a finger and one spare
+     - Path gains and last prompts, two words a finger
 
 Every SRAM sits behind a wrapper (``sram_512x32``, ``sram_512x64``,
 ``sram_64x64``) that registers all its inputs and captures A_DOUT in flops at
@@ -695,9 +867,9 @@ Memory maps
 
 The sum banks hold one bin, word phi[9:1] of bank phi[0] for phase phi. The
 finger-state words are listed under Fingers. In the gain SRAM, word 2f holds
-g_f as ``{24'b0, g_I[39:20], g_Q[19:0]}``, and word 2f + 1 is spare. A
-write of a ``FINGER`` register clears the gain of that finger once the
-finger's own pipeline has drained.
+g_f as ``{24'b0, g_I[39:20], g_Q[19:0]}``, and word 2f + 1 holds the finger's
+last prompt as ``{24'b0, P_I[39:20], P_Q[19:0]}``. Neither needs a clear,
+because flops in ``combiner`` mark which words are valid (see Combiner).
 
 
 Clocks

@@ -373,7 +373,7 @@ def check_tracking_state(case, tracker):
 
 # Tracking cases: bit clock period, 240 core cycles a sample, and length in samples
 TRACK_BIT_NS = 8.0
-TRACK_SAMPLES = 250
+TRACK_SAMPLES = 400
 
 # Largest rate that TRACK_RATE[23:8] holds as a signed word; the tracking cases run beyond it
 OLD_RATE_LIMIT = 1 << 23
@@ -384,15 +384,31 @@ def largest_amplitude(paths):
     return max(path.amplitude for path in paths) / 2.0 / 64.0
 
 
-def tracking_config(track_len, dll_shift, doppler):
-    """Loop settings of the tracking cases.
+def integral_gain(config, power):
+    """Loop gain b of the integral path for a sum of prompt powers |P|^2 over a period"""
+    return 2 * math.pi * config.track_len * power / 2.0 ** (32 + config.disc_shift + config.ki_shift)
 
-    The discriminator works on the combined prompt after each finger's gain
-    estimate, which follows a steady carrier rotation; the discriminator output
-    therefore follows changes of the frequency error, and the integrator acts as
-    the proportional path. KP_SHIFT 31 leaves the direct path at 0 or -1."""
-    return model.TrackConfig(track_len=track_len, dll_shift=dll_shift, kp_shift=31, ki_shift=1, disc_shift=0,
-                             carr_ratio=0x8000, rate_nominal=rate_word(doppler),
+
+def steady_limit(config):
+    """Rate error at which the residual carrier turns 1/200 of a turn in a finger period"""
+    return int(config.carr_ratio / 2.0 ** 14 * 2 ** 32 / (200 * config.track_len))
+
+
+def lag_limit(config, tracker, ramp):
+    """Ramp lag bound for a ramp of the rate word a period, with b from the prompt powers so far"""
+    powers = [power for power in tracker.record_powers if power > 0]
+    gain = integral_gain(config, sum(powers) / len(powers))
+    return int(abs(ramp) / gain) + steady_limit(config)
+
+
+def rate_error(tracker, doppler):
+    return model.signed32(tracker.rate - rate_word(doppler))
+
+
+def tracking_config(track_len, dll_shift, doppler, ki_shift=6):
+    """Loop settings of the tracking cases, with the proportional path at a quarter of the integral gain"""
+    return model.TrackConfig(track_len=track_len, dll_shift=dll_shift, kp_shift=ki_shift + 2, ki_shift=ki_shift,
+                             disc_shift=0, carr_ratio=0x8000, rate_nominal=rate_word(doppler),
                              carrier_nominal=carrier_word(doppler))
 
 
@@ -400,7 +416,7 @@ def make_tracking(name="tracking", doppler=-0.003, change=0.0005):
     """A moving source tracked by all 32 fingers, one path a quarter sample off"""
     case = Case(name, [
         "All 32 fingers track a source whose Doppler moves from %+.2f%% to %+.2f%%;"
-        % (100 * doppler, 100 * (doppler + change)),
+        % (100 * doppler, 100 * (doppler + 2 * change)),
         "channel 1 holds a path a quarter sample off the grid; records compared exactly.",
         "Every rate offset of the case lies beyond 0.195%, so that record word 3 holds",
         "TRACK_RATE[25:10] where TRACK_RATE[23:8] would overflow"])
@@ -462,14 +478,15 @@ def make_tracking(name="tracking", doppler=-0.003, change=0.0005):
         check_tracking_state(case, tracker)
     case.save()
 
-    # Lock: the carrier error at the end against the error left by the nominal words
+    # Lock: the rate error at the end within the specification's ramp lag
+    # The phase (1 + doppler + drift t) t of the stimulus has the instantaneous Doppler doppler + 2 drift t.
     now = stream.history.count[3]
-    true_carrier = carrier_word(doppler + drift * now)
-    closed = abs(model.signed32(tracker.carrier - true_carrier))
-    opened = abs(model.signed32(config.carrier_nominal - true_carrier))
-    assert 4 * closed < opened, "carrier error %d, %d without the loop" % (closed, opened)
-    print("%s: %d records, DLL gain %.2f, largest accumulator %d, carrier error %d (%d without the loop)" % (
-        name, len(tracker.records), gain, tracker.max_accumulator, closed, opened))
+    closed = rate_error(tracker, doppler + 2 * drift * now)
+    opened = model.signed32(config.rate_nominal - rate_word(doppler + 2 * drift * now))
+    limit = lag_limit(config, tracker, 2 ** 32 * 2 * drift * config.track_len)
+    assert abs(closed) <= limit, "rate error %d, limit %d, %d without the loop" % (closed, limit, opened)
+    print("%s: %d records, DLL gain %.2f, largest accumulator %d, rate error %d, limit %d (%d without the loop)" % (
+        name, len(tracker.records), gain, tracker.max_accumulator, closed, limit, opened))
     for record in tracker.records:
         print("  ", " ".join("%04x" % w for w in record))
 
@@ -1153,6 +1170,143 @@ def make_reset_random():
     case.save()
 
 
+# Doppler loop case: 120 core cycles a sample, fingers on channels 0 and 1 only
+DOPPLER_BIT_NS = 4.0
+DOPPLER_FRAMES = 8192
+DOPPLER_TRACK_LEN = 64
+DOPPLER_NOISE = 300.0
+
+# Periods from a tracking start to the check: two without an update, then five time constants
+DOPPLER_SETTLE = 11
+
+# Half of the largest bin spacing that the specification allows, 0.2%
+HALF_BIN = 0.001
+
+
+class DopplerProfile:
+    """Steady Doppler, then a linear ramp, then steady again; times in history samples"""
+
+    def __init__(self, start, ramp_first, ramp_last, change):
+        self.start = start
+        self.ramp_first = ramp_first
+        self.ramp_last = ramp_last
+        self.slope = change / (ramp_last - ramp_first)
+
+    def doppler(self, time):
+        ramp = np.clip(time, self.ramp_first, self.ramp_last) - self.ramp_first
+        return self.start + self.slope * ramp
+
+    def stretched(self, time):
+        """Integral of 1 + Doppler from 0 to time"""
+        ramp = np.clip(time, self.ramp_first, self.ramp_last) - self.ramp_first
+        after = np.maximum(time - self.ramp_last, 0.0)
+        span = self.ramp_last - self.ramp_first
+        return time * (1.0 + self.start) + self.slope * (ramp * ramp / 2.0 + span * after)
+
+
+def profile_samples(frames, paths, profile, noise, seed):
+    """Real ADC samples of paths that share a Doppler profile"""
+    rng = np.random.default_rng(seed)
+    out = np.zeros((frames, model.CHANNELS))
+    n = np.arange(frames)
+    stretched = profile.stretched((n + FRONT_END_DELAY) / 4.0)
+    for path in paths:
+        chips = model.CHIP_SAMPLES[np.floor(stretched - path.phase).astype(np.int64) % model.CODE_SAMPLES]
+        carrier = 2 * math.pi * CARRIER * 4.0 * stretched + path.carrier_phase
+        out[:, path.channel] += path.amplitude * chips * np.cos(carrier)
+    out += rng.normal(0.0, noise, out.shape)
+    return np.clip(np.round(out), -32768, 32767).astype(np.int64)
+
+
+def make_doppler():
+    """Doppler loop pull-in from both bin edges, steady offset and a slow ramp"""
+    case = Case("doppler", [
+        "Doppler loop: tracking starts half a 0.2% bin above the true Doppler, settles,",
+        "holds a steady offset, follows a ramp, and restarts half a bin below it;",
+        "TRACK_RATE is checked against the specification's steady-state error and ramp",
+        "lag, and every record exactly"])
+    case.add("watchdog", 4000)
+    profile = DopplerProfile(0.0015, 760.0, 1240.0, 0.000375)
+    paths = [Path(0, 22000, 40.0, 0.0, 0.3),
+             Path(0, 8000, 47.0, 0.0, 1.9),
+             Path(1, 28000, 100.25, 0.0, 1.0)]
+    samples = profile_samples(DOPPLER_FRAMES, paths, profile, DOPPLER_NOISE, 41)
+    write_adc(case.name, samples)
+    offsets = (ADC_LEAD_BITS, ADC_LEAD_BITS + 32)
+    config = model.TrackConfig(track_len=DOPPLER_TRACK_LEN, dll_shift=11, kp_shift=8, ki_shift=6, disc_shift=0,
+                               carr_ratio=0x8000, rate_nominal=rate_word(profile.start + HALF_BIN),
+                               carrier_nominal=carrier_word(profile.start + HALF_BIN))
+    stream = AdcStream(samples, offsets)
+    stream.tracker = model.Tracker(stream.history, config)
+    tracker = stream.tracker
+    case.add("adc_file", "tests/cases/doppler.adc.hex")
+    case.add("adc_offset", *offsets)
+    case.add("adc_period_ps", int(DOPPLER_BIT_NS * 1000))
+    case.write(0x08, NCO_INC & 0xFFFF)
+    case.write(0x09, NCO_INC >> 16)
+    configure_tracking(case, config)
+    run_frames(case, stream, 1, 4 * TRACK_HISTORY + 3, expect=False)
+
+    # Two fingers on each path of channels 0 and 1
+    start = stream.history.count[3]
+    fingers = []
+    for slot, (path, spread) in enumerate(((paths[0], 0), (paths[1], 0))):
+        code = profile.stretched(start - 4.0) - path.phase
+        fingers.append((slot, 0x8000 | (int(math.floor(code)) + spread) % model.CODE_SAMPLES))
+    for slot, spread in enumerate((0, 1)):
+        code = profile.stretched(start - 4.0) - paths[2].phase
+        fingers.append((8 + slot, 0x8000 | (int(math.floor(code)) + spread) % model.CODE_SAMPLES))
+    start_tracking(case, stream, fingers)
+
+    # Check the rate word at chosen samples against its bound
+    figures = []
+
+    def run_to(sample, label, limit):
+        frame = 4 * sample + 3
+        run_frames(case, stream, 1, frame)
+        case.add("records", 200)
+        now = stream.history.count[3]
+        truth = float(profile.doppler(now))
+        error = rate_error(tracker, truth)
+        figures.append((label, now, error, limit))
+        case.comment("%s: sample %d, true Doppler %+.4f%%, rate error %d, limit %d"
+                     % (label, now, 100 * truth, error, limit))
+        case.add("rate_within", "%08x" % (rate_word(truth) & model.MASK32), "%08x" % limit)
+        check_tracking_state(case, tracker)
+
+    # Pull-in and steady offset
+    settled = steady_limit(config)
+    run_to(start + DOPPLER_SETTLE * DOPPLER_TRACK_LEN, "pull-in from +half bin", settled)
+    run_to(760, "steady offset", settled)
+
+    # Ramp, with b from the prompt powers of the periods so far
+    powers = [power for power in tracker.record_powers if power > 0]
+    gain = integral_gain(config, sum(powers) / len(powers))
+    ramp = 2 ** 32 * profile.slope * DOPPLER_TRACK_LEN
+    lagged = lag_limit(config, tracker, ramp)
+    case.comment("Integral loop gain b %.3f, ramp %d a period, lag limit %d" % (gain, ramp, lagged))
+    print("doppler: b %.3f, ramp %d a period, lag limit %d" % (gain, ramp, lagged))
+    run_to(1240, "ramp end", lagged)
+
+    # Restart half a bin below
+    case.comment("Restart tracking half a bin below the true Doppler")
+    case.write(0x02, 0x0008)
+    tracker.disable()
+    truth = float(profile.doppler(stream.history.count[3]))
+    config.rate_nominal = rate_word(truth - HALF_BIN)
+    config.carrier_nominal = carrier_word(truth - HALF_BIN)
+    configure_tracking(case, config)
+    case.write(0x02, 0x000C)
+    tracker.enable()
+    run_to(stream.history.count[3] + DOPPLER_SETTLE * DOPPLER_TRACK_LEN, "pull-in from -half bin", settled)
+    run_to(2030, "steady after restart", settled)
+    case.save()
+    for label, now, error, limit in figures:
+        print("  %-24s sample %4d  rate error %9d (%+.5f%%)  limit %d" % (label, now, error, 100.0 * error / 2 ** 32, limit))
+    return figures
+
+
+
 if __name__ == "__main__":
     os.makedirs(CASES, exist_ok=True)
     make_search()
@@ -1164,3 +1318,4 @@ if __name__ == "__main__":
     make_reset_random()
     make_spi()
     make_bist()
+    make_doppler()

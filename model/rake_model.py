@@ -373,6 +373,14 @@ class Finger:
         self.prompt = [0, 0]
         self.discriminator = [0, 0]
         self.gain = (0, 0)
+        self.previous_prompt = (0, 0)
+        self.dumped = False
+        self.reference = False
+
+    def restart(self):
+        """The next two dumps only store their prompts"""
+        self.dumped = False
+        self.reference = False
 
     def assign(self, word):
         self.assigned = bool(word & 0x8000)
@@ -382,6 +390,7 @@ class Finger:
         self.prompt = [0, 0]
         self.discriminator = [0, 0]
         self.gain = (0, 0)
+        self.restart()
 
 
 class TrackConfig:
@@ -426,11 +435,14 @@ class Tracker:
         self.carrier = config.carrier_nominal
         self.integrator = 0
         self.combined = [0, 0]
-        self.combined_previous = (0, 0)
+        self.cross = 0
+        self.power = 0
         self.first_period = True
         self.period = 0
         self.dumped = [False] * CHANNELS
         self.records = []
+        self.record_errors = []
+        self.record_powers = []
         self.record_rates = []
         self.outputs = [[] for _ in range(CHANNELS)]
         self.dll_errors = []
@@ -450,11 +462,20 @@ class Tracker:
         self.carrier = self.config.carrier_nominal
         self.integrator = 0
         self.combined = [0, 0]
-        self.combined_previous = (0, 0)
+        self.cross = 0
+        self.power = 0
         self.first_period = True
         self.period = 0
         self.dumped = [False] * CHANNELS
+        self.previous = [(0, 0)] * CHANNELS
+        for finger in self.fingers:
+            finger.restart()
         self.enabled = True
+
+    def disable(self):
+        """track_enable falls with the bit clock stopped"""
+        self.enabled = False
+        self.armed = False
 
     def _slots(self, channel):
         """Tracking outputs now due for a channel, with the rate and carrier of this moment"""
@@ -535,6 +556,13 @@ class Tracker:
         self.combined[0] += weighted[0]
         self.combined[1] += weighted[1]
         finger.gain = tuple(finger.gain[r] + ((prompt[r] - finger.gain[r]) >> 2) for r in range(2))
+        if finger.reference:
+            previous = finger.previous_prompt
+            self.cross += prompt[1] * previous[0] - prompt[0] * previous[1]
+            self.power += prompt[0] * prompt[0] + prompt[1] * prompt[1]
+        finger.reference = finger.dumped
+        finger.dumped = True
+        finger.previous_prompt = prompt
 
     def _period_check(self):
         for channel in range(CHANNELS):
@@ -545,15 +573,16 @@ class Tracker:
         combined = tuple(self.combined)
         config = self.config
         if not self.first_period:
-            previous = self.combined_previous
-            disc = combined[1] * previous[0] - combined[0] * previous[1]
-            error = max(-(1 << 31), min((1 << 31) - 1, disc >> config.disc_shift))
+            error = max(-(1 << 31), min((1 << 31) - 1, self.cross >> config.disc_shift))
+            self.record_errors.append(error)
             self.integrator = signed32(self.integrator + (error >> config.ki_shift))
             update = signed32(self.integrator + (error >> config.kp_shift))
             self.carrier = (config.carrier_nominal + update) & MASK32
             self.rate = signed32(config.rate_nominal - ((update * config.carr_ratio) >> 14))
         self.first_period = False
-        self.combined_previous = combined
+        self.record_powers.append(self.power)
+        self.cross = 0
+        self.power = 0
         self.records.append([0x2000 | (self.period & 0xFFF), sat16(combined[0] >> 8) & 0xFFFF,
                              sat16(combined[1] >> 8) & 0xFFFF, (self.rate >> 10) & 0xFFFF])
         self.record_rates.append(self.rate)

@@ -550,6 +550,26 @@ module malvern_rake_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Doppler loop
+  //--------------------------------------------------------------------------
+
+  localparam logic [6:0] ADDR_TRACK_RATE_LO = 7'h1C;
+  localparam logic [6:0] ADDR_TRACK_RATE_HI = 7'h1D;
+
+  // Check the working rate word against the true rate, read with the bit clock stopped
+  task automatic rate_within(input logic [31:0] truth, input logic [31:0] limit);
+    logic [15:0] low;
+    logic [15:0] high;
+    int error;
+    spi_read(ADDR_TRACK_RATE_LO, low);
+    spi_read(ADDR_TRACK_RATE_HI, high);
+    error = int'({high, low} - truth);
+    $display("doppler rate error %0d, limit %0d", error, limit);
+    if (error > int'(limit) || error < -int'(limit))
+      fail($sformatf("TRACK_RATE %04h%04h is %0d from %08h, limit %0d", high, low, error, truth, limit));
+  endtask
+
+  //--------------------------------------------------------------------------
   // Command interpreter
   //--------------------------------------------------------------------------
 
@@ -731,6 +751,11 @@ module malvern_rake_tb;
         "reset_counts": begin
           peaks_seen = 0;
           tracks_seen = 0;
+        end
+        "rate_within": begin
+          count = $sscanf(line, "%s %h %h", command, a, b);
+          if (count != 3) fail({"unreadable line ", line});
+          else rate_within(a, b);
         end
         "watchdog": begin
           count = $sscanf(line, "%s %d", command, a);

@@ -55,13 +55,12 @@ write 5f 8145
 write 02 000c
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
-track 2002 ffff ffff ffff
-track 2003 ffff ffff ffff
-track 2004 ffff ffff 0000
-track 2005 ffff ffff 0000
-track 2006 ffff ffff ffff
-track 2007 ffff ffff 0000
-track 2008 ffff ffff ffff
+track 2002 ffff ffff ff63
+track 2003 ffff ffff ff3d
+track 2004 ffff ffff 00d8
+track 2005 ffff ffff 0098
+track 2006 ffff ffff 0213
+track 2007 ffff ffff ff78
 bits 4416
 adc_wait
 # ADC reset with both ports in mid-frame
@@ -73,60 +72,60 @@ wait_ns 500
 write 02 000c
 wait_ns 200
 adc_restart 82 2 34
-track 2009 ffff ffff ffff
-track 200a ffff ffff 0000
-track 200b ffff ffff 0000
-track 200c ffff ffff ffff
-track 200d ffff ffff ffff
-track 200e ffff ffff 0000
-track 200f ffff ffff 0000
-track 2010 ffff ffff ffff
-track 2011 ffff ffff ffff
-track 2012 ffff ffff ffff
-track 2013 ffff ffff 0000
-track 2014 0000 ffff ffff
-track 2015 ffff ffff 0000
-track 2016 ffff ffff ffff
-track 2017 ffff ffff 0000
+track 2008 ffff ffff 012d
+track 2009 0000 ffff 01da
+track 200a ffff ffff fed0
+track 200b ffff ffff fefb
+track 200c ffff ffff 00b8
+track 200d ffff ffff 0166
+track 200e ffff ffff 031f
+track 200f ffff ffff 00bd
+track 2010 ffff ffff 00e4
+track 2011 ffff ffff 0244
+track 2012 ffff ffff 00f2
+track 2013 ffff ffff fef0
+track 2014 0000 ffff 029f
+track 2015 ffff ffff 025c
+track 2016 ffff ffff 0167
 bits 7766
 adc_wait
 records 200
-read 1c 0030 ffff
-read 1d 0000 ffff
-read 1e ffe8 ffff
-read 1f ffff ffff
-read 40 8007 83ff
-read 41 8001 83ff
-read 42 8009 83ff
-read 43 8001 83ff
-read 44 8007 83ff
-read 45 83fd 83ff
-read 46 8009 83ff
-read 47 8003 83ff
-read 48 83c9 83ff
-read 49 83ca 83ff
-read 4a 83c7 83ff
-read 4b 83cb 83ff
-read 4c 83c7 83ff
-read 4d 83cb 83ff
-read 4e 83c5 83ff
-read 4f 83cd 83ff
-read 50 8301 83ff
-read 51 82fd 83ff
-read 52 8303 83ff
-read 53 82ff 83ff
-read 54 8301 83ff
-read 55 82fd 83ff
-read 56 8303 83ff
-read 57 82ff 83ff
-read 58 8171 83ff
-read 59 8173 83ff
-read 5a 8171 83ff
-read 5b 8173 83ff
-read 5c 816f 83ff
-read 5d 8175 83ff
-read 5e 816f 83ff
-read 5f 8175 83ff
+read 1c 9ef4 ffff
+read 1d 0005 ffff
+read 1e 3086 ffff
+read 1f fffd ffff
+read 40 8006 83ff
+read 41 8000 83ff
+read 42 8008 83ff
+read 43 8000 83ff
+read 44 8006 83ff
+read 45 83fc 83ff
+read 46 8008 83ff
+read 47 8002 83ff
+read 48 83c8 83ff
+read 49 83c9 83ff
+read 4a 83c6 83ff
+read 4b 83ca 83ff
+read 4c 83c6 83ff
+read 4d 83ca 83ff
+read 4e 83c4 83ff
+read 4f 83cc 83ff
+read 50 8300 83ff
+read 51 82fc 83ff
+read 52 8302 83ff
+read 53 82fe 83ff
+read 54 8300 83ff
+read 55 82fc 83ff
+read 56 8302 83ff
+read 57 82fe 83ff
+read 58 8170 83ff
+read 59 8172 83ff
+read 5a 8170 83ff
+read 5b 8172 83ff
+read 5c 816e 83ff
+read 5d 8174 83ff
+read 5e 816e 83ff
+read 5f 8174 83ff
 # A misplaced fsync sets the sticky sync error, twice on each port with a clear between
 strict 0
 read 03 0000 0080

@@ -73,9 +73,9 @@ track 2003 ffff ffff 0000
 bits 2112
 adc_wait
 records 200
-read 1c 0004 ffff
+read 1c 003a ffff
 read 1d 0000 ffff
-read 1e fffe ffff
+read 1e ffe3 ffff
 read 1f ffff ffff
 read 40 83e3 83ff
 read 48 83a5 83ff
@@ -184,18 +184,19 @@ write 58 8144
 write 02 000c
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
-track 2002 ffff ffff 0000
+track 2002 ffff ffff fffe
+track 2003 ffff 0000 ffff
 bits 1600
 adc_wait
 records 200
-read 1c 000c ffff
-read 1d 0000 ffff
-read 1e fffa ffff
-read 1f ffff ffff
-read 40 83df 83ff
-read 48 83a3 83ff
-read 50 82dc 83ff
-read 58 814c 83ff
+read 1c fd0c ffff
+read 1d ffff ffff
+read 1e 017a ffff
+read 1f 0000 ffff
+read 40 83e0 83ff
+read 48 83a4 83ff
+read 50 82dd 83ff
+read 58 814d 83ff
 adc_stop
 reset 163
 wait_ns 100
@@ -229,9 +230,9 @@ track 2002 ffff ffff 0000
 bits 1600
 adc_wait
 records 200
-read 1c 0008 ffff
+read 1c 029c ffff
 read 1d 0000 ffff
-read 1e fffc ffff
+read 1e feb2 ffff
 read 1f ffff ffff
 read 40 83df 83ff
 read 48 83a3 83ff
@@ -267,13 +268,13 @@ write 02 000c
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
 track 2002 0000 ffff ffff
-track 2003 ffff ffff 0000
+track 2003 ffff ffff 0001
 bits 1600
 adc_wait
 records 200
-read 1c 0006 ffff
+read 1c 044c ffff
 read 1d 0000 ffff
-read 1e fffd ffff
+read 1e fdda ffff
 read 1f ffff ffff
 read 40 83e0 83ff
 read 48 83a3 83ff
@@ -312,9 +313,9 @@ track 2002 ffff ffff 0000
 bits 1600
 adc_wait
 records 200
-read 1c 000e ffff
+read 1c 035e ffff
 read 1d 0000 ffff
-read 1e fff9 ffff
+read 1e fe51 ffff
 read 1f ffff ffff
 read 40 83e0 83ff
 read 48 83a3 83ff
@@ -349,18 +350,19 @@ write 58 8144
 write 02 000c
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
-track 2002 ffff ffff 0000
+track 2002 ffff ffff fffe
+track 2003 ffff 0000 ffff
 bits 1600
 adc_wait
 records 200
-read 1c 0012 ffff
-read 1d 0000 ffff
-read 1e fff7 ffff
-read 1f ffff ffff
-read 40 83e0 83ff
-read 48 83a3 83ff
-read 50 82db 83ff
-read 58 814b 83ff
+read 1c fc06 ffff
+read 1d ffff ffff
+read 1e 01fd ffff
+read 1f 0000 ffff
+read 40 83e1 83ff
+read 48 83a4 83ff
+read 50 82dc 83ff
+read 58 814c 83ff
 adc_stop
 reset 163
 wait_ns 100
@@ -394,9 +396,9 @@ track 2002 ffff ffff 0000
 bits 1600
 adc_wait
 records 200
-read 1c 0016 ffff
+read 1c 0328 ffff
 read 1d 0000 ffff
-read 1e fff5 ffff
+read 1e fe6c ffff
 read 1f ffff ffff
 read 40 83df 83ff
 read 48 83a3 83ff
@@ -869,9 +871,9 @@ track 2003 ffff ffff ffff
 bits 2112
 adc_wait
 records 200
-read 1c fff2 ffff
+read 1c fe9e ffff
 read 1d ffff ffff
-read 1e 0007 ffff
+read 1e 00b1 ffff
 read 1f 0000 ffff
 read 40 83e2 83ff
 read 48 83a5 83ff

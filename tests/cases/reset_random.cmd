@@ -46,9 +46,9 @@ track 2003 ffff ffff ffff
 bits 2112
 adc_wait
 records 200
-read 1c fff8 ffff
+read 1c ff18 ffff
 read 1d ffff ffff
-read 1e 0004 ffff
+read 1e 0074 ffff
 read 1f 0000 ffff
 read 40 83e2 83ff
 read 41 83dc 83ff
@@ -86,15 +86,15 @@ write 5f 8146
 write 02 000c
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
-track 2002 ffff ffff ffff
-track 2003 ffff ffff 0000
+track 2002 ffff ffff fffe
+track 2003 ffff ffff fffc
 bits 2112
 adc_wait
 records 200
-read 1c 0018 ffff
-read 1d 0000 ffff
-read 1e fff4 ffff
-read 1f ffff ffff
+read 1c f2aa ffff
+read 1d ffff ffff
+read 1e 06ab ffff
+read 1f 0000 ffff
 read 40 83e3 83ff
 read 47 83db 83ff
 read 48 83a5 83ff

@@ -18,7 +18,7 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 07e1
+write 21 1901
 write 22 8000
 write 25 0000
 write 0a 0002
@@ -86,47 +86,46 @@ peak_any 12c0
 # since reset, so the model knows every input of the fingers
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
-track 2002 ffff ffff ffff
-track 2003 ffff ffff ffff
+track 2002 ffff ffff 0002
 measure_passes 11 200
 adc_wait
 records 100
-count_records 12 4
+count_records 12 3
 read 03 0002 0063
-read 1c ffcc ffff
-read 1d ffff ffff
-read 1e 001a ffff
-read 1f 0000 ffff
-read 40 83e0 83ff
-read 41 83d8 83ff
-read 42 83e0 83ff
+read 1c 0ba2 ffff
+read 1d 0000 ffff
+read 1e fa2f ffff
+read 1f ffff ffff
+read 40 83df 83ff
+read 41 83d7 83ff
+read 42 83df 83ff
 read 43 83d9 83ff
-read 44 83de 83ff
-read 45 83d8 83ff
-read 46 83e2 83ff
-read 47 83da 83ff
-read 48 83a2 83ff
+read 44 83dd 83ff
+read 45 83d7 83ff
+read 46 83e1 83ff
+read 47 83d9 83ff
+read 48 83a1 83ff
 read 49 83a3 83ff
-read 4a 83a2 83ff
-read 4b 83a4 83ff
-read 4c 83a1 83ff
-read 4d 83a6 83ff
-read 4e 839f 83ff
-read 4f 83a6 83ff
-read 50 82dc 83ff
-read 51 82d8 83ff
-read 52 82dc 83ff
-read 53 82d8 83ff
-read 54 82da 83ff
-read 55 82d6 83ff
-read 56 82de 83ff
-read 57 82da 83ff
-read 58 814c 83ff
-read 59 814c 83ff
-read 5a 814a 83ff
-read 5b 814e 83ff
-read 5c 814a 83ff
-read 5d 814e 83ff
-read 5e 8148 83ff
-read 5f 8150 83ff
+read 4a 83a1 83ff
+read 4b 83a3 83ff
+read 4c 83a0 83ff
+read 4d 83a4 83ff
+read 4e 839e 83ff
+read 4f 83a5 83ff
+read 50 82db 83ff
+read 51 82d7 83ff
+read 52 82db 83ff
+read 53 82d7 83ff
+read 54 82d9 83ff
+read 55 82d5 83ff
+read 56 82dd 83ff
+read 57 82d9 83ff
+read 58 814b 83ff
+read 59 814b 83ff
+read 5a 8149 83ff
+read 5b 814d 83ff
+read 5c 8149 83ff
+read 5d 814d 83ff
+read 5e 8147 83ff
+read 5f 814f 83ff
 end
