@@ -485,10 +485,11 @@ the next section, the loop must do the following:
    * - Property
      - Requirement
    * - Pull-in
-     - From any start error d with d x N / ``CARR_RATIO`` of at most 1/4
-       turn, the rate error falls within the steady-state bound within five
-       loop time constants after the first update, without a false lock.
-       A start error of 0.1% at ``CARR_RATIO`` 2.0 needs N of 500 or less.
+     - From any start error d with d x N of at most 1/8 sample and
+       d x N / ``CARR_RATIO`` of at most 1/4 turn, the rate error falls
+       within the steady-state bound within five loop time constants after
+       the first update, without a false lock. A start error of 0.1% needs
+       N of 128 or less.
    * - Steady-state error
      - For a steady Doppler, after the pull-in, the rate error stays within
        ``CARR_RATIO`` x 2^32 / (200 N), so that the residual carrier turns by
@@ -596,15 +597,23 @@ The sine limits the pull-in. The gain falls to 0.52 of its small-error value
 at a quarter turn per period (sin and the coherent loss over the period
 together), and to zero at half a turn, beyond which the loop can lock one
 turn per period off. The quarter-turn limit of the requirements keeps the
-start error at half the gain or more.
+start error at half the gain or more. The delay loops limit it further. A
+rate error d moves the code by d x N samples a period, uncorrected in the two
+periods before the first update, and a finger placed up to half a sample off
+its path by the search then loses the path, which takes S and the loop gain
+with it. The limit of 1/8 sample a period keeps the code within a quarter
+chip of the path through the pull-in at a ``DLL_SHIFT`` that gives G of 0.4
+or more (see Fingers). At ``CARR_RATIO`` 2.0 it is the tighter of the two
+limits.
 
 Settings
 ~~~~~~~~
 
 The recommended settings for a bin spacing of 0.2% at ``CARR_RATIO`` 2.0 are
-N = 256, which turns the carrier by 0.128 turn a period at the bin edge,
-``KP_SHIFT`` = ``KI_SHIFT`` + 2, and ``DISC_SHIFT`` and ``KI_SHIFT`` for
-b = 0.5 at your signal level. The bench's ``doppler`` run uses N = 64 so that
+N = 128, which moves the code by 0.128 sample and turns the carrier by 0.064
+turn a period at the bin edge, ``KP_SHIFT`` = ``KI_SHIFT`` + 2, and
+``DISC_SHIFT`` and ``KI_SHIFT`` for b = 0.5 at your signal level. A finer
+bin spacing allows a longer N in proportion. The bench's ``doppler`` run uses N = 64 so that
 the run fits its time limit, with the settings below. Its b is measured from
 the prompts of the reference model.
 
