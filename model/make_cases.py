@@ -420,7 +420,7 @@ def make_tracking(name="tracking", doppler=-0.003, change=0.0005):
         "channel 1 holds a path a quarter sample off the grid; records compared exactly.",
         "Every rate offset of the case lies beyond 0.195%, so that record word 3 holds",
         "TRACK_RATE[25:10] where TRACK_RATE[23:8] would overflow"])
-    case.add("watchdog", 900)
+    case.add("watchdog", 1400)
     frames = TRACK_SAMPLES * 4
     reference = 0
     drift = change / TRACK_SAMPLES

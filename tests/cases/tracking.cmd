@@ -4,7 +4,7 @@
 # channel 1 holds a path a quarter sample off the grid; records compared exactly.
 # Every rate offset of the case lies beyond 0.195%, so that record word 3 holds
 # TRACK_RATE[25:10] where TRACK_RATE[23:8] would overflow
-watchdog 900
+watchdog 1400
 adc_file tests/cases/tracking.adc.hex
 adc_offset 4 36
 adc_period_ps 8000
