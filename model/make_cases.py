@@ -384,6 +384,15 @@ def largest_amplitude(paths):
     return max(path.amplitude for path in paths) / 2.0 / 64.0
 
 
+def profile_fingers(profile, layout, start):
+    """Finger words for (slot, path, spread) on paths that follow a Doppler profile"""
+    words = []
+    for slot, path, spread in layout:
+        code = profile.stretched(start - 4.0) - path.phase
+        words.append((slot, 0x8000 | (int(round(code)) + spread) % model.CODE_SAMPLES))
+    return words
+
+
 def integral_gain(config, power):
     """Loop gain b of the integral path for a sum of prompt powers |P|^2 over a period"""
     return 2 * math.pi * config.track_len * power / 2.0 ** (32 + config.disc_shift + config.ki_shift)
@@ -1179,6 +1188,9 @@ DOPPLER_NOISE = 300.0
 # Periods from a tracking start to the check: two without an update, then five time constants
 DOPPLER_SETTLE = 11
 
+# Finger period at which 16 fingers make the first update's error clamp at half a bin
+DOPPLER_CLAMP_LEN = 192
+
 # Half of the largest bin spacing that the specification allows, 0.2%
 HALF_BIN = 0.001
 
@@ -1249,14 +1261,8 @@ def make_doppler():
 
     # Two fingers on each path of channels 0 and 1
     start = stream.history.count[3]
-    fingers = []
-    for slot, (path, spread) in enumerate(((paths[0], 0), (paths[1], 0))):
-        code = profile.stretched(start - 4.0) - path.phase
-        fingers.append((slot, 0x8000 | (int(math.floor(code)) + spread) % model.CODE_SAMPLES))
-    for slot, spread in enumerate((0, 1)):
-        code = profile.stretched(start - 4.0) - paths[2].phase
-        fingers.append((8 + slot, 0x8000 | (int(math.floor(code)) + spread) % model.CODE_SAMPLES))
-    start_tracking(case, stream, fingers)
+    layout = [(0, paths[0], 0), (1, paths[1], 0), (8, paths[2], 0), (9, paths[2], 1)]
+    start_tracking(case, stream, profile_fingers(profile, layout, start))
 
     # Check the rate word at chosen samples against its bound
     figures = []
@@ -1300,6 +1306,37 @@ def make_doppler():
     tracker.enable()
     run_to(stream.history.count[3] + DOPPLER_SETTLE * DOPPLER_TRACK_LEN, "pull-in from -half bin", settled)
     run_to(2030, "steady after restart", settled)
+
+    # Clamp of the phase error at both signs
+    case.comment("Chip reset and the first frames again, 16 fingers at TRACK_LEN %d, so that the" % DOPPLER_CLAMP_LEN)
+    case.comment("first update of a start from either bin edge clamps e")
+    stream = restart_after_reset(case, samples, 0)
+    stream.front_end.nco_inc = NCO_INC
+    case.write(0x08, NCO_INC & 0xFFFF)
+    case.write(0x09, NCO_INC >> 16)
+    clamp = model.TrackConfig(track_len=DOPPLER_CLAMP_LEN, dll_shift=14, kp_shift=15, ki_shift=13, disc_shift=0,
+                              carr_ratio=0x8000)
+    assert clamp.dll_gain(paths[2].amplitude / 2.0 / 64.0) < 1.0
+    stream.tracker = model.Tracker(stream.history, clamp)
+    layout = [(slot, paths[0], 0) for slot in range(6)] + [(6, paths[1], 0), (7, paths[1], 0)]
+    layout += [(8 + slot, paths[2], 0) for slot in range(8)]
+    clamped = []
+    for offset in (HALF_BIN, -HALF_BIN):
+        first = len(stream.tracker.record_errors)
+        truth = float(profile.doppler(stream.history.count[3]))
+        clamp.rate_nominal = rate_word(truth + offset)
+        clamp.carrier_nominal = carrier_word(truth + offset)
+        configure_tracking(case, clamp)
+        if offset > 0:
+            run_frames(case, stream, 1, 4 * TRACK_HISTORY + 3, expect=False)
+        start_tracking(case, stream, profile_fingers(profile, layout, stream.history.count[3]))
+        run_frames(case, stream, 1, stream.completed[1] + 4 * (3 * DOPPLER_CLAMP_LEN + 8))
+        case.add("records", 200)
+        check_tracking_state(case, stream.tracker)
+        case.write(0x02, 0x0008)
+        stream.tracker.disable()
+        clamped.append(stream.tracker.record_errors[first + 1])
+    assert clamped == [-(1 << 31), (1 << 31) - 1], "first errors %s do not clamp" % clamped
     case.save()
     for label, now, error, limit in figures:
         print("  %-24s sample %4d  rate error %9d (%+.5f%%)  limit %d" % (label, now, error, 100.0 * error / 2 ** 32, limit))

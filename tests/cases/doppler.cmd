@@ -22,29 +22,29 @@ bits 1816
 adc_wait
 write 40 83d9
 write 41 83d2
-write 48 839c
-write 49 839d
+write 48 839d
+write 49 839e
 write 02 000c
 track 2000 0000 0000 d724
-track 2001 0002 ffff d724
-track 2002 0004 fffe de00
-track 2003 0006 fffd e164
-track 2004 0007 fffd e41b
-track 2005 000a fffd e4d4
-track 2006 000c fffd e5b0
-track 2007 000d fffe e462
-track 2008 000f fffe e638
-track 2009 0011 fffe e77f
-track 200a 0011 fffe e817
+track 2001 0004 ffff d724
+track 2002 0008 fffd e161
+track 2003 000a fffc e590
+track 2004 000c fffc e751
+track 2005 000e fffd e79a
+track 2006 000f fffe e66e
+track 2007 0010 ffff e59c
+track 2008 0012 fffe e7a9
+track 2009 0013 fffe e879
+track 200a 0012 fffe e892
 bits 180480
 adc_wait
 records 200
-# pull-in from +half bin: sample 712, true Doppler +0.1500%, rate error 165602, limit 671088
+# pull-in from +half bin: sample 712, true Doppler +0.1500%, rate error 291390, limit 671088
 rate_within ff9dd7de 000a3d70
-read 1c 5ec0 ffff
-read 1d ffa0 ffff
-read 1e d0a0 ffff
-read 1f 002f ffff
+read 1c 4a1c ffff
+read 1d ffa2 ffff
+read 1e daf2 ffff
+read 1f 002e ffff
 read 40 829f 83ff
 read 41 8298 83ff
 read 48 8263 83ff
@@ -52,33 +52,33 @@ read 49 8263 83ff
 bits 12544
 adc_wait
 records 200
-# steady offset: sample 761, true Doppler +0.1501%, rate error 168947, limit 671088
+# steady offset: sample 761, true Doppler +0.1501%, rate error 294735, limit 671088
 rate_within ff9dcacd 000a3d70
-read 1c 5ec0 ffff
-read 1d ffa0 ffff
-read 1e d0a0 ffff
-read 1f 002f ffff
+read 1c 4a1c ffff
+read 1d ffa2 ffff
+read 1e daf2 ffff
+read 1f 002e ffff
 read 40 82d0 83ff
 read 41 82c9 83ff
 read 48 8294 83ff
 read 49 8294 83ff
-# Integral loop gain b 0.425, ramp 214748 a period, lag limit 1175841
-track 200b 0012 ffff e6e2
-track 200c 0012 ffff e7b5
-track 200d 0011 ffff e760
-track 200e 0012 0000 e645
-track 200f 0012 0000 e51b
-track 2010 0013 0000 e422
-track 2011 0015 0001 e39f
-track 2012 0014 0001 e28b
+# Integral loop gain b 0.499, ramp 214748 a period, lag limit 1101430
+track 200b 0013 ffff e6c7
+track 200c 0013 ffff e7ba
+track 200d 0012 ffff e77c
+track 200e 0013 0000 e63a
+track 200f 0012 0000 e4e6
+track 2010 0014 0001 e41b
+track 2011 0016 0001 e3ba
+track 2012 0015 0001 e294
 bits 122880
 adc_wait
 records 200
-# ramp end: sample 1241, true Doppler +0.1875%, rate error 316814, limit 1175841
-rate_within ff855998 0011f121
-read 1c 2f26 ffff
+# ramp end: sample 1241, true Doppler +0.1875%, rate error 325390, limit 1101430
+rate_within ff855998 0010ce76
+read 1c 50a6 ffff
 read 1d ff8a ffff
-read 1e e86d ffff
+read 1e d7ad ffff
 read 1f 003a ffff
 read 40 80b3 83ff
 read 41 80ac 83ff
@@ -95,42 +95,157 @@ write 21 190b
 write 22 8000
 write 25 0000
 write 02 000c
-track 2000 000e 0008 f1ad
-track 2001 000a 000c f1ad
-track 2002 000c 000d ec41
-track 2003 000c 000b e555
-track 2004 000e 0009 e2aa
-track 2005 000f 0008 e0ea
-track 2006 0010 0006 e092
-track 2007 0011 0004 e08e
-track 2008 0013 0003 e1e4
-track 2009 0014 0002 e16a
+track 2000 0010 0006 f1ad
+track 2001 000c 000a f1ad
+track 2002 000e 000b ecbb
+track 2003 000e 000b e5d1
+track 2004 000f 0009 e2ee
+track 2005 0010 0008 e0f8
+track 2006 0011 0006 e0af
+track 2007 0012 0004 e085
+track 2008 0013 0003 e1ca
+track 2009 0014 0002 e17f
 track 200a 0015 0001 e205
 bits 180480
 adc_wait
 records 200
-# pull-in from -half bin: sample 1946, true Doppler +0.1875%, rate error 179809, limit 671088
+# pull-in from -half bin: sample 1946, true Doppler +0.1875%, rate error 178889, limit 671088
 rate_within ff855998 000a3d70
-read 1c 17f9 ffff
+read 1c 1461 ffff
 read 1d ff88 ffff
-read 1e f403 ffff
+read 1e f5cf ffff
 read 1f 003b ffff
 read 40 8376 83ff
 read 41 836f 83ff
 read 48 833a 83ff
 read 49 833a 83ff
-track 200b 0015 0001 e18c
+track 200b 0016 0001 e191
 bits 21760
 adc_wait
 records 200
-# steady after restart: sample 2031, true Doppler +0.1875%, rate error 55353, limit 671088
+# steady after restart: sample 2031, true Doppler +0.1875%, rate error 60827, limit 671088
 rate_within ff855998 000a3d70
-read 1c 31d1 ffff
+read 1c 4733 ffff
 read 1d ff86 ffff
-read 1e e717 ffff
+read 1e dc66 ffff
 read 1f 003c ffff
 read 40 83cb 83ff
 read 41 83c4 83ff
 read 48 838f 83ff
 read 49 838f 83ff
+# Chip reset and the first frames again, 16 fingers at TRACK_LEN 192, so that the
+# first update of a start from either bin edge clamps e
+adc_stop
+reset 163
+wait_ns 100
+read 00 4d52 ffff
+adc_restart 0 2 34
+write 08 0000
+write 09 2000
+write 18 918e
+write 19 ff5c
+write 1a b739
+write 1b 0051
+write 20 00c0
+write 21 35ee
+write 22 8000
+write 25 0000
+bits 1814
+adc_wait
+write 40 83d9
+write 41 83d9
+write 42 83d9
+write 43 83d9
+write 44 83d9
+write 45 83d9
+write 46 83d2
+write 47 83d2
+write 48 839d
+write 49 839d
+write 4a 839d
+write 4b 839d
+write 4c 839d
+write 4d 839d
+write 4e 839d
+write 4f 839d
+write 02 000c
+track 2000 0000 0000 d724
+track 2001 007c ffab d724
+track 2002 00c9 ff3f d9a4
+bits 149568
+adc_wait
+records 200
+read 1c 918e ffff
+read 1d ff66 ffff
+read 1e b739 ffff
+read 1f 004c ffff
+read 40 8226 83ff
+read 41 8226 83ff
+read 42 8226 83ff
+read 43 8226 83ff
+read 44 8226 83ff
+read 45 8226 83ff
+read 46 821f 83ff
+read 47 821f 83ff
+read 48 81ea 83ff
+read 49 81ea 83ff
+read 4a 81ea 83ff
+read 4b 81ea 83ff
+read 4c 81ea 83ff
+read 4d 81ea 83ff
+read 4e 81ea 83ff
+read 4f 81ea 83ff
+write 02 0008
+write 18 3f96
+write 19 ffdf
+write 1a 6035
+write 1b 0010
+write 20 00c0
+write 21 35ee
+write 22 8000
+write 25 0000
+write 40 8224
+write 41 8224
+write 42 8224
+write 43 8224
+write 44 8224
+write 45 8224
+write 46 821d
+write 47 821d
+write 48 81e8
+write 49 81e8
+write 4a 81e8
+write 4b 81e8
+write 4c 81e8
+write 4d 81e8
+write 4e 81e8
+write 4f 81e8
+write 02 000c
+track 2000 0000 0000 f7cf
+track 2001 0040 002d f7cf
+track 2002 004f 0083 f54f
+bits 149568
+adc_wait
+records 200
+read 1c 3f9a ffff
+read 1d ffd5 ffff
+read 1e 6033 ffff
+read 1f 0015 ffff
+read 40 8070 83ff
+read 41 8070 83ff
+read 42 8070 83ff
+read 43 8070 83ff
+read 44 8070 83ff
+read 45 8070 83ff
+read 46 8069 83ff
+read 47 8069 83ff
+read 48 8034 83ff
+read 49 8034 83ff
+read 4a 8034 83ff
+read 4b 8034 83ff
+read 4c 8034 83ff
+read 4d 8034 83ff
+read 4e 8034 83ff
+read 4f 8034 83ff
+write 02 0008
 end
