@@ -7,7 +7,9 @@ by working concrete cases through it. Findings R1 to R14 come from that
 review. R15 and R20 were found while the specification was written, and R16
 to R19 come from a second review of the plan. R21 to R28 come from a review of
 the specification, made by reading it against the requirements, with small
-scripts that work three of the cases through the arithmetic. Each row gives
+scripts that work three of the cases through the arithmetic. R31 to R37 come
+from a review of the Doppler discriminator's redesign (R30), made by working
+cases through the loop equations and the reference model. Each row gives
 the failing case, its severity, the fix that the design takes, and the test
 or run that covers it.
 
@@ -283,10 +285,78 @@ or run that covers it.
    * - R30
      - The Doppler discriminator works on gain-weighted prompts, and the
        gain estimates follow a steady carrier rotation, so it sees the change
-       of the frequency error rather than the error. Found while tuning the
-       tracking cases in the reference model.
+       of the frequency error rather than the error. Started half a 0.2% bin
+       off, the rate word stays 4,187,816 (0.098%) off after 11 periods,
+       against a bound of 671,088, and does not follow a ramp.
+     - Serious
+     - The discriminator is the sum of Im(P_k conj(P_(k-1))) over each
+       finger's consecutive dumps, with the previous prompt in word 2f + 1
+       of the gain SRAM, and the proportional path is in use. The rate error
+       of the same run is 294,735 or less when steady and 583,696 at the end
+       of the ramp.
+     - bench run test=doppler (failed on the old RTL and model with five
+       faults, passes now), test=tracking and test=tracking_low
+   * - R31
+     - Fingers whose periods are out of step. A finger that dumps one output
+       after the dump that closes a period puts its cross product into the
+       next update, a period late. The loop's stability limit then falls from
+       b = 1.83 to 0.84, and b = 1.0 grows by 1.07 a period. Found in a
+       review of the discriminator design, for a finger rewritten while
+       tracking.
+     - Serious
+     - Each channel counts its period with one counter, cleared at a tracking
+       start, and all assigned fingers of a channel dump at its end. A
+       rewritten finger dumps with its channel, its first sum shorter.
+     - bench run test=doppler, finger 9 rewritten mid-period before the ramp
+   * - R32
+     - The loop gain b follows the square of the signal level and the number
+       of fingers. From the nominal b = 0.5 the loop is unstable 5.6 dB
+       higher, and 32 equal fingers give 32 times the gain of one.
+     - Moderate
+     - None in the design. The specification gives the 4.5 dB over which one
+       setting meets the requirements, and you must set the shifts again
+       outside it. A leading-one shift by the period's prompt power would
+       remove the dependence.
+     - Open, listed. Specification, Doppler loop
+   * - R33
+     - No gain above DISC_SHIFT = KI_SHIFT = 0. A single path at -20 dBFS
+       and N = 64 reaches b = 0.24 at most, below the slowest recommended
+       gain, so the pull-in and ramp requirements fail.
+     - Moderate
+     - None in the design. The specification states the floor (A^2 N^3 of
+       1.7 x 10^8 or more for one path).
+     - Open, listed. Specification, Doppler loop
+   * - R34
+     - A second path 17.5 dB below the first on the channel, at N = 128 and
+       b = 0.48, gives a steady rate error of 374,337 against the bound of
+       1/200 turn a period (335,544), and more at higher b. The partial
+       cross-correlation of the code over a period sets the jitter.
+     - Moderate
+     - The steady-state bound is 1/100 turn a period, for b from 0.25 to 0.7
+       and a second path down to 17.5 dB.
+     - bench run test=doppler (second path 8.8 dB down on channel 0)
+   * - R35
+     - The pull-in text allowed N = 128 at 0.1%, which moves the code by
+       0.128 sample a period against the limit of 1/8, and the reset gain
+       was given as below 10^-6 where it reaches 3 x 10^-6.
      - Minor
-     - None now. The cases lock through the integral path with the
-       proportional path off. Long-run tracking of a steady offset is not
-       simulated.
-     - Open, listed. bench runs test=tracking and test=tracking_low
+     - N of 125 or less, recommended N = 120, and the reset gain below
+       3 x 10^-6.
+     - Specification, Doppler loop
+   * - R36
+     - With fingers out of step, the first nonzero X came later than the
+       third period, and a channel held from dumping stretched the period, so
+       that other fingers added more than two cross products and X could wrap
+       after about 10 N outputs.
+     - Minor
+     - Removed by the fix of R31. A finger now dumps at most twice in a
+       period, so the 48 bits of X cannot wrap.
+     - bench runs test=doppler and test=tracking
+   * - R37
+     - A gain clear that arrived in the three cycles between a finger's dump
+       and its gain write would be undone by that write. The finger engine
+       sends the clear later, after it has drained.
+     - Minor
+     - An assertion in ``combiner`` checks that no clear meets its finger's
+       write in flight.
+     - RTL assertion clear_spacing, every bench run

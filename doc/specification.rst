@@ -378,12 +378,13 @@ tracking outputs. For every channel, ``finger`` keeps the previous tracking
 output y_prev, reset to zero and cleared at a tracking start. A finger's state
 lives in the finger-state SRAM as two 64-bit words::
 
-    word 2f     {18'b0, frac[45:30], count[29:20], P_I[19:0]}
+    word 2f     {18'b0, frac[45:30], 10'b0, P_I[19:0]}
     word 2f+1   {4'b0, P_Q[59:40], D_I[39:20], D_Q[19:0]}
 
-Here frac is a 16-bit unsigned fractional delay, count the number of outputs
-in the current period, and P and D are 20-bit signed prompt and discriminator
-accumulators. The code sample index p (0..1,021) and the assigned flag of
+Here frac is a 16-bit unsigned fractional delay, and P and D are 20-bit
+signed prompt and discriminator accumulators. Each channel has a period
+counter n_c, cleared at a tracking start, which counts every tracking output
+of the channel, also while none of its fingers is assigned. The code sample index p (0..1,021) and the assigned flag of
 every finger are kept in flops, so that the ``FINGER`` registers can read
 them at once. For each tracking output y of channel c, every assigned finger
 of c computes, per rail::
@@ -393,19 +394,19 @@ of c computes, per rail::
     P += code_bit(p) ? -zs : zs
     D += zs * (cE - cL) / 2        cE = chip(p + 1), cL = chip(p - 1), +1 or -1
     p  = (p + 1) mod 1022
-    count += 1
 
-and then y_prev = y, after all eight fingers have used the old value. The
-accumulators cannot overflow, since zs stays within 512 in magnitude and a
-period holds at most 1,022 outputs. When count reaches ``TRACK_LEN``, the
-finger sends (f, P, D) to the combiner and applies its DLL update::
+and then y_prev = y, after all eight fingers have used the old value, and n_c
+counts the output. The accumulators cannot overflow, since zs stays within
+512 in magnitude and a period holds at most 1,022 outputs. When n_c reaches
+``TRACK_LEN``, it restarts at zero, and every assigned finger of c sends
+(f, P, D) to the combiner and applies its DLL update::
 
     e     = clamp((D_I*P_I + D_Q*P_Q) >>> DLL_SHIFT, -16384, 16383)
     f_new = frac - e                               18-bit signed
     f_new < 0:        frac = f_new + 65536, p = p + 1
     f_new >= 65536:   frac = f_new - 65536, p = p - 1
     otherwise:        frac = f_new
-    P = D = 0, count = 0
+    P = D = 0
 
 ``DLL_SHIFT`` (0 to 31) sets the gain of the delay loop. For a path whose zs
 has magnitude A, and a period of N = ``TRACK_LEN`` outputs, one update moves
@@ -419,6 +420,12 @@ G < 1 at your signal level. The smallest suitable value is the least
 G is at most 0.5 for every signal level and period, because A is at most 512
 and N at most 1,022. The reset value is thus a low-gain starting point, and a
 weak path tracks slowly until you lower ``DLL_SHIFT``.
+
+Every channel takes the same tracking outputs, so all fingers dump at the
+same output count and every period of the Doppler loop covers the same
+stretch of signal for every finger. A finger whose ``FINGER`` register is
+written during a period dumps at the next end of its channel's period, with
+a shorter first sum.
 
 The eight fingers of a channel must be finished within 48 cycles of each
 tracking output. ``finger`` queues up to eight tracking outputs, and one that
@@ -458,9 +465,9 @@ assigned finger do not hold the period, and with no finger assigned there are
 no periods. At the period end C goes into a tracking record, X goes to
 ``doppler_loop``, and both are cleared.
 
-Every channel receives the same number of tracking outputs, so each active
-channel dumps within any ``TRACK_LEN`` outputs, and a finger dumps at most
-twice in a period. ``|P|`` is at most 523,264, so a dump adds less than 2^39
+All fingers dump at the end of their channel's period of ``TRACK_LEN``
+outputs (see Fingers), so a finger dumps at most twice in a period of the
+Doppler loop. ``|P|`` is at most 523,264, so a dump adds less than 2^39
 to X, and 64 dumps stay below 2^45. The 48 bits of X cannot overflow.
 
 Doppler loop
@@ -489,12 +496,13 @@ the next section, the loop must do the following:
        d x N / ``CARR_RATIO`` of at most 1/4 turn, the rate error falls
        within the steady-state bound within five loop time constants after
        the first update, without a false lock. A start error of 0.1% needs
-       N of 128 or less.
+       N of 125 or less.
    * - Steady-state error
-     - For a steady Doppler, after the pull-in, the rate error stays within
-       ``CARR_RATIO`` x 2^32 / (200 N), so that the residual carrier turns by
-       less than 1/200 turn in a finger period (671,088 at N = 64 and
-       ``CARR_RATIO`` 2.0). The mean error is zero.
+     - For a steady Doppler, after the pull-in, with b from 0.25 to 0.7 and
+       a second path on the channel down to 17.5 dB below the first, the rate
+       error stays within ``CARR_RATIO`` x 2^32 / (100 N), so that the
+       residual carrier turns by less than 1/100 turn in a finger period
+       (1,342,177 at N = 64 and ``CARR_RATIO`` 2.0). The mean error is zero.
    * - Ramp lag
      - For a Doppler ramp that moves the true rate word by r every period,
        the rate error after five time constants of the ramp stays within
@@ -521,11 +529,13 @@ output rate.
 
 A tracking start loads the working words from ``TRACK_RATE_NOM`` and
 ``TRACK_CARR_NOM`` and clears integ. The first period after it makes no
-update. Because no finger has a reference in the first two periods, X is zero
-in the second, and its update leaves the words at their nominal values. The
-first update that moves the words follows the third period. Between tracking
+update. Each finger adds to X from its third dump after the start, and
+because all fingers dump together (see Fingers), X is zero in the second
+period, whose update leaves the words at their nominal values. The first
+update that moves the words follows the third period. Between tracking
 sessions the working words keep their last values. A finger whose ``FINGER``
-register is written adds to X again from its third dump on.
+register is written adds to X again from its third dump on, the first being
+the shorter one.
 
 Loop gain
 ~~~~~~~~~
@@ -566,9 +576,9 @@ largest root and the time constant tau = -1 / ln|z| in periods.
      - 0.44
      - 1.2
      - nominal
-   * - 1.0
-     - 0.69
-     - 2.7
+   * - 0.7
+     - 0.52
+     - 1.5
      - fastest recommended
    * - 1.83
      - 1.00
@@ -579,12 +589,23 @@ The loop is stable for b below 1.83 with a = b / 4 (for b below 2.0 with the
 proportional path off, and for a below 2.0 whatever b). S grows with the
 square of the signal level, so set the shifts for b near 0.5 at your expected
 level. That leaves a factor of 3.6 (5.6 dB of amplitude) up to the stability
-limit, and a factor of 2 down to the slowest recommended gain. Choose
+limit, a factor of 1.4 (1.5 dB) up to the fastest recommended gain and a
+factor of 2 (3 dB) down to the slowest. One setting therefore holds the
+requirements over 4.5 dB of signal level, and you must set the shifts again
+when the level leaves that range. The jitter of the rate word grows with b,
+which is why the recommended range ends at 0.7. Choose
 ``DISC_SHIFT`` first so that the largest S stays below 2^(31 + DISC_SHIFT),
 where sat32 does not act, and then ``KI_SHIFT`` for b. ``DISC_SHIFT`` runs
 from 0 to 63 (X has 48 bits), and ``KI_SHIFT`` and ``KP_SHIFT`` from 0 to 31.
 The reset values (32, 12 and 8) give a low, stable gain at every signal level,
-with b below 10^-6.
+with b below 3 x 10^-6.
+
+There is no gain above ``DISC_SHIFT`` = ``KI_SHIFT`` = 0, where
+b = 2 pi N S / 2^32. For a single path with zs of magnitude A, S = A^2 N^2,
+so b reaches the slowest recommended 0.25 only for A^2 N^3 of 1.7 x 10^8 or
+more. At N = 64 that needs A of 25.5 or more (an ADC amplitude of 3,270,
+-20 dBFS), and at N = 120 A of 10 or more. A weaker signal needs a longer
+N, within the pull-in limit, or more fingers.
 
 The steady-state error has no systematic part. The integrator stops moving
 only when e >>> ``KI_SHIFT`` is 0, which leaves at most 1 / b units of the
@@ -610,7 +631,7 @@ Settings
 ~~~~~~~~
 
 The recommended settings for a bin spacing of 0.2% at ``CARR_RATIO`` 2.0 are
-N = 128, which moves the code by 0.128 sample and turns the carrier by 0.064
+N = 120, which moves the code by 0.12 sample and turns the carrier by 0.06
 turn a period at the bin edge, ``KP_SHIFT`` = ``KI_SHIFT`` + 2, and
 ``DISC_SHIFT`` and ``KI_SHIFT`` for b = 0.5 at your signal level. A finer
 bin spacing allows a longer N in proportion. The bench's ``doppler`` run uses N = 64 so that
@@ -628,16 +649,22 @@ the prompts of the reference model.
    * - ``DISC_SHIFT``, ``KI_SHIFT``, ``KP_SHIFT``
      - 0, 6, 8
    * - b, tau
-     - 0.425, 1.5 periods
+     - 0.50, 1.2 periods
    * - Start errors
      - +0.1% and -0.1% (half a 0.2% bin)
    * - Steady-state bound
-     - 671,088
+     - 1,342,177
    * - Checks
      - 11 periods after each start, at the end of a steady stretch, and at
-       the end of a ramp of 0.0375% over 7.5 periods (r = 214,748 a period)
+       the end of a ramp of 0.0375% over 7.5 periods (r = 214,748 a period),
+       with finger 9 rewritten before the ramp
    * - Ramp lag bound
-     - 1,175,841
+     - 1,772,519
+   * - Largest rate errors in the run
+     - 294,735 steady, 583,696 at the ramp end
+   * - Clamp of e
+     - after a chip reset, 16 fingers at N = 192 from both bin edges, e at
+       -2^31 and 2^31 - 1 in the first update
 
 Output formatter
 ----------------
@@ -1348,13 +1375,13 @@ repeated resets add up. Keep the ports frame-aligned, or follow a sequence of
 ADC resets with ``rst_n`` or a BIST run, which restarts the write pointers
 together (R29).
 
-In the Doppler loop, the combined prompt is weighted by each finger's gain
-estimate, and that estimate follows a steady carrier rotation. The
-discriminator therefore sees the change of the frequency error from one
-period to the next more than the error itself, and the integral path does the
-correcting. The tracking cases lock with the proportional path off
-(KP_SHIFT 31) over five periods. Long-run tracking of a steady Doppler offset
-with these loop settings has not been simulated (R30).
+The Doppler loop's gain follows the square of the signal level and the
+number of fingers, and the chip does not normalize it. One setting of the
+loop shifts meets the requirements over 4.5 dB of level, and the loop is
+unstable 5.6 dB above the nominal gain, so you must set the shifts again when
+the level changes by more (R32). There is no gain above ``DISC_SHIFT`` and
+``KI_SHIFT`` of zero, so a weak single path at a short ``TRACK_LEN`` cannot
+reach the slowest recommended gain (R33).
 
 
 Departures from the plan

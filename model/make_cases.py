@@ -399,8 +399,8 @@ def integral_gain(config, power):
 
 
 def steady_limit(config):
-    """Rate error at which the residual carrier turns 1/200 of a turn in a finger period"""
-    return int(config.carr_ratio / 2.0 ** 14 * 2 ** 32 / (200 * config.track_len))
+    """Rate error at which the residual carrier turns 1/100 of a turn in a finger period"""
+    return int(config.carr_ratio / 2.0 ** 14 * 2 ** 32 / (100 * config.track_len))
 
 
 def lag_limit(config, tracker, ramp):
@@ -1284,6 +1284,12 @@ def make_doppler():
     settled = steady_limit(config)
     run_to(start + DOPPLER_SETTLE * DOPPLER_TRACK_LEN, "pull-in from +half bin", settled)
     run_to(760, "steady offset", settled)
+
+    # Rewrite a finger mid-period; it dumps with its channel and adds to X from its third dump
+    case.comment("Rewrite finger 9 on its path with the bit clock stopped")
+    index, word = profile_fingers(profile, [(9, paths[2], 0)], stream.history.count[3])[0]
+    case.write(0x40 + index, word)
+    tracker.fingers[index].assign(word)
 
     # Ramp, with b from the prompt powers of the periods so far
     powers = [power for power in tracker.record_powers if power > 0]

@@ -369,7 +369,6 @@ class Finger:
         self.assigned = False
         self.code = 0
         self.fraction = 0
-        self.count = 0
         self.prompt = [0, 0]
         self.discriminator = [0, 0]
         self.gain = (0, 0)
@@ -386,7 +385,6 @@ class Finger:
         self.assigned = bool(word & 0x8000)
         self.code = (word & 0x3FF) % CODE_SAMPLES
         self.fraction = 0
-        self.count = 0
         self.prompt = [0, 0]
         self.discriminator = [0, 0]
         self.gain = (0, 0)
@@ -431,6 +429,7 @@ class Tracker:
         self.fraction = [0] * CHANNELS
         self.phase = [0] * CHANNELS
         self.previous = [(0, 0)] * CHANNELS
+        self.period_count = [0] * CHANNELS
         self.rate = config.rate_nominal
         self.carrier = config.carrier_nominal
         self.integrator = 0
@@ -468,6 +467,7 @@ class Tracker:
         self.period = 0
         self.dumped = [False] * CHANNELS
         self.previous = [(0, 0)] * CHANNELS
+        self.period_count = [0] * CHANNELS
         for finger in self.fingers:
             finger.restart()
         self.enabled = True
@@ -507,6 +507,9 @@ class Tracker:
         config = self.config
         previous = self.previous[channel]
         dumps = []
+        count = self.period_count[channel] + 1
+        last = count >= config.track_len
+        self.period_count[channel] = 0 if last else count
         for index in range(channel * FINGERS_PER_CHANNEL, (channel + 1) * FINGERS_PER_CHANNEL):
             finger = self.fingers[index]
             if not finger.assigned:
@@ -520,8 +523,7 @@ class Tracker:
                 finger.discriminator[r] = finger.discriminator[r] + slope * scaled[r]
                 self.max_accumulator = max(self.max_accumulator, abs(finger.prompt[r]), abs(finger.discriminator[r]))
             finger.code = (finger.code + 1) % CODE_SAMPLES
-            finger.count += 1
-            if finger.count == config.track_len:
+            if last:
                 dumps.append((index, tuple(finger.prompt)))
                 self._dll(finger)
         self.previous[channel] = sample
@@ -547,7 +549,6 @@ class Tracker:
             finger.fraction = fraction
         finger.prompt = [0, 0]
         finger.discriminator = [0, 0]
-        finger.count = 0
 
     def _combine(self, index, prompt):
         finger = self.fingers[index]

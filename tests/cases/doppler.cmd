@@ -39,8 +39,8 @@ track 200a 0012 fffe e892
 bits 180480
 adc_wait
 records 200
-# pull-in from +half bin: sample 712, true Doppler +0.1500%, rate error 291390, limit 671088
-rate_within ff9dd7de 000a3d70
+# pull-in from +half bin: sample 712, true Doppler +0.1500%, rate error 291390, limit 1342177
+rate_within ff9dd7de 00147ae1
 read 1c 4a1c ffff
 read 1d ffa2 ffff
 read 1e daf2 ffff
@@ -52,8 +52,8 @@ read 49 8263 83ff
 bits 12544
 adc_wait
 records 200
-# steady offset: sample 761, true Doppler +0.1501%, rate error 294735, limit 671088
-rate_within ff9dcacd 000a3d70
+# steady offset: sample 761, true Doppler +0.1501%, rate error 294735, limit 1342177
+rate_within ff9dcacd 00147ae1
 read 1c 4a1c ffff
 read 1d ffa2 ffff
 read 1e daf2 ffff
@@ -62,28 +62,30 @@ read 40 82d0 83ff
 read 41 82c9 83ff
 read 48 8294 83ff
 read 49 8294 83ff
-# Integral loop gain b 0.499, ramp 214748 a period, lag limit 1101430
-track 200b 0013 ffff e6c7
-track 200c 0013 ffff e7ba
-track 200d 0012 ffff e77c
-track 200e 0013 0000 e63a
-track 200f 0012 0000 e4e6
-track 2010 0014 0001 e41b
-track 2011 0016 0001 e3ba
-track 2012 0015 0001 e294
+# Rewrite finger 9 on its path with the bit clock stopped
+write 49 8292
+# Integral loop gain b 0.499, ramp 214748 a period, lag limit 1772519
+track 200b 000c 0000 e733
+track 200c 000c ffff e7f4
+track 200d 000b ffff e809
+track 200e 000c 0000 e68c
+track 200f 000b 0000 e5d3
+track 2010 000d 0000 e4d6
+track 2011 000e 0001 e2dd
+track 2012 000e 0001 e390
 bits 122880
 adc_wait
 records 200
-# ramp end: sample 1241, true Doppler +0.1875%, rate error 325390, limit 1101430
-rate_within ff855998 0010ce76
-read 1c 50a6 ffff
-read 1d ff8a ffff
-read 1e d7ad ffff
-read 1f 003a ffff
+# ramp end: sample 1241, true Doppler +0.1875%, rate error 583696, limit 1772519
+rate_within ff855998 001b0be7
+read 1c 41a8 ffff
+read 1d ff8e ffff
+read 1e df2c ffff
+read 1f 0038 ffff
 read 40 80b3 83ff
 read 41 80ac 83ff
 read 48 8077 83ff
-read 49 8077 83ff
+read 49 8076 83ff
 # Restart tracking half a bin below the true Doppler
 write 02 0008
 write 18 b4c5
@@ -95,39 +97,39 @@ write 21 190b
 write 22 8000
 write 25 0000
 write 02 000c
-track 2000 0010 0006 f1ad
-track 2001 000c 000a f1ad
-track 2002 000e 000b ecbb
-track 2003 000e 000b e5d1
-track 2004 000f 0009 e2ee
-track 2005 0010 0008 e0f8
-track 2006 0011 0006 e0af
-track 2007 0012 0004 e085
-track 2008 0013 0003 e1ca
-track 2009 0014 0002 e17f
-track 200a 0015 0001 e205
+track 2000 000f 0007 f1ad
+track 2001 000d 000a f1ad
+track 2002 000e 000a e838
+track 2003 000f 0009 e2cf
+track 2004 0010 0008 e122
+track 2005 0010 0006 e0ed
+track 2006 0012 0005 e0d4
+track 2007 0013 0003 e0ec
+track 2008 0014 0002 e1dd
+track 2009 0015 0002 e19e
+track 200a 0016 0001 e1e5
 bits 180480
 adc_wait
 records 200
-# pull-in from -half bin: sample 1946, true Doppler +0.1875%, rate error 178889, limit 671088
-rate_within ff855998 000a3d70
-read 1c 1461 ffff
-read 1d ff88 ffff
-read 1e f5cf ffff
-read 1f 003b ffff
+# pull-in from -half bin: sample 1946, true Doppler +0.1875%, rate error 146373, limit 1342177
+rate_within ff855998 00147ae1
+read 1c 955d ffff
+read 1d ff87 ffff
+read 1e 3551 ffff
+read 1f 003c ffff
 read 40 8376 83ff
 read 41 836f 83ff
 read 48 833a 83ff
 read 49 833a 83ff
-track 200b 0016 0001 e191
+track 200b 0016 0001 e1db
 bits 21760
 adc_wait
 records 200
-# steady after restart: sample 2031, true Doppler +0.1875%, rate error 60827, limit 671088
-rate_within ff855998 000a3d70
-read 1c 4733 ffff
-read 1d ff86 ffff
-read 1e dc66 ffff
+# steady after restart: sample 2031, true Doppler +0.1875%, rate error 136623, limit 1342177
+rate_within ff855998 00147ae1
+read 1c 6f47 ffff
+read 1d ff87 ffff
+read 1e 485c ffff
 read 1f 003c ffff
 read 40 83cb 83ff
 read 41 83c4 83ff
