@@ -18,11 +18,10 @@ module combiner
   output logic combiner_busy,
   input  logic track_enable,
 
-  // Combined prompt to the Doppler loop
+  // Discriminator to the Doppler loop
   output logic period_valid,
   output logic period_dump,
-  output logic signed [29:0] period_ci,
-  output logic signed [29:0] period_cq,
+  output logic signed [47:0] period_disc,
   input  logic loop_done,
   input  logic [31:0] track_rate,
 
@@ -57,6 +56,12 @@ module combiner
   logic [4:0] hold_finger;
   logic signed [19:0] hold_p_i;
   logic signed [19:0] hold_p_q;
+  logic hold_gain_valid;
+  logic hold_reference;
+
+  logic [FINGERS-1:0] gain_valid;
+  logic [FINGERS-1:0] finger_dumped;
+  logic [FINGERS-1:0] finger_reference;
 
   logic signed [19:0] gain_i;
   logic signed [19:0] gain_q;
@@ -67,6 +72,17 @@ module combiner
   logic signed [19:0] gain_next_i;
   logic signed [19:0] gain_next_q;
 
+  logic signed [19:0] previous_i;
+  logic signed [19:0] previous_q;
+  logic signed [19:0] cross_p_i;
+  logic signed [19:0] cross_p_q;
+  logic cross_reference;
+
+  logic select_gain;
+  logic select_held;
+  logic select_cross;
+  logic signed [19:0] operand_i;
+  logic signed [19:0] operand_q;
   logic signed [19:0] factor_x;
   logic signed [19:0] factor_y;
   logic signed [39:0] product_x;
@@ -82,10 +98,12 @@ module combiner
   logic signed [29:0] combined_q;
   logic signed [29:0] combined_next_i;
   logic signed [29:0] combined_next_q;
+  logic signed [29:0] period_ci;
+  logic signed [29:0] period_cq;
 
-  logic clear_pending;
-  logic [4:0] clear_finger;
-  logic clear_write;
+  logic signed [40:0] cross_term;
+  logic signed [47:0] cross_sum;
+  logic signed [47:0] cross_sum_next;
 
   logic [11:0] period_count;
 
@@ -146,16 +164,48 @@ module combiner
       hold_finger <= 5'd0;
       hold_p_i <= '0;
       hold_p_q <= '0;
+      hold_gain_valid <= 1'b0;
+      hold_reference <= 1'b0;
     end else if (dump_valid) begin
       hold_finger <= dump_finger;
       hold_p_i <= dump_p_i;
       hold_p_q <= dump_p_q;
+      hold_gain_valid <= gain_valid[dump_finger];
+      hold_reference <= finger_reference[dump_finger];
     end
   end
 
-  // Unpack the gain word
-  assign gain_i = memory_rdata[39:20];
-  assign gain_q = memory_rdata[19:0];
+  // Mark the valid gain and prompt words of each finger
+  // A FINGER write clears the marks at once instead of the SRAM words, so it
+  // needs no SRAM cycle. The gain becomes valid with its first write, and a
+  // finger's prompt becomes a reference at its second dump after a start.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_valid <= '0;
+      finger_dumped <= '0;
+      finger_reference <= '0;
+    end else begin
+      if (stage_valid[3]) begin
+        gain_valid[hold_finger] <= 1'b1;
+      end
+      if (track_start) begin
+        finger_dumped <= '0;
+        finger_reference <= '0;
+      end else if (dump_valid) begin
+        finger_dumped[dump_finger] <= 1'b1;
+        finger_reference[dump_finger] <= finger_dumped[dump_finger];
+      end
+      if (gain_clear_valid) begin
+        gain_valid[gain_clear_finger] <= 1'b0;
+        finger_dumped[gain_clear_finger] <= 1'b0;
+        finger_reference[gain_clear_finger] <= 1'b0;
+      end
+    end
+  end
+
+  // Unpack the gain word, zero while the gain is cleared
+  assign gain_i = hold_gain_valid ? memory_rdata[39:20] : 20'sd0;
+  assign gain_q = hold_gain_valid ? memory_rdata[19:0] : 20'sd0;
 
   // Move the gain a quarter of the way to the prompt
   assign gain_step_i = (21'(hold_p_i) - 21'(gain_i)) >>> 2;
@@ -163,26 +213,11 @@ module combiner
   assign gain_next_i = gain_i + 20'(gain_step_i);
   assign gain_next_q = gain_q + 20'(gain_step_q);
 
-  // Take finger gain clears
-  // The fingers send a clear only after their own pipeline drained, by
-  // which time the last gain write of that finger is done.
-  assign clear_write = clear_pending && !dump_valid && !stage_valid[3];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      clear_pending <= 1'b0;
-      clear_finger <= 5'd0;
-    end else if (gain_clear_valid) begin
-      clear_pending <= 1'b1;
-      clear_finger <= gain_clear_finger;
-    end else if (clear_write) begin
-      clear_pending <= 1'b0;
-    end
-  end
-
-  assign combiner_busy = (|stage_valid) || clear_pending;
+  assign combiner_busy = |stage_valid;
 
   // Drive the gain memory
+  // A dump reads the gain and the previous prompt, then writes the new prompt
+  // and the new gain, four accesses in the four cycles before the next dump.
   always_comb begin
     memory_req = 1'b0;
     memory_we = 1'b0;
@@ -191,15 +226,19 @@ module combiner
     if (dump_valid) begin
       memory_req = 1'b1;
       memory_addr = {dump_finger, 1'b0};
+    end else if (stage_valid[1]) begin
+      memory_req = 1'b1;
+      memory_addr = {hold_finger, 1'b1};
+    end else if (stage_valid[2]) begin
+      memory_req = 1'b1;
+      memory_we = 1'b1;
+      memory_addr = {hold_finger, 1'b1};
+      memory_wdata = {24'd0, hold_p_i, hold_p_q};
     end else if (stage_valid[3]) begin
       memory_req = 1'b1;
       memory_we = 1'b1;
       memory_addr = {hold_finger, 1'b0};
       memory_wdata = {24'd0, gain_next_i, gain_next_q};
-    end else if (clear_write) begin
-      memory_req = 1'b1;
-      memory_we = 1'b1;
-      memory_addr = {clear_finger, 1'b0};
     end
   end
 
@@ -231,33 +270,60 @@ module combiner
     end
   end
 
-  // Multiply by the conjugate gain in two passes
-  // The first cycle forms PI*gI and PQ*gQ from the read data, the second
-  // PI*gQ and PQ*gI from the held gain, so two multipliers serve all four.
-  // A copy of stage_valid[3] drives only these selects, which keeps its load
-  // small ahead of the 20-bit multipliers.
-  logic factor_select;
-
+  // Keep the previous prompt and a copy of the prompt for the third pass
+  // The next dump may replace the held prompt at the end of the second pass.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      factor_select <= 1'b0;
-    end else if (track_start) begin
-      factor_select <= 1'b0;
-    end else begin
-      factor_select <= stage_valid[2];
+      previous_i <= '0;
+      previous_q <= '0;
+      cross_p_i <= '0;
+      cross_p_q <= '0;
+      cross_reference <= 1'b0;
+    end else if (stage_valid[4]) begin
+      previous_i <= memory_rdata[39:20];
+      previous_q <= memory_rdata[19:0];
+      cross_p_i <= hold_p_i;
+      cross_p_q <= hold_p_q;
+      cross_reference <= hold_reference;
     end
   end
 
-  assign factor_x = factor_select ? gain_i : held_gain_q;
-  assign factor_y = factor_select ? gain_q : held_gain_i;
+  // Multiply in three passes
+  // The first pass forms PI*gI and PQ*gQ from the read data, the second PI*gQ
+  // and PQ*gI from the held gain, and the third PI*PQ' and PQ*PI' with the
+  // previous prompt, so two multipliers serve all six. Registered one-hot
+  // selects keep one AND-OR level ahead of the 20-bit multipliers, and a
+  // cleared gain drops out of the first pass's select.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_gain <= 1'b0;
+      select_held <= 1'b0;
+      select_cross <= 1'b0;
+    end else if (track_start) begin
+      select_gain <= 1'b0;
+      select_held <= 1'b0;
+      select_cross <= 1'b0;
+    end else begin
+      select_gain <= stage_valid[2] && hold_gain_valid;
+      select_held <= stage_valid[3];
+      select_cross <= stage_valid[4];
+    end
+  end
+
+  assign factor_x = ({20{select_gain}} & memory_rdata[39:20]) | ({20{select_held}} & held_gain_q)
+    | ({20{select_cross}} & previous_q);
+  assign factor_y = ({20{select_gain}} & memory_rdata[19:0]) | ({20{select_held}} & held_gain_i)
+    | ({20{select_cross}} & previous_i);
+  assign operand_i = select_cross ? cross_p_i : hold_p_i;
+  assign operand_q = select_cross ? cross_p_q : hold_p_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_x <= '0;
       product_y <= '0;
-    end else if (stage_valid[3] || stage_valid[4]) begin
-      product_x <= hold_p_i * factor_x;
-      product_y <= hold_p_q * factor_y;
+    end else if (stage_valid[3] || stage_valid[4] || stage_valid[5]) begin
+      product_x <= operand_i * factor_x;
+      product_y <= operand_q * factor_y;
     end
   end
 
@@ -285,20 +351,25 @@ module combiner
     end
   end
 
-  // Add the weighted prompt into the period sum
+  // Add the weighted prompt and the cross product into the period sums
   assign combined_next_i = combined_i + 30'(weighted_i);
   assign combined_next_q = combined_q + 30'(weighted_q);
+  assign cross_term = 41'(product_y) - 41'(product_x);
+  assign cross_sum_next = cross_reference ? cross_sum + 48'(cross_term) : cross_sum;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       combined_i <= '0;
       combined_q <= '0;
+      cross_sum <= '0;
     end else if (track_start || (stage_valid[6] && stage_end[6])) begin
       combined_i <= '0;
       combined_q <= '0;
+      cross_sum <= '0;
     end else if (stage_valid[6]) begin
       combined_i <= combined_next_i;
       combined_q <= combined_next_q;
+      cross_sum <= cross_sum_next;
     end
   end
 
@@ -308,11 +379,13 @@ module combiner
       period_valid <= 1'b0;
       period_ci <= '0;
       period_cq <= '0;
+      period_disc <= '0;
     end else begin
       period_valid <= stage_valid[6] && stage_end[6];
       if (stage_valid[6] && stage_end[6]) begin
         period_ci <= combined_next_i;
         period_cq <= combined_next_q;
+        period_disc <= cross_sum_next;
       end
     end
   end
@@ -356,6 +429,13 @@ module combiner
   dump_spacing : assert property (
     @(posedge clk)
     dump_valid |-> !stage_valid[1] && !stage_valid[2] && !stage_valid[3]
+  );
+
+  // Check that no gain clear meets its finger's gain write in flight
+  // The write would mark the cleared gain valid again.
+  clear_spacing : assert property (
+    @(posedge clk)
+    gain_clear_valid && (|stage_valid[3:1]) |-> hold_finger != gain_clear_finger
   );
 
   // Clamp to 24 bits

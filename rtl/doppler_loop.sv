@@ -13,11 +13,10 @@ module doppler_loop (
   input  logic [31:0] track_rate_nom,
   input  logic [31:0] track_carr_nom,
 
-  // Combined prompt from the combiner
+  // Discriminator from the combiner
   input  logic period_valid,
   input  logic period_dump,
-  input  logic signed [29:0] period_ci,
-  input  logic signed [29:0] period_cq,
+  input  logic signed [47:0] period_disc,
 
   // Working words
   output logic [31:0] track_rate,
@@ -30,17 +29,10 @@ module doppler_loop (
   logic track_start;
   logic primed;
 
-  logic [5:1] stage_valid;
-  logic [5:1] stage_update;
+  logic [3:1] stage_valid;
+  logic [3:1] stage_update;
 
-  logic signed [29:0] previous_ci;
-  logic signed [29:0] previous_cq;
-  logic signed [44:0] partial_qi_low;
-  logic signed [44:0] partial_qi_high;
-  logic signed [44:0] partial_iq_low;
-  logic signed [44:0] partial_iq_high;
-  logic signed [60:0] discriminator;
-  logic signed [60:0] discriminator_shifted;
+  logic signed [47:0] discriminator_shifted;
   logic signed [31:0] loop_error;
 
   logic signed [31:0] integral;
@@ -76,59 +68,21 @@ module doppler_loop (
       if (period_valid) begin
         primed <= 1'b1;
       end
-      stage_valid <= {stage_valid[4:1], period_valid};
-      stage_update <= {stage_update[4:1], period_valid && primed};
-    end
-  end
-
-  // Keep the previous combined prompt
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      previous_ci <= '0;
-      previous_cq <= '0;
-    end else if (period_valid) begin
-      previous_ci <= period_ci;
-      previous_cq <= period_cq;
-    end
-  end
-
-  // Form the partial products
-  // Each 30x30 product is split at bit 15 of the previous prompt into an
-  // unsigned low and a signed high half, one half-size multiply each.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      partial_qi_low <= '0;
-      partial_qi_high <= '0;
-      partial_iq_low <= '0;
-      partial_iq_high <= '0;
-    end else if (period_valid) begin
-      partial_qi_low <= period_cq * $signed({1'b0, previous_ci[14:0]});
-      partial_qi_high <= period_cq * $signed(previous_ci[29:15]);
-      partial_iq_low <= period_ci * $signed({1'b0, previous_cq[14:0]});
-      partial_iq_high <= period_ci * $signed(previous_cq[29:15]);
-    end
-  end
-
-  // Subtract the cross products
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      discriminator <= '0;
-    end else if (stage_valid[1]) begin
-      discriminator <= ((61'(partial_qi_high) - 61'(partial_iq_high)) <<< 15)
-        + 61'(partial_qi_low) - 61'(partial_iq_low);
+      stage_valid <= {stage_valid[2:1], period_valid};
+      stage_update <= {stage_update[2:1], period_valid && primed};
     end
   end
 
   // Scale and clamp the phase error
-  assign discriminator_shifted = discriminator >>> disc_shift;
+  assign discriminator_shifted = period_disc >>> disc_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loop_error <= '0;
-    end else if (stage_valid[2]) begin
-      if (discriminator_shifted > 61'sd2147483647) begin
+    end else if (period_valid) begin
+      if (discriminator_shifted > 48'sd2147483647) begin
         loop_error <= 32'sh7fffffff;
-      end else if (discriminator_shifted < -61'sd2147483648) begin
+      end else if (discriminator_shifted < -48'sd2147483648) begin
         loop_error <= 32'sh80000000;
       end else begin
         loop_error <= discriminator_shifted[31:0];
@@ -145,7 +99,7 @@ module doppler_loop (
       control <= '0;
     end else if (track_start) begin
       integral <= '0;
-    end else if (stage_update[3]) begin
+    end else if (stage_update[1]) begin
       integral <= integral_next;
       control <= integral_next + (loop_error >>> kp_shift);
     end
@@ -161,7 +115,7 @@ module doppler_loop (
     if (!rst_n) begin
       rate_high <= '0;
       rate_low <= 16'd0;
-    end else if (stage_update[4]) begin
+    end else if (stage_update[2]) begin
       rate_high <= $signed(control[31:14]) * $signed({1'b0, carr_ratio});
       rate_low <= low_product[29:14];
     end
@@ -180,9 +134,9 @@ module doppler_loop (
       track_update <= 1'b1;
       loop_done <= 1'b0;
     end else begin
-      track_update <= stage_update[5];
-      loop_done <= stage_valid[5];
-      if (stage_update[5]) begin
+      track_update <= stage_update[3];
+      loop_done <= stage_valid[3];
+      if (stage_update[3]) begin
         track_rate <= track_rate_nom - 32'(rate_high) - {16'd0, rate_low};
         track_carr <= track_carr_nom + control;
       end

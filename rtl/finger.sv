@@ -89,7 +89,9 @@ module finger
   logic signed [16:0] context_difference_i;
   logic signed [16:0] context_difference_q;
 
-  logic [FINGERS-1:0] dump_next;
+  logic [9:0] period_count [CHANNELS];
+  logic period_last;
+  logic context_dump;
   logic assign_pending;
   logic assign_second;
   logic [4:0] assign_finger;
@@ -108,9 +110,9 @@ module finger
   logic t0_chip_prompt;
   logic t0_chip_early;
   logic t0_chip_late;
+  logic t0_dump;
 
   logic [15:0] word_a_frac;
-  logic [9:0] word_a_count;
   logic signed [19:0] word_a_prompt_i;
   logic signed [19:0] word_b_prompt_q;
   logic signed [19:0] word_b_early_late_i;
@@ -123,7 +125,6 @@ module finger
   logic signed [9:0] m_sample_i;
   logic signed [9:0] m_sample_q;
   logic [15:0] m_frac;
-  logic [9:0] m_count;
   logic signed [19:0] m_prompt_i;
 
   logic signed [10:0] prompt_step_i;
@@ -139,7 +140,6 @@ module finger
   logic a_dump;
   logic a_last;
   logic [15:0] a_frac;
-  logic [9:0] a_count;
   logic signed [19:0] a_prompt_i;
   logic signed [19:0] a_prompt_q;
   logic signed [19:0] a_early_late_i;
@@ -156,13 +156,10 @@ module finger
   logic [1:0] p_step;
   logic [10:0] p_sum;
   logic [9:0] p_next;
-  logic [9:0] count_next;
-  logic dump_next_flag;
 
   logic w_valid;
   logic [4:0] w_finger;
   logic [15:0] w_frac;
-  logic [9:0] w_count;
   logic signed [19:0] w_prompt_i;
 
   logic memory_req;
@@ -255,6 +252,26 @@ module finger
     end
   end
 
+  // Count the outputs of each channel's period
+  // Every finger of a channel dumps at the end of the channel's period, and
+  // every channel takes the same outputs, so all dumps of a period cover the
+  // same stretch of signal. Outputs of a channel without fingers count too.
+  assign period_last = {1'b0, period_count[head_chan]} + 11'd1 >= {1'b0, track_len};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int chan = 0; chan < CHANNELS; chan++) begin
+        period_count[chan] <= 10'd0;
+      end
+    end else if (track_start) begin
+      for (int chan = 0; chan < CHANNELS; chan++) begin
+        period_count[chan] <= 10'd0;
+      end
+    end else if (pop) begin
+      period_count[head_chan] <= period_last ? 10'd0 : period_count[head_chan] + 10'd1;
+    end
+  end
+
   // Step through the eight fingers of the channel
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -294,8 +311,10 @@ module finger
       context_previous <= '0;
       context_difference_i <= '0;
       context_difference_q <= '0;
+      context_dump <= 1'b0;
     end else if (start) begin
       context_chan <= head_chan;
+      context_dump <= period_last;
       context_previous <= previous_sample[head_chan];
       context_difference_i <= 17'(head_sample.i) - 17'(previous_sample[head_chan].i);
       context_difference_q <= 17'(head_sample.q) - 17'(previous_sample[head_chan].q);
@@ -316,8 +335,10 @@ module finger
       t0_chip_prompt <= 1'b0;
       t0_chip_early <= 1'b0;
       t0_chip_late <= 1'b0;
+      t0_dump <= 1'b0;
     end else begin
       t0_valid <= issue_valid;
+      t0_dump <= context_dump;
       t0_finger <= issue_finger;
       t0_p <= issue_p;
       t0_chip_prompt <= CHIP_NOW[issue_chip];
@@ -328,7 +349,6 @@ module finger
 
   // Unpack the state words
   assign word_a_frac = memory_rdata[45:30];
-  assign word_a_count = memory_rdata[29:20];
   assign word_a_prompt_i = memory_rdata[19:0];
   assign word_b_prompt_q = memory_rdata[59:40];
   assign word_b_early_late_i = memory_rdata[39:20];
@@ -347,13 +367,11 @@ module finger
       m_sample_i <= '0;
       m_sample_q <= '0;
       m_frac <= 16'd0;
-      m_count <= 10'd0;
       m_prompt_i <= '0;
     end else begin
       m_sample_i <= blend_i[31:22];
       m_sample_q <= blend_q[31:22];
       m_frac <= word_a_frac;
-      m_count <= word_a_count;
       m_prompt_i <= word_a_prompt_i;
     end
   end
@@ -376,9 +394,9 @@ module finger
   end
 
   // Find the last dumping finger of the channel
-  // Each finger's dump flag was set at its previous update, so the set's
+  // All assigned fingers of the channel dump in a dumping update, so the set's
   // last dump is known when it leaves and the combiner can close the period.
-  assign channel_dump_flags = finger_assigned[t0_finger[4:3]*8 +: 8] & dump_next[t0_finger[4:3]*8 +: 8];
+  assign channel_dump_flags = finger_assigned[t0_finger[4:3]*8 +: 8];
   assign later_fingers = channel_dump_flags >> ({1'b0, t0_finger[2:0]} + 4'd1);
 
   // Accumulate the finger sums
@@ -390,7 +408,6 @@ module finger
       a_dump <= 1'b0;
       a_last <= 1'b0;
       a_frac <= 16'd0;
-      a_count <= 10'd0;
       a_prompt_i <= '0;
       a_prompt_q <= '0;
       a_early_late_i <= '0;
@@ -399,10 +416,9 @@ module finger
       a_valid <= t0_valid;
       a_finger <= t0_finger;
       a_p <= t0_p;
-      a_dump <= dump_next[t0_finger];
-      a_last <= dump_next[t0_finger] && (later_fingers == 8'd0);
+      a_dump <= t0_dump;
+      a_last <= t0_dump && (later_fingers == 8'd0);
       a_frac <= m_frac;
-      a_count <= m_count;
       a_prompt_i <= m_prompt_i + 20'(prompt_step_i);
       a_prompt_q <= word_b_prompt_q + 20'(prompt_step_q);
       a_early_late_i <= word_b_early_late_i + 20'(early_late_step_i);
@@ -462,10 +478,6 @@ module finger
 
   assign p_sum = {1'b0, a_p} + {9'd0, p_step};
   assign p_next = (p_sum >= 11'(CODE_SAMPLES)) ? 10'(p_sum - 11'(CODE_SAMPLES)) : p_sum[9:0];
-  assign count_next = a_dump ? 10'd0 : a_count + 10'd1;
-
-  // Decide the next dump from the period length
-  assign dump_next_flag = {1'b0, count_next} + 11'd1 >= {1'b0, track_len};
 
   // Hold word A for its write-back
   always_ff @(posedge phase_clk[3] or negedge rst_n) begin
@@ -473,13 +485,11 @@ module finger
       w_valid <= 1'b0;
       w_finger <= 5'd0;
       w_frac <= 16'd0;
-      w_count <= 10'd0;
       w_prompt_i <= '0;
     end else begin
       w_valid <= a_valid;
       w_finger <= a_finger;
       w_frac <= frac_next;
-      w_count <= count_next;
       w_prompt_i <= a_dump ? 20'sd0 : a_prompt_i;
     end
   end
@@ -518,7 +528,6 @@ module finger
     if (!rst_n) begin
       finger_p <= '0;
       finger_assigned <= '0;
-      dump_next <= '0;
     end else begin
       if (bist_request) begin
         finger_assigned <= '0;
@@ -527,10 +536,8 @@ module finger
       end
       if (assign_second) begin
         finger_p[assign_finger] <= assign_p;
-        dump_next[assign_finger] <= track_len <= 10'd1;
       end else if (phase == 2'd3 && a_valid) begin
         finger_p[a_finger] <= p_next;
-        dump_next[a_finger] <= dump_next_flag;
       end
     end
   end
@@ -574,7 +581,7 @@ module finger
         memory_we = 1'b1;
         if (w_valid) begin
           memory_addr = {w_finger, 1'b0};
-          memory_wdata = {18'd0, w_frac, w_count, w_prompt_i};
+          memory_wdata = {18'd0, w_frac, 10'd0, w_prompt_i};
         end else begin
           memory_addr = {assign_finger, 1'b0};
         end

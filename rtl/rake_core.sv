@@ -195,8 +195,7 @@ module rake_core
   logic                    combiner_busy;
   logic                    period_valid;
   logic                    period_dump;
-  logic signed [29:0]      period_ci;
-  logic signed [29:0]      period_cq;
+  logic signed [47:0]      period_disc;
   logic                    loop_done;
   logic [31:0]             track_rate;
   logic [31:0]             track_carr;
@@ -617,8 +616,7 @@ module rake_core
     .track_enable(track_enable),
     .period_valid(period_valid),
     .period_dump(period_dump),
-    .period_ci(period_ci),
-    .period_cq(period_cq),
+    .period_disc(period_disc),
     .loop_done(loop_done),
     .track_rate(track_rate),
     .track_rec_valid(track_rec_valid),
@@ -648,8 +646,7 @@ module rake_core
     .track_carr_nom(track_carr_nom),
     .period_valid(period_valid),
     .period_dump(period_dump),
-    .period_ci(period_ci),
-    .period_cq(period_cq),
+    .period_disc(period_disc),
     .track_rate(track_rate),
     .track_carr(track_carr),
     .track_update(track_update),
