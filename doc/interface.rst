@@ -497,9 +497,10 @@ running, and a search or tracking start waits until writes resume.
 specification describes under Resets.
 
 A write of ``FINGER[f]`` with bit 15 set assigns finger f to code sample index
-p of channel f / 8. Its fractional delay, count and accumulators start at
-zero and its path gain is cleared. A write with bit 15 clear unassigns the
-finger.
+p of channel f / 8. Its fractional delay and accumulators start at zero and
+its path gain is cleared. It dumps at the next end of its channel's period,
+with the other fingers of the channel. A write with bit 15 clear unassigns
+the finger.
 
 ``BIST_CTRL.start`` runs the memory BIST. ``STATUS.bist_busy`` is high from
 the request until the results are set. ``bist_done`` and ``bist_fail`` then

@@ -72,11 +72,14 @@ The cell counts below are the plan's estimates. The first synthesis at 24
 lanes gave 85,927 cells, 82,838 of them not buffers, about 2.5 times the
 plan's 33,000 (see the run record of the first synthesis). The arithmetic
 units cost far more than planned. The Doppler loop's discriminator and
-carrier-ratio products alone take about 13,700 cells, because its 14-cycle
-budget leaves no room to share a multiplier. ``LANES`` was then set to 16,
-the value in the allowed range of 16 to 28 that comes nearest 33,000 cells.
-A bin then takes 64 passes a channel, so a full search takes 1.5 times as
-long as at 24 lanes.
+carrier-ratio products alone took about 13,700 cells. ``LANES`` was then
+set to 16, the value in the allowed range of 16 to 28 that comes nearest
+33,000 cells. A bin then takes 64 passes a channel, so a full search takes
+1.5 times as long as at 24 lanes. The discriminator now shares the
+combiner's two multipliers (R30). A synthesis of each unit alone at the slow
+corner gives 7,568 cells for ``combiner`` and 4,206 for ``doppler_loop``,
+against 6,004 and 12,627 before, with both units meeting 8.51 ns (an
+estimate before layout).
 
 .. list-table::
    :header-rows: 1
