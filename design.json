@@ -80,7 +80,8 @@
       "+test=reset_adc",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
       "+test=bist_track",
-      "+test=realign"
+      "+test=realign",
+      "+test=doppler"
     ]
   },
   "spec": "doc/specification.rst",

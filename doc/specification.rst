@@ -72,11 +72,14 @@ The cell counts below are the plan's estimates. The first synthesis at 24
 lanes gave 85,927 cells, 82,838 of them not buffers, about 2.5 times the
 plan's 33,000 (see the run record of the first synthesis). The arithmetic
 units cost far more than planned. The Doppler loop's discriminator and
-carrier-ratio products alone take about 13,700 cells, because its 14-cycle
-budget leaves no room to share a multiplier. ``LANES`` was then set to 16,
-the value in the allowed range of 16 to 28 that comes nearest 33,000 cells.
-A bin then takes 64 passes a channel, so a full search takes 1.5 times as
-long as at 24 lanes.
+carrier-ratio products alone took about 13,700 cells. ``LANES`` was then
+set to 16, the value in the allowed range of 16 to 28 that comes nearest
+33,000 cells. A bin then takes 64 passes a channel, so a full search takes
+1.5 times as long as at 24 lanes. The discriminator now shares the
+combiner's two multipliers (R30). A synthesis of each unit alone at the slow
+corner gives 7,568 cells for ``combiner`` and 4,206 for ``doppler_loop``,
+against 6,004 and 12,627 before, with both units meeting 8.51 ns (an
+estimate before layout).
 
 .. list-table::
    :header-rows: 1
@@ -421,15 +424,16 @@ Fingers
 
 Finger f, for f = 0..31, belongs to channel f / 8 and takes that channel's
 tracking outputs. For every channel, ``finger`` keeps the previous tracking
-output y_prev, reset to zero. A finger's state lives in the finger-state SRAM
-as two 64-bit words::
+output y_prev, reset to zero and cleared at a tracking start. A finger's state
+lives in the finger-state SRAM as two 64-bit words::
 
-    word 2f     {18'b0, frac[45:30], count[29:20], P_I[19:0]}
+    word 2f     {18'b0, frac[45:30], 10'b0, P_I[19:0]}
     word 2f+1   {4'b0, P_Q[59:40], D_I[39:20], D_Q[19:0]}
 
-Here frac is a 16-bit unsigned fractional delay, count the number of outputs
-in the current period, and P and D are 20-bit signed prompt and discriminator
-accumulators. The code sample index p (0..1,021) and the assigned flag of
+Here frac is a 16-bit unsigned fractional delay, and P and D are 20-bit
+signed prompt and discriminator accumulators. Each channel has a period
+counter n_c, cleared at a tracking start, which counts every tracking output
+of the channel, also while none of its fingers is assigned. The code sample index p (0..1,021) and the assigned flag of
 every finger are kept in flops, so that the ``FINGER`` registers can read
 them at once. For each tracking output y of channel c, every assigned finger
 of c computes, per rail::
@@ -439,19 +443,19 @@ of c computes, per rail::
     P += code_bit(p) ? -zs : zs
     D += zs * (cE - cL) / 2        cE = chip(p + 1), cL = chip(p - 1), +1 or -1
     p  = (p + 1) mod 1022
-    count += 1
 
-and then y_prev = y, after all eight fingers have used the old value. The
-accumulators cannot overflow, since zs stays within 512 in magnitude and a
-period holds at most 1,022 outputs. When count reaches ``TRACK_LEN``, the
-finger sends (f, P, D) to the combiner and applies its DLL update::
+and then y_prev = y, after all eight fingers have used the old value, and n_c
+counts the output. The accumulators cannot overflow, since zs stays within
+512 in magnitude and a period holds at most 1,022 outputs. When n_c reaches
+``TRACK_LEN``, it restarts at zero, and every assigned finger of c sends
+(f, P, D) to the combiner and applies its DLL update::
 
     e     = clamp((D_I*P_I + D_Q*P_Q) >>> DLL_SHIFT, -16384, 16383)
     f_new = frac - e                               18-bit signed
     f_new < 0:        frac = f_new + 65536, p = p + 1
     f_new >= 65536:   frac = f_new - 65536, p = p - 1
     otherwise:        frac = f_new
-    P = D = 0, count = 0
+    P = D = 0
 
 ``DLL_SHIFT`` (0 to 31) sets the gain of the delay loop. For a path whose zs
 has magnitude A, and a period of N = ``TRACK_LEN`` outputs, one update moves
@@ -466,6 +470,12 @@ G is at most 0.5 for every signal level and period, because A is at most 512
 and N at most 1,022. The reset value is thus a low-gain starting point, and a
 weak path tracks slowly until you lower ``DLL_SHIFT``.
 
+Every channel takes the same tracking outputs, so all fingers dump at the
+same output count and every period of the Doppler loop covers the same
+stretch of signal for every finger. A finger whose ``FINGER`` register is
+written during a period dumps at the next end of its channel's period, with
+a shorter first sum.
+
 The eight fingers of a channel must be finished within 48 cycles of each
 tracking output. ``finger`` queues up to eight tracking outputs, and one that
 finds the queue full is dropped and sets ``STATUS.finger_overrun``.
@@ -473,43 +483,237 @@ finds the queue full is dropped and sets ``STATUS.finger_overrun``.
 Combiner
 --------
 
-On a dump of finger f with prompt P, ``combiner`` reads the path gain g_f from
-the gain SRAM (word 2f, complex 20 + 20 bits) and computes::
+On a dump of finger f with prompt P_k, ``combiner`` reads the path gain g_f
+from word 2f of the gain SRAM (complex 20 + 20 bits) and the finger's previous
+prompt P_(k-1) from word 2f + 1, and computes::
 
-    w   = sat24((P * conj(g_f)) >>> 16)            per part
+    w   = sat24((P_k * conj(g_f)) >>> 16)          per part
     C  += w                                        30-bit complex
-    g_f = g_f + ((P - g_f) >>> 2)                  written back
+    X  += PQ_k * PI_(k-1) - PI_k * PQ_(k-1)        48-bit, only with a reference
+    g_f = g_f + ((P_k - g_f) >>> 2)                written back to word 2f
+    P_k                                            written to word 2f + 1
+
+C is the combined prompt that the tracking record carries. X is the Doppler
+discriminator, the sum over the period's dumps of Im(P_k conj(P_(k-1))) of
+each finger, which turns with the carrier error between two dumps of the same
+finger and does not depend on the gain estimates. A dump adds to X only when
+its finger has a reference, that is when the finger's last dump was itself
+neither the first after the tracking start nor the first after the finger's
+``FINGER`` register was written. The first dump after a start may hold outputs
+from before it, with another carrier phase, so it is not used as a reference.
+
+A write of a ``FINGER`` register marks the finger's gain as cleared and drops
+its reference. A cleared gain reads as zero at the finger's next dump, which
+then writes a new gain, so the gain SRAM needs no clearing after reset or
+BIST. A tracking start drops the reference of every finger and clears C and
+X. The three marks of each finger (gain valid, dumped, reference) are flops.
 
 A period ends at the dump at which every channel that has an assigned finger
 has dumped at least one of them since the last period end. Channels without an
 assigned finger do not hold the period, and with no finger assigned there are
-no periods. At the period end C goes to ``doppler_loop`` and into a tracking
-record, and C is cleared.
+no periods. At the period end C goes into a tracking record, X goes to
+``doppler_loop``, and both are cleared.
+
+All fingers dump at the end of their channel's period of ``TRACK_LEN``
+outputs (see Fingers), so a finger dumps at most twice in a period of the
+Doppler loop. ``|P|`` is at most 523,264, so a dump adds less than 2^39
+to X, and 64 dumps stay below 2^45. The 48 bits of X cannot overflow.
 
 Doppler loop
 ------------
 
-``doppler_loop`` keeps the previous combined prompt C_(k-1), reset to zero::
+Requirements
+~~~~~~~~~~~~
 
-    disc  = CQ_k * CI_(k-1) - CI_k * CQ_(k-1)
-    e     = sat32(disc >>> DISC_SHIFT)
+A search leaves a rate error of up to half of ``RATE_STEP``. A pass of 1,012
+outputs turns the carrier by 1,012 x d / ``CARR_RATIO`` turns at a Doppler
+error d, so at ``CARR_RATIO`` 2.0 a bin spacing of 0.2% (``RATE_STEP``
+8,589,935) loses 4.0 dB at the bin edge, and wider spacings are not useful.
+The loop is therefore specified for a start error of up to 0.1% at either
+edge of a bin, which is 4,294,967 in the rate word and 2,147,484 in the
+carrier word at ``CARR_RATIO`` 2.0. With N = ``TRACK_LEN`` and the settings of
+the next section, the loop must do the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Property
+     - Requirement
+   * - Pull-in
+     - From any start error d with d x N of at most 1/8 sample and
+       d x N / ``CARR_RATIO`` of at most 1/4 turn, the rate error falls
+       within the steady-state bound within five loop time constants after
+       the first update, without a false lock. A start error of 0.1% needs
+       N of 125 or less.
+   * - Steady-state error
+     - For a steady Doppler, after the pull-in, with b from 0.25 to 0.7 and
+       a second path on the channel down to 17.5 dB below the first, the rate
+       error stays within ``CARR_RATIO`` x 2^32 / (100 N), so that the
+       residual carrier turns by less than 1/100 turn in a finger period
+       (1,342,177 at N = 64 and ``CARR_RATIO`` 2.0). The mean error is zero.
+   * - Ramp lag
+     - For a Doppler ramp that moves the true rate word by r every period,
+       the rate error after five time constants of the ramp stays within
+       r / b plus the steady-state bound, where b is the integral loop gain
+       below.
+
+Discriminator and loop filter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At each period end ``doppler_loop`` computes::
+
+    e     = sat32(X >>> DISC_SHIFT)
     integ = integ + (e >>> KI_SHIFT)
     u     = integ + (e >>> KP_SHIFT)
     TRACK_CARR = TRACK_CARR_NOM + u
     TRACK_RATE = TRACK_RATE_NOM - ((u * CARR_RATIO) >>> 14)
 
-Here integ, u and both words are 32 bits and wrap. ``DISC_SHIFT`` runs from 0
-to 63, because disc can reach 2^59 in magnitude, and ``KI_SHIFT`` and
-``KP_SHIFT`` from 0 to 31. The reset values (32, 12 and 8) are low-gain
-starting points that you set for your signal level. ``CARR_RATIO`` is
-unsigned Q2.14, the output rate of a channel divided by the carrier frequency.
-Its reset value 0x8000 (2.0) suits a carrier of 24 kHz, one eighth of the
-192 kHz ADC frame rate (``NCO_INC`` = 2^29), with 48 kS/s outputs. A ratio
-below 4.0 covers every carrier from 12 kHz up at that output rate. Both words
-are written in the same cycle. A tracking start loads the
-working words from ``TRACK_RATE_NOM`` and ``TRACK_CARR_NOM`` and clears integ,
-and the first period after it only stores C. Between tracking sessions the
-working words keep their last values.
+Here integ, u and both words are 32 bits and wrap. Both words are written in
+the same cycle. ``CARR_RATIO`` is unsigned Q2.14, the output rate of a channel
+divided by the carrier frequency. Its reset value 0x8000 (2.0) suits a carrier
+of 24 kHz, one eighth of the 192 kHz ADC frame rate (``NCO_INC`` = 2^29), with
+48 kS/s outputs. A ratio below 4.0 covers every carrier from 12 kHz up at that
+output rate.
+
+A tracking start loads the working words from ``TRACK_RATE_NOM`` and
+``TRACK_CARR_NOM`` and clears integ. The first period after it makes no
+update. Each finger adds to X from its third dump after the start, and
+because all fingers dump together (see Fingers), X is zero in the second
+period, whose update leaves the words at their nominal values. The first
+update that moves the words follows the third period. Between tracking
+sessions the working words keep their last values. A finger whose ``FINGER``
+register is written adds to X again from its third dump on, the first being
+the shorter one.
+
+Loop gain
+~~~~~~~~~
+
+Let the residual carrier error be c in units of the carrier word (2^-32 turn
+per output). Two dumps of a finger are N outputs apart, so its prompt turns by
+2 pi N c / 2^32 between them and, for small errors::
+
+    X = S sin(2 pi N c / 2^32)  ~  2 pi N S c / 2^32,    S = sum of |P_k| |P_(k-1)|
+
+With the error c_k during period k, P_k refers to the middle of period k, so
+X_k measures (c_k + c_(k-1)) / 2. The loop gains of the integral and
+proportional paths are::
+
+    b = 2 pi N S / 2^(32 + DISC_SHIFT + KI_SHIFT)
+    a = 2 pi N S / 2^(32 + DISC_SHIFT + KP_SHIFT)
+
+and the loop's characteristic equation, in periods, is::
+
+    z^3 - z^2 + ((a + b) z - a) (z + 1) / 2 = 0
+
+Set ``KP_SHIFT`` to ``KI_SHIFT`` + 2, so that a = b / 4. The table gives the
+largest root and the time constant tau = -1 / ln|z| in periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - b
+     - Largest root
+     - tau (periods)
+     - Note
+   * - 0.25
+     - 0.73
+     - 3.2
+     - slowest recommended
+   * - 0.5
+     - 0.44
+     - 1.2
+     - nominal
+   * - 0.7
+     - 0.52
+     - 1.5
+     - fastest recommended
+   * - 1.83
+     - 1.00
+     - unstable
+     - stability limit
+
+The loop is stable for b below 1.83 with a = b / 4 (for b below 2.0 with the
+proportional path off, and for a below 2.0 whatever b). S grows with the
+square of the signal level, so set the shifts for b near 0.5 at your expected
+level. That leaves a factor of 3.6 (5.6 dB of amplitude) up to the stability
+limit, a factor of 1.4 (1.5 dB) up to the fastest recommended gain and a
+factor of 2 (3 dB) down to the slowest. One setting therefore holds the
+requirements over 4.5 dB of signal level, and you must set the shifts again
+when the level leaves that range. The jitter of the rate word grows with b,
+which is why the recommended range ends at 0.7. Choose
+``DISC_SHIFT`` first so that the largest S stays below 2^(31 + DISC_SHIFT),
+where sat32 does not act, and then ``KI_SHIFT`` for b. ``DISC_SHIFT`` runs
+from 0 to 63 (X has 48 bits), and ``KI_SHIFT`` and ``KP_SHIFT`` from 0 to 31.
+The reset values (32, 12 and 8) give a low, stable gain at every signal level,
+with b below 3 x 10^-6.
+
+There is no gain above ``DISC_SHIFT`` = ``KI_SHIFT`` = 0, where
+b = 2 pi N S / 2^32. For a single path with zs of magnitude A, S = A^2 N^2,
+so b reaches the slowest recommended 0.25 only for A^2 N^3 of 1.7 x 10^8 or
+more. At N = 64 that needs A of 25.5 or more (an ADC amplitude of 3,270,
+-20 dBFS), and at N = 120 A of 10 or more. A weaker signal needs a longer
+N, within the pull-in limit, or more fingers.
+
+The steady-state error has no systematic part. The integrator stops moving
+only when e >>> ``KI_SHIFT`` is 0, which leaves at most 1 / b units of the
+carrier word. What remains is jitter of X. Over short periods the prompt of a
+finger also holds part of the other paths of its channel, because the code's
+cross-correlation over N outputs is not small, and this jitter falls as N
+grows.
+
+The sine limits the pull-in. The gain falls to 0.52 of its small-error value
+at a quarter turn per period (sin and the coherent loss over the period
+together), and to zero at half a turn, beyond which the loop can lock one
+turn per period off. The quarter-turn limit of the requirements keeps the
+start error at half the gain or more. The delay loops limit it further. A
+rate error d moves the code by d x N samples a period, uncorrected in the two
+periods before the first update, and a finger placed up to half a sample off
+its path by the search then loses the path, which takes S and the loop gain
+with it. The limit of 1/8 sample a period keeps the code within a quarter
+chip of the path through the pull-in at a ``DLL_SHIFT`` that gives G of 0.4
+or more (see Fingers). At ``CARR_RATIO`` 2.0 it is the tighter of the two
+limits.
+
+Settings
+~~~~~~~~
+
+The recommended settings for a bin spacing of 0.2% at ``CARR_RATIO`` 2.0 are
+N = 120, which moves the code by 0.12 sample and turns the carrier by 0.06
+turn a period at the bin edge, ``KP_SHIFT`` = ``KI_SHIFT`` + 2, and
+``DISC_SHIFT`` and ``KI_SHIFT`` for b = 0.5 at your signal level. A finer
+bin spacing allows a longer N in proportion. The bench's ``doppler`` run uses N = 64 so that
+the run fits its time limit, with the settings below. Its b is measured from
+the prompts of the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Setting or figure
+     - bench run ``doppler``
+   * - ``TRACK_LEN``, ``DLL_SHIFT``
+     - 64, 11
+   * - ``DISC_SHIFT``, ``KI_SHIFT``, ``KP_SHIFT``
+     - 0, 6, 8
+   * - b, tau
+     - 0.50, 1.2 periods
+   * - Start errors
+     - +0.1% and -0.1% (half a 0.2% bin)
+   * - Steady-state bound
+     - 1,342,177
+   * - Checks
+     - 11 periods after each start, at the end of a steady stretch, and at
+       the end of a ramp of 0.0375% over 7.5 periods (r = 214,748 a period),
+       with finger 9 rewritten before the ramp
+   * - Ramp lag bound
+     - 1,772,519
+   * - Largest rate errors in the run
+     - 294,735 steady, 583,696 at the ramp end
+   * - Clamp of e
+     - after a chip reset, 16 fingers at N = 192 from both bin edges, e at
+       -2^31 and 2^31 - 1 in the first update
 
 Output formatter
 ----------------
@@ -586,27 +790,34 @@ assertion in the RTL checks it.
 
    * - Doppler loop step
      - Cycles
-   * - Gain read (address register, access, capture)
+   * - Gain read (address register, access, capture), with the previous
+       prompt read and the new prompt written in the two cycles after the
+       gain read is issued
      - 3
-   * - Complex multiply
+   * - Gain weighting (two passes) and cross product (third pass) on the
+       two 20 x 20 multipliers
      - 3
-   * - Combine
+   * - Combine and add the cross product into X
      - 1
-   * - Discriminator
-     - 3
-   * - Loop filter
-     - 2
+   * - ``DISC_SHIFT`` shift and 32-bit clamp
+     - 1
+   * - Loop filter adds
+     - 1
+   * - Carrier-ratio product
+     - 1
    * - Rate word
      - 1
    * - Total, against 14
-     - 13
+     - 11
 
-The three loop shifts are barrel shifters inside their stages. The
-``DISC_SHIFT`` shift and the 32-bit clamp share the last discriminator cycle,
-and the ``KI_SHIFT`` and ``KP_SHIFT`` shifts share the first loop-filter cycle
-with the two 32-bit adds. The multipliers, not the shifts, set the longest
-paths of ``doppler_loop`` and ``finger``, which both meet 8.51 ns in a
-synthesis of each unit alone at the slow corner (an estimate before layout).
+A dump takes the gain SRAM for four cycles: read word 2f, read word 2f + 1,
+write word 2f + 1 and write word 2f. Dumps come at least four cycles apart,
+so the port is never asked twice in a cycle, and a ``FINGER`` write needs no
+SRAM cycle because it only clears flops. The prompt of a dump is held for four
+cycles, one too few for the third pass, so it is copied for that pass with the
+previous prompt. The ``KI_SHIFT`` and ``KP_SHIFT`` shifts share the loop filter
+cycle with the two 32-bit adds. The multipliers, not the shifts, set the
+longest paths of ``combiner``, ``doppler_loop`` and ``finger``.
 
 The phase accumulator of ``replay`` and its sample-advance decision close in a
 single cycle, as described under Replay.
@@ -697,7 +908,7 @@ Memories
      - Finger state, two words a finger
    * - 1
      - RM_IHPSG13_1P_64x64_c2_bm_bist
-     - Path gains, one word a finger and one spare
+     - Path gains and last prompts, two words a finger
 
 Every SRAM sits behind a wrapper (``sram_512x32``, ``sram_512x64``,
 ``sram_64x64``) that registers all its inputs and captures A_DOUT in flops at
@@ -741,9 +952,9 @@ Memory maps
 
 The sum banks hold one bin, word phi[9:1] of bank phi[0] for phase phi. The
 finger-state words are listed under Fingers. In the gain SRAM, word 2f holds
-g_f as ``{24'b0, g_I[39:20], g_Q[19:0]}``, and word 2f + 1 is spare. A
-write of a ``FINGER`` register clears the gain of that finger once the
-finger's own pipeline has drained.
+g_f as ``{24'b0, g_I[39:20], g_Q[19:0]}``, and word 2f + 1 holds the finger's
+last prompt as ``{24'b0, P_I[39:20], P_Q[19:0]}``. Neither needs a clear,
+because flops in ``combiner`` mark which words are valid (see Combiner).
 
 
 Clocks
@@ -1315,13 +1526,13 @@ one read from the wrong bits. The frame counts stay equal and the ports
 are not realigned, so about three samples of that port's two channels are
 disturbed. This follows from the frame format and has not been simulated.
 
-In the Doppler loop, the combined prompt is weighted by each finger's gain
-estimate, and that estimate follows a steady carrier rotation. The
-discriminator therefore sees the change of the frequency error from one
-period to the next more than the error itself, and the integral path does the
-correcting. The tracking cases lock with the proportional path off
-(KP_SHIFT 31) over five periods. Long-run tracking of a steady Doppler offset
-with these loop settings has not been simulated (R30).
+The Doppler loop's gain follows the square of the signal level and the
+number of fingers, and the chip does not normalize it. One setting of the
+loop shifts meets the requirements over 4.5 dB of level, and the loop is
+unstable 5.6 dB above the nominal gain, so you must set the shifts again when
+the level changes by more (R32). There is no gain above ``DISC_SHIFT`` and
+``KI_SHIFT`` of zero, so a weak single path at a short ``TRACK_LEN`` cannot
+reach the slowest recommended gain (R33).
 
 
 Departures from the plan

@@ -40,8 +40,8 @@ write 59 8135
 write 02 000c
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
-track 2002 ffff ffff ffff
-track 2003 ffff ffff 0000
+track 2002 ffff ffff 0007
+track 2003 ffff ffff 000e
 bits 2112
 adc_wait
 records 200
@@ -103,17 +103,17 @@ write 59 814e
 write 02 000c
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
-track 2002 ffff ffff ffff
-track 2003 ffff ffff 0000
-track 2004 ffff ffff ffff
-track 2005 ffff ffff 0000
+track 2002 ffff ffff 000d
+track 2003 ffff ffff 0004
+track 2004 ffff ffff fff6
+track 2005 ffff ffff fffb
 bits 3136
 adc_wait
 records 200
-read 1c 0002 ffff
-read 1d 0000 ffff
-read 1e ffff ffff
-read 1f ffff ffff
+read 1c ee74 ffff
+read 1d ffff ffff
+read 1e 08c6 ffff
+read 1f 0000 ffff
 read 40 83ed 83ff
 read 41 83ef 83ff
 read 48 83b1 83ff
@@ -164,8 +164,8 @@ write 59 8157
 write 02 000c
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
-track 2002 ffff ffff 0000
-track 2003 ffff ffff ffff
+track 2002 ffff ffff ffff
+track 2003 ffff ffff fffb
 bits 2112
 adc_wait
 records 200
@@ -226,17 +226,17 @@ write 59 8170
 write 02 000c
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
-track 2002 ffff ffff 0000
-track 2003 ffff ffff 0000
-track 2004 ffff ffff ffff
-track 2005 ffff ffff 0000
+track 2002 ffff ffff fff7
+track 2003 ffff ffff fff9
+track 2004 ffff ffff 0000
+track 2005 ffff ffff fff9
 bits 3136
 adc_wait
 records 200
-read 1c 000e ffff
-read 1d 0000 ffff
-read 1e fff9 ffff
-read 1f ffff ffff
+read 1c e51c ffff
+read 1d ffff ffff
+read 1e 0d72 ffff
+read 1f 0000 ffff
 read 40 8012 83ff
 read 41 8013 83ff
 read 48 83d4 83ff
@@ -423,25 +423,25 @@ write 59 8156
 write 02 000c
 track 2000 0000 0000 0000
 track 2001 0000 ffff 0000
-track 2002 ffff ffff 0000
-track 2003 ffff ffff 0000
-track 2004 ffff ffff 0000
-track 2005 ffff ffff ffff
+track 2002 ffff ffff 0008
+track 2003 ffff ffff fff8
+track 2004 ffff ffff fffb
+track 2005 ffff ffff 0003
 bits 3136
 adc_wait
 records 200
-read 1c ffee ffff
-read 1d ffff ffff
-read 1e 0009 ffff
-read 1f 0000 ffff
-read 40 83f5 83ff
-read 41 83f6 83ff
-read 48 83b9 83ff
-read 49 83ba 83ff
-read 50 82f2 83ff
-read 51 82f2 83ff
-read 58 8162 83ff
-read 59 8162 83ff
+read 1c 0e6a ffff
+read 1d 0000 ffff
+read 1e f8cb ffff
+read 1f ffff ffff
+read 40 83f6 83ff
+read 41 83f7 83ff
+read 48 83ba 83ff
+read 49 83bb 83ff
+read 50 82f3 83ff
+read 51 82f3 83ff
+read 58 8163 83ff
+read 59 8163 83ff
 write 02 0008
 # A new search over 1030 samples written since the realignment, checked exactly
 adc_period_ps 2700
