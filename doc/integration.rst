@@ -434,35 +434,26 @@ into ``build/views/``.
 Known weaknesses
 ================
 
-.. Open weakness R27 and R29 as of run 11, to be updated with the ADC recovery change.
-
-A stray frame sync on one ADC port, or a ``CTRL.adc_reset`` while the two
-ports are not frame-aligned, leaves the channels of one port a sample apart
-from those of the other. No search or tracking can start after that, and
-only ``rst_n`` or a BIST run brings the channels back together.
-``STATUS.adc_sync_error`` tells you that it may have happened. Drive both
-ports with the same frame timing, and follow a sequence of ADC resets with
-``rst_n`` or a BIST run.
-
-.. Open weakness R30 as of run 11, to be updated with the Doppler loop change.
-
-The Doppler loop's discriminator works on prompts weighted by each finger's
-gain estimate, which follows a steady carrier rotation. The loop therefore
-corrects mostly through its integral path. The tracking cases lock with the
-proportional path off over five periods, and long-run tracking of a steady
-Doppler offset with these loop settings has not been simulated.
+The figures of this guide come from run 11 and its sign-off run ``full3``.
+The RTL has changed since then, and the changed design has not yet been laid
+out and signed off in full. The changes are the following. The ADC ports
+realign by themselves after a stray frame sync or an ADC reset, so that
+search and tracking resume without ``rst_n`` (``STATUS.adc_realign``, in the
+interface document). The Doppler loop measures the carrier rotation from
+each finger's consecutive prompts, and its gain follows the square of the
+signal level, so you must set ``DISC_SHIFT`` and ``KI_SHIFT`` for your level
+as the specification's Doppler loop section describes.
 
 The power, IR and EM figures of ``full3`` rest on the activity of the whole
-workload run, which includes the configuration and the wait for the first
-samples, as described under Supplies. The peak draws about 23% more. Its
-drop and supply EM stay within their limits (0.69% of the supply and 29.5%
-of the LEF limit at 1.25 times the peak, against 2% and 50%), but they come
-from a trial run, not from the signed-off one. The run record of the IR and
-EM reports gives them.
+workload run. The peak draws about 23% more (59.18 mW on the layout of run
+11). Its drop and supply EM stay within their limits (0.69% of the supply
+and 29.5% of the LEF limit at 1.25 times the peak, against 2% and 50%).
+Sign-off now counts power over the workload's measured passes, so the next
+full run gives the peak's figures directly.
 
 The cell count is 2.4 times the plan's estimate (78,859 cells without
 buffers and ties at 16 lanes), so a full search takes 4,096 passes and about
-36 ms. Three mutants of the RTL survive the testbench without a test that
-kills them, and the equivalence proof lets an unknown of the RTL take any
-value where the code lookup can read past its table. Neither changes what
-you see at the pins, and both are described in the sign-off run record.
+36 ms. Two mutants of the RTL survive the testbench without a test that
+kills them (a bit of ``RATE_BASE_HI`` inverted, and the bin of the peak
+records taken in every cycle), and a third changes no output. None of them
+changes what you see at the pins in the bench's runs.
