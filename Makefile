@@ -48,7 +48,7 @@ $(eval $(call stage_inputs,place,$(BUILD)/floorplan.odb $(SDC_FUNC) $(SDC_SHIFT)
 $(eval $(call stage_inputs,cts,$(BUILD)/place.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/cts.tcl tools/hooks.tcl))
 $(eval $(call stage_inputs,grt,$(BUILD)/cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/grt.tcl tools/hooks.tcl))
 $(eval $(call stage_inputs,route,$(BUILD)/grt.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/route.tcl tools/hooks.tcl))
-$(eval $(call stage_inputs,eco,$(BUILD)/route.odb $(SDC_FUNC) $(SDC_SHIFT) $(SDC_BIST) $(FLOW_COMMON) flow/eco.tcl tools/hooks.tcl))
+$(eval $(call stage_inputs,eco,$(BUILD)/route.odb $(SDC_FUNC) $(SDC_SHIFT) $(SDC_BIST) $(FLOW_COMMON) flow/eco.tcl flow/check_trunk.py tools/hooks.tcl))
 
 $(BUILD)/synth.v: $(STAMPS)/synth.sha256
 	mkdir -p $(BUILD)/logs
@@ -79,8 +79,14 @@ $(BUILD)/route.odb: $(STAMPS)/route.sha256
 	test -s $@
 
 # Time the routed layout in every mode and repair what misses, or copy it unchanged
+# The trunk check on the routed layout lists the trunk nets that the ECO routes again.
+# It ends in 1 when it finds faults, so only its list shows that it ran to the end.
 $(BUILD)/final.def: $(STAMPS)/eco.sha256
-	$(ROUTER) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
+	rm -f $(BUILD)/reports/route_trunk_nets.txt
+	$(PYTHON_EXE) flow/check_trunk.py --def $(BUILD)/route.def --lef $(LAYOUT_LEFS) --report $(BUILD)/reports/route_trunk.txt \
+	  --threads $(THREADS) --fault-nets $(BUILD)/reports/route_trunk_nets.txt 2>&1 | tee $(BUILD)/logs/route_trunk.log \
+	  || test -f $(BUILD)/reports/route_trunk_nets.txt
+	ECO_TRUNK_FAULTS=$(BUILD)/reports/route_trunk_nets.txt $(ROUTER) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
 	test -s $@
 
 # Report every mode at one stage, the final one unless STAGE is given

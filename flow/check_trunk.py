@@ -189,6 +189,7 @@ def main():
     parser.add_argument("--clock-mux", default="u_core/u_clk_rst/u_core_clock_mux/u_cell")
     parser.add_argument("--stub-reach", type=float, default=3.78)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--fault-nets", help="file that gets the names of the trunk nets with faults, one a line")
     arguments = parser.parse_args()
     start = time.time()
 
@@ -356,6 +357,12 @@ def main():
         stream.write("\n".join(lines) + "\n")
     for line in lines[:12]:
         print(f"check_trunk: {line}")
+
+    # List the nets with faults, for the ECO stage to route again
+    if arguments.fault_nets:
+        faulty = sorted({fault[1] for fault in width_faults + layer_faults + spacing_faults})
+        with open(arguments.fault_nets, "w") as stream:
+            stream.write("".join(f"{net}\n" for net in faulty))
 
     # Judge
     worst = []

@@ -126,9 +126,26 @@ unwire_port_nets
 set missed [report_slack before]
 set limit_violations [report_limits before]
 
+# Read the trunk nets that the trunk check found narrow or crowded on the routed layout
+# The router can leave a default-width jog on a trunk net away from its pins. Such a net is
+# routed again below, alone among the routed nets, and the trunk check judges the result.
+set trunk_faults {}
+set channel [open $::env(ECO_TRUNK_FAULTS)]
+foreach name [split [read $channel] \n] {
+  if {$name eq ""} {
+    continue
+  }
+  if {[$block findNet $name] eq "NULL"} {
+    error "eco: the trunk check names $name, which is not a net of the routed layout"
+  }
+  lappend trunk_faults $name
+}
+close $channel
+puts "eco: before [llength $trunk_faults] clock trunk nets with faults of the trunk rule"
+
 # Copy the routed database unchanged where nothing misses
 # A copy keeps its source's time, so it is stamped now, or make would find it older than its inputs.
-if {[dict get $missed setup] eq "" && [dict get $missed hold] eq "" && $limit_violations == 0} {
+if {[dict get $missed setup] eq "" && [dict get $missed hold] eq "" && $limit_violations == 0 && $trunk_faults eq ""} {
   foreach kind {odb def} {
     file copy -force $build_dir/route.$kind $build_dir/final.$kind
     file mtime $build_dir/final.$kind [clock seconds]
@@ -235,6 +252,9 @@ dict for {name state} $cells_after {
     }
   }
 }
+foreach name $trunk_faults {
+  dict set touched $name 1
+}
 foreach name [dict keys $touched] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
@@ -270,4 +290,4 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 unwire_port_nets
 report_slack after
 report_limits after
-puts "eco: $resized cells resized, $inserted buffers inserted, $removed cells removed, [dict size $touched] nets rerouted"
+puts "eco: $resized cells resized, $inserted buffers inserted, $removed cells removed, [dict size $touched] nets rerouted, [llength $trunk_faults] of them trunk nets"
