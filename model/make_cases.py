@@ -714,6 +714,13 @@ def make_spi():
                  (0x14, 0xFFFF), (0x15, 0xFFFF), (0x16, 0xFFFF), (0x17, 0xFFFF), (0x18, 0xFFFF),
                  (0x19, 0xFFFF), (0x1A, 0xFFFF), (0x1B, 0xFFFF), (0x21, 0x7FFF), (0x22, 0xFFFF),
                  (0x25, 0x003F)]
+    case.comment("Each RW register read back at once, and again after one write to the next register")
+    for index, (address, mask) in enumerate(registers):
+        next_address, next_mask = registers[(index + 1) % len(registers)]
+        case.write(address, 0x3C5A & mask)
+        case.read(address, 0x3C5A & mask, mask)
+        case.write(next_address, 0xC3A5 & next_mask)
+        case.read(address, 0x3C5A & mask, mask)
     for pattern in (0xA5C3, 0x5A3C):
         for address, mask in registers:
             case.write(address, pattern & mask)

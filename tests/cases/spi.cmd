@@ -10,6 +10,91 @@ watchdog 900
 # First frame after reset
 read 00 4d52 ffff
 reset_values
+# Each RW register read back at once, and again after one write to the next register
+write 06 001a
+read 06 001a 001f
+write 08 c3a5
+read 06 001a 001f
+write 08 3c5a
+read 08 3c5a ffff
+write 09 c3a5
+read 08 3c5a ffff
+write 09 3c5a
+read 09 3c5a ffff
+write 0a 0005
+read 09 3c5a ffff
+write 0a 000a
+read 0a 000a 000f
+write 0b 0025
+read 0a 000a 000f
+write 0b 001a
+read 0b 001a 003f
+write 0d 0005
+read 0b 001a 003f
+write 0d 000a
+read 0d 000a 000f
+write 10 c3a5
+read 0d 000a 000f
+write 10 3c5a
+read 10 3c5a ffff
+write 11 c3a5
+read 10 3c5a ffff
+write 11 3c5a
+read 11 3c5a ffff
+write 12 c3a5
+read 11 3c5a ffff
+write 12 3c5a
+read 12 3c5a ffff
+write 13 c3a5
+read 12 3c5a ffff
+write 13 3c5a
+read 13 3c5a ffff
+write 14 c3a5
+read 13 3c5a ffff
+write 14 3c5a
+read 14 3c5a ffff
+write 15 c3a5
+read 14 3c5a ffff
+write 15 3c5a
+read 15 3c5a ffff
+write 16 c3a5
+read 15 3c5a ffff
+write 16 3c5a
+read 16 3c5a ffff
+write 17 c3a5
+read 16 3c5a ffff
+write 17 3c5a
+read 17 3c5a ffff
+write 18 c3a5
+read 17 3c5a ffff
+write 18 3c5a
+read 18 3c5a ffff
+write 19 c3a5
+read 18 3c5a ffff
+write 19 3c5a
+read 19 3c5a ffff
+write 1a c3a5
+read 19 3c5a ffff
+write 1a 3c5a
+read 1a 3c5a ffff
+write 1b c3a5
+read 1a 3c5a ffff
+write 1b 3c5a
+read 1b 3c5a ffff
+write 21 43a5
+read 1b 3c5a ffff
+write 21 3c5a
+read 21 3c5a 7fff
+write 22 c3a5
+read 21 3c5a 7fff
+write 22 3c5a
+read 22 3c5a ffff
+write 25 0025
+read 22 3c5a ffff
+write 25 001a
+read 25 001a 003f
+write 06 0005
+read 25 001a 003f
 write 06 0003
 write 08 a5c3
 write 09 a5c3
