@@ -9,7 +9,10 @@ to R19 come from a second review of the plan. R21 to R28 come from a review of
 the specification, made by reading it against the requirements, with small
 scripts that work three of the cases through the arithmetic. R31 to R37 come
 from a review of the Doppler discriminator's redesign (R30), made by working
-cases through the loop equations and the reference model. Each row gives
+cases through the loop equations and the reference model. R38 to R42
+come from a review of the signed-off run 11 and its flow, read as a block
+owner's hand-off, and R43 to R45 from the sign-off checks and own checks of
+the changed design. Each row gives
 the failing case, its severity, the fix that the design takes, and the test
 or run that covers it.
 
@@ -390,7 +393,62 @@ or run that covers it.
        The bench checks that the four peak records of a bin carry one bin
        number and leave within 160 core cycles, far less than the 980 cycles
        before the bin number can change. 99 needs a bin change that cannot
-       happen, and 22 changes no output, so both stay listed with their
-       reasons.
+       happen, so it stays listed with its reason. 22 changed no output in
+       that run; in the later runs of the mutant check the workload run
+       catches it.
      - bench run test=bist_track (27), the peak group check in every bench
-       run (99, open), 22 open and listed
+       run (99, open), bench run test=workload (22)
+   * - R40
+     - The clock tree was built with stock settings apart from the cluster
+       size, and no figure said where its 0.68 ns of skew came from.
+     - Minor
+     - The tree report splits the latency into pad, test clock mux, gates
+       and tree, and names the worst pairs: the falling-edge SPI and output
+       registers set skew and port skew. The tree is built from the 4x to
+       16x buffers and inverters, which gave fewer hold cells.
+     - Runs 12 to 15 (record of the clock tree runs); the release run's
+       clocks check
+   * - R41
+     - The flow had no ECO stage on the routed layout, which the statement
+       of work asks for.
+     - Moderate
+     - ``make eco`` times every mode at the slow and fast corners on the
+       extracted layout, repairs setup, hold, slew and load by sizing and
+       buffering, routes the touched nets again, refills, and writes the
+       final database; ``make signoff`` runs it before the GDS.
+     - Run 16, hold -0.036 ns before and +0.081 ns after (record of the ECO
+       stage); run 19 and the release run
+   * - R42
+     - Three smaller points: the EM script opened with its method rather
+       than a title, the floorplan check ran outside the router, and the
+       time of the test command on a clean checkout was not recorded.
+     - Minor
+     - The method moved into the specification's power section, the
+       floorplan check runs in the router, and the test command's time is
+       recorded with the runs.
+     - The EM check and the floorplan check in the release run; the runs'
+       table (10 min 21 s on a fresh clone)
+   * - R43
+     - A mutant that inverted a written ``RATE_BASE_HI`` bit survived. It
+       flipped the bit on every other write too, and each read-back came
+       after an even number of writes.
+     - Minor
+     - The spi case reads each RW register back at once and again after
+       one write to the next register.
+     - bench run test=spi, which catches mutant 31
+   * - R44
+     - The router left a default-width jog on one trunk net 116 um from its
+       pins (run 17), so the trunk check failed. Routing the trunk first
+       changed nothing.
+     - Minor
+     - The ECO stage takes the wires off each trunk net that the trunk
+       check lists on the routed layout and routes it again.
+     - Run 19 and the release run, trunk check
+   * - R45
+     - After the Doppler change the routed utilization in the outline fixed
+       at freeze is 53.3%, below the band of 56% plus or minus 2.
+     - Minor
+     - The outline stays fixed. The floorplan check fails on any other
+       outline and above the band, and writes a shortfall below it out as a
+       waiver with its figure.
+     - Floorplan check in the release run, listed in the README

@@ -1352,8 +1352,19 @@ from the first synthesis and fixed at RTL freeze.
 
 The ring around the core is 40 um of room for the core ring, the 180 um pad
 cell, the 70 um bond pad outside it and 70 um for the seal ring. The east side
-carries 23 pads of 80 um, which is 1,840 um of the 1,910 um row. The core is
-484 rows of 3.78 um (1,829.5 um) by 3,811 sites of 0.48 um (1,829.3 um).
+carries 23 pads of 80 um, which is 1,840 um of the 1,910 um row. The estimate
+above gives a core of 484 rows of 3.78 um (1,829.5 um) by 3,811 sites of
+0.48 um (1,829.3 um). The first synthesis at 16 lanes gave more cells (1.171
+mm2, with 0.146 mm2 of scan and 15% for the tree and repair), so the outline
+fixed at RTL freeze is 565 rows (2,135.7 um) by 4,449 sites (2,135.5 um), and
+the die 2,861.28 by 2,861.46 um.
+
+The outline stays fixed after the freeze. The floorplan check fails on any
+other outline, and on a utilization above the band of 56% plus or minus 2
+points. An RTL change after the freeze that removes cells leaves the
+utilization below the band in the same outline: the check then writes the
+figure out as a waiver rather than shrinking the outline, and the README lists
+it.
 
 Macro placement
 ---------------
