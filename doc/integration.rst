@@ -10,9 +10,12 @@ its results on a 16-bit bus with a forwarded clock. The function, the
 registers and the frame formats are in the Malvern-RAKE interface document,
 and the structure behind them in the Malvern-RAKE specification.
 
-Unless a figure names another run, it comes from the layout of run 11 and
-from ``full3``, the full sign-off run on that layout (commit fc28ab3), which
-passed every check. The run records in ``runs/`` give the lines of both.
+This guide belongs to release 1.0. Unless a figure names another run, it
+comes from the release layout (run 20, built from the RTL and flow of commit
+fff2c17) and from ``record20``, the full sign-off run on that layout, which
+passed every check and every own check. The release run rebuilt the same
+layout from a fresh clone and passed under the release bars. The run records
+in ``runs/`` give the lines of each.
 
 
 Pad ring
@@ -76,67 +79,61 @@ Current at the peak workload
 
 The peak workload is acquisition replay at one sample per cycle while all 32
 fingers track, with both ADC ports at their highest rate (the bench run
-``test=workload``). The static IR runs spread the core's power over the grid
-from the six ``VDD`` and six ``VSS`` pads. Two runs on the layout of run 11
-give the currents below, both with ``make ir_report``, which reads the IR
-run's current files.
-
-* ``full3`` counts the activity over the whole bench run of 285.2 us, which
-  includes the configuration and the wait for the first samples. Its power
-  is 47.96 mW at the typical corner, 3.81 mW of it in the pad cells, and the
-  grid carries the other 44.10 mW.
-* ``integration_power_window`` counts it from 115 to 200 us, inside the
-  replay with tracking, and gives the peak itself: 59.16 mW, of which the
-  grid carries 55.30 mW. Take these currents for the board and package.
+``test=workload``). Sign-off counts its activity over the replay passes that
+the bench measures (119.3 to 206.3 us of the run) and gives 60.69 mW at the
+typical corner, 5.31 mW of it in the pad cells. The static IR run spreads the
+core's power, 55.40 mW, over the grid from the six ``VDD`` and six ``VSS``
+pads. ``make ir_report`` reads the IR run's current files and gives the
+current of each pad below, from ``record20``.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
    * - Pad pair
-     - ``VDD`` mA, peak
-     - ``VSS`` mA, peak
-     - ``VDD`` mA, ``full3``
-     - ``VSS`` mA, ``full3``
+     - ``VDD`` mA
+     - ``VSS`` mA
+     - ``VDD`` mA at 1.25 times
+     - ``VSS`` mA at 1.25 times
    * - West 0 (south)
-     - 11.20
-     - 11.78
-     - 8.89
-     - 9.18
+     - 10.53
+     - 10.66
+     - 13.16
+     - 13.32
    * - West 1 (north)
-     - 14.23
-     - 11.56
-     - 11.47
-     - 9.35
+     - 14.70
+     - 12.30
+     - 18.38
+     - 15.38
    * - North 0 (west)
-     - 1.97
-     - 0.79
-     - 1.59
-     - 0.63
+     - 2.08
+     - 0.85
+     - 2.60
+     - 1.07
    * - North 1 (east)
-     - 0.76
-     - 7.41
-     - 0.60
-     - 5.81
+     - 0.78
+     - 7.93
+     - 0.98
+     - 9.91
    * - East 0
-     - 12.40
-     - 13.38
-     - 9.82
-     - 10.93
+     - 12.77
+     - 13.39
+     - 15.96
+     - 16.74
    * - South 0
-     - 5.51
-     - 1.15
-     - 4.41
-     - 0.89
+     - 5.30
+     - 1.02
+     - 6.63
+     - 1.28
    * - All six
-     - 46.07
-     - 46.07
-     - 36.79
-     - 36.79
+     - 46.16
+     - 46.15
+     - 57.70
+     - 57.69
 
 The pads are named ``u_pad_vdd_<side>_<n>`` and ``u_pad_vss_<side>_<n>`` in the
-pad table. The worst pad, ``u_pad_vdd_west_1``, carries 14.23 mA at the peak
-and 17.79 mA at 1.25 times it. The split between the pads follows from the
+pad table. The worst pad, ``u_pad_vdd_west_1``, carries 14.70 mA at the peak
+and 18.38 mA at 1.25 times it. The split between the pads follows from the
 grid and the placement. The IR runs leave out the pads' own current, and the
 ``IOVDD`` and ``IOVSS`` rails were not analysed, because they feed no logic
 cell or macro. The current that the output drivers draw from ``IOVDD`` into
@@ -246,7 +243,8 @@ pin, with a board driver of the strength of sg13g2_buf_4 on every input and a
 load of 10 pF on every output. The 10 pF lie above the output pad's
 capacitance limit in its Liberty view, but inside its delay tables. The table
 gives the worst slack of each interface in the functional mode as signed off
-in ``full3``. The bist mode gives the same figures.
+in ``record20``, taken from sign-off's table of endpoint slacks at each
+corner. The bist mode gives the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -259,26 +257,26 @@ in ``full3``. The bist mode gives the same figures.
    * - ``adc_fsync[1:0]``, ``adc_sdata[1:0]``
      - Valid at most 33 ns after the rising edge of ``adc_bclk``, held until
        the next rising edge
-     - 38.46 / 42.18 / 44.20
-     - 0.75 (fast)
+     - 41.71 / 44.22 / 45.60
+     - 0.79 (fast)
    * - ``out_data[15:0]``, ``out_valid``, ``out_last``
      - Valid 15 ns before the rising edge of ``out_clk``, hold 0 ns
-     - 0.74 / 1.12 / 1.29
-     - 16.63 (typical)
+     - 0.57 / 1.00 / 1.23
+     - 16.69 (fast)
    * - ``spi_mosi``, ``spi_cs_n``
      - Valid at most 18 ns after the falling edge of ``spi_sck``, held until
        the next falling edge
-     - 1.08 / 1.33 / 1.47 (``spi_mosi``), recovery 0.56 / 1.01 / 1.27
+     - 1.06 / 1.33 / 1.48 (``spi_mosi``), recovery 0.69 / 1.09 / 1.32
        (``spi_cs_n``)
-     - 19.49 (slow), removal 0.37 (fast)
+     - 19.50 (slow), removal 0.38 (fast)
    * - ``spi_miso``
      - Launched on the falling edge of ``spi_sck``, valid 10 ns before the
        next rising edge
-     - 1.82 / 4.88 / 6.45
-     - 22.50 (fast)
+     - 2.33 / 5.19 / 6.64
+     - 22.38 (fast)
 
-On the output bus a setup slack of 0.74 ns against 15 ns means that the data
-settle at the pins at least 15.74 ns before the rising edge of ``out_clk``,
+On the output bus a setup slack of 0.57 ns against 15 ns means that the data
+settle at the pins at least 15.57 ns before the rising edge of ``out_clk``,
 with the 0.26 ns setup uncertainty still held in reserve. The budget leaves you the difference for the
 board's skew between the data and clock traces and the receiver's setup
 time. The ``rst_n``, ``test_mode`` and ``scan_en`` pins are static or
@@ -297,10 +295,10 @@ The chip has full scan with four chains, from ``scan_in[n]`` to
 then takes ``scan_clk`` through its test clock mux, ``rst_n`` drives the
 domain resets directly, and the ``spi_cs_n`` clear and ``CTRL.adc_reset``
 are masked, so that every flop shifts. Keep ``rst_n`` high while the chains
-shift. The chain lengths below were traced on the routed netlist of run 11
-by ``tb/scan_chains.py``. The output port registers and the MISO register work
-on the falling edge and sit in chains 1 and 2, so those chains take one
-cycle fewer than they have flops.
+shift. The chain lengths below were traced on the routed netlist of the
+release layout by ``tb/scan_chains.py``. The output port registers and the
+MISO register work on the falling edge and sit in chains 1 and 2, so those
+chains take one cycle fewer than they have flops.
 
 .. list-table::
    :header-rows: 1
@@ -311,34 +309,34 @@ cycle fewer than they have flops.
      - Shift cycles
      - Falling-edge flops
    * - 0
-     - 2,518
-     - 2,518
+     - 2,506
+     - 2,506
      - none
    * - 1
-     - 2,518
-     - 2,517
+     - 2,506
+     - 2,505
      - 18 (output port registers)
    * - 2
-     - 2,517
-     - 2,516
+     - 2,505
+     - 2,504
      - 16 (MISO shift register)
    * - 3
-     - 2,517
-     - 2,517
+     - 2,505
+     - 2,505
      - none
 
 Shift at 25 MHz. The shift mode was signed off with ``scan_en``, the scan
 inputs, ``rst_n`` and the other inputs applied by the tester 10 ns after the
 rising edge of ``scan_clk`` and held for that time, and with every output
 strobed 5 ns before the rising edge. Under these budgets the worst setup
-slack of ``scan_en`` and ``scan_in`` is 8.39 ns and their worst hold slack
-8.19 ns, both at the slow corner. At ``scan_out`` the worst setup slack is
-25.45 ns (slow) and the worst hold slack 2.73 ns (fast). All come from
-``full3``. The worst
-``scan_en`` path ends at a falling-edge output register, which has half a
-period to capture it. ``make check_scan_shift`` shifts a pattern through
-every chain of the routed netlist at 25 MHz, and it passed on run 11 with
-2,774 bits a chain.
+slack of ``scan_en`` and ``scan_in`` is 8.54 ns and their worst hold slack
+8.32 ns, both at the slow corner. At ``scan_out`` the worst setup slack is
+25.76 ns (slow) and the worst hold slack 2.65 ns (fast). All come from
+``record20``. The worst ``scan_en`` path ends at a falling-edge register of
+the MISO shifter, which has half a period to capture it.
+``make check_scan_shift`` shifts a pattern through every chain of the routed
+netlist at 25 MHz, and it passed on the release layout with 2,762 bits a
+chain.
 
 Memory BIST
 -----------
@@ -360,7 +358,7 @@ BIST runs a March C- test of all twelve SRAMs at speed on ``clk``. Keep
 
 ``bist_done`` and ``bist_fail`` rise together and stay until the next BIST
 or a reset. ``make check_bist_gate`` runs this procedure over SPI on the
-routed netlist of run 11 with the kit's SRAM models. It passed, and with one
+routed netlist of the release layout with the kit's SRAM models. It passed, and with one
 bit of the odd sum bank stuck at 1 it reported ``bist_fail`` with
 ``BIST_FAIL_MAP`` 0x0200.
 
@@ -396,8 +394,9 @@ with parasitics extracted at the matching RC corner and 5% on-chip variation.
      - min
      - Setup and hold
 
-The worst setup slack is +0.56 ns at the slow corner and the worst hold slack
-+0.08 ns at the fast corner, both in ``full3``. The supply grid is held to
+The worst setup slack is +0.57 ns at the slow corner and the worst hold slack
++0.015 ns at the fast corner, into an address pin of the finger state SRAM,
+both in ``record20``. The supply grid is held to
 half of the LEF's DC current limit at 1.25 times the peak current, for a
 life of 15 years at up to 125 C junction.
 
@@ -434,26 +433,21 @@ into ``build/views/``.
 Known weaknesses
 ================
 
-The figures of this guide come from run 11 and its sign-off run ``full3``.
-The RTL has changed since then, and the changed design has not yet been laid
-out and signed off in full. The changes are the following. The ADC ports
-realign by themselves after a stray frame sync or an ADC reset, so that
-search and tracking resume without ``rst_n`` (``STATUS.adc_realign``, in the
-interface document). The Doppler loop measures the carrier rotation from
-each finger's consecutive prompts, and its gain follows the square of the
-signal level, so you must set ``DISC_SHIFT`` and ``KI_SHIFT`` for your level
-as the specification's Doppler loop section describes.
+The hold slack at the fast corner is +0.015 ns, into the address of the
+finger state SRAM. It passes, but leaves little for the SRAM model's own
+error; the ECO stage's hold margin is judged on the router's extraction,
+which read +0.107 ns on the same path.
 
-The power, IR and EM figures of ``full3`` rest on the activity of the whole
-workload run. The peak draws about 23% more (59.18 mW on the layout of run
-11). Its drop and supply EM stay within their limits (0.69% of the supply
-and 29.5% of the LEF limit at 1.25 times the peak, against 2% and 50%).
-Sign-off now counts power over the workload's measured passes, so the next
-full run gives the peak's figures directly.
+The Doppler loop measures the carrier rotation from each finger's
+consecutive prompts, and its gain follows the square of the signal level, so
+you must set ``DISC_SHIFT`` and ``KI_SHIFT`` for your level as the
+specification's Doppler loop section describes. At weak signals and short
+``TRACK_LEN`` the loop gain has a floor below the recommended range.
 
-The cell count is 2.4 times the plan's estimate (78,859 cells without
+The cell count is 2.2 times the plan's estimate (71,826 cells without
 buffers and ties at 16 lanes), so a full search takes 4,096 passes and about
-36 ms. Two mutants of the RTL survive the testbench without a test that
-kills them (a bit of ``RATE_BASE_HI`` inverted, and the bin of the peak
-records taken in every cycle), and a third changes no output. None of them
-changes what you see at the pins in the bench's runs.
+36 ms. The core outline was fixed at RTL freeze for the cells of that time;
+after the Doppler change the design fills 53.3% of it against the 56% target.
+One mutant of the RTL survives the testbench (the bin of the peak records
+taken in every cycle, which needs a bin change that the design does not
+make).
