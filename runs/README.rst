@@ -128,6 +128,24 @@ utilization counts cells and macros over the core.
      - not read
      - 0
      - 53.3%; trunk check 3 width faults at one Metal5 jog
+   * - 19, trunk nets with faults routed again in the ECO
+     - 0950684
+     - ECO
+     - +0.59 (router's extraction)
+     - 0
+     - +0.11 (router's extraction)
+     - not read
+     - 0
+     - 53.3%; trunk check passes
+   * - 20, release 1.0 layout, fresh clone, eight threads
+     - fff2c17
+     - sign-off (``record20``)
+     - +0.57 (sign-off)
+     - 0
+     - +0.015 (sign-off)
+     - not read
+     - 0
+     - 1.390 mm2, 53.3%
 
 Runs 12 to 14 tried a cluster span bound, an early output divider and a
 delayed rising edge of SCK; their figures are in the record of the clock tree
@@ -149,12 +167,18 @@ record of the routing runs. Records:
   ``full3``, and the power window of the workload run.
 * ``10_clock_tree.rst``, the clock tree runs 12 to 15.
 * ``11_views.rst``, the views of run 11 for integration and their read-back.
+* ``12_trunk_floorplan.rst``, the trunk jog and floorplan misses of run 17,
+  their fixes, the spi read-back test and run 19.
+* ``13_release.rst``, run 20, its sign-off with the record, the before and
+  after table, and the release run of release 1.0.
 
-The test command, ``bash .ci/run`` (``make ci``), took 10 min 21 s in a
-fresh clone of commit a86bff2 with an empty HOME at 8 threads: the bench,
-coverage and mutants under sign-off, the flow through placement, the
-floorplan check, the equivalence proof (34 s, no x let off) and the early
-sign-off run all passed. Its aim is 20 minutes.
+The test command, ``bash .ci/run`` (``make ci``), took 8 min 17 s in a
+fresh clone of commit b9a58a2 with an empty HOME at 8 threads, while a
+sign-off run shared the machine: the bench, coverage and mutants under
+sign-off, the flow through placement, the floorplan check (51.5% placed,
+54.3% with growth, no waiver), the equivalence proof (32 s, no x let off)
+and the early sign-off run all passed. On commit a86bff2 it took 10 min
+21 s. Its aim is 20 minutes.
 
 ``signoff.csv`` is generated: the sign-off command writes it with the
 figures of a run made by ``make signoff SIGNOFF_FLAGS=--record``, and later
