@@ -90,9 +90,27 @@ IR and EM at the peak workload
    ir_report: Power check: pass; 60.69 mW on the run test=workload, mode func, corner typ_1p20V_25C
    ir_report: | VDD | 55.40 | 256598 | 5.52 | 6.67 | 8.34 | 0.695% | 34.7% | clkbuf_leaf_304_u_core__3116_/VDD on Metal1 at (1644.46, 1236.55) |
    ir_report: | VSS | 55.40 | 256586 | 3.29 | 4.35 | 5.44 | 0.453% | 22.7% | clkbuf_7_8_0_u_core__3116_/VSS on Metal1 at (1568.40, 1429.23) |
-   check_em: | Metal1 | 872784 | 1 | 0.5 | 0.3072 | mA/um | 30.7% | 61.4% | VDD | 0.260 um wide, (882.050, 1901.340) to (882.255, 1901.005) |
-   check_em: | TopMetal1 | 19654 | 15 | 7.5 | 3.704 | mA/um | 24.7% | 49.4% | VSS | 1.640 um wide, (2552.000, 2370.000) to (2557.880, 2472.635) |
    check_em: PASS every segment and via under 0.5 of the LEF limit at 1.25 times the run's current, worst Metal1 at 61.4% of the allowed
+
+The EM table of ``make em_report`` by metal layer and via kind, at 1.25
+times the peak current against half the LEF's DC limit:
+
+.. code-block:: text
+
+   | layer | rows | LEF limit | allowed | worst | unit | share of LEF limit | use of allowed | net | where |
+   | Metal1 | 872784 | 1 | 0.5 | 0.3072 | mA/um | 30.7% | 61.4% | VDD | 0.260 um wide, (882.050, 1901.340) to (882.255, 1901.005) |
+   | Via1 | 15468 | 0.4 | 0.2 | 0.04548 | mA/cut | 11.4% | 22.7% | VDD | 1 cuts at (651.275, 1357.020) |
+   | Metal2 | 12 | 2 | 1 | 0.01825 | mA/um | 0.9% | 1.8% | VDD | 70.000 um wide, (105.000, 2190.000) to (141.500, 2190.000) |
+   | Via2 | 15468 | 0.4 | 0.2 | 0.006945 | mA/cut | 1.7% | 3.5% | VDD | 8 cuts at (652.880, 1266.300) |
+   | Metal3 | 482 | 2 | 1 | 0.2126 | mA/um | 10.6% | 21.3% | VDD | 18.000 um wide, (2552.000, 2370.000) to (2552.000, 2415.000) |
+   | Via3 | 15468 | 0.4 | 0.2 | 0.006945 | mA/cut | 1.7% | 3.5% | VDD | 8 cuts at (652.880, 1266.300) |
+   | Metal4 | 9250 | 2 | 1 | 0.2127 | mA/um | 10.6% | 21.3% | VDD | 15.800 um wide, (2573.100, 2370.000) to (2573.100, 2415.000) |
+   | Via4 | 24340 | 0.4 | 0.2 | 0.02465 | mA/cut | 6.2% | 12.3% | VDD | 1 cuts at (2391.255, 599.232) |
+   | Metal5 | 10497 | 2 | 1 | 0.2126 | mA/um | 10.6% | 21.3% | VDD | 18.000 um wide, (2572.000, 2370.000) to (2572.000, 2415.000) |
+   | TopVia1 | 17182 | 1.4 | 0.7 | 0.1279 | mA/cut | 9.1% | 18.3% | VDD | 1 cuts at (2391.255, 2481.800) |
+   | TopMetal1 | 19654 | 15 | 7.5 | 3.704 | mA/um | 24.7% | 49.4% | VSS | 1.640 um wide, (2552.000, 2537.500) to (2557.880, 2472.635) |
+   | TopVia2 | 4807 | 10 | 5 | 0.9435 | mA/cut | 9.4% | 18.9% | VDD | 1 cuts at (371.000, 2029.860) |
+   | TopMetal2 | 17256 | 16 | 8 | 0.9847 | mA/um | 6.2% | 12.3% | VDD | 4.000 um wide, (338.880, 2032.880) to (348.880, 2032.880) |
 
 The IR columns are solver power (mW), nodes, average drop, worst drop and
 worst drop at 1.25 times (mV), that drop as a share of the supply, its use of
