@@ -116,7 +116,7 @@ $$(call view_models,$(1)) &: $$(VIEWS_WORK)/func_model.sdc $$(VIEWS_WORK)/late_d
 	  VIEWS_BOARD_LOAD=$$(VIEW_BOARD_LOAD) VIEWS_SPEF=$$(VIEWS)/malvern_rake_rc_$$(VIEW_RC_$(1)).spef \
 	  $$(STA_RUN) flow/views_model.tcl 2>&1 | tee $$(VIEWS_LOGS)/model_$(1).log
 	$$(PYTHON) flow/views_liberty.py --model $$(VIEWS_WORK)/model_$(1).lib --arcs $$(VIEWS_WORK)/arcs_$(1).tsv \
-	  --checks $$(VIEWS_WORK)/checks_$(1).tsv \
+	  --checks $$(VIEWS_WORK)/checks_$(1).tsv --clock-trees $$(VIEWS_WORK)/clock_trees_$(1).tsv \
 	  --supply VDD:primary_power:$$(word 1,$$(VIEW_SUPPLY_$(1))) --supply VSS:primary_ground:0 \
 	  --supply IOVDD:primary_power:$$(word 2,$$(VIEW_SUPPLY_$(1))) --supply IOVSS:primary_ground:0 \
 	  --late $$(VIEWS)/malvern_rake_$(1)_late.lib --early $$(VIEWS)/malvern_rake_$(1)_early.lib
@@ -148,22 +148,25 @@ views_check_spef: $(foreach rc,max nom min,$(VIEWS)/malvern_rake_rc_$(rc).spef)
 	    || { echo "$@: FAIL $$rc corner is not $$scale times nominal"; fail=1; }; \
 	done; exit $${fail:-0}
 
-# Read each corner's models back at the board, with the chip's port budgets
-views_check_models: $(VIEW_MODELS)
+# Read each corner's models back at the board, with the port constraints of the modes that they serve
+# The models are made in functional mode. The BIST mode's SDC differs from it only inside the chip.
+VIEW_MODEL_MODES := func bist
+views_check_models: $(VIEW_MODELS) $(foreach m,$(VIEW_MODEL_MODES),$(VIEWS)/malvern_rake_$(m).sdc)
 	@mkdir -p $(VIEWS_WORK) $(VIEWS_LOGS)
-	@for corner in $(VIEW_CORNERS); do \
-	  name=malvern_rake_$$corner; \
-	  VIEWS_LATE_MODEL=$(VIEWS)/$${name}_late.lib VIEWS_EARLY_MODEL=$(VIEWS)/$${name}_early.lib VIEWS_WORK=$(VIEWS_WORK) \
-	    sta -no_init -no_splash -exit flow/views_check_model.tcl > $(VIEWS_LOGS)/check_$$name.log 2>&1; \
+	@for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODEL_MODES); do \
+	  name=malvern_rake_$$corner; log=$(VIEWS_LOGS)/check_$${mode}_$$name.log; \
+	  VIEWS_LATE_MODEL=$(VIEWS)/$${name}_late.lib VIEWS_EARLY_MODEL=$(VIEWS)/$${name}_early.lib \
+	    VIEWS_SDC=$(VIEWS)/malvern_rake_$$mode.sdc VIEWS_WORK=$(VIEWS_WORK) \
+	    sta -no_init -no_splash -exit flow/views_check_model.tcl > $$log 2>&1; \
 	  status=$$?; \
-	  unexpected=$$(grep -E '^(Warning|Error|\[WARNING|\[ERROR)' $(VIEWS_LOGS)/check_$$name.log | grep -v -f flow/views_expected.txt); \
-	  if [ $$status -eq 0 ] && [ -z "$$unexpected" ] && grep -q '^views: model PASS' $(VIEWS_LOGS)/check_$$name.log; then \
-	    echo "$@: $$name read back: $$(grep '^views: model at the board' $(VIEWS_LOGS)/check_$$name.log)"; \
-	    echo "$@: $$name $$(grep '^views: early and late' $(VIEWS_LOGS)/check_$$name.log | cut -d' ' -f2-)"; \
+	  unexpected=$$(grep -E '^(Warning|Error|\[WARNING|\[ERROR)' $$log | grep -v -f flow/views_expected.txt); \
+	  if [ $$status -eq 0 ] && [ -z "$$unexpected" ] && grep -q '^views: model PASS' $$log; then \
+	    echo "$@: $$mode $$corner $$(grep '^views: model at the board' $$log | cut -d' ' -f6-)"; \
+	    echo "$@: $$mode $$corner $$(grep '^views: early and late' $$log | cut -d' ' -f2-)"; \
 	  else \
-	    echo "$@: FAIL $$name (exit $$status, see $(VIEWS_LOGS)/check_$$name.log)"; echo "$$unexpected"; fail=1; \
+	    echo "$@: FAIL $$mode $$corner (exit $$status, see $$log)"; grep '^views: FAIL' $$log; echo "$$unexpected"; fail=1; \
 	  fi; \
-	done; exit $${fail:-0}
+	done; done; exit $${fail:-0}
 
 # Time the simulation netlist from each corner's Liberty and SPEF in each mode, one session each
 views_check_timing: $(VIEWS_NETLIST) $(foreach rc,max nom min,$(VIEWS)/malvern_rake_rc_$(rc).spef) \

@@ -1,8 +1,14 @@
 # Read-back of the chip's timing models at one corner
 
 # Read the late model for max-delay and the early one for min-delay analysis
+# Only this corner's two models are read, because OpenSTA gives a generated clock the latency of
+# one corner when several are loaded, and the fast models would then be timed with slow delays.
 read_liberty -max $::env(VIEWS_LATE_MODEL)
 read_liberty -min $::env(VIEWS_EARLY_MODEL)
+if {[llength [get_libs *]] != 2} {
+  puts "views: FAIL [llength [get_libs *]] libraries in the session, not the two models of one corner"
+  exit 1
+}
 foreach delay {late early} {
   set library [get_libs -quiet *_$delay]
   if {[llength $library] != 1 || ![llength [get_lib_cells -quiet [get_name $library]/malvern_rake]]} {
@@ -10,6 +16,10 @@ foreach delay {late early} {
     exit 1
   }
   set models($delay) [get_name $library]
+}
+if {[string range $models(late) 0 end-5] ne [string range $models(early) 0 end-6]} {
+  puts "views: FAIL the late model $models(late) and the early model $models(early) are of two corners"
+  exit 1
 }
 
 # Wrap the model in a board-level netlist with the chip's port names
@@ -47,41 +57,109 @@ close $out
 read_verilog $wrapper
 link_design board
 
-# Board clocks and the chip's port budgets in functional mode
-create_clock -name core_clk -period 8.51 [get_ports clk]
-create_clock -name adc_bclk -period 81.38 [get_ports adc_bclk]
-create_clock -name spi_sck -period 40.0 [get_ports spi_sck]
-create_generated_clock -name out_clk -source [get_ports clk] -divide_by 4 [get_pins u_chip/out_clk]
-set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-set_input_delay -clock adc_bclk -max 33.0 [get_ports {adc_fsync[*] adc_sdata[*]}]
-set_input_delay -clock adc_bclk -min 0.0 [get_ports {adc_fsync[*] adc_sdata[*]}]
-set_input_delay -clock spi_sck -clock_fall -max 18.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay -clock spi_sck -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
-set_output_delay -clock spi_sck -max 10.0 [get_ports spi_miso]
-set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
-set_output_delay -clock out_clk -max 15.0 [get_ports {out_data[*] out_valid out_last}]
-set_output_delay -clock out_clk -min 0.0 [get_ports {out_data[*] out_valid out_last}]
+# Apply the mode's SDC view at the board's ports
+# Clocks, uncertainties, port delays, loads and case analysis on ports are taken as they are. A
+# generated clock on a port whose source is a generated clock inside the chip is defined from that
+# clock's own source, with the two divisions multiplied. The rest is left out: commands on pins
+# inside the chip, the derates and the board drivers, which the models already hold, and the bounds
+# of the asynchronous ports, which ignore the clock latency inside the chip that every arc of the
+# model holds. Sign-off and the flat-netlist timing of the views check those.
+set sdc $::env(VIEWS_SDC)
+set channel [open $sdc]
+set lines [split [read $channel] \n]
+close $channel
+set command ""
+set inside {}
+set divisions {}
+set taken {}
+set left {}
+set unread 0
+foreach line $lines {
+  append command $line \n
+  if {![info complete $command]} continue
+  set text [string trim [regsub -all {\\\n} $command " "]]
+  set command ""
+  if {$text eq "" || [string match #* $text]} continue
+  set name [lindex [split $text] 0]
+  set reason ""
+  if {$name eq "create_generated_clock"} {
+    set pattern {^create_generated_clock -name (\S+) -source \[get_(ports|pins) \{([^\}]+)\}\] -divide_by (\d+) \[get_(ports|pins) \{([^\}]+)\}\]$}
+    if {![regexp $pattern $text -> clock source_kind source divide target_kind target]} {
+      puts "views: FAIL unread generated clock in $sdc: $text"
+      incr unread
+      continue
+    }
+    if {$source_kind eq "pins"} {
+      if {![dict exists $inside $source]} {
+        puts "views: FAIL generated clock $clock from $source, which carries no generated clock in $sdc"
+        incr unread
+        continue
+      }
+      lassign [dict get $inside $source] source master_divide
+      set divide [expr {$divide * $master_divide}]
+    }
+    if {$target_kind eq "pins"} {
+      dict set inside $target [list $source $divide]
+      set reason "inside the chip"
+    } else {
+      create_generated_clock -name $clock -source [get_ports $source] -divide_by $divide [get_ports $target]
+      dict set divisions $clock $divide
+      dict incr taken $name
+      continue
+    }
+  } elseif {$name eq "current_design"} {
+    continue
+  } elseif {[string first {[get_pins} $text] >= 0} {
+    set reason "inside the chip"
+  } elseif {$name in {set_timing_derate set_driving_cell}} {
+    set reason "held by the models"
+  } elseif {$name in {set_max_delay set_min_delay set_false_path set_multicycle_path}} {
+    if {[string first {[get_ports} $text] >= 0} {
+      set reason "asynchronous ports"
+    }
+  } elseif {$name in {set_clock_uncertainty set_propagated_clock}} {
+    if {![regexp {([^\s\{\}\[\]]+)\}?\]?$} $text -> clock] || ![llength [get_clocks -quiet $clock]]} {
+      set reason "clock inside the chip"
+    }
+  } elseif {$name ni {create_clock set_input_delay set_output_delay set_load set_case_analysis}} {
+    puts "views: FAIL unknown command $name in $sdc"
+    incr unread
+    continue
+  }
+  if {$reason ne ""} {
+    dict incr left "$name ($reason)"
+    continue
+  }
+  if {[catch {eval $text} message]} {
+    puts "views: FAIL $text: $message"
+    incr unread
+    continue
+  }
+  dict incr taken $name
+}
+if {$unread || ![dict size $taken]} {
+  puts "views: FAIL [dict size $taken] kinds of command read from $sdc, $unread unread"
+  exit 1
+}
+puts "views: board constraints taken from [file tail $sdc]: [join [lmap {key count} $taken {string cat "$key $count"}] {, }]"
+puts "views: left out: [join [lmap {key count} $left {string cat "$key $count"}] {, }]"
 
 # Launch the bus at the divided clock's falling edge, two clk periods before the capturing edge
-# The model relates the bus to clk, which lets the timer pick any clk edge, so setup is moved back
-# by one clk period. Hold then compares bus and forwarded clock from the same clk edge, which
-# is 17 ns more pessimistic than the chip, where the next word leaves half an out_clk period later.
+# The chip launches each word on the falling edge of the divided clock and the next one an out_clk
+# period later. Its model relates the bus to every rising edge of clk, so the setup launch is moved
+# back to the edge of that fall, and the hold launch forward to the next word's edge.
+if {![dict exists $divisions out_clk] || [dict get $divisions out_clk] != 4} {
+  puts "views: FAIL out_clk is not clk divided by 4 in $sdc, for which the bus launch edges are set"
+  exit 1
+}
 set_multicycle_path 2 -setup -start -from [get_clocks core_clk] -to [get_clocks out_clk]
-set_multicycle_path 1 -hold -start -from [get_clocks core_clk] -to [get_clocks out_clk]
-set_load 10 [all_outputs]
+set_multicycle_path 3 -hold -start -from [get_clocks core_clk] -to [get_clocks out_clk]
 
-# Reset, scan and status ports, bounded as in functional mode
-set_max_delay 17.02 -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-set_max_delay 8.51 -from [get_ports {scan_in[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
-set_max_delay 8.51 -to [get_ports {irq bist_done bist_fail scan_out[*]}]
-set_false_path -hold -to [get_ports {irq bist_done bist_fail scan_out[*]}]
-
-# Each budgeted port must have a checked path
+# Each budgeted port must have a checked path, and only the asynchronous ports may go without
 set missing 0
-foreach port [get_ports {adc_fsync[*] adc_sdata[*] spi_mosi spi_cs_n}] {
+set inputs [get_ports {adc_fsync[*] adc_sdata[*] spi_mosi spi_cs_n}]
+set outputs [get_ports {spi_miso out_data[*] out_valid out_last}]
+foreach port $inputs {
   foreach min_max {max min} {
     if {![llength [find_timing_paths -from $port -path_delay $min_max]]} {
       puts "views: FAIL no $min_max path from [get_name $port]"
@@ -89,7 +167,7 @@ foreach port [get_ports {adc_fsync[*] adc_sdata[*] spi_mosi spi_cs_n}] {
     }
   }
 }
-foreach port [get_ports {spi_miso out_data[*] out_valid out_last}] {
+foreach port $outputs {
   foreach min_max {max min} {
     if {![llength [find_timing_paths -to $port -path_delay $min_max]]} {
       puts "views: FAIL no $min_max path to [get_name $port]"
@@ -97,9 +175,64 @@ foreach port [get_ports {spi_miso out_data[*] out_valid out_last}] {
     }
   }
 }
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports {*}[lmap source [get_property $clock sources] { get_full_name $source }]
+}
+set free {}
+foreach port [get_ports *] {
+  set name [get_name $port]
+  if {$name in $clock_ports} continue
+  if {[get_property $port direction] eq "input"} {
+    set paths [find_timing_paths -from $port -path_delay min_max]
+  } else {
+    set paths [find_timing_paths -to $port -path_delay min_max]
+  }
+  if {![llength $paths]} {
+    lappend free $name
+  }
+}
+set expected {bist_done bist_fail irq rst_n scan_clk scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_out[0] scan_out[1] scan_out[2] scan_out[3] test_mode}
+if {[lsort $free] ne [lsort $expected]} {
+  puts "views: FAIL untimed ports at the board are [lsort $free], not [lsort $expected]"
+  incr missing
+}
+puts "views: untimed at the board (static or asynchronous): [join [lsort $free]]"
+
+# Report the worst paths and the worst slack of each interface
 check_setup -verbose
 report_checks -path_delay min_max -group_path_count 1 -format end
-puts [format "views: model at the board, worst setup slack %.3f ns, hold slack %.3f ns" [worst_slack -max] [worst_slack -min]]
+report_checks -path_delay max -format full_clock_expanded -to [get_ports {out_data[*] out_valid out_last}]
+report_checks -path_delay min -format full_clock_expanded -to [get_ports {out_data[*] out_valid out_last}]
+proc worst_path {min_max args} {
+  lindex [find_timing_paths {*}$args -path_delay $min_max -sort_by_slack] 0
+}
+set negative 0
+foreach {interface filter} {
+  "ADC inputs" {-from {adc_fsync[*] adc_sdata[*]}}
+  "SPI inputs" {-from {spi_mosi spi_cs_n}}
+  "SPI output" {-to spi_miso}
+  "output bus" {-to {out_data[*] out_valid out_last}}
+  "every path" {}
+} {
+  foreach {min_max check} {max setup min hold} {
+    set path [worst_path $min_max {*}[lmap word $filter { expr {[string match -* $word] ? $word : [get_ports $word]} }]]
+    if {$path eq ""} {
+      puts "views: FAIL no $check path for the $interface"
+      incr missing
+      continue
+    }
+    set slack [get_property $path slack]
+    set ends "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+    puts [format "views: %s %s slack %.3f ns, %s" $interface $check $slack $ends]
+    if {$slack < 0} {
+      puts [format "views: FAIL %s %s slack %.3f ns, %s" $interface $check $slack $ends]
+      incr negative
+    }
+    set worst($check) [format "%.3f ns (%s)" $slack $ends]
+  }
+}
+puts "views: model at the board, worst setup slack $worst(setup), hold slack $worst(hold)"
 
 # See that min-delay analysis takes the early model's clock-to-output
 # With the late model alone, the early and late arrivals at the board are the same.
@@ -118,7 +251,8 @@ foreach port [get_ports {spi_miso out_clk out_data[*] out_valid out_last}] {
 }
 set spread [lsort -real $spread]
 puts [format "views: early and late clock-to-output at the board %.3f to %.3f ns apart" [lindex $spread 0] [lindex $spread end]]
-if {$missing} {
+if {$missing || $negative} {
+  puts "views: model FAIL, $negative negative slacks and $missing missing checks"
   exit 1
 }
-puts "views: model PASS, [llength [get_lib_pins $models(late)/malvern_rake/*]] pins"
+puts "views: model PASS, [llength [get_lib_pins $models(late)/malvern_rake/*]] pins, every slack positive"

@@ -15,8 +15,13 @@ DIVIDED = {"out_div_clk", "out_clk"}
 # Setup is checked with the max-delay (late) library and hold with the min-delay (early) one. A model's
 # setup, hold and late clock-to-output are safe when they are no smaller than the flat netlist's, and
 # its early clock-to-output when it is no larger.
-GROUPS = {"setup": "late", "hold": "early", "clock_to_output_max": "late", "clock_to_output_min": "early"}
+# The clock-tree delays, least and largest over a clock's sinks, are safe when the largest is no smaller
+# and the least no larger than the flat netlist's. Their edge is that at the sinks.
+GROUPS = {"setup": "late", "hold": "early", "clock_to_output_max": "late", "clock_to_output_min": "early",
+          "clock_tree_max": "late", "clock_tree_min": "early"}
 CHECKS = ["%s_%s" % (group, rf) for group in GROUPS for rf in ("rise", "fall")]
+EARLY_GROUPS = ("clock_to_output_min", "clock_tree_min")
+TREE_TYPES = {"clock_tree_min": "min_clock_tree_path", "clock_tree_max": "max_clock_tree_path"}
 
 
 class Unreadable(Exception):
@@ -88,6 +93,11 @@ def read_model(path):
         for _, timing in groups(body, "timing"):
             related = re.search(r'related_pin : "([^"]*)"', timing)
             kind = re.search(r"timing_type : (\w+)", timing)
+            # A clock-tree arc has no related pin, and one arc of each sense.
+            if not related and kind and kind.group(1) in TREE_TYPES.values():
+                related = re.search(r"timing_sense : (\w+)", timing)
+                if not related:
+                    raise Unreadable("%s has a %s arc without a sense in %s" % (pin, kind.group(1), path))
             if related and kind:
                 if (pin, related.group(1), kind.group(1)) in arcs:
                     raise Unreadable("%s has two %s arcs from %s in %s" % (pin, kind.group(1), related.group(1), path))
@@ -123,9 +133,11 @@ def read_flat(path):
 
 def arc_key(port, check, clock, edge):
     """The model arc of one figure of the flat netlist: pin, related pin and timing type."""
-    group = check.rsplit("_", 1)[0]
+    group, rf = check.rsplit("_", 1)
     if group in ("setup", "hold"):
         return port, CLOCK_PINS[clock], "%s_%s" % (group, "rising" if edge == "rise" else "falling")
+    if group in TREE_TYPES:
+        return port, "positive_unate" if edge == rf else "negative_unate", TREE_TYPES[group]
     return port, CLOCK_PINS[clock], "rising_edge" if clock in DIVIDED or edge == "rise" else "falling_edge"
 
 
@@ -137,6 +149,8 @@ def model_figure(models, port, check, clock, edge, load):
         return None
     if group in ("setup", "hold"):
         return at_load(arc, rf + "_constraint", load)
+    if group in TREE_TYPES:
+        return at_load(arc, "cell_" + rf, None)
     return at_load(arc, "cell_" + rf, load)
 
 
@@ -152,6 +166,10 @@ def model_figures(models):
             elif group.startswith("clock_to_output") and kind in ("rising_edge", "falling_edge"):
                 for rf in ("rise", "fall"):
                     figures.add((pin, "%s_%s" % (group, rf), related, kind))
+            elif group in TREE_TYPES and kind == TREE_TYPES[group]:
+                for rf in ("rise", "fall"):
+                    if list(groups(arc, "cell_" + rf)):
+                        figures.add((pin, "%s_%s" % (group, rf), related, kind))
     return figures
 
 
@@ -179,10 +197,12 @@ def main():
             continue
         row_sets[corner] = sorted((port, check, clock, edge) for port, check, clock, edge, _ in rows)
 
-        # See that the models hold the same setup and hold in both copies
+        # See that the models hold the same setup, hold and clock trees in both copies
         for key, arc in sorted(models["late"].items()):
-            if key[2].startswith(("setup_", "hold_")) and models["early"].get(key) != arc:
-                faults.append("%s: the %s arc of %s from %s differs between the late and early models" % (corner, key[2], key[0], key[1]))
+            if key[2].startswith(("setup_", "hold_")) or key[2] in TREE_TYPES.values():
+                if models["early"].get(key) != arc:
+                    faults.append("%s: the %s arc of %s from %s differs between the late and early models"
+                                  % (corner, key[2], key[0], key[1]))
 
         # See that each figure of the models has a figure of the flat netlist, and the reverse
         flat_figures = {(port, check) + arc_key(port, check, clock, edge)[1:] for port, check, clock, edge, _ in rows}
@@ -203,7 +223,7 @@ def main():
             if model is None:
                 continue
             group = check.rsplit("_", 1)[0]
-            pessimism = flat - model if group == "clock_to_output_min" else model - flat
+            pessimism = flat - model if group in EARLY_GROUPS else model - flat
             row = "%-18s %-14s %-26s %-17s %9.3f %9.3f %+9.3f %+10.3f" % (
                 corner, port, check, "%s %s" % (clock, edge), flat, model, model - flat, pessimism)
             if pessimism < 0:

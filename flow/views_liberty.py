@@ -8,6 +8,7 @@ import sys
 
 CHECK_TYPES = ("setup_rising", "setup_falling", "hold_rising", "hold_falling")
 EDGE_TYPES = ("rising_edge", "falling_edge")
+TREE_TYPES = {"min_clock_tree_path": "min", "max_clock_tree_path": "max"}
 
 
 def fail(message):
@@ -83,11 +84,66 @@ def read_rows(path, columns):
     return rows
 
 
+def derate_clock_trees(text, path):
+    """Give the writer's clock-tree arcs the measured delays, and return the text and the number of tables."""
+    trees = {}
+    for row in read_rows(path, ["pin", "clock", "source_edge", "sink_edge", "min", "max"]):
+        if row["source_edge"] not in ("rise", "fall") or row["sink_edge"] not in ("rise", "fall"):
+            fail("unknown edges in %s: %s" % (path, row))
+        key = (row["pin"], row["source_edge"], row["sink_edge"])
+        if key in trees:
+            fail("%s has two rows for %s" % (path, key))
+        trees[key] = {"min": number(row, "min", path), "max": number(row, "max", path)}
+    used = set()
+    tables = 0
+    for pin in sorted({key[0] for key in trees}):
+        start, end, _ = find_pin(text, pin)
+        group = text[start:end]
+        position = 0
+        while True:
+            match = re.compile(r"\n\s*timing\(\)\s*\{").search(group, position)
+            if not match:
+                break
+            arc_end = group_span(group, match.start())
+            arc = group[match.start():arc_end]
+            kind = re.search(r"timing_type : (\w+);", arc)
+            if kind and kind.group(1) in TREE_TYPES:
+                sense = re.search(r"timing_sense : (positive|negative)_unate;", arc)
+                if not sense:
+                    fail("%s: a clock-tree arc without a unate sense" % pin)
+                for sink in ("rise", "fall"):
+                    source = sink if sense.group(1) == "positive" else {"rise": "fall", "fall": "rise"}[sink]
+                    if ("cell_" + sink + "(") not in arc:
+                        continue
+                    if (pin, source, sink) not in trees:
+                        fail("%s: the writer's clock tree from %s to %s was not measured" % (pin, source, sink))
+                    bound = TREE_TYPES[kind.group(1)]
+                    value = rounded(trees[(pin, source, sink)][bound], bound == "max")
+                    arc, count = re.subn(r'(cell_%s\(scalar\)\s*\{\s*values\(")[^"]*' % sink, r"\g<1>" + value, arc)
+                    if count != 1:
+                        fail("%s: no scalar cell_%s in a clock-tree arc" % (pin, sink))
+                    used.add((pin, source, sink))
+                    tables += 1
+                group = group[:match.start()] + arc + group[arc_end:]
+                arc_end = match.start() + len(arc)
+            position = arc_end
+        text = text[:start] + group + text[end:]
+    if set(trees) - used:
+        fail("the model has no clock-tree arcs for %s" % sorted(set(trees) - used))
+    for match in re.finditer(r"\n\s*pin\(\"([^\"]+)\"\)", text):
+        if match.group(1) not in {key[0] for key in trees}:
+            group = text[match.start():group_span(text, match.start())]
+            if re.search(r"timing_type : (%s);" % "|".join(TREE_TYPES), group):
+                fail("%s: the writer's clock-tree arcs were not measured" % match.group(1))
+    return text, tables
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--model", required=True, help="model written by the timing model writer")
     parser.add_argument("--arcs", required=True, help="measured clock-to-output of each output")
     parser.add_argument("--checks", required=True, help="measured setup and hold of each input")
+    parser.add_argument("--clock-trees", required=True, help="measured clock-tree delays of each clock input")
     parser.add_argument("--supply", action="append", default=[], help="NAME:primary_power|primary_ground:VOLTS")
     parser.add_argument("--late", required=True, help="late model, for max-delay analysis")
     parser.add_argument("--early", required=True, help="early model, for min-delay analysis")
@@ -164,6 +220,10 @@ def main():
                 f'{indent}  index_1("{axis}");\n{indent}}}')
     text = text[:at] + template + text[at:]
 
+    # Replace the writer's clock-tree delays, which it finds without the derates
+    # Both copies hold the early delay in the min arcs and the late one in the max arcs.
+    text, trees = derate_clock_trees(text, args.clock_trees)
+
     # Replace the writer's clocked arcs by the measured ones in a late and an early copy
     # Setup and hold are the same in both copies, so that either one alone checks the inputs safely.
     models = {"late": text, "early": text}
@@ -213,8 +273,8 @@ def main():
     for delay, path in (("late", args.late), ("early", args.early)):
         with open(path, "w") as handle:
             handle.write(models[delay])
-    print("views_liberty: wrote %s and %s with %d supply pins, %d measured outputs and %d measured inputs"
-          % (args.late, args.early, len(args.supply), len(outputs), len(inputs)))
+    print("views_liberty: wrote %s and %s with %d supply pins, %d measured outputs, %d measured inputs "
+          "and %d clock-tree tables" % (args.late, args.early, len(args.supply), len(outputs), len(inputs), trees))
 
 
 if __name__ == "__main__":

@@ -50,6 +50,16 @@ foreach port [lsort [lmap one [all_inputs -no_clocks] { get_name $one }]] {
 close $checks
 puts "views: measured the input checks of $corner"
 
+# Find the clock-tree delays of each clock input with the derates
+set trees [open $::views_work/clock_trees_$corner.tsv w]
+puts $trees "pin\tclock\tsource_edge\tsink_edge\tmin\tmax"
+foreach delay [clock_tree_delays] {
+  lassign $delay pin clock source sink min max
+  puts $trees [format "%s\t%s\t%s\t%s\t%.6f\t%.6f" $pin $clock $source $sink $min $max]
+}
+close $trees
+puts "views: measured the clock trees of $corner"
+
 # Time the forwarded clock and the bus as data of the divided clock
 # The model relates outputs only to clocks defined on ports, and the divided clock is defined inside.
 # Both of its edges follow a rising edge of clk, so these outputs get rising_edge arcs from clk.

@@ -76,6 +76,49 @@ proc input_margins {port min_max} {
   return $margins
 }
 
+# Clock-tree delays of each clock that enters by an input port
+# These are the figures of report_clock_latency, the least and the largest network latency over the
+# clock's sinks for each edge at the port and at the sinks, as the model writer finds them. The
+# result is a list of {pin clock source_edge sink_edge min max} in ns.
+proc clock_tree_delays {} {
+  set delays {}
+  foreach clock [all_clocks] {
+    set pin [clock_pin $clock]
+    if {$pin eq "" || [get_property [get_ports $pin] direction] ne "input"} {
+      continue
+    }
+    set file [file join $::views_work latency.txt]
+    report_clock_latency -clock $clock -digits 6 > $file
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set edges ""
+    set source ""
+    set found 0
+    foreach line $lines {
+      set line [string trim $line]
+      if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+        set edges [list $from $to]
+      } elseif {[regexp {^(\S+) +(\S+) +source latency$} $line -> source_min source_max]} {
+        set source [list $source_min $source_max]
+      } elseif {[regexp {^(\S+) +(\S+) +latency$} $line -> total_min total_max]} {
+        if {$edges eq "" || $source eq "" || ![string is double -strict $total_min] || ![string is double -strict $total_max]} {
+          error "unreadable clock latency of [get_name $clock]: $line"
+        }
+        lappend delays [list $pin [get_name $clock] {*}$edges [expr {$total_min - [lindex $source 0]}] \
+          [expr {$total_max - [lindex $source 1]}]]
+        set edges ""
+        set source ""
+        incr found
+      }
+    }
+    if {!$found} {
+      error "no clock latency of [get_name $clock] in its report"
+    }
+  }
+  return $delays
+}
+
 # Clock-to-output of an output from the launching clock edge
 # The forwarded clock has no path of its own: its edges follow its waveform.
 proc output_delay {port rf min_max} {
@@ -116,6 +159,11 @@ proc write_port_figures {file} {
         puts $out [format "%s\tclock_to_output_%s_%s\t%s\t%s\t%.6f" $port $min_max $rf $clock $edge $value]
       }
     }
+  }
+  foreach delay [clock_tree_delays] {
+    lassign $delay pin clock source sink min max
+    puts $out [format "%s\tclock_tree_min_%s\t%s\t%s\t%.6f" $pin $sink $clock $source $min]
+    puts $out [format "%s\tclock_tree_max_%s\t%s\t%s\t%.6f" $pin $sink $clock $source $max]
   }
   close $out
 }
