@@ -12,8 +12,10 @@ from a review of the Doppler discriminator's redesign (R30), made by working
 cases through the loop equations and the reference model. R38 to R42
 come from a review of the signed-off run 11 and its flow, read as a block
 owner's hand-off, R43 to R45 from the sign-off checks and own checks of
-the changed design, and R46 to R48 from a reading of release 1.0's records
-against the statement of work. Each row gives
+the changed design, R46 to R48 from a reading of release 1.0's records
+against the statement of work, and R49 to R55 from a review of the plan to
+normalize the tracking loops for release 1.2, made by working cases through
+the loop equations. Each row gives
 the failing case, its severity, the fix that the design takes, and the test
 or run that covers it.
 
@@ -480,3 +482,65 @@ or run that covers it.
        and a comparison that fails on any model figure on the optimistic
        side.
      - Views of run 22, 420 figures on the safe side
+   * - R49
+     - A divisor for the Doppler discriminator taken from an earlier period
+       fails when the fingers change. With one finger on one channel and
+       then an equal path assigned on each of the other three, one update
+       has four terms in X and one in the divisor, so b = 2.0, above the
+       stability limit of 1.83.
+     - Serious
+     - The divisor W is summed over the same referenced dumps of the same
+       period as X.
+     - Open, no run yet
+   * - R50
+     - Three divisors fail to bound the step. The dot product of consecutive
+       prompts falls to zero at a quarter turn a period, which the pull-in
+       reaches. The power of the newer prompts alone lets a path that
+       vanishes early in a period raise the gain 10 to 44 times and throw
+       the rate word past the pull-in limit. The magnitude of the complex sum
+       of the products scales noise to full scale when paths return.
+     - Serious
+     - W / 2 is half the sum of both prompts' powers, so |X| is at most
+       W / 2 and the normalized error at most 2^30 x 1.031. A fading level
+       lowers the gain.
+     - Bench run test=doppler, e within its bound in the first update from both bin edges
+   * - R51
+     - A leading-one shift alone spreads b over a factor of 2.
+     - Moderate
+     - A 16-entry reciprocal table, indexed by the four bits below the
+       leading one of W, on the carrier-ratio multipliers. b then lies
+       within 0.970 to 1.031 of pi N / 2^(KI_SHIFT + 1).
+     - Bench run test=doppler, b from 0.366 to 0.400 measured from the model's prompts
+   * - R52
+     - The delay loop's gain G follows the square of the level, stable only
+       below 1 and fast enough for the pull-in only from 0.4, a window of
+       4 dB for one ``DLL_SHIFT``.
+     - Serious
+     - Each finger divides its error by a shift from the leading one of its
+       own prompt power, 1.1875 times over. At ``DLL_SHIFT`` 0, G lies from
+       0.42 to 0.84 at every level with |P| of 235 or more.
+     - Bench run test=doppler, G from 0.42 to 0.82 measured from the model's prompts
+   * - R53
+     - Normalized loops follow noise at full gain when the paths vanish, and
+       a returning path can be judged on a half-empty period.
+     - Serious
+     - ``LEVEL_MIN``: below it both loops hold their state and set a sticky
+       status bit, and they update again when this period's and the
+       previous one's levels both pass and differ by 3 or less. A period
+       with no referenced dump makes no update and sets no flag.
+     - Open, no run yet
+   * - R54
+     - The outcome of a write to a loop register during tracking was not
+       stated.
+     - Minor
+     - Each field is read in one stated cycle of an update, so a write
+       applies to the fields read after it and to every later update.
+     - Open, no run yet
+   * - R55
+     - The read-back of the chip's timing models at the board judged no
+       slack, against bounds of its own, and read setup -0.301 and hold
+       -0.706 ns at the slow corner.
+     - Moderate
+     - The read-back times the models with the chip's own port
+       constraints and fails on a negative slack.
+     - Views of release 1.1's layout, worst setup +0.073 and hold +0.223 ns at the board

@@ -325,12 +325,14 @@ to it.
      - [0] search_busy, [1] tracking, [2] bist_busy, [3] bist_done,
        [4] bist_fail, [5] fifo_overflow, [6] finger_overrun,
        [7] adc_sync_error, [8] config_locked_write, [9] search_aborted,
-       [10] adc_realign. Bits 5 to 9 are sticky.
+       [10] adc_realign, [11] doppler_hold, [12] dll_hold. Bits 5 to 9,
+       11 and 12 are sticky.
    * - 0x04
      - STATUS_CLEAR
      - W1C
      - 0x0000
-     - [9:5] clear the sticky bit of STATUS with the same number
+     - [9:5] and [12:11] clear the sticky bit of STATUS with the same
+       number
    * - 0x05
      - IRQ_PENDING
      - RO, W1C
@@ -418,8 +420,8 @@ to it.
    * - 0x21
      - LOOP_CFG
      - RW
-     - 0x3116
-     - [4:0] DLL_SHIFT (22), [9:5] KP_SHIFT (8), [14:10] KI_SHIFT (12),
+     - 0x31C0
+     - [4:0] DLL_SHIFT (0), [9:5] KP_SHIFT (14), [14:10] KI_SHIFT (12),
        [15] reserved, reads 0
    * - 0x22
      - CARR_RATIO
@@ -439,10 +441,11 @@ to it.
      - [15:0] core cycles from the start of the last completed pass to the
        start of the next, saturating at 0xFFFF
    * - 0x25
-     - DISC_SHIFT
+     - LEVEL_MIN
      - RW
-     - 0x0020
-     - [5:0] shift of the Doppler discriminator
+     - 0x0000
+     - [5:0] least prompt level, a power of two of the prompt power, at
+       which the tracking loops update
    * - 0x40 to 0x5F
      - FINGER[0] to FINGER[31]
      - RW
@@ -469,10 +472,15 @@ each half takes effect when it is written. The search registers (0x0A to
 0x17) are copied when a search starts. The front end reads ``NCO_INC`` for
 every frame, and the tracking path reads ``TRACK_RATE_NOM``,
 ``TRACK_CARR_NOM``, ``TRACK_LEN``, ``LOOP_CFG``, ``CARR_RATIO`` and
-``DISC_SHIFT`` when it uses them. The loop arithmetic and the rule for
-choosing ``DLL_SHIFT`` are in the specification under Fingers and Doppler
-loop. The reset values of the four shifts give a low loop gain, and you set
-them for your signal level. Between the two writes of a live 32-bit value the chip uses the new
+``LEVEL_MIN`` when it uses them, in the cycles that the specification gives
+under Doppler loop (Register writes during tracking). The loop arithmetic is
+in the specification under Fingers and Doppler loop. Both loops divide their
+errors by the prompt power, so their gains do not depend on the signal level
+or on the number of fingers. The reset values of the three shifts give a
+stable gain at every ``TRACK_LEN``, and you set ``KI_SHIFT`` and ``KP_SHIFT``
+for your ``TRACK_LEN`` and ``LEVEL_MIN`` for your noise.
+
+Between the two writes of a live 32-bit value the chip uses the new
 half with the old one, so write such values while they are not in use, or
 accept one frame or one loop update with the mixed value. ``TRACK_RATE`` and
 ``TRACK_CARR`` change only at a tracking start and at each loop update. Read
@@ -525,8 +533,17 @@ reset, and ``IRQ_PENDING.bist_done`` is set when ``bist_done`` rises. The pins
 ``bist_done`` and ``bist_fail`` follow the status bits. BIST ends within the
 time given in the specification under Test.
 
-``IRQ_PENDING.error`` is set in every cycle in which a sticky STATUS bit is
-being set, even if that bit was set already. The ``irq`` pin is high while any
+``STATUS.doppler_hold`` is set by a period in which the Doppler loop made
+no update because of its level test, and ``STATUS.dll_hold`` by a finger's
+dump that made no delay-loop update for the same reason. Neither is set in
+the first two periods after a tracking start or at a finger's first dump
+after its ``FINGER`` write.
+
+``IRQ_PENDING.error`` is set in every cycle in which one of the sticky STATUS
+bits 5 to 9 is being set, even if that bit was set already. The two hold
+bits do not set it, because a fade is part of normal operation, and the
+track_period interrupt that follows every period gives you the moment to
+read them. The ``irq`` pin is high while any
 IRQ_PENDING bit and its IRQ_ENABLE bit are both set.
 
 

@@ -427,7 +427,7 @@ tracking outputs. For every channel, ``finger`` keeps the previous tracking
 output y_prev, reset to zero and cleared at a tracking start. A finger's state
 lives in the finger-state SRAM as two 64-bit words::
 
-    word 2f     {18'b0, frac[45:30], 10'b0, P_I[19:0]}
+    word 2f     {18'b0, frac[45:30], 3'b0, level[26:20], P_I[19:0]}
     word 2f+1   {4'b0, P_Q[59:40], D_I[39:20], D_Q[19:0]}
 
 Here frac is a 16-bit unsigned fractional delay, and P and D are 20-bit
@@ -450,25 +450,57 @@ counts the output. The accumulators cannot overflow, since zs stays within
 ``TRACK_LEN``, it restarts at zero, and every assigned finger of c sends
 (f, P, D) to the combiner and applies its DLL update::
 
-    e     = clamp((D_I*P_I + D_Q*P_Q) >>> DLL_SHIFT, -16384, 16383)
+    pw    = P_I*P_I + P_Q*P_Q                      40 bits, unsigned
+    L     = bitlen(pw)                             finger level, 0 for pw = 0
+    q     = pw + (pw >> 3) + (pw >> 4)
+    s     = max(0, bitlen(q) - 1 + DLL_SHIFT - 16)
+    e     = clamp((D_I*P_I + D_Q*P_Q) >>> s, -16384, 16383)
     f_new = frac - e                               18-bit signed
     f_new < 0:        frac = f_new + 65536, p = p + 1
     f_new >= 65536:   frac = f_new - 65536, p = p - 1
     otherwise:        frac = f_new
     P = D = 0
 
-``DLL_SHIFT`` (0 to 31) sets the gain of the delay loop. For a path whose zs
-has magnitude A, and a period of N = ``TRACK_LEN`` outputs, one update moves
-the fractional delay by G times its error, with::
+Here bitlen(v) is the number of bits of v without leading zeros. The update
+of frac and p is made only when the dump passes the level test below, and
+otherwise frac keeps its value while p goes on counting outputs.
 
-    G = A^2 * N^2 / (2 * 2^DLL_SHIFT * 65536)
+For a path whose zs has magnitude A, and a period of N = ``TRACK_LEN``
+outputs, pw is A^2 N^2, and one update moves the fractional delay by G times
+its error, with::
 
-The loop is stable only for G < 1, so you must set ``DLL_SHIFT`` to give
-G < 1 at your signal level. The smallest suitable value is the least
-``DLL_SHIFT`` with 2^DLL_SHIFT > A^2 N^2 / 131,072. At the reset value of 22,
-G is at most 0.5 for every signal level and period, because A is at most 512
-and N at most 1,022. The reset value is thus a low-gain starting point, and a
-weak path tracks slowly until you lower ``DLL_SHIFT``.
+    G = A^2 N^2 / (2 x 2^s x 65536) = (m / 1.1875) x 2^-(1 + DLL_SHIFT)
+
+where m = q / 2^(bitlen(q) - 1) lies from 1 to 2. The normalization by the
+finger's own prompt power removes the level from the gain. At ``DLL_SHIFT``
+0 (the reset value) G lies from 0.42 to 0.84 at every level with |P| of 235
+or more, which is a single path of A = 3.7 at N = 64. Below that s is 0 and G
+falls with the square of the level. The loop is stable for G below 1, and
+it pulls in from half a sample within a few periods for G of 0.4 or more, so
+the reset value suits every level and period, and ``DLL_SHIFT`` 1 or more
+only slows the loop.
+
+Level test
+~~~~~~~~~~
+
+A finger's first dump after a tracking start or after its ``FINGER``
+register is written makes no DLL update and sets no flag, because its sum may
+be short or hold outputs from before. The second dump makes its update if its
+level L is at least ``LEVEL_MIN``, and is not compared with the first, whose
+sum may be short. At every later dump the finger makes its update only if L is
+at least ``LEVEL_MIN``, the level of its previous dump was too, and the two
+differ by 3 or less. The levels are
+powers of two of the prompt power, so the test always passes for two dumps
+within a factor of 4 in power (6 dB) and never for 16 or more. A dump that
+fails makes no update, keeps frac, sets ``STATUS.dll_hold`` and stores its
+level for the next test. The finger's level and the result of its test are
+kept in word 2f, the result in bit 26 and L in bits 25:20.
+A path that fades below ``LEVEL_MIN`` thus stops the delay loop without
+moving the finger, and the finger takes the path again at the second dump at
+which it is back. The marks that tell the first and second dumps apart are
+the combiner's (see Combiner). The Doppler loop holds by the same rule (see Doppler loop),
+and the same ``LEVEL_MIN`` serves both, because a single finger's power sum
+in the Doppler loop is 2 pw, whose level is that of the finger.
 
 Every channel takes the same tracking outputs, so all fingers dump at the
 same output count and every period of the Doppler loop covers the same
@@ -484,40 +516,56 @@ Combiner
 --------
 
 On a dump of finger f with prompt P_k, ``combiner`` reads the path gain g_f
-from word 2f of the gain SRAM (complex 20 + 20 bits) and the finger's previous
-prompt P_(k-1) from word 2f + 1, and computes::
+and the stored power of the finger's previous prompt from word 2f of the gain
+SRAM, and the finger's previous prompt P_(k-1) from word 2f + 1, and
+computes::
 
     w   = sat24((P_k * conj(g_f)) >>> 16)          per part
     C  += w                                        30-bit complex
+    pk  = PI_k^2 + PQ_k^2                          40 bits, unsigned
     X  += PQ_k * PI_(k-1) - PI_k * PQ_(k-1)        48-bit, only with a reference
+    W  += pk + dec(pw_f)                           48-bit, only with a reference
     g_f = g_f + ((P_k - g_f) >>> 2)                written back to word 2f
+    pw_f = enc(pk)                                 written back to word 2f
     P_k                                            written to word 2f + 1
 
 C is the combined prompt that the tracking record carries. X is the Doppler
 discriminator, the sum over the period's dumps of Im(P_k conj(P_(k-1))) of
 each finger, which turns with the carrier error between two dumps of the same
-finger and does not depend on the gain estimates. A dump adds to X only when
-its finger has a reference, that is when the finger's last dump was itself
-neither the first after the tracking start nor the first after the finger's
-``FINGER`` register was written. The first dump after a start may hold outputs
-from before it, with another carrier phase, so it is not used as a reference.
+finger and does not depend on the gain estimates. W is twice the divisor of
+the discriminator, the sum over the same dumps of |P_k|^2 + |P_(k-1)|^2, so
+it measures the prompt level of exactly the dumps that make up X. A dump adds
+to X and W only when its finger has a reference, that is when the finger's
+last dump was itself neither the first after the tracking start nor the first
+after the finger's ``FINGER`` register was written. The first dump after a
+start may hold outputs from before it, with another carrier phase, so it is
+not used as a reference.
+
+The power of the previous prompt is kept in 24 bits of word 2f as a short
+floating-point number pw_f = {pe, pm}. For pk below 2^19, pe is 0 and pm is
+pk. Otherwise pe is bitlen(pk) - 19 and pm is pk >> pe, so pm has its leading
+one in bit 18. dec(pw_f) is pm << pe, which differs from the power by less
+than 2^-18 of it. pk is formed on the two multipliers in the cycle that the
+three passes of the previous dump leave free (see Pipeline and latencies).
 
 A write of a ``FINGER`` register marks the finger's gain as cleared and drops
 its reference. A cleared gain reads as zero at the finger's next dump, which
 then writes a new gain, so the gain SRAM needs no clearing after reset or
-BIST. A tracking start drops the reference of every finger and clears C and
-X. The three marks of each finger (gain valid, dumped, reference) are flops.
+BIST. A tracking start drops the reference of every finger and clears C, X
+and W. The three marks of each finger (gain valid, dumped, reference) are flops.
 
 A period ends at the dump at which every channel that has an assigned finger
 has dumped at least one of them since the last period end. Channels without an
 assigned finger do not hold the period, and with no finger assigned there are
-no periods. At the period end C goes into a tracking record, X goes to
-``doppler_loop``, and both are cleared.
+no periods. At the period end C goes into a tracking record, X and W go to
+``doppler_loop`` with a flag that tells whether any dump of the period had a
+reference, and all are cleared.
 
 All fingers dump at the end of their channel's period of ``TRACK_LEN``
 outputs (see Fingers), so a finger dumps at most twice in a period of the
 Doppler loop. ``|P|`` is at most 523,264, so a dump adds less than 2^39
-to X, and 64 dumps stay below 2^45. The 48 bits of X cannot overflow.
+to X and less than 2^40 to W, and 64 dumps stay below 2^45 and 2^46. The
+48 bits of X and W cannot overflow.
 
 Doppler loop
 ------------
@@ -557,52 +605,135 @@ the next section, the loop must do the following:
        the rate error after five time constants of the ramp stays within
        r / b plus the steady-state bound, where b is the integral loop gain
        below.
+   * - Level range
+     - One register setting meets the three requirements above, and the
+       delay loops pull in from half a sample, over at least 30 dB of
+       signal level and from one assigned finger to 32. The range runs from
+       paths near full scale (ADC amplitude 28,000) down to the weakest
+       single path whose steady-state error stays within the bound with
+       margin, stated below as a signal-to-noise ratio per dump.
+   * - Loss of signal
+     - Below ``LEVEL_MIN`` both loops hold their state and set a status bit.
+       No update on the way out or back moves the carrier word by more than
+       2^30 / 2^``KP_SHIFT`` + 2^30 / 2^``KI_SHIFT`` (the largest step that a
+       normalized error allows), and the loops pull in again once the
+       paths are back.
 
 Discriminator and loop filter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At each period end ``doppler_loop`` computes::
+At each period end ``doppler_loop`` takes X and W from the combiner and
+divides X by W / 2, half the sum of the powers of the prompts that make up
+X. It finds the leading one of W and corrects the rest with a short
+reciprocal table::
 
-    e     = sat32(X >>> DISC_SHIFT)
+    L     = bitlen(W) - 1
+    Xn    = sat32(X << (31 - L))   for L <= 31, else X >>> (L - 31)
+    i     = the four bits of W just below its leading one
+    e     = (Xn * TABLE[i]) >>> 14
     integ = integ + (e >>> KI_SHIFT)
     u     = integ + (e >>> KP_SHIFT)
     TRACK_CARR = TRACK_CARR_NOM + u
     TRACK_RATE = TRACK_RATE_NOM - ((u * CARR_RATIO) >>> 14)
 
-Here integ, u and both words are 32 bits and wrap. Both words are written in
-the same cycle. ``CARR_RATIO`` is unsigned Q2.14, the output rate of a channel
-divided by the carrier frequency. Its reset value 0x8000 (2.0) suits a carrier
-of 24 kHz, one eighth of the 192 kHz ADC frame rate (``NCO_INC`` = 2^29), with
-48 kS/s outputs. A ratio below 4.0 covers every carrier from 12 kHz up at that
-output rate.
+TABLE holds the 16 values round(2^14 / (1 + (2i + 1) / 32)), from 15,888
+for i = 0 down to 8,322 for i = 15. Xn and e are 32 bits. integ, u and both
+words are 32 bits and wrap. Both words are written in the same cycle.
+``CARR_RATIO`` is unsigned Q2.14, the output rate of a channel divided by the
+carrier frequency. Its reset value 0x8000 (2.0) suits a carrier of 24 kHz, one
+eighth of the 192 kHz ADC frame rate (``NCO_INC`` = 2^29), with 48 kS/s
+outputs. A ratio below 4.0 covers every carrier from 12 kHz up at that output
+rate.
+
+The divisor bounds the error whatever the prompts do. For each term,
+|Im(P_k conj(P_(k-1)))| is at most |P_k| |P_(k-1)|, which is at most
+(|P_k|^2 + |P_(k-1)|^2) / 2, so |X| is at most W / 2 and e is at most 2^30
+times the table's correction, which is 1.031 at most. A path that vanishes
+early in a period, or returns, lowers the normalized error instead of
+raising it, because its older or newer prompt still counts in W. The
+largest step of an update is therefore 2^30 / 2^``KP_SHIFT`` +
+2^30 / 2^``KI_SHIFT`` in the carrier word, whatever the level. X and W
+cover the same dumps of the same period, so a change in the assigned
+fingers changes both alike.
+
+The leading one alone would leave the gain spread over a factor of 2. The
+table is indexed by the four bits below it, so e is X / (W / 2) x 2^30
+times a factor from 0.970 to 1.031, a spread of 6%. The multiply uses the
+two multipliers of the carrier-ratio product, in the cycle two before they
+form that product.
+
+Level test and tracking start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level of a period is L, the power of two of W. A single finger's W is
+twice its prompt power, so a period and a finger dump at the same signal have
+the same level (see Fingers). ``LEVEL_MIN`` sets the least level at which the
+loops update.
+
+A period in which no dump had a reference makes no update, sets no flag and
+leaves the level test as it was. These are the first two periods after every
+tracking start, and the two after all assigned fingers are written. Any other
+period updates only if its L is at least ``LEVEL_MIN`` and, unless it is the
+first period with a reference since the tracking start, the previous period
+with a reference passed ``LEVEL_MIN`` as well and the two levels differ by 3
+or less. Levels within a factor of 4 in power (6 dB) always pass this, and
+levels 16 or more apart never do. A period that fails makes no update, keeps
+integ and both words, and sets ``STATUS.doppler_hold``, which stays set until
+you clear it. When the paths fade below ``LEVEL_MIN`` the loop thus holds the
+last rate and carrier, and it updates again from the second period in which
+they are back above it.
 
 A tracking start loads the working words from ``TRACK_RATE_NOM`` and
-``TRACK_CARR_NOM`` and clears integ. The first period after it makes no
-update. Each finger adds to X from its third dump after the start, and
-because all fingers dump together (see Fingers), X is zero in the second
-period, whose update leaves the words at their nominal values. The first
-update that moves the words follows the third period. Between tracking
-sessions the working words keep their last values. A finger whose ``FINGER``
-register is written adds to X again from its third dump on, the first being
-the shorter one.
+``TRACK_CARR_NOM`` and clears integ. The first two periods after it make no
+update and set no flag, and the first update can follow the third period.
+Between tracking sessions the working words keep their last values. A finger
+whose ``FINGER`` register is written adds to X and W again from its third
+dump on, the first being the shorter one.
+
+Set ``LEVEL_MIN`` from the noise of a dump. Its noise-only level is the power
+of two of 2 N sigma^2, where sigma^2 is the noise power of zs per output on
+one rail pair, and a setting 4 above it (12 dB) holds the loops off noise
+alone with a wide margin. The reset value 0 holds them only while every
+prompt is zero.
+
+Register writes during tracking
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each loop field is read in one cycle of an update. ``LEVEL_MIN`` is read 8
+cycles after the last dump of the period (see Pipeline and latencies),
+``KI_SHIFT`` and ``KP_SHIFT`` at 10, ``CARR_RATIO`` at 11 and the nominal words
+at 12, and each finger reads ``DLL_SHIFT`` and ``LEVEL_MIN`` at its own dump.
+A write takes effect from the cycle after the core register changes. A write
+in mid-period therefore applies to the whole next update. A write that lands
+within the 12 cycles after the last dump of a period applies to the fields
+that the update reads after it, so that update uses the old value of each
+field read before the write and the new value of each field read after, and
+every later update uses the new value. ``TRACK_LEN`` is read at every output
+as before. Write the loop fields between two tracking records, just after
+the track_period interrupt, to have them apply from the next update in full.
 
 Loop gain
 ~~~~~~~~~
 
 Let the residual carrier error be c in units of the carrier word (2^-32 turn
 per output). Two dumps of a finger are N outputs apart, so its prompt turns by
-2 pi N c / 2^32 between them and, for small errors::
+2 pi N c / 2^32 between them and, for small errors and a steady level::
 
-    X = S sin(2 pi N c / 2^32)  ~  2 pi N S c / 2^32,    S = sum of |P_k| |P_(k-1)|
+    X / (W / 2)  ~  2 pi N c / 2^32
 
 With the error c_k during period k, P_k refers to the middle of period k, so
 X_k measures (c_k + c_(k-1)) / 2. The loop gains of the integral and
 proportional paths are::
 
-    b = 2 pi N S / 2^(32 + DISC_SHIFT + KI_SHIFT)
-    a = 2 pi N S / 2^(32 + DISC_SHIFT + KP_SHIFT)
+    b = pi N / 2^(KI_SHIFT + 1)
+    a = pi N / 2^(KP_SHIFT + 1)
 
-and the loop's characteristic equation, in periods, is::
+times the table's factor from 0.970 to 1.031, and times S / (W / 2), the
+ratio of sum(|P_k| |P_(k-1)|) to half the power sum. That ratio is 1 for a
+steady level and falls below 1 when the level changes or noise adds to the
+powers, so the gain never rises above the nominal one. Neither gain depends
+on the signal level or on the number of assigned fingers. The loop's
+characteristic equation, in periods, is::
 
     z^3 - z^2 + ((a + b) z - a) (z + 1) / 2 = 0
 
@@ -621,10 +752,14 @@ largest root and the time constant tau = -1 / ln|z| in periods.
      - 0.73
      - 3.2
      - slowest recommended
+   * - 0.4
+     - 0.55
+     - 1.7
+     - recommended
    * - 0.5
      - 0.44
      - 1.2
-     - nominal
+     - nominal of release 1.1
    * - 0.7
      - 0.52
      - 1.5
@@ -635,85 +770,87 @@ largest root and the time constant tau = -1 / ln|z| in periods.
      - stability limit
 
 The loop is stable for b below 1.83 with a = b / 4 (for b below 2.0 with the
-proportional path off, and for a below 2.0 whatever b). S grows with the
-square of the signal level, so set the shifts for b near 0.5 at your expected
-level. That leaves a factor of 3.6 (5.6 dB of amplitude) up to the stability
-limit, a factor of 1.4 (1.5 dB) up to the fastest recommended gain and a
-factor of 2 (3 dB) down to the slowest. One setting therefore holds the
-requirements over 4.5 dB of signal level, and you must set the shifts again
-when the level leaves that range. The jitter of the rate word grows with b,
-which is why the recommended range ends at 0.7. Choose
-``DISC_SHIFT`` first so that the largest S stays below 2^(31 + DISC_SHIFT),
-where sat32 does not act, and then ``KI_SHIFT`` for b. ``DISC_SHIFT`` runs
-from 0 to 63 (X has 48 bits), and ``KI_SHIFT`` and ``KP_SHIFT`` from 0 to 31.
-The reset values (32, 12 and 8) give a low, stable gain at every signal level,
-with b below 3 x 10^-6.
-
-There is no gain above ``DISC_SHIFT`` = ``KI_SHIFT`` = 0, where
-b = 2 pi N S / 2^32. For a single path with zs of magnitude A, S = A^2 N^2,
-so b reaches the slowest recommended 0.25 only for A^2 N^3 of 1.7 x 10^8 or
-more. At N = 64 that needs A of 25.5 or more (an ADC amplitude of 3,270,
--20 dBFS), and at N = 120 A of 10 or more. A weaker signal needs a longer
-N, within the pull-in limit, or more fingers.
+proportional path off, and for a below 2.0 whatever b). Each step of
+``KI_SHIFT`` halves b, so at every N one value gives b from 0.25 to 0.5 and
+the next lower one from 0.5 to 1.0. Choose ``KI_SHIFT`` as the integer
+nearest log2(pi N / 0.8), which gives b from 0.28 to 0.57, and ``KP_SHIFT``
+as ``KI_SHIFT`` + 2. At N = 64 that is ``KI_SHIFT`` 8 and b = 0.39, and at
+N = 120 ``KI_SHIFT`` 9 and b = 0.37. The reset values (``KI_SHIFT`` 12,
+``KP_SHIFT`` 14) give b = 0.39 at the reset ``TRACK_LEN`` of 1,022 and less
+at every shorter period.
 
 The steady-state error has no systematic part. The integrator stops moving
-only when e >>> ``KI_SHIFT`` is 0, which leaves at most 1 / b units of the
-carrier word. What remains is jitter of X. Over short periods the prompt of a
-finger also holds part of the other paths of its channel, because the code's
-cross-correlation over N outputs is not small, and this jitter falls as N
-grows.
+only when e >>> ``KI_SHIFT`` is 0, which leaves less than 1 / b units of the
+carrier word. What remains is jitter of X. Noise in the prompts and, over
+short periods, the part of the other paths of a channel that a finger's
+prompt holds, because the code's cross-correlation over N outputs is not
+small, set this jitter, which falls as N grows and as b falls. At the bench's
+noise a single path of ADC amplitude 900 (A = 7) at N = 64 has about 28 dB of
+signal-to-noise ratio per dump, and at b = 0.4 its rate error stays within
+the bound (see Settings). A weaker path needs a longer N, within the
+pull-in limit.
 
-The sine limits the pull-in. The gain falls to 0.52 of its small-error value
-at a quarter turn per period (sin and the coherent loss over the period
-together), and to zero at half a turn, beyond which the loop can lock one
-turn per period off. The quarter-turn limit of the requirements keeps the
-start error at half the gain or more. The delay loops limit it further. A
-rate error d moves the code by d x N samples a period, uncorrected in the two
-periods before the first update, and a finger placed up to half a sample off
-its path by the search then loses the path, which takes S and the loop gain
-with it. The limit of 1/8 sample a period keeps the code within a quarter
-chip of the path through the pull-in at a ``DLL_SHIFT`` that gives G of 0.4
-or more (see Fingers). At ``CARR_RATIO`` 2.0 it is the tighter of the two
-limits.
+The sine limits the pull-in. The normalized error falls to 0.52 of its
+small-error value at a quarter turn per period (sin and the coherent loss over
+the period together), and to zero at half a turn, beyond which the loop can
+lock one turn per period off. The quarter-turn limit of the requirements
+keeps the start error at half the gain or more. The delay loops limit it
+further. A rate error d moves the code by d x N samples a period, uncorrected
+in the two periods before the first update, and a finger placed up to half a
+sample off its path by the search then loses the path, which takes the
+prompt and the loop with it. The limit of 1/8 sample a period keeps the code
+within a quarter chip of the path through the pull-in at the delay loops'
+gain of 0.42 or more (see Fingers). At ``CARR_RATIO`` 2.0 it is the tighter
+of the two limits.
 
 Settings
 ~~~~~~~~
 
 The recommended settings for a bin spacing of 0.2% at ``CARR_RATIO`` 2.0 are
 N = 120, which moves the code by 0.12 sample and turns the carrier by 0.06
-turn a period at the bin edge, ``KP_SHIFT`` = ``KI_SHIFT`` + 2, and
-``DISC_SHIFT`` and ``KI_SHIFT`` for b = 0.5 at your signal level. A finer
-bin spacing allows a longer N in proportion. The bench's ``doppler`` run uses N = 64 so that
-the run fits its time limit, with the settings below. Its b is measured from
-the prompts of the reference model.
+turn a period at the bin edge, ``KI_SHIFT`` 9, ``KP_SHIFT`` 11,
+``DLL_SHIFT`` 0, and ``LEVEL_MIN`` 4 above the noise-only level of a dump.
+A finer bin spacing allows a longer N in proportion. Every bench run that
+tracks uses one setting, with N = 64 so that the runs fit their time limit.
+Its b and G are measured from the prompts of the reference model.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Setting or figure
-     - bench run ``doppler``
-   * - ``TRACK_LEN``, ``DLL_SHIFT``
-     - 64, 11
-   * - ``DISC_SHIFT``, ``KI_SHIFT``, ``KP_SHIFT``
-     - 0, 6, 8
+     - bench runs
+   * - ``TRACK_LEN``, ``DLL_SHIFT``, ``LEVEL_MIN``
+     - 64, 0, 14 (13.1 dB above the noise-only dumps of the bench)
+   * - ``KI_SHIFT``, ``KP_SHIFT``
+     - 8, 10
    * - b, tau
-     - 0.50, 1.2 periods
-   * - Start errors
+     - 0.39, 1.7 periods
+   * - Start errors in run ``doppler``
      - +0.1% and -0.1% (half a 0.2% bin)
    * - Steady-state bound
      - 1,342,177
-   * - Checks
-     - 11 periods after each start, at the end of a steady stretch, and at
-       the end of a ramp of 0.0375% over 7.5 periods (r = 214,748 a period),
-       with finger 9 rewritten before the ramp
+   * - Checks in run ``doppler``
+     - every record of each steady stretch after the pull-in, and of a ramp
+       of 0.0375% over 7.5 periods (r = 214,748 a period), with finger 9
+       rewritten before the ramp
    * - Ramp lag bound
-     - 1,772,519
-   * - Largest rate errors in the run
-     - 294,735 steady, 583,696 at the ramp end
-   * - Clamp of e
-     - after a chip reset, 16 fingers at N = 192 from both bin edges, e at
-       -2^31 and 2^31 - 1 in the first update
+     - 1,893,341
+   * - Largest rate errors in run ``doppler``
+     - 154,977 steady, 467,305 over the ramp
+   * - b and G measured in run ``doppler``
+     - b from 0.366 to 0.400 over 27 updates, G from 0.42 to 0.82
+   * - Bound of e
+     - after a chip reset, 16 fingers at N = 192 from both bin edges: e
+       of -0.504 and +0.666 of 2^30 in the first update, within the
+       bound of 1.031 x 2^30
+
+A setting of release 1.1 maps to this one as follows. ``DISC_SHIFT`` is
+gone, and its address now holds ``LEVEL_MIN``. Keep ``TRACK_LEN``, set
+``KI_SHIFT`` for the b that you used (nearest log2(pi N / (2 b))), and
+``KP_SHIFT`` to ``KI_SHIFT`` + 2. Set ``DLL_SHIFT`` to 0, because the delay
+loops' gain no longer follows the level, and ``LEVEL_MIN`` from the noise as
+above.
 
 Output formatter
 ----------------
@@ -792,14 +929,17 @@ assertion in the RTL checks it.
      - Cycles
    * - Gain read (address register, access, capture), with the previous
        prompt read and the new prompt written in the two cycles after the
-       gain read is issued
+       gain read is issued, and the prompt power formed on the two
+       20 x 20 multipliers in the last of these cycles
      - 3
    * - Gain weighting (two passes) and cross product (third pass) on the
        two 20 x 20 multipliers
      - 3
-   * - Combine and add the cross product into X
+   * - Combine, and add the cross product into X and the powers into W
      - 1
-   * - ``DISC_SHIFT`` shift and 32-bit clamp
+   * - Leading one of W, shift of X and reciprocal table
+     - 1
+   * - Reciprocal product on the carrier-ratio multipliers
      - 1
    * - Loop filter adds
      - 1
@@ -808,16 +948,20 @@ assertion in the RTL checks it.
    * - Rate word
      - 1
    * - Total, against 14
-     - 11
+     - 12
 
 A dump takes the gain SRAM for four cycles: read word 2f, read word 2f + 1,
 write word 2f + 1 and write word 2f. Dumps come at least four cycles apart,
 so the port is never asked twice in a cycle, and a ``FINGER`` write needs no
-SRAM cycle because it only clears flops. The prompt of a dump is held for four
-cycles, one too few for the third pass, so it is copied for that pass with the
-previous prompt. The ``KI_SHIFT`` and ``KP_SHIFT`` shifts share the loop filter
-cycle with the two 32-bit adds. The multipliers, not the shifts, set the
-longest paths of ``combiner``, ``doppler_loop`` and ``finger``.
+SRAM cycle because it only clears flops. The three passes of a dump take the
+multipliers in its cycles 3 to 5, so cycle 2 of every dump is free, also when
+the dumps are exactly four cycles apart, and the power pass takes it. The
+power is ready when word 2f is read back in cycle 3, in time for its write.
+The prompt of a dump is held for four cycles, one too few for the third
+pass, so it is copied for that pass with the previous prompt. The
+``KI_SHIFT`` and ``KP_SHIFT`` shifts share the loop filter cycle with the
+two 32-bit adds. The multipliers, not the shifts, set the longest paths of
+``combiner``, ``doppler_loop`` and ``finger``.
 
 The phase accumulator of ``replay`` and its sample-advance decision close in a
 single cycle, as described under Replay.
@@ -952,7 +1096,8 @@ Memory maps
 
 The sum banks hold one bin, word phi[9:1] of bank phi[0] for phase phi. The
 finger-state words are listed under Fingers. In the gain SRAM, word 2f holds
-g_f as ``{24'b0, g_I[39:20], g_Q[19:0]}``, and word 2f + 1 holds the finger's
+g_f as ``{pe[63:59], pm[58:40], g_I[39:20], g_Q[19:0]}`` with the stored
+power of the finger's last prompt (see Combiner), and word 2f + 1 holds the finger's
 last prompt as ``{24'b0, P_I[39:20], P_Q[19:0]}``. Neither needs a clear,
 because flops in ``combiner`` mark which words are valid (see Combiner).
 
@@ -1550,13 +1695,9 @@ one read from the wrong bits. The frame counts stay equal and the ports
 are not realigned, so about three samples of that port's two channels are
 disturbed. This follows from the frame format and has not been simulated.
 
-The Doppler loop's gain follows the square of the signal level and the
-number of fingers, and the chip does not normalize it. One setting of the
-loop shifts meets the requirements over 4.5 dB of level, and the loop is
-unstable 5.6 dB above the nominal gain, so you must set the shifts again when
-the level changes by more (R32). There is no gain above ``DISC_SHIFT`` and
-``KI_SHIFT`` of zero, so a weak single path at a short ``TRACK_LEN`` cannot
-reach the slowest recommended gain (R33).
+Both tracking loops hold below ``LEVEL_MIN``, which you set from the noise
+of a dump. The chip does not measure the noise, so a setting made for one
+noise level and ``TRACK_LEN`` must be made again when either changes.
 
 
 Departures from the plan
@@ -1585,7 +1726,11 @@ review, named in brackets.
 * ``out_fmt`` takes records with a valid and ready handshake and never drops
   a peak record (R22).
 * The tracking record carries ``TRACK_RATE`` bits 25:10, ``CARR_RATIO`` is
-  Q2.14, and the loop shifts are 5 and 6 bits wide, with ``DISC_SHIFT`` in a
-  register of its own (R23 to R25).
+  Q2.14, and the loop shifts are 5 bits wide (R23 to R25). The register
+  that held ``DISC_SHIFT`` holds ``LEVEL_MIN`` since release 1.2.
+* Both tracking loops divide their errors by the prompt power, the Doppler
+  loop by the power of the same dumps as its discriminator and each delay
+  loop by its own prompt's, and hold below ``LEVEL_MIN`` (R32, R33, R49 to
+  R53).
 * The shift mode times capture paths between clock domains as well as shift
   paths, with ``scan_en`` left free (R19).
