@@ -336,7 +336,7 @@ def configure_tracking(case, config):
     case.write(0x20, config.track_len)
     case.write(0x21, config.loop_word())
     case.write(0x22, config.carr_ratio)
-    case.write(0x25, config.disc_word())
+    case.write(0x25, config.level_word())
 
 
 def path_code(path, reference, sample):
@@ -363,7 +363,7 @@ def expect_tracking(case, tracker, first):
 
 
 def check_tracking_state(case, tracker):
-    """Working loop words and the live code index of every finger, read with the bit clock stopped"""
+    """Working loop words, the live code index of every finger and the hold bits, read with the bit clock stopped"""
     case.read(0x1C, tracker.rate & 0xFFFF)
     case.read(0x1D, (tracker.rate >> 16) & 0xFFFF)
     case.read(0x1E, tracker.carrier & 0xFFFF)
@@ -372,6 +372,11 @@ def check_tracking_state(case, tracker):
         if finger.assigned:
             case.read(0x40 + index, 0x8000 | finger.code, 0x83FF)
 
+    # Clear the hold bits after the read, so that each check covers the stretch since the last one
+    case.read(0x03, tracker.status_holds(), 0x1800)
+    case.write(0x04, 0x1800)
+    tracker.clear_holds(0x1800)
+
 
 # Tracking cases: bit clock period, 240 core cycles a sample, and length in samples
 TRACK_BIT_NS = 8.0
@@ -379,6 +384,50 @@ TRACK_SAMPLES = 400
 
 # Largest rate that TRACK_RATE[23:8] holds as a signed word; the tracking cases run beyond it
 OLD_RATE_LIMIT = 1 << 23
+
+# Loop shifts of every tracking case. With the normalized discriminator b is pi N / 2^(KI_SHIFT + 1),
+# 0.39 at N = 64, with a = b / 4, and G lies from 0.42 to 0.84 at DLL_SHIFT 0.
+KI_SHIFT = 8
+KP_SHIFT = 10
+DLL_SHIFT = 0
+
+# Noise of the tracking stimuli, per ADC sample
+TRACK_NOISE = 300.0
+
+# Periods of the noise-only run that measures the level of a dump
+NOISE_PERIODS = 40
+NOISE_LEVELS = {}
+
+
+def noise_power(track_len, noise=TRACK_NOISE):
+    """Mean prompt power pw of the 32 fingers over a stimulus of noise alone, from the model"""
+    frames = 4 * (8 + NOISE_PERIODS * track_len)
+    samples = adc_samples(frames, [], 0, noise=noise, seed=5)
+    stream = AdcStream(samples, (ADC_LEAD_BITS, ADC_LEAD_BITS + 32))
+    tracker = model.Tracker(stream.history, model.TrackConfig(track_len=track_len))
+    stream.tracker = tracker
+    stream.advance(stream.bits_to_frame(1, 4 * 8 - 1))
+    for index in range(model.FINGERS):
+        tracker.fingers[index].assign(0x8000 | (31 * index) % model.CODE_SAMPLES)
+    tracker.enable()
+    stream.advance(stream.bits_to_frame(1, frames - 5))
+    powers = [power for _, power in tracker.dump_powers]
+    return sum(powers) / len(powers), len(powers)
+
+
+def level_min(track_len, noise=TRACK_NOISE):
+    """LEVEL_MIN about 12 dB above the level of a dump on noise alone
+
+    A dump passes from pw = 2^(LEVEL_MIN - 1) up. The threshold is the power of two nearest to
+    16 times the mean pw of the noise-only run, so that it lies 10.5 to 13.5 dB above the noise."""
+    key = (track_len, noise)
+    if key not in NOISE_LEVELS:
+        mean, dumps = noise_power(track_len, noise)
+        NOISE_LEVELS[key] = int(round(math.log2(16.0 * mean))) + 1
+        threshold = 2 ** (NOISE_LEVELS[key] - 1)
+        print("noise-only dumps at N = %d: mean pw %.1f over %d dumps, LEVEL_MIN %d (%.1f dB above)"
+              % (track_len, mean, dumps, NOISE_LEVELS[key], 10 * math.log10(threshold / mean)))
+    return NOISE_LEVELS[key]
 
 
 def largest_amplitude(paths):
@@ -395,9 +444,38 @@ def profile_fingers(profile, layout, start):
     return words
 
 
-def integral_gain(config, power):
-    """Loop gain b of the integral path for a sum of prompt powers |P|^2 over a period"""
-    return 2 * math.pi * config.track_len * power / 2.0 ** (32 + config.disc_shift + config.ki_shift)
+def period_gains(config, tracker):
+    """Integral loop gain b of every updated period, from the prompts that made its X and W
+
+    e is X * 2^(31 - L) * r / 2^14 and X is S times the turn between dumps, S the sum of
+    |P_k| |P_(k-1)|, so b = 2 pi N S 2^(31 - L) r / 2^(46 + KI_SHIFT)."""
+    gains = []
+    for updated, power, magnitude in zip(tracker.record_updates, tracker.record_powers, tracker.record_magnitudes):
+        if updated:
+            level = model.power_level(power)
+            scale = magnitude * 2.0 ** (31 - level) * model.reciprocal(power) / 2.0 ** 14
+            gains.append(2 * math.pi * config.track_len * scale / 2.0 ** (32 + config.ki_shift))
+    return gains
+
+
+def integral_gain(config, tracker):
+    gains = period_gains(config, tracker)
+    return sum(gains) / len(gains)
+
+
+def time_constant(gain):
+    """Largest root of z^3 - z^2 + ((a + b) z - a) (z + 1) / 2 at a = b / 4, as periods"""
+    low = gain / 4.0
+    roots = np.roots([1.0, -1.0 + (low + gain) / 2.0, gain / 2.0, -low / 2.0])
+    return -1.0 / math.log(max(abs(roots)))
+
+
+def dll_gains(tracker):
+    """DLL loop gain G = pw / 2^(17 + s) of every update, per finger"""
+    gains = {}
+    for index, power, shift in tracker.dll_updates:
+        gains.setdefault(index, []).append(power / 2.0 ** (17 + shift))
+    return gains
 
 
 def steady_limit(config):
@@ -406,20 +484,18 @@ def steady_limit(config):
 
 
 def lag_limit(config, tracker, ramp):
-    """Ramp lag bound for a ramp of the rate word a period, with b from the prompt powers so far"""
-    powers = [power for power in tracker.record_powers if power > 0]
-    gain = integral_gain(config, sum(powers) / len(powers))
-    return int(abs(ramp) / gain) + steady_limit(config)
+    """Ramp lag bound for a ramp of the rate word a period, with b from the prompts so far"""
+    return int(abs(ramp) / integral_gain(config, tracker)) + steady_limit(config)
 
 
 def rate_error(tracker, doppler):
     return model.signed32(tracker.rate - rate_word(doppler))
 
 
-def tracking_config(track_len, dll_shift, doppler, ki_shift=6):
-    """Loop settings of the tracking cases, with the proportional path at a quarter of the integral gain"""
-    return model.TrackConfig(track_len=track_len, dll_shift=dll_shift, kp_shift=ki_shift + 2, ki_shift=ki_shift,
-                             disc_shift=0, carr_ratio=0x8000, rate_nominal=rate_word(doppler),
+def tracking_config(track_len, doppler):
+    """Loop settings of the tracking cases at their own finger period"""
+    return model.TrackConfig(track_len=track_len, dll_shift=DLL_SHIFT, kp_shift=KP_SHIFT, ki_shift=KI_SHIFT,
+                             level_min=level_min(track_len), carr_ratio=0x8000, rate_nominal=rate_word(doppler),
                              carrier_nominal=carrier_word(doppler))
 
 
@@ -441,10 +517,10 @@ def make_tracking(name="tracking", doppler=-0.003, change=0.0005):
              Path(2, 20000, 300.0, doppler, 2.2, drift),
              Path(2, 9000, 303.5, doppler, 0.1, drift),
              Path(3, 28000, 700.0, doppler, 2.8, drift)]
-    samples = adc_samples(frames, paths, reference, noise=300.0, seed=23)
+    samples = adc_samples(frames, paths, reference, noise=TRACK_NOISE, seed=23)
     write_adc(case.name, samples)
     offsets = (ADC_LEAD_BITS, ADC_LEAD_BITS + 32)
-    config = tracking_config(48, 11, doppler)
+    config = tracking_config(48, doppler)
     gain = config.dll_gain(largest_amplitude(paths))
     assert gain < 1.0, "DLL loop gain %.2f" % gain
     stream = AdcStream(samples, offsets)
@@ -496,8 +572,8 @@ def make_tracking(name="tracking", doppler=-0.003, change=0.0005):
     opened = model.signed32(config.rate_nominal - rate_word(doppler + 2 * drift * now))
     limit = lag_limit(config, tracker, 2 ** 32 * 2 * drift * config.track_len)
     assert abs(closed) <= limit, "rate error %d, limit %d, %d without the loop" % (closed, limit, opened)
-    print("%s: %d records, DLL gain %.2f, largest accumulator %d, rate error %d, limit %d (%d without the loop)" % (
-        name, len(tracker.records), gain, tracker.max_accumulator, closed, limit, opened))
+    print("%s: %d records, DLL gain %.2f, b %.3f, largest accumulator %d, rate error %d, limit %d (%d without the loop)" % (
+        name, len(tracker.records), gain, integral_gain(config, tracker), tracker.max_accumulator, closed, limit, opened))
     for record in tracker.records:
         print("  ", " ".join("%04x" % w for w in record))
 
@@ -517,7 +593,7 @@ NOMINAL_BIT_NS = 81.38
 
 
 def stimulus(name, frames, paths, seed):
-    samples = adc_samples(frames, paths, 0, noise=300.0, seed=seed)
+    samples = adc_samples(frames, paths, 0, noise=TRACK_NOISE, seed=seed)
     write_adc(name, samples)
     return samples
 
@@ -601,7 +677,7 @@ def make_workload():
     samples = stimulus(case.name, last_frame + 16, paths, 31)
     offsets = (ADC_LEAD_BITS, ADC_LEAD_BITS + 32)
     stream = AdcStream(samples, offsets)
-    config = tracking_config(2, 1, 0.0)
+    config = tracking_config(2, 0.0)
     gain = config.dll_gain(largest_amplitude(paths))
     assert gain < 1.0, "DLL loop gain %.2f" % gain
     stream.tracker = model.Tracker(stream.history, config)
@@ -664,12 +740,17 @@ def output_fifo(case, samples, base, paths):
     """Peak and tracking records meeting at the output FIFO, after a chip reset"""
     case.comment("Sixteen bins of one pass while the fingers of channel 0 track with a record every")
     case.comment("160 cycles: each bin's four peak records meet tracking records at the FIFO, and")
-    case.comment("every record arrives, tracking records exactly, with no flag")
+    case.comment("every record arrives, tracking records exactly, with no FIFO flag; LEVEL_MIN 63")
+    case.comment("holds both tracking loops, whose update times are not specified at this bit clock")
     case.add("watchdog", 1500)
     case.add("adc_period_ps", int(FAST_BIT_NS * 1000))
     stream = restart_after_reset(case, samples, base)
     case.add("reset_counts")
-    config = tracking_config(2, 1, 0.0)
+    config = tracking_config(2, 0.0)
+
+    # Hold both loops: at 30 times the highest specified bit clock a frame is shorter than the
+    # loop's latency, so which tracking output first takes a new word is not specified
+    config.level_min = 63
     stream.tracker = model.Tracker(stream.history, config)
     configure_tracking(case, config)
     configure_search(case, model.SearchConfig(bin_last=15, pass_first=0, pass_last=0))
@@ -726,7 +807,7 @@ def make_spi():
             case.write(address, pattern & mask)
         for address, mask in registers:
             case.read(address, pattern & mask, mask)
-    case.comment("Reserved bits of LOOP_CFG and DISC_SHIFT read 0")
+    case.comment("Reserved bits of LOOP_CFG and LEVEL_MIN read 0")
     case.write(0x21, 0xFFFF)
     case.read(0x21, 0x7FFF)
     case.write(0x25, 0xFFFF)
@@ -981,8 +1062,7 @@ def make_bist_track():
     case.save()
 
 
-TRACK_SHORT = model.TrackConfig(track_len=2, dll_shift=10, kp_shift=0, ki_shift=4, disc_shift=0,
-                                carr_ratio=0x8000, rate_nominal=0, carrier_nominal=0)
+TRACK_SHORT = tracking_config(2, 0.0)
 
 RESET_BIT_NS = 20.0
 
@@ -1381,7 +1461,9 @@ def realign_and_resume(case, stream, port, paths, search_config, searching=True,
     case.add("strict", 1)
     case.comment("Realigned: the history holds %d samples" % stream.history.count[0])
     case.read(0x03, 0x0080 | aborted, 0x0783)
-    case.write(0x04, 0x0280)
+
+    # Clear the hold bits too, which the tracking before the realignment may have set
+    case.write(0x04, 0x1A80)
     case.write(0x05, 0x001F)
     case.write(0x02, 0x0008)
     assert stream.history.count == [stream.history.count[0]] * 4
@@ -1535,13 +1617,17 @@ def make_realign():
 DOPPLER_BIT_NS = 4.0
 DOPPLER_FRAMES = 8192
 DOPPLER_TRACK_LEN = 64
-DOPPLER_NOISE = 300.0
+DOPPLER_NOISE = TRACK_NOISE
 
 # Periods from a tracking start to the check: two without an update, then five time constants
+# of 1.73 periods at the nominal b of 0.39
 DOPPLER_SETTLE = 11
 
-# Finger period at which 16 fingers make the first update's error clamp at half a bin
-DOPPLER_CLAMP_LEN = 192
+# Finger period of the start whose first update has the largest e, 16 fingers from half a bin off
+DOPPLER_BOUND_LEN = 192
+
+# Bound of the normalized error, 2^30 times the largest m r / 2^14 below the reciprocal table's steps
+ERROR_BOUND = int(2 ** 30 * max((17 + i) / 16.0 * r / 2.0 ** 14 for i, r in enumerate(model.RECIPROCAL)))
 
 # Half of the largest bin spacing that the specification allows, 0.2%
 HALF_BIN = 0.001
@@ -1597,9 +1683,7 @@ def make_doppler():
     samples = profile_samples(DOPPLER_FRAMES, paths, profile, DOPPLER_NOISE, 41)
     write_adc(case.name, samples)
     offsets = (ADC_LEAD_BITS, ADC_LEAD_BITS + 32)
-    config = model.TrackConfig(track_len=DOPPLER_TRACK_LEN, dll_shift=11, kp_shift=8, ki_shift=6, disc_shift=0,
-                               carr_ratio=0x8000, rate_nominal=rate_word(profile.start + HALF_BIN),
-                               carrier_nominal=carrier_word(profile.start + HALF_BIN))
+    config = tracking_config(DOPPLER_TRACK_LEN, profile.start + HALF_BIN)
     stream = AdcStream(samples, offsets)
     stream.tracker = model.Tracker(stream.history, config)
     tracker = stream.tracker
@@ -1631,11 +1715,24 @@ def make_doppler():
                      % (label, now, 100 * truth, error, limit))
         case.add("rate_within", "%08x" % (rate_word(truth) & model.MASK32), "%08x" % limit)
         check_tracking_state(case, tracker)
+        return now
+
+    # Largest rate error over every period of a stretch, from the rate word in force at its first sample
+    stretches = []
+
+    def largest_error(label, first, last, limit):
+        errors = [abs(model.signed32(rate - rate_word(float(profile.doppler(time)))))
+                  for rate, time in zip(tracker.record_rates, tracker.record_times)
+                  if first - DOPPLER_TRACK_LEN < time <= last]
+        largest = max(errors)
+        stretches.append((label, first, last, len(errors), largest, limit))
+        assert largest <= limit, "%s: rate error %d beyond %d" % (label, largest, limit)
 
     # Pull-in and steady offset
     settled = steady_limit(config)
-    run_to(start + DOPPLER_SETTLE * DOPPLER_TRACK_LEN, "pull-in from +half bin", settled)
+    pulled = run_to(start + DOPPLER_SETTLE * DOPPLER_TRACK_LEN, "pull-in from +half bin", settled)
     run_to(760, "steady offset", settled)
+    largest_error("steady from +half bin", pulled, 760, settled)
 
     # Rewrite a finger mid-period; it dumps with its channel and adds to X from its third dump
     case.comment("Rewrite finger 9 on its path with the bit clock stopped")
@@ -1643,14 +1740,17 @@ def make_doppler():
     case.write(0x40 + index, word)
     tracker.fingers[index].assign(word)
 
-    # Ramp, with b from the prompt powers of the periods so far
-    powers = [power for power in tracker.record_powers if power > 0]
-    gain = integral_gain(config, sum(powers) / len(powers))
+    # Ramp, with b from the prompts of the periods so far
+    gains = period_gains(config, tracker)
+    gain = sum(gains) / len(gains)
+    tau = time_constant(gain)
     ramp = 2 ** 32 * profile.slope * DOPPLER_TRACK_LEN
     lagged = lag_limit(config, tracker, ramp)
     case.comment("Integral loop gain b %.3f, ramp %d a period, lag limit %d" % (gain, ramp, lagged))
-    print("doppler: b %.3f, ramp %d a period, lag limit %d" % (gain, ramp, lagged))
+    print("doppler: b %.3f (%.3f to %.3f over %d updates), tau %.2f periods, ramp %d a period, lag limit %d"
+          % (gain, min(gains), max(gains), len(gains), tau, ramp, lagged))
     run_to(1240, "ramp end", lagged)
+    largest_error("ramp", 760, 1240, lagged)
 
     # Restart half a bin below
     case.comment("Restart tracking half a bin below the true Doppler")
@@ -1662,44 +1762,54 @@ def make_doppler():
     configure_tracking(case, config)
     case.write(0x02, 0x000C)
     tracker.enable()
-    run_to(stream.history.count[3] + DOPPLER_SETTLE * DOPPLER_TRACK_LEN, "pull-in from -half bin", settled)
+    pulled = run_to(stream.history.count[3] + DOPPLER_SETTLE * DOPPLER_TRACK_LEN, "pull-in from -half bin", settled)
     run_to(2030, "steady after restart", settled)
+    largest_error("steady from -half bin", pulled, 2030, settled)
+    gains = period_gains(config, tracker)
+    finger_gains = dll_gains(tracker)
 
-    # Clamp of the phase error at both signs
-    case.comment("Chip reset and the first frames again, 16 fingers at TRACK_LEN %d, so that the" % DOPPLER_CLAMP_LEN)
-    case.comment("first update of a start from either bin edge clamps e")
+    # Largest normalized error, at the first update from either bin edge
+    case.comment("Chip reset and the first frames again, 16 fingers at TRACK_LEN %d, so that the" % DOPPLER_BOUND_LEN)
+    case.comment("first update of a start from either bin edge has a large e, within its bound of %d" % ERROR_BOUND)
     stream = restart_after_reset(case, samples, 0)
     stream.front_end.nco_inc = NCO_INC
     case.write(0x08, NCO_INC & 0xFFFF)
     case.write(0x09, NCO_INC >> 16)
-    clamp = model.TrackConfig(track_len=DOPPLER_CLAMP_LEN, dll_shift=14, kp_shift=15, ki_shift=13, disc_shift=0,
-                              carr_ratio=0x8000)
-    assert clamp.dll_gain(paths[2].amplitude / 2.0 / 64.0) < 1.0
-    stream.tracker = model.Tracker(stream.history, clamp)
+    bound = tracking_config(DOPPLER_BOUND_LEN, 0.0)
+    assert bound.dll_gain(paths[2].amplitude / 2.0 / 64.0) < 1.0
+    stream.tracker = model.Tracker(stream.history, bound)
     layout = [(slot, paths[0], 0) for slot in range(6)] + [(6, paths[1], 0), (7, paths[1], 0)]
     layout += [(8 + slot, paths[2], 0) for slot in range(8)]
-    clamped = []
+    first_errors = []
     for offset in (HALF_BIN, -HALF_BIN):
         first = len(stream.tracker.record_errors)
         truth = float(profile.doppler(stream.history.count[3]))
-        clamp.rate_nominal = rate_word(truth + offset)
-        clamp.carrier_nominal = carrier_word(truth + offset)
-        configure_tracking(case, clamp)
+        bound.rate_nominal = rate_word(truth + offset)
+        bound.carrier_nominal = carrier_word(truth + offset)
+        configure_tracking(case, bound)
         if offset > 0:
             run_frames(case, stream, 1, 4 * TRACK_HISTORY + 3, expect=False)
         start_tracking(case, stream, profile_fingers(profile, layout, stream.history.count[3]))
-        run_frames(case, stream, 1, stream.completed[1] + 4 * (3 * DOPPLER_CLAMP_LEN + 8))
+        run_frames(case, stream, 1, stream.completed[1] + 4 * (3 * DOPPLER_BOUND_LEN + 8))
         case.add("records", 200)
         check_tracking_state(case, stream.tracker)
         case.write(0x02, 0x0008)
         stream.tracker.disable()
-        clamped.append(stream.tracker.record_errors[first + 1])
-    assert clamped == [-(1 << 31), (1 << 31) - 1], "first errors %s do not clamp" % clamped
+        first_errors.append(stream.tracker.record_errors[first])
+    assert all(abs(error) <= ERROR_BOUND for error in first_errors), "first errors %s beyond %d" % (first_errors, ERROR_BOUND)
+    assert first_errors[0] < 0 < first_errors[1], "first errors %s do not oppose the offsets" % first_errors
     case.save()
     for label, now, error, limit in figures:
         print("  %-24s sample %4d  rate error %9d (%+.5f%%)  limit %d" % (label, now, error, 100.0 * error / 2 ** 32, limit))
+    for label, first, last, count, largest, limit in stretches:
+        print("  %-24s samples %4d to %4d  largest of %2d rate errors %9d  limit %d" % (label, first, last, count, largest, limit))
+    print("  b over the whole run %.3f to %.3f, mean %.3f over %d updates" % (min(gains), max(gains), sum(gains) / len(gains), len(gains)))
+    for index in sorted(finger_gains):
+        values = finger_gains[index]
+        print("  finger %2d: G %.3f to %.3f, mean %.3f over %d updates" % (index, min(values), max(values), sum(values) / len(values), len(values)))
+    print("  first e at N = %d: %s (%s of 2^30), bound %d" % (DOPPLER_BOUND_LEN, first_errors,
+                                                          ", ".join("%.3f" % (e / 2.0 ** 30) for e in first_errors), ERROR_BOUND))
     return figures
-
 
 
 if __name__ == "__main__":

@@ -55,6 +55,43 @@ def signed32(value):
     return wrap(value, 32)
 
 
+# Stored prompt power, 5-bit exponent and 19-bit mantissa
+def power_encode(power):
+    exponent = max(0, power.bit_length() - 19)
+    return (exponent << 19) | (power >> exponent)
+
+
+def power_decode(stored):
+    return (stored & 0x7FFFF) << (stored >> 19)
+
+
+# Reciprocal of 1 + (2i + 1) / 32 in Q14, by the four bits below the leading one
+RECIPROCAL = [int(round(2 ** 14 / (1 + (2 * i + 1) / 32.0))) for i in range(16)]
+
+
+def power_level(power):
+    """Position of the leading one; -1 for zero"""
+    return power.bit_length() - 1
+
+
+def reciprocal(power):
+    level = power_level(power)
+    index = (power >> (level - 4)) if level >= 4 else (power << (4 - level))
+    return RECIPROCAL[index & 15]
+
+
+def normalize(cross, level):
+    """Discriminator scaled so that a power sum of 2^level maps to 2^31"""
+    return cross << (31 - level) if level <= 31 else cross >> (level - 31)
+
+
+def dll_shift_of(power, dll_shift):
+    """Shift of the delay-loop error for a prompt power"""
+    scaled = power + (power >> 3) + (power >> 4)
+    scaled_level = scaled.bit_length() - 1 if scaled else 0
+    return max(0, scaled_level + dll_shift - 16)
+
+
 # Spreading code, s[n+9] = s[n+4] xor s[n] from nine ones
 def make_mseq():
     bits = [1] * 9
@@ -385,6 +422,9 @@ class Finger:
         self.discriminator = [0, 0]
         self.gain = (0, 0)
         self.previous_prompt = (0, 0)
+        self.previous_power = 0
+        self.previous_ok = False
+        self.previous_level = 0
         self.dumped = False
         self.reference = False
 
@@ -400,17 +440,19 @@ class Finger:
         self.prompt = [0, 0]
         self.discriminator = [0, 0]
         self.gain = (0, 0)
+        self.previous_ok = False
+        self.previous_level = 0
         self.restart()
 
 
 class TrackConfig:
-    def __init__(self, track_len=1022, dll_shift=22, kp_shift=8, ki_shift=12, disc_shift=32,
+    def __init__(self, track_len=1022, dll_shift=0, kp_shift=14, ki_shift=12, level_min=0,
                  carr_ratio=0x8000, rate_nominal=0, carrier_nominal=0):
         self.track_len = track_len
         self.dll_shift = dll_shift
         self.kp_shift = kp_shift
         self.ki_shift = ki_shift
-        self.disc_shift = disc_shift
+        self.level_min = level_min
         self.carr_ratio = carr_ratio
         self.rate_nominal = signed32(rate_nominal)
         self.carrier_nominal = carrier_nominal & MASK32
@@ -419,13 +461,14 @@ class TrackConfig:
         """LOOP_CFG: DLL_SHIFT [4:0], KP_SHIFT [9:5], KI_SHIFT [14:10]"""
         return (self.dll_shift & 31) | ((self.kp_shift & 31) << 5) | ((self.ki_shift & 31) << 10)
 
-    def disc_word(self):
-        """DISC_SHIFT [5:0]"""
-        return self.disc_shift & 63
+    def level_word(self):
+        """LEVEL_MIN [5:0]"""
+        return self.level_min & 63
 
     def dll_gain(self, amplitude):
         """DLL loop gain for a despread amplitude |zs|"""
-        return amplitude * amplitude * self.track_len ** 2 / (2.0 * 2 ** self.dll_shift * 65536)
+        power = int(round(amplitude * self.track_len)) ** 2
+        return power / 2.0 ** (17 + dll_shift_of(power, self.dll_shift))
 
 
 class Tracker:
@@ -448,15 +491,26 @@ class Tracker:
         self.combined = [0, 0]
         self.cross = 0
         self.power = 0
-        self.first_period = True
+        self.referenced = False
+        self.magnitude = 0.0
+        self.first_reference = True
+        self.previous_ok = False
+        self.previous_level = 0
+        self.doppler_hold = False
+        self.dll_hold = False
         self.period = 0
         self.dumped = [False] * CHANNELS
         self.records = []
         self.record_errors = []
         self.record_powers = []
+        self.record_magnitudes = []
+        self.record_updates = []
         self.record_rates = []
+        self.record_times = []
         self.outputs = [[] for _ in range(CHANNELS)]
         self.dll_errors = []
+        self.dll_updates = []
+        self.dump_powers = []
         self.max_accumulator = 0
 
     def enable(self):
@@ -475,7 +529,9 @@ class Tracker:
         self.combined = [0, 0]
         self.cross = 0
         self.power = 0
-        self.first_period = True
+        self.referenced = False
+        self.magnitude = 0.0
+        self.first_reference = True
         self.period = 0
         self.dumped = [False] * CHANNELS
         self.previous = [(0, 0)] * CHANNELS
@@ -488,6 +544,17 @@ class Tracker:
         """track_enable falls with the bit clock stopped"""
         self.enabled = False
         self.armed = False
+
+    def status_holds(self):
+        """Sticky hold bits of STATUS: doppler_hold [11], dll_hold [12]"""
+        return (int(self.doppler_hold) << 11) | (int(self.dll_hold) << 12)
+
+    def clear_holds(self, bits):
+        """STATUS_CLEAR bits 12:11"""
+        if bits & 0x0800:
+            self.doppler_hold = False
+        if bits & 0x1000:
+            self.dll_hold = False
 
     def _slots(self, channel):
         """Tracking outputs now due for a channel, with the rate and carrier of this moment"""
@@ -537,7 +604,7 @@ class Tracker:
             finger.code = (finger.code + 1) % CODE_SAMPLES
             if last:
                 dumps.append((index, tuple(finger.prompt)))
-                self._dll(finger)
+                self._dll(index, finger)
         self.previous[channel] = sample
         for index, prompt in dumps:
             self._combine(index, prompt)
@@ -545,20 +612,39 @@ class Tracker:
             self.dumped[channel] = True
             self._period_check()
 
-    def _dll(self, finger):
+    def _dll(self, index, finger):
         config = self.config
-        error = (finger.discriminator[0] * finger.prompt[0] + finger.discriminator[1] * finger.prompt[1]) >> config.dll_shift
-        error = max(-16384, min(16383, error))
-        self.dll_errors.append(error)
-        fraction = finger.fraction - error
-        if fraction < 0:
-            finger.fraction = fraction + 65536
-            finger.code = (finger.code + 1) % CODE_SAMPLES
-        elif fraction >= 65536:
-            finger.fraction = fraction - 65536
-            finger.code = (finger.code - 1) % CODE_SAMPLES
+        power = finger.prompt[0] * finger.prompt[0] + finger.prompt[1] * finger.prompt[1]
+        level = power.bit_length()
+        ok = power != 0 and level >= config.level_min
+        self.dump_powers.append((index, power))
+
+        # The first dump after a start or a FINGER write makes no update, and the second,
+        # whose previous sum may be short, is judged on its own level
+        has_previous = finger.dumped
+        if finger.reference:
+            update = ok and finger.previous_ok and abs(level - finger.previous_level) <= 3
         else:
-            finger.fraction = fraction
+            update = has_previous and ok
+        if update:
+            shift = dll_shift_of(power, config.dll_shift)
+            error = (finger.discriminator[0] * finger.prompt[0] + finger.discriminator[1] * finger.prompt[1]) >> shift
+            error = max(-16384, min(16383, error))
+            self.dll_errors.append(error)
+            self.dll_updates.append((index, power, shift))
+            fraction = finger.fraction - error
+            if fraction < 0:
+                finger.fraction = fraction + 65536
+                finger.code = (finger.code + 1) % CODE_SAMPLES
+            elif fraction >= 65536:
+                finger.fraction = fraction - 65536
+                finger.code = (finger.code - 1) % CODE_SAMPLES
+            else:
+                finger.fraction = fraction
+        elif has_previous:
+            self.dll_hold = True
+        finger.previous_ok = ok
+        finger.previous_level = level
         finger.prompt = [0, 0]
         finger.discriminator = [0, 0]
 
@@ -569,13 +655,17 @@ class Tracker:
         self.combined[0] += weighted[0]
         self.combined[1] += weighted[1]
         finger.gain = tuple(finger.gain[r] + ((prompt[r] - finger.gain[r]) >> 2) for r in range(2))
+        power = prompt[0] * prompt[0] + prompt[1] * prompt[1]
         if finger.reference:
             previous = finger.previous_prompt
             self.cross += prompt[1] * previous[0] - prompt[0] * previous[1]
-            self.power += prompt[0] * prompt[0] + prompt[1] * prompt[1]
+            self.power += power + power_decode(finger.previous_power)
+            self.referenced = True
+            self.magnitude += math.sqrt(power) * math.hypot(previous[0], previous[1])
         finger.reference = finger.dumped
         finger.dumped = True
         finger.previous_prompt = prompt
+        finger.previous_power = power_encode(power)
 
     def _period_check(self):
         for channel in range(CHANNELS):
@@ -584,21 +674,43 @@ class Tracker:
             if has_finger and not self.dumped[channel]:
                 return
         combined = tuple(self.combined)
-        config = self.config
-        if not self.first_period:
-            error = max(-(1 << 31), min((1 << 31) - 1, self.cross >> config.disc_shift))
-            self.record_errors.append(error)
-            self.integrator = signed32(self.integrator + (error >> config.ki_shift))
-            update = signed32(self.integrator + (error >> config.kp_shift))
-            self.carrier = (config.carrier_nominal + update) & MASK32
-            self.rate = signed32(config.rate_nominal - ((update * config.carr_ratio) >> 14))
-        self.first_period = False
+        updated = self.referenced and self._doppler()
+        self.record_updates.append(updated)
         self.record_powers.append(self.power)
+        self.record_magnitudes.append(self.magnitude)
         self.cross = 0
         self.power = 0
+        self.referenced = False
+        self.magnitude = 0.0
         self.records.append([0x2000 | (self.period & 0xFFF), sat16(combined[0] >> 8) & 0xFFFF,
                              sat16(combined[1] >> 8) & 0xFFFF, (self.rate >> 10) & 0xFFFF])
         self.record_rates.append(self.rate)
+        self.record_times.append(self.history.count[3])
         self.period += 1
         self.combined = [0, 0]
         self.dumped = [False] * CHANNELS
+
+    def _doppler(self):
+        """Loop update of a period with a referenced dump; returns whether the words moved"""
+        config = self.config
+        level = power_level(self.power)
+        ok = self.power != 0 and level >= config.level_min
+
+        # Both levels must pass and agree, except at the first referenced period after a start
+        agree = self.first_reference or (self.previous_ok and abs(level - self.previous_level) <= 3)
+        self.previous_ok = ok
+        self.previous_level = max(level, 0)
+        self.first_reference = False
+        if not (ok and agree):
+            self.doppler_hold = True
+            return False
+
+        # The stored powers are rounded down, so X can reach 2^31 by a hair and is clamped
+        normalized = sat(normalize(self.cross, level), 32)
+        error = (normalized * reciprocal(self.power)) >> 14
+        self.record_errors.append(error)
+        self.integrator = signed32(self.integrator + (error >> config.ki_shift))
+        update = signed32(self.integrator + (error >> config.kp_shift))
+        self.carrier = (config.carrier_nominal + update) & MASK32
+        self.rate = signed32(config.rate_nominal - ((update * config.carr_ratio) >> 14))
+        return True

@@ -396,18 +396,18 @@ module malvern_rake_tb;
   // Reset values of the registers
   task automatic check_reset_values();
     spi_check(ADDR_ID, 16'h4D52, 16'hFFFF);
-    spi_check(ADDR_VERSION, {8'(LANES), 8'h01}, 16'hFFFF);
+    spi_check(ADDR_VERSION, {8'(LANES), 8'h02}, 16'hFFFF);
     spi_check(ADDR_CTRL, 16'h0008, 16'hFFFF);
-    spi_check(ADDR_STATUS, 16'h0000, 16'h03FF);
+    spi_check(ADDR_STATUS, 16'h0000, 16'h1BFF);
     spi_check(7'h05, 16'h0000, 16'h001F);
     spi_check(7'h06, 16'h0000, 16'hFFFF);
     spi_check(7'h0A, 16'd15, 16'hFFFF);
     spi_check(7'h0C, 16'(PASSES - 1), 16'hFFFF);
     spi_check(7'h0D, 16'd8, 16'hFFFF);
     spi_check(7'h20, 16'd1022, 16'hFFFF);
-    spi_check(7'h21, 16'h3116, 16'hFFFF);
+    spi_check(7'h21, 16'h31C0, 16'hFFFF);
     spi_check(7'h22, 16'h8000, 16'hFFFF);
-    spi_check(7'h25, 16'h0020, 16'hFFFF);
+    spi_check(7'h25, 16'h0000, 16'hFFFF);
   endtask
 
   // Reset at a chosen moment of a transfer between clocks

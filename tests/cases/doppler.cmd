@@ -15,9 +15,9 @@ write 19 ff5c
 write 1a b739
 write 1b 0051
 write 20 0040
-write 21 190b
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 000e
 bits 1816
 adc_wait
 write 40 83d9
@@ -27,65 +27,71 @@ write 49 839e
 write 02 000c
 track 2000 0000 0000 d724
 track 2001 0004 ffff d724
-track 2002 0008 fffd e161
-track 2003 000a fffc e590
-track 2004 000c fffc e751
-track 2005 000e fffd e79a
-track 2006 000f fffe e66e
-track 2007 0010 ffff e59c
-track 2008 0012 fffe e7a9
-track 2009 0013 fffe e879
-track 200a 0012 fffe e892
+track 2002 0008 fffd decc
+track 2003 000a fffc e33a
+track 2004 000c fffc e54d
+track 2005 000e fffc e686
+track 2006 000f fffd e659
+track 2007 0010 fffd e693
+track 2008 0012 fffe e71f
+track 2009 0013 fffe e795
+track 200a 0012 fffe e75d
 bits 180480
 adc_wait
 records 200
-# pull-in from +half bin: sample 712, true Doppler +0.1500%, rate error 291390, limit 1342177
+# pull-in from +half bin: sample 712, true Doppler +0.1500%, rate error -24692, limit 1342177
 rate_within ff9dd7de 00147ae1
-read 1c 4a1c ffff
-read 1d ffa2 ffff
-read 1e daf2 ffff
-read 1f 002e ffff
+read 1c 776a ffff
+read 1d ff9d ffff
+read 1e 444b ffff
+read 1f 0031 ffff
 read 40 829f 83ff
-read 41 8298 83ff
+read 41 8299 83ff
 read 48 8263 83ff
 read 49 8263 83ff
+read 03 0000 1800
+write 04 1800
 bits 12544
 adc_wait
 records 200
-# steady offset: sample 761, true Doppler +0.1501%, rate error 294735, limit 1342177
+# steady offset: sample 761, true Doppler +0.1501%, rate error -21347, limit 1342177
 rate_within ff9dcacd 00147ae1
-read 1c 4a1c ffff
-read 1d ffa2 ffff
-read 1e daf2 ffff
-read 1f 002e ffff
+read 1c 776a ffff
+read 1d ff9d ffff
+read 1e 444b ffff
+read 1f 0031 ffff
 read 40 82d0 83ff
-read 41 82c9 83ff
+read 41 82ca 83ff
 read 48 8294 83ff
 read 49 8294 83ff
+read 03 0000 1800
+write 04 1800
 # Rewrite finger 9 on its path with the bit clock stopped
 write 49 8292
-# Integral loop gain b 0.499, ramp 214748 a period, lag limit 1772519
-track 200b 000c 0000 e733
-track 200c 000c ffff e7f4
-track 200d 000b ffff e809
-track 200e 000c 0000 e68c
-track 200f 000b 0000 e5d3
-track 2010 000d 0000 e4d6
-track 2011 000e 0001 e2dd
-track 2012 000e 0001 e390
+# Integral loop gain b 0.390, ramp 214748 a period, lag limit 1893341
+track 200b 000c ffff e821
+track 200c 000c ffff e73a
+track 200d 000b ffff e6f5
+track 200e 000c 0000 e5b1
+track 200f 000c 0000 e5d2
+track 2010 000e 0000 e47c
+track 2011 0011 0001 e272
+track 2012 0011 0001 e2f3
 bits 122880
 adc_wait
 records 200
-# ramp end: sample 1241, true Doppler +0.1875%, rate error 583696, limit 1772519
-rate_within ff855998 001b0be7
-read 1c 41a8 ffff
-read 1d ff8e ffff
-read 1e df2c ffff
-read 1f 0038 ffff
+# ramp end: sample 1241, true Doppler +0.1875%, rate error 422596, limit 1893341
+rate_within ff855998 001ce3dd
+read 1c cc5c ffff
+read 1d ff8b ffff
+read 1e 19d2 ffff
+read 1f 003a ffff
 read 40 80b3 83ff
 read 41 80ac 83ff
 read 48 8077 83ff
-read 49 8076 83ff
+read 49 8077 83ff
+read 03 1000 1800
+write 04 1800
 # Restart tracking half a bin below the true Doppler
 write 02 0008
 write 18 b4c5
@@ -93,50 +99,54 @@ write 19 ffc6
 write 1a a59d
 write 1b 001c
 write 20 0040
-write 21 190b
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 000e
 write 02 000c
-track 2000 000f 0007 f1ad
-track 2001 000d 000a f1ad
-track 2002 000e 000a e838
-track 2003 000f 0009 e2cf
-track 2004 0010 0008 e122
-track 2005 0010 0006 e0ed
-track 2006 0012 0005 e0d4
-track 2007 0013 0003 e0ec
-track 2008 0014 0002 e1dd
-track 2009 0015 0002 e19e
-track 200a 0016 0001 e1e5
+track 2000 0010 0009 f1ad
+track 2001 000a 000b f1ad
+track 2002 000c 000b ecc2
+track 2003 000c 000a e732
+track 2004 000d 0009 e4b0
+track 2005 000e 0008 e2df
+track 2006 0010 0006 e205
+track 2007 0011 0005 e192
+track 2008 0013 0004 e1d4
+track 2009 0013 0003 e17f
+track 200a 0014 0002 e1ed
 bits 180480
 adc_wait
 records 200
-# pull-in from -half bin: sample 1946, true Doppler +0.1875%, rate error 146373, limit 1342177
+# pull-in from -half bin: sample 1946, true Doppler +0.1875%, rate error 154977, limit 1342177
 rate_within ff855998 00147ae1
-read 1c 955d ffff
+read 1c b6f9 ffff
 read 1d ff87 ffff
-read 1e 3551 ffff
+read 1e 2483 ffff
 read 1f 003c ffff
 read 40 8376 83ff
 read 41 836f 83ff
 read 48 833a 83ff
 read 49 833a 83ff
-track 200b 0016 0001 e1db
+read 03 0000 1800
+write 04 1800
+track 200b 0015 0001 e1df
 bits 21760
 adc_wait
 records 200
-# steady after restart: sample 2031, true Doppler +0.1875%, rate error 136623, limit 1342177
+# steady after restart: sample 2031, true Doppler +0.1875%, rate error 140235, limit 1342177
 rate_within ff855998 00147ae1
-read 1c 6f47 ffff
+read 1c 7d63 ffff
 read 1d ff87 ffff
-read 1e 485c ffff
+read 1e 414e ffff
 read 1f 003c ffff
 read 40 83cb 83ff
 read 41 83c4 83ff
 read 48 838f 83ff
 read 49 838f 83ff
+read 03 0000 1800
+write 04 1800
 # Chip reset and the first frames again, 16 fingers at TRACK_LEN 192, so that the
-# first update of a start from either bin edge clamps e
+# first update of a start from either bin edge has a large e, within its bound of 1106313216
 adc_stop
 reset 163
 wait_ns 100
@@ -149,9 +159,9 @@ write 19 ff5c
 write 1a b739
 write 1b 0051
 write 20 00c0
-write 21 35ee
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 000f
 bits 1814
 adc_wait
 write 40 83d9
@@ -172,15 +182,15 @@ write 4e 839d
 write 4f 839d
 write 02 000c
 track 2000 0000 0000 d724
-track 2001 007c ffab d724
-track 2002 00c9 ff3f d9a4
+track 2001 0075 ffab d724
+track 2002 00c0 ff42 eb4b
 bits 149568
 adc_wait
 records 200
-read 1c 918e ffff
-read 1d ff66 ffff
-read 1e b739 ffff
-read 1f 004c ffff
+read 1c 2d06 ffff
+read 1d ffad ffff
+read 1e 697d ffff
+read 1f 0029 ffff
 read 40 8226 83ff
 read 41 8226 83ff
 read 42 8226 83ff
@@ -197,15 +207,17 @@ read 4c 81ea 83ff
 read 4d 81ea 83ff
 read 4e 81ea 83ff
 read 4f 81ea 83ff
+read 03 0000 1800
+write 04 1800
 write 02 0008
 write 18 3f96
 write 19 ffdf
 write 1a 6035
 write 1b 0010
 write 20 00c0
-write 21 35ee
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 000f
 write 40 8224
 write 41 8224
 write 42 8224
@@ -224,15 +236,15 @@ write 4e 81e8
 write 4f 81e8
 write 02 000c
 track 2000 0000 0000 f7cf
-track 2001 0040 002d f7cf
-track 2002 004f 0083 f54f
+track 2001 0031 001e f7cf
+track 2002 0034 0064 dd28
 bits 149568
 adc_wait
 records 200
-read 1c 3f9a ffff
-read 1d ffd5 ffff
-read 1e 6033 ffff
-read 1f 0015 ffff
+read 1c a1cc ffff
+read 1d ff74 ffff
+read 1e af1a ffff
+read 1f 0045 ffff
 read 40 8070 83ff
 read 41 8070 83ff
 read 42 8070 83ff
@@ -249,5 +261,7 @@ read 4c 8034 83ff
 read 4d 8034 83ff
 read 4e 8034 83ff
 read 4f 8034 83ff
+read 03 0000 1800
+write 04 1800
 write 02 0008
 end

@@ -18,9 +18,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 # Fill the history to 1005 samples
 adc_period_ps 2700
 bits 257272
@@ -40,8 +40,8 @@ write 59 8135
 write 02 000c
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
-track 2002 ffff ffff 0007
-track 2003 ffff ffff 000e
+track 2002 ffff ffff 006f
+track 2003 ffff ffff 0490
 bits 2112
 adc_wait
 records 200
@@ -86,7 +86,7 @@ clear_expected
 strict 1
 # Realigned: the history holds 2 samples
 read 03 0280 0783
-write 04 0280
+write 04 1a80
 write 05 001f
 write 02 0008
 # Tracking restarted with track_enable cleared and set, checked exactly
@@ -102,18 +102,18 @@ write 58 814d
 write 59 814e
 write 02 000c
 track 2000 0000 0000 0000
-track 2001 ffff ffff 0000
-track 2002 ffff ffff 000d
-track 2003 ffff ffff 0004
-track 2004 ffff ffff fff6
-track 2005 ffff ffff fffb
+track 2001 0000 ffff 0000
+track 2002 ffff ffff 053d
+track 2003 ffff ffff 0567
+track 2004 ffff ffff 0295
+track 2005 ffff ffff 019b
 bits 3136
 adc_wait
 records 200
-read 1c ee74 ffff
-read 1d ffff ffff
-read 1e 08c6 ffff
-read 1f 0000 ffff
+read 1c 6c52 ffff
+read 1d 0006 ffff
+read 1e c9d7 ffff
+read 1f fffc ffff
 read 40 83ed 83ff
 read 41 83ef 83ff
 read 48 83b1 83ff
@@ -122,6 +122,8 @@ read 50 82e9 83ff
 read 51 82eb 83ff
 read 58 8159 83ff
 read 59 815b 83ff
+read 03 1000 1800
+write 04 1800
 write 02 0008
 # A new search over 1030 samples written since the realignment, checked exactly
 adc_period_ps 2700
@@ -164,8 +166,8 @@ write 59 8157
 write 02 000c
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
-track 2002 ffff ffff ffff
-track 2003 ffff ffff fffb
+track 2002 ffff ffff 0299
+track 2003 ffff ffff 067a
 bits 2112
 adc_wait
 records 200
@@ -209,7 +211,7 @@ clear_expected
 strict 1
 # Realigned: the history holds 2 samples
 read 03 0280 0783
-write 04 0280
+write 04 1a80
 write 05 001f
 write 02 0008
 # Tracking restarted with track_enable cleared and set, checked exactly
@@ -226,25 +228,27 @@ write 59 8170
 write 02 000c
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
-track 2002 ffff ffff fff7
-track 2003 ffff ffff fff9
-track 2004 ffff ffff 0000
-track 2005 ffff ffff fff9
+track 2002 ffff ffff 0001
+track 2003 ffff ffff ff2b
+track 2004 ffff ffff 023a
+track 2005 ffff ffff 02c0
 bits 3136
 adc_wait
 records 200
-read 1c e51c ffff
-read 1d ffff ffff
-read 1e 0d72 ffff
-read 1f 0000 ffff
-read 40 8012 83ff
-read 41 8013 83ff
-read 48 83d4 83ff
-read 49 83d5 83ff
-read 50 830c 83ff
-read 51 830e 83ff
-read 58 817c 83ff
-read 59 817e 83ff
+read 1c 03fc ffff
+read 1d 000b ffff
+read 1e 7e02 ffff
+read 1f fffa ffff
+read 40 8011 83ff
+read 41 8012 83ff
+read 48 83d3 83ff
+read 49 83d3 83ff
+read 50 830b 83ff
+read 51 830d 83ff
+read 58 817b 83ff
+read 59 817d 83ff
+read 03 1000 1800
+write 04 1800
 write 02 0008
 # A new search over 1030 samples written since the realignment, checked exactly
 adc_period_ps 2700
@@ -406,7 +410,7 @@ clear_expected
 strict 1
 # Realigned: the history holds 2 samples
 read 03 0080 0783
-write 04 0280
+write 04 1a80
 write 05 001f
 write 02 0008
 # Tracking restarted with track_enable cleared and set, checked exactly
@@ -423,25 +427,27 @@ write 59 8156
 write 02 000c
 track 2000 0000 0000 0000
 track 2001 0000 ffff 0000
-track 2002 ffff ffff 0008
-track 2003 ffff ffff fff8
-track 2004 ffff ffff fffb
-track 2005 ffff ffff 0003
+track 2002 ffff ffff 000b
+track 2003 ffff ffff 0178
+track 2004 ffff ffff 0197
+track 2005 ffff ffff 05e6
 bits 3136
 adc_wait
 records 200
-read 1c 0e6a ffff
-read 1d 0000 ffff
-read 1e f8cb ffff
-read 1f ffff ffff
-read 40 83f6 83ff
+read 1c 9846 ffff
+read 1d 0017 ffff
+read 1e 33dd ffff
+read 1f fff4 ffff
+read 40 83f5 83ff
 read 41 83f7 83ff
-read 48 83ba 83ff
-read 49 83bb 83ff
-read 50 82f3 83ff
+read 48 83b9 83ff
+read 49 83ba 83ff
+read 50 82f1 83ff
 read 51 82f3 83ff
-read 58 8163 83ff
+read 58 8162 83ff
 read 59 8163 83ff
+read 03 1000 1800
+write 04 1800
 write 02 0008
 # A new search over 1030 samples written since the realignment, checked exactly
 adc_period_ps 2700

@@ -15,9 +15,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 bits 792
 adc_wait
 write 40 83d5
@@ -55,12 +55,13 @@ write 5f 8145
 write 02 000c
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
-track 2002 ffff ffff ff63
-track 2003 ffff ffff ff3d
-track 2004 ffff ffff 00d8
-track 2005 ffff ffff 0098
-track 2006 ffff ffff 0213
-track 2007 ffff ffff ff78
+track 2002 ffff ffff fdf4
+track 2003 ffff ffff fc0c
+track 2004 ffff ffff ffcb
+track 2005 ffff ffff fec7
+track 2006 ffff ffff 02e4
+track 2007 ffff ffff 014e
+track 2008 0000 ffff 0381
 bits 4416
 adc_wait
 # ADC reset with both ports in mid-frame
@@ -72,28 +73,27 @@ wait_ns 500
 write 02 000c
 wait_ns 200
 adc_restart 82 2 34
-track 2008 ffff ffff 012d
-track 2009 0000 ffff 01da
-track 200a ffff ffff fed0
-track 200b ffff ffff fefb
-track 200c ffff ffff 00b8
-track 200d ffff ffff 0166
-track 200e ffff ffff 031f
-track 200f ffff ffff 00bd
-track 2010 ffff ffff 00e4
-track 2011 ffff ffff 0244
-track 2012 ffff ffff 00f2
-track 2013 ffff ffff fef0
-track 2014 0000 ffff 029f
-track 2015 ffff ffff 025c
-track 2016 ffff ffff 0167
+track 2009 0000 ffff 05c4
+track 200a 0000 ffff 03ed
+track 200b ffff ffff 0200
+track 200c ffff ffff 03ed
+track 200d 0000 ffff 0517
+track 200e 0000 ffff 09d9
+track 200f ffff ffff 0874
+track 2010 ffff ffff 08d8
+track 2011 ffff ffff 0ab9
+track 2012 0000 ffff 0af1
+track 2013 0000 ffff 07a3
+track 2014 0000 ffff 0b8d
+track 2015 0000 ffff 0e0a
+track 2016 ffff ffff 0f2f
 bits 7766
 adc_wait
 records 200
-read 1c 9ef4 ffff
-read 1d 0005 ffff
-read 1e 3086 ffff
-read 1f fffd ffff
+read 1c beee ffff
+read 1d 003c ffff
+read 1e a089 ffff
+read 1f ffe1 ffff
 read 40 8006 83ff
 read 41 8000 83ff
 read 42 8008 83ff
@@ -103,7 +103,7 @@ read 45 83fc 83ff
 read 46 8008 83ff
 read 47 8002 83ff
 read 48 83c8 83ff
-read 49 83c9 83ff
+read 49 83ca 83ff
 read 4a 83c6 83ff
 read 4b 83ca 83ff
 read 4c 83c6 83ff
@@ -126,6 +126,8 @@ read 5c 816e 83ff
 read 5d 8174 83ff
 read 5e 816e 83ff
 read 5f 8174 83ff
+read 03 1000 1800
+write 04 1800
 # A misplaced fsync sets the sticky sync error, twice on each port with a clear between
 strict 0
 read 03 0000 0080

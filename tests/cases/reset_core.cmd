@@ -14,9 +14,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 write 0a 0000
 write 0b 0000
 write 0c 0002
@@ -56,9 +56,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 bits 1814
 adc_wait
 write 40 83d9
@@ -68,19 +68,21 @@ write 58 8145
 write 02 000c
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
-track 2002 ffff ffff ffff
-track 2003 ffff ffff 0000
+track 2002 ffff ffff ffda
+track 2003 ffff ffff ffdf
 bits 2112
 adc_wait
 records 200
-read 1c 003a ffff
-read 1d 0000 ffff
-read 1e ffe3 ffff
-read 1f ffff ffff
-read 40 83e3 83ff
+read 1c 7c42 ffff
+read 1d ffff ffff
+read 1e 41df ffff
+read 1f 0000 ffff
+read 40 83e2 83ff
 read 48 83a5 83ff
-read 50 82df 83ff
+read 50 82de 83ff
 read 58 814e 83ff
+read 03 1000 1800
+write 04 1800
 # Reset in each core cycle after the 24th SCK edge of a write
 reset_at spi_write 0 163
 wait_ns 100
@@ -172,9 +174,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 bits 1516
 adc_wait
 write 40 83d8
@@ -184,19 +186,21 @@ write 58 8144
 write 02 000c
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
-track 2002 ffff ffff fffe
-track 2003 ffff 0000 ffff
+track 2002 ffff ffff ffd7
+track 2003 ffff ffff ffd5
 bits 1600
 adc_wait
 records 200
-read 1c fd0c ffff
+read 1c 5702 ffff
 read 1d ffff ffff
-read 1e 017a ffff
+read 1e 547f ffff
 read 1f 0000 ffff
-read 40 83e0 83ff
-read 48 83a4 83ff
+read 40 83e1 83ff
+read 48 83a3 83ff
 read 50 82dd 83ff
-read 58 814d 83ff
+read 58 814c 83ff
+read 03 1000 1800
+write 04 1800
 adc_stop
 reset 163
 wait_ns 100
@@ -214,9 +218,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 bits 1516
 adc_wait
 write 40 83d8
@@ -225,19 +229,21 @@ write 50 82d4
 write 58 8144
 write 02 000c
 track 2000 0000 0000 0000
-track 2001 ffff ffff 0000
-track 2002 ffff ffff 0000
+track 2001 0000 ffff 0000
+track 2002 ffff ffff 0022
 bits 1600
 adc_wait
 records 200
-read 1c 029c ffff
+read 1c 89ba ffff
 read 1d 0000 ffff
-read 1e feb2 ffff
+read 1e bb23 ffff
 read 1f ffff ffff
 read 40 83df 83ff
-read 48 83a3 83ff
-read 50 82db 83ff
+read 48 83a2 83ff
+read 50 82dc 83ff
 read 58 814b 83ff
+read 03 1000 1800
+write 04 1800
 adc_stop
 reset 163
 wait_ns 100
@@ -255,9 +261,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 bits 1516
 adc_wait
 write 40 83d8
@@ -267,19 +273,21 @@ write 58 8144
 write 02 000c
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
-track 2002 0000 ffff ffff
-track 2003 ffff ffff 0001
+track 2002 0000 ffff ffad
+track 2003 ffff ffff 0043
 bits 1600
 adc_wait
 records 200
-read 1c 044c ffff
-read 1d 0000 ffff
-read 1e fdda ffff
+read 1c 0c60 ffff
+read 1d 0001 ffff
+read 1e 79d0 ffff
 read 1f ffff ffff
 read 40 83e0 83ff
 read 48 83a3 83ff
 read 50 82dd 83ff
 read 58 814c 83ff
+read 03 1000 1800
+write 04 1800
 adc_stop
 reset 163
 wait_ns 100
@@ -297,9 +305,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 bits 1516
 adc_wait
 write 40 83d8
@@ -309,18 +317,20 @@ write 58 8144
 write 02 000c
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
-track 2002 ffff ffff 0000
+track 2002 ffff ffff 002a
 bits 1600
 adc_wait
 records 200
-read 1c 035e ffff
+read 1c a922 ffff
 read 1d 0000 ffff
-read 1e fe51 ffff
+read 1e ab6f ffff
 read 1f ffff ffff
 read 40 83e0 83ff
-read 48 83a3 83ff
+read 48 83a2 83ff
 read 50 82dc 83ff
-read 58 814c 83ff
+read 58 814b 83ff
+read 03 1000 1800
+write 04 1800
 adc_stop
 reset 163
 wait_ns 100
@@ -338,9 +348,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 bits 1516
 adc_wait
 write 40 83d8
@@ -350,19 +360,21 @@ write 58 8144
 write 02 000c
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
-track 2002 ffff ffff fffe
-track 2003 ffff 0000 ffff
+track 2002 ffff ffff ffc3
+track 2003 ffff ffff ff45
 bits 1600
 adc_wait
 records 200
-read 1c fc06 ffff
-read 1d ffff ffff
-read 1e 01fd ffff
-read 1f 0000 ffff
+read 1c 175c ffff
+read 1d fffd ffff
+read 1e 7452 ffff
+read 1f 0001 ffff
 read 40 83e1 83ff
-read 48 83a4 83ff
+read 48 83a3 83ff
 read 50 82dc 83ff
 read 58 814c 83ff
+read 03 1000 1800
+write 04 1800
 adc_stop
 reset 163
 wait_ns 100
@@ -380,9 +392,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 bits 1516
 adc_wait
 write 40 83d8
@@ -392,18 +404,20 @@ write 58 8144
 write 02 000c
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
-track 2002 ffff ffff 0000
+track 2002 ffff ffff 0043
 bits 1600
 adc_wait
 records 200
-read 1c 0328 ffff
-read 1d 0000 ffff
-read 1e fe6c ffff
+read 1c 0f0a ffff
+read 1d 0001 ffff
+read 1e 787b ffff
 read 1f ffff ffff
 read 40 83df 83ff
-read 48 83a3 83ff
+read 48 83a2 83ff
 read 50 82db 83ff
 read 58 814c 83ff
+read 03 1000 1800
+write 04 1800
 # Reset at each core cycle of an output record
 adc_stop
 reset 163
@@ -415,9 +429,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -442,9 +456,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -469,9 +483,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -496,9 +510,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -523,9 +537,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -550,9 +564,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -577,9 +591,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -604,9 +618,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -631,9 +645,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -658,9 +672,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -685,9 +699,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -712,9 +726,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -739,9 +753,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -766,9 +780,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -793,9 +807,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -820,9 +834,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 write 40 83d2
 write 48 8395
 write 50 82ce
@@ -854,9 +868,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 bits 1814
 adc_wait
 write 40 83d9
@@ -866,19 +880,21 @@ write 58 8145
 write 02 000c
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
-track 2002 ffff ffff 0000
-track 2003 ffff ffff ffff
+track 2002 ffff ffff 002a
+track 2003 0000 ffff fff9
 bits 2112
 adc_wait
 records 200
-read 1c fe9e ffff
+read 1c e4fe ffff
 read 1d ffff ffff
-read 1e 00b1 ffff
+read 1e 0d81 ffff
 read 1f 0000 ffff
 read 40 83e2 83ff
-read 48 83a5 83ff
+read 48 83a4 83ff
 read 50 82dd 83ff
 read 58 814e 83ff
+read 03 1000 1800
+write 04 1800
 # rst_n in test mode, which clears the ADC receiver without its synchronizer
 strict 0
 test_mode_reset

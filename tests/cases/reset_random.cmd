@@ -25,9 +25,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 bits 1216
 adc_wait
 write 40 83d9
@@ -41,14 +41,14 @@ write 59 8146
 write 02 000c
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
-track 2002 ffff ffff ffff
-track 2003 ffff ffff ffff
+track 2002 ffff ffff fff4
+track 2003 ffff ffff fff4
 bits 2112
 adc_wait
 records 200
-read 1c ff18 ffff
+read 1c d112 ffff
 read 1d ffff ffff
-read 1e 0074 ffff
+read 1e 1777 ffff
 read 1f 0000 ffff
 read 40 83e2 83ff
 read 41 83dc 83ff
@@ -58,6 +58,8 @@ read 50 82de 83ff
 read 51 82db 83ff
 read 58 814f 83ff
 read 59 814f 83ff
+read 03 1000 1800
+write 04 1800
 # rst_n with the ADC reset bit set and an SPI frame in flight
 write 02 0018
 reset_at spi_bit 9 163
@@ -70,9 +72,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 100a
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 bits 1814
 adc_wait
 write 40 83d9
@@ -86,21 +88,23 @@ write 5f 8146
 write 02 000c
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
-track 2002 ffff ffff fffe
-track 2003 ffff ffff fffc
+track 2002 ffff ffff fff3
+track 2003 ffff ffff ffdd
 bits 2112
 adc_wait
 records 200
-read 1c f2aa ffff
+read 1c 7462 ffff
 read 1d ffff ffff
-read 1e 06ab ffff
+read 1e 45cf ffff
 read 1f 0000 ffff
 read 40 83e3 83ff
 read 47 83db 83ff
 read 48 83a5 83ff
-read 4f 83a6 83ff
-read 50 82df 83ff
+read 4f 83a7 83ff
+read 50 82de 83ff
 read 57 82da 83ff
 read 58 814f 83ff
 read 5f 814f 83ff
+read 03 1000 1800
+write 04 1800
 end

@@ -179,7 +179,7 @@ read 1b 5a3c ffff
 read 21 5a3c 7fff
 read 22 5a3c ffff
 read 25 003c 003f
-# Reserved bits of LOOP_CFG and DISC_SHIFT read 0
+# Reserved bits of LOOP_CFG and LEVEL_MIN read 0
 write 21 ffff
 read 21 7fff ffff
 write 25 ffff
@@ -295,7 +295,8 @@ count_records 16 0
 read 03 0000 0101
 # Sixteen bins of one pass while the fingers of channel 0 track with a record every
 # 160 cycles: each bin's four peak records meet tracking records at the FIFO, and
-# every record arrives, tracking records exactly, with no flag
+# every record arrives, tracking records exactly, with no FIFO flag; LEVEL_MIN 63
+# holds both tracking loops, whose update times are not specified at this bit clock
 watchdog 1500
 adc_period_ps 2700
 adc_stop
@@ -309,9 +310,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 1901
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 003f
 write 0a 000f
 write 0b 0000
 write 0c 0000
@@ -402,11 +403,11 @@ peak_any 1fc0
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
 track 2002 ffff ffff 0000
-track 2003 ffff ffff ffff
+track 2003 ffff ffff 0000
 track 2004 ffff ffff 0000
 track 2005 ffff ffff 0000
 track 2006 ffff ffff 0000
-track 2007 ffff ffff ffff
+track 2007 ffff ffff 0000
 track 2008 ffff ffff 0000
 track 2009 ffff ffff 0000
 track 200a ffff ffff 0000
@@ -415,178 +416,178 @@ track 200c ffff ffff 0000
 track 200d ffff ffff 0000
 track 200e ffff ffff 0000
 track 200f ffff ffff 0000
-track 2010 ffff ffff ffff
+track 2010 ffff ffff 0000
 track 2011 ffff ffff 0000
 track 2012 ffff ffff 0000
 track 2013 ffff ffff 0000
-track 2014 ffff ffff ffff
+track 2014 ffff ffff 0000
 track 2015 ffff ffff 0000
-track 2016 ffff ffff ffff
-track 2017 ffff ffff 0000
+track 2016 ffff ffff 0000
+track 2017 ffff 0000 0000
 track 2018 ffff ffff 0000
 track 2019 ffff 0000 0000
-track 201a ffff ffff ffff
+track 201a ffff ffff 0000
 track 201b ffff ffff 0000
-track 201c ffff ffff ffff
+track 201c ffff ffff 0000
 track 201d ffff ffff 0000
-track 201e ffff ffff ffff
+track 201e ffff ffff 0000
 track 201f ffff ffff 0000
 track 2020 ffff ffff 0000
-track 2021 ffff ffff ffff
-track 2022 ffff ffff ffff
-track 2023 ffff ffff ffff
-track 2024 ffff ffff ffff
-track 2025 ffff ffff ffff
-track 2026 ffff ffff ffff
-track 2027 ffff ffff ffff
-track 2028 ffff ffff ffff
-track 2029 ffff ffff ffff
-track 202a ffff ffff ffff
-track 202b ffff ffff ffff
-track 202c ffff ffff ffff
-track 202d ffff ffff ffff
-track 202e ffff ffff ffff
-track 202f ffff ffff ffff
-track 2030 ffff ffff ffff
-track 2031 ffff ffff ffff
-track 2032 ffff ffff ffff
-track 2033 ffff ffff ffff
-track 2034 ffff ffff ffff
-track 2035 ffff ffff ffff
-track 2036 ffff ffff ffff
-track 2037 ffff ffff ffff
-track 2038 ffff ffff ffff
-track 2039 ffff ffff ffff
-track 203a ffff 0000 ffff
-track 203b ffff ffff ffff
-track 203c ffff ffff ffff
-track 203d ffff ffff ffff
-track 203e ffff ffff ffff
-track 203f ffff ffff ffff
-track 2040 ffff ffff ffff
-track 2041 ffff ffff ffff
-track 2042 ffff ffff ffff
-track 2043 ffff ffff ffff
-track 2044 ffff ffff ffff
-track 2045 ffff ffff ffff
-track 2046 ffff ffff ffff
-track 2047 ffff ffff ffff
-track 2048 ffff ffff ffff
-track 2049 ffff ffff ffff
-track 204a ffff ffff ffff
-track 204b ffff ffff ffff
-track 204c ffff ffff ffff
-track 204d 0000 ffff ffff
-track 204e ffff ffff ffff
-track 204f ffff ffff ffff
-track 2050 ffff ffff ffff
-track 2051 ffff ffff ffff
-track 2052 ffff ffff ffff
-track 2053 ffff ffff ffff
-track 2054 ffff ffff ffff
-track 2055 ffff ffff ffff
-track 2056 ffff ffff ffff
-track 2057 ffff ffff ffff
-track 2058 ffff ffff ffff
-track 2059 ffff ffff ffff
-track 205a ffff ffff ffff
-track 205b ffff ffff ffff
-track 205c ffff ffff ffff
-track 205d ffff ffff ffff
-track 205e ffff ffff ffff
-track 205f ffff ffff ffff
-track 2060 ffff ffff ffff
-track 2061 ffff ffff ffff
-track 2062 ffff ffff ffff
-track 2063 ffff ffff ffff
-track 2064 ffff ffff ffff
-track 2065 ffff ffff ffff
-track 2066 ffff ffff ffff
-track 2067 ffff ffff ffff
-track 2068 ffff ffff ffff
-track 2069 ffff ffff ffff
-track 206a ffff ffff ffff
-track 206b ffff ffff ffff
-track 206c ffff ffff ffff
-track 206d ffff ffff ffff
-track 206e ffff ffff ffff
-track 206f ffff ffff ffff
-track 2070 ffff ffff ffff
-track 2071 ffff ffff ffff
-track 2072 ffff ffff ffff
-track 2073 ffff ffff ffff
-track 2074 ffff ffff ffff
-track 2075 ffff ffff ffff
-track 2076 ffff ffff ffff
-track 2077 0000 ffff ffff
-track 2078 ffff ffff ffff
-track 2079 ffff ffff ffff
-track 207a ffff ffff ffff
-track 207b ffff ffff ffff
-track 207c ffff ffff ffff
-track 207d 0000 ffff ffff
-track 207e ffff ffff ffff
-track 207f ffff ffff ffff
-track 2080 ffff ffff ffff
-track 2081 ffff ffff ffff
-track 2082 ffff ffff ffff
-track 2083 ffff ffff ffff
-track 2084 ffff ffff ffff
-track 2085 ffff ffff ffff
-track 2086 ffff ffff ffff
-track 2087 0000 0000 ffff
-track 2088 ffff ffff ffff
-track 2089 ffff ffff ffff
-track 208a ffff ffff ffff
-track 208b ffff ffff ffff
-track 208c ffff ffff ffff
-track 208d ffff ffff ffff
-track 208e 0000 ffff ffff
-track 208f ffff ffff ffff
-track 2090 ffff ffff ffff
-track 2091 ffff ffff ffff
-track 2092 ffff ffff ffff
-track 2093 ffff ffff ffff
-track 2094 ffff ffff ffff
-track 2095 ffff ffff ffff
-track 2096 ffff ffff ffff
-track 2097 ffff ffff ffff
-track 2098 ffff 0000 ffff
-track 2099 ffff ffff ffff
-track 209a ffff ffff ffff
-track 209b ffff ffff ffff
-track 209c ffff ffff ffff
-track 209d ffff ffff ffff
-track 209e ffff ffff ffff
-track 209f ffff ffff ffff
-track 20a0 ffff ffff ffff
-track 20a1 ffff ffff ffff
-track 20a2 ffff ffff ffff
-track 20a3 ffff ffff ffff
-track 20a4 ffff ffff ffff
-track 20a5 ffff ffff ffff
-track 20a6 ffff ffff ffff
-track 20a7 ffff ffff ffff
-track 20a8 ffff ffff ffff
-track 20a9 ffff ffff ffff
-track 20aa ffff ffff ffff
-track 20ab ffff ffff ffff
-track 20ac ffff ffff ffff
-track 20ad ffff ffff ffff
-track 20ae ffff ffff ffff
-track 20af ffff ffff ffff
-track 20b0 ffff ffff ffff
-track 20b1 ffff ffff ffff
-track 20b2 ffff ffff ffff
-track 20b3 ffff ffff ffff
+track 2021 ffff ffff 0000
+track 2022 ffff ffff 0000
+track 2023 ffff ffff 0000
+track 2024 ffff ffff 0000
+track 2025 ffff ffff 0000
+track 2026 ffff ffff 0000
+track 2027 ffff ffff 0000
+track 2028 ffff ffff 0000
+track 2029 ffff ffff 0000
+track 202a ffff ffff 0000
+track 202b ffff ffff 0000
+track 202c ffff ffff 0000
+track 202d ffff ffff 0000
+track 202e ffff ffff 0000
+track 202f ffff ffff 0000
+track 2030 ffff ffff 0000
+track 2031 ffff ffff 0000
+track 2032 ffff ffff 0000
+track 2033 ffff ffff 0000
+track 2034 ffff ffff 0000
+track 2035 ffff ffff 0000
+track 2036 ffff ffff 0000
+track 2037 ffff ffff 0000
+track 2038 ffff ffff 0000
+track 2039 ffff ffff 0000
+track 203a ffff ffff 0000
+track 203b ffff ffff 0000
+track 203c ffff ffff 0000
+track 203d ffff ffff 0000
+track 203e ffff ffff 0000
+track 203f ffff ffff 0000
+track 2040 ffff ffff 0000
+track 2041 ffff ffff 0000
+track 2042 ffff ffff 0000
+track 2043 ffff ffff 0000
+track 2044 ffff ffff 0000
+track 2045 ffff ffff 0000
+track 2046 ffff ffff 0000
+track 2047 ffff ffff 0000
+track 2048 ffff ffff 0000
+track 2049 ffff ffff 0000
+track 204a ffff ffff 0000
+track 204b ffff ffff 0000
+track 204c ffff ffff 0000
+track 204d 0000 ffff 0000
+track 204e ffff ffff 0000
+track 204f ffff ffff 0000
+track 2050 ffff ffff 0000
+track 2051 ffff ffff 0000
+track 2052 ffff ffff 0000
+track 2053 ffff ffff 0000
+track 2054 ffff ffff 0000
+track 2055 ffff ffff 0000
+track 2056 ffff ffff 0000
+track 2057 ffff ffff 0000
+track 2058 ffff ffff 0000
+track 2059 ffff ffff 0000
+track 205a ffff ffff 0000
+track 205b ffff ffff 0000
+track 205c ffff ffff 0000
+track 205d ffff ffff 0000
+track 205e ffff ffff 0000
+track 205f ffff ffff 0000
+track 2060 ffff ffff 0000
+track 2061 ffff ffff 0000
+track 2062 ffff ffff 0000
+track 2063 ffff ffff 0000
+track 2064 ffff ffff 0000
+track 2065 ffff ffff 0000
+track 2066 ffff ffff 0000
+track 2067 ffff ffff 0000
+track 2068 ffff ffff 0000
+track 2069 ffff ffff 0000
+track 206a ffff ffff 0000
+track 206b ffff ffff 0000
+track 206c ffff ffff 0000
+track 206d ffff ffff 0000
+track 206e ffff ffff 0000
+track 206f ffff ffff 0000
+track 2070 ffff ffff 0000
+track 2071 ffff ffff 0000
+track 2072 ffff ffff 0000
+track 2073 ffff ffff 0000
+track 2074 ffff ffff 0000
+track 2075 ffff ffff 0000
+track 2076 ffff ffff 0000
+track 2077 ffff ffff 0000
+track 2078 ffff ffff 0000
+track 2079 ffff ffff 0000
+track 207a ffff ffff 0000
+track 207b ffff ffff 0000
+track 207c ffff ffff 0000
+track 207d 0000 ffff 0000
+track 207e ffff ffff 0000
+track 207f ffff ffff 0000
+track 2080 ffff ffff 0000
+track 2081 ffff ffff 0000
+track 2082 ffff ffff 0000
+track 2083 ffff ffff 0000
+track 2084 ffff ffff 0000
+track 2085 ffff ffff 0000
+track 2086 ffff ffff 0000
+track 2087 ffff ffff 0000
+track 2088 ffff ffff 0000
+track 2089 ffff ffff 0000
+track 208a ffff ffff 0000
+track 208b ffff ffff 0000
+track 208c ffff ffff 0000
+track 208d ffff ffff 0000
+track 208e ffff ffff 0000
+track 208f ffff ffff 0000
+track 2090 ffff ffff 0000
+track 2091 ffff ffff 0000
+track 2092 ffff ffff 0000
+track 2093 ffff ffff 0000
+track 2094 ffff ffff 0000
+track 2095 ffff ffff 0000
+track 2096 ffff ffff 0000
+track 2097 ffff ffff 0000
+track 2098 ffff 0000 0000
+track 2099 ffff ffff 0000
+track 209a ffff ffff 0000
+track 209b 0000 ffff 0000
+track 209c ffff ffff 0000
+track 209d ffff ffff 0000
+track 209e ffff ffff 0000
+track 209f ffff ffff 0000
+track 20a0 ffff ffff 0000
+track 20a1 ffff ffff 0000
+track 20a2 ffff ffff 0000
+track 20a3 ffff ffff 0000
+track 20a4 ffff ffff 0000
+track 20a5 ffff ffff 0000
+track 20a6 ffff ffff 0000
+track 20a7 ffff ffff 0000
+track 20a8 ffff ffff 0000
+track 20a9 ffff ffff 0000
+track 20aa ffff ffff 0000
+track 20ab ffff ffff 0000
+track 20ac ffff ffff 0000
+track 20ad ffff ffff 0000
+track 20ae ffff ffff 0000
+track 20af ffff ffff 0000
+track 20b0 ffff ffff 0000
+track 20b1 ffff ffff 0000
+track 20b2 ffff ffff 0000
+track 20b3 ffff ffff 0000
 track 20b4 ffff ffff 0000
-track 20b5 ffff ffff ffff
+track 20b5 ffff ffff 0000
 track 20b6 ffff ffff 0000
-track 20b7 ffff ffff ffff
+track 20b7 ffff ffff 0000
 track 20b8 ffff ffff 0000
-track 20b9 ffff ffff ffff
-track 20ba ffff ffff ffff
-track 20bb ffff ffff ffff
+track 20b9 ffff ffff 0000
+track 20ba ffff ffff 0000
+track 20bb ffff ffff 0000
 track 20bc ffff ffff 0000
 track 20bd ffff ffff 0000
 track 20be ffff ffff 0000
@@ -681,7 +682,7 @@ track 2116 ffff ffff 0000
 track 2117 ffff ffff 0000
 track 2118 ffff ffff 0000
 track 2119 ffff ffff 0000
-track 211a ffff 0000 0000
+track 211a ffff ffff 0000
 track 211b ffff ffff 0000
 track 211c ffff ffff 0000
 track 211d ffff ffff 0000
@@ -704,7 +705,7 @@ track 212d ffff ffff 0000
 track 212e ffff ffff 0000
 track 212f ffff ffff 0000
 track 2130 ffff ffff 0000
-track 2131 ffff 0000 0000
+track 2131 ffff ffff 0000
 track 2132 ffff ffff 0000
 track 2133 ffff ffff 0000
 track 2134 ffff ffff 0000
@@ -712,7 +713,7 @@ track 2135 ffff ffff 0000
 track 2136 ffff ffff 0000
 track 2137 ffff ffff 0000
 track 2138 ffff ffff 0000
-track 2139 ffff ffff 0000
+track 2139 ffff 0000 0000
 track 213a ffff ffff 0000
 track 213b ffff ffff 0000
 track 213c ffff ffff 0000
@@ -797,21 +798,21 @@ track 218a ffff ffff 0000
 track 218b ffff ffff 0000
 track 218c ffff ffff 0000
 track 218d ffff ffff 0000
-track 218e ffff 0000 0000
+track 218e ffff ffff 0000
 track 218f ffff ffff 0000
 track 2190 ffff ffff 0000
 track 2191 ffff ffff 0000
 track 2192 ffff ffff 0000
 track 2193 ffff ffff 0000
 track 2194 0000 ffff 0000
-track 2195 0000 0000 0000
+track 2195 ffff ffff 0000
 track 2196 0000 ffff 0000
-track 2197 0000 0000 0000
+track 2197 ffff ffff 0000
 track 2198 ffff ffff 0000
 track 2199 ffff ffff 0000
 track 219a ffff ffff 0000
 track 219b ffff ffff 0000
-track 219c ffff ffff 0000
+track 219c ffff 0000 0000
 track 219d ffff ffff 0000
 track 219e ffff ffff 0000
 track 219f ffff ffff 0000
@@ -839,7 +840,7 @@ track 21b4 ffff ffff 0000
 track 21b5 ffff ffff 0000
 track 21b6 ffff ffff 0000
 track 21b7 ffff ffff 0000
-track 21b8 0000 ffff 0000
+track 21b8 ffff ffff 0000
 track 21b9 ffff ffff 0000
 track 21ba ffff ffff 0000
 track 21bb ffff ffff 0000
@@ -879,16 +880,18 @@ adc_wait
 records 200
 count_records 64 475
 read 03 0002 0063
-read 1c 033e ffff
+read 1c 0000 ffff
 read 1d 0000 ffff
-read 1e fe61 ffff
-read 1f ffff ffff
-read 40 8392 83ff
+read 1e 0000 ffff
+read 1f 0000 ffff
+read 40 8391 83ff
 read 41 838a 83ff
 read 42 8392 83ff
-read 43 838c 83ff
+read 43 838b 83ff
 read 44 8390 83ff
-read 45 838a 83ff
-read 46 8394 83ff
+read 45 8389 83ff
+read 46 8393 83ff
 read 47 838c 83ff
+read 03 1800 1800
+write 04 1800
 end

@@ -15,9 +15,9 @@ write 19 00c5
 write 1a 6674
 write 1b ff9d
 write 20 0030
-write 21 190b
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 000d
 bits 1560
 adc_wait
 write 40 83d7
@@ -54,29 +54,29 @@ write 5e 8140
 write 5f 8147
 write 02 000c
 # Track up to frame 800
-# Word 3 of the records below is TRACK_RATE[25:10], rates +0.3009% to +0.2726%
+# Word 3 of the records below is TRACK_RATE[25:10], rates +0.3009% to +0.2876%
 track 2000 0000 0000 314c
 track 2001 0007 0000 314c
-track 2002 000d 0000 308a
-track 2003 0011 0001 2caa
+track 2002 000d 0000 3140
+track 2003 0011 0001 2f1d
 bits 49728
 adc_wait
 records 100
-read 1c aa15 ffff
-read 1d 00b2 ffff
-read 1e aaf6 ffff
-read 1f ffa6 ffff
+read 1c 7427 ffff
+read 1d 00bc ffff
+read 1e c5ed ffff
+read 1f ffa1 ffff
 read 40 809c 83ff
 read 41 8095 83ff
 read 42 809d 83ff
 read 43 8096 83ff
-read 44 809b 83ff
+read 44 809a 83ff
 read 45 8094 83ff
 read 46 809e 83ff
 read 47 8097 83ff
 read 48 8060 83ff
 read 49 8061 83ff
-read 4a 805f 83ff
+read 4a 805e 83ff
 read 4b 8061 83ff
 read 4c 805e 83ff
 read 4d 8062 83ff
@@ -92,55 +92,59 @@ read 56 8398 83ff
 read 57 8394 83ff
 read 58 8205 83ff
 read 59 8207 83ff
-read 5a 8205 83ff
+read 5a 8204 83ff
 read 5b 8208 83ff
-read 5c 8204 83ff
+read 5c 8203 83ff
 read 5d 8208 83ff
-read 5e 8202 83ff
+read 5e 8203 83ff
 read 5f 8209 83ff
+read 03 1000 1800
+write 04 1800
 # Track up to frame 1595
-# Word 3 of the records below is TRACK_RATE[25:10], rates +0.2613% to +0.2270%
-track 2004 0015 0001 2ace
-track 2005 0017 0002 27f4
-track 2006 001c 0003 227f
-track 2007 0020 0002 2530
+# Word 3 of the records below is TRACK_RATE[25:10], rates +0.2788% to +0.2440%
+track 2004 0016 0002 2dac
+track 2005 001b 0003 2b90
+track 2006 0020 0005 28c8
+track 2007 0025 0006 27f9
 bits 50880
 adc_wait
 records 100
-read 1c c36b ffff
-read 1d 0094 ffff
-read 1e 9e4b ffff
-read 1f ffb5 ffff
-read 40 8162 83ff
-read 41 815b 83ff
-read 42 8163 83ff
-read 43 815c 83ff
-read 44 8161 83ff
+read 1c e40f ffff
+read 1d 009f ffff
+read 1e 0df9 ffff
+read 1f ffb0 ffff
+read 40 8163 83ff
+read 41 815c 83ff
+read 42 8164 83ff
+read 43 815d 83ff
+read 44 8160 83ff
 read 45 815a 83ff
 read 46 8164 83ff
 read 47 815d 83ff
-read 48 8126 83ff
-read 49 8127 83ff
-read 4a 8125 83ff
+read 48 8127 83ff
+read 49 8128 83ff
+read 4a 8124 83ff
 read 4b 8128 83ff
 read 4c 8124 83ff
 read 4d 8128 83ff
 read 4e 8123 83ff
-read 4f 8129 83ff
-read 50 805d 83ff
+read 4f 8128 83ff
+read 50 805c 83ff
 read 51 805b 83ff
-read 52 805f 83ff
+read 52 8060 83ff
 read 53 805c 83ff
 read 54 805c 83ff
 read 55 805a 83ff
 read 56 8060 83ff
 read 57 805c 83ff
-read 58 82cb 83ff
+read 58 82ca 83ff
 read 59 82ce 83ff
 read 5a 82ca 83ff
 read 5b 82ce 83ff
 read 5c 82c9 83ff
 read 5d 82ce 83ff
-read 5e 82c8 83ff
-read 5f 82cf 83ff
+read 5e 82c9 83ff
+read 5f 82ce 83ff
+read 03 1000 1800
+write 04 1800
 end

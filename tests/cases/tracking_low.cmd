@@ -15,9 +15,9 @@ write 19 ff3b
 write 1a 028d
 write 1b 0062
 write 20 0030
-write 21 190b
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 000d
 bits 1560
 adc_wait
 write 40 83d8
@@ -54,21 +54,21 @@ write 5e 8141
 write 5f 8148
 write 02 000c
 # Track up to frame 800
-# Word 3 of the records below is TRACK_RATE[25:10], rates -0.2991% to -0.2544%
+# Word 3 of the records below is TRACK_RATE[25:10], rates -0.2991% to -0.2782%
 track 2000 0000 0000 cefe
-track 2001 0008 ffff cefe
-track 2002 000e ffff d1be
-track 2003 0012 fffe d652
+track 2001 0007 ffff cefe
+track 2002 000e ffff d081
+track 2003 0013 fffe d26c
 bits 49728
 adc_wait
 records 100
-read 1c 4b17 ffff
-read 1d ff59 ffff
-read 1e 5a74 ffff
-read 1f 0053 ffff
+read 1c b2cf ffff
+read 1d ff49 ffff
+read 1e 2698 ffff
+read 1f 005b ffff
 read 40 809e 83ff
 read 41 8097 83ff
-read 42 809f 83ff
+read 42 809e 83ff
 read 43 8098 83ff
 read 44 809d 83ff
 read 45 8096 83ff
@@ -76,9 +76,9 @@ read 46 809f 83ff
 read 47 8098 83ff
 read 48 8061 83ff
 read 49 8062 83ff
-read 4a 8060 83ff
+read 4a 805f 83ff
 read 4b 8062 83ff
-read 4c 805f 83ff
+read 4c 805e 83ff
 read 4d 8063 83ff
 read 4e 805e 83ff
 read 4f 8064 83ff
@@ -98,49 +98,53 @@ read 5c 8205 83ff
 read 5d 820a 83ff
 read 5e 8205 83ff
 read 5f 820c 83ff
+read 03 1000 1800
+write 04 1800
 # Track up to frame 1595
-# Word 3 of the records below is TRACK_RATE[25:10], rates -0.2488% to -0.2009%
-track 2004 0017 fffe d73a
-track 2005 001a fffe d8c3
-track 2006 001f fffd d9d8
-track 2007 0024 fffc df16
+# Word 3 of the records below is TRACK_RATE[25:10], rates -0.2707% to -0.2372%
+track 2004 001a fffd d3a7
+track 2005 001e fffc d59c
+track 2006 0025 fffb d6b6
+track 2007 002a fff9 d923
 bits 50880
 adc_wait
 records 100
-read 1c 597f ffff
-read 1d ff7c ffff
-read 1e d340 ffff
-read 1f 0041 ffff
+read 1c 8dd7 ffff
+read 1d ff64 ffff
+read 1e b914 ffff
+read 1f 004d ffff
 read 40 8166 83ff
-read 41 815f 83ff
+read 41 8160 83ff
 read 42 8166 83ff
 read 43 8160 83ff
-read 44 8165 83ff
-read 45 815e 83ff
-read 46 8167 83ff
+read 44 8166 83ff
+read 45 815f 83ff
+read 46 8166 83ff
 read 47 8160 83ff
-read 48 8129 83ff
+read 48 812a 83ff
 read 49 812a 83ff
-read 4a 8128 83ff
+read 4a 8127 83ff
 read 4b 812a 83ff
 read 4c 8127 83ff
-read 4d 812b 83ff
+read 4d 812a 83ff
 read 4e 8126 83ff
-read 4f 812c 83ff
-read 50 8062 83ff
+read 4f 812b 83ff
+read 50 8063 83ff
 read 51 805e 83ff
 read 52 8063 83ff
 read 53 805f 83ff
-read 54 8060 83ff
-read 55 805c 83ff
+read 54 805f 83ff
+read 55 805d 83ff
 read 56 8063 83ff
 read 57 805f 83ff
-read 58 82d0 83ff
+read 58 82d1 83ff
 read 59 82d1 83ff
-read 5a 82ce 83ff
+read 5a 82cd 83ff
 read 5b 82d1 83ff
 read 5c 82cd 83ff
-read 5d 82d2 83ff
-read 5e 82cc 83ff
+read 5d 82d1 83ff
+read 5e 82cd 83ff
 read 5f 82d4 83ff
+read 03 1000 1800
+write 04 1800
 end

@@ -18,9 +18,9 @@ write 19 0000
 write 1a 0000
 write 1b 0000
 write 20 0002
-write 21 1901
+write 21 2140
 write 22 8000
-write 25 0000
+write 25 0008
 write 0a 0002
 write 0b 0000
 write 0c 0000
@@ -86,16 +86,16 @@ peak_any 12c0
 # since reset, so the model knows every input of the fingers
 track 2000 0000 0000 0000
 track 2001 ffff ffff 0000
-track 2002 ffff ffff 0002
+track 2002 ffff ffff 00bc
 measure_passes 11 200
 adc_wait
 records 100
 count_records 12 3
 read 03 0002 0063
-read 1c 0ba2 ffff
-read 1d 0000 ffff
-read 1e fa2f ffff
-read 1f ffff ffff
+read 1c f13a ffff
+read 1d 0002 ffff
+read 1e 8763 ffff
+read 1f fffe ffff
 read 40 83df 83ff
 read 41 83d7 83ff
 read 42 83df 83ff
@@ -104,15 +104,15 @@ read 44 83dd 83ff
 read 45 83d7 83ff
 read 46 83e1 83ff
 read 47 83d9 83ff
-read 48 83a1 83ff
-read 49 83a3 83ff
-read 4a 83a1 83ff
+read 48 83a2 83ff
+read 49 83a2 83ff
+read 4a 83a0 83ff
 read 4b 83a3 83ff
 read 4c 83a0 83ff
 read 4d 83a4 83ff
 read 4e 839e 83ff
 read 4f 83a5 83ff
-read 50 82db 83ff
+read 50 82da 83ff
 read 51 82d7 83ff
 read 52 82db 83ff
 read 53 82d7 83ff
@@ -128,4 +128,6 @@ read 5c 8149 83ff
 read 5d 814d 83ff
 read 5e 8147 83ff
 read 5f 814f 83ff
+read 03 1000 1800
+write 04 1800
 end
