@@ -18,10 +18,14 @@ module combiner
   output logic combiner_busy,
   input  logic track_enable,
 
-  // Discriminator to the Doppler loop
+  // Discriminator and power sum to the Doppler loop
   output logic period_valid,
   output logic period_dump,
   output logic signed [47:0] period_disc,
+  output logic [47:0] period_power,
+  output logic period_referenced,
+  output logic [FINGERS-1:0] finger_dumped,
+  output logic [FINGERS-1:0] finger_reference,
   input  logic loop_done,
   input  logic [31:0] track_rate,
 
@@ -60,8 +64,6 @@ module combiner
   logic hold_reference;
 
   logic [FINGERS-1:0] gain_valid;
-  logic [FINGERS-1:0] finger_dumped;
-  logic [FINGERS-1:0] finger_reference;
 
   logic signed [19:0] gain_i;
   logic signed [19:0] gain_q;
@@ -78,6 +80,7 @@ module combiner
   logic signed [19:0] cross_p_q;
   logic cross_reference;
 
+  logic select_power;
   logic select_gain;
   logic select_held;
   logic select_cross;
@@ -104,6 +107,17 @@ module combiner
   logic signed [40:0] cross_term;
   logic signed [47:0] cross_sum;
   logic signed [47:0] cross_sum_next;
+
+  logic [39:0] prompt_power;
+  logic [4:0] power_exponent;
+  logic [18:0] power_mantissa;
+  logic [23:0] stored_power;
+  logic [39:0] previous_power;
+  logic [47:0] power_sum_next;
+  logic [47:0] power_sum;
+  logic referenced;
+  logic power_restart;
+  logic cross_restart;
 
   logic [11:0] period_count;
 
@@ -215,6 +229,23 @@ module combiner
 
   assign combiner_busy = |stage_valid;
 
+  // Pack the prompt power as exponent and mantissa
+  // The stored power keeps the top 19 bits of the 40-bit power, so it reads
+  // back low by less than one part in 2^18.
+  assign prompt_power = 40'(product_x) + 40'(product_y);
+
+  always_comb begin
+    power_exponent = 5'd0;
+    for (int b = 19; b < 40; b++) begin
+      if (prompt_power[b]) begin
+        power_exponent = 5'(b - 18);
+      end
+    end
+  end
+
+  assign power_mantissa = 19'(prompt_power >> power_exponent);
+  assign stored_power = {power_exponent, power_mantissa};
+
   // Drive the gain memory
   // A dump reads the gain and the previous prompt, then writes the new prompt
   // and the new gain, four accesses in the four cycles before the next dump.
@@ -238,7 +269,7 @@ module combiner
       memory_req = 1'b1;
       memory_we = 1'b1;
       memory_addr = {hold_finger, 1'b0};
-      memory_wdata = {24'd0, gain_next_i, gain_next_q};
+      memory_wdata = {stored_power, gain_next_i, gain_next_q};
     end
   end
 
@@ -270,6 +301,32 @@ module combiner
     end
   end
 
+  // Add both powers into the period's power sum
+  // The sum keeps its value until the next period's first dump, which adds
+  // its powers four or more cycles after the period end and restarts it, so
+  // the Doppler loop reads it in the cycle after the period end.
+  assign previous_power = 40'(memory_rdata[58:40]) << memory_rdata[63:59];
+  assign power_sum_next = (power_restart ? 48'd0 : power_sum) + 48'(product_x) + 48'(product_y)
+    + 48'(previous_power);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_sum <= '0;
+      referenced <= 1'b0;
+      power_restart <= 1'b1;
+    end else if (track_start || (stage_valid[6] && stage_end[6])) begin
+      power_restart <= 1'b1;
+    end else if (stage_valid[3]) begin
+      if (hold_reference) begin
+        power_sum <= power_sum_next;
+      end else if (power_restart) begin
+        power_sum <= '0;
+      end
+      referenced <= hold_reference || (referenced && !power_restart);
+      power_restart <= 1'b0;
+    end
+  end
+
   // Keep the previous prompt and a copy of the prompt for the third pass
   // The next dump may replace the held prompt at the end of the second pass.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -288,40 +345,48 @@ module combiner
     end
   end
 
-  // Multiply in three passes
-  // The first pass forms PI*gI and PQ*gQ from the read data, the second PI*gQ
-  // and PQ*gI from the held gain, and the third PI*PQ' and PQ*PI' with the
-  // previous prompt, so two multipliers serve all six. Registered one-hot
-  // selects keep one AND-OR level ahead of the 20-bit multipliers, and a
-  // cleared gain drops out of the first pass's select.
+  // Multiply in four passes
+  // The power pass forms PI*PI and PQ*PQ, the first gain pass PI*gI and PQ*gQ
+  // from the read data, the second PI*gQ and PQ*gI from the held gain, and the
+  // cross pass PI*PQ' and PQ*PI' with the previous prompt, so two multipliers
+  // serve all eight. Registered one-hot selects keep one AND-OR level ahead of
+  // the 20-bit multipliers, and a cleared gain drops out of the first gain
+  // pass's select.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      select_power <= 1'b0;
       select_gain <= 1'b0;
       select_held <= 1'b0;
       select_cross <= 1'b0;
     end else if (track_start) begin
+      select_power <= 1'b0;
       select_gain <= 1'b0;
       select_held <= 1'b0;
       select_cross <= 1'b0;
     end else begin
+      select_power <= stage_valid[1];
       select_gain <= stage_valid[2] && hold_gain_valid;
       select_held <= stage_valid[3];
       select_cross <= stage_valid[4];
     end
   end
 
-  assign factor_x = ({20{select_gain}} & memory_rdata[39:20]) | ({20{select_held}} & held_gain_q)
-    | ({20{select_cross}} & previous_q);
-  assign factor_y = ({20{select_gain}} & memory_rdata[19:0]) | ({20{select_held}} & held_gain_i)
-    | ({20{select_cross}} & previous_i);
+  assign factor_x = ({20{select_power}} & hold_p_i) | ({20{select_gain}} & memory_rdata[39:20])
+    | ({20{select_held}} & held_gain_q) | ({20{select_cross}} & previous_q);
+  assign factor_y = ({20{select_power}} & hold_p_q) | ({20{select_gain}} & memory_rdata[19:0])
+    | ({20{select_held}} & held_gain_i) | ({20{select_cross}} & previous_i);
   assign operand_i = select_cross ? cross_p_i : hold_p_i;
   assign operand_q = select_cross ? cross_p_q : hold_p_q;
 
+  // Load the products in every pass
+  // A dump four cycles after the last one overwrites the products with its
+  // power pass at the end of the cycle in which the last cross term is summed,
+  // so that sum still sees the cross pass.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_x <= '0;
       product_y <= '0;
-    end else if (stage_valid[3] || stage_valid[4] || stage_valid[5]) begin
+    end else if (stage_valid[2] || stage_valid[3] || stage_valid[4] || stage_valid[5]) begin
       product_x <= operand_i * factor_x;
       product_y <= operand_q * factor_y;
     end
@@ -351,7 +416,7 @@ module combiner
     end
   end
 
-  // Add the weighted prompt and the cross product into the period sums
+  // Add the weighted prompt, the cross product and the powers into the period sums
   assign combined_next_i = combined_i + 30'(weighted_i);
   assign combined_next_q = combined_q + 30'(weighted_q);
   assign cross_term = 41'(product_y) - 41'(product_x);
@@ -361,17 +426,34 @@ module combiner
     if (!rst_n) begin
       combined_i <= '0;
       combined_q <= '0;
-      cross_sum <= '0;
     end else if (track_start || (stage_valid[6] && stage_end[6])) begin
       combined_i <= '0;
       combined_q <= '0;
-      cross_sum <= '0;
     end else if (stage_valid[6]) begin
       combined_i <= combined_next_i;
       combined_q <= combined_next_q;
-      cross_sum <= cross_sum_next;
     end
   end
+
+  // Keep the discriminator until the next period's first dump
+  // The Doppler loop reads it in the cycle after the period end, and the
+  // next dump adds its term four or more cycles later, so it restarts there
+  // instead of being copied.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cross_sum <= '0;
+      cross_restart <= 1'b1;
+    end else if (track_start) begin
+      cross_restart <= 1'b1;
+    end else if (stage_valid[6]) begin
+      cross_sum <= cross_restart ? (cross_reference ? 48'(cross_term) : '0) : cross_sum_next;
+      cross_restart <= stage_end[6];
+    end
+  end
+
+  assign period_disc = cross_sum;
+  assign period_power = power_sum;
+  assign period_referenced = referenced;
 
   // Close the period
   always_ff @(posedge clk or negedge rst_n) begin
@@ -379,13 +461,11 @@ module combiner
       period_valid <= 1'b0;
       period_ci <= '0;
       period_cq <= '0;
-      period_disc <= '0;
     end else begin
       period_valid <= stage_valid[6] && stage_end[6];
       if (stage_valid[6] && stage_end[6]) begin
         period_ci <= combined_next_i;
         period_cq <= combined_next_q;
-        period_disc <= cross_sum_next;
       end
     end
   end

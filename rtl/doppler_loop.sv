@@ -6,41 +6,66 @@ module doppler_loop (
 
   // Loop settings
   input  logic track_enable,
-  input  logic [5:0] disc_shift,
+  input  logic [5:0] level_min,
   input  logic [4:0] kp_shift,
   input  logic [4:0] ki_shift,
   input  logic [15:0] carr_ratio,
   input  logic [31:0] track_rate_nom,
   input  logic [31:0] track_carr_nom,
 
-  // Discriminator from the combiner
+  // Discriminator and power sum from the combiner
   input  logic period_valid,
   input  logic period_dump,
   input  logic signed [47:0] period_disc,
+  input  logic [47:0] period_power,
+  input  logic period_referenced,
 
   // Working words
   output logic [31:0] track_rate,
   output logic [31:0] track_carr,
   output logic track_update,
-  output logic loop_done
+  output logic loop_done,
+  output logic doppler_hold
 );
+
+  // Reciprocal of the power mantissa, indexed by its four bits below the leading one
+  localparam logic [15:0][13:0] RECIPROCAL = {
+    14'd8322, 14'd8595, 14'd8886, 14'd9198, 14'd9533, 14'd9892, 14'd10280, 14'd10700,
+    14'd11155, 14'd11651, 14'd12193, 14'd12788, 14'd13443, 14'd14170, 14'd14980, 14'd15888
+  };
 
   logic track_enable_previous;
   logic track_start;
-  logic primed;
 
-  logic [3:1] stage_valid;
-  logic [3:1] stage_update;
+  logic [4:1] stage_valid;
+  logic [4:1] stage_update;
 
-  logic signed [47:0] discriminator_shifted;
-  logic signed [31:0] loop_error;
+  logic [5:0] level;
+  logic level_ok;
+  logic level_close;
+  logic level_pass;
+  logic update_due;
+  logic skipped;
+  logic first_reference;
+  logic previous_ok;
+  logic [5:0] previous_level;
+  logic [31:0] disc_scaled;
+  logic [3:0] power_scaled;
 
-  logic signed [31:0] integral;
-  logic signed [31:0] integral_next;
-  logic signed [31:0] control;
+  logic signed [31:0] normalized;
+  logic [32:0] disc_window;
+  logic [13:0] reciprocal;
+
+  logic [31:0] factor_wide;
+  logic [15:0] factor_narrow;
   logic [29:0] low_product;
   logic signed [34:0] rate_high;
   logic [15:0] rate_low;
+
+  logic signed [31:0] loop_error;
+  logic signed [31:0] integral;
+  logic signed [31:0] integral_next;
+  logic signed [31:0] control;
 
   // Detect the tracking start
   always_ff @(posedge clk or negedge rst_n) begin
@@ -53,44 +78,103 @@ module doppler_loop (
 
   assign track_start = track_enable && !track_enable_previous;
 
-  // Track the period through the pipeline
-  // The first period after the start only stores its prompt.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      primed <= 1'b0;
-      stage_valid <= '0;
-      stage_update <= '0;
-    end else if (track_start) begin
-      primed <= 1'b0;
-      stage_valid <= '0;
-      stage_update <= '0;
-    end else begin
-      if (period_valid) begin
-        primed <= 1'b1;
+  // Find the level of the power sum
+  always_comb begin
+    level = 6'd0;
+    for (int b = 1; b < 48; b++) begin
+      if (period_power[b]) begin
+        level = 6'(b);
       end
-      stage_valid <= {stage_valid[2:1], period_valid};
-      stage_update <= {stage_update[2:1], period_valid && primed};
     end
   end
 
-  // Scale and clamp the phase error
-  assign discriminator_shifted = period_disc >>> disc_shift;
+  // Test the level against the minimum and the last referenced period
+  assign level_ok = (period_power != 48'd0) && (level >= level_min);
+  assign level_close = (level >= previous_level) ? (level - previous_level <= 6'd3)
+                                                 : (previous_level - level <= 6'd3);
+  assign level_pass = level_ok && (first_reference || (previous_ok && level_close));
+  assign update_due = period_referenced && level_pass;
+  assign skipped = period_valid && !update_due;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      loop_error <= '0;
-    end else if (period_valid) begin
-      if (discriminator_shifted > 48'sd2147483647) begin
-        loop_error <= 32'sh7fffffff;
-      end else if (discriminator_shifted < -48'sd2147483648) begin
-        loop_error <= 32'sh80000000;
-      end else begin
-        loop_error <= discriminator_shifted[31:0];
+      first_reference <= 1'b1;
+      previous_ok <= 1'b0;
+      previous_level <= 6'd0;
+      doppler_hold <= 1'b0;
+    end else if (track_start) begin
+      first_reference <= 1'b1;
+      previous_ok <= 1'b0;
+      previous_level <= 6'd0;
+      doppler_hold <= 1'b0;
+    end else begin
+      doppler_hold <= period_valid && period_referenced && !level_pass;
+      if (period_valid && period_referenced) begin
+        first_reference <= 1'b0;
+        previous_ok <= level_ok;
+        previous_level <= level;
       end
+    end
+  end
+
+  // Track the period through the pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      stage_update <= '0;
+    end else if (track_start) begin
+      stage_valid <= '0;
+      stage_update <= '0;
+    end else begin
+      stage_valid <= {stage_valid[3:1], period_valid};
+      stage_update <= {stage_update[3:1], period_valid && update_due};
+    end
+  end
+
+  // Normalize the discriminator by the power level
+  // One right shift of X * 2^31 by the level gives X << (31 - L) below level
+  // 31 and X >> (L - 31) above it. The stored powers are rounded down, so X
+  // can pass 2^L by a hair and is clamped, but never 2^(L + 1): bit 32 + L
+  // is still the sign, and a logical shift serves. The four bits of the power
+  // below its leading one select the reciprocal of its mantissa.
+  assign disc_window = 33'({period_disc, 31'd0} >> level);
+  assign disc_scaled = (disc_window[32] != disc_window[31])
+    ? {disc_window[32], {31{!disc_window[32]}}} : disc_window[31:0];
+  assign power_scaled = 4'({period_power, 4'd0} >> level);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      normalized <= '0;
+      reciprocal <= '0;
+    end else if (period_valid) begin
+      normalized <= disc_scaled;
+      reciprocal <= RECIPROCAL[power_scaled];
+    end
+  end
+
+  // Share the split multiplier between the error and the carrier ratio
+  // The ratio and the reciprocal have 14 fraction bits. The product is split
+  // at bit 14 of the wide factor, so the high part is already shifted down by
+  // 14 and the low part adds its top 16 bits. The update flags of the two
+  // products are one-hot registers and select the factors. A period ends at
+  // least one tracking output after the last, far more than the four cycles
+  // between the two products, so no other period meets them.
+  assign factor_wide = ({32{stage_update[1]}} & normalized) | ({32{stage_update[3]}} & control);
+  assign factor_narrow = ({16{stage_update[1]}} & {2'b0, reciprocal}) | ({16{stage_update[3]}} & carr_ratio);
+  assign low_product = factor_wide[13:0] * factor_narrow;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_high <= '0;
+      rate_low <= 16'd0;
+    end else if (stage_update[1] || stage_update[3]) begin
+      rate_high <= $signed(factor_wide[31:14]) * $signed({1'b0, factor_narrow});
+      rate_low <= low_product[29:14];
     end
   end
 
   // Run the proportional-integral filter
+  assign loop_error = 32'(rate_high) + 32'(rate_low);
   assign integral_next = integral + (loop_error >>> ki_shift);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -99,25 +183,9 @@ module doppler_loop (
       control <= '0;
     end else if (track_start) begin
       integral <= '0;
-    end else if (stage_update[1]) begin
+    end else if (stage_update[2]) begin
       integral <= integral_next;
       control <= integral_next + (loop_error >>> kp_shift);
-    end
-  end
-
-  // Scale the control by the carrier ratio
-  // The ratio has 14 fraction bits. The product is split at bit 14 of the
-  // control, so the high part is already shifted down by 14 and the low
-  // part adds its top 16 bits.
-  assign low_product = control[13:0] * carr_ratio;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rate_high <= '0;
-      rate_low <= 16'd0;
-    end else if (stage_update[2]) begin
-      rate_high <= $signed(control[31:14]) * $signed({1'b0, carr_ratio});
-      rate_low <= low_product[29:14];
     end
   end
 
@@ -134,9 +202,9 @@ module doppler_loop (
       track_update <= 1'b1;
       loop_done <= 1'b0;
     end else begin
-      track_update <= stage_update[3];
-      loop_done <= stage_valid[3];
-      if (stage_update[3]) begin
+      track_update <= stage_update[4];
+      loop_done <= stage_valid[4];
+      if (stage_update[4]) begin
         track_rate <= track_rate_nom - 32'(rate_high) - {16'd0, rate_low};
         track_carr <= track_carr_nom + control;
       end
@@ -144,17 +212,20 @@ module doppler_loop (
   end
 
   // Check the rate word latency
-  // Fourteen cycles after a period-end dump that was not the first after the
-  // start, the update strobe must have come in one of those cycles. A reset
-  // or a tracking start in the window clears primed, so it never counts.
+  // Fourteen cycles after a period-end dump, the period must have ended in an
+  // update strobe or in a decision not to update. A reset in the window clears
+  // track_enable, which takes far more than 14 cycles to set again, and a
+  // tracking start in the window strobes the update itself.
   rate_word_latency : assert property (
     @(posedge clk)
-    $past(period_dump && primed, 14) && primed |->
-      track_update || $past(track_update, 1) || $past(track_update, 2)
-      || $past(track_update, 3) || $past(track_update, 4) || $past(track_update, 5)
-      || $past(track_update, 6) || $past(track_update, 7) || $past(track_update, 8)
-      || $past(track_update, 9) || $past(track_update, 10) || $past(track_update, 11)
-      || $past(track_update, 12) || $past(track_update, 13)
+    $past(period_dump, 14) && track_enable_previous |->
+      track_update || skipped || $past(track_update || skipped, 1)
+      || $past(track_update || skipped, 2) || $past(track_update || skipped, 3)
+      || $past(track_update || skipped, 4) || $past(track_update || skipped, 5)
+      || $past(track_update || skipped, 6) || $past(track_update || skipped, 7)
+      || $past(track_update || skipped, 8) || $past(track_update || skipped, 9)
+      || $past(track_update || skipped, 10) || $past(track_update || skipped, 11)
+      || $past(track_update || skipped, 12) || $past(track_update || skipped, 13)
   );
 
 endmodule

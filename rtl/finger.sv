@@ -24,6 +24,7 @@ module finger
   // Loop settings
   input  logic [9:0] track_len,
   input  logic [4:0] dll_shift,
+  input  logic [5:0] level_min,
   input  logic track_enable,
 
   // Dumps and gain clears to the combiner
@@ -36,6 +37,9 @@ module finger
   output logic gain_clear_valid,
   output logic [4:0] gain_clear_finger,
   input  logic combiner_busy,
+  input  logic [FINGERS-1:0] finger_dumped,
+  input  logic [FINGERS-1:0] finger_reference,
+  output logic dll_hold,
 
   // Memory test
   input  logic bist_request,
@@ -114,6 +118,7 @@ module finger
 
   logic [15:0] word_a_frac;
   logic signed [19:0] word_a_prompt_i;
+  logic [6:0] word_a_level;
   logic signed [19:0] word_b_prompt_q;
   logic signed [19:0] word_b_early_late_i;
   logic signed [19:0] word_b_early_late_q;
@@ -126,6 +131,7 @@ module finger
   logic signed [9:0] m_sample_q;
   logic [15:0] m_frac;
   logic signed [19:0] m_prompt_i;
+  logic [6:0] m_level;
 
   logic signed [10:0] prompt_step_i;
   logic signed [10:0] prompt_step_q;
@@ -144,23 +150,45 @@ module finger
   logic signed [19:0] a_prompt_q;
   logic signed [19:0] a_early_late_i;
   logic signed [19:0] a_early_late_q;
+  logic [6:0] a_level;
 
+  logic signed [19:0] factor_i;
+  logic signed [19:0] factor_q;
   logic signed [39:0] x1_product_i;
   logic signed [39:0] x1_product_q;
+  logic x1_has_previous;
+  logic x1_has_reference;
+
+  logic [39:0] power;
+  logic [39:0] power_scaled;
+  logic [5:0] power_length;
+  logic [5:0] scaled_length;
+  logic [6:0] shift_sum;
+  logic level_ok;
+  logic signed [6:0] level_change;
+  logic level_steady;
+  logic x2_update;
+  logic [5:0] x2_shift;
+  logic [6:0] x2_level;
+
   logic signed [40:0] error_sum;
   logic signed [40:0] error_shifted;
-  logic signed [14:0] x2_error;
+  logic signed [14:0] error;
+
+  logic w_valid;
+  logic [4:0] w_finger;
+  logic [9:0] w_p;
+  logic [15:0] w_frac;
+  logic w_move;
+  logic signed [14:0] w_error;
+  logic signed [19:0] w_prompt_i;
+  logic [6:0] w_level;
 
   logic signed [17:0] frac_moved;
   logic [15:0] frac_next;
   logic [1:0] p_step;
   logic [10:0] p_sum;
   logic [9:0] p_next;
-
-  logic w_valid;
-  logic [4:0] w_finger;
-  logic [15:0] w_frac;
-  logic signed [19:0] w_prompt_i;
 
   logic memory_req;
   logic memory_we;
@@ -289,9 +317,11 @@ module finger
 
   // Gate each pipeline stage to its phase
   // Each stage register loads once per slot, so one gate per phase replaces
-  // the hold multiplexers. Stages 1 and 2 only serve the loop update.
+  // the hold multiplexers. Stages 1 and 2 only serve the loop update, and the
+  // products of stage 1 load twice, the prompt power at phase 1 and the
+  // discriminator at phase 2.
   assign phase_enable[0] = (phase == 2'd0) && (run || t0_valid || a_valid);
-  assign phase_enable[1] = (phase == 2'd1) && a_valid && a_dump;
+  assign phase_enable[1] = (phase == 2'd1 || phase == 2'd2) && a_valid && a_dump;
   assign phase_enable[2] = (phase == 2'd2) && a_valid && a_dump;
   assign phase_enable[3] = (phase == 2'd3) && (start || run || t0_valid || a_valid || w_valid);
 
@@ -349,6 +379,7 @@ module finger
 
   // Unpack the state words
   assign word_a_frac = memory_rdata[45:30];
+  assign word_a_level = memory_rdata[26:20];
   assign word_a_prompt_i = memory_rdata[19:0];
   assign word_b_prompt_q = memory_rdata[59:40];
   assign word_b_early_late_i = memory_rdata[39:20];
@@ -368,11 +399,13 @@ module finger
       m_sample_q <= '0;
       m_frac <= 16'd0;
       m_prompt_i <= '0;
+      m_level <= 7'd0;
     end else begin
       m_sample_i <= blend_i[31:22];
       m_sample_q <= blend_q[31:22];
       m_frac <= word_a_frac;
       m_prompt_i <= word_a_prompt_i;
+      m_level <= word_a_level;
     end
   end
 
@@ -412,6 +445,7 @@ module finger
       a_prompt_q <= '0;
       a_early_late_i <= '0;
       a_early_late_q <= '0;
+      a_level <= 7'd0;
     end else begin
       a_valid <= t0_valid;
       a_finger <= t0_finger;
@@ -423,6 +457,7 @@ module finger
       a_prompt_q <= word_b_prompt_q + 20'(prompt_step_q);
       a_early_late_i <= word_b_early_late_i + 20'(early_late_step_i);
       a_early_late_q <= word_b_early_late_q + 20'(early_late_step_q);
+      a_level <= m_level;
     end
   end
 
@@ -433,66 +468,129 @@ module finger
   assign dump_p_q = a_prompt_q;
   assign dump_last = a_last;
 
-  // Correlate early-late with prompt
+  // Multiply the prompt by itself, then by early-late
+  assign factor_i = phase[1] ? a_early_late_i : a_prompt_i;
+  assign factor_q = phase[1] ? a_early_late_q : a_prompt_q;
+
   always_ff @(posedge phase_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       x1_product_i <= '0;
       x1_product_q <= '0;
     end else begin
-      x1_product_i <= a_early_late_i * a_prompt_i;
-      x1_product_q <= a_early_late_q * a_prompt_q;
+      x1_product_i <= factor_i * a_prompt_i;
+      x1_product_q <= factor_q * a_prompt_q;
     end
   end
 
-  // Scale and clamp the delay error
-  assign error_sum = 41'(x1_product_i) + 41'(x1_product_q);
-  assign error_shifted = error_sum >>> dll_shift;
+  // Take the combiner's marks before this dump sets them
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x1_has_previous <= 1'b0;
+      x1_has_reference <= 1'b0;
+    end else if (dump_valid) begin
+      x1_has_previous <= finger_dumped[a_finger];
+      x1_has_reference <= finger_reference[a_finger];
+    end
+  end
+
+  // Measure the prompt power
+  assign power = 40'(x1_product_i) + 40'(x1_product_q);
+  assign power_scaled = power + (power >> 3) + (power >> 4);
+
+  always_comb begin
+    power_length = 6'd0;
+    scaled_length = 6'd0;
+    for (int index = 0; index < 40; index++) begin
+      if (power[index]) begin
+        power_length = 6'(index + 1);
+      end
+      if (power_scaled[index]) begin
+        scaled_length = 6'(index);
+      end
+    end
+  end
+
+  // Decide the loop update against the previous dump's level
+  // The second dump after a start or a write is judged on its own level,
+  // because the first sum may be short.
+  assign level_ok = (power_length != 6'd0) && (power_length >= level_min);
+  assign level_change = 7'(power_length) - 7'(a_level[5:0]);
+  assign level_steady = (level_change <= 7'sd3) && (level_change >= -7'sd3);
+  assign shift_sum = 7'(scaled_length) + 7'(dll_shift);
 
   always_ff @(posedge phase_clk[2] or negedge rst_n) begin
     if (!rst_n) begin
-      x2_error <= '0;
-    end else if (error_shifted > 41'sd16383) begin
-      x2_error <= 15'sd16383;
-    end else if (error_shifted < -41'sd16384) begin
-      x2_error <= -15'sd16384;
+      x2_update <= 1'b0;
+      x2_shift <= 6'd0;
+      x2_level <= 7'd0;
     end else begin
-      x2_error <= error_shifted[14:0];
+      x2_update <= x1_has_reference ? level_ok && a_level[6] && level_steady
+        : x1_has_previous && level_ok;
+      x2_shift <= (shift_sum >= 7'd16) ? 6'(shift_sum - 7'd16) : 6'd0;
+      x2_level <= {level_ok, power_length};
+    end
+  end
+
+  // Normalize and clamp the delay error
+  assign error_sum = 41'(x1_product_i) + 41'(x1_product_q);
+  assign error_shifted = error_sum >>> x2_shift;
+
+  always_comb begin
+    if (error_shifted > 41'sd16383) begin
+      error = 15'sd16383;
+    end else if (error_shifted < -41'sd16384) begin
+      error = -15'sd16384;
+    end else begin
+      error = error_shifted[14:0];
+    end
+  end
+
+  // Flag a dump that holds the loop
+  assign dll_hold = (phase == 2'd3) && a_valid && a_dump && x1_has_previous && !x2_update;
+
+  // Hold the finger for its write-back
+  // The delay error waits here with the fraction, so the fraction and code
+  // phase move in the next slot, ahead of the word A write at phase 2.
+  always_ff @(posedge phase_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      w_valid <= 1'b0;
+      w_finger <= 5'd0;
+      w_p <= 10'd0;
+      w_frac <= 16'd0;
+      w_move <= 1'b0;
+      w_error <= '0;
+      w_prompt_i <= '0;
+      w_level <= 7'd0;
+    end else begin
+      w_valid <= a_valid;
+      w_finger <= a_finger;
+      w_p <= a_p;
+      w_frac <= a_frac;
+      w_move <= a_dump && x2_update;
+      w_error <= error;
+      w_prompt_i <= a_dump ? 20'sd0 : a_prompt_i;
+      w_level <= a_dump ? x2_level : a_level;
     end
   end
 
   // Move the fractional delay and the code phase
   // A fraction that leaves 0..65535 moves the code by one extra sample, and
   // the low 16 bits are then already the wrapped fraction.
-  assign frac_moved = $signed({2'b00, a_frac}) - 18'(x2_error);
-  assign frac_next = a_dump ? frac_moved[15:0] : a_frac;
+  assign frac_moved = $signed({2'b00, w_frac}) - 18'(w_error);
+  assign frac_next = w_move ? frac_moved[15:0] : w_frac;
 
   always_comb begin
-    if (a_dump && frac_moved < 18'sd0) begin
+    if (w_move && frac_moved < 18'sd0) begin
       p_step = 2'd2;
-    end else if (a_dump && frac_moved > 18'sd65535) begin
+    end else if (w_move && frac_moved > 18'sd65535) begin
       p_step = 2'd0;
     end else begin
       p_step = 2'd1;
     end
   end
 
-  assign p_sum = {1'b0, a_p} + {9'd0, p_step};
+  assign p_sum = {1'b0, w_p} + {9'd0, p_step};
   assign p_next = (p_sum >= 11'(CODE_SAMPLES)) ? 10'(p_sum - 11'(CODE_SAMPLES)) : p_sum[9:0];
-
-  // Hold word A for its write-back
-  always_ff @(posedge phase_clk[3] or negedge rst_n) begin
-    if (!rst_n) begin
-      w_valid <= 1'b0;
-      w_finger <= 5'd0;
-      w_frac <= 16'd0;
-      w_prompt_i <= '0;
-    end else begin
-      w_valid <= a_valid;
-      w_finger <= a_finger;
-      w_frac <= frac_next;
-      w_prompt_i <= a_dump ? 20'sd0 : a_prompt_i;
-    end
-  end
 
   // Take finger register writes
   // A write waits for the engine to drain, so it never meets a finger in
@@ -536,8 +634,8 @@ module finger
       end
       if (assign_second) begin
         finger_p[assign_finger] <= assign_p;
-      end else if (phase == 2'd3 && a_valid) begin
-        finger_p[a_finger] <= p_next;
+      end else if (phase == 2'd2 && w_valid) begin
+        finger_p[w_finger] <= p_next;
       end
     end
   end
@@ -581,7 +679,7 @@ module finger
         memory_we = 1'b1;
         if (w_valid) begin
           memory_addr = {w_finger, 1'b0};
-          memory_wdata = {18'd0, w_frac, 10'd0, w_prompt_i};
+          memory_wdata = {18'd0, frac_next, 3'd0, w_level, w_prompt_i};
         end else begin
           memory_addr = {assign_finger, 1'b0};
         end

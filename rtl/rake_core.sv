@@ -70,7 +70,7 @@ module rake_core
   logic [4:0]  dll_shift;
   logic [4:0]  kp_shift;
   logic [4:0]  ki_shift;
-  logic [5:0]  disc_shift;
+  logic [5:0]  level_min;
   logic [15:0] carr_ratio;
 
   // ADC frames
@@ -198,6 +198,12 @@ module rake_core
   logic                    period_valid;
   logic                    period_dump;
   logic signed [47:0]      period_disc;
+  logic [47:0]             period_power;
+  logic                    period_referenced;
+  logic [FINGERS-1:0]      finger_dumped;
+  logic [FINGERS-1:0]      finger_reference;
+  logic                    dll_hold;
+  logic                    doppler_hold;
   logic                    loop_done;
   logic [31:0]             track_rate;
   logic [31:0]             track_carr;
@@ -281,7 +287,7 @@ module rake_core
     .dll_shift(dll_shift),
     .kp_shift(kp_shift),
     .ki_shift(ki_shift),
-    .disc_shift(disc_shift),
+    .level_min(level_min),
     .carr_ratio(carr_ratio),
     .finger_wr_valid(finger_wr_valid),
     .finger_wr_index(finger_wr_index),
@@ -305,7 +311,9 @@ module rake_core
     .search_aborted(search_aborted),
     .bin_done(search_bin_done),
     .search_done(search_done),
-    .track_period(track_period)
+    .track_period(track_period),
+    .doppler_hold(doppler_hold),
+    .dll_hold(dll_hold)
   );
 
   // ADC frames
@@ -591,6 +599,10 @@ module rake_core
     .finger_overrun(finger_overrun),
     .track_len(track_len),
     .dll_shift(dll_shift),
+    .level_min(level_min),
+    .finger_dumped(finger_dumped),
+    .finger_reference(finger_reference),
+    .dll_hold(dll_hold),
     .track_enable(track_enable),
     .dump_valid(dump_valid),
     .dump_finger(dump_finger),
@@ -627,6 +639,10 @@ module rake_core
     .period_valid(period_valid),
     .period_dump(period_dump),
     .period_disc(period_disc),
+    .period_power(period_power),
+    .period_referenced(period_referenced),
+    .finger_dumped(finger_dumped),
+    .finger_reference(finger_reference),
     .loop_done(loop_done),
     .track_rate(track_rate),
     .track_rec_valid(track_rec_valid),
@@ -648,7 +664,7 @@ module rake_core
     .clk(core_clk),
     .rst_n(core_rst_n),
     .track_enable(track_enable),
-    .disc_shift(disc_shift),
+    .level_min(level_min),
     .kp_shift(kp_shift),
     .ki_shift(ki_shift),
     .carr_ratio(carr_ratio),
@@ -657,10 +673,13 @@ module rake_core
     .period_valid(period_valid),
     .period_dump(period_dump),
     .period_disc(period_disc),
+    .period_power(period_power),
+    .period_referenced(period_referenced),
     .track_rate(track_rate),
     .track_carr(track_carr),
     .track_update(track_update),
-    .loop_done(loop_done)
+    .loop_done(loop_done),
+    .doppler_hold(doppler_hold)
   );
 
   // Output records

@@ -40,7 +40,7 @@ module spi_regs
   output logic [4:0]  dll_shift,
   output logic [4:0]  kp_shift,
   output logic [4:0]  ki_shift,
-  output logic [5:0]  disc_shift,
+  output logic [5:0]  level_min,
   output logic [15:0] carr_ratio,
 
   // Finger assignment and readback
@@ -70,7 +70,9 @@ module spi_regs
   input  logic        search_aborted,
   input  logic        bin_done,
   input  logic        search_done,
-  input  logic        track_period
+  input  logic        track_period,
+  input  logic        doppler_hold,
+  input  logic        dll_hold
 );
 
   // Register addresses
@@ -108,12 +110,12 @@ module spi_regs
   localparam logic [6:0] ADDR_CARR_RATIO = 7'h22;
   localparam logic [6:0] ADDR_SEARCH_POS = 7'h23;
   localparam logic [6:0] ADDR_PASS_CYCLES = 7'h24;
-  localparam logic [6:0] ADDR_DISC_SHIFT = 7'h25;
+  localparam logic [6:0] ADDR_LEVEL_MIN = 7'h25;
   localparam logic [6:0] ADDR_BIST_CTRL = 7'h60;
   localparam logic [6:0] ADDR_BIST_FAIL_MAP = 7'h61;
 
   localparam logic [15:0] CHIP_ID = 16'h4D52;
-  localparam logic [15:0] CHIP_VERSION = {8'(LANES), 8'h01};
+  localparam logic [15:0] CHIP_VERSION = {8'(LANES), 8'h02};
   localparam logic [5:0] LAST_PASS = 6'(PASSES - 1);
 
   // Frame positions, counted in SCK rising edges
@@ -150,8 +152,9 @@ module spi_regs
 
   // Register state
   logic [15:0] status;
-  logic [4:0]  sticky;
-  logic [4:0]  sticky_event;
+  logic [6:0]  sticky;
+  logic [6:0]  sticky_event;
+  logic [6:0]  sticky_clear;
   logic        locked_write;
   logic [4:0]  irq_pending;
   logic [4:0]  irq_event;
@@ -280,10 +283,10 @@ module spi_regs
       track_rate_nom <= '0;
       track_carr_nom <= '0;
       track_len <= 10'd1022;
-      dll_shift <= 5'd22;
-      kp_shift <= 5'd8;
+      dll_shift <= 5'd0;
+      kp_shift <= 5'd14;
       ki_shift <= 5'd12;
-      disc_shift <= 6'd32;
+      level_min <= 6'd0;
       carr_ratio <= 16'h8000;
     end else if (write_apply && !locked_write) begin
       case (write_address)
@@ -318,7 +321,7 @@ module spi_regs
           ki_shift <= write_data[14:10];
         end
         ADDR_CARR_RATIO: carr_ratio <= write_data;
-        ADDR_DISC_SHIFT: disc_shift <= write_data[5:0];
+        ADDR_LEVEL_MIN: level_min <= write_data[5:0];
         default: ;
       endcase
     end
@@ -345,17 +348,21 @@ module spi_regs
   assign finger_wr_data = write_data;
 
   // Collect the sticky flags
-  // An event in the same cycle as a clear of its bit leaves the bit set.
-  assign sticky_event = {search_aborted, locked_write, |adc_sync_error, finger_overrun, fifo_overflow};
+  // An event in the same cycle as a clear of its bit leaves the bit set. The
+  // two loop holds sit above adc_realign, at STATUS bits 11 and 12.
+  assign sticky_event = {dll_hold, doppler_hold, search_aborted, locked_write, |adc_sync_error, finger_overrun,
+                         fifo_overflow};
+  assign sticky_clear = (write_apply && write_address == ADDR_STATUS_CLEAR)
+                        ? {write_data[12:11], write_data[9:5]} : 7'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sticky <= '0;
     end else begin
-      for (int k = 0; k < 5; k++) begin
+      for (int k = 0; k < 7; k++) begin
         if (sticky_event[k]) begin
           sticky[k] <= 1'b1;
-        end else if (write_apply && write_address == ADDR_STATUS_CLEAR && write_data[k + 5]) begin
+        end else if (sticky_clear[k]) begin
           sticky[k] <= 1'b0;
         end
       end
@@ -363,7 +370,8 @@ module spi_regs
   end
 
   // Raise and clear the interrupts
-  assign irq_event = {|sticky_event, bist_done && !bist_done_seen, track_period, search_done, bin_done};
+  // The loop holds are routine in a fade, so they raise no error.
+  assign irq_event = {|sticky_event[4:0], bist_done && !bist_done_seen, track_period, search_done, bin_done};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -383,7 +391,7 @@ module spi_regs
     end
   end
 
-  assign status = {5'b0, adc_realign, sticky, bist_fail, bist_done, bist_busy, tracking, search_busy};
+  assign status = {3'b0, sticky[6:5], adc_realign, sticky[4:0], bist_fail, bist_done, bist_busy, tracking, search_busy};
 
   // Select the read data
   always_comb begin
@@ -420,7 +428,7 @@ module spi_regs
       ADDR_TRACK_LEN: read_value = {6'b0, track_len};
       ADDR_LOOP_CFG: read_value = {1'b0, ki_shift, kp_shift, dll_shift};
       ADDR_CARR_RATIO: read_value = carr_ratio;
-      ADDR_DISC_SHIFT: read_value = {10'b0, disc_shift};
+      ADDR_LEVEL_MIN: read_value = {10'b0, level_min};
       ADDR_SEARCH_POS: read_value = {4'b0, search_position};
       ADDR_PASS_CYCLES: read_value = pass_cycles;
       ADDR_BIST_FAIL_MAP: read_value = {4'b0, bist_fail_map};
