@@ -397,6 +397,7 @@ TRACK_NOISE = 300.0
 # Periods of the noise-only run that measures the level of a dump
 NOISE_PERIODS = 40
 NOISE_LEVELS = {}
+NOISE_MEANS = {}
 
 
 def noise_power(track_len, noise=TRACK_NOISE):
@@ -423,6 +424,7 @@ def level_min(track_len, noise=TRACK_NOISE):
     key = (track_len, noise)
     if key not in NOISE_LEVELS:
         mean, dumps = noise_power(track_len, noise)
+        NOISE_MEANS[key] = mean
         NOISE_LEVELS[key] = int(round(math.log2(16.0 * mean))) + 1
         threshold = 2 ** (NOISE_LEVELS[key] - 1)
         print("noise-only dumps at N = %d: mean pw %.1f over %d dumps, LEVEL_MIN %d (%.1f dB above)"
@@ -499,14 +501,14 @@ def tracking_config(track_len, doppler):
                              carrier_nominal=carrier_word(doppler))
 
 
-def make_tracking(name="tracking", doppler=-0.003, change=0.0005):
-    """A moving source tracked by all 32 fingers, one path a quarter sample off"""
+def make_tracking(name="tracking", doppler=-0.003, change=0.0005, sessions=(), purpose=()):
+    """A moving source tracked by all 32 fingers, one path a quarter sample off, then the loop sessions"""
     case = Case(name, [
         "All 32 fingers track a source whose Doppler moves from %+.2f%% to %+.2f%%;"
         % (100 * doppler, 100 * (doppler + 2 * change)),
         "channel 1 holds a path a quarter sample off the grid; records compared exactly.",
         "Every rate offset of the case lies beyond 0.195%, so that record word 3 holds",
-        "TRACK_RATE[25:10] where TRACK_RATE[23:8] would overflow"])
+        "TRACK_RATE[25:10] where TRACK_RATE[23:8] would overflow"] + list(purpose))
     case.add("watchdog", 1400)
     frames = TRACK_SAMPLES * 4
     reference = 0
@@ -518,14 +520,26 @@ def make_tracking(name="tracking", doppler=-0.003, change=0.0005):
              Path(2, 9000, 303.5, doppler, 0.1, drift),
              Path(3, 28000, 700.0, doppler, 2.8, drift)]
     samples = adc_samples(frames, paths, reference, noise=TRACK_NOISE, seed=23)
+
+    # Stimulus of the loop sessions after the moving source, one segment each
+    segments = [session.segment for session in sessions]
+    first = frames
+    for segment in segments:
+        segment.first = first // 4
+        first += 4 * segment.samples
+    samples = np.concatenate([samples] + [segment.stimulus() for segment in segments])
+    assert len(samples) <= ADC_FILE_LIMIT, "%d frames beyond the bench's %d" % (len(samples), ADC_FILE_LIMIT)
     write_adc(case.name, samples)
     offsets = (ADC_LEAD_BITS, ADC_LEAD_BITS + 32)
     config = tracking_config(48, doppler)
     gain = config.dll_gain(largest_amplitude(paths))
     assert gain < 1.0, "DLL loop gain %.2f" % gain
     stream = AdcStream(samples, offsets)
-    stream.tracker = model.Tracker(stream.history, config)
-    case.add("adc_file", "tests/cases/%s.adc.hex" % name)
+    stream.tracker = LoopTracker(stream.history, config)
+    if segments:
+        case.add("adc_file", "tests/cases/%s.adc.hex" % name, len(samples))
+    else:
+        case.add("adc_file", "tests/cases/%s.adc.hex" % name)
     case.add("adc_offset", *offsets)
     case.add("adc_period_ps", int(TRACK_BIT_NS * 1000))
     case.write(0x08, NCO_INC & 0xFFFF)
@@ -563,19 +577,27 @@ def make_tracking(name="tracking", doppler=-0.003, change=0.0005):
         case.add("adc_wait")
         case.add("records", 100)
         check_tracking_state(case, tracker)
+    moving_records = list(tracker.records)
+    moving_gain = integral_gain(config, tracker)
+    now = stream.history.count[3]
+
+    # Loop sessions, each from its own segment of the stimulus
+    for session in sessions:
+        session.run(case, stream)
     case.save()
 
     # Lock: the rate error at the end within the specification's ramp lag
     # The phase (1 + doppler + drift t) t of the stimulus has the instantaneous Doppler doppler + 2 drift t.
-    now = stream.history.count[3]
-    closed = rate_error(tracker, doppler + 2 * drift * now)
+    closed = model.signed32(tracker.record_rates[len(moving_records) - 1] - rate_word(doppler + 2 * drift * now))
     opened = model.signed32(config.rate_nominal - rate_word(doppler + 2 * drift * now))
-    limit = lag_limit(config, tracker, 2 ** 32 * 2 * drift * config.track_len)
+    limit = int(abs(2 ** 32 * 2 * drift * config.track_len) / moving_gain) + steady_limit(config)
     assert abs(closed) <= limit, "rate error %d, limit %d, %d without the loop" % (closed, limit, opened)
     print("%s: %d records, DLL gain %.2f, b %.3f, largest accumulator %d, rate error %d, limit %d (%d without the loop)" % (
-        name, len(tracker.records), gain, integral_gain(config, tracker), tracker.max_accumulator, closed, limit, opened))
-    for record in tracker.records:
+        name, len(moving_records), gain, moving_gain, tracker.max_accumulator, closed, limit, opened))
+    for record in moving_records:
         print("  ", " ".join("%04x" % w for w in record))
+    for session in sessions:
+        session.report()
 
 
 def check_rate_word(case, tracker, first):
@@ -1075,6 +1097,42 @@ def fresh_stream(samples, base, offsets):
     return AdcStream(samples[base:], offsets, nco_inc=0)
 
 
+def loop_reset_values(case):
+    """Working loop words at their reset value, which the bench's reset value list leaves out"""
+    for address in (0x1C, 0x1D, 0x1E, 0x1F):
+        case.read(address, 0x0000)
+
+
+def loop_state_reset(case, samples, base, paths):
+    """Hold bits, LEVEL_MIN and working words away from their reset values, then a chip reset"""
+    case.comment("Tracking with LEVEL_MIN 63 sets both hold bits and keeps the working words at")
+    case.comment("their nominal values; a chip reset then clears them and LEVEL_MIN")
+    stream = restart_after_reset(case, samples, base)
+    config = tracking_config(2, 0.004)
+    config.level_min = 63
+    stream.tracker = model.Tracker(stream.history, config)
+    configure_tracking(case, config)
+    run_frames(case, stream, 1, 4 * TRACK_HISTORY + 3, expect=False)
+    start_tracking(case, stream, finger_words(paths, stream.history.count[3], 1))
+    run_frames(case, stream, 1, stream.completed[1] + 4 * 8)
+    case.add("records", 200)
+    tracker = stream.tracker
+    assert tracker.status_holds() == 0x1800 and tracker.rate == config.rate_nominal
+    assert not any(tracker.record_updates)
+    case.read(0x03, 0x1802, 0x1802)
+    case.read(0x25, 0x003F)
+    case.read(0x1C, config.rate_nominal & 0xFFFF)
+    case.read(0x1D, (config.rate_nominal >> 16) & 0xFFFF)
+    case.read(0x1E, config.carrier_nominal & 0xFFFF)
+    case.read(0x1F, (config.carrier_nominal >> 16) & 0xFFFF)
+    base += stream.completed[0] + 2
+    stream = restart_after_reset(case, samples, base)
+    case.add("reset_values")
+    loop_reset_values(case)
+    tracking_session(case, stream, TRACK_SHORT, paths, 1, 8)
+    return base + stream.completed[0] + 2
+
+
 def restart_after_reset(case, samples, base, lead=2):
     """Stop the bit clock, reset, and send frames from base with fsync on the third edge"""
     case.add("adc_stop")
@@ -1119,6 +1177,7 @@ def make_reset_core():
     case.add("wait_ns", 100)
     case.read(0x00, 0x4D52)
     case.add("reset_values")
+    loop_reset_values(case)
     case.add("wait_ns", 10000)
     base += 130
 
@@ -1202,6 +1261,11 @@ def make_reset_core():
     case.add("adc_restart", base, 2, 34)
     stream = fresh_stream(samples, base, (2, 34))
     tracking_session(case, stream, TRACK_SHORT, paths, 1, 8)
+    base += stream.completed[0] + 2
+
+    # Loop state through a reset
+    base = loop_state_reset(case, samples, base, paths)
+    assert base < len(samples), "stimulus too short"
 
     # Test mode
     case.comment("rst_n in test mode, which clears the ADC receiver without its synchronizer")
@@ -1339,6 +1403,7 @@ def make_reset_random():
     case.add("adc_period_ps", int(RESET_BIT_NS * 1000))
     case.read(0x00, 0x4D52)
     case.add("reset_values")
+    loop_reset_values(case)
     case.comment("SPI frame clear alone")
     case.add("spi_abort", "06", "0011", 13)
     case.write(0x06, 0x0007)
@@ -1812,11 +1877,678 @@ def make_doppler():
     return figures
 
 
+# Loop sessions appended to the tracking cases
+
+# Frames of one stimulus file that the bench holds
+ADC_FILE_LIMIT = 65536
+
+# Finger period and bit clocks of the sessions. The fingers of a channel take up to 48 cycles of
+# every sample, so fingers on one channel run with 80 core cycles a sample, on two with 120 and
+# on all four with 210.
+LOOP_LEN = 64
+LOOP_BIT_NS = FAST_BIT_NS
+PAIR_BIT_NS = DOPPLER_BIT_NS
+WIDE_BIT_NS = 7.0
+
+# Samples of a segment before its tracking start, past the filters' memory of the segment before
+LOOP_LEAD = 8
+
+# Periods from a start to the pull-in check: two without an update, then five time constants
+LOOP_SETTLE = DOPPLER_SETTLE
+
+# Start errors: half of a 0.2% bin, and the 1/8 sample a period of the pull-in limit
+EDGE_ERROR = 1.0 / (8 * LOOP_LEN)
+
+# Largest carrier step of one update that the specification allows
+STEP_LIMIT = (2 ** 30 >> KP_SHIFT) + (2 ** 30 >> KI_SHIFT)
+
+# Spread of the reciprocal table: m r / 2^14 over each of its 16 steps
+TABLE_LOW = min((16 + i) / 16.0 * r / 2.0 ** 14 for i, r in enumerate(model.RECIPROCAL))
+TABLE_HIGH = max((17 + i) / 16.0 * r / 2.0 ** 14 for i, r in enumerate(model.RECIPROCAL))
+
+# Ramp of the sessions, the doppler run's slope in Doppler a history sample
+LOOP_SLOPE = 0.000375 / 480.0
+
+# The doppler run's paths 30 dB lower
+LOW_SCALE = 10.0 ** (-30.0 / 20.0)
+
+# LEVEL_MIN of the register-write test, above every path of the sessions
+LEVEL_ABOVE = 40
+
+# Sticky bits of STATUS, and the tracking bit
+STICKY_BITS = 0x1BE0
+TRACKING_BIT = 0x0002
+
+
+class LoopTracker(model.Tracker):
+    """Tracker that also keeps the carrier word, integrator, error and reference of every period"""
+
+    def __init__(self, history, config):
+        model.Tracker.__init__(self, history, config)
+        self.record_carriers = []
+        self.record_integrators = []
+        self.record_referenced = []
+        self.record_period_errors = []
+
+    def _period_check(self):
+        records = len(self.records)
+        errors = len(self.record_errors)
+        referenced = self.referenced
+        model.Tracker._period_check(self)
+        if len(self.records) > records:
+            self.record_carriers.append(self.carrier)
+            self.record_integrators.append(self.integrator)
+            self.record_referenced.append(referenced)
+            self.record_period_errors.append(self.record_errors[-1] if len(self.record_errors) > errors else None)
+
+
+def steady_profile(doppler):
+    return DopplerProfile(doppler, 1e9, 1e9 + 1.0, 0.0)
+
+
+class LoopSegment:
+    """Stimulus of one session: paths on a Doppler profile, absent over the gaps; times in history samples"""
+
+    def __init__(self, paths, profile, samples, seed, gaps=()):
+        self.paths = paths
+        self.profile = profile
+        self.samples = samples
+        self.seed = seed
+        self.gaps = list(gaps)
+        self.first = 0
+
+    def stimulus(self):
+        frames = 4 * self.samples
+        rng = np.random.default_rng(self.seed)
+        out = np.zeros((frames, model.CHANNELS))
+        n = np.arange(frames)
+        time = (n + FRONT_END_DELAY) / 4.0
+        stretched = self.profile.stretched(time)
+        present = np.ones(frames)
+        for first, last in self.gaps:
+            present[(time >= first) & (time < last)] = 0.0
+        for path in self.paths:
+            chips = model.CHIP_SAMPLES[np.floor(stretched - path.phase).astype(np.int64) % model.CODE_SAMPLES]
+            carrier = 2 * math.pi * CARRIER * 4.0 * stretched + path.carrier_phase
+            out[:, path.channel] += present * path.amplitude * chips * np.cos(carrier)
+        out += rng.normal(0.0, TRACK_NOISE, out.shape)
+        return np.clip(np.round(out), -32768, 32767).astype(np.int64)
+
+
+class LoopSession:
+    """One tracking session of the loop scenarios; the script runs it and collects its figures"""
+
+    def __init__(self, label, segment, layout, error, script, bit_ns=LOOP_BIT_NS, half_sample=False):
+        self.label = label
+        self.half_sample = half_sample
+        self.segment = segment
+        self.layout = layout
+        self.error = error
+        self.script = script
+        self.bit_ns = bit_ns
+        self.lines = []
+        self.stretches = []
+        self.last_record = None
+
+    # Times and truth
+    def truth(self, count):
+        return float(self.segment.profile.doppler(count - self.segment.first))
+
+    def records(self):
+        return self.end_record() - self.first_record
+
+    def end_record(self):
+        return len(self.tracker.records) if self.last_record is None else self.last_record
+
+    def period_time(self, period):
+        """Local history sample at the end of a period of this session"""
+        return self.tracker.record_times[self.first_record + period] - self.segment.first
+
+    def rate_errors(self, first, last):
+        tracker = self.tracker
+        return [model.signed32(tracker.record_rates[k] - rate_word(self.truth(tracker.record_times[k])))
+                for k in range(self.first_record + first, self.first_record + last)]
+
+    # Finger words on the paths
+    # A finger's output at replay position x interpolates from the output before it, so its code
+    # sample p meets the path at stretched(x - 1) - phase. Output 0 of a start lies at sample start - 2.
+    # The prompt then peaks for a path a quarter sample above the finger's grid point, so a phase
+    # fraction of 0.75 puts the path half a sample from its finger.
+    def finger_words(self, layout):
+        tracker = self.tracker
+        words = []
+        for slot, path, spread in layout:
+            channel = slot // model.FINGERS_PER_CHANNEL
+            if tracker.enabled:
+                position = tracker.position[channel] + tracker.fraction[channel] / 2.0 ** 32
+            else:
+                position = self.stream.history.count[3] - 2.0
+            time = position - 1.0 - self.segment.first
+            code = self.segment.profile.stretched(time) - math.floor(path.phase)
+            words.append((slot, 0x8000 | (int(round(code)) + spread) % model.CODE_SAMPLES))
+        return words
+
+    def assign(self, layout):
+        for index, word in self.finger_words(layout):
+            self.case.write(0x40 + index, word)
+            self.tracker.fingers[index].assign(word)
+
+    def release(self, indices):
+        for index in indices:
+            self.case.write(0x40 + index, 0x0000)
+            self.tracker.fingers[index].assign(0x0000)
+
+    def paths_of(self, index):
+        for slot, path, _ in self.layout:
+            if slot == index:
+                return path
+        return None
+
+    # Running
+    def run_frames(self, frame):
+        run_frames(self.case, self.stream, 1, frame)
+        self.case.add("records", 200)
+
+    def run_to_sample(self, sample):
+        """Run to the frame that writes a local history sample"""
+        self.run_frames(4 * (self.segment.first + sample) + 3)
+
+    def frame_of_period(self, period):
+        """Advance the model frame by frame to the end of a period; returns the bits sent"""
+        stream = self.stream
+        bits = 0
+        while self.records() <= period:
+            step = stream.bits_to_frame(1, stream.completed[1])
+            stream.advance(step)
+            bits += step
+        return bits
+
+    def run_to_period(self, period, extra=0):
+        """Run to the frame that ends a period, and extra samples on"""
+        seen = len(self.tracker.records)
+        bits = self.frame_of_period(period)
+        if extra:
+            step = self.stream.bits_to_frame(1, self.stream.completed[1] + 4 * extra - 1)
+            self.stream.advance(step)
+            bits += step
+        expect_tracking(self.case, self.tracker, seen)
+        self.case.add("bits", bits)
+        self.case.add("adc_wait")
+        self.case.add("records", 200)
+
+    def write_at_period_end(self, period, address, data, apply):
+        """Write a loop register just after the track_period interrupt of a period's end
+
+        The bit clock runs on through the write, which lands about 1 us after the interrupt,
+        long after the update of that period and long before the next dump."""
+        case = self.case
+        case.write(0x05, 0x0004)
+        case.write(0x06, 0x0004)
+        seen = len(self.tracker.records)
+        bits = self.frame_of_period(period)
+        apply()
+        step = self.stream.bits_to_frame(1, self.stream.completed[1] + 4 * (LOOP_LEN // 2))
+        self.stream.advance(step)
+        expect_tracking(case, self.tracker, seen)
+        case.add("bits", bits + step)
+        case.add("wait_pin", "irq", 1, 400)
+        case.write(address, data)
+        case.add("adc_wait")
+        case.add("records", 200)
+        case.write(0x06, 0x0000)
+        case.write(0x05, 0x0004)
+
+    # Checks
+    def check(self, label, limit):
+        """Rate word against the truth, then the working words, fingers and hold bits"""
+        case = self.case
+        now = self.stream.history.count[3]
+        truth = self.truth(now)
+        error = model.signed32(self.tracker.rate - rate_word(truth))
+        case.comment("%s: sample %d, true Doppler %+.4f%%, rate error %d, limit %d"
+                     % (label, now - self.segment.first, 100 * truth, error, limit))
+        case.add("rate_within", "%08x" % (rate_word(truth) & model.MASK32), "%08x" % limit)
+        assert abs(error) <= limit, "%s %s: rate error %d beyond %d" % (self.label, label, error, limit)
+        check_tracking_state(case, self.tracker)
+
+    def stretch(self, label, first, last, limit):
+        """Largest rate error over the periods first to last - 1 of the session"""
+        errors = self.rate_errors(first, last)
+        largest = max(abs(error) for error in errors)
+        self.stretches.append((label, first, last - 1, largest, limit))
+        assert largest <= limit, "%s %s: rate error %d beyond %d" % (self.label, label, largest, limit)
+        return largest
+
+    def pull_in(self, label, last, limit):
+        """Periods from the first update until the rate error stays within the limit up to period last"""
+        errors = self.rate_errors(0, last)
+        first_update = self.updates()[0]
+        inside = last
+        while inside > 0 and abs(errors[inside - 1]) <= limit:
+            inside -= 1
+        periods = inside - first_update
+        bound = 5.0 * time_constant(self.gain())
+        self.lines.append("%s: rate error %d at the start, within %d from period %d, %d periods after the first "
+                          "update (five time constants %.1f)" % (label, errors[0], limit, inside, periods, bound))
+        assert periods <= bound, "%s %s: pull-in takes %d periods, more than %.1f" % (self.label, label, periods, bound)
+        return inside
+
+    def updates(self):
+        flags = self.tracker.record_updates[self.first_record:self.end_record()]
+        return [k for k, flag in enumerate(flags) if flag]
+
+    def period_gains(self):
+        """Integral gain b of each update from its prompts, and S / (W / 2)"""
+        tracker = self.tracker
+        config = self.config
+        gains = []
+        for k in range(self.first_record, self.end_record()):
+            if tracker.record_updates[k]:
+                power = tracker.record_powers[k]
+                level = model.power_level(power)
+                scale = tracker.record_magnitudes[k] * 2.0 ** (31 - level) * model.reciprocal(power) / 2.0 ** 14
+                gains.append((k - self.first_record, 2 * math.pi * config.track_len * scale / 2.0 ** (32 + config.ki_shift),
+                              tracker.record_magnitudes[k] / (power / 2.0)))
+        return gains
+
+    def gain(self):
+        gains = [gain for _, gain, _ in self.period_gains()]
+        return sum(gains) / len(gains)
+
+    def nominal_gain(self):
+        return math.pi * self.config.track_len / 2.0 ** (self.config.ki_shift + 1)
+
+    def finger_gains(self):
+        gains = {}
+        for index, power, shift in self.tracker.dll_updates[self.first_dll:self.last_dll]:
+            gains.setdefault(index, []).append(power / 2.0 ** (17 + shift))
+        return gains
+
+    def finger_steps(self):
+        """DLL steps of each finger in samples, in order"""
+        steps = {}
+        updates = zip(self.tracker.dll_updates[self.first_dll:self.last_dll], self.tracker.dll_errors[self.first_dll:self.last_dll])
+        for (index, _, _), error in updates:
+            steps.setdefault(index, []).append(error / 65536.0)
+        return steps
+
+    def check_steps(self, first, last):
+        """Carrier step of every period from first to last - 1 within the specification's largest step"""
+        tracker = self.tracker
+        largest = 0
+        for k in range(self.first_record + first, self.first_record + last):
+            step = abs(model.signed32(tracker.record_carriers[k] - tracker.record_carriers[k - 1]))
+            if not tracker.record_updates[k]:
+                assert step == 0, "%s: period %d holds but moves the carrier by %d" % (self.label, k - self.first_record, step)
+            largest = max(largest, step)
+        assert largest <= STEP_LIMIT, "%s: carrier step %d beyond %d" % (self.label, largest, STEP_LIMIT)
+        return largest
+
+    # Start
+    def run(self, case, stream):
+        self.case = case
+        self.stream = stream
+        self.tracker = stream.tracker
+        tracker = self.tracker
+        segment = self.segment
+        truth = float(segment.profile.doppler(LOOP_LEAD))
+        self.config = tracking_config(LOOP_LEN, truth + self.error)
+        case.comment("Session %s: tracking off, fingers released, loop words for a start %+.4f%% off" %
+                     (self.label, 100 * self.error))
+        case.add("watchdog", 2 * int(segment.samples * 4 * FRAME_BITS * max(self.bit_ns, WIDE_BIT_NS) / 1000) + 400)
+        case.write(0x02, 0x0008)
+        tracker.disable()
+        used = set(slot for slot, _, _ in self.layout)
+        self.release([index for index, finger in enumerate(tracker.fingers) if finger.assigned and index not in used])
+        tracker.config = self.config
+        configure_tracking(case, self.config)
+        case.add("adc_period_ps", int(self.bit_ns * 1000))
+        run_frames(case, stream, 1, 4 * (segment.first + LOOP_LEAD) - 1, expect=False)
+        case.comment("Clear the sticky status bits, then assign the fingers and raise track_enable")
+        case.write(0x04, STICKY_BITS)
+        tracker.clear_holds(STICKY_BITS)
+        self.first_record = len(tracker.records)
+        self.first_dll = len(tracker.dll_updates)
+        self.last_dll = None
+        self.first_dump = len(tracker.dump_powers)
+        self.assign(self.layout)
+        case.write(0x02, 0x000C)
+        tracker.enable()
+
+        # First two periods: no update and no status bit, except dll_hold from a second dump below LEVEL_MIN
+        case.comment("First two periods of the session: no update, no status bit but a dll_hold of a weak")
+        case.comment("second dump, working words at nominal")
+        self.run_to_period(1)
+        assert not any(tracker.record_updates[self.first_record:]), "%s: update in the first two periods" % self.label
+        assert tracker.rate == self.config.rate_nominal and tracker.carrier == self.config.carrier_nominal
+        assert not tracker.doppler_hold, "%s: doppler_hold in the first two periods" % self.label
+        case.read(0x03, TRACKING_BIT | tracker.status_holds(), STICKY_BITS | TRACKING_BIT)
+        check_tracking_state(case, tracker)
+        self.script(self)
+        self.finish()
+
+    def finish(self):
+        self.last_record = len(self.tracker.records)
+        self.last_dll = len(self.tracker.dll_updates)
+        gains = self.period_gains()
+        values = [gain for _, gain, _ in gains]
+        self.case.comment("Session %s: b %.3f (%.3f to %.3f over %d updates), nominal %.3f" % (
+            self.label, sum(values) / len(values), min(values), max(values), len(values), self.nominal_gain()))
+        for index, values in sorted(self.finger_gains().items()):
+            self.case.comment("Session %s: finger %d G %.3f to %.3f, mean %.3f over %d updates" % (
+                self.label, index, min(values), max(values), sum(values) / len(values), len(values)))
+
+    def report(self):
+        gains = self.period_gains()
+        values = [gain for _, gain, _ in gains]
+        ratios = [ratio for _, _, ratio in gains]
+        print("  session %s: %d periods, %d updates, b %.3f (%.3f to %.3f), tau %.2f periods, S/(W/2) %.3f to %.3f" % (
+            self.label, self.records(), len(values), sum(values) / len(values), min(values), max(values),
+            time_constant(sum(values) / len(values)), min(ratios), max(ratios)))
+        for index, values in sorted(self.finger_gains().items()):
+            print("    finger %2d: G %.3f to %.3f, mean %.3f over %d updates" % (
+                index, min(values), max(values), sum(values) / len(values), len(values)))
+        for label, first, last, largest, limit in self.stretches:
+            print("    %-28s periods %2d to %2d  largest rate error %8d  limit %d" % (label, first, last, largest, limit))
+        for line in self.lines:
+            print("    " + line)
+
+
+def period_at(session, sample):
+    """Last period of the session that ends at or before a local history sample"""
+    period = -1
+    while period + 1 < session.records() and session.period_time(period + 1) <= sample:
+        period += 1
+    return period
+
+
+def ramp_script(ramp_first, ramp_last):
+    """Pull-in, a steady stretch up to the ramp, and the ramp lag after five time constants of it"""
+
+    def script(session):
+        limit = steady_limit(session.config)
+        session.run_to_period(LOOP_SETTLE)
+        session.check("pull-in", limit)
+        session.run_to_sample(ramp_first)
+        session.check("steady before the ramp", limit)
+        steady_last = period_at(session, ramp_first)
+        session.stretch("steady", LOOP_SETTLE, steady_last + 1, limit)
+        session.pull_in("pull-in", steady_last + 1, limit)
+
+        # Ramp lag after five time constants of the ramp, with b from the prompts
+        gain = session.gain()
+        ramp = abs(2 ** 32 * LOOP_SLOPE * LOOP_LEN)
+        lag = int(ramp / gain) + limit
+        settled = ramp_first + 5.0 * time_constant(gain) * LOOP_LEN
+        session.case.comment("Ramp of %d a period, b %.3f, lag limit %d from sample %d" % (ramp, gain, lag, settled))
+        session.run_to_sample(ramp_last)
+        session.check("ramp end", lag)
+        session.stretch("ramp after five tau", period_at(session, settled) + 1, period_at(session, ramp_last) + 1, lag)
+        session.lines.append("ramp %d a period, b %.3f, lag limit r/b + bound = %d" % (ramp, gain, lag))
+        dll_pull_in(session)
+
+    return script
+
+
+def dll_pull_in(session):
+    """Delay loops: the first step of each finger and the mean of its last five, in samples
+
+    A finger placed half a sample off its path steps by a tenth of a sample or more at its
+    first update, unless its prompt lies below the normalization (G under 0.42), and two
+    fingers placed on either side of one path must meet."""
+    gains = session.finger_gains()
+    for index, steps in sorted(session.finger_steps().items()):
+        first = steps[0]
+        last = sum(abs(step) for step in steps[-5:]) / 5.0
+        session.lines.append("finger %d: first DLL step %+.3f sample at G %.3f, mean of the last five %.4f"
+                             % (index, first, gains[index][0], last))
+        if session.half_sample and gains[index][0] >= 0.42:
+            assert abs(first) >= 0.1, "%s: finger %d first step %.3f" % (session.label, index, first)
+    fingers = session.tracker.fingers
+    pairs = [(a, b) for a, _, _ in session.layout for b, _, _ in session.layout
+             if a < b and session.paths_of(a) is session.paths_of(b)]
+    for a, b in pairs:
+        apart = ((fingers[b].code - fingers[a].code) % model.CODE_SAMPLES) + (fingers[b].fraction - fingers[a].fraction) / 65536.0
+        session.lines.append("fingers %d and %d on one path, placed a sample apart, end %.4f sample apart" % (a, b, apart))
+        if session.half_sample:
+            assert abs(apart) < 0.05, "%s: fingers %d and %d end %.3f apart" % (session.label, a, b, apart)
+
+
+def steady_script(steady_periods):
+    """Pull-in and a steady stretch"""
+
+    def script(session):
+        limit = steady_limit(session.config)
+        session.run_to_period(LOOP_SETTLE)
+        session.check("pull-in", limit)
+        last = LOOP_SETTLE + steady_periods
+        session.run_to_period(last)
+        session.check("steady", limit)
+        session.stretch("steady", LOOP_SETTLE, last + 1, limit)
+        session.pull_in("pull-in", last + 1, limit)
+        noise = NOISE_MEANS[(LOOP_LEN, TRACK_NOISE)]
+        powers = {}
+        for index, power in session.tracker.dump_powers[session.first_dump:]:
+            powers.setdefault(index, []).append(power)
+        for index, values in sorted(powers.items()):
+            signal = sum(values[LOOP_SETTLE:]) / len(values[LOOP_SETTLE:])
+            session.lines.append("finger %d: mean prompt power %.0f over the noise's %.1f, %.1f dB a dump"
+                                 % (index, signal, noise, 10.0 * math.log10((signal - noise) / noise)))
+        dll_pull_in(session)
+
+    return script
+
+
+def boundary(doppler, period):
+    """Signal time between the last output of a period and the first of the next, from a start at LOOP_LEAD
+
+    A tracking start at the write of sample LOOP_LEAD puts output 0 at sample LOOP_LEAD - 2,
+    and outputs then advance by 1 / (1 + Doppler) samples."""
+    return LOOP_LEAD - 2.5 + LOOP_LEN * (period + 1) / (1.0 + doppler)
+
+
+# Periods of the changes session: fingers, losses of signal and register writes
+CHANGE_WIDE = (11, 17)
+CHANGE_NARROW_END = 21
+LOSS_EDGE = (23, 26)
+LOSS_EARLY = (31, 34)
+LOSS_EARLY_SAMPLES = (8, 40)
+LOSS_END = 39
+WRITE_FIRST = 40
+CHANGE_PERIODS = 46
+
+
+def change_gaps(doppler):
+    return [(boundary(doppler, LOSS_EDGE[0]), boundary(doppler, LOSS_EDGE[1])),
+            (boundary(doppler, LOSS_EARLY[0]) + LOSS_EARLY_SAMPLES[0],
+             boundary(doppler, LOSS_EARLY[1]) + LOSS_EARLY_SAMPLES[1])]
+
+
+def change_script(extra_layout):
+    """Fingers on one channel, then on all four and back; two losses of signal; loop register writes"""
+
+    def script(session):
+        case = session.case
+        tracker = session.tracker
+        config = session.config
+        limit = steady_limit(config)
+        session.run_to_period(LOOP_SETTLE)
+        session.check("pull-in", limit)
+
+        # Fingers on the other three channels in mid-period, then released in mid-period
+        first, last = CHANGE_WIDE
+        case.comment("Fingers added on channels 0 to 2 in mid-period %d" % (first + 1))
+        session.run_to_period(first, LOOP_LEN // 2)
+        case.add("adc_period_ps", int(WIDE_BIT_NS * 1000))
+        session.assign(extra_layout)
+        session.run_to_period(last)
+        session.check("four channels", limit)
+        case.comment("Fingers on channels 0 to 2 released in mid-period %d" % (last + 1))
+        session.run_to_period(last, LOOP_LEN // 2)
+        session.release([slot for slot, _, _ in extra_layout])
+        case.add("adc_period_ps", int(session.bit_ns * 1000))
+        session.run_to_period(CHANGE_NARROW_END)
+        session.check("one finger again", limit)
+        session.stretch("fingers changed", LOOP_SETTLE, CHANGE_NARROW_END + 1, limit)
+        nominal = session.nominal_gain()
+        changes = [(period, gain, ratio) for period, gain, ratio in session.period_gains()
+                   if first < period <= CHANGE_NARROW_END]
+        for period, gain, ratio in changes:
+            assert gain <= TABLE_HIGH * nominal and gain >= TABLE_LOW * ratio * nominal, \
+                "%s: b %.3f at period %d outside the table's spread" % (session.label, gain, period)
+        session.lines.append("fingers changed: b / nominal %.3f to %.3f over periods %d to %d, S/(W/2) down to %.3f, "
+                             "spread %.3f to %.3f" % (min(g for _, g, _ in changes) / nominal,
+                                                      max(g for _, g, _ in changes) / nominal, first + 1,
+                                                      CHANGE_NARROW_END, min(r for _, _, r in changes),
+                                                      TABLE_LOW, TABLE_HIGH))
+        for index, values in session.finger_gains().items():
+            assert all(0.42 <= value < 0.842 for value in values), "%s: finger %d G %s" % (session.label, index, values)
+
+        # Paths gone for three periods from a period end, then from early in a period
+        for label, (gone, back) in (("at a period end", LOSS_EDGE), ("early in a period", LOSS_EARLY)):
+            case.comment("Paths gone %s after period %d, back in period %d" % (label, gone, back + 1))
+            session.run_to_period(gone + 2, 8)
+            assert tracker.doppler_hold and tracker.dll_hold, "%s: no hold with the paths gone" % session.label
+            session.check("paths gone " + label, limit)
+            session.run_to_period(back + 4)
+            session.check("paths back " + label, limit)
+        session.run_to_period(LOSS_END)
+        session.check("after the losses", limit)
+        steps = session.check_steps(CHANGE_NARROW_END + 1, LOSS_END + 1)
+        session.stretch("recovered at a period end", LOSS_EDGE[1] + 3, LOSS_EARLY[0] + 1, limit)
+        session.stretch("recovered early in a period", LOSS_EARLY[1] + 3, LOSS_END + 1, limit)
+        held = [k for k in range(LOSS_EDGE[0], LOSS_END + 1) if not tracker.record_updates[session.first_record + k]]
+        session.lines.append("losses: periods %s held, largest carrier step %d, limit %d" % (held, steps, STEP_LIMIT))
+        loss_periods = []
+        for gone, back in (LOSS_EDGE, LOSS_EARLY):
+            loss_periods += list(range(gone + 2, back + 2))
+        assert all(k in held for k in loss_periods), "%s: held %s, expected %s" % (session.label, held, loss_periods)
+
+        # Each loop register written in mid-period and just after a period end
+        base = session.first_record
+        nominal_words = (config.rate_nominal, config.carrier_nominal)
+        slow = model.TrackConfig(ki_shift=KI_SHIFT + 1, kp_shift=KP_SHIFT + 1, dll_shift=DLL_SHIFT)
+
+        def set_shifts(ki, kp):
+            config.ki_shift = ki
+            config.kp_shift = kp
+
+        def set_ratio(ratio):
+            config.carr_ratio = ratio
+
+        def set_level(level):
+            config.level_min = level
+
+        period = WRITE_FIRST
+        case.comment("LOOP_CFG written in mid-period %d with KI_SHIFT %d, KP_SHIFT %d, and back after its end"
+                     % (period + 1, KI_SHIFT + 1, KP_SHIFT + 1))
+        session.run_to_period(period, LOOP_LEN // 2)
+        case.write(0x21, slow.loop_word())
+        set_shifts(KI_SHIFT + 1, KP_SHIFT + 1)
+        normal = model.TrackConfig(ki_shift=KI_SHIFT, kp_shift=KP_SHIFT, dll_shift=DLL_SHIFT)
+        session.write_at_period_end(period + 1, 0x21, normal.loop_word(), lambda: set_shifts(KI_SHIFT, KP_SHIFT))
+        case.comment("CARR_RATIO written in mid-period %d with 0x6000, and back after its end" % (period + 2))
+        case.write(0x22, 0x6000)
+        set_ratio(0x6000)
+        session.write_at_period_end(period + 2, 0x22, 0x8000, lambda: set_ratio(0x8000))
+        level = LEVEL_ABOVE
+        case.comment("LEVEL_MIN written in mid-period %d with %d, above the path, and back after its end"
+                     % (period + 3, level))
+        case.write(0x25, level)
+        set_level(level)
+        session.write_at_period_end(period + 3, 0x25, level_min(LOOP_LEN), lambda: set_level(level_min(LOOP_LEN)))
+        session.run_to_period(CHANGE_PERIODS)
+        session.check("after the writes", limit)
+
+        # Outcome of each write, from the words of the updates
+        def words(k):
+            index = base + k
+            control = model.signed32(tracker.record_carriers[index] - nominal_words[1])
+            return (tracker.record_integrators[index], control, tracker.record_rates[index],
+                    tracker.record_period_errors[index], tracker.record_updates[index])
+
+        outcomes = []
+        for k, ki, kp, ratio in ((period + 1, KI_SHIFT + 1, KP_SHIFT + 1, 0x8000), (period + 2, KI_SHIFT, KP_SHIFT, 0x6000),
+                                 (period + 3 + 2, KI_SHIFT, KP_SHIFT, 0x8000)):
+            integ, control, rate, error, updated = words(k)
+            previous = words(k - 1)[0]
+            assert updated, "%s: no update at period %d" % (session.label, k)
+            assert integ == model.signed32(previous + (error >> ki)), "%s: period %d integrator" % (session.label, k)
+            assert control == model.signed32(integ + (error >> kp)), "%s: period %d control" % (session.label, k)
+            assert rate == model.signed32(nominal_words[0] - ((control * ratio) >> 14)), "%s: period %d rate" % (session.label, k)
+            outcomes.append("period %d: KI %d, KP %d, CARR_RATIO 0x%04x" % (k, ki, kp, ratio))
+        for k in (period + 3, period + 4):
+            assert not words(k)[4], "%s: update at period %d under LEVEL_MIN %d" % (session.label, k, level)
+        outcomes.append("periods %d, %d held (LEVEL_MIN %d, then the level test of the period before)"
+                        % (period + 3, period + 4, level))
+        session.lines.append("writes: " + "; ".join(outcomes))
+
+    return script
+
+
+def low_sessions():
+    """Sessions of tracking_low: weak paths, a single path of R33, and the low end of the level range"""
+    ramp_first = LOOP_LEAD + LOOP_LEN * (LOOP_SETTLE + 5)
+    ramp_last = ramp_first + LOOP_LEN * 12
+    ramp = LOOP_SLOPE * (ramp_last - ramp_first)
+    paths = [Path(0, 22000 * LOW_SCALE, 40.75, 0.0, 0.3),
+             Path(0, 8000 * LOW_SCALE, 47.75, 0.0, 1.9),
+             Path(1, 28000 * LOW_SCALE, 100.75, 0.0, 1.0)]
+    layout = [(0, paths[0], 0), (1, paths[1], 0), (8, paths[2], 0), (9, paths[2], 1)]
+    weak = LoopSession("weak paths", LoopSegment(paths, DopplerProfile(0.0015, ramp_first, ramp_last, ramp),
+                                                 ramp_last + 40, 101),
+                       layout, HALF_BIN, ramp_script(ramp_first, ramp_last), bit_ns=PAIR_BIT_NS, half_sample=True)
+    path = Path(1, 3270, 100.75, 0.0, 1.0)
+    single = LoopSession("single path 3270", LoopSegment([path], DopplerProfile(-0.001, ramp_first, ramp_last, -ramp),
+                                                         ramp_last + 40, 102),
+                         [(8, path, 0)], -HALF_BIN, ramp_script(ramp_first, ramp_last), half_sample=True)
+    steady = 10
+    path = Path(1, 900, 100.0, 0.0, 1.0)
+    low = LoopSession("single path 900", LoopSegment([path], steady_profile(0.002),
+                                                     LOOP_LEAD + LOOP_LEN * (LOOP_SETTLE + steady + 1) + 40, 103),
+                      [(8, path, 0)], HALF_BIN, steady_script(steady))
+    return [weak, single, low]
+
+
+def edge_sessions():
+    """Sessions of tracking: pull-in from the 1/8-sample limit, and the changes session"""
+    sessions = []
+    steady = 3
+    for label, doppler, error, seed in (("edge +1/8 sample", 0.0015, EDGE_ERROR, 111),
+                                        ("edge -1/8 sample", -0.001, -EDGE_ERROR, 112)):
+        paths = [Path(0, 22000, 40.75, 0.0, 0.3), Path(0, 8000, 47.75, 0.0, 1.9), Path(1, 28000, 100.75, 0.0, 1.0)]
+        layout = [(0, paths[0], 0), (1, paths[1], 0), (8, paths[2], 0), (9, paths[2], 1)]
+        segment = LoopSegment(paths, steady_profile(doppler), LOOP_LEAD + LOOP_LEN * (LOOP_SETTLE + steady + 1) + 40, seed)
+        sessions.append(LoopSession(label, segment, layout, error, steady_script(steady), bit_ns=PAIR_BIT_NS,
+                                    half_sample=True))
+    doppler = -0.002
+    paths = [Path(0, 22000, 40.0, 0.0, 0.3), Path(1, 28000, 100.25, 0.0, 1.0),
+             Path(2, 20000, 300.0, 0.0, 2.2), Path(3, 28000, 700.0, 0.0, 2.8)]
+    segment = LoopSegment(paths, steady_profile(doppler), LOOP_LEAD + LOOP_LEN * (CHANGE_PERIODS + 1) + 40, 113,
+                          gaps=change_gaps(doppler))
+
+    # Place the single finger on channel 3, the last one written, so that every update lands before
+    # the next history write. An update at a dump of channel 0 races the write of channels 2 and 3
+    # half a frame later, which the model orders after the update, and outputs of those channels
+    # without a finger keep the difference until a finger is assigned there. The 120 cycles a
+    # sample leave the update about 50 cycles of margin before the next write of channel 0.
+    extra = [(0, paths[0], 0), (8, paths[1], 0), (16, paths[2], 0)]
+    sessions.append(LoopSession("changes", segment, [(24, paths[3], 0)], HALF_BIN, change_script(extra),
+                                bit_ns=PAIR_BIT_NS))
+    return sessions
+
+
 if __name__ == "__main__":
     os.makedirs(CASES, exist_ok=True)
     make_search()
-    make_tracking()
-    make_tracking("tracking_low", 0.003, -0.0005)
+    make_tracking(sessions=edge_sessions(), purpose=[
+        "Then loop sessions at N = 64: pull-in from the 1/8-sample limit of each sign with",
+        "fingers half a sample off; fingers added and released, paths lost and back, and",
+        "each loop register written in mid-period and after a period end"])
+    make_tracking("tracking_low", 0.003, -0.0005, sessions=low_sessions(), purpose=[
+        "Then loop sessions at N = 64: the doppler run's paths 30 dB lower and a single",
+        "path of ADC amplitude 3,270, each with a ramp, and a single path of 900, all",
+        "from a start 0.1% off; fingers half a sample off in the first two"])
     make_workload()
     make_reset_core()
     make_reset_adc()

@@ -99,9 +99,12 @@ module malvern_rake_tb;
   // ADC ports
   //--------------------------------------------------------------------------
 
-  localparam int ADC_FRAMES = 8192;
+  localparam int ADC_FRAMES = 65536;
   localparam int SAMPLE_BIT = 47;
   logic [63:0] adc_frames [ADC_FRAMES];
+
+  // Frames of the loaded file, after which a stream starts again from its top
+  int adc_file_frames = 8192;
   longint adc_bit = 0;
   longint adc_target = 0;
   longint adc_offset [2] = '{0, 0};
@@ -123,7 +126,7 @@ module malvern_rake_tb;
     logic [1:0] result;
     local_bit = global_bit - adc_offset[port];
     if (local_bit < 0) return 2'b00;
-    frame = (adc_base + int'(local_bit / 64)) % ADC_FRAMES;
+    frame = (adc_base + int'(local_bit / 64)) % adc_file_frames;
     position = int'(local_bit % 64);
     sample = position < 32 ? adc_frames[frame][63 - 32 * port -: 16] : adc_frames[frame][47 - 32 * port -: 16];
     result[1] = (position == 0) && !adc_fsync_off;
@@ -677,8 +680,11 @@ module malvern_rake_tb;
       count = $sscanf(line, "%s", command);
       case (command)
         "adc_file": begin
-          count = $sscanf(line, "%s %s", command, text);
-          $readmemh(text, adc_frames);
+          count = $sscanf(line, "%s %s %d", command, text, a);
+          adc_file_frames = count == 3 ? int'(a) : 8192;
+          if (adc_file_frames < 1 || adc_file_frames > ADC_FRAMES)
+            fail($sformatf("%0d frames in %s, the bench holds 1 to %0d", adc_file_frames, text, ADC_FRAMES));
+          else $readmemh(text, adc_frames);
           adc_drive();
         end
         "adc_offset": begin

@@ -45,6 +45,10 @@ strict 1
 wait_ns 100
 read 00 4d52 ffff
 reset_values
+read 1c 0000 ffff
+read 1d 0000 ffff
+read 1e 0000 ffff
+read 1f 0000 ffff
 wait_ns 10000
 adc_stop
 reset 163
@@ -892,6 +896,83 @@ read 1f 0000 ffff
 read 40 83e2 83ff
 read 48 83a4 83ff
 read 50 82dd 83ff
+read 58 814e 83ff
+read 03 1000 1800
+write 04 1800
+# Tracking with LEVEL_MIN 63 sets both hold bits and keeps the working words at
+# their nominal values; a chip reset then clears them and LEVEL_MIN
+adc_stop
+reset 163
+wait_ns 100
+read 00 4d52 ffff
+adc_restart 1422 2 34
+write 18 e681
+write 19 fefa
+write 1a 8cc0
+write 1b 0082
+write 20 0002
+write 21 2140
+write 22 8000
+write 25 003f
+bits 1814
+adc_wait
+write 40 83d9
+write 48 839c
+write 50 82d5
+write 58 8145
+write 02 000c
+track 2000 0000 0000 beb9
+track 2001 0000 ffff beb9
+track 2002 0000 ffff beb9
+track 2003 ffff ffff beb9
+bits 2112
+adc_wait
+records 200
+read 03 1802 1802
+read 25 003f ffff
+read 1c e681 ffff
+read 1d fefa ffff
+read 1e 8cc0 ffff
+read 1f 0082 ffff
+adc_stop
+reset 163
+wait_ns 100
+read 00 4d52 ffff
+adc_restart 1485 2 34
+reset_values
+read 1c 0000 ffff
+read 1d 0000 ffff
+read 1e 0000 ffff
+read 1f 0000 ffff
+write 18 0000
+write 19 0000
+write 1a 0000
+write 1b 0000
+write 20 0002
+write 21 2140
+write 22 8000
+write 25 0008
+bits 1814
+adc_wait
+write 40 83d9
+write 48 839c
+write 50 82d5
+write 58 8145
+write 02 000c
+track 2000 0000 0000 0000
+track 2001 ffff ffff 0000
+track 2002 ffff ffff fff4
+track 2003 ffff ffff 0011
+bits 2112
+adc_wait
+records 200
+read 1c 4500 ffff
+read 1d 0000 ffff
+read 1e dd80 ffff
+read 1f ffff ffff
+read 40 83e3 83ff
+read 48 83a5 83ff
+read 50 82de 83ff
 read 58 814e 83ff
 read 03 1000 1800
 write 04 1800

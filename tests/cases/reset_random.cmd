@@ -8,6 +8,10 @@ adc_file tests/cases/reset_random.adc.hex
 adc_period_ps 20000
 read 00 4d52 ffff
 reset_values
+read 1c 0000 ffff
+read 1d 0000 ffff
+read 1e 0000 ffff
+read 1f 0000 ffff
 # SPI frame clear alone
 spi_abort 06 0011 13
 write 06 0007

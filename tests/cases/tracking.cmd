@@ -4,8 +4,11 @@
 # channel 1 holds a path a quarter sample off the grid; records compared exactly.
 # Every rate offset of the case lies beyond 0.195%, so that record word 3 holds
 # TRACK_RATE[25:10] where TRACK_RATE[23:8] would overflow
+# Then loop sessions at N = 64: pull-in from the 1/8-sample limit of each sign with
+# fingers half a sample off; fingers added and released, paths lost and back, and
+# each loop register written in mid-period and after a period end
 watchdog 1400
-adc_file tests/cases/tracking.adc.hex
+adc_file tests/cases/tracking.adc.hex 21888
 adc_offset 4 36
 adc_period_ps 8000
 write 08 0000
@@ -147,4 +150,458 @@ read 5e 82c9 83ff
 read 5f 82ce 83ff
 read 03 1000 1800
 write 04 1800
+# Session edge +1/8 sample: tracking off, fingers released, loop words for a start +0.1953% off
+watchdog 4012
+write 02 0008
+write 42 0000
+write 43 0000
+write 44 0000
+write 45 0000
+write 46 0000
+write 47 0000
+write 4a 0000
+write 4b 0000
+write 4c 0000
+write 4d 0000
+write 4e 0000
+write 4f 0000
+write 50 0000
+write 51 0000
+write 52 0000
+write 53 0000
+write 54 0000
+write 55 0000
+write 56 0000
+write 57 0000
+write 58 0000
+write 59 0000
+write 5a 0000
+write 5b 0000
+write 5c 0000
+write 5d 0000
+write 5e 0000
+write 5f 0000
+write 18 798a
+write 19 ff1e
+write 1a c33b
+write 1b 0070
+write 20 0040
+write 21 2140
+write 22 8000
+write 25 000e
+adc_period_ps 4000
+bits 2304
+adc_wait
+# Clear the sticky status bits, then assign the fingers and raise track_enable
+write 04 1be0
+write 40 83db
+write 41 83d4
+write 48 839f
+write 49 83a0
+write 02 000c
+# First two periods of the session: no update, no status bit but a dll_hold of a weak
+# second dump, working words at nominal
+track 2000 0000 0000 c79e
+track 2001 0003 fffe c79e
+bits 32512
+adc_wait
+records 200
+read 03 0002 1be2
+read 1c 798a ffff
+read 1d ff1e ffff
+read 1e c33b ffff
+read 1f 0070 ffff
+read 40 805d 83ff
+read 41 8056 83ff
+read 48 8021 83ff
+read 49 8022 83ff
+read 03 0000 1800
+write 04 1800
+track 2002 0004 fffd d7ff
+track 2003 0004 fffc df09
+track 2004 0005 fffc e13f
+track 2005 0009 fffb e2a5
+track 2006 000a fffc e579
+track 2007 000b fffc e5d2
+track 2008 000d fffd e556
+track 2009 000e fffd e66f
+track 200a 0010 fffe e61f
+track 200b 0011 fffe e721
+bits 163584
+adc_wait
+records 200
+# pull-in: sample 774, true Doppler +0.1500%, rate error -86666, limit 1342177
+rate_within ff9dd7de 00147ae1
+read 1c 8554 ffff
+read 1d ff9c ffff
+read 1e bd56 ffff
+read 1f 0031 ffff
+read 40 82dd 83ff
+read 41 82d5 83ff
+read 48 82a0 83ff
+read 49 82a0 83ff
+read 03 1000 1800
+write 04 1800
+track 200c 0011 fffe e7a8
+track 200d 0011 ffff e632
+track 200e 0013 fffe e841
+bits 49152
+adc_wait
+records 200
+# steady: sample 966, true Doppler +0.1500%, rate error 208630, limit 1342177
+rate_within ff9dd7de 00147ae1
+read 1c 06d4 ffff
+read 1d ffa1 ffff
+read 1e 7c96 ffff
+read 1f 002f ffff
+read 40 839c 83ff
+read 41 8395 83ff
+read 48 8360 83ff
+read 49 8360 83ff
+read 03 0000 1800
+write 04 1800
+# Session edge +1/8 sample: b 0.382 (0.340 to 0.400 over 13 updates), nominal 0.393
+# Session edge +1/8 sample: finger 0 G 0.534 to 0.838, mean 0.678 over 14 updates
+# Session edge +1/8 sample: finger 1 G 0.443 to 0.813, mean 0.615 over 14 updates
+# Session edge +1/8 sample: finger 8 G 0.438 to 0.815, mean 0.562 over 14 updates
+# Session edge +1/8 sample: finger 9 G 0.424 to 0.763, mean 0.568 over 13 updates
+# Session edge -1/8 sample: tracking off, fingers released, loop words for a start -0.1953% off
+watchdog 4012
+write 02 0008
+write 18 1bf6
+write 19 00c2
+write 1a f205
+write 1b ff9e
+write 20 0040
+write 21 2140
+write 22 8000
+write 25 000e
+adc_period_ps 4000
+bits 12800
+adc_wait
+# Clear the sticky status bits, then assign the fingers and raise track_enable
+write 04 1be0
+write 40 83db
+write 41 83d4
+write 48 839f
+write 49 83a0
+write 02 000c
+# First two periods of the session: no update, no status bit but a dll_hold of a weak
+# second dump, working words at nominal
+track 2000 0000 0000 3086
+track 2001 0002 0001 3086
+bits 32768
+adc_wait
+records 200
+read 03 0002 1be2
+read 1c 1bf6 ffff
+read 1d 00c2 ffff
+read 1e f205 ffff
+read 1f ff9e ffff
+read 40 805d 83ff
+read 41 8056 83ff
+read 48 8021 83ff
+read 49 8022 83ff
+read 03 0000 1800
+write 04 1800
+track 2002 0005 0003 220f
+track 2003 0007 0005 17ba
+track 2004 0008 0005 12fd
+track 2005 000c 0005 124d
+track 2006 000e 0004 1144
+track 2007 0010 0003 112b
+track 2008 0011 0002 1161
+track 2009 0012 0002 1069
+track 200a 0012 0001 100d
+track 200b 0013 0001 1105
+bits 164096
+adc_wait
+records 200
+# pull-in: sample 777, true Doppler -0.1000%, rate error 162919, limit 1342177
+rate_within 00419a03 00147ae1
+read 1c 166a ffff
+read 1d 0044 ffff
+read 1e f4cb ffff
+read 1f ffdd ffff
+read 40 82de 83ff
+read 41 82d6 83ff
+read 48 82a1 83ff
+read 49 82a1 83ff
+read 03 0000 1800
+write 04 1800
+track 200c 0013 0000 10e6
+track 200d 0012 0001 0f1c
+track 200e 0013 0000 1005
+bits 49152
+adc_wait
+records 200
+# steady: sample 969, true Doppler -0.1000%, rate error -98877, limit 1342177
+rate_within 00419a03 00147ae1
+read 1c 17c6 ffff
+read 1d 0040 ffff
+read 1e f41d ffff
+read 1f ffdf ffff
+read 40 839e 83ff
+read 41 8396 83ff
+read 48 8361 83ff
+read 49 8361 83ff
+read 03 0000 1800
+write 04 1800
+# Session edge -1/8 sample: b 0.396 (0.388 to 0.401 over 13 updates), nominal 0.393
+# Session edge -1/8 sample: finger 0 G 0.521 to 0.763, mean 0.653 over 14 updates
+# Session edge -1/8 sample: finger 1 G 0.434 to 0.785, mean 0.617 over 14 updates
+# Session edge -1/8 sample: finger 8 G 0.422 to 0.748, mean 0.490 over 14 updates
+# Session edge -1/8 sample: finger 9 G 0.424 to 0.777, mean 0.555 over 14 updates
+# Session changes: tracking off, fingers released, loop words for a start +0.1000% off
+watchdog 11352
+write 02 0008
+write 40 0000
+write 41 0000
+write 48 0000
+write 49 0000
+write 18 9a03
+write 19 0041
+write 1a 32ff
+write 1b ffdf
+write 20 0040
+write 21 2140
+write 22 8000
+write 25 000e
+adc_period_ps 4000
+bits 12032
+adc_wait
+# Clear the sticky status bits, then assign the fingers and raise track_enable
+write 04 1be0
+write 58 8147
+write 02 000c
+# First two periods of the session: no update, no status bit but a dll_hold of a weak
+# second dump, working words at nominal
+track 2000 0000 0000 1066
+track 2001 0002 ffff 1066
+bits 32768
+adc_wait
+records 200
+read 03 0002 1be2
+read 1c 9a03 ffff
+read 1d 0041 ffff
+read 1e 32ff ffff
+read 1f ffdf ffff
+read 58 81c8 83ff
+read 03 0000 1800
+write 04 1800
+track 2002 0003 fffe 1a15
+track 2003 0004 fffe 1c9c
+track 2004 0005 fffe 1ede
+track 2005 0006 fffe 1e8c
+track 2006 0006 fffe 1feb
+track 2007 0007 ffff 2038
+track 2008 0007 ffff 20c8
+track 2009 0008 ffff 2104
+track 200a 0008 ffff 2120
+track 200b 0008 ffff 2054
+bits 164096
+adc_wait
+records 200
+# pull-in: sample 777, true Doppler -0.2000%, rate error -132050, limit 1342177
+rate_within 008355ad 00147ae1
+read 1c 51db ffff
+read 1d 0081 ffff
+read 1e 5713 ffff
+read 1f ffbf ffff
+read 58 8049 83ff
+read 03 0000 1800
+write 04 1800
+# Fingers added on channels 0 to 2 in mid-period 12
+bits 8192
+adc_wait
+records 200
+adc_period_ps 7000
+write 40 82fd
+write 48 82c1
+write 50 81f9
+track 200c 0008 ffff 20ae
+track 200d 000a ffff 2063
+track 200e 000d ffff 20fd
+track 200f 0011 ffff 2113
+track 2010 0014 ffff 2113
+track 2011 0016 ffff 212c
+bits 90368
+adc_wait
+records 200
+# four channels: sample 1162, true Doppler -0.2000%, rate error 88872, limit 1342177
+rate_within 008355ad 00147ae1
+read 1c b0d5 ffff
+read 1d 0084 ffff
+read 1e a796 ffff
+read 1f ffbd ffff
+read 40 805f 83ff
+read 48 8023 83ff
+read 50 835a 83ff
+read 58 81c9 83ff
+read 03 0000 1800
+write 04 1800
+# Fingers on channels 0 to 2 released in mid-period 18
+bits 8192
+adc_wait
+records 200
+write 40 0000
+write 48 0000
+write 50 0000
+adc_period_ps 4000
+track 2012 0008 ffff 212d
+track 2013 0008 ffff 20a5
+track 2014 0008 0000 1fc7
+track 2015 0008 0000 202c
+bits 57344
+adc_wait
+records 200
+# one finger again: sample 1418, true Doppler -0.2000%, rate error -172922, limit 1342177
+rate_within 008355ad 00147ae1
+read 1c b233 ffff
+read 1d 0080 ffff
+read 1e a6e7 ffff
+read 1f ffbf ffff
+read 58 82c9 83ff
+read 03 0000 1800
+write 04 1800
+# Paths gone at a period end after period 23, back in period 27
+track 2016 0007 0000 2071
+track 2017 0008 ffff 2158
+track 2018 0000 ffff 2173
+track 2019 ffff 0000 2173
+bits 67840
+adc_wait
+records 200
+# paths gone at a period end: sample 1683, true Doppler -0.2000%, rate error 161582, limit 1342177
+rate_within 008355ad 00147ae1
+read 1c ccdb ffff
+read 1d 0085 ffff
+read 1e 1993 ffff
+read 1f ffbd ffff
+read 58 83d1 83ff
+read 03 1800 1800
+write 04 1800
+track 201a 0000 ffff 2173
+track 201b 0003 0000 2173
+track 201c 0004 0000 2116
+track 201d 0005 0000 2109
+track 201e 0006 0000 204d
+bits 79872
+adc_wait
+records 200
+# paths back at a period end: sample 1995, true Doppler -0.2000%, rate error -138908, limit 1342177
+rate_within 008355ad 00147ae1
+read 1c 3711 ffff
+read 1d 0081 ffff
+read 1e 6478 ffff
+read 1f ffbf ffff
+read 58 810c 83ff
+read 03 1800 1800
+write 04 1800
+# Paths gone early in a period after period 31, back in period 35
+track 201f 0007 0000 2119
+track 2020 0000 ffff 212f
+track 2021 ffff 0000 212f
+bits 51456
+adc_wait
+records 200
+# paths gone early in a period: sample 2196, true Doppler -0.2000%, rate error 92442, limit 1342177
+rate_within 008355ad 00147ae1
+read 1c bec7 ffff
+read 1d 0084 ffff
+read 1e a09d ffff
+read 1f ffbd ffff
+read 58 81d3 83ff
+read 03 1800 1800
+write 04 1800
+track 2022 ffff ffff 212f
+track 2023 0001 ffff 212f
+track 2024 0003 0000 2059
+track 2025 0004 0000 20a2
+track 2026 0005 ffff 20eb
+bits 79872
+adc_wait
+records 200
+# paths back early in a period: sample 2508, true Doppler -0.2000%, rate error 22688, limit 1342177
+rate_within 008355ad 00147ae1
+read 1c ae4d ffff
+read 1d 0083 ffff
+read 1e 28da ffff
+read 1f ffbe ffff
+read 58 830c 83ff
+read 03 1800 1800
+write 04 1800
+track 2027 0006 ffff 217f
+bits 16384
+adc_wait
+records 200
+# after the losses: sample 2572, true Doppler -0.2000%, rate error 174626, limit 1342177
+rate_within 008355ad 00147ae1
+read 1c ffcf ffff
+read 1d 0085 ffff
+read 1e 0019 ffff
+read 1f ffbd ffff
+read 58 834b 83ff
+read 03 0000 1800
+write 04 1800
+# LOOP_CFG written in mid-period 41 with KI_SHIFT 9, KP_SHIFT 11, and back after its end
+track 2028 0007 0000 20d5
+bits 24832
+adc_wait
+records 200
+write 21 2560
+write 05 0004
+write 06 0004
+track 2029 0007 ffff 214e
+bits 16448
+wait_pin irq 1 400
+write 21 2140
+adc_wait
+records 200
+write 06 0000
+write 05 0004
+# CARR_RATIO written in mid-period 42 with 0x6000, and back after its end
+write 22 6000
+write 05 0004
+write 06 0004
+track 202a 0008 0000 1bf5
+bits 16384
+wait_pin irq 1 400
+write 22 8000
+adc_wait
+records 200
+write 06 0000
+write 05 0004
+# LEVEL_MIN written in mid-period 43 with 40, above the path, and back after its end
+write 25 0028
+write 05 0004
+write 06 0004
+track 202b 0008 0000 1bf5
+bits 16384
+wait_pin irq 1 400
+write 25 000e
+adc_wait
+records 200
+write 06 0000
+write 05 0004
+track 202c 0008 ffff 1bf5
+track 202d 0008 ffff 20d9
+track 202e 0008 ffff 2094
+bits 40896
+adc_wait
+records 200
+# after the writes: sample 3021, true Doppler -0.2000%, rate error -66574, limit 1342177
+rate_within 008355ad 00147ae1
+read 1c 519f ffff
+read 1d 0082 ffff
+read 1e d731 ffff
+read 1f ffbe ffff
+read 58 810d 83ff
+read 03 1800 1800
+write 04 1800
+# Session changes: b 0.369 (0.009 to 0.402 over 37 updates), nominal 0.393
+# Session changes: finger 0 G 0.535 to 0.752, mean 0.633 over 5 updates
+# Session changes: finger 8 G 0.458 to 0.629, mean 0.512 over 5 updates
+# Session changes: finger 16 G 0.563 to 0.645, mean 0.601 over 5 updates
+# Session changes: finger 24 G 0.463 to 0.609, mean 0.535 over 36 updates
 end

@@ -4,8 +4,11 @@
 # channel 1 holds a path a quarter sample off the grid; records compared exactly.
 # Every rate offset of the case lies beyond 0.195%, so that record word 3 holds
 # TRACK_RATE[25:10] where TRACK_RATE[23:8] would overflow
+# Then loop sessions at N = 64: the doppler run's paths 30 dB lower and a single
+# path of ADC amplitude 3,270, each with a ramp, and a single path of 900, all
+# from a start 0.1% off; fingers half a sample off in the first two
 watchdog 1400
-adc_file tests/cases/tracking_low.adc.hex
+adc_file tests/cases/tracking_low.adc.hex 22144
 adc_offset 4 36
 adc_period_ps 8000
 write 08 0000
@@ -147,4 +150,327 @@ read 5e 82cd 83ff
 read 5f 82d4 83ff
 read 03 1000 1800
 write 04 1800
+# Session weak paths: tracking off, fingers released, loop words for a start +0.1000% off
+watchdog 6994
+write 02 0008
+write 42 0000
+write 43 0000
+write 44 0000
+write 45 0000
+write 46 0000
+write 47 0000
+write 4a 0000
+write 4b 0000
+write 4c 0000
+write 4d 0000
+write 4e 0000
+write 4f 0000
+write 50 0000
+write 51 0000
+write 52 0000
+write 53 0000
+write 54 0000
+write 55 0000
+write 56 0000
+write 57 0000
+write 58 0000
+write 59 0000
+write 5a 0000
+write 5b 0000
+write 5c 0000
+write 5d 0000
+write 5e 0000
+write 5f 0000
+write 18 918e
+write 19 ff5c
+write 1a b739
+write 1b 0051
+write 20 0040
+write 21 2140
+write 22 8000
+write 25 000e
+adc_period_ps 4000
+bits 2304
+adc_wait
+# Clear the sticky status bits, then assign the fingers and raise track_enable
+write 04 1be0
+write 40 83db
+write 41 83d4
+write 48 839f
+write 49 83a0
+write 02 000c
+# First two periods of the session: no update, no status bit but a dll_hold of a weak
+# second dump, working words at nominal
+track 2000 0000 0000 d724
+track 2001 0000 ffff d724
+bits 32512
+adc_wait
+records 200
+read 03 1002 1be2
+read 1c 918e ffff
+read 1d ff5c ffff
+read 1e b739 ffff
+read 1f 0051 ffff
+read 40 805d 83ff
+read 41 8056 83ff
+read 48 8021 83ff
+read 49 8022 83ff
+read 03 1000 1800
+write 04 1800
+track 2002 0000 ffff ddb3
+track 2003 0000 ffff e23a
+track 2004 0000 ffff e347
+track 2005 0000 ffff e5bb
+track 2006 0000 ffff e3bb
+track 2007 0000 ffff e860
+track 2008 0000 ffff e465
+track 2009 0000 ffff e638
+track 200a 0000 ffff e3ed
+track 200b 0000 ffff e743
+bits 163584
+adc_wait
+records 200
+# pull-in: sample 774, true Doppler +0.1500%, rate error -51440, limit 1342177
+rate_within ff9dd7de 00147ae1
+read 1c 0eee ffff
+read 1d ff9d ffff
+read 1e 7889 ffff
+read 1f 0031 ffff
+read 40 82dd 83ff
+read 41 82d6 83ff
+read 48 82a1 83ff
+read 49 82a1 83ff
+read 03 1000 1800
+write 04 1800
+track 200c 0000 ffff e74c
+track 200d 0000 ffff e715
+track 200e 0000 ffff e7cc
+track 200f 0000 ffff e876
+bits 66304
+adc_wait
+records 200
+# steady before the ramp: sample 1033, true Doppler +0.1501%, rate error 266261, limit 1342177
+rate_within ff9dcacd 00147ae1
+read 1c dae2 ffff
+read 1d ffa1 ffff
+read 1e 128f ffff
+read 1f 002f ffff
+read 40 83e0 83ff
+read 41 83d9 83ff
+read 48 83a4 83ff
+read 49 83a4 83ff
+read 03 1000 1800
+write 04 1800
+# Ramp of 214748 a period, b 0.386, lag limit 1897971 from sample 1597
+track 2010 0000 ffff e60c
+track 2011 0000 ffff e768
+track 2012 0000 ffff e51f
+track 2013 0000 ffff e5c8
+track 2014 0000 ffff e5ea
+track 2015 0000 ffff e681
+track 2016 0000 ffff e1e9
+track 2017 0000 ffff e522
+track 2018 0000 ffff deb7
+track 2019 0000 0000 e203
+track 201a 0000 0000 dfd7
+track 201b 0000 ffff df0e
+bits 196608
+adc_wait
+records 200
+# ramp end: sample 1801, true Doppler +0.2100%, rate error 364476, limit 1897971
+rate_within ff76a9ae 001cf5f3
+read 1c 396a ffff
+read 1d ff7c ffff
+read 1e e34b ffff
+read 1f 0041 ffff
+read 40 82e4 83ff
+read 41 82dd 83ff
+read 48 82a8 83ff
+read 49 82a8 83ff
+read 03 1000 1800
+write 04 1800
+# Session weak paths: b 0.389 (0.348 to 0.400 over 26 updates), nominal 0.393
+# Session weak paths: finger 0 G 0.437 to 0.738, mean 0.586 over 27 updates
+# Session weak paths: finger 1 G 0.068 to 0.077, mean 0.072 over 5 updates
+# Session weak paths: finger 8 G 0.447 to 0.816, mean 0.564 over 27 updates
+# Session weak paths: finger 9 G 0.078 to 0.803, mean 0.505 over 27 updates
+# Session single path 3270: tracking off, fingers released, loop words for a start -0.1000% off
+watchdog 6994
+write 02 0008
+write 40 0000
+write 41 0000
+write 49 0000
+write 18 55ad
+write 19 0083
+write 1a 552a
+write 1b ffbe
+write 20 0040
+write 21 2140
+write 22 8000
+write 25 000e
+adc_period_ps 2700
+bits 12032
+adc_wait
+# Clear the sticky status bits, then assign the fingers and raise track_enable
+write 04 1be0
+write 48 839f
+write 02 000c
+# First two periods of the session: no update, no status bit but a dll_hold of a weak
+# second dump, working words at nominal
+track 2000 0000 0000 20d5
+track 2001 0000 0000 20d5
+bits 32768
+adc_wait
+records 200
+read 03 0002 1be2
+read 1c 55ad ffff
+read 1d 0083 ffff
+read 1e 552a ffff
+read 1f ffbe ffff
+read 48 8021 83ff
+read 03 0000 1800
+write 04 1800
+track 2002 0000 0000 189b
+track 2003 0000 0000 12f5
+track 2004 0000 0000 104d
+track 2005 0000 0000 0f76
+track 2006 0000 0000 107f
+track 2007 0000 0000 11ef
+track 2008 0000 0000 1141
+track 2009 0000 0000 0f0f
+track 200a 0000 0000 107b
+track 200b 0000 0000 1172
+bits 164096
+adc_wait
+records 200
+# pull-in: sample 777, true Doppler -0.1000%, rate error 274738, limit 1342177
+rate_within 00419a03 00147ae1
+read 1c cb35 ffff
+read 1d 0045 ffff
+read 1e 1a66 ffff
+read 1f ffdd ffff
+read 48 82a1 83ff
+read 03 0000 1800
+write 04 1800
+track 200c 0000 0000 112a
+track 200d 0000 0000 0e65
+track 200e 0000 0000 10a3
+track 200f 0000 ffff 113d
+bits 65536
+adc_wait
+records 200
+# steady before the ramp: sample 1033, true Doppler -0.1001%, rate error 216326, limit 1342177
+rate_within 0041a725 00147ae1
+read 1c f42b ffff
+read 1d 0044 ffff
+read 1e 85eb ffff
+read 1f ffdd ffff
+read 48 83a1 83ff
+read 03 0000 1800
+write 04 1800
+# Ramp of 214748 a period, b 0.392, lag limit 1890589 from sample 1587
+track 2010 0000 0000 1081
+track 2011 0000 ffff 10c9
+track 2012 0000 ffff 10d0
+track 2013 0000 ffff 1325
+track 2014 0000 ffff 1261
+track 2015 0000 ffff 12e0
+track 2016 0000 ffff 1536
+track 2017 0000 ffff 14ef
+track 2018 0000 ffff 16a0
+track 2019 0000 ffff 1735
+track 201a 0000 ffff 16fc
+bits 196608
+adc_wait
+records 200
+# ramp end: sample 1801, true Doppler -0.1600%, rate error -857107, limit 1890589
+rate_within 00690690 001cd91d
+read 1c f27d ffff
+read 1d 005b ffff
+read 1e 06c2 ffff
+read 1f ffd2 ffff
+read 48 82a2 83ff
+read 03 0000 1800
+write 04 1800
+# Session single path 3270: b 0.392 (0.384 to 0.399 over 25 updates), nominal 0.393
+# Session single path 3270: finger 8 G 0.494 to 0.839, mean 0.721 over 26 updates
+# Session single path 900: tracking off, fingers released, loop words for a start +0.1000% off
+watchdog 5618
+write 02 0008
+write 18 fae5
+write 19 ff3b
+write 1a 028d
+write 1b 0062
+write 20 0040
+write 21 2140
+write 22 8000
+write 25 000e
+adc_period_ps 2700
+bits 12032
+adc_wait
+# Clear the sticky status bits, then assign the fingers and raise track_enable
+write 04 1be0
+write 48 839f
+write 02 000c
+# First two periods of the session: no update, no status bit but a dll_hold of a weak
+# second dump, working words at nominal
+track 2000 0000 0000 cefe
+track 2001 0000 ffff cefe
+bits 32512
+adc_wait
+records 200
+read 03 0002 1be2
+read 1c fae5 ffff
+read 1d ff3b ffff
+read 1e 028d ffff
+read 1f 0062 ffff
+read 48 8021 83ff
+read 03 0000 1800
+write 04 1800
+track 2002 0000 ffff d75b
+track 2003 0000 ffff da7e
+track 2004 0000 ffff dd33
+track 2005 0000 ffff ddb5
+track 2006 0000 ffff dedb
+track 2007 0000 ffff df48
+track 2008 0000 ffff df16
+track 2009 0000 ffff e19b
+track 200a 0000 ffff e0f3
+track 200b 0000 0000 dcca
+bits 163584
+adc_wait
+records 200
+# pull-in: sample 774, true Doppler +0.2000%, rate error -656864, limit 1342177
+rate_within ff7d308b 00147ae1
+read 1c 2aab ffff
+read 1d ff73 ffff
+read 1e 6aaa ffff
+read 1f 0046 ffff
+read 48 82a1 83ff
+read 03 0000 1800
+write 04 1800
+track 200c 0000 ffff e00b
+track 200d 0000 0000 dce4
+track 200e 0000 ffff df24
+track 200f 0000 ffff e108
+track 2010 0000 ffff dfe1
+track 2011 0000 0000 def3
+track 2012 0000 ffff e0fb
+track 2013 0000 0000 dc94
+track 2014 0000 0000 decd
+track 2015 0000 ffff df6c
+bits 163328
+adc_wait
+records 200
+# steady: sample 1412, true Doppler +0.2000%, rate error 33424, limit 1342177
+rate_within ff7d308b 00147ae1
+read 1c b31b ffff
+read 1d ff7d ffff
+read 1e 2672 ffff
+read 1f 0041 ffff
+read 48 8123 83ff
+read 03 0000 1800
+write 04 1800
+# Session single path 900: b 0.391 (0.370 to 0.399 over 20 updates), nominal 0.393
+# Session single path 900: finger 8 G 0.436 to 0.756, mean 0.550 over 21 updates
 end
