@@ -15,7 +15,7 @@ owner's hand-off, R43 to R45 from the sign-off checks and own checks of
 the changed design, R46 to R48 from a reading of release 1.0's records
 against the statement of work, and R49 to R55 from a review of the plan to
 normalize the tracking loops for release 1.2, made by working cases through
-the loop equations. Each row gives
+the loop equations, and R56 from the bench runs of release 1.2. Each row gives
 the failing case, its severity, the fix that the design takes, and the test
 or run that covers it.
 
@@ -326,19 +326,23 @@ or run that covers it.
        of fingers. From the nominal b = 0.5 the loop is unstable 5.6 dB
        higher, and 32 equal fingers give 32 times the gain of one.
      - Moderate
-     - None in the design. The specification gives the 4.5 dB over which one
-       setting meets the requirements, and you must set the shifts again
-       outside it. A leading-one shift by the period's prompt power would
-       remove the dependence.
-     - Open, listed. Specification, Doppler loop
+     - Release 1.2 divides X by half the power sum W of the same dumps
+       (R49 to R51), so b = pi N / 2^(KI_SHIFT + 1) within 0.970 to 1.031,
+       at every level and finger count.
+     - Closed in release 1.2. Bench runs test=doppler (paths near full
+       scale), test=tracking_low (the same paths 30 dB lower, and single
+       paths at ADC amplitude 3,270 and 900) and test=tracking (one to four
+       fingers), one register setting, every steady error within the bound
    * - R33
      - No gain above DISC_SHIFT = KI_SHIFT = 0. A single path at -20 dBFS
        and N = 64 reaches b = 0.24 at most, below the slowest recommended
        gain, so the pull-in and ramp requirements fail.
      - Moderate
-     - None in the design. The specification states the floor (A^2 N^3 of
-       1.7 x 10^8 or more for one path).
-     - Open, listed. Specification, Doppler loop
+     - Release 1.2's normalization makes b independent of the level.
+     - Closed in release 1.2. Bench run test=tracking_low: the single path
+       at ADC amplitude 3,270 and N = 64 at b = 0.392 pulls in one period
+       after the first update, steady error 525,712 and ramp lag 645,047
+       within their bounds
    * - R34
      - A second path 17.5 dB below the first on the channel, at N = 128 and
        b = 0.48, gives a steady rate error of 374,337 against the bound of
@@ -491,7 +495,8 @@ or run that covers it.
      - Serious
      - The divisor W is summed over the same referenced dumps of the same
        period as X.
-     - Open, no run yet
+     - Bench run test=tracking: fingers added on three channels and removed
+       in mid-period, b within 0.970 to 1.025 of nominal
    * - R50
      - Three divisors fail to bound the step. The dot product of consecutive
        prompts falls to zero at a quarter turn a period, which the pull-in
@@ -528,14 +533,18 @@ or run that covers it.
        status bit, and they update again when this period's and the
        previous one's levels both pass and differ by 3 or less. A period
        with no referenced dump makes no update and sets no flag.
-     - Open, no run yet
+     - Bench run test=tracking: paths gone for three periods from a period
+       end and from 8 samples into a period, largest step 118,205 against
+       5,242,880; every session start of the bench
    * - R54
      - The outcome of a write to a loop register during tracking was not
        stated.
      - Minor
      - Each field is read in one stated cycle of an update, so a write
        applies to the fields read after it and to every later update.
-     - Open, no run yet
+     - Bench run test=tracking: LOOP_CFG, CARR_RATIO and LEVEL_MIN written
+       in mid-period and after a period end. A write inside the 12-cycle
+       window is not run
    * - R55
      - The read-back of the chip's timing models at the board judged no
        slack, against bounds of its own, and read setup -0.301 and hold
@@ -544,3 +553,18 @@ or run that covers it.
      - The read-back times the models with the chip's own port
        constraints and fails on a negative slack.
      - Views of release 1.1's layout, worst setup +0.073 and hold +0.223 ns at the board
+   * - R56
+     - The reference model applies a loop update from the next frame's
+       tracking outputs of every channel. At the bench's bit clocks of 2.7 to
+       7 ns, far above the specified 81.38 ns, a frame is shorter than a
+       channel's finger updates and the loop's latency together, and an
+       update made at a dump of channel 0 lands after the slots of channels
+       2 and 3 of the same frame, so the RTL and the model disagreed by
+       0.2 degree of prompt phase in a first version of the finger-change
+       session.
+     - Minor
+     - The specification states which slots take the new words and why
+       the model's rule holds at every specified bit clock. The bench's
+       sessions place their fingers where the order changes no record, and
+       the output-FIFO part of the spi run holds both loops.
+     - Bench runs test=tracking and test=spi

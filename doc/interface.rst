@@ -310,8 +310,8 @@ to it.
    * - 0x01
      - VERSION
      - RO
-     - 0x1001
-     - [15:8] ``LANES`` (16 here), [7:0] revision 0x01
+     - 0x1002
+     - [15:8] ``LANES`` (16 here), [7:0] revision 0x02 (0x01 for releases 1.0 and 1.1)
    * - 0x02
      - CTRL
      - RW, W1

@@ -662,6 +662,20 @@ times a factor from 0.970 to 1.031, a spread of 6%. The multiply uses the
 two multipliers of the carrier-ratio product, in the cycle two before they
 form that product.
 
+Both words change 12 cycles after the last dump of a period (see Pipeline
+and latencies). Every tracking slot that ``replay`` issues after that cycle
+uses the new words, and every slot issued before it the old ones. At the
+highest specified bit clock a frame takes 612 core cycles, which holds a
+tracking output, the updates of its channel's fingers (48 cycles at most) and
+the 12 cycles of the loop, so an update always applies from the next frame's
+outputs of every channel. The reference model makes that assumption. The
+bench runs its tracking sessions at bit clocks of 2.7 to 7 ns to keep them
+short, where a frame takes 20 to 53 core cycles and an update made at a dump
+of channel 0 can land after the slots of channels 2 and 3 of the same frame.
+Its sessions therefore place their fingers where the order does not change
+any record (one finger on channel 3, and 4 ns or slower with fingers on
+several channels), and the ``spi`` run, at 2.7 ns, holds both loops.
+
 Level test and tracking start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -785,10 +799,12 @@ carrier word. What remains is jitter of X. Noise in the prompts and, over
 short periods, the part of the other paths of a channel that a finger's
 prompt holds, because the code's cross-correlation over N outputs is not
 small, set this jitter, which falls as N grows and as b falls. At the bench's
-noise a single path of ADC amplitude 900 (A = 7) at N = 64 has about 28 dB of
-signal-to-noise ratio per dump, and at b = 0.4 its rate error stays within
-the bound (see Settings). A weaker path needs a longer N, within the
-pull-in limit.
+noise a single path of ADC amplitude 900 (A = 7) at N = 64 has 25.5 dB of
+signal-to-noise ratio per dump, measured from the prompts of the reference
+model in run ``tracking_low``, and at b = 0.39 its largest rate error over 11
+steady periods is 711,916, about half the bound (see Settings). That is the
+low end of the specified level range, 30 dB below the ``doppler`` run's
+strongest path. A weaker path needs a longer N, within the pull-in limit.
 
 The sine limits the pull-in. The normalized error falls to 0.52 of its
 small-error value at a quarter turn per period (sin and the coherent loss over
@@ -844,6 +860,58 @@ Its b and G are measured from the prompts of the reference model.
      - after a chip reset, 16 fingers at N = 192 from both bin edges: e
        of -0.504 and +0.666 of 2^30 in the first update, within the
        bound of 1.031 x 2^30
+
+The runs ``tracking_low`` and ``tracking`` add sessions at the same setting
+that check the level range, the pull-in edge, fades and finger changes by
+figure. Each takes the largest rate error over every record of a steady
+stretch, and each starts with two periods that must leave the words at their
+nominal values and every hold bit clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Session (run)
+     - Largest steady error (bound 1,342,177)
+     - Ramp lag (bound)
+     - b and G from the model's prompts
+   * - The ``doppler`` run's paths 30 dB lower, strongest at ADC amplitude
+       885, start +0.1%, fingers half a sample off (``tracking_low``)
+     - 262,916
+     - 698,785 (1,897,971)
+     - b 0.348 to 0.400, G 0.44 to 0.82
+   * - A single path at ADC amplitude 3,270 (-20 dBFS), start -0.1%
+       (``tracking_low``)
+     - 525,712
+     - 645,047 (1,890,589)
+     - b 0.392, G 0.49 to 0.84
+   * - A single path at ADC amplitude 900, 25.5 dB per dump, start +0.1%
+       (``tracking_low``)
+     - 711,916 over 11 periods
+     - not run
+     - b 0.391, G 0.44 to 0.76
+   * - Start errors of +1/8 and -1/8 sample a period, fingers half a sample
+       off (``tracking``)
+     - 331,210 and 338,255, no false lock
+     - not run
+     - b 0.382 and 0.396, G 0.42 to 0.84
+   * - One finger, then a finger on each channel, then one again, in
+       mid-period; paths gone for three periods from a period end and from
+       8 samples into a period; LOOP_CFG, CARR_RATIO and LEVEL_MIN written
+       in mid-period and written back after a period end (``tracking``)
+     - 276,268 with four fingers, 138,908 and 174,626 after the fades
+     - not run
+     - b 0.970 to 1.025 of nominal, G 0.42 to 0.84
+
+Every pull-in reached the bound within three periods of the first update,
+against five time constants (8.5 to 9.0 periods). While the paths are gone
+both hold bits are set, no held period moves the carrier word, and the
+largest step on the way out or back is 118,205 against the bound of
+5,242,880 (2^30 / 2^10 + 2^30 / 2^8). The quarter-turn limit coincides with
+the 1/8-sample limit only at ``CARR_RATIO`` 0.5, a carrier at the Nyquist
+frequency of the ADC frames, so it is not run. A write that lands inside the
+12 cycles of an update, and writes of ``DLL_SHIFT``, ``TRACK_LEN`` and the
+nominal words during tracking, are not run either.
 
 A setting of release 1.1 maps to this one as follows. ``DISC_SHIFT`` is
 gone, and its address now holds ``LEVEL_MIN``. Keep ``TRACK_LEN``, set
