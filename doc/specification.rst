@@ -879,7 +879,8 @@ nominal values and every hold bit clear.
        885, start +0.1%, fingers half a sample off (``tracking_low``)
      - 262,916
      - 698,785 (1,897,971)
-     - b 0.348 to 0.400, G 0.44 to 0.82
+     - b 0.348 to 0.400, G 0.44 to 0.82, and 0.07 to 0.08 on the path of ADC
+       amplitude 253, whose prompt lies below |P| = 235
    * - A single path at ADC amplitude 3,270 (-20 dBFS), start -0.1%
        (``tracking_low``)
      - 525,712
@@ -901,7 +902,8 @@ nominal values and every hold bit clear.
        in mid-period and written back after a period end (``tracking``)
      - 276,268 with four fingers, 138,908 and 174,626 after the fades
      - not run
-     - b 0.970 to 1.025 of nominal, G 0.42 to 0.84
+     - b 0.970 to 1.025 of nominal while the fingers change, down to 0.009
+       while a path fades within a period, G 0.46 to 0.75
 
 Every pull-in reached the bound within three periods of the first update,
 against five time constants (8.5 to 9.0 periods). While the paths are gone

@@ -154,6 +154,9 @@ class Case:
     def comment(self, text):
         self.lines.append("# " + text)
 
+    def note(self, text):
+        self.lines.append("note " + text)
+
     def write(self, address, data):
         self.add("write", "%02x" % address, "%04x" % (data & 0xFFFF))
 
@@ -1811,7 +1814,7 @@ def make_doppler():
     tau = time_constant(gain)
     ramp = 2 ** 32 * profile.slope * DOPPLER_TRACK_LEN
     lagged = lag_limit(config, tracker, ramp)
-    case.comment("Integral loop gain b %.3f, ramp %d a period, lag limit %d" % (gain, ramp, lagged))
+    case.note("Integral loop gain b %.3f, ramp %d a period, lag limit %d" % (gain, ramp, lagged))
     print("doppler: b %.3f (%.3f to %.3f over %d updates), tau %.2f periods, ramp %d a period, lag limit %d"
           % (gain, min(gains), max(gains), len(gains), tau, ramp, lagged))
     run_to(1240, "ramp end", lagged)
@@ -1832,6 +1835,12 @@ def make_doppler():
     largest_error("steady from -half bin", pulled, 2030, settled)
     gains = period_gains(config, tracker)
     finger_gains = dll_gains(tracker)
+    case.note("b from the prompts %.3f to %.3f, mean %.3f over %d updates"
+              % (min(gains), max(gains), sum(gains) / len(gains), len(gains)))
+    for index in sorted(finger_gains):
+        values = finger_gains[index]
+        case.note("finger %d G %.3f to %.3f, mean %.3f over %d updates"
+                  % (index, min(values), max(values), sum(values) / len(values), len(values)))
 
     # Largest normalized error, at the first update from either bin edge
     case.comment("Chip reset and the first frames again, 16 fingers at TRACK_LEN %d, so that the" % DOPPLER_BOUND_LEN)
@@ -2232,10 +2241,10 @@ class LoopSession:
         self.last_dll = len(self.tracker.dll_updates)
         gains = self.period_gains()
         values = [gain for _, gain, _ in gains]
-        self.case.comment("Session %s: b %.3f (%.3f to %.3f over %d updates), nominal %.3f" % (
+        self.case.note("Session %s: b %.3f (%.3f to %.3f over %d updates), nominal %.3f" % (
             self.label, sum(values) / len(values), min(values), max(values), len(values), self.nominal_gain()))
         for index, values in sorted(self.finger_gains().items()):
-            self.case.comment("Session %s: finger %d G %.3f to %.3f, mean %.3f over %d updates" % (
+            self.case.note("Session %s: finger %d G %.3f to %.3f, mean %.3f over %d updates" % (
                 self.label, index, min(values), max(values), sum(values) / len(values), len(values)))
 
     def report(self):

@@ -687,6 +687,9 @@ module malvern_rake_tb;
           else $readmemh(text, adc_frames);
           adc_drive();
         end
+        "note": begin
+          $display("%s", line.substr(5, line.len() - 2));
+        end
         "adc_offset": begin
           count = $sscanf(line, "%s %d %d", command, a, b);
           adc_offset[0] = longint'(a);

@@ -68,7 +68,7 @@ read 03 0000 1800
 write 04 1800
 # Rewrite finger 9 on its path with the bit clock stopped
 write 49 8292
-# Integral loop gain b 0.390, ramp 214748 a period, lag limit 1893341
+note Integral loop gain b 0.390, ramp 214748 a period, lag limit 1893341
 track 200b 000c ffff e821
 track 200c 000c ffff e73a
 track 200d 000b ffff e6f5
@@ -145,6 +145,11 @@ read 48 838f 83ff
 read 49 838f 83ff
 read 03 0000 1800
 write 04 1800
+note b from the prompts 0.366 to 0.400, mean 0.389 over 27 updates
+note finger 0 G 0.486 to 0.823, mean 0.595 over 29 updates
+note finger 1 G 0.427 to 0.806, mean 0.587 over 29 updates
+note finger 8 G 0.424 to 0.810, mean 0.531 over 29 updates
+note finger 9 G 0.427 to 0.789, mean 0.544 over 27 updates
 # Chip reset and the first frames again, 16 fingers at TRACK_LEN 192, so that the
 # first update of a start from either bin edge has a large e, within its bound of 1106313216
 adc_stop

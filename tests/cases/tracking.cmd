@@ -260,11 +260,11 @@ read 48 8360 83ff
 read 49 8360 83ff
 read 03 0000 1800
 write 04 1800
-# Session edge +1/8 sample: b 0.382 (0.340 to 0.400 over 13 updates), nominal 0.393
-# Session edge +1/8 sample: finger 0 G 0.534 to 0.838, mean 0.678 over 14 updates
-# Session edge +1/8 sample: finger 1 G 0.443 to 0.813, mean 0.615 over 14 updates
-# Session edge +1/8 sample: finger 8 G 0.438 to 0.815, mean 0.562 over 14 updates
-# Session edge +1/8 sample: finger 9 G 0.424 to 0.763, mean 0.568 over 13 updates
+note Session edge +1/8 sample: b 0.382 (0.340 to 0.400 over 13 updates), nominal 0.393
+note Session edge +1/8 sample: finger 0 G 0.534 to 0.838, mean 0.678 over 14 updates
+note Session edge +1/8 sample: finger 1 G 0.443 to 0.813, mean 0.615 over 14 updates
+note Session edge +1/8 sample: finger 8 G 0.438 to 0.815, mean 0.562 over 14 updates
+note Session edge +1/8 sample: finger 9 G 0.424 to 0.763, mean 0.568 over 13 updates
 # Session edge -1/8 sample: tracking off, fingers released, loop words for a start -0.1953% off
 watchdog 4012
 write 02 0008
@@ -347,11 +347,11 @@ read 48 8361 83ff
 read 49 8361 83ff
 read 03 0000 1800
 write 04 1800
-# Session edge -1/8 sample: b 0.396 (0.388 to 0.401 over 13 updates), nominal 0.393
-# Session edge -1/8 sample: finger 0 G 0.521 to 0.763, mean 0.653 over 14 updates
-# Session edge -1/8 sample: finger 1 G 0.434 to 0.785, mean 0.617 over 14 updates
-# Session edge -1/8 sample: finger 8 G 0.422 to 0.748, mean 0.490 over 14 updates
-# Session edge -1/8 sample: finger 9 G 0.424 to 0.777, mean 0.555 over 14 updates
+note Session edge -1/8 sample: b 0.396 (0.388 to 0.401 over 13 updates), nominal 0.393
+note Session edge -1/8 sample: finger 0 G 0.521 to 0.763, mean 0.653 over 14 updates
+note Session edge -1/8 sample: finger 1 G 0.434 to 0.785, mean 0.617 over 14 updates
+note Session edge -1/8 sample: finger 8 G 0.422 to 0.748, mean 0.490 over 14 updates
+note Session edge -1/8 sample: finger 9 G 0.424 to 0.777, mean 0.555 over 14 updates
 # Session changes: tracking off, fingers released, loop words for a start +0.1000% off
 watchdog 11352
 write 02 0008
@@ -599,9 +599,9 @@ read 1f ffbe ffff
 read 58 810d 83ff
 read 03 1800 1800
 write 04 1800
-# Session changes: b 0.369 (0.009 to 0.402 over 37 updates), nominal 0.393
-# Session changes: finger 0 G 0.535 to 0.752, mean 0.633 over 5 updates
-# Session changes: finger 8 G 0.458 to 0.629, mean 0.512 over 5 updates
-# Session changes: finger 16 G 0.563 to 0.645, mean 0.601 over 5 updates
-# Session changes: finger 24 G 0.463 to 0.609, mean 0.535 over 36 updates
+note Session changes: b 0.369 (0.009 to 0.402 over 37 updates), nominal 0.393
+note Session changes: finger 0 G 0.535 to 0.752, mean 0.633 over 5 updates
+note Session changes: finger 8 G 0.458 to 0.629, mean 0.512 over 5 updates
+note Session changes: finger 16 G 0.563 to 0.645, mean 0.601 over 5 updates
+note Session changes: finger 24 G 0.463 to 0.609, mean 0.535 over 36 updates
 end

@@ -289,11 +289,11 @@ read 48 82a8 83ff
 read 49 82a8 83ff
 read 03 1000 1800
 write 04 1800
-# Session weak paths: b 0.389 (0.348 to 0.400 over 26 updates), nominal 0.393
-# Session weak paths: finger 0 G 0.437 to 0.738, mean 0.586 over 27 updates
-# Session weak paths: finger 1 G 0.068 to 0.077, mean 0.072 over 5 updates
-# Session weak paths: finger 8 G 0.447 to 0.816, mean 0.564 over 27 updates
-# Session weak paths: finger 9 G 0.078 to 0.803, mean 0.505 over 27 updates
+note Session weak paths: b 0.389 (0.348 to 0.400 over 26 updates), nominal 0.393
+note Session weak paths: finger 0 G 0.437 to 0.738, mean 0.586 over 27 updates
+note Session weak paths: finger 1 G 0.068 to 0.077, mean 0.072 over 5 updates
+note Session weak paths: finger 8 G 0.447 to 0.816, mean 0.564 over 27 updates
+note Session weak paths: finger 9 G 0.078 to 0.803, mean 0.505 over 27 updates
 # Session single path 3270: tracking off, fingers released, loop words for a start -0.1000% off
 watchdog 6994
 write 02 0008
@@ -392,8 +392,8 @@ read 1f ffd2 ffff
 read 48 82a2 83ff
 read 03 0000 1800
 write 04 1800
-# Session single path 3270: b 0.392 (0.384 to 0.399 over 25 updates), nominal 0.393
-# Session single path 3270: finger 8 G 0.494 to 0.839, mean 0.721 over 26 updates
+note Session single path 3270: b 0.392 (0.384 to 0.399 over 25 updates), nominal 0.393
+note Session single path 3270: finger 8 G 0.494 to 0.839, mean 0.721 over 26 updates
 # Session single path 900: tracking off, fingers released, loop words for a start +0.1000% off
 watchdog 5618
 write 02 0008
@@ -471,6 +471,6 @@ read 1f 0041 ffff
 read 48 8123 83ff
 read 03 0000 1800
 write 04 1800
-# Session single path 900: b 0.391 (0.370 to 0.399 over 20 updates), nominal 0.393
-# Session single path 900: finger 8 G 0.436 to 0.756, mean 0.550 over 21 updates
+note Session single path 900: b 0.391 (0.370 to 0.399 over 20 updates), nominal 0.393
+note Session single path 900: finger 8 G 0.436 to 0.756, mean 0.550 over 21 updates
 end
