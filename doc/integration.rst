@@ -452,11 +452,13 @@ The hold slack at the fast corner is +0.063 ns, into a data pin of a history
 SRAM. The ECO stage judges it on the parasitics that sign-off uses and
 repairs below 0.05 ns, so it added no delay there.
 
-The Doppler loop measures the carrier rotation from each finger's
-consecutive prompts, and its gain follows the square of the signal level, so
-you must set ``DISC_SHIFT`` and ``KI_SHIFT`` for your level as the
-specification's Doppler loop section describes. At weak signals and short
-``TRACK_LEN`` the loop gain has a floor below the recommended range.
+Since release 1.2 both tracking loops divide their errors by the prompt
+power, so one setting of ``LOOP_CFG`` serves every signal level and number
+of fingers. ``LEVEL_MIN`` (the register that held ``DISC_SHIFT``) must be set
+from the noise of your front end, which the chip does not measure, and set
+again when the noise or ``TRACK_LEN`` changes. The interface document gives
+the register changes and the specification's Doppler loop section the rule
+for ``LEVEL_MIN`` and how a setting of release 1.1 maps to release 1.2.
 
 The cell count is 2.2 times the plan's estimate (71,826 cells without
 buffers and ties at 16 lanes), so a full search takes 4,096 passes and about
