@@ -10,14 +10,12 @@ its results on a 16-bit bus with a forwarded clock. The function, the
 registers and the frame formats are in the Malvern-RAKE interface document,
 and the structure behind them in the Malvern-RAKE specification.
 
-This guide belongs to release 1.1 (commit 90e1905). Unless a figure names
-another run, it comes from record run 22, the full sign-off run on the layout
-of release 1.1 before the ECO's trunk fix, which passed every check of the
-sign-off command and every own check except the trunk check. The release run
-rebuilt the layout with the fix from a fresh clone and passed under the
-release bars, with every own check. The fix changed the routes of two clock trunk nets, and the
-ECO stage's timing table was the same to the picosecond. The run records in
-``runs/`` give the lines of each.
+This guide belongs to release 1.2 (commit 1a1effe). Unless a figure names
+another run, it comes from record run 24, the full sign-off run on the layout
+of release 1.2, which passed every check of the sign-off command and every
+own check in the same target. Release 1.2 keeps release 1.1's die, pads,
+macro places and grid, and changes the tracking loops (see Known
+weaknesses). The run records in ``runs/`` give the lines of each run.
 
 
 Pad ring
@@ -82,11 +80,11 @@ Current at the peak workload
 The peak workload is acquisition replay at one sample per cycle while all 32
 fingers track, with both ADC ports at their highest rate (the bench run
 ``test=workload``). Sign-off counts its activity over the replay passes that
-the bench measures (119.3 to 206.3 us of the run) and gives 59.80 mW at the
-typical corner, 3.86 mW of it in the pad cells. The static IR run spreads the
+the bench measures (119.3 to 206.3 us of the run) and gives 59.82 mW at the
+typical corner, 3.90 mW of it in the pad cells. The static IR run spreads the
 core's power, 55.90 mW, over the grid from the six ``VDD`` and six ``VSS``
 pads. ``make ir_report`` reads the IR run's current files and gives the
-current of each pad below, from record run 22.
+current of each pad below, from record run 24.
 
 .. list-table::
    :header-rows: 1
@@ -98,44 +96,44 @@ current of each pad below, from record run 22.
      - ``VDD`` mA at 1.25 times
      - ``VSS`` mA at 1.25 times
    * - West 0 (south)
-     - 10.25
-     - 10.55
-     - 12.81
-     - 13.19
+     - 10.23
+     - 10.44
+     - 12.79
+     - 13.05
    * - West 1 (north)
-     - 12.57
-     - 12.46
-     - 15.71
-     - 15.57
+     - 12.55
+     - 12.41
+     - 15.69
+     - 15.51
    * - North 0 (west)
-     - 1.99
-     - 0.77
-     - 2.49
-     - 0.96
+     - 1.98
+     - 0.76
+     - 2.48
+     - 0.95
    * - North 1 (east)
-     - 0.89
-     - 8.08
+     - 0.88
+     - 8.03
      - 1.11
-     - 10.10
+     - 10.03
    * - East 0
-     - 14.91
-     - 13.70
-     - 18.64
-     - 17.12
+     - 14.90
+     - 13.92
+     - 18.62
+     - 17.40
    * - South 0
-     - 6.02
-     - 1.05
-     - 7.52
-     - 1.32
+     - 6.05
+     - 1.04
+     - 7.57
+     - 1.30
    * - All six
-     - 46.61
-     - 46.62
-     - 58.27
-     - 58.27
+     - 46.60
+     - 46.60
+     - 58.25
+     - 58.25
 
 The pads are named ``u_pad_vdd_<side>_<n>`` and ``u_pad_vss_<side>_<n>`` in the
-pad table. The worst pad, ``u_pad_vdd_east_0``, carries 14.91 mA at the peak
-and 18.64 mA at 1.25 times it. The split between the pads follows from the
+pad table. The worst pad, ``u_pad_vdd_east_0``, carries 14.90 mA at the peak
+and 18.62 mA at 1.25 times it. The split between the pads follows from the
 grid and the placement. The IR runs leave out the pads' own current, and the
 ``IOVDD`` and ``IOVSS`` rails were not analysed, because they feed no logic
 cell or macro. The current that the output drivers draw from ``IOVDD`` into
@@ -245,7 +243,7 @@ pin, with a board driver of the strength of sg13g2_buf_4 on every input and a
 load of 10 pF on every output. The 10 pF lie above the output pad's
 capacitance limit in its Liberty view, but inside its delay tables. The table
 gives the worst slack of each interface in the functional mode as signed off
-in record run 22, taken from sign-off's table of endpoint slacks at each
+in record run 24, taken from sign-off's table of endpoint slacks at each
 corner. The bist mode gives the same figures.
 
 .. list-table::
@@ -259,26 +257,26 @@ corner. The bist mode gives the same figures.
    * - ``adc_fsync[1:0]``, ``adc_sdata[1:0]``
      - Valid at most 33 ns after the rising edge of ``adc_bclk``, held until
        the next rising edge
-     - 39.76 / 42.94 / 44.73
-     - 0.81 (fast)
+     - 40.13 / 43.22 / 44.89
+     - 0.73 (fast)
    * - ``out_data[15:0]``, ``out_valid``, ``out_last``
      - Valid 15 ns before the rising edge of ``out_clk``, hold 0 ns
-     - 0.62 / 1.04 / 1.25
-     - 16.69 (fast)
+     - 0.65 / 1.06 / 1.27
+     - 16.67 (fast)
    * - ``spi_mosi``, ``spi_cs_n``
      - Valid at most 18 ns after the falling edge of ``spi_sck``, held until
        the next falling edge
-     - 1.22 / 1.41 / 1.54 (``spi_mosi``), recovery 0.67 / 1.07 / 1.30
+     - 1.08 / 1.34 / 1.48 (``spi_mosi``), recovery 0.64 / 1.06 / 1.30
        (``spi_cs_n``)
-     - 19.33 (slow), removal 0.43 (fast)
+     - 19.40 (slow), removal 0.49 (fast)
    * - ``spi_miso``
      - Launched on the falling edge of ``spi_sck``, valid 10 ns before the
        next rising edge
-     - 2.31 / 5.16 / 6.62
-     - 22.35 (fast)
+     - 2.12 / 5.06 / 6.56
+     - 22.43 (fast)
 
-On the output bus a setup slack of 0.62 ns against 15 ns means that the data
-settle at the pins at least 15.62 ns before the rising edge of ``out_clk``,
+On the output bus a setup slack of 0.65 ns against 15 ns means that the data
+settle at the pins at least 15.65 ns before the rising edge of ``out_clk``,
 with the 0.26 ns setup uncertainty still held in reserve. The budget leaves you the difference for the
 board's skew between the data and clock traces and the receiver's setup
 time. The ``rst_n``, ``test_mode`` and ``scan_en`` pins are static or
@@ -311,33 +309,34 @@ chains take one cycle fewer than they have flops.
      - Shift cycles
      - Falling-edge flops
    * - 0
-     - 2,506
-     - 2,506
+     - 2,525
+     - 2,525
      - none
    * - 1
-     - 2,506
-     - 2,505
+     - 2,525
+     - 2,524
      - 18 (output port registers)
    * - 2
-     - 2,505
-     - 2,504
+     - 2,525
+     - 2,524
      - 16 (MISO shift register)
    * - 3
-     - 2,505
-     - 2,505
+     - 2,525
+     - 2,525
      - none
 
 Shift at 25 MHz. The shift mode was signed off with ``scan_en``, the scan
 inputs, ``rst_n`` and the other inputs applied by the tester 10 ns after the
 rising edge of ``scan_clk`` and held for that time, and with every output
 strobed 5 ns before the rising edge. Under these budgets the worst setup
-slack of ``scan_en`` and ``scan_in`` is 8.42 ns and their worst hold slack
-8.17 ns, both at the slow corner. At ``scan_out`` the worst setup slack is
-25.88 ns (slow) and the worst hold slack 2.70 ns (fast). All come from
-record run 22. The worst ``scan_en`` path ends at a falling-edge register of
-the MISO shifter, which has half a period to capture it.
+slack of ``scan_en`` and ``scan_in`` is 7.96 ns and their worst hold slack
+8.32 ns, both at the slow corner. At ``scan_out`` the worst setup slack is
+26.03 ns (slow) and the worst hold slack 2.70 ns (fast). All come from
+record run 24. The worst ``scan_en`` path ends at ``out_valid``, a
+falling-edge register of the output port, which has half a period to capture
+it.
 ``make check_scan_shift`` shifts a pattern through every chain of the routed
-netlist at 25 MHz, and it passed on the release layout with 2,762 bits a
+netlist at 25 MHz, and it passed on the release layout with 2,781 bits a
 chain.
 
 Memory BIST
@@ -396,9 +395,8 @@ with parasitics extracted at the matching RC corner and 5% on-chip variation.
      - min
      - Setup and hold
 
-The worst setup slack is +0.414 ns at the slow corner and the worst hold slack
-+0.063 ns at the fast corner, into a data pin of a history SRAM, both in
-record run 22. The supply grid is held to
+The worst setup slack is +0.638 ns at the slow corner and the worst hold slack
++0.110 ns at the fast corner, both in record run 24. The supply grid is held to
 half of the LEF's DC current limit at 1.25 times the peak current, for a
 life of 15 years at up to 125 C junction.
 
@@ -434,23 +432,40 @@ into ``build/views/``.
 
 Read both Liberty views of a corner, the late one for setup and the early
 one for hold (``read_liberty -max`` and ``read_liberty -min`` in OpenSTA).
-Their setup and hold arcs are equal, and they differ in the clock-to-output.
-Each arc is timed on the flat netlist with the 5% early and late derates of
-sign-off, and lies on the safe side of the flat netlist's figure: the late
-clock-to-output equals it, and the input setup and hold and the early
-clock-to-output lie 0.09 to 0.29 ns beyond it, depending on the corner. The
-late views start each input from the board driver of the SDC, and the early
-views from an ideal edge, so add your own driver to the early arcs. A view
-read alone is optimistic on the other side: the late one used for hold, or
-the early one for setup. The clock-tree arcs of the views are not derated.
+Their setup and hold arcs are equal, and they differ in the clock-to-output
+and the clock-tree arcs. Each arc, the clock-tree arcs included, is timed on
+the flat netlist with the 5% early and late derates of sign-off, and lies on
+the safe side of the flat netlist's figure. The late clock-to-output and the
+largest clock-tree delay equal it, and the input setup and hold, the early
+clock-to-output and the least clock-tree delay lie 0.09 to 0.29 ns beyond it,
+depending on the corner. The late views start each input from the board
+driver of the SDC, and the early views from an ideal edge, so add your own
+driver to the early arcs. A view read alone is optimistic on the other side:
+the late one used for hold, or the early one for setup.
+
+Time the views with propagated clocks and the port constraints of the
+functional SDC view. Define ``out_clk`` as a generated clock on its port,
+``clk`` divided by four. Leave out the SDC's derates and board drivers, which
+the views already hold, and the bounds on ``rst_n``, ``scan_in``, ``irq``,
+``bist_done``, ``bist_fail`` and ``scan_out``, which ignore the chip's clock
+latency. The views relate the output bus to every rising edge of ``clk``,
+but the chip launches each word on the falling edge of the divided clock, two
+``clk`` periods before ``out_clk`` rises, so set
+``set_multicycle_path 2 -setup -start`` and
+``set_multicycle_path 3 -hold -start`` from ``core_clk`` to ``out_clk``.
+``make views`` times the views this way and fails on a negative slack. On the
+release layout the worst slack at the board is +0.034 ns for setup
+(``out_data[15]``, slow) and +0.342 ns for hold (``spi_cs_n``, fast), and the
+bus reads within 0.7 ns of the flat netlist. With ideal clocks OpenSTA
+subtracts the clock-tree delay from the arcs and gives ``out_clk`` no
+latency, and the bus then misses by several nanoseconds at the slow corner.
 
 
 Known weaknesses
 ================
 
-The hold slack at the fast corner is +0.063 ns, into a data pin of a history
-SRAM. The ECO stage judges it on the parasitics that sign-off uses and
-repairs below 0.05 ns, so it added no delay there.
+The worst hold slack is +0.110 ns at the fast corner, into the memory
+enable of the even sum SRAM, above the ECO stage's repair margin of 0.05 ns.
 
 Since release 1.2 both tracking loops divide their errors by the prompt
 power, so one setting of ``LOOP_CFG`` serves every signal level and number
@@ -460,10 +475,11 @@ again when the noise or ``TRACK_LEN`` changes. The interface document gives
 the register changes and the specification's Doppler loop section the rule
 for ``LEVEL_MIN`` and how a setting of release 1.1 maps to release 1.2.
 
-The cell count is 2.2 times the plan's estimate (71,826 cells without
+The cell count is 2.3 times the plan's estimate (74,348 cells without
 buffers and ties at 16 lanes), so a full search takes 4,096 passes and about
-36 ms. The core of release 1.1 was derived from release 1.0's final layout
-and the design fills 55.89% of it.
+36 ms. The core of release 1.1 was derived from release 1.0's final layout,
+and release 1.2, with 2,533 more cells from synthesis, fills 56.44% of it
+against the 56% target.
 One mutant of the RTL survives the testbench (the bin of the peak records
 taken in every cycle, which needs a bin change that the design does not
 make).

@@ -164,6 +164,24 @@ utilization counts cells and macros over the core.
      - none
      - 0
      - 1.385 mm2, 55.9%; trunk check fails on 2 nets
+   * - 23, normalized tracking loops in release 1.1's outline
+     - working tree before 7228d4b
+     - final layout
+     - +0.45 (global route)
+     - 0
+     - +0.047 (global route)
+     - none
+     - 0
+     - 1.422 mm2, 56.73%; floorplan check fails
+   * - 24, power sum taken at stage 3 (release 1.2)
+     - 7228d4b
+     - sign-off (record run 24)
+     - +0.638 (sign-off)
+     - 0
+     - +0.110 (sign-off)
+     - none
+     - 0
+     - 1.409 mm2, 56.44%
 
 Runs 12 to 14 tried a cluster span bound, an early output divider and a
 delayed rising edge of SCK; their figures are in the record of the clock tree
@@ -192,6 +210,9 @@ record of the routing runs. Records:
 * ``14_release_1p1.rst``, the outline of release 1.1, runs 21 and 22, the ECO
   stage at sign-off's RC corners, the trunk fix, the late and early models,
   the record run and the release run of release 1.1.
+* ``15_release_1p2.rst``, the normalized tracking loops of release 1.2, runs
+  23 and 24, the models judged at the board, record run 24, the release run
+  and the table against release 1.1.
 
 The test command, ``bash .ci/run`` (``make ci``), took 7 min 18 s in a
 fresh clone of commit 9b02c19 with an empty HOME at 8 threads on an
@@ -199,7 +220,10 @@ otherwise idle machine, and 8 min 51 s on commit 00fc8e6 while record run 22
 shared the machine: the bench, coverage and mutants under sign-off,
 the flow through placement, the floorplan check (54.01% placed, 55.87% with
 the 6.2% growth), the equivalence proof and the early sign-off run all
-passed. On commit b9a58a2 it took 8 min 17 s. Its aim is 20 minutes.
+passed. On commit b9a58a2 it took 8 min 17 s. On commit e39f06c (release
+1.2's RTL and bench) it took 9 min 55 s while record run 24 shared the
+machine, with 54.90% placed and 56.82% with the growth. Its aim is 20
+minutes.
 
 ``signoff.csv`` is generated: the sign-off command writes it with the
 figures of a run made by ``make signoff SIGNOFF_FLAGS=--record``, and later
