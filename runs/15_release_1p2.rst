@@ -371,9 +371,26 @@ in the test command on commit e39f06c. Coverage read 99.7% of lines and
 the survivor is mutant 99 in ``peak_search``, as in every release. The
 record's figures are in ``runs/signoff.csv`` (commit 1a1effe).
 
-The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone
-of commit 1a1effe with an empty ``build/``, was started after record run 24.
-Its result is not yet recorded here.
+The release run is ``make signoff SIGNOFF_FLAGS=--release`` from a fresh
+clone of commit 1a1effe with an empty ``build/`` (a link to an empty folder),
+in 75 min 2 s for the whole target at 8 threads. It built the layout from
+synthesis, and its final DEF is byte for byte run 24's:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1696 s
+   PASS  lvs          26 of 26 items passed, 2090 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS malvern_rake: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   pass utilization 56.44% placed, 56.44% with 0.0% growth, target 56.0% within 0.5 points
+   check_scan_shift: PASS
+   check_bist_gate: PASS
+   check_four_state: PASS
+   check_trunk: PASS 175 trunk nets at twice the minimum width and spacing on Metal3 to Metal5
+   check_em: PASS every segment and via under 0.4 of the LEF limit at 1 times the run's current, worst TopMetal1 at 57.4% of the allowed
+
+The views passed as well. The release bars leave out the kit's extra DRC
+rules, which ran in record run 24.
 
 Release 1.1 against release 1.2
 -------------------------------
