@@ -222,8 +222,8 @@ the flow through placement, the floorplan check (54.01% placed, 55.87% with
 the 6.2% growth), the equivalence proof and the early sign-off run all
 passed. On commit b9a58a2 it took 8 min 17 s. On commit e39f06c (release
 1.2's RTL and bench) it took 9 min 55 s while record run 24 shared the
-machine, with 54.90% placed and 56.82% with the growth. Its aim is 20
-minutes.
+machine, with 54.90% placed and 56.82% with the growth, and 8 min 30 s on
+commit e356c7b on an idle machine. Its aim is 20 minutes.
 
 ``signoff.csv`` is generated: the sign-off command writes it with the
 figures of a run made by ``make signoff SIGNOFF_FLAGS=--record``, and later
