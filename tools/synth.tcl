@@ -32,7 +32,7 @@ read_sdc $::env(SYNTH_SDC)
 set_dont_touch [get_cells u_pad_*]
 
 # Build, with the inner stages that guide the equivalence proof, and report
-synthesize -stages $reports/stages
+synthesize -effort high -stages $reports/stages
 report_results
 report_checks -path_count 5 > $reports/synth_paths.rpt
 report_cell_usage > $reports/synth_cells.rpt
