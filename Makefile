@@ -172,9 +172,12 @@ clean:
 
 include tools/equiv.mk
 include tools/checks.mk
+include tools/lockstep.mk
+include tools/update_cases.mk
 
 # Checks of every landing
-# The function checks need only the sources; the flow runs through placement,
+# The function checks need only the sources, and the runs of the update window and
+# the comparison with release 1.2's RTL need release 1.2's commit; the flow runs through placement,
 # whose netlist is proved equal to the RTL and whose constraints, taps,
 # floorplan and chains are held to their rules.
 SIGNOFF_CONFIG := signoff/malvern_rake.toml
@@ -185,6 +188,8 @@ SIGNOFF_FLAGS ?=
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function
+	$(MAKE) update_cases
+	$(MAKE) lockstep LOCKSTEP_EXTRA="$(UPDATE_CASES)"
 	$(MAKE) place
 	$(MAKE) check_floorplan
 	$(MAKE) equiv
