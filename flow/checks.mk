@@ -49,3 +49,33 @@ pad_table:
 	@mkdir -p $(BUILD)/logs
 	PAD_TABLE_ODB=$(PAD_TABLE_ODB) PAD_TABLE_FILE=doc/pad_ring.rst $(ROUTER) flow/pad_table.tcl 2>&1 | tee $(BUILD)/logs/pad_table.log
 	@grep -q "^pad_table: wrote" $(BUILD)/logs/pad_table.log || { echo "pad_table: FAIL see $(BUILD)/logs/pad_table.log"; exit 1; }
+
+# Standard-cell area by kind, unit, register and cause, on the database of one stage
+AREA_STAGE ?= final
+AREA_ODB ?= $(BUILD)/$(AREA_STAGE).odb
+AREA_REPORT ?= $(BUILD)/reports/area_$(AREA_STAGE).rpt
+WRAPPERS_ODB ?= $(BUILD)/final.odb
+
+.PHONY: report_area check_wrappers outline
+
+report_area:
+	@mkdir -p $(BUILD)/logs
+	AREA_ODB=$(AREA_ODB) AREA_REPORT=$(AREA_REPORT) $(ROUTER) flow/report_area.tcl 2>&1 \
+	  | tee $(BUILD)/logs/report_area_$(AREA_STAGE).log
+	@grep -q "^report_area: wrote" $(BUILD)/logs/report_area_$(AREA_STAGE).log
+
+# Every SRAM input pin driven by a flop of its own wrapper
+check_wrappers:
+	@mkdir -p $(BUILD)/logs
+	WRAPPERS_ODB=$(WRAPPERS_ODB) $(ROUTER) flow/check_wrappers.tcl 2>&1 | tee $(BUILD)/logs/check_wrappers.log
+	@grep -q "^WRAPPERS PASS" $(BUILD)/logs/check_wrappers.log
+
+# Core outline at the target utilization from a final layout and its placement
+OUTLINE_FINAL_DEF ?= $(BUILD)/final.def
+OUTLINE_PLACE_DEF ?= $(BUILD)/place.def
+
+outline:
+	@mkdir -p $(BUILD)/logs
+	OUTLINE_FINAL_DEF=$(OUTLINE_FINAL_DEF) OUTLINE_PLACE_DEF=$(OUTLINE_PLACE_DEF) $(ROUTER) flow/derive_outline.tcl 2>&1 \
+	  | tee $(BUILD)/logs/outline.log
+	@grep -q "^outline: set core_rows" $(BUILD)/logs/outline.log
