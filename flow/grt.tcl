@@ -24,11 +24,13 @@ repair_timing -setup -setup_margin $route_setup_margin
 
 # Aim the ADC input ports further past hold
 # The estimate here has read the data of these ports up to 0.6 ns later than the extracted layout does,
-# so their hold repair is given more margin through the capture clock, in this session only. The ADC
-# paths have tens of nanoseconds of setup slack to give.
-set_clock_uncertainty -hold [expr {$adc_hold_uncertainty + $adc_port_hold_margin}] [get_clocks adc_bclk]
+# so their hold repair is given more margin by an earlier minimum arrival, in this session only. The
+# margin stays on the port paths, because the receiver's own paths showed no such error. The 0.0 ns is
+# the constraints' minimum input delay.
+set adc_inputs [get_ports {adc_fsync[*] adc_sdata[*]}]
+set_input_delay -clock adc_bclk -min [expr {0.0 - $adc_port_hold_margin}] $adc_inputs
 repair_timing -hold -hold_margin $hold_margin
-set_clock_uncertainty -hold $adc_hold_uncertainty [get_clocks adc_bclk]
+set_input_delay -clock adc_bclk -min 0.0 $adc_inputs
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion.rpt
 

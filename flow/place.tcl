@@ -28,6 +28,15 @@ puts "flow: [llength $read_data_pins] SRAM read data nets kept unbuffered"
 global_placement -density $place_density
 source flow/scan_stitch.tcl
 
+# Build a tree on the scan enable, which reaches every flop and clock gate
+# It is built before timing-driven placement, which would otherwise buffer the net by its own rules.
+source flow/reset_tree.tcl
+set scan_enable_net [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
+lassign [build_load_tree $scan_enable_net $scan_enable_fanout $scan_enable_leaf_buffer $scan_enable_trunk_buffer \
+  scan_enable_tree] levels buffers nets
+puts "flow: scan enable to [llength [$scan_enable_net getITerms]] pins at the root, $buffers buffers in $levels levels"
+set_dont_touch [get_nets $nets]
+
 # Place again with the chains, driven by timing
 global_placement -density $place_density -timing_driven -skip_initial_place
 estimate_parasitics -placement
@@ -37,7 +46,6 @@ report_stage_timing global_place
 # Timing repair strings dozens of buffers along a reset net that reaches thousands of registers, and the
 # recovery checks then fail at the end of the string. A tree of the fanout limit keeps every register
 # within a few buffers of the synchronizer, and the tree's nets are kept from timing repair.
-source flow/reset_tree.tcl
 set reset_nets {}
 dict for {name loads} [reset_roots] {
   if {$loads <= $reset_tree_least_loads} {
@@ -80,8 +88,10 @@ foreach pin $read_data_pins {
 }
 puts "flow: [llength $capture_flops] read capture flops moved to their SRAM pins"
 
-# Buffer the scan enable and the other wide nets, then legalize
+# Buffer the other wide nets, share the SRAMs' tie cells, then legalize
 repair_design
+source flow/tie_groups.tcl
+share_macro_ties $tie_fanout
 detailed_placement
 set_dont_touch [get_nets $reset_nets]
 foreach flop $capture_flops {

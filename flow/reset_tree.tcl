@@ -1,4 +1,4 @@
-# Reset buffer trees
+# Reset and scan enable buffer trees
 
 # Tell whether an instance is a plain buffer
 proc is_buffer {inst} {
@@ -57,7 +57,7 @@ proc split_loads {loads fanout} {
 }
 
 # Build a tree on a net, level by level, with a buffer at the centre of each group of loads
-proc build_load_tree {net fanout leaf_buffer trunk_buffer} {
+proc build_load_tree {net fanout leaf_buffer trunk_buffer {name reset_tree}} {
   set block [ord::get_db_block]
   set buffer_cell $leaf_buffer
   set levels 0
@@ -87,7 +87,7 @@ proc build_load_tree {net fanout leaf_buffer trunk_buffer} {
       set location [list [ord::dbu_to_microns [expr {round($sum_x / [llength $group])}]] \
         [ord::dbu_to_microns [expr {round($sum_y / [llength $group])}]]]
       set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location $location \
-        -buffer_name reset_tree -net_name reset_tree]
+        -buffer_name $name -net_name $name]
       lappend tree_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
       incr buffers
     }

@@ -53,8 +53,12 @@ set scan_swap {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
-set scan_enable_buffer sg13g2_buf_4
-set scan_enable_fanout 16
+
+# Scan enable tree at the kit's fanout limit
+# Shift runs at 25 MHz and functional mode holds scan_en constant, so the smallest buffer serves the leaves.
+set scan_enable_fanout 8
+set scan_enable_leaf_buffer sg13g2_buf_1
+set scan_enable_trunk_buffer sg13g2_buf_4
 
 # Routing layers
 set signal_layer_bottom Metal1
@@ -78,6 +82,9 @@ set reset_tree_fanout 8
 set reset_leaf_buffer sg13g2_buf_4
 set reset_trunk_buffer sg13g2_buf_8
 
+# Constant SRAM pins that share one tie cell
+set tie_fanout 8
+
 # Output clock inverter ahead of the tree
 set output_clock_inverter sg13g2_inv_8
 
@@ -87,7 +94,6 @@ set clock_cluster_size 8
 
 # Hold margin, for the SRAM inputs above all, and more at the ADC input ports
 set hold_margin 0.15
-set adc_hold_uncertainty 0.05
 set adc_port_hold_margin 0.8
 
 # Setup margin at global route, for the estimate that reads some long nets faster than the extracted layout
