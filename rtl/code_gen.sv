@@ -5,6 +5,7 @@ module code_gen
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             search_started,
 
   // Pass descriptor from replay

@@ -5,6 +5,7 @@ module combiner
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // Dumps and gain clears from the fingers
   input  logic dump_valid,

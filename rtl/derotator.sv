@@ -113,16 +113,18 @@ module derotator
 
   // Multiply by exp(-j * phase)
   cplx16_t sample_stage1;
-  logic signed [15:0] cosine_stage1;
-  logic signed [15:0] sine_stage1;
-  logic signed [32:0] sum_i_stage2;
-  logic signed [32:0] sum_q_stage2;
+  logic signed [14:0] cosine_stage1;
+  logic signed [14:0] sine_stage1;
+  logic signed [17:0] sum_i_stage2;
+  logic signed [17:0] sum_q_stage2;
   logic signed [32:0] sum_i;
   logic signed [32:0] sum_q;
 
   assign sum_i = 33'(sample_stage1.i * cosine_stage1) + 33'(sample_stage1.q * sine_stage1);
   assign sum_q = 33'(sample_stage1.q * cosine_stage1) - 33'(sample_stage1.i * sine_stage1);
 
+  // Register the sums' bits that the output reads
+  // The LUT words stay within 2^14, so a sum stays within 2^30 and bit 32 always equals bit 31.
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_stage1 <= '0;
@@ -133,12 +135,12 @@ module derotator
       do_sample <= '0;
     end else begin
       sample_stage1 <= fo_sample;
-      cosine_stage1 <= cos_lut(phase_index);
-      sine_stage1 <= sin_lut(phase_index);
-      sum_i_stage2 <= sum_i;
-      sum_q_stage2 <= sum_q;
-      do_sample.i <= sat16(36'(sum_i_stage2 >>> 14));
-      do_sample.q <= sat16(36'(sum_q_stage2 >>> 14));
+      cosine_stage1 <= 15'(cos_lut(phase_index));
+      sine_stage1 <= 15'(sin_lut(phase_index));
+      sum_i_stage2 <= sum_i[31:14];
+      sum_q_stage2 <= sum_q[31:14];
+      do_sample.i <= sat16(36'(sum_i_stage2));
+      do_sample.q <= sat16(36'(sum_q_stage2));
     end
   end
 

@@ -3,6 +3,7 @@
 module doppler_loop (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // Loop settings
   input  logic track_enable,
@@ -226,6 +227,18 @@ module doppler_loop (
       || $past(track_update || skipped, 8) || $past(track_update || skipped, 9)
       || $past(track_update || skipped, 10) || $past(track_update || skipped, 11)
       || $past(track_update || skipped, 12) || $past(track_update || skipped, 13)
+  );
+
+  // Check the exact update cycle
+  // The loop ends every period, in an update or a hold, exactly 12 cycles after
+  // the period's last dump, and in no other cycle.
+  loop_done_cycle : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    loop_done |-> $past(period_dump, 12)
+  );
+  period_end_loop_done : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    $past(period_dump, 12) && $past(track_enable_previous, 12) && track_enable_previous |-> loop_done
   );
 
 endmodule

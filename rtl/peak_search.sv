@@ -3,6 +3,7 @@
 module peak_search (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        search_started,
 
   // Final sums from ncs

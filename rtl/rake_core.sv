@@ -260,6 +260,7 @@ module rake_core
   spi_regs u_spi_regs (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .spi_clk(spi_clk),
     .spi_clear_n(spi_clear_n),
     .spi_mosi(spi_mosi),
@@ -388,6 +389,7 @@ module rake_core
   replay u_replay (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .search_start(search_start),
     .search_abort(search_abort),
     .bist_request(bist_request),
@@ -492,6 +494,7 @@ module rake_core
   code_gen u_code_gen (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .search_started(search_started),
     .next_pass_valid(next_pass_valid),
     .next_code_start(next_code_start),
@@ -567,6 +570,7 @@ module rake_core
   peak_search u_peak_search (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .search_started(search_started),
     .sum_valid(sum_valid),
     .sum_value(sum_value),
@@ -626,6 +630,7 @@ module rake_core
   combiner u_combiner (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .dump_valid(dump_valid),
     .dump_finger(dump_finger),
     .dump_p_i(dump_p_i),
@@ -663,6 +668,7 @@ module rake_core
   doppler_loop u_doppler_loop (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .track_enable(track_enable),
     .level_min(level_min),
     .kp_shift(kp_shift),

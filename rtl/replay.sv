@@ -5,6 +5,7 @@ module replay
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // Search control and working configuration
   input  logic search_start,

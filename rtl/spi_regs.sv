@@ -5,6 +5,7 @@ module spi_regs
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // SPI pins, the clock after its test mux
   input  logic        spi_clk,
