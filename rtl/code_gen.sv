@@ -75,6 +75,13 @@ module code_gen
   logic [LANES-1:0]      line_now;
   logic [9:0]            pointer_now;
 
+  logic                  pending_clk;
+  logic                  pointer_clk;
+  logic                  line_clk;
+  logic                  lookahead_clk;
+  logic                  active_clk;
+  logic                  info_clk;
+
   assign search_output = do_valid && !do_kind;
   assign swap = search_output && do_first;
   assign filling = (fill_remaining != '0);
@@ -88,17 +95,31 @@ module code_gen
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
-      pending_begin <= '0;
-      pending_info <= '0;
     end else if (next_pass_valid) begin
       pending_valid <= 1'b1;
+    end else if (fill_start || search_started) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  // Gate the latched pass
+  clock_gate u_pending_gate (
+    .clk(clk),
+    .enable(next_pass_valid),
+    .test_enable(scan_en),
+    .gated_clk(pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_begin <= '0;
+      pending_info <= '0;
+    end else begin
       pending_begin <= fill_begin;
       pending_info <= '{base_phase: next_base_phase,
                          bin: next_bin,
                          chan: next_chan,
                          bin_last: next_bin_last};
-    end else if (fill_start || search_started) begin
-      pending_valid <= 1'b0;
     end
   end
 
@@ -106,24 +127,65 @@ module code_gen
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_remaining <= '0;
-      fill_pointer <= '0;
-      lookahead_line <= '0;
       lookahead_full <= 1'b0;
-      lookahead_info <= '0;
     end else if (search_started) begin
       fill_remaining <= '0;
       lookahead_full <= 1'b0;
     end else if (fill_start) begin
       fill_remaining <= COUNT_BITS'(LANES);
-      fill_pointer <= pending_begin;
-      lookahead_info <= pending_info;
     end else if (filling) begin
       fill_remaining <= fill_remaining - 1'b1;
-      fill_pointer <= next_sample(fill_pointer);
-      lookahead_line <= {lookahead_line[LANES-2:0], CODE_TABLE[fill_pointer[9:1]]};
       lookahead_full <= (fill_remaining == COUNT_BITS'(1));
     end else if (swap) begin
       lookahead_full <= 1'b0;
+    end
+  end
+
+  // Gate the fill pointer, the look-ahead line and its pass
+  clock_gate u_pointer_gate (
+    .clk(clk),
+    .enable(!search_started && (fill_start || filling)),
+    .test_enable(scan_en),
+    .gated_clk(pointer_clk)
+  );
+
+  clock_gate u_line_gate (
+    .clk(clk),
+    .enable(!search_started && filling),
+    .test_enable(scan_en),
+    .gated_clk(line_clk)
+  );
+
+  clock_gate u_lookahead_gate (
+    .clk(clk),
+    .enable(!search_started && fill_start),
+    .test_enable(scan_en),
+    .gated_clk(lookahead_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_pointer <= '0;
+    end else if (fill_start) begin
+      fill_pointer <= pending_begin;
+    end else begin
+      fill_pointer <= next_sample(fill_pointer);
+    end
+  end
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookahead_line <= '0;
+    end else begin
+      lookahead_line <= {lookahead_line[LANES-2:0], CODE_TABLE[fill_pointer[9:1]]};
+    end
+  end
+
+  always_ff @(posedge lookahead_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookahead_info <= '0;
+    end else begin
+      lookahead_info <= pending_info;
     end
   end
 
@@ -132,21 +194,35 @@ module code_gen
   assign pointer_now = do_first ? fill_pointer : active_pointer;
 
   // Shift the next chip into the running line
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_active_gate (
+    .clk(clk),
+    .enable(search_output),
+    .test_enable(scan_en),
+    .gated_clk(active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_line <= '0;
       active_pointer <= '0;
-    end else if (search_output) begin
+    end else begin
       active_line <= {line_now[LANES-2:0], CODE_TABLE[pointer_now[9:1]]};
       active_pointer <= next_sample(pointer_now);
     end
   end
 
   // Take over the pass identity at the swap
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_info_gate (
+    .clk(clk),
+    .enable(swap),
+    .test_enable(scan_en),
+    .gated_clk(info_clk)
+  );
+
+  always_ff @(posedge info_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_info <= '0;
-    end else if (swap) begin
+    end else begin
       active_info <= lookahead_info;
     end
   end

@@ -122,6 +122,18 @@ module combiner
 
   logic [11:0] period_count;
 
+  logic hold_clk;
+  logic held_clk;
+  logic power_clk;
+  logic pass_clk;
+  logic product_clk;
+  logic weighted_clk;
+  logic combined_clk;
+  logic cross_clk;
+  logic close_clk;
+  logic count_clk;
+  logic record_clk;
+
   logic memory_req;
   logic memory_we;
   logic [5:0] memory_addr;
@@ -174,14 +186,21 @@ module combiner
   // Hold the prompt of the dump
   // Dumps come at least four cycles apart, so the hold lasts until the
   // second multiply.
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(dump_valid),
+    .test_enable(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_finger <= 5'd0;
       hold_p_i <= '0;
       hold_p_q <= '0;
       hold_gain_valid <= 1'b0;
       hold_reference <= 1'b0;
-    end else if (dump_valid) begin
+    end else begin
       hold_finger <= dump_finger;
       hold_p_i <= dump_p_i;
       hold_p_q <= dump_p_q;
@@ -292,11 +311,18 @@ module combiner
   assign bist_rdata = memory_rdata;
 
   // Hold the gain for the second multiply
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_held_gate (
+    .clk(clk),
+    .enable(stage_valid[3]),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_gain_i <= '0;
       held_gain_q <= '0;
-    end else if (stage_valid[3]) begin
+    end else begin
       held_gain_i <= gain_i;
       held_gain_q <= gain_q;
     end
@@ -312,32 +338,52 @@ module combiner
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      power_sum <= '0;
       referenced <= 1'b0;
       power_restart <= 1'b1;
     end else if (track_start || (stage_valid[6] && stage_end[6])) begin
       power_restart <= 1'b1;
     end else if (stage_valid[3]) begin
-      if (hold_reference) begin
-        power_sum <= power_sum_next;
-      end else if (power_restart) begin
-        power_sum <= '0;
-      end
       referenced <= hold_reference || (referenced && !power_restart);
       power_restart <= 1'b0;
     end
   end
 
+  // Gate the power sum
+  clock_gate u_power_gate (
+    .clk(clk),
+    .enable(stage_valid[3] && (hold_reference || power_restart) && !track_start
+      && !(stage_valid[6] && stage_end[6])),
+    .test_enable(scan_en),
+    .gated_clk(power_clk)
+  );
+
+  always_ff @(posedge power_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_sum <= '0;
+    end else if (hold_reference) begin
+      power_sum <= power_sum_next;
+    end else begin
+      power_sum <= '0;
+    end
+  end
+
   // Keep the previous prompt and a copy of the prompt for the third pass
   // The next dump may replace the held prompt at the end of the second pass.
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_pass_gate (
+    .clk(clk),
+    .enable(stage_valid[4]),
+    .test_enable(scan_en),
+    .gated_clk(pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_i <= '0;
       previous_q <= '0;
       cross_p_i <= '0;
       cross_p_q <= '0;
       cross_reference <= 1'b0;
-    end else if (stage_valid[4]) begin
+    end else begin
       previous_i <= memory_rdata[39:20];
       previous_q <= memory_rdata[19:0];
       cross_p_i <= hold_p_i;
@@ -383,21 +429,28 @@ module combiner
   // A dump four cycles after the last one overwrites the products with its
   // power pass at the end of the cycle in which the last cross term is summed,
   // so that sum still sees the cross pass.
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_product_gate (
+    .clk(clk),
+    .enable(stage_valid[2] || stage_valid[3] || stage_valid[4] || stage_valid[5]),
+    .test_enable(scan_en),
+    .gated_clk(product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_x <= '0;
       product_y <= '0;
-    end else if (stage_valid[2] || stage_valid[3] || stage_valid[4] || stage_valid[5]) begin
+    end else begin
       product_x <= operand_i * factor_x;
       product_y <= operand_q * factor_y;
     end
   end
 
   // Add the real part
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       real_sum <= '0;
-    end else if (stage_valid[4]) begin
+    end else begin
       real_sum <= 41'(product_x) + 41'(product_y);
     end
   end
@@ -407,11 +460,19 @@ module combiner
   assign real_scaled = 25'(real_sum >>> 16);
   assign imaginary_scaled = 25'(imaginary_sum >>> 16);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the weighted prompt
+  clock_gate u_weighted_gate (
+    .clk(clk),
+    .enable(stage_valid[5]),
+    .test_enable(scan_en),
+    .gated_clk(weighted_clk)
+  );
+
+  always_ff @(posedge weighted_clk or negedge rst_n) begin
     if (!rst_n) begin
       weighted_i <= '0;
       weighted_q <= '0;
-    end else if (stage_valid[5]) begin
+    end else begin
       weighted_i <= saturate24(real_scaled);
       weighted_q <= saturate24(imaginary_scaled);
     end
@@ -423,14 +484,22 @@ module combiner
   assign cross_term = 41'(product_y) - 41'(product_x);
   assign cross_sum_next = cross_reference ? cross_sum + 48'(cross_term) : cross_sum;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the combined prompt
+  clock_gate u_combined_gate (
+    .clk(clk),
+    .enable(track_start || stage_valid[6]),
+    .test_enable(scan_en),
+    .gated_clk(combined_clk)
+  );
+
+  always_ff @(posedge combined_clk or negedge rst_n) begin
     if (!rst_n) begin
       combined_i <= '0;
       combined_q <= '0;
     end else if (track_start || (stage_valid[6] && stage_end[6])) begin
       combined_i <= '0;
       combined_q <= '0;
-    end else if (stage_valid[6]) begin
+    end else begin
       combined_i <= combined_next_i;
       combined_q <= combined_next_q;
     end
@@ -442,13 +511,27 @@ module combiner
   // instead of being copied.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cross_sum <= '0;
       cross_restart <= 1'b1;
     end else if (track_start) begin
       cross_restart <= 1'b1;
     end else if (stage_valid[6]) begin
-      cross_sum <= cross_restart ? (cross_reference ? 48'(cross_term) : '0) : cross_sum_next;
       cross_restart <= stage_end[6];
+    end
+  end
+
+  // Gate the discriminator
+  clock_gate u_cross_gate (
+    .clk(clk),
+    .enable(stage_valid[6] && !track_start),
+    .test_enable(scan_en),
+    .gated_clk(cross_clk)
+  );
+
+  always_ff @(posedge cross_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cross_sum <= '0;
+    end else begin
+      cross_sum <= cross_restart ? (cross_reference ? 48'(cross_term) : '0) : cross_sum_next;
     end
   end
 
@@ -460,24 +543,43 @@ module combiner
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       period_valid <= 1'b0;
+    end else begin
+      period_valid <= stage_valid[6] && stage_end[6];
+    end
+  end
+
+  // Gate the period's combined prompt
+  clock_gate u_close_gate (
+    .clk(clk),
+    .enable(stage_valid[6] && stage_end[6]),
+    .test_enable(scan_en),
+    .gated_clk(close_clk)
+  );
+
+  always_ff @(posedge close_clk or negedge rst_n) begin
+    if (!rst_n) begin
       period_ci <= '0;
       period_cq <= '0;
     end else begin
-      period_valid <= stage_valid[6] && stage_end[6];
-      if (stage_valid[6] && stage_end[6]) begin
-        period_ci <= combined_next_i;
-        period_cq <= combined_next_q;
-      end
+      period_ci <= combined_next_i;
+      period_cq <= combined_next_q;
     end
   end
 
   // Count the periods since the tracking start
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_count_gate (
+    .clk(clk),
+    .enable(track_start || loop_done),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       period_count <= 12'd0;
     end else if (track_start) begin
       period_count <= 12'd0;
-    end else if (loop_done) begin
+    end else begin
       period_count <= period_count + 12'd1;
     end
   end
@@ -487,22 +589,36 @@ module combiner
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       track_rec_valid <= 1'b0;
-      track_rec_period <= 12'd0;
-      track_rec_ci <= 16'd0;
-      track_rec_cq <= 16'd0;
-      track_rec_rate <= 16'd0;
       track_period <= 1'b0;
     end else begin
       track_period <= loop_done;
       if (loop_done) begin
         track_rec_valid <= 1'b1;
-        track_rec_period <= period_count;
-        track_rec_ci <= sat16(36'(period_ci >>> 8));
-        track_rec_cq <= sat16(36'(period_cq >>> 8));
-        track_rec_rate <= track_rate[25:10];
       end else if (track_rec_ready) begin
         track_rec_valid <= 1'b0;
       end
+    end
+  end
+
+  // Gate the record fields
+  clock_gate u_record_gate (
+    .clk(clk),
+    .enable(loop_done),
+    .test_enable(scan_en),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_rec_period <= 12'd0;
+      track_rec_ci <= 16'd0;
+      track_rec_cq <= 16'd0;
+      track_rec_rate <= 16'd0;
+    end else begin
+      track_rec_period <= period_count;
+      track_rec_ci <= sat16(36'(period_ci >>> 8));
+      track_rec_cq <= sat16(36'(period_cq >>> 8));
+      track_rec_rate <= track_rate[25:10];
     end
   end
 

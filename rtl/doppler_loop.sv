@@ -68,6 +68,12 @@ module doppler_loop (
   logic signed [31:0] integral_next;
   logic signed [31:0] control;
 
+  logic normalize_clk;
+  logic product_clk;
+  logic integral_clk;
+  logic control_clk;
+  logic word_clk;
+
   // Detect the tracking start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -143,11 +149,19 @@ module doppler_loop (
     ? {disc_window[32], {31{!disc_window[32]}}} : disc_window[31:0];
   assign power_scaled = 4'({period_power, 4'd0} >> level);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the normalized discriminator
+  clock_gate u_normalize_gate (
+    .clk(clk),
+    .enable(period_valid),
+    .test_enable(scan_en),
+    .gated_clk(normalize_clk)
+  );
+
+  always_ff @(posedge normalize_clk or negedge rst_n) begin
     if (!rst_n) begin
       normalized <= '0;
       reciprocal <= '0;
-    end else if (period_valid) begin
+    end else begin
       normalized <= disc_scaled;
       reciprocal <= RECIPROCAL[power_scaled];
     end
@@ -164,11 +178,19 @@ module doppler_loop (
   assign factor_narrow = ({16{stage_update[1]}} & {2'b0, reciprocal}) | ({16{stage_update[3]}} & carr_ratio);
   assign low_product = factor_wide[13:0] * factor_narrow;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the split products
+  clock_gate u_product_gate (
+    .clk(clk),
+    .enable(stage_update[1] || stage_update[3]),
+    .test_enable(scan_en),
+    .gated_clk(product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       rate_high <= '0;
       rate_low <= 16'd0;
-    end else if (stage_update[1] || stage_update[3]) begin
+    end else begin
       rate_high <= $signed(factor_wide[31:14]) * $signed({1'b0, factor_narrow});
       rate_low <= low_product[29:14];
     end
@@ -178,14 +200,35 @@ module doppler_loop (
   assign loop_error = 32'(rate_high) + 32'(rate_low);
   assign integral_next = integral + (loop_error >>> ki_shift);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the filter state
+  clock_gate u_integral_gate (
+    .clk(clk),
+    .enable(track_start || stage_update[2]),
+    .test_enable(scan_en),
+    .gated_clk(integral_clk)
+  );
+
+  clock_gate u_control_gate (
+    .clk(clk),
+    .enable(stage_update[2] && !track_start),
+    .test_enable(scan_en),
+    .gated_clk(control_clk)
+  );
+
+  always_ff @(posedge integral_clk or negedge rst_n) begin
     if (!rst_n) begin
       integral <= '0;
-      control <= '0;
     end else if (track_start) begin
       integral <= '0;
-    end else if (stage_update[2]) begin
+    end else begin
       integral <= integral_next;
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control <= '0;
+    end else begin
       control <= integral_next + (loop_error >>> kp_shift);
     end
   end
@@ -193,22 +236,37 @@ module doppler_loop (
   // Write both working words
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      track_rate <= 32'd0;
-      track_carr <= 32'd0;
       track_update <= 1'b0;
       loop_done <= 1'b0;
     end else if (track_start) begin
-      track_rate <= track_rate_nom;
-      track_carr <= track_carr_nom;
       track_update <= 1'b1;
       loop_done <= 1'b0;
     end else begin
       track_update <= stage_update[4];
       loop_done <= stage_valid[4];
-      if (stage_update[4]) begin
-        track_rate <= track_rate_nom - 32'(rate_high) - {16'd0, rate_low};
-        track_carr <= track_carr_nom + control;
-      end
+    end
+  end
+
+  // Gate the working words
+  // The gate stays open in reset, because a simulation that starts with the
+  // reset already low sees no reset edge, and the words are read back at once.
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(!rst_n || track_start || stage_update[4]),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_rate <= 32'd0;
+      track_carr <= 32'd0;
+    end else if (track_start) begin
+      track_rate <= track_rate_nom;
+      track_carr <= track_carr_nom;
+    end else begin
+      track_rate <= track_rate_nom - 32'(rate_high) - {16'd0, rate_low};
+      track_carr <= track_carr_nom + control;
     end
   end
 

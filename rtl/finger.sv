@@ -73,6 +73,7 @@ module finger
   logic [2:0] queue_write_pointer;
   logic [2:0] queue_read_pointer;
   logic [3:0] queue_count;
+  logic [QUEUE_DEPTH-1:0] queue_clk;
   logic queue_full;
   logic queue_push;
   logic [1:0] head_chan;
@@ -85,9 +86,11 @@ module finger
   logic pop;
 
   cplx16_t previous_sample [CHANNELS];
+  logic [CHANNELS-1:0] channel_clk;
 
   logic run;
   logic [2:0] finger_slot;
+  logic context_clk;
   logic [1:0] context_chan;
   cplx16_t context_previous;
   logic signed [16:0] context_difference_i;
@@ -102,6 +105,7 @@ module finger
   logic assign_bit;
   logic [9:0] assign_p;
   logic assign_go;
+  logic assign_clk;
 
   logic [4:0] issue_finger;
   logic [9:0] issue_p;
@@ -225,19 +229,36 @@ module finger
   assign head_chan = queue_chan[queue_read_pointer];
   assign head_sample = queue_sample[queue_read_pointer];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+
+    // Gate the queue entry
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(queue_push && queue_write_pointer == 3'(entry)),
+      .test_enable(scan_en),
+      .gated_clk(queue_clk[entry])
+    );
+
+    always_ff @(posedge queue_clk[entry] or negedge rst_n) begin
+      if (!rst_n) begin
         queue_chan[entry] <= 2'd0;
         queue_sample[entry] <= '0;
+      end else begin
+        queue_chan[entry] <= do_chan;
+        queue_sample[entry] <= do_sample;
       end
+    end
+
+  end
+
+  // Move the queue pointers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       queue_write_pointer <= 3'd0;
       queue_read_pointer <= 3'd0;
       queue_count <= 4'd0;
     end else begin
       if (queue_push) begin
-        queue_chan[queue_write_pointer] <= do_chan;
-        queue_sample[queue_write_pointer] <= do_sample;
         queue_write_pointer <= queue_write_pointer + 3'd1;
       end
       if (pop) begin
@@ -265,39 +286,36 @@ module finger
   assign skip = head_valid && !head_active;
   assign pop = start || skip;
 
-  // Keep the previous output of each channel
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int chan = 0; chan < CHANNELS; chan++) begin
-        previous_sample[chan] <= '0;
-      end
-    end else if (track_start) begin
-      for (int chan = 0; chan < CHANNELS; chan++) begin
-        previous_sample[chan] <= '0;
-      end
-    end else if (pop) begin
-      previous_sample[head_chan] <= head_sample;
-    end
-  end
-
   // Count the outputs of each channel's period
   // Every finger of a channel dumps at the end of the channel's period, and
   // every channel takes the same outputs, so all dumps of a period cover the
   // same stretch of signal. Outputs of a channel without fingers count too.
   assign period_last = {1'b0, period_count[head_chan]} + 11'd1 >= {1'b0, track_len};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int chan = 0; chan < CHANNELS; chan++) begin
+  for (genvar chan = 0; chan < CHANNELS; chan++) begin : g_channel
+
+    // Gate the channel's previous output and period count
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(track_start || (pop && head_chan == 2'(chan))),
+      .test_enable(scan_en),
+      .gated_clk(channel_clk[chan])
+    );
+
+    // Keep the previous output and count the period
+    always_ff @(posedge channel_clk[chan] or negedge rst_n) begin
+      if (!rst_n) begin
+        previous_sample[chan] <= '0;
         period_count[chan] <= 10'd0;
-      end
-    end else if (track_start) begin
-      for (int chan = 0; chan < CHANNELS; chan++) begin
+      end else if (track_start) begin
+        previous_sample[chan] <= '0;
         period_count[chan] <= 10'd0;
+      end else begin
+        previous_sample[chan] <= head_sample;
+        period_count[chan] <= period_last ? 10'd0 : period_count[chan] + 10'd1;
       end
-    end else if (pop) begin
-      period_count[head_chan] <= period_last ? 10'd0 : period_count[head_chan] + 10'd1;
     end
+
   end
 
   // Step through the eight fingers of the channel
@@ -335,14 +353,21 @@ module finger
   end
 
   // Latch the channel context
-  always_ff @(posedge phase_clk[3] or negedge rst_n) begin
+  clock_gate u_context_gate (
+    .clk(clk),
+    .enable(start),
+    .test_enable(scan_en),
+    .gated_clk(context_clk)
+  );
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
     if (!rst_n) begin
       context_chan <= 2'd0;
       context_previous <= '0;
       context_difference_i <= '0;
       context_difference_q <= '0;
       context_dump <= 1'b0;
-    end else if (start) begin
+    end else begin
       context_chan <= head_chan;
       context_dump <= period_last;
       context_previous <= previous_sample[head_chan];
@@ -601,18 +626,12 @@ module finger
     if (!rst_n) begin
       assign_pending <= 1'b0;
       assign_second <= 1'b0;
-      assign_finger <= 5'd0;
-      assign_bit <= 1'b0;
-      assign_p <= 10'd0;
     end else if (bist_request) begin
       assign_pending <= 1'b0;
       assign_second <= 1'b0;
     end else if (finger_wr_valid) begin
       assign_pending <= 1'b1;
       assign_second <= 1'b0;
-      assign_finger <= finger_wr_index;
-      assign_bit <= finger_wr_data[15];
-      assign_p <= finger_wr_data[9:0];
     end else if (phase == 2'd2 && assign_go) begin
       assign_second <= 1'b1;
     end else if (assign_second) begin
@@ -621,22 +640,44 @@ module finger
     end
   end
 
+  // Latch the finger write
+  clock_gate u_assign_gate (
+    .clk(clk),
+    .enable(finger_wr_valid && !bist_request),
+    .test_enable(scan_en),
+    .gated_clk(assign_clk)
+  );
+
+  always_ff @(posedge assign_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      assign_finger <= 5'd0;
+      assign_bit <= 1'b0;
+      assign_p <= 10'd0;
+    end else begin
+      assign_finger <= finger_wr_index;
+      assign_bit <= finger_wr_data[15];
+      assign_p <= finger_wr_data[9:0];
+    end
+  end
+
   // Update the finger registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      finger_p <= '0;
       finger_assigned <= '0;
-    end else begin
-      if (bist_request) begin
-        finger_assigned <= '0;
-      end else if (assign_second) begin
-        finger_assigned[assign_finger] <= assign_bit;
-      end
-      if (assign_second) begin
-        finger_p[assign_finger] <= assign_p;
-      end else if (phase == 2'd2 && w_valid) begin
-        finger_p[w_finger] <= p_next;
-      end
+    end else if (bist_request) begin
+      finger_assigned <= '0;
+    end else if (assign_second) begin
+      finger_assigned[assign_finger] <= assign_bit;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finger_p <= '0;
+    end else if (assign_second) begin
+      finger_p[assign_finger] <= assign_p;
+    end else if (phase == 2'd2 && w_valid) begin
+      finger_p[w_finger] <= p_next;
     end
   end
 
