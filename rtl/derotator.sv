@@ -38,8 +38,15 @@ module derotator
   logic [TAG_BITS-1:0] stage_tag [STAGES];
   logic [31:0] search_phase;
   logic [31:0] search_step;
+  // Each channel's phase has a clock gate of its own, which lint reports as
+  // several drivers.
+  /* verilator lint_off MULTIDRIVEN */
   logic [31:0] track_phase [4];
+  /* verilator lint_on MULTIDRIVEN */
   logic [7:0] phase_index;
+  logic search_clk;
+  logic step_clk;
+  logic [31:0] track_next;
 
   // Select the carrier phase of this sample
   always_comb begin
@@ -52,33 +59,64 @@ module derotator
     end
   end
 
+  // Gate the search phase and step
+  // The phase gates also open while rst_n is low. The synchronized reset
+  // shows the simulator no falling edge at power-up, so the registers clear
+  // only at the clock edges inside it.
+  clock_gate u_search_gate (
+    .clk(clk),
+    .enable(!rst_n || (fo_valid && !fo_kind)),
+    .test_enable(scan_en),
+    .gated_clk(search_clk)
+  );
+
+  clock_gate u_step_gate (
+    .clk(clk),
+    .enable(!rst_n || (fo_valid && !fo_kind && fo_first)),
+    .test_enable(scan_en),
+    .gated_clk(step_clk)
+  );
+
   // Advance the search phase, restarted by each pass
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       search_phase <= '0;
+    end else if (fo_first) begin
+      search_phase <= search_carr_step;
+    end else begin
+      search_phase <= search_phase + search_step;
+    end
+  end
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
       search_step <= '0;
-    end else if (fo_valid && !fo_kind) begin
-      if (fo_first) begin
-        search_phase <= search_carr_step;
-        search_step <= search_carr_step;
-      end else begin
-        search_phase <= search_phase + search_step;
-      end
+    end else begin
+      search_step <= search_carr_step;
     end
   end
 
   // Advance the tracking phase of the channel
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 4; c++) begin
+  assign track_next = track_phase[fo_chan] + track_carr;
+
+  for (genvar c = 0; c < 4; c++) begin : gen_track
+    logic track_clk;
+
+    clock_gate u_track_gate (
+      .clk(clk),
+      .enable(!rst_n || track_start || (fo_valid && fo_kind && (fo_chan == 2'(c)))),
+      .test_enable(scan_en),
+      .gated_clk(track_clk)
+    );
+
+    always_ff @(posedge track_clk or negedge rst_n) begin
+      if (!rst_n) begin
         track_phase[c] <= '0;
-      end
-    end else if (track_start) begin
-      for (int c = 0; c < 4; c++) begin
+      end else if (track_start) begin
         track_phase[c] <= '0;
+      end else begin
+        track_phase[c] <= track_next;
       end
-    end else if (fo_valid && fo_kind) begin
-      track_phase[fo_chan] <= track_phase[fo_chan] + track_carr;
     end
   end
 

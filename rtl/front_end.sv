@@ -30,9 +30,15 @@ module front_end
   logic [3:0]         issue_onehot;
   logic [1:0]         issue_chan;
   logic               issue;
+  // Each port's NCO has a clock gate of its own, which lint reports as
+  // several drivers.
+  /* verilator lint_off MULTIDRIVEN */
   logic [1:0][31:0]   theta;
   logic [1:0][3:0]    decimate_count;
+  /* verilator lint_on MULTIDRIVEN */
   logic [7:0]         issue_phase;
+  logic [31:0]        theta_next;
+  logic [3:0]         count_next;
 
   // Mixer stages
   logic               mix_valid;
@@ -105,19 +111,39 @@ module front_end
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
-      theta <= '0;
-      decimate_count <= '0;
     end else begin
       pending <= (pending & ~issue_onehot) | {{2{frame_valid[1]}}, {2{frame_valid[0]}}};
-      if (issue && issue_chan[0]) begin
-        theta[issue_chan[1]] <= theta[issue_chan[1]] + nco_inc;
-        decimate_count[issue_chan[1]] <= decimate_count[issue_chan[1]] + 4'd1;
-      end
-      for (int p = 0; p < 2; p++) begin
-        if (restart_frame[p]) begin
-          theta[p] <= '0;
-          decimate_count[p] <= '0;
-        end
+    end
+  end
+
+  assign theta_next = theta[issue_chan[1]] + nco_inc;
+  assign count_next = decimate_count[issue_chan[1]] + 4'd1;
+
+  // Gate each port's NCO and decimation count
+  // A step or a restart of an NCO implies an active datapath, so the gates
+  // take the core clock. They also open while rst_n is low. The synchronized
+  // reset shows the simulator no falling edge at power-up, so the registers
+  // clear only at the clock edges inside it.
+  for (genvar p = 0; p < 2; p++) begin : gen_port
+    logic port_clk;
+
+    clock_gate u_port_gate (
+      .clk(clk),
+      .enable(!rst_n || (issue && (issue_chan == {1'(p), 1'b1})) || restart_frame[p]),
+      .test_enable(scan_en),
+      .gated_clk(port_clk)
+    );
+
+    always_ff @(posedge port_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        theta[p] <= '0;
+        decimate_count[p] <= '0;
+      end else if (restart_frame[p]) begin
+        theta[p] <= '0;
+        decimate_count[p] <= '0;
+      end else begin
+        theta[p] <= theta_next;
+        decimate_count[p] <= count_next;
       end
     end
   end

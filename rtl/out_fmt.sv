@@ -38,7 +38,11 @@ module out_fmt (
   logic                   root_clk;
   logic                   word_load;
 
+  // Each slot has a clock gate of its own, which lint reports as several
+  // drivers.
+  /* verilator lint_off MULTIDRIVEN */
   logic [SLOTS-1:0][63:0] slot;
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]             write_slot;
   logic [1:0]             read_slot;
   logic [2:0]             count;
@@ -57,6 +61,7 @@ module out_fmt (
   logic [15:0]            word_data;
   logic                   word_valid;
   logic                   word_last;
+  logic                   word_clk;
 
   // Divide the core clock by four
   always_ff @(posedge clk or negedge rst_n) begin
@@ -112,11 +117,25 @@ module out_fmt (
   assign free_record = word_load && available && (word_index == 2'd3);
 
   // Store the records
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slot <= '0;
-    end else if (write_record) begin
-      slot[write_slot] <= record;
+  // Every gate of this unit but the output clock cell also opens while rst_n
+  // is low. The synchronized reset shows the simulator no falling edge at
+  // power-up, so the registers clear only at the clock edges inside it.
+  for (genvar s = 0; s < SLOTS; s++) begin : gen_slot
+    logic slot_clk;
+
+    clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(!rst_n || (write_record && (write_slot == 2'(s)))),
+      .test_enable(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot[s] <= '0;
+      end else begin
+        slot[s] <= record;
+      end
     end
   end
 
@@ -163,20 +182,32 @@ module out_fmt (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_index <= '0;
+    end else if (word_load && available) begin
+      word_index <= word_index + 2'd1;
+    end
+  end
+
+  // Gate the word register
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(!rst_n || word_load),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
       word_data <= '0;
       word_valid <= 1'b0;
       word_last <= 1'b0;
-    end else if (word_load) begin
-      if (available) begin
-        word_index <= word_index + 2'd1;
-        word_data <= slot[read_slot][63 - 16 * word_index -: 16];
-        word_valid <= 1'b1;
-        word_last <= (word_index == 2'd3);
-      end else begin
-        word_data <= '0;
-        word_valid <= 1'b0;
-        word_last <= 1'b0;
-      end
+    end else if (available) begin
+      word_data <= slot[read_slot][63 - 16 * word_index -: 16];
+      word_valid <= 1'b1;
+      word_last <= (word_index == 2'd3);
+    end else begin
+      word_data <= '0;
+      word_valid <= 1'b0;
+      word_last <= 1'b0;
     end
   end
 

@@ -148,8 +148,13 @@ module replay
   logic search_finish;
   logic search_stop;
   logic [9:0] reference_position;
+  // Each channel's count has a clock gate of its own, which lint reports as
+  // several drivers.
+  /* verilator lint_off MULTIDRIVEN */
   logic [3:0][11:0] samples_since_start;
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0] bins_reported;
+  logic reference_clk;
 
   // Pass state, declared here for the search control
   logic pass_running;
@@ -175,7 +180,6 @@ module replay
       search_running <= 1'b0;
       results_wait <= 1'b0;
       abort_pending <= 1'b0;
-      reference_position <= '0;
       bins_reported <= '0;
     end else begin
       if (search_start && !search_busy && !bist_request) begin
@@ -184,10 +188,8 @@ module replay
         search_pending <= 1'b0;
       end
 
-      // X_ref = n_s - 1021 with n_s = count - 1, which is count + 2 modulo 1024
       if (search_begin && !abort_request) begin
         search_running <= 1'b1;
-        reference_position <= write_count[0][9:0] + 10'd2;
       end else if (search_stop || search_finish || (last_sent && seq_end && !abort_pending && !abort_request)) begin
         search_running <= 1'b0;
       end
@@ -212,6 +214,26 @@ module replay
     end
   end
 
+  // Gate the reference position
+  // Every gate of this unit also opens while rst_n is low. The synchronized
+  // reset shows the simulator no falling edge at power-up, so the registers
+  // clear only at the clock edges inside it.
+  clock_gate u_reference_gate (
+    .clk(clk),
+    .enable(!rst_n || search_started),
+    .test_enable(scan_en),
+    .gated_clk(reference_clk)
+  );
+
+  // X_ref = n_s - 1021 with n_s = count - 1, which is count + 2 modulo 1024
+  always_ff @(posedge reference_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference_position <= '0;
+    end else begin
+      reference_position <= write_count[0][9:0] + 10'd2;
+    end
+  end
+
   // Report search status
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -228,16 +250,23 @@ module replay
   assign search_busy = search_pending || search_running || results_wait;
 
   // Count writes since the search start, saturating
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      samples_since_start <= '0;
-    end else begin
-      for (int c = 0; c < 4; c++) begin
-        if (search_begin) begin
-          samples_since_start[c] <= '0;
-        end else if (write_event[c] && (samples_since_start[c] != 12'hfff)) begin
-          samples_since_start[c] <= samples_since_start[c] + 12'd1;
-        end
+  for (genvar c = 0; c < 4; c++) begin : gen_samples
+    logic samples_clk;
+
+    clock_gate u_samples_gate (
+      .clk(clk),
+      .enable(!rst_n || search_begin || (write_event[c] && (samples_since_start[c] != 12'hfff))),
+      .test_enable(scan_en),
+      .gated_clk(samples_clk)
+    );
+
+    always_ff @(posedge samples_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        samples_since_start[c] <= '0;
+      end else if (search_begin) begin
+        samples_since_start[c] <= '0;
+      end else begin
+        samples_since_start[c] <= samples_since_start[c] + 12'd1;
       end
     end
   end
@@ -251,6 +280,8 @@ module replay
   logic [5:0] pass_last_limit;
   logic [5:0] pass_first_limit;
   logic [9:0] seq_base_phase;
+  logic bin_advance;
+  logic bin_clk;
 
   assign pass_last_limit = (cfg_pass_last > LAST_PASS) ? LAST_PASS : cfg_pass_last;
   assign pass_first_limit = (cfg_pass_first > pass_last_limit) ? pass_last_limit : cfg_pass_first;
@@ -258,18 +289,12 @@ module replay
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seq_bin <= '0;
       seq_chan <= '0;
       seq_pass <= '0;
-      seq_rate <= '0;
-      seq_carr <= '0;
       seq_end <= 1'b0;
     end else if (search_begin) begin
-      seq_bin <= '0;
       seq_chan <= '0;
       seq_pass <= pass_first_limit;
-      seq_rate <= cfg_rate_base;
-      seq_carr <= cfg_carr_base;
       seq_end <= 1'b0;
     end else if (pass_load) begin
       if (seq_pass != pass_last_limit) begin
@@ -282,13 +307,36 @@ module replay
           seq_chan <= 2'd0;
           if (seq_bin == cfg_bin_last) begin
             seq_end <= 1'b1;
-          end else begin
-            seq_bin <= seq_bin + 4'd1;
-            seq_rate <= seq_rate + cfg_rate_step;
-            seq_carr <= seq_carr + cfg_carr_step;
           end
         end
       end
+    end
+  end
+
+  // Gate the bin, rate and carrier steps
+  assign bin_advance = pass_load && (seq_pass == pass_last_limit) && (seq_chan == 2'd3)
+                    && (seq_bin != cfg_bin_last);
+
+  clock_gate u_bin_gate (
+    .clk(clk),
+    .enable(!rst_n || search_begin || bin_advance),
+    .test_enable(scan_en),
+    .gated_clk(bin_clk)
+  );
+
+  always_ff @(posedge bin_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_bin <= '0;
+      seq_rate <= '0;
+      seq_carr <= '0;
+    end else if (search_begin) begin
+      seq_bin <= '0;
+      seq_rate <= cfg_rate_base;
+      seq_carr <= cfg_carr_base;
+    end else begin
+      seq_bin <= seq_bin + 4'd1;
+      seq_rate <= seq_rate + cfg_rate_step;
+      seq_carr <= seq_carr + cfg_carr_step;
     end
   end
 
@@ -306,6 +354,14 @@ module replay
   logic signed [13:0] latch_value;
   logic [9:0] next_start;
   logic [31:0] next_fraction;
+  logic multiply_enable;
+  logic offset_enable;
+  logic reduce_enable;
+  logic publish_enable;
+  logic multiply_clk;
+  logic offset_clk;
+  logic reduce_clk;
+  logic publish_clk;
 
   assign multiply_addend = product_low[0] ? {seq_rate[31], seq_rate} : '0;
   assign multiply_partial = {product_high[32], product_high} + {multiply_addend[32], multiply_addend};
@@ -322,16 +378,134 @@ module replay
     end
   end
 
+  // Step through the two multiplies
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       latch_state <= LATCH_IDLE;
+      next_pass_valid <= 1'b0;
+    end else begin
+      next_pass_valid <= publish_enable;
+      if (!search_running) begin
+        latch_state <= LATCH_IDLE;
+      end else begin
+        case (latch_state)
+          LATCH_IDLE: begin
+            if (latch_request) begin
+              latch_state <= LATCH_RATIO;
+            end
+          end
+
+          LATCH_RATIO: begin
+            if (multiply_count == 4'd0) begin
+              latch_state <= LATCH_PHASE;
+            end
+          end
+
+          LATCH_PHASE: begin
+            if (multiply_count == 4'd0) begin
+              latch_state <= LATCH_READY;
+            end
+          end
+
+          // Hold the published pass until loaded
+          default: begin
+            if (pass_load) begin
+              latch_state <= LATCH_IDLE;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  // Gate the multiplier, the offset, the reduction and the published pass
+  assign multiply_enable = search_running
+                        && (((latch_state == LATCH_IDLE) && latch_request)
+                            || (latch_state == LATCH_RATIO) || (latch_state == LATCH_PHASE));
+  assign offset_enable = search_running && (latch_state == LATCH_RATIO) && (multiply_count == 4'd0);
+  assign reduce_enable = search_running
+                      && (((latch_state == LATCH_IDLE) && latch_request)
+                          || ((latch_state == LATCH_RATIO) && (multiply_count == 4'd0))
+                          || ((latch_state == LATCH_PHASE) && ((latch_value < 0) || (latch_value >= 14'sd1022))));
+  assign publish_enable = (latch_state == LATCH_PHASE) && (multiply_count == 4'd0);
+
+  clock_gate u_multiply_gate (
+    .clk(clk),
+    .enable(!rst_n || multiply_enable),
+    .test_enable(scan_en),
+    .gated_clk(multiply_clk)
+  );
+
+  clock_gate u_offset_gate (
+    .clk(clk),
+    .enable(!rst_n || offset_enable),
+    .test_enable(scan_en),
+    .gated_clk(offset_clk)
+  );
+
+  clock_gate u_reduce_gate (
+    .clk(clk),
+    .enable(!rst_n || reduce_enable),
+    .test_enable(scan_en),
+    .gated_clk(reduce_clk)
+  );
+
+  clock_gate u_publish_gate (
+    .clk(clk),
+    .enable(!rst_n || publish_enable),
+    .test_enable(scan_en),
+    .gated_clk(publish_clk)
+  );
+
+  // Multiply k by R_b, then M by R_b
+  always_ff @(posedge multiply_clk or negedge rst_n) begin
+    if (!rst_n) begin
       product_high <= '0;
       product_low <= '0;
       multiply_count <= '0;
+    end else if (latch_state == LATCH_IDLE) begin
+      product_high <= '0;
+      product_low <= MULTIPLIER_BITS'(samples_since_start[seq_chan]);
+      multiply_count <= 4'(MULTIPLIER_BITS - 1);
+    end else if ((latch_state == LATCH_RATIO) && (multiply_count == 4'd0)) begin
+      product_high <= '0;
+      product_low <= output_offset_full[MULTIPLIER_BITS-1:0];
+      multiply_count <= 4'(MULTIPLIER_BITS - 1);
+    end else begin
+      multiply_count <= multiply_count - 4'd1;
+      product_high <= multiply_partial[33:1];
+      product_low <= {multiply_partial[0], product_low[MULTIPLIER_BITS-1:1]};
+    end
+  end
+
+  // Form M from the last partial product of the first multiply
+  always_ff @(posedge offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
       output_offset <= '0;
+    end else begin
+      output_offset <= output_offset_full[9:0];
+    end
+  end
+
+  // Reduce U modulo 1022 during the second multiply
+  always_ff @(posedge reduce_clk or negedge rst_n) begin
+    if (!rst_n) begin
       latch_value <= '0;
+    end else if (latch_state == LATCH_IDLE) begin
+      latch_value <= 14'(samples_since_start[seq_chan]);
+    end else if (latch_state == LATCH_RATIO) begin
+      latch_value <= output_offset_full - $signed({4'd0, seq_base_phase});
+    end else if (latch_value < 0) begin
+      latch_value <= latch_value + 14'sd1022;
+    end else begin
+      latch_value <= latch_value - 14'sd1022;
+    end
+  end
+
+  // Publish the pass
+  always_ff @(posedge publish_clk or negedge rst_n) begin
+    if (!rst_n) begin
       next_start <= '0;
-      next_pass_valid <= 1'b0;
       next_code_start <= '0;
       next_base_phase <= '0;
       next_bin <= '0;
@@ -340,71 +514,14 @@ module replay
       next_bin_first <= 1'b0;
       next_bin_last <= 1'b0;
     end else begin
-      next_pass_valid <= 1'b0;
-      if (!search_running) begin
-        latch_state <= LATCH_IDLE;
-      end else begin
-        case (latch_state)
-          LATCH_IDLE: begin
-            if (latch_request) begin
-              product_high <= '0;
-              product_low <= MULTIPLIER_BITS'(samples_since_start[seq_chan]);
-              latch_value <= 14'(samples_since_start[seq_chan]);
-              multiply_count <= 4'(MULTIPLIER_BITS - 1);
-              latch_state <= LATCH_RATIO;
-            end
-          end
-
-          // Multiply k by R_b, then form M from the last partial product
-          LATCH_RATIO: begin
-            multiply_count <= multiply_count - 4'd1;
-            product_high <= multiply_partial[33:1];
-            product_low <= {multiply_partial[0], product_low[MULTIPLIER_BITS-1:1]};
-            if (multiply_count == 4'd0) begin
-              product_high <= '0;
-              product_low <= output_offset_full[MULTIPLIER_BITS-1:0];
-              multiply_count <= 4'(MULTIPLIER_BITS - 1);
-              output_offset <= output_offset_full[9:0];
-              latch_value <= output_offset_full - $signed({4'd0, seq_base_phase});
-              latch_state <= LATCH_PHASE;
-            end
-          end
-
-          // Multiply M by R_b while U is reduced modulo 1022
-          LATCH_PHASE: begin
-            multiply_count <= multiply_count - 4'd1;
-            product_high <= multiply_partial[33:1];
-            product_low <= {multiply_partial[0], product_low[MULTIPLIER_BITS-1:1]};
-            if (latch_value < 0) begin
-              latch_value <= latch_value + 14'sd1022;
-            end else if (latch_value >= 14'sd1022) begin
-              latch_value <= latch_value - 14'sd1022;
-            end
-            if (multiply_count == 4'd0) begin
-              latch_state <= LATCH_READY;
-            end
-          end
-
-          // Publish the pass and hold it until loaded
-          default: begin
-            if (pass_load) begin
-              latch_state <= LATCH_IDLE;
-            end
-          end
-        endcase
-      end
-
-      if ((latch_state == LATCH_PHASE) && (multiply_count == 4'd0)) begin
-        next_pass_valid <= 1'b1;
-        next_start <= reference_position + output_offset + multiply_partial[29:20];
-        next_code_start <= latch_value[9:0];
-        next_base_phase <= seq_base_phase;
-        next_bin <= seq_bin;
-        next_chan <= seq_chan;
-        next_pass <= seq_pass;
-        next_bin_first <= (seq_chan == 2'd0) && (seq_pass == pass_first_limit);
-        next_bin_last <= (seq_chan == 2'd3) && (seq_pass == pass_last_limit);
-      end
+      next_start <= reference_position + output_offset + multiply_partial[29:20];
+      next_code_start <= latch_value[9:0];
+      next_base_phase <= seq_base_phase;
+      next_bin <= seq_bin;
+      next_chan <= seq_chan;
+      next_pass <= seq_pass;
+      next_bin_first <= (seq_chan == 2'd0) && (seq_pass == pass_first_limit);
+      next_bin_last <= (seq_chan == 2'd3) && (seq_pass == pass_last_limit);
     end
   end
 
@@ -414,6 +531,8 @@ module replay
   logic [9:0] first_tap;
   slot_state_t slot_state;
   logic track_send;
+  logic pass_clk;
+  logic count_clk;
 
   assign track_send = (slot_state == SLOT_SEND);
   assign pass_load = search_running && (latch_state == LATCH_READY) && !pass_running
@@ -423,21 +542,49 @@ module replay
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_running <= 1'b0;
+    end else if (pass_load) begin
+      pass_running <= 1'b1;
+    end else if (search_step && last_output) begin
+      pass_running <= 1'b0;
+    end
+  end
+
+  // Gate the pass registers and the output count
+  clock_gate u_pass_gate (
+    .clk(clk),
+    .enable(!rst_n || pass_load),
+    .test_enable(scan_en),
+    .gated_clk(pass_clk)
+  );
+
+  clock_gate u_count_gate (
+    .clk(clk),
+    .enable(!rst_n || pass_load || search_step),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pass_rate <= '0;
       search_carr_step <= '0;
       search_position <= '0;
-      output_count <= '0;
-    end else if (pass_load) begin
-      pass_running <= 1'b1;
+      sr_chan <= '0;
+    end else begin
       pass_rate <= seq_rate;
       search_carr_step <= seq_carr;
       search_position <= {next_bin, next_chan, next_pass};
+      sr_chan <= next_chan;
+    end
+  end
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
       output_count <= '0;
-    end else if (search_step) begin
+    end else if (pass_load) begin
+      output_count <= '0;
+    end else begin
       output_count <= output_count + 10'd1;
-      if (last_output) begin
-        pass_running <= 1'b0;
-      end
     end
   end
 
@@ -537,6 +684,7 @@ module replay
   logic [3:0] occupancy_next;
   logic read_granted;
   logic pass_running_next;
+  logic read_row_clk;
 
   assign read_granted = sr_req && sr_grant;
   assign row_arrival = sr_rvalid && (reads_discard == 2'd0) && !pass_load;
@@ -548,30 +696,43 @@ module replay
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sr_req <= 1'b0;
-      sr_chan <= '0;
-      sr_row <= '0;
       reads_in_flight <= '0;
       reads_discard <= '0;
     end else begin
       sr_req <= pass_running_next && ((sr_req && !sr_grant) || (occupancy_next < 4'(ROWS)));
       reads_in_flight <= reads_in_flight_next;
       if (pass_load) begin
-        sr_chan <= next_chan;
-        sr_row <= first_tap[9:1];
         reads_discard <= reads_in_flight_next;
-      end else begin
-        if (read_granted) begin
-          sr_row <= sr_row + 9'd1;
-        end
-        if (sr_rvalid && (reads_discard != 2'd0)) begin
-          reads_discard <= reads_discard - 2'd1;
-        end
+      end else if (sr_rvalid && (reads_discard != 2'd0)) begin
+        reads_discard <= reads_discard - 2'd1;
       end
     end
   end
 
+  // Gate the search read row
+  clock_gate u_read_row_gate (
+    .clk(clk),
+    .enable(!rst_n || pass_load || read_granted),
+    .test_enable(scan_en),
+    .gated_clk(read_row_clk)
+  );
+
+  always_ff @(posedge read_row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sr_row <= '0;
+    end else if (pass_load) begin
+      sr_row <= first_tap[9:1];
+    end else begin
+      sr_row <= sr_row + 9'd1;
+    end
+  end
+
   // Drive the Farrow input, tracking slots ahead of search outputs
+  // Each tap has a clock gate of its own, which lint reports as several
+  // drivers.
+  /* verilator lint_off MULTIDRIVEN */
   cplx16_t [3:0] slot_taps;
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0] slot_chan;
   logic [15:0] slot_mu;
 
@@ -598,27 +759,49 @@ module replay
   // Measure cycles from one pass start to the next
   logic [15:0] pass_cycle_count;
   logic pass_timing_valid;
+  logic cycle_count_clk;
+  logic pass_cycles_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pass_cycle_count <= '0;
       pass_timing_valid <= 1'b0;
+    end else if (search_begin) begin
+      pass_timing_valid <= 1'b0;
+    end else if (first_sent) begin
+      pass_timing_valid <= 1'b1;
+    end
+  end
+
+  // Gate the cycle count and its result
+  clock_gate u_cycle_count_gate (
+    .clk(clk),
+    .enable(!rst_n || first_sent || (pass_cycle_count != 16'hffff)),
+    .test_enable(scan_en),
+    .gated_clk(cycle_count_clk)
+  );
+
+  clock_gate u_pass_cycles_gate (
+    .clk(clk),
+    .enable(!rst_n || (first_sent && pass_timing_valid)),
+    .test_enable(scan_en),
+    .gated_clk(pass_cycles_clk)
+  );
+
+  always_ff @(posedge cycle_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_cycle_count <= '0;
+    end else if (first_sent) begin
+      pass_cycle_count <= 16'd1;
+    end else begin
+      pass_cycle_count <= pass_cycle_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge pass_cycles_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pass_cycles <= '0;
     end else begin
-      if (search_begin) begin
-        pass_timing_valid <= 1'b0;
-      end else if (first_sent) begin
-        pass_timing_valid <= 1'b1;
-      end
-
-      if (first_sent) begin
-        pass_cycle_count <= 16'd1;
-        if (pass_timing_valid) begin
-          pass_cycles <= pass_cycle_count;
-        end
-      end else if (pass_cycle_count != 16'hffff) begin
-        pass_cycle_count <= pass_cycle_count + 16'd1;
-      end
+      pass_cycles <= pass_cycle_count;
     end
   end
 
@@ -657,13 +840,18 @@ module replay
   end
 
   // Schedule tracking slots from each channel's position
+  // Each channel's position has a clock gate of its own, which lint reports
+  // as several drivers.
+  /* verilator lint_off MULTIDRIVEN */
   logic [11:0] track_position [4];
   logic [31:0] track_fraction [4];
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0] slot_due;
   logic [1:0] due_chan;
   logic [11:0] due_margin [4];
   logic [33:0] track_sum;
   logic [1:0] track_advance;
+  logic [11:0] position_next;
   logic [9:0] slot_first_tap;
   logic slot_parity;
   logic [1:0] slot_reads_left;
@@ -671,6 +859,9 @@ module replay
   logic [2:0] slot_even_index;
   logic [2:0] slot_odd_index;
   logic slot_last_arrival;
+  logic slot_load;
+  logic slot_clk;
+  logic track_row_clk;
 
   // A slot is due while T + 2 is at most the newest sample number
   always_comb begin
@@ -688,22 +879,31 @@ module replay
 
   assign track_sum = {2'b00, track_fraction[due_chan]} + {{2{track_rate[31]}}, track_rate};
   assign track_advance = 2'd1 + track_sum[33:32];
+  assign position_next = track_position[due_chan] + {10'd0, track_advance};
   assign slot_first_tap = track_position[due_chan][9:0] - 10'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 4; c++) begin
+  // Gate each channel's position
+  for (genvar c = 0; c < 4; c++) begin : gen_track
+    logic track_clk;
+
+    clock_gate u_track_gate (
+      .clk(clk),
+      .enable(!rst_n || track_begin || ((slot_state == SLOT_IDLE) && slot_due[c] && (due_chan == 2'(c)))),
+      .test_enable(scan_en),
+      .gated_clk(track_clk)
+    );
+
+    always_ff @(posedge track_clk or negedge rst_n) begin
+      if (!rst_n) begin
         track_position[c] <= '0;
         track_fraction[c] <= '0;
-      end
-    end else if (track_begin) begin
-      for (int c = 0; c < 4; c++) begin
+      end else if (track_begin) begin
         track_position[c] <= write_count[0] - 12'd3;
         track_fraction[c] <= '0;
+      end else begin
+        track_position[c] <= position_next;
+        track_fraction[c] <= track_sum[31:0];
       end
-    end else if ((slot_state == SLOT_IDLE) && (|slot_due)) begin
-      track_position[due_chan] <= track_position[due_chan] + {10'd0, track_advance};
-      track_fraction[due_chan] <= track_sum[31:0];
     end
   end
 
@@ -715,33 +915,22 @@ module replay
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_state <= SLOT_IDLE;
-      slot_chan <= '0;
-      slot_mu <= '0;
-      slot_parity <= 1'b0;
       slot_reads_left <= '0;
       slot_arrivals <= '0;
       tr_req <= 1'b0;
-      tr_chan <= '0;
-      tr_row <= '0;
     end else begin
       case (slot_state)
         SLOT_IDLE: begin
           if (|slot_due) begin
-            slot_chan <= due_chan;
-            slot_mu <= track_fraction[due_chan][31:16];
-            slot_parity <= slot_first_tap[0];
             slot_reads_left <= slot_first_tap[0] ? 2'd2 : 2'd1;
             slot_arrivals <= '0;
             tr_req <= 1'b1;
-            tr_chan <= due_chan;
-            tr_row <= slot_first_tap[9:1];
             slot_state <= SLOT_FETCH;
           end
         end
 
         SLOT_FETCH: begin
           if (tr_req && tr_grant) begin
-            tr_row <= tr_row + 9'd1;
             slot_reads_left <= slot_reads_left - 2'd1;
             if (slot_reads_left == 2'd0) begin
               tr_req <= 1'b0;
@@ -762,17 +951,65 @@ module replay
     end
   end
 
-  // Place the arriving samples into the slot taps
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the slot registers and the tracking read row
+  assign slot_load = (slot_state == SLOT_IDLE) && (|slot_due);
+
+  clock_gate u_slot_gate (
+    .clk(clk),
+    .enable(!rst_n || slot_load),
+    .test_enable(scan_en),
+    .gated_clk(slot_clk)
+  );
+
+  clock_gate u_track_row_gate (
+    .clk(clk),
+    .enable(!rst_n || slot_load || ((slot_state == SLOT_FETCH) && tr_req && tr_grant)),
+    .test_enable(scan_en),
+    .gated_clk(track_row_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_taps <= '0;
-    end else if (tr_rvalid) begin
-      for (int t = 0; t < 4; t++) begin
-        if (slot_even_index == 3'(t)) begin
-          slot_taps[t] <= tr_rdata_even;
-        end else if (slot_odd_index == 3'(t)) begin
-          slot_taps[t] <= tr_rdata_odd;
-        end
+      slot_chan <= '0;
+      slot_mu <= '0;
+      slot_parity <= 1'b0;
+      tr_chan <= '0;
+    end else begin
+      slot_chan <= due_chan;
+      slot_mu <= track_fraction[due_chan][31:16];
+      slot_parity <= slot_first_tap[0];
+      tr_chan <= due_chan;
+    end
+  end
+
+  always_ff @(posedge track_row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tr_row <= '0;
+    end else if (slot_state == SLOT_IDLE) begin
+      tr_row <= slot_first_tap[9:1];
+    end else begin
+      tr_row <= tr_row + 9'd1;
+    end
+  end
+
+  // Place the arriving samples into the slot taps
+  for (genvar t = 0; t < 4; t++) begin : gen_slot_tap
+    logic tap_clk;
+
+    clock_gate u_tap_gate (
+      .clk(clk),
+      .enable(!rst_n || (tr_rvalid && ((slot_even_index == 3'(t)) || (slot_odd_index == 3'(t))))),
+      .test_enable(scan_en),
+      .gated_clk(tap_clk)
+    );
+
+    always_ff @(posedge tap_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_taps[t] <= '0;
+      end else if (slot_even_index == 3'(t)) begin
+        slot_taps[t] <= tr_rdata_even;
+      end else begin
+        slot_taps[t] <= tr_rdata_odd;
       end
     end
   end
