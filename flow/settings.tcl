@@ -96,8 +96,10 @@ set clock_cluster_size 8
 set hold_margin 0.15
 set adc_port_hold_margin 0.8
 
-# Setup margin at global route, for the estimate that reads some long nets faster than the extracted layout
-set route_setup_margin 0.5
+# Setup margin at global route
+# Release 1.2 (run 24) and run 25 read 0.03 to 0.06 ns more setup slack on the routed layout than on the
+# global routes, so a small margin is kept against a net that routes longer than estimated.
+set route_setup_margin 0.15
 
 # Global routing capacity kept free by layer
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
