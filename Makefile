@@ -176,10 +176,10 @@ include tools/lockstep.mk
 include tools/update_cases.mk
 
 # Checks of every landing
-# The function checks need only the sources, and the runs of the update window and
-# the comparison with release 1.2's RTL need release 1.2's commit; the flow runs through placement,
-# whose netlist is proved equal to the RTL and whose constraints, taps,
-# floorplan and chains are held to their rules.
+# The function checks need only the sources, and the comparison with release 1.2's
+# RTL needs that release's commit in the repository. The flow runs through placement,
+# whose netlist is proved equal to the RTL and whose constraints, taps, floorplan,
+# chains and SRAM wrappers are held to their rules.
 SIGNOFF_CONFIG := signoff/malvern_rake.toml
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
@@ -192,6 +192,7 @@ ci:
 	$(MAKE) lockstep LOCKSTEP_EXTRA="$(UPDATE_CASES)"
 	$(MAKE) place
 	$(MAKE) check_floorplan
+	$(MAKE) check_wrappers WRAPPERS_ODB=$(BUILD)/place.odb
 	$(MAKE) equiv
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(SIGNOFF_CORES) --out build/signoff/ci_early
 include flow/checks.mk
@@ -209,6 +210,8 @@ signoff:
 	$(MAKE) views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/malvern_rake || status=1; \
 	CHECK_ROUTED=1 CHECK_DEF=$(BUILD)/final.def $(MAKE) check_floorplan || status=1; \
-	$(MAKE) -k checks check_trunk || status=1; \
+	$(MAKE) -k checks check_trunk check_wrappers || status=1; \
 	$(MAKE) check_em EM_RUN=build/signoff/malvern_rake || status=1; \
+	$(MAKE) update_cases || status=1; \
+	$(MAKE) lockstep LOCKSTEP_EXTRA="$(UPDATE_CASES)" || status=1; \
 	exit $$status
