@@ -54,7 +54,7 @@ if {[llength [$block getRows]] == 0} {
 }
 
 # Check the core outline against the frozen one of the settings
-# The outline was derived from the final layout of release 1.0 and is held since.
+# The outline was derived from the final layout of run 27, the netlist of release 1.3.
 set site [[lindex [$block getRows] 0] getSite]
 set frozen_width [expr {$core_sites * [um [$site getWidth]]}]
 set frozen_height [expr {$core_rows * [um [$site getHeight]]}]

@@ -5,16 +5,16 @@ set design_top malvern_rake
 set supply_net VDD
 set ground_net VSS
 
-# Core outline, a square at 56% utilization of the netlist of release 1.0 as its final layout holds it
-# Release 1.0 (run 20) held cells of 1,389,881 um2 in its final layout (after scan, clock tree, hold repair
-# and ECO, without fill, as the floorplan check counts them), grown by 6.2% from 1,308,883 um2 at placement.
-# With the twelve macros' 1,038,942 um2 they make 2,428,823 um2, which at 56% asks for 4,337,184 um2, a
-# square of 2,082.59 um: 551 rows of 3.78 um (2,082.78 um) by 4,339 sites of 0.48 um (2,082.72 um), 55.99%.
-# The outline is frozen at these figures; the growth after placement is run 20's.
-set core_rows 551
-set core_sites 4339
+# Core outline, a square at 56% utilization of the netlist of release 1.3 as its final layout holds it
+# Run 27 held cells of 1,342,315 um2 in its final layout (after scan, clock tree, hold repair and ECO,
+# without fill, as the floorplan check counts them), grown by 5.7% from 1,269,476 um2 at placement.
+# With the twelve macros' 1,038,942 um2 they make 2,381,257 um2, which at 56% asks for 4,252,245 um2,
+# a square of 2,062.10 um: 546 rows of 3.78 um (2,063.88 um) by 4,300 sites of 0.48 um (2,064.00 um),
+# 55.90% (make outline on run 27). The growth after placement is run 27's.
+set core_rows 546
+set core_sites 4300
 set core_utilization_target 56.0
-set core_growth_after_placement 0.062
+set core_growth_after_placement 0.057
 
 # Ring around the core: core ring room, pad cells, bond pads and seal ring
 set core_ring_room 40.0
