@@ -103,9 +103,12 @@ module code_gen
   end
 
   // Gate the latched pass
+  // Every gate of this unit also opens while rst_n is low. The synchronized
+  // reset shows a two-state simulation no falling edge at power-up, so the
+  // registers behind a gate clear only at the clock edges inside it.
   clock_gate u_pending_gate (
     .clk(clk),
-    .enable(next_pass_valid),
+    .enable(!rst_n || next_pass_valid),
     .test_enable(scan_en),
     .gated_clk(pending_clk)
   );
@@ -144,21 +147,21 @@ module code_gen
   // Gate the fill pointer, the look-ahead line and its pass
   clock_gate u_pointer_gate (
     .clk(clk),
-    .enable(!search_started && (fill_start || filling)),
+    .enable(!rst_n || (!search_started && (fill_start || filling))),
     .test_enable(scan_en),
     .gated_clk(pointer_clk)
   );
 
   clock_gate u_line_gate (
     .clk(clk),
-    .enable(!search_started && filling),
+    .enable(!rst_n || (!search_started && filling)),
     .test_enable(scan_en),
     .gated_clk(line_clk)
   );
 
   clock_gate u_lookahead_gate (
     .clk(clk),
-    .enable(!search_started && fill_start),
+    .enable(!rst_n || (!search_started && fill_start)),
     .test_enable(scan_en),
     .gated_clk(lookahead_clk)
   );
@@ -196,7 +199,7 @@ module code_gen
   // Shift the next chip into the running line
   clock_gate u_active_gate (
     .clk(clk),
-    .enable(search_output),
+    .enable(!rst_n || search_output),
     .test_enable(scan_en),
     .gated_clk(active_clk)
   );
@@ -214,7 +217,7 @@ module code_gen
   // Take over the pass identity at the swap
   clock_gate u_info_gate (
     .clk(clk),
-    .enable(swap),
+    .enable(!rst_n || swap),
     .test_enable(scan_en),
     .gated_clk(info_clk)
   );

@@ -186,9 +186,12 @@ module combiner
   // Hold the prompt of the dump
   // Dumps come at least four cycles apart, so the hold lasts until the
   // second multiply.
+  // Every gate of this unit also opens while rst_n is low. The synchronized
+  // reset shows a two-state simulation no falling edge at power-up, so the
+  // registers behind a gate clear only at the clock edges inside it.
   clock_gate u_hold_gate (
     .clk(clk),
-    .enable(dump_valid),
+    .enable(!rst_n || dump_valid),
     .test_enable(scan_en),
     .gated_clk(hold_clk)
   );
@@ -313,7 +316,7 @@ module combiner
   // Hold the gain for the second multiply
   clock_gate u_held_gate (
     .clk(clk),
-    .enable(stage_valid[3]),
+    .enable(!rst_n || stage_valid[3]),
     .test_enable(scan_en),
     .gated_clk(held_clk)
   );
@@ -351,8 +354,8 @@ module combiner
   // Gate the power sum
   clock_gate u_power_gate (
     .clk(clk),
-    .enable(stage_valid[3] && (hold_reference || power_restart) && !track_start
-      && !(stage_valid[6] && stage_end[6])),
+    .enable(!rst_n || (stage_valid[3] && (hold_reference || power_restart) && !track_start
+      && !(stage_valid[6] && stage_end[6]))),
     .test_enable(scan_en),
     .gated_clk(power_clk)
   );
@@ -371,7 +374,7 @@ module combiner
   // The next dump may replace the held prompt at the end of the second pass.
   clock_gate u_pass_gate (
     .clk(clk),
-    .enable(stage_valid[4]),
+    .enable(!rst_n || stage_valid[4]),
     .test_enable(scan_en),
     .gated_clk(pass_clk)
   );
@@ -431,7 +434,7 @@ module combiner
   // so that sum still sees the cross pass.
   clock_gate u_product_gate (
     .clk(clk),
-    .enable(stage_valid[2] || stage_valid[3] || stage_valid[4] || stage_valid[5]),
+    .enable(!rst_n || stage_valid[2] || stage_valid[3] || stage_valid[4] || stage_valid[5]),
     .test_enable(scan_en),
     .gated_clk(product_clk)
   );
@@ -463,7 +466,7 @@ module combiner
   // Gate the weighted prompt
   clock_gate u_weighted_gate (
     .clk(clk),
-    .enable(stage_valid[5]),
+    .enable(!rst_n || stage_valid[5]),
     .test_enable(scan_en),
     .gated_clk(weighted_clk)
   );
@@ -487,7 +490,7 @@ module combiner
   // Gate the combined prompt
   clock_gate u_combined_gate (
     .clk(clk),
-    .enable(track_start || stage_valid[6]),
+    .enable(!rst_n || track_start || stage_valid[6]),
     .test_enable(scan_en),
     .gated_clk(combined_clk)
   );
@@ -522,7 +525,7 @@ module combiner
   // Gate the discriminator
   clock_gate u_cross_gate (
     .clk(clk),
-    .enable(stage_valid[6] && !track_start),
+    .enable(!rst_n || (stage_valid[6] && !track_start)),
     .test_enable(scan_en),
     .gated_clk(cross_clk)
   );
@@ -551,7 +554,7 @@ module combiner
   // Gate the period's combined prompt
   clock_gate u_close_gate (
     .clk(clk),
-    .enable(stage_valid[6] && stage_end[6]),
+    .enable(!rst_n || (stage_valid[6] && stage_end[6])),
     .test_enable(scan_en),
     .gated_clk(close_clk)
   );
@@ -569,7 +572,7 @@ module combiner
   // Count the periods since the tracking start
   clock_gate u_count_gate (
     .clk(clk),
-    .enable(track_start || loop_done),
+    .enable(!rst_n || track_start || loop_done),
     .test_enable(scan_en),
     .gated_clk(count_clk)
   );
@@ -603,7 +606,7 @@ module combiner
   // Gate the record fields
   clock_gate u_record_gate (
     .clk(clk),
-    .enable(loop_done),
+    .enable(!rst_n || loop_done),
     .test_enable(scan_en),
     .gated_clk(record_clk)
   );

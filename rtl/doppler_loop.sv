@@ -150,9 +150,12 @@ module doppler_loop (
   assign power_scaled = 4'({period_power, 4'd0} >> level);
 
   // Gate the normalized discriminator
+  // Every gate of this unit also opens while rst_n is low. The synchronized
+  // reset shows a two-state simulation no falling edge at power-up, so the
+  // registers behind a gate clear only at the clock edges inside it.
   clock_gate u_normalize_gate (
     .clk(clk),
-    .enable(period_valid),
+    .enable(!rst_n || period_valid),
     .test_enable(scan_en),
     .gated_clk(normalize_clk)
   );
@@ -181,7 +184,7 @@ module doppler_loop (
   // Gate the split products
   clock_gate u_product_gate (
     .clk(clk),
-    .enable(stage_update[1] || stage_update[3]),
+    .enable(!rst_n || stage_update[1] || stage_update[3]),
     .test_enable(scan_en),
     .gated_clk(product_clk)
   );
@@ -203,14 +206,14 @@ module doppler_loop (
   // Gate the filter state
   clock_gate u_integral_gate (
     .clk(clk),
-    .enable(track_start || stage_update[2]),
+    .enable(!rst_n || track_start || stage_update[2]),
     .test_enable(scan_en),
     .gated_clk(integral_clk)
   );
 
   clock_gate u_control_gate (
     .clk(clk),
-    .enable(stage_update[2] && !track_start),
+    .enable(!rst_n || (stage_update[2] && !track_start)),
     .test_enable(scan_en),
     .gated_clk(control_clk)
   );
@@ -248,8 +251,6 @@ module doppler_loop (
   end
 
   // Gate the working words
-  // The gate stays open in reset, because a simulation that starts with the
-  // reset already low sees no reset edge, and the words are read back at once.
   clock_gate u_word_gate (
     .clk(clk),
     .enable(!rst_n || track_start || stage_update[4]),

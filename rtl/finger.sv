@@ -232,9 +232,13 @@ module finger
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
 
     // Gate the queue entry
+    // Every gate of this unit but the phase gates also opens while rst_n is
+    // low. The synchronized reset shows a two-state simulation no falling edge
+    // at power-up, so the registers behind a gate clear only at the clock
+    // edges inside it.
     clock_gate u_gate (
       .clk(clk),
-      .enable(queue_push && queue_write_pointer == 3'(entry)),
+      .enable(!rst_n || (queue_push && queue_write_pointer == 3'(entry))),
       .test_enable(scan_en),
       .gated_clk(queue_clk[entry])
     );
@@ -297,7 +301,7 @@ module finger
     // Gate the channel's previous output and period count
     clock_gate u_gate (
       .clk(clk),
-      .enable(track_start || (pop && head_chan == 2'(chan))),
+      .enable(!rst_n || (track_start || (pop && head_chan == 2'(chan)))),
       .test_enable(scan_en),
       .gated_clk(channel_clk[chan])
     );
@@ -355,7 +359,7 @@ module finger
   // Latch the channel context
   clock_gate u_context_gate (
     .clk(clk),
-    .enable(start),
+    .enable(!rst_n || start),
     .test_enable(scan_en),
     .gated_clk(context_clk)
   );
@@ -643,7 +647,7 @@ module finger
   // Latch the finger write
   clock_gate u_assign_gate (
     .clk(clk),
-    .enable(finger_wr_valid && !bist_request),
+    .enable(!rst_n || (finger_wr_valid && !bist_request)),
     .test_enable(scan_en),
     .gated_clk(assign_clk)
   );
