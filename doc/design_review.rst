@@ -15,7 +15,10 @@ owner's hand-off, R43 to R45 from the sign-off checks and own checks of
 the changed design, R46 to R48 from a reading of release 1.0's records
 against the statement of work, and R49 to R55 from a review of the plan to
 normalize the tracking loops for release 1.2, made by working cases through
-the loop equations, and R56 from the bench runs of release 1.2. Each row gives
+the loop equations, R56 from the bench runs of release 1.2, R57 to R61 from a
+review of the plan to recover area for release 1.3, made by working its
+schedule, reset and timing cases through the design, and R62 and R63 from the
+checks of release 1.3. Each row gives
 the failing case, its severity, the fix that the design takes, and the test
 or run that covers it.
 
@@ -543,8 +546,8 @@ or run that covers it.
      - Each field is read in one stated cycle of an update, so a write
        applies to the fields read after it and to every later update.
      - Bench run test=tracking: LOOP_CFG, CARR_RATIO and LEVEL_MIN written
-       in mid-period and after a period end. A write inside the 12-cycle
-       window is not run
+       in mid-period and after a period end; the update window runs write
+       every loop register in each of the 12 cycles (R58)
    * - R55
      - The read-back of the chip's timing models at the board judged no
        slack, against bounds of its own, and read setup -0.301 and hold
@@ -568,3 +571,80 @@ or run that covers it.
        sessions place their fingers where the order changes no record, and
        the output-FIFO part of the spi run holds both loops.
      - Bench runs test=tracking and test=spi
+   * - R57
+     - Keeping an SRAM wrapper register only where the macro's timing needs
+       it would drop the 674 input registers, on which the specified 3-cycle
+       read counts, and the 64x64 wrapper's guard that holds A_MEN low around
+       an A_BIST_EN change works through that stage, with no Liberty arc on
+       A_BIST_EN to show a fault.
+     - Serious
+     - Every wrapper input register and read capture stays. A check by query
+       holds each SRAM input pin to a flop of its own wrapper, through
+       buffers, delay cells or inverter pairs only, or to a constant.
+     - ``make check_wrappers`` on the placed layout in CI and on the final
+       layout in ``make signoff``; it failed a copy with an inverter, a nand2
+       and a foreign flop put in front of three pins. The BIST simulations on
+       the final netlist, and hold at the SRAM pins at the fast corner in
+       sign-off
+   * - R58
+     - Sharing a multiplier or adder in idle cycles ignores the schedule:
+       the combiner's two multipliers are busy in cycles 2 to 5 of every dump
+       and dumps come 4 cycles apart, the update is specified at exactly 12
+       cycles with each field read in a stated cycle, and the assertion of
+       14 cycles or less passes a 13-cycle update.
+     - Serious
+     - No multiplier or adder is shared; the area comes from clock gates.
+       The Doppler loop asserts that every period's loop ends exactly 12
+       cycles after its last dump and in no other cycle.
+     - The update window runs: each loop register written in each of the 12
+       cycles, all 32 fingers dumping 4 cycles apart at a period end, with a
+       monitor of the landing cycle and of the 12 cycles; the assertion
+       failed with the loop's end moved to 13 cycles in a scratch copy
+   * - R59
+     - A stage removed because its path has slack at placement can fail
+       setup at sign-off, and the tree and the router add all buffers of the
+       clock tree and nearly all hold cells.
+     - Serious
+     - No pipeline stage is removed. Each saving is judged on the routed
+       layout at the slow and fast corners (runs 25 to 29), and the clock
+       gates' enables on the tree's database with propagated clocks.
+     - Runs 25 to 29 and record run 29: setup and hold in every mode and
+       corner
+   * - R60
+     - Moving state into spare SRAM words finds no room (history uses all
+       1,024 words a channel, finger state and gains 64 of 64) and breaks
+       reset and BIST, since reset clears no SRAM and BIST leaves test data
+       in every macro.
+     - Serious
+     - No state moves into the SRAMs.
+     - The four-state simulation after reset, and bench run test=bist_track
+       (BIST, then tracking), unchanged
+   * - R61
+     - The bench cannot see a moved update cycle, field-read cycle,
+       ``pass_cycles`` or finger-write latency: equivalence proves the
+       netlist equal to the new RTL only.
+     - Serious
+     - The RTL of release 1.3 and release 1.2's, taken from its commit, run
+       every bench run and the update window runs, and every output's changes
+       are compared with their times.
+     - ``make lockstep``: 40 runs equal in four-state and two-state
+       simulation; it failed all 24 bench runs with out_valid one core cycle
+       late, where the bench passed
+   * - R62
+     - A register behind a clock gate does not clear in a two-state
+       simulation that starts with the core reset already low, since the
+       reset shows no edge and the closed gate passes no clock: registers
+       0x1C to 0x22 read nonzero after reset in bench run test=reset_random.
+     - Minor
+     - Each gate added for area also opens while the core reset is
+       asserted. In the cells the registers reset asynchronously either way.
+     - Bench run test=reset_random, and the two-state lockstep runs
+   * - R63
+     - The cycle in which a finger reads ``DLL_SHIFT`` and ``LEVEL_MIN`` was
+       not stated, and a write that lands in the cycle of the period's last
+       dump or the next still reaches the finger that made it.
+     - Minor
+     - The specification states 2 cycles after the finger's own dump.
+     - The update window runs place no ``LEVEL_MIN`` write in those cycles
+       where a finger's decision would depend on it; the rule itself is not
+       run

@@ -716,7 +716,9 @@ Register writes during tracking
 Each loop field is read in one cycle of an update. ``LEVEL_MIN`` is read 8
 cycles after the last dump of the period (see Pipeline and latencies),
 ``KI_SHIFT`` and ``KP_SHIFT`` at 10, ``CARR_RATIO`` at 11 and the nominal words
-at 12, and each finger reads ``DLL_SHIFT`` and ``LEVEL_MIN`` at its own dump.
+at 12, and each finger reads ``DLL_SHIFT`` and ``LEVEL_MIN`` 2 cycles after its
+own dump, so a write that lands in the cycle of the period's last dump or the
+next still applies to the finger that made it.
 A write takes effect from the cycle after the core register changes. A write
 in mid-period therefore applies to the whole next update. A write that lands
 within the 12 cycles after the last dump of a period applies to the fields
@@ -911,9 +913,59 @@ both hold bits are set, no held period moves the carrier word, and the
 largest step on the way out or back is 118,205 against the bound of
 5,242,880 (2^30 / 2^10 + 2^30 / 2^8). The quarter-turn limit coincides with
 the 1/8-sample limit only at ``CARR_RATIO`` 0.5, a carrier at the Nyquist
-frequency of the ADC frames, so it is not run. A write that lands inside the
-12 cycles of an update, and writes of ``DLL_SHIFT``, ``TRACK_LEN`` and the
-nominal words during tracking, are not run either.
+frequency of the ADC frames, so it is not run.
+
+Update window runs
+~~~~~~~~~~~~~~~~~~
+
+Eight more runs, outside the twelve of the sign-off bench, check the update
+window and the register writes during tracking. ``make update_cases`` runs
+them on the same testbench, with a monitor bound into it that reports the core
+cycle in which each write's register changes, counted from the period's last
+dump, and fails the run when that is not the cycle that the case names. The
+monitor also fails a run when a period's loop does not end exactly 12 cycles
+after its last dump, or when the rate word changes in any other cycle. The
+commands and ADC frames come from the reference model, records are compared
+exactly and both working words are read back in full. Apart from the last
+run, the ADC is clocked at 17.02 ns a bit (two core cycles), so that every
+frame edge falls at the same point of the core cycle and ``write_at_frame``
+places a write in a chosen cycle. These runs use N = 4, ``KI_SHIFT`` 4,
+``KP_SHIFT`` 6 and ``LEVEL_MIN`` 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - What it writes and checks
+   * - ``update_level``
+     - ``LEVEL_MIN`` raised to 40 once in each cycle from 0 to 12 after a
+       period's last dump, and written back in mid-period. A write in cycles
+       0 to 7 holds that update and sets ``STATUS.doppler_hold``, one in
+       cycles 8 to 12 leaves it.
+   * - ``update_shifts``
+     - ``LOOP_CFG`` once in each cycle from 0 to 12, first switching
+       ``KI_SHIFT``/``KP_SHIFT`` (read in cycle 10), then ``DLL_SHIFT``
+       alone, which applies from the next period's dumps.
+   * - ``update_ratio``
+     - ``CARR_RATIO`` switched once in each cycle from 0 to 12 (read in
+       cycle 11).
+   * - ``update_rate_nominal``, ``update_carr_nominal``
+     - Each half of ``TRACK_RATE_NOM`` or ``TRACK_CARR_NOM`` once in each
+       cycle from 0 to 12. A write in cycle 11 or earlier changes that update,
+       one in cycle 12 the next.
+   * - ``update_writes``
+     - ``DLL_SHIFT``, ``TRACK_LEN`` (4 to 6, then 3 after four outputs of a
+       period, which ends that period at the next output, then 4) and each
+       half of both nominal words, written in mid-period while tracking.
+   * - ``update_fingers32``
+     - All 32 fingers on paths, every period ending after 32 dumps 4 cycles
+       apart, and a loop register written once in each cycle from 0 to 12.
+   * - ``update_nominal_clock``
+     - Tracking at the specified bit clock of 81.38 ns, port 1 half a frame
+       behind port 0, fingers on channels 0 and 1 and then on all four. With
+       each update applied after the slots of channels 2 and 3 of the same
+       frame, 3 of its 11 records and the rate word would differ.
 
 A setting of release 1.1 maps to this one as follows. ``DISC_SHIFT`` is
 gone, and its address now holds ``LEVEL_MIN``. Keep ``TRACK_LEN``, set
@@ -1212,7 +1264,16 @@ Clocks
 Setup uncertainty is 0.26 ns and hold uncertainty 50 ps on every clock.
 Clock gates use the wrapper ``clock_gate`` around sg13g2_slgcp_1, with the test
 enable on ``scan_en``. The lanes, ``farrow``, ``derotator``, ``finger``,
-``front_end`` and ``ncs`` are gated when idle. The divider of ``out_fmt``
+``front_end`` and ``ncs`` are gated when idle. Since the kit has no flop with
+an enable, a register group of about 8 bits or more that loads on one strobe
+takes a gated clock in place of a select in front of its flops in ``finger``,
+``combiner``, ``doppler_loop``, ``code_gen``, ``replay``, ``spi_regs``,
+``derotator``, ``out_fmt`` and ``front_end``: 91 such gates, 118 gates in all.
+The SRAM wrappers, the SPI request captures and the replay window rows keep
+their selects. The registers load in exactly the
+cycles of their strobes. Each of the 91 gates also opens while the core reset
+is asserted, so that a two-state simulation, in which the reset may start low
+and show no edge, clears its registers. The divider of ``out_fmt``
 drives the out_clk pad through a clock gate whose enable is tied high, so the
 generated clock has a cell output to be defined on. In test mode the output
 port registers take the core clock, because the divider flop shifts scan data.
@@ -1540,10 +1601,14 @@ Floorplan
 =========
 
 Utilization counts cells and macros over the core area. The first outline
-was set from the first synthesis and fixed at RTL freeze. Release 1.1 derives
+was set from the first synthesis and fixed at RTL freeze. Release 1.1 derived
 it again from the final layout of release 1.0, because the Doppler change
-after the freeze removed cells and left that outline (565 rows by 4,449
-sites, a core of 2,135.5 um) at 53.3%.
+after the freeze removed cells and left the first outline (565 rows by 4,449
+sites, a core of 2,135.5 um) at 53.3%. Release 1.3 derives it once more, from
+the final layout of its own RTL in release 1.2's outline (run 27), after the
+area recovery took 67,000 um2 of cells out and left that outline (551 rows by
+4,339 sites, a core of 2,082.7 um) at 54.9%. ``make outline`` computes it from
+a final layout and its placement.
 
 .. list-table::
    :header-rows: 1
@@ -1559,34 +1624,35 @@ sites, a core of 2,135.5 um) at 53.3%.
      - 0.101 mm2
    * - Macros
      - 1.039 mm2 (1,038,942 um2)
-   * - Cells of release 1.0 at placement (run 20)
-     - 1,308,883 um2
-   * - Cells of release 1.0 in the final layout, after scan, clock tree, hold
-       repair and ECO, without fill (run 20, 6.2% over placement)
-     - 1,389,881 um2
-   * - Core at 56% utilization, (1,389,881 + 1,038,942) / 0.56
-     - 4,337,184 um2, a square of 2,082.59 um
+   * - Cells of release 1.3 at placement (run 27)
+     - 1,269,476 um2
+   * - Cells of release 1.3 in the final layout, after scan, clock tree,
+       hold repair and ECO, without fill (run 27, 5.7% over placement)
+     - 1,342,315 um2
+   * - Core at 56% utilization, (1,342,315 + 1,038,942) / 0.56
+     - 4,252,245 um2, a square of 2,062.10 um
    * - Rows and sites
-     - 551 rows of 3.78 um (2,082.78 um) by 4,339 sites of 0.48 um
-       (2,082.72 um), 55.99% of the same cells
+     - 546 rows of 3.78 um (2,063.88 um) by 4,300 sites of 0.48 um
+       (2,064.00 um), 55.90% of the same cells
    * - Die edge, core plus 2 x (40 + 180 + 70 + 70) rounded up to the row
        and site grid
-     - 2,808.48 by 2,808.54 um
+     - 2,789.76 by 2,789.64 um
    * - Pad row between the 180 um corner cells
-     - about 2,168 um
+     - about 2,150 um
 
 The ring around the core is 40 um of room for the core ring, the 180 um pad
 cell, the 70 um bond pad outside it and 70 um for the seal ring. The east side
-carries 23 pads of 80 um, which is 1,840 um of the 2,168 um row, and the pads
-keep their sides and order. The growth of 6.2% from placement to the final
-layout is the one that run 20 measured, and the placed check counts it in.
+carries 23 pads of 80 um, which is 1,840 um of the 2,150 um row, and the pads
+keep their sides and order. The growth of 5.7% from placement to the final
+layout is the one that run 27 measured, and the placed check counts it in.
 
 The outline is fixed at these figures. The floorplan check fails on any other
 outline. On a placed layout it adds the growth and fails outside 56% plus or
 minus 2 points. On a routed layout it fails unless the utilization rounds to
-56% (55.5% to 56.5%). Run 21, the trial layout of this outline, and record
-run 22 read 55.89% routed, and release 1.0's layout fails the check on its
-outline and its 53.25%.
+56% (55.5% to 56.5%). Run 28, the first layout of this outline, read 56.19%
+routed, since the denser core took 12,400 um2 more of buffers and hold cells
+than run 27 in the larger one, and record run 29, the layout of release 1.3,
+56.13%.
 
 Macro placement
 ---------------
@@ -1650,11 +1716,16 @@ the SRAMs' upright Metal4 supply pins (VDD, VDDARRAY and VSS) and joins
 TopMetal1 through TopVia1. Metal5 also carries signals, so the macro grid
 leaves tracks between its straps for the history channel exits.
 
-The grid is drawn from the core outline, so it follows the smaller core of
-release 1.1 with the same strap widths, pitches and offsets. Release 1.0 met
-the IR limit with 0.695% against 2% and the EM limit with 30.7% against 50%,
-and the smaller core shortens every path from the ring to the cells, so no
-strap was changed.
+The grid is drawn from the core outline, so it follows the smaller cores of
+releases 1.1 and 1.3 with the same strap widths, pitches and offsets. Release
+1.2 met the IR limit with 0.777% against 2% and the EM limit with 28.7%
+against 50%. The core of release 1.3 is 19 um narrower and its peak power
+fell from 59.82 to 44.78 mW, so the straps keep their widths and their 60 um
+pitch from the core's edges, the via stacks stay, and the trunk keeps its
+rule.
+Record run 29 measured 0.513% (VDD) and 0.332% (VSS) at 1.25 times the peak
+power, and a worst share of 20.3% of the LEF limit (Metal1) at 1.25 times its
+current.
 
 IR drop limit
 -------------
