@@ -3,19 +3,20 @@ Malvern-RAKE integration
 ========================
 
 Malvern-RAKE is a four-channel DSSS RAKE receiver in IHP SG13G2, delivered as
-one flat chip, ``malvern_rake``, with 64 pads on a die of 2,808.48 by
-2,808.54 um, seal ring included. It runs from one 117.5 MHz core clock and
+one flat chip, ``malvern_rake``, with 64 pads on a die of 2,789.76 by
+2,789.64 um, seal ring included. It runs from one 117.5 MHz core clock and
 1.2 V and 3.3 V supplies, takes two TDM ADC ports and an SPI port, and sends
 its results on a 16-bit bus with a forwarded clock. The function, the
 registers and the frame formats are in the Malvern-RAKE interface document,
 and the structure behind them in the Malvern-RAKE specification.
 
-This guide belongs to release 1.2 (commit 1a1effe). Unless a figure names
-another run, it comes from record run 24, the full sign-off run on the layout
-of release 1.2, which passed every check of the sign-off command and every
-own check in the same target. Release 1.2 keeps release 1.1's die, pads,
-macro places and grid, and changes the tracking loops (see Known
-weaknesses). The run records in ``runs/`` give the lines of each run.
+This guide belongs to release 1.3 (commit d8a12ff). Unless a figure names
+another run, it comes from record run 29, the full sign-off run on the layout
+of release 1.3, which passed every check of the sign-off command and every own check in the same target but the read-back of the Liberty views at the board (see Known weaknesses). Release 1.3 keeps release 1.2's function cycle
+for cycle at the ports, in less area and a smaller die: the pads keep their
+sides and order, the macros their arrangement and the grid its straps, all
+derived again from the smaller core. The run records in ``runs/`` give the
+lines of each run.
 
 
 Pad ring
@@ -80,11 +81,11 @@ Current at the peak workload
 The peak workload is acquisition replay at one sample per cycle while all 32
 fingers track, with both ADC ports at their highest rate (the bench run
 ``test=workload``). Sign-off counts its activity over the replay passes that
-the bench measures (119.3 to 206.3 us of the run) and gives 59.82 mW at the
-typical corner, 3.90 mW of it in the pad cells. The static IR run spreads the
-core's power, 55.90 mW, over the grid from the six ``VDD`` and six ``VSS``
+the bench measures (119.3 to 206.3 us of the run) and gives 44.78 mW at the
+typical corner, 5.30 mW of it in the pad cells. The static IR run spreads the
+core's power, 39.50 mW, over the grid from the six ``VDD`` and six ``VSS``
 pads. ``make ir_report`` reads the IR run's current files and gives the
-current of each pad below, from record run 24.
+current of each pad below, from record run 29.
 
 .. list-table::
    :header-rows: 1
@@ -96,44 +97,44 @@ current of each pad below, from record run 24.
      - ``VDD`` mA at 1.25 times
      - ``VSS`` mA at 1.25 times
    * - West 0 (south)
-     - 10.23
-     - 10.44
-     - 12.79
-     - 13.05
+     - 5.44
+     - 7.43
+     - 6.80
+     - 9.29
    * - West 1 (north)
-     - 12.55
-     - 12.41
-     - 15.69
-     - 15.51
+     - 11.28
+     - 8.80
+     - 14.10
+     - 11.00
    * - North 0 (west)
-     - 1.98
-     - 0.76
-     - 2.48
-     - 0.95
+     - 1.64
+     - 0.65
+     - 2.05
+     - 0.81
    * - North 1 (east)
-     - 0.88
-     - 8.03
-     - 1.11
-     - 10.03
+     - 0.62
+     - 6.09
+     - 0.77
+     - 7.61
    * - East 0
-     - 14.90
-     - 13.92
-     - 18.62
-     - 17.40
+     - 9.85
+     - 9.20
+     - 12.31
+     - 11.50
    * - South 0
-     - 6.05
-     - 1.04
-     - 7.57
-     - 1.30
+     - 4.07
+     - 0.72
+     - 5.09
+     - 0.91
    * - All six
-     - 46.60
-     - 46.60
-     - 58.25
-     - 58.25
+     - 32.90
+     - 32.90
+     - 41.12
+     - 41.12
 
 The pads are named ``u_pad_vdd_<side>_<n>`` and ``u_pad_vss_<side>_<n>`` in the
-pad table. The worst pad, ``u_pad_vdd_east_0``, carries 14.90 mA at the peak
-and 18.62 mA at 1.25 times it. The split between the pads follows from the
+pad table. The worst pad, ``u_pad_vdd_west_1``, carries 11.28 mA at the peak
+and 14.10 mA at 1.25 times it. The split between the pads follows from the
 grid and the placement. The IR runs leave out the pads' own current, and the
 ``IOVDD`` and ``IOVSS`` rails were not analysed, because they feed no logic
 cell or macro. The current that the output drivers draw from ``IOVDD`` into
@@ -243,7 +244,7 @@ pin, with a board driver of the strength of sg13g2_buf_4 on every input and a
 load of 10 pF on every output. The 10 pF lie above the output pad's
 capacitance limit in its Liberty view, but inside its delay tables. The table
 gives the worst slack of each interface in the functional mode as signed off
-in record run 24, taken from sign-off's table of endpoint slacks at each
+in record run 29, taken from sign-off's table of endpoint slacks at each
 corner. The bist mode gives the same figures.
 
 .. list-table::
@@ -257,26 +258,26 @@ corner. The bist mode gives the same figures.
    * - ``adc_fsync[1:0]``, ``adc_sdata[1:0]``
      - Valid at most 33 ns after the rising edge of ``adc_bclk``, held until
        the next rising edge
-     - 40.13 / 43.22 / 44.89
-     - 0.73 (fast)
+     - 38.59 / 42.26 / 44.27
+     - 0.85 (fast)
    * - ``out_data[15:0]``, ``out_valid``, ``out_last``
      - Valid 15 ns before the rising edge of ``out_clk``, hold 0 ns
-     - 0.65 / 1.06 / 1.27
-     - 16.67 (fast)
+     - 0.39 / 0.93 / 1.21
+     - 16.70 (fast)
    * - ``spi_mosi``, ``spi_cs_n``
      - Valid at most 18 ns after the falling edge of ``spi_sck``, held until
        the next falling edge
-     - 1.08 / 1.34 / 1.48 (``spi_mosi``), recovery 0.64 / 1.06 / 1.30
+     - 1.01 / 1.29 / 1.45 (``spi_mosi``), recovery 0.24 / 0.84 / 1.17
        (``spi_cs_n``)
-     - 19.40 (slow), removal 0.49 (fast)
+     - 19.56 (slow), removal 0.39 (fast)
    * - ``spi_miso``
      - Launched on the falling edge of ``spi_sck``, valid 10 ns before the
        next rising edge
-     - 2.12 / 5.06 / 6.56
-     - 22.43 (fast)
+     - 2.24 / 5.14 / 6.61
+     - 22.41 (fast)
 
-On the output bus a setup slack of 0.65 ns against 15 ns means that the data
-settle at the pins at least 15.65 ns before the rising edge of ``out_clk``,
+On the output bus a setup slack of 0.39 ns against 15 ns means that the data
+settle at the pins at least 15.39 ns before the rising edge of ``out_clk``,
 with the 0.26 ns setup uncertainty still held in reserve. The budget leaves you the difference for the
 board's skew between the data and clock traces and the receiver's setup
 time. The ``rst_n``, ``test_mode`` and ``scan_en`` pins are static or
@@ -309,35 +310,34 @@ chains take one cycle fewer than they have flops.
      - Shift cycles
      - Falling-edge flops
    * - 0
-     - 2,525
-     - 2,525
+     - 2,524
+     - 2,524
      - none
    * - 1
-     - 2,525
      - 2,524
+     - 2,523
      - 18 (output port registers)
    * - 2
-     - 2,525
      - 2,524
+     - 2,523
      - 16 (MISO shift register)
    * - 3
-     - 2,525
-     - 2,525
+     - 2,524
+     - 2,524
      - none
 
 Shift at 25 MHz. The shift mode was signed off with ``scan_en``, the scan
 inputs, ``rst_n`` and the other inputs applied by the tester 10 ns after the
 rising edge of ``scan_clk`` and held for that time, and with every output
 strobed 5 ns before the rising edge. Under these budgets the worst setup
-slack of ``scan_en`` and ``scan_in`` is 7.96 ns and their worst hold slack
-8.32 ns, both at the slow corner. At ``scan_out`` the worst setup slack is
-26.03 ns (slow) and the worst hold slack 2.70 ns (fast). All come from
-record run 24. The worst ``scan_en`` path ends at ``out_valid``, a
-falling-edge register of the output port, which has half a period to capture
-it.
+slack of ``scan_en`` and ``scan_in`` is 8.56 ns and their worst hold slack
+8.00 ns, both at the slow corner. At ``scan_out`` the worst setup slack is
+25.97 ns (slow) and the worst hold slack 2.78 ns (fast). All come from
+record run 29. The worst ``scan_en`` path ends at the MISO shift register,
+a falling-edge register, which has half a period to capture it.
 ``make check_scan_shift`` shifts a pattern through every chain of the routed
-netlist at 25 MHz, and it passed on the release layout with 2,781 bits a
-chain.
+netlist at 25 MHz, 256 bits longer than the longest chain, and it passed on
+the release layout: chains of 2,524 flops, a pattern of 2,780 bits.
 
 Memory BIST
 -----------
@@ -395,8 +395,8 @@ with parasitics extracted at the matching RC corner and 5% on-chip variation.
      - min
      - Setup and hold
 
-The worst setup slack is +0.638 ns at the slow corner and the worst hold slack
-+0.110 ns at the fast corner, both in record run 24. The supply grid is held to
+The worst setup slack is +0.239 ns at the slow corner and the worst hold slack
++0.057 ns at the fast corner, both in record run 29. The supply grid is held to
 half of the LEF's DC current limit at 1.25 times the peak current, for a
 life of 15 years at up to 125 C junction.
 
@@ -454,9 +454,14 @@ but the chip launches each word on the falling edge of the divided clock, two
 ``set_multicycle_path 2 -setup -start`` and
 ``set_multicycle_path 3 -hold -start`` from ``core_clk`` to ``out_clk``.
 ``make views`` times the views this way and fails on a negative slack. On the
-release layout the worst slack at the board is +0.034 ns for setup
-(``out_data[15]``, slow) and +0.342 ns for hold (``spi_cs_n``, fast), and the
-bus reads within 0.7 ns of the flat netlist. With ideal clocks OpenSTA
+release layout it fails: the worst slack at the board is -0.269 ns for setup
+(``out_data[5]``, slow), where the flat netlist reads +0.392 ns, and +0.248 ns
+for hold (``spi_cs_n``, fast). The views hold the clock path to the port
+registers and the one to ``out_clk`` as separate arcs, each with its own
+derate, so they cannot credit the clock path that the two share (0.43 ns of
+reconvergence pessimism at the slow corner on the flat netlist) and read the
+bus 0.66 ns below the flat netlist. Time the bus on the flat netlist with the
+SPEF, or allow for that loss. ``spi_cs_n`` reads +0.010 ns of setup at the board. With ideal clocks OpenSTA
 subtracts the clock-tree delay from the arcs and gives ``out_clk`` no
 latency, and the bus then misses by several nanoseconds at the slow corner.
 
@@ -464,8 +469,12 @@ latency, and the bus then misses by several nanoseconds at the slow corner.
 Known weaknesses
 ================
 
-The worst hold slack is +0.110 ns at the fast corner, into the memory
-enable of the even sum SRAM, above the ECO stage's repair margin of 0.05 ns.
+The worst hold slack is +0.057 ns at the fast corner, into a data input of
+the finger-state SRAM, above the ECO stage's repair margin of 0.05 ns. The
+output bus meets its budget on the flat netlist by +0.392 ns at the slow
+corner but misses by 0.269 ns in the Liberty views at the board (see Views):
+its port registers stand up to 1.4 mm from their pads in release 1.3's
+layout, and an inverter pair drives the wire to each pad.
 
 Since release 1.2 both tracking loops divide their errors by the prompt
 power, so one setting of ``LOOP_CFG`` serves every signal level and number
@@ -474,12 +483,14 @@ from the noise of your front end, which the chip does not measure, and set
 again when the noise or ``TRACK_LEN`` changes. The interface document gives
 the register changes and the specification's Doppler loop section the rule
 for ``LEVEL_MIN`` and how a setting of release 1.1 maps to release 1.2.
+Release 1.3 keeps the registers and their behaviour of release 1.2.
 
-The cell count is 2.3 times the plan's estimate (74,348 cells without
+The cell count is 2.1 times the statement's estimate (67,747 cells without
 buffers and ties at 16 lanes), so a full search takes 4,096 passes and about
-36 ms. The core of release 1.1 was derived from release 1.0's final layout,
-and release 1.2, with 2,533 more cells from synthesis, fills 56.44% of it
-against the 56% target.
-One mutant of the RTL survives the testbench (the bin of the peak records
-taken in every cycle, which needs a bin change that the design does not
-make).
+36 ms. The core of release 1.3 was derived again from its own final layout
+and reads 56.13% against the 56% target.
+Three mutants of the RTL survive the testbench in control logic: the bin of
+the peak records taken in every cycle, which needs a bin change that the
+design does not make; the derotator's step gate held open, which changes
+nothing because the first flag comes only with a valid search output; and
+the replay's sequence end held low, which the bench does not see.
