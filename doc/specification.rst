@@ -1040,8 +1040,10 @@ channel.
 
 The Doppler loop must bring the last prompt sum of a period to the tracking
 rate word within 14 cycles, counted from the cycle in which the dump leaves the
-finger state to the cycle in which the rate word register changes. An
-assertion in the RTL checks it.
+finger state to the cycle in which the rate word register changes, and this
+design takes exactly 12. Assertions in the RTL check both: that the word
+changes within 14 cycles, and that every period's loop ends exactly 12 cycles
+after its last dump and in no other cycle.
 
 .. list-table::
    :header-rows: 1
