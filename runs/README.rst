@@ -182,6 +182,52 @@ utilization counts cells and macros over the core.
      - none
      - 0
      - 1.409 mm2, 56.44%
+   * - 25, high-effort synthesis, scan enable tree, shared ties, ADC hold
+       margin on the ports (release 1.2's outline)
+     - working tree of a3dab52 and 891d3e1
+     - final layout
+     - +0.588 (ECO stage)
+     - 0
+     - +0.096 (ECO stage)
+     - none
+     - 0
+     - 1.383 mm2, 55.83%
+   * - 26, 36 clock gates, setup margin 0.15 ns at global route
+     - working tree of c48b04b and f4a272c
+     - final layout
+     - +0.279 (ECO stage)
+     - 0
+     - +0.055 (ECO stage)
+     - none
+     - 0
+     - 1.346 mm2, 54.98%
+   * - 27, 55 more clock gates (the RTL of release 1.3)
+     - 4c93f0b
+     - final layout
+     - +0.266 (ECO stage)
+     - 0
+     - +0.079 (ECO stage)
+     - none
+     - 0
+     - 1.342 mm2, 54.89%
+   * - 28, outline derived again at 56%
+     - cf151af
+     - final layout
+     - +0.651 (ECO stage)
+     - 0
+     - +0.103 (ECO stage)
+     - none
+     - 0
+     - 1.355 mm2, 56.19%
+   * - 29, every new clock gate open in reset (release 1.3)
+     - c692583
+     - sign-off (record run 29)
+     - +0.239 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - none
+     - 0
+     - 1.352 mm2, 56.13%; models at the board fail (-0.269)
 
 Runs 12 to 14 tried a cluster span bound, an early output divider and a
 delayed rising edge of SCK; their figures are in the record of the clock tree
@@ -213,6 +259,9 @@ record of the routing runs. Records:
 * ``15_release_1p2.rst``, the normalized tracking loops of release 1.2, runs
   23 and 24, the models judged at the board, record run 24, the release run
   and the table against release 1.1.
+* ``16_release_1p3.rst``, the area recovery of release 1.3: release 1.2's area
+  measured again, the candidates, runs 25 to 29, the outline, record run 29,
+  the release run and the table against release 1.2.
 
 The test command, ``bash .ci/run`` (``make ci``), took 7 min 18 s in a
 fresh clone of commit 9b02c19 with an empty HOME at 8 threads on an
@@ -223,7 +272,11 @@ the 6.2% growth), the equivalence proof and the early sign-off run all
 passed. On commit b9a58a2 it took 8 min 17 s. On commit e39f06c (release
 1.2's RTL and bench) it took 9 min 55 s while record run 24 shared the
 machine, with 54.90% placed and 56.82% with the growth, and 8 min 30 s on
-commit e356c7b on an idle machine. Its aim is 20 minutes.
+commit e356c7b on an idle machine. On commit c692583 (release 1.3's RTL and
+flow) it took 16 min 26 s while record run 29 shared the machine: the bench
+runs now take about 50 s under sign-off against 34 s, the mutants 526 s, and
+the update window runs and the lockstep comparison (40 runs) are added. Its
+aim is 20 minutes.
 
 ``signoff.csv`` is generated: the sign-off command writes it with the
 figures of a run made by ``make signoff SIGNOFF_FLAGS=--record``, and later
