@@ -275,8 +275,9 @@ machine, with 54.90% placed and 56.82% with the growth, and 8 min 30 s on
 commit e356c7b on an idle machine. On commit c692583 (release 1.3's RTL and
 flow) it took 16 min 26 s while record run 29 shared the machine: the bench
 runs now take about 50 s under sign-off against 34 s, the mutants 526 s, and
-the update window runs and the lockstep comparison (40 runs) are added. Its
-aim is 20 minutes.
+the update window runs and the lockstep comparison (40 runs) are added. On
+commit 443c5a3 it took 15 min 32 s in a fresh clone with an empty HOME on an
+otherwise idle machine. Its aim is 20 minutes.
 
 ``signoff.csv`` is generated: the sign-off command writes it with the
 figures of a run made by ``make signoff SIGNOFF_FLAGS=--record``, and later
