@@ -174,6 +174,7 @@ include tools/equiv.mk
 include tools/checks.mk
 include tools/lockstep.mk
 include tools/update_cases.mk
+include tools/power.mk
 
 # Checks of every landing
 # The function checks need only the sources, and the comparison with release 1.2's
@@ -197,6 +198,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(SIGNOFF_CORES) --out build/signoff/ci_early
 include flow/checks.mk
 include flow/views.mk
+include flow/power.mk
 
 # Everything from a clean checkout to GDS and the views, then the sign-off command and the project's own checks
 # The own checks run after sign-off, because the EM check reads its IR run's current files,
