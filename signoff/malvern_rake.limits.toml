@@ -114,7 +114,7 @@ load_ff = 10000
 figure = "bench_pass_cycles"
 max = 1040
 
-# Die outline of the square core at 56% utilization of the released netlist (2,808.48 x 2,808.54 um), inside the core ring, pads, bond pads and seal ring
+# Die outline of the square core at 56% utilization of the released netlist (2,789.76 x 2,789.64 um), inside the core ring, pads, bond pads and seal ring
 [[goal]]
 figure = "die_area_um2"
-max = 7888000
+max = 7783000
