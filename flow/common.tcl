@@ -155,3 +155,45 @@ proc keep_clock_trunk_layers {} {
   set_net_routing -layers $::clock_trunk_route_bottom-$::clock_layer_top $nets
   puts "flow: [llength $nets] core clock trunk nets routed on $::clock_trunk_route_bottom to $::clock_layer_top"
 }
+
+# Find the output clock's cells from the out_clk pad: the clock gate that drives the pad (through
+# the tree's buffers and inverters once it is built), the test clock mux ahead of the gate, and the
+# divider registers on the mux's functional input, with the other bits of the divider's counter
+proc output_clock_cells {} {
+  set block [ord::get_db_block]
+  set net [[[$block findInst u_pad_out_clk] findITerm c2p] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "flow: the out_clk pad has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+      break
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      error "flow: the out_clk pad is driven through $master, not a clock gate"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  set gate $inst
+  set test_mux [[[$gate findITerm CLK] getNet] getFirstOutput]
+  if {$test_mux eq "NULL" || ![string match sg13g2_mux2* [[[$test_mux getInst] getMaster] getName]]} {
+    error "flow: the output clock gate is not fed by the test clock mux"
+  }
+  set test_mux [$test_mux getInst]
+  set divided [[[$test_mux findITerm A0] getNet] getFirstOutput]
+  if {$divided eq "NULL" || ![regexp {^sg13g2_s?df} [[[$divided getInst] getMaster] getName]]} {
+    error "flow: the output clock's test mux takes no divider register on A0"
+  }
+  set divider [list [$divided getInst]]
+  set base [regsub {\\\[[0-9]+\\\].*$} [[$divided getInst] getName] {}]
+  foreach inst [$block getInsts] {
+    if {$inst ne [$divided getInst] && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
+        && [regsub {\\\[[0-9]+\\\].*$} [$inst getName] {}] eq $base} {
+      lappend divider $inst
+    }
+  }
+  return [list $divider $test_mux $gate]
+}

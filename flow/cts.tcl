@@ -11,6 +11,86 @@ stage_hook cts
 # The trunk rule is given by hand below, so the tree builder adds no rule of its own.
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size -apply_ndr none
 
+# Give the output clock divider a short branch of its own from the core clock mux
+# The forwarded clock and the bus registers share every cell from the clock pad to the output
+# clock gate, and the chip's timing models count that shared path late for one and early for the
+# other. The divider therefore leaves its leaf cluster and takes a string of buffers straight
+# from the core clock mux to the out_clk pad, where it stands with the test mux and the gate.
+lassign [output_clock_cells] divider_registers
+set leaf_net [[[lindex $divider_registers 0] findITerm CLK] getNet]
+set net $leaf_net
+while {1} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "flow: the divider's clock has no driver"
+  }
+  set inst [$driver getInst]
+  if {[string match sg13g2_mux2* [[$inst getMaster] getName]]} {
+    break
+  }
+  set net [[$inst findITerm A] getNet]
+}
+set core_clock_mux $inst
+set root_net [[$core_clock_mux findITerm X] getNet]
+set start_box [$core_clock_mux getBBox]
+set start_x [expr {([$start_box xMin] + [$start_box xMax]) / 2}]
+set start_y [expr {([$start_box yMin] + [$start_box yMax]) / 2}]
+set end_box [[lindex $divider_registers 0] getBBox]
+set end_x [expr {([$end_box xMin] + [$end_box xMax]) / 2}]
+set end_y [expr {([$end_box yMin] + [$end_box yMax]) / 2}]
+set run_x [expr {$end_x - $start_x}]
+set run_y [expr {$end_y - $start_y}]
+set length [expr {abs($run_x) + abs($run_y)}]
+set spacing [ord::microns_to_dbu $divider_clock_spacing]
+set buffers [expr {max(1, int(ceil(double($length) / $spacing)))}]
+set master [[ord::get_db] findMaster $divider_clock_buffer]
+set input_net $root_net
+for {set index 0} {$index < $buffers} {incr index} {
+  # The first buffer stands at the mux and the last at the divider, the rest evenly between
+  set along [expr {$buffers == 1 ? $length : $length * $index / ($buffers - 1)}]
+  if {$along <= abs($run_x)} {
+    set x [expr {$start_x + ($run_x < 0 ? -$along : $along)}]
+    set y $start_y
+  } else {
+    set x $end_x
+    set y [expr {$start_y + ($run_y < 0 ? -1 : 1) * ($along - abs($run_x))}]
+  }
+  set buffer [odb::dbInst_create $block $master divider_clock_buffer_$index]
+  $buffer setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $block divider_clock_net_$index]
+  $output_net setSigType CLOCK
+  [$buffer findITerm X] connect $output_net
+  set input_net $output_net
+}
+set old_nets {}
+foreach register $divider_registers {
+  set iterm [$register findITerm CLK]
+  lappend old_nets [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $input_net
+}
+global_connect
+puts [format "flow: divider clock from %s through %d buffers over %.0f um" [$core_clock_mux getName] $buffers \
+  [ord::dbu_to_microns $length]]
+# Take out the tree's buffers that the divider alone loaded
+set removed 0
+foreach net [lsort -unique $old_nets] {
+  while {[llength [$net getITerms]] == 1 && [[lindex [$net getITerms] 0] isOutputSignal]} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      error "flow: the divider's old clock net is driven by [[$inst getMaster] getName]"
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+}
+puts "flow: $removed tree buffers that clocked only the divider taken out"
+
 # Time the built tree as sign-off does, with the constraints read again
 set ::clock_tree_built 1
 read_constraints

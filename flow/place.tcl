@@ -24,8 +24,9 @@ foreach inst [$block getInsts] {
 }
 puts "flow: [llength $read_data_pins] SRAM read data nets kept unbuffered"
 
-# Place once for the scan order, then stitch the chains
+# Place once, put the port registers at their pads, then stitch the chains in that order
 global_placement -density $place_density
+source flow/port_registers.tcl
 source flow/scan_stitch.tcl
 
 # Build a tree on the scan enable, which reaches every flop and clock gate
@@ -39,6 +40,9 @@ set_dont_touch [get_nets $nets]
 
 # Place again with the chains, driven by timing
 global_placement -density $place_density -timing_driven -skip_initial_place
+foreach inst $::port_held_cells {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 report_stage_timing global_place
 

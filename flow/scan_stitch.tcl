@@ -112,16 +112,59 @@ proc pin_net {inst pin name} {
   return $net
 }
 
+# Tell whether a flop's clock comes from a clock gate, which holds it still while the gate is shut
+proc clock_gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match sg13g2_slgcp* [[[$driver getInst] getMaster] getName]]}]
+}
+
+# End each chain on a quiet flop: a gated configuration register nearest its scan_out pad
+# The scan output pad drives the board load in function mode too, so a chain that ends on a
+# register that changes while the chip runs toggles that load (1.45 mW on scan_out[1] in
+# release 1.3). The configuration registers change only when software writes them.
+set tails {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set pad [$block findInst u_pad_scan_out_$chain]
+  if {$pad eq "NULL"} {
+    error "flow: no scan_out pad for chain $chain"
+  }
+  lassign [[$pad findITerm c2p] getAvgXY] found px py
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach entry $main_flops {
+    set inst [lindex $entry 3]
+    if {[string match $scan_quiet_tail [string map {\\ {}} [$inst getName]]] && [clock_gated $inst]} {
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  if {$best < 0} {
+    error "flow: no gated flop matching $scan_quiet_tail left to end chain $chain"
+  }
+  lappend tails [lindex $main_flops $best]
+  set main_flops [lreplace $main_flops $best $best]
+}
+
 # Fill the chains with the main clock's flops to equal lengths, each from its scan_in pad to its scan_out pad
 set first 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set length [expr {$flop_count / $scan_chains + ($chain < $flop_count % $scan_chains)}]
   set head [lindex $heads $chain]
-  set fill [expr {$length - [llength $head]}]
+  set fill [expr {$length - [llength $head] - 1}]
   if {$fill < 1} {
     error "flow: chain $chain has more flops of other clocks than its length"
   }
-  set members [concat $head [lrange $main_flops $first [expr {$first + $fill - 1}]]]
+  set members [concat $head [lrange $main_flops $first [expr {$first + $fill - 1}]] [list [lindex $tails $chain]]]
   incr first $fill
 
   # Move a synchronizer's first stage or a flop without reset off the end of the chain
@@ -171,3 +214,44 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   puts "flow: chain $chain of $length flops, ends on [[lindex $members end 3] getName]"
 }
+
+# Feed the chain on through a buffer of its own after a flop whose output is a clock
+# The output clock divider's register drives the test clock mux, and hold repair leaves a clock
+# net alone, so a chain link taken straight from it could not be delayed. Its early clock
+# (the divider has a short branch of its own) makes that link miss hold unless it can be.
+set link_buffers 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set clock_load 0
+  set chain_loads {}
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match sg13g2_mux2* $master] && $pin in {A0 A1}} {
+      set output [[[$iterm getInst] findITerm X] getNet]
+      foreach load [$output getITerms] {
+        if {[string match sg13g2_slgcp* [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "CLK"} {
+          set clock_load 1
+        }
+      }
+    }
+    if {$pin eq "SCD"} {
+      lappend chain_loads [get_pins [[$iterm getInst] getName]/SCD]
+    }
+  }
+  if {$clock_load && [llength $chain_loads] > 0} {
+    lassign [$inst getLocation] x y
+    # Kept from buffer removal, which would join the link to the clock net again
+    set buffer [insert_buffer -buffer_cell $scan_link_buffer -load_pins $chain_loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name scan_link -net_name scan_link]
+    set_dont_touch $buffer
+    incr link_buffers
+  }
+}
+puts "flow: $link_buffers chain links after a clock register through a buffer of their own"

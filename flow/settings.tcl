@@ -56,6 +56,10 @@ set scan_swap {
 
 # Scan enable tree at the kit's fanout limit
 # Shift runs at 25 MHz and functional mode holds scan_en constant, so the smallest buffer serves the leaves.
+# Chains end on a gated configuration register, quiet in function mode, nearest their scan_out pads
+set scan_quiet_tail {u_core/u_spi_regs/*}
+# Buffer of a chain link that follows a register whose output is a clock
+set scan_link_buffer sg13g2_buf_1
 set scan_enable_fanout 8
 set scan_enable_leaf_buffer sg13g2_buf_1
 set scan_enable_trunk_buffer sg13g2_buf_4
@@ -87,6 +91,13 @@ set tie_fanout 8
 
 # Output clock inverter ahead of the tree
 set output_clock_inverter sg13g2_inv_8
+
+# Port registers stand this far inside the core edge in front of their pads (um)
+set port_register_gap 2.0
+
+# The output clock divider's own branch from the core clock mux: buffer and spacing (um)
+set divider_clock_buffer sg13g2_buf_16
+set divider_clock_spacing 300.0
 
 # Clock tree, leaf clusters at the kit's fanout limit
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
