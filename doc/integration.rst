@@ -420,7 +420,9 @@ into ``build/views/``.
      - An abstract of the die with its bond pads as pins
    * - Liberty
      - A late and an early timing view for each corner above
-       (``malvern_rake_<corner>_late.lib`` and ``_early.lib``)
+       (``malvern_rake_<corner>_late.lib`` and ``_early.lib``), and the
+       same for the shift mode (``malvern_rake_<corner>_shift_late.lib`` and
+       ``_shift_early.lib``)
    * - Netlist
      - The routed netlist, once with the physical cells (core fillers,
        antenna diodes, pad fillers, corners and bond pads) for LVS and once
@@ -453,28 +455,53 @@ but the chip launches each word on the falling edge of the divided clock, two
 ``clk`` periods before ``out_clk`` rises, so set
 ``set_multicycle_path 2 -setup -start`` and
 ``set_multicycle_path 3 -hold -start`` from ``core_clk`` to ``out_clk``.
-``make views`` times the views this way and fails on a negative slack. On the
-release layout it fails: the worst slack at the board is -0.269 ns for setup
-(``out_data[5]``, slow), where the flat netlist reads +0.392 ns, and +0.248 ns
-for hold (``spi_cs_n``, fast). The views hold the clock path to the port
-registers and the one to ``out_clk`` as separate arcs, each with its own
-derate, so they cannot credit the clock path that the two share (0.43 ns of
-reconvergence pessimism at the slow corner on the flat netlist) and read the
-bus 0.66 ns below the flat netlist. Time the bus on the flat netlist with the
-SPEF, or allow for that loss. ``spi_cs_n`` reads +0.010 ns of setup at the board. With ideal clocks OpenSTA
+``make views`` times the views this way and fails on a negative slack. The
+views hold the clock path to the port registers and the one to ``out_clk`` as
+separate arcs, each with its own derate, so they cannot credit the clock path
+that the two share, and they read the bus about 0.55 ns below the flat
+netlist at the slow corner. The chip keeps that path short: the divider, the
+test clock mux, the output clock gate and the falling-edge inverter stand at
+the ``out_clk`` pad, the divider takes its clock from the core clock mux
+through four buffers of its own, and the bus registers stand at their pads. A
+delay cell and a buffer ahead of the ``out_clk`` pad move the forwarded edge
+about 0.7 ns later at the slow corner, which the bus's hold at the board can spare. In
+layout run 31 the bus reads +0.671 ns of setup through the views at the slow
+corner (``out_data[1]``; +1.219 ns on the flat netlist) and +15.4 ns of hold,
+and the worst slack at the board is +0.293 ns (``spi_cs_n`` setup, slow).
+Time the bus on the flat netlist with the SPEF, or allow for the views' loss.
+With ideal clocks OpenSTA
 subtracts the clock-tree delay from the arcs and gives ``out_clk`` no
 latency, and the bus then misses by several nanoseconds at the slow corner.
+
+``make views`` checks the bounds that you leave out on the views' own arcs.
+An input's figure is its setup plus the largest clock-tree delay of its
+clock, and an output's figure is its clock-to-output at 10 pF less the least
+clock-tree delay, so both lie on the safe side of the chip. ``rst_n`` must
+have arcs at ``clk`` and ``adc_bclk`` alone, as release checks of its two
+reset synchronizers, with no hold or removal arc. A scan input is not driven
+outside shift mode; where its chain starts on a register of the divided output
+clock, which the views relate to no pin (``scan_in[1]``), the functional views
+carry no arc for it and the check says so, and its budget is held in shift
+mode. In layout run 31 every bound holds by 0.61 ns or more at the slow corner
+(``scan_out``), and the ``rst_n`` rule holds at every corner.
+
+Time the shift mode with the shift views and the shift SDC view, leaving out
+its derates and board drivers in the same way. Every arc in them is related
+to ``scan_clk``, and ``out_clk`` has a rising and a falling arc, since it
+carries ``scan_clk`` itself. ``spi_cs_n`` has no arc, because ``test_mode``
+gates its clear off. In layout run 31 the worst setup slack at the board is
++2.38 ns (``rst_n``, slow) and the worst hold slack +2.42 ns (``irq``, fast).
 
 
 Known weaknesses
 ================
 
 The worst hold slack is +0.057 ns at the fast corner, into a data input of
-the finger-state SRAM, above the ECO stage's repair margin of 0.05 ns. The
-output bus meets its budget on the flat netlist by +0.392 ns at the slow
-corner but misses by 0.269 ns in the Liberty views at the board (see Views):
-its port registers stand up to 1.4 mm from their pads in release 1.3's
-layout, and an inverter pair drives the wire to each pad.
+the finger-state SRAM, above the ECO stage's repair margin of 0.05 ns. In
+release 1.3 the output bus met its budget on the flat netlist by +0.392 ns at
+the slow corner but missed by 0.269 ns in the Liberty views at the board; its
+port registers stood up to 1.4 mm from their pads. Layout run 31, with the
+registers at their pads, meets it through the views (see Views).
 
 Since release 1.2 both tracking loops divide their errors by the prompt
 power, so one setting of ``LOOP_CFG`` serves every signal level and number

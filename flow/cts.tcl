@@ -91,6 +91,19 @@ foreach net [lsort -unique $old_nets] {
 }
 puts "flow: $removed tree buffers that clocked only the divider taken out"
 
+# Delay the forwarded clock at its pad
+# The bus registers launch on the falling edge of the divided clock and the board captures on the
+# rising edge of out_clk half an output period later, against an output delay of 15 ns. The chip's
+# timing models read the path that the two share late for the data and early for the clock, which
+# costs the bus about 0.6 ns at the slow corner through the models. A delay cell ahead of the
+# out_clk pad moves the forwarded edge later, which the bus's hold at the board (the output
+# delay's minimum of 0 against 17 ns) can spare. A buffer after it drives the pad.
+foreach cell $out_clock_delay_cells {
+  insert_buffer -buffer_cell $cell -load_pins [get_pins u_pad_out_clk/c2p] -buffer_name out_clock_delay \
+    -net_name out_clock_delay
+}
+puts "flow: out_clk pad driven through [join $out_clock_delay_cells {, }]"
+
 # Time the built tree as sign-off does, with the constraints read again
 set ::clock_tree_built 1
 read_constraints

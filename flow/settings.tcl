@@ -99,6 +99,9 @@ set port_register_gap 2.0
 set divider_clock_buffer sg13g2_buf_16
 set divider_clock_spacing 300.0
 
+# Cells ahead of the out_clk pad, in order from the clock gate's tree to the pad
+set out_clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_buf_8}
+
 # Clock tree, leaf clusters at the kit's fanout limit
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set clock_cluster_size 8

@@ -26,9 +26,10 @@ VIEW_SUPPLY_slow_1p08V_125C := 1.08 3.0
 VIEW_SUPPLY_typ_1p20V_25C := 1.2 3.3
 VIEW_SUPPLY_fast_1p32V_m40C := 1.32 3.6
 
-# Late and early timing model of each corner, for OpenSTA's read_liberty -max and -min
+# Late and early timing model of each corner in the functional and the shift mode, for OpenSTA's
+# read_liberty -max and -min
 view_models = $(VIEWS)/malvern_rake_$(1)_late.lib $(VIEWS)/malvern_rake_$(1)_early.lib
-VIEW_MODELS := $(foreach c,$(VIEW_CORNERS),$(call view_models,$(c)))
+VIEW_MODELS := $(foreach c,$(VIEW_CORNERS),$(call view_models,$(c)) $(call view_models,$(c)_shift))
 
 VIEW_FILES := $(VIEWS)/malvern_rake.gds $(VIEWS)/malvern_rake.lef $(VIEWS_NETLIST) $(VIEWS)/malvern_rake_lvs.v \
   $(foreach rc,max nom min,$(VIEWS)/malvern_rake_rc_$(rc).spef) $(VIEW_MODELS) \
@@ -91,14 +92,14 @@ $(VIEWS)/malvern_rake_%.sdc: constraints/%.sdc $(SDC_FUNC) flow/views_sdc.tcl $(
 	  $(STA_RUN) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_LOGS)/sdc_$*.log
 	test -s $@
 
-# Functional SDC without the board drivers, whose delay the model would otherwise count into every arc
-$(VIEWS_WORK)/func_model.sdc: $(SDC_FUNC)
+# A mode's SDC without the board drivers, whose delay the model would otherwise count into every arc
+$(VIEWS_WORK)/%_model.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	grep -q '^ *set_driving_cell' $<
 	grep -v '^ *set_driving_cell' $< > $@
 
-# Board drivers of the functional SDC, for the models' late paths only
-$(VIEWS_WORK)/late_drivers.sdc: $(SDC_FUNC)
+# Board drivers of a mode's SDC, for the models' late paths only
+$(VIEWS_WORK)/%_late_drivers.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	grep '^ *set_driving_cell' $< | sed 's/set_driving_cell /set_driving_cell -max /' > $@
 	test -s $@
@@ -106,22 +107,25 @@ $(VIEWS_WORK)/late_drivers.sdc: $(SDC_FUNC)
 # Board load of the outputs in the functional SDC, pF
 VIEW_BOARD_LOAD := $(shell awk '$$1 == "set_load" {print $$2; exit}' $(SDC_FUNC))
 
-# Timing models of each corner, one session a corner
+# Liberty writer of one model: work folder, corner, model name, late and early model
+view_liberty = $(PYTHON) flow/views_liberty.py --model $(1)/model_$(3).lib --arcs $(1)/arcs_$(3).tsv \
+  --checks $(1)/checks_$(3).tsv --clock-trees $(1)/clock_trees_$(3).tsv \
+  --supply VDD:primary_power:$(word 1,$(VIEW_SUPPLY_$(2))) --supply VSS:primary_ground:0 \
+  --supply IOVDD:primary_power:$(word 2,$(VIEW_SUPPLY_$(2))) --supply IOVSS:primary_ground:0 \
+  --late $(4) --early $(5)
+
+# Timing models of each corner and mode, one session a model: corner, mode, model name
 define view_model
-$$(call view_models,$(1)) &: $$(VIEWS_WORK)/func_model.sdc $$(VIEWS_WORK)/late_drivers.sdc \
+$$(call view_models,$(3)) &: $$(VIEWS_WORK)/$(2)_model.sdc $$(VIEWS_WORK)/$(2)_late_drivers.sdc \
   $$(VIEWS)/malvern_rake_rc_$$(VIEW_RC_$(1)).spef $$(VIEWS_NETLIST) flow/views_model.tcl flow/views_ports.tcl flow/views_liberty.py
 	mkdir -p $$(VIEWS_LOGS)
-	VIEWS_CORNER=$(1) VIEWS_LIBS="$$(VIEW_LIBS_$(1))" VIEWS_NETLIST=$$(VIEWS_NETLIST) VIEWS_WORK=$$(VIEWS_WORK) \
-	  VIEWS_MODEL_SDC=$$(VIEWS_WORK)/func_model.sdc VIEWS_LATE_DRIVERS=$$(VIEWS_WORK)/late_drivers.sdc \
+	VIEWS_CORNER=$(1) VIEWS_MODE=$(2) VIEWS_LIBS="$$(VIEW_LIBS_$(1))" VIEWS_NETLIST=$$(VIEWS_NETLIST) VIEWS_WORK=$$(VIEWS_WORK) \
+	  VIEWS_MODEL_SDC=$$(VIEWS_WORK)/$(2)_model.sdc VIEWS_LATE_DRIVERS=$$(VIEWS_WORK)/$(2)_late_drivers.sdc \
 	  VIEWS_BOARD_LOAD=$$(VIEW_BOARD_LOAD) VIEWS_SPEF=$$(VIEWS)/malvern_rake_rc_$$(VIEW_RC_$(1)).spef \
-	  $$(STA_RUN) flow/views_model.tcl 2>&1 | tee $$(VIEWS_LOGS)/model_$(1).log
-	$$(PYTHON) flow/views_liberty.py --model $$(VIEWS_WORK)/model_$(1).lib --arcs $$(VIEWS_WORK)/arcs_$(1).tsv \
-	  --checks $$(VIEWS_WORK)/checks_$(1).tsv --clock-trees $$(VIEWS_WORK)/clock_trees_$(1).tsv \
-	  --supply VDD:primary_power:$$(word 1,$$(VIEW_SUPPLY_$(1))) --supply VSS:primary_ground:0 \
-	  --supply IOVDD:primary_power:$$(word 2,$$(VIEW_SUPPLY_$(1))) --supply IOVSS:primary_ground:0 \
-	  --late $$(VIEWS)/malvern_rake_$(1)_late.lib --early $$(VIEWS)/malvern_rake_$(1)_early.lib
+	  $$(STA_RUN) flow/views_model.tcl 2>&1 | tee $$(VIEWS_LOGS)/model_$(3).log
+	$$(call view_liberty,$$(VIEWS_WORK),$(1),$(3),$$(VIEWS)/malvern_rake_$(3)_late.lib,$$(VIEWS)/malvern_rake_$(3)_early.lib)
 endef
-$(foreach c,$(VIEW_CORNERS),$(eval $(call view_model,$(c))))
+$(foreach c,$(VIEW_CORNERS),$(eval $(call view_model,$(c),func,$(c)))$(eval $(call view_model,$(c),shift,$(c)_shift)))
 
 # Read the abstract back in the router and hold it to the layout's outline and pins
 views_check_lef: $(VIEWS)/malvern_rake.lef $(VIEWS_LAYOUT_STAMP)
@@ -148,21 +152,25 @@ views_check_spef: $(foreach rc,max nom min,$(VIEWS)/malvern_rake_rc_$(rc).spef)
 	    || { echo "$@: FAIL $$rc corner is not $$scale times nominal"; fail=1; }; \
 	done; exit $${fail:-0}
 
-# Read each corner's models back at the board, with the port constraints of the modes that they serve
-# The models are made in functional mode. The BIST mode's SDC differs from it only inside the chip.
-VIEW_MODEL_MODES := func bist
+# Read each corner's models back at the board, with the port constraints of every mode
+# The BIST mode's SDC differs from the functional one only inside the chip, so it reads the functional
+# models. The bounds of the asynchronous ports and the shift mode's tester budgets are printed for each
+# mode and corner, one line a port group.
+VIEW_MODEL_MODES := func bist shift
 views_check_models: $(VIEW_MODELS) $(foreach m,$(VIEW_MODEL_MODES),$(VIEWS)/malvern_rake_$(m).sdc)
 	@mkdir -p $(VIEWS_WORK) $(VIEWS_LOGS)
 	@for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODEL_MODES); do \
-	  name=malvern_rake_$$corner; log=$(VIEWS_LOGS)/check_$${mode}_$$name.log; \
-	  VIEWS_LATE_MODEL=$(VIEWS)/$${name}_late.lib VIEWS_EARLY_MODEL=$(VIEWS)/$${name}_early.lib \
+	  name=malvern_rake_$$corner; if [ $$mode = shift ]; then name=$${name}_shift; fi; \
+	  log=$(VIEWS_LOGS)/check_$${mode}_malvern_rake_$$corner.log; \
+	  VIEWS_LATE_MODEL=$(VIEWS)/$${name}_late.lib VIEWS_EARLY_MODEL=$(VIEWS)/$${name}_early.lib VIEWS_MODE=$$mode \
 	    VIEWS_SDC=$(VIEWS)/malvern_rake_$$mode.sdc VIEWS_WORK=$(VIEWS_WORK) \
 	    sta -no_init -no_splash -exit flow/views_check_model.tcl > $$log 2>&1; \
 	  status=$$?; \
 	  unexpected=$$(grep -E '^(Warning|Error|\[WARNING|\[ERROR)' $$log | grep -v -f flow/views_expected.txt); \
+	  grep -E '^views: (bound|rule|budget) ' $$log | sed "s/^views: /$@: $$mode $$corner /"; \
 	  if [ $$status -eq 0 ] && [ -z "$$unexpected" ] && grep -q '^views: model PASS' $$log; then \
 	    echo "$@: $$mode $$corner $$(grep '^views: model at the board' $$log | cut -d' ' -f6-)"; \
-	    echo "$@: $$mode $$corner $$(grep '^views: early and late' $$log | cut -d' ' -f2-)"; \
+	    grep '^views: early and late' $$log | sed "s/^views: /$@: $$mode $$corner /"; \
 	  else \
 	    echo "$@: FAIL $$mode $$corner (exit $$status, see $$log)"; grep '^views: FAIL' $$log; echo "$$unexpected"; fail=1; \
 	  fi; \
@@ -197,3 +205,43 @@ views_check_netlist: $(VIEWS_NETLIST) $(CELL_MODELS) tb/four_state_tb.sv
 views_compare: views_check_timing $(VIEW_MODELS)
 	@$(PYTHON) flow/views_compare.py --load $(VIEW_BOARD_LOAD) --output $(VIEWS_REPORTS)/port_timing.txt \
 	  $(foreach c,$(VIEW_CORNERS),--corner $(c) $(call view_models,$(c)) $(VIEWS_REPORTS)/flat_ports_$(c).tsv)
+
+# Output bus through the models on the clock-tree layout, before routing
+# Each corner takes three sessions: the flat timing of the stage, which also writes its SDC view, the
+# models from the same layout, and their read-back at the board. The placement parasitics stand in
+# for the routed ones, and only the corner's own Liberty is loaded in each session, because a model
+# written with several corners loaded takes the generated clocks' latency from one of them. The
+# stage is read from its DEF, since OpenROAD, whose model writer the views use, can't read the
+# router's database.
+VIEWS_CTS ?= $(VIEWS)/cts
+VIEWS_CTS_DEF ?= $(BUILD)/cts.def
+VIEW_CTS_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+define view_cts_corner
+echo "views_cts: $(1) on $(VIEWS_CTS_DEF)"; \
+rm -f $(VIEWS_CTS)/logs/*_$(1).log $(VIEWS_CTS)/work/flat_slacks_$(1).tsv $(VIEWS_CTS)/malvern_rake_$(1)_*.lib; \
+VIEWS_STAGE_DEF=$(VIEWS_CTS_DEF) VIEWS_LIBS="$(VIEW_LIBS_$(1))" VIEWS_WORK=$(VIEWS_CTS)/work \
+  VIEWS_SDC=$(VIEWS_CTS)/func_$(1).sdc VIEWS_SLACKS=$(VIEWS_CTS)/work/flat_slacks_$(1).tsv \
+  $(STA_RUN) flow/views_stage_timing.tcl > $(VIEWS_CTS)/logs/flat_$(1).log 2>&1 \
+  && test -s $(VIEWS_CTS)/work/flat_slacks_$(1).tsv \
+  && VIEWS_STAGE_DEF=$(VIEWS_CTS_DEF) VIEWS_CORNER=$(1) VIEWS_MODE=func VIEWS_LIBS="$(VIEW_LIBS_$(1))" \
+  VIEWS_WORK=$(VIEWS_CTS)/work VIEWS_MODEL_SDC=$(VIEWS_WORK)/func_model.sdc VIEWS_LATE_DRIVERS=$(VIEWS_WORK)/func_late_drivers.sdc \
+  VIEWS_BOARD_LOAD=$(VIEW_BOARD_LOAD) $(STA_RUN) flow/views_model.tcl > $(VIEWS_CTS)/logs/model_$(1).log 2>&1 \
+  && $(call view_liberty,$(VIEWS_CTS)/work,$(1),$(1),$(VIEWS_CTS)/malvern_rake_$(1)_late.lib,$(VIEWS_CTS)/malvern_rake_$(1)_early.lib) \
+  > $(VIEWS_CTS)/logs/liberty_$(1).log 2>&1 \
+  && { VIEWS_MODE=func VIEWS_LATE_MODEL=$(VIEWS_CTS)/malvern_rake_$(1)_late.lib \
+  VIEWS_EARLY_MODEL=$(VIEWS_CTS)/malvern_rake_$(1)_early.lib VIEWS_SDC=$(VIEWS_CTS)/func_$(1).sdc \
+  VIEWS_WORK=$(VIEWS_CTS)/work VIEWS_FLAT_SLACKS=$(VIEWS_CTS)/work/flat_slacks_$(1).tsv \
+  sta -no_init -no_splash -exit flow/views_check_model.tcl > $(VIEWS_CTS)/logs/board_$(1).log 2>&1; true; } \
+  && grep '^views: compare ' $(VIEWS_CTS)/logs/board_$(1).log | sed 's/^views: compare /$@: $(1) /' \
+  && test $$(grep -c '^views: compare ' $(VIEWS_CTS)/logs/board_$(1).log) -eq 2 \
+  || { echo "$@: FAIL $(1), see the logs in $(VIEWS_CTS)/logs"; fail=1; }; \
+! grep -q '^views: compare .*, FAIL$$' $(VIEWS_CTS)/logs/board_$(1).log || fail=1;
+endef
+
+.PHONY: views_cts
+views_cts: $(VIEWS_WORK)/func_model.sdc $(VIEWS_WORK)/func_late_drivers.sdc
+	@test -s $(VIEWS_CTS_DEF) || { echo "$@: FAIL no clock-tree layout $(VIEWS_CTS_DEF)"; exit 1; }
+	@mkdir -p $(VIEWS_CTS)/work $(VIEWS_CTS)/logs
+	@start=$$(date +%s); $(foreach c,$(VIEW_CTS_CORNERS),$(call view_cts_corner,$(c))) \
+	echo "views_cts: $$(( $$(date +%s) - start )) s"; exit $${fail:-0}

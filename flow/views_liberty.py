@@ -182,20 +182,30 @@ def main():
     # Read the measured clock-to-output of each output, late and early, over one load axis
     columns = ["pin", "related_pin", "timing_type", "delay", "load_pf",
                "cell_rise", "cell_fall", "rise_transition", "fall_transition"]
+    # An output has one arc, or one arc for each transition when its edges follow two clock edges.
     outputs = {}
     for row in read_rows(args.arcs, columns):
         if row["timing_type"] not in EDGE_TYPES or row["delay"] not in ("late", "early"):
             fail("unknown arc in %s: %s" % (args.arcs, row))
-        arc = outputs.setdefault(row["pin"], {"arc": (row["related_pin"], row["timing_type"]), "late": [], "early": []})
-        if arc["arc"] != (row["related_pin"], row["timing_type"]):
-            fail("%s has more than one clocked arc in %s" % (row["pin"], args.arcs))
-        arc[row["delay"]].append([number(row, column, args.arcs) for column in columns[4:]])
-    loads = sorted(row[0] for row in next(iter(outputs.values()))["late"])
-    for pin, arc in outputs.items():
-        for delay in ("late", "early"):
-            arc[delay].sort()
-            if [row[0] for row in arc[delay]] != loads:
-                fail("%s has its %s arc on another load axis" % (pin, delay))
+        arcs = outputs.setdefault(row["pin"], {})
+        arc = arcs.setdefault((row["related_pin"], row["timing_type"]), {"late": [], "early": []})
+        arc[row["delay"]].append([number(row, "load_pf", args.arcs)] +
+                                 [None if row[column] == "" else number(row, column, args.arcs) for column in columns[5:]])
+    loads = sorted({row[0] for arcs in outputs.values() for arc in arcs.values() for row in arc["late"]})
+    for pin, arcs in outputs.items():
+        covered = [0, 0, 0, 0]
+        for arc in arcs.values():
+            for delay in ("late", "early"):
+                arc[delay].sort()
+                if [row[0] for row in arc[delay]] != loads:
+                    fail("%s has its %s arc on another load axis" % (pin, delay))
+            for index in range(4):
+                present = {row[index + 1] is not None for delay in ("late", "early") for row in arc[delay]}
+                if len(present) != 1:
+                    fail("%s has a table with and without figures in %s" % (pin, args.arcs))
+                covered[index] += present.pop()
+        if covered != [1, 1, 1, 1]:
+            fail("%s has its rise and fall tables in %s arcs, not one each" % (pin, covered))
 
     # Read the measured setup and hold of each input
     columns = ["pin", "related_pin", "timing_type", "rise_constraint", "fall_constraint"]
@@ -242,11 +252,12 @@ def main():
                                f"{pad}}}\n")
                 timing += f"{indent}  }}\n"
                 made.add((related, kind))
-            if pin in outputs:
-                related, kind = outputs[pin]["arc"]
-                rows = outputs[pin][delay]
+            for (related, kind), arc in sorted(outputs.get(pin, {}).items()):
+                rows = arc[delay]
                 timing += f'{indent}  timing() {{\n{pad}related_pin : "{related}";\n{pad}timing_type : {kind};\n'
                 for index, table in enumerate(("cell_rise", "cell_fall", "rise_transition", "fall_transition")):
+                    if rows[0][index + 1] is None:
+                        continue
                     values = ",".join(rounded(row[index + 1], delay == "late") for row in rows)
                     timing += (f"{pad}{table}(template_measured) {{\n{pad}  index_1(\"{axis}\");\n"
                                f"{pad}  values(\"{values}\");\n{pad}}}\n")

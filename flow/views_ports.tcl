@@ -1,8 +1,6 @@
 # Port timing figures
 
-package require json
-
-# Read a corner's Liberty and the final netlist
+# Read a corner's Liberty and the final netlist, or the layout of a stage before routing
 proc read_corner_netlist {} {
   set ::views_work $::env(VIEWS_WORK)
   file mkdir $::views_work
@@ -10,8 +8,41 @@ proc read_corner_netlist {} {
     read_liberty $lib
   }
   read_views
-  read_verilog $::env(VIEWS_NETLIST)
-  link_design malvern_rake
+  if {[stage_layout] ne ""} {
+    read_def [stage_layout]
+  } else {
+    read_verilog $::env(VIEWS_NETLIST)
+    link_design malvern_rake
+  }
+}
+
+# Layout of a stage before routing, if the views are timed on one
+proc stage_layout {} {
+  expr {[info exists ::env(VIEWS_STAGE_DEF)] ? $::env(VIEWS_STAGE_DEF) : ""}
+}
+
+# Read the corner's parasitics, or estimate them from the placement of a stage before routing
+proc read_corner_parasitics {} {
+  if {[stage_layout] ne ""} {
+    source $::env(RC_SETUP)
+    estimate_parasitics -placement
+  } else {
+    read_spef $::env(VIEWS_SPEF)
+  }
+}
+
+# Write the setup slack of each given output port, in ns
+proc write_port_slacks {file ports} {
+  set out [open $file w]
+  puts $out "port\tslack_ns"
+  foreach port [lsort [lmap one [get_ports $ports] { get_name $one }]] {
+    set path [lindex [find_timing_paths -to [get_ports $port] -path_delay max -sort_by_slack] 0]
+    if {$path eq ""} {
+      error "no setup path to $port"
+    }
+    puts $out [format "%s\t%.6f" $port [get_property $path slack]]
+  }
+  close $out
 }
 
 # Launch edge time of the latest path to an output
@@ -22,14 +53,12 @@ proc launch_time {port rf} {
   set channel [open $file]
   set text [read $channel]
   close $channel
-  set checks [dict get [json::json2dict $text] checks]
-  if {![llength $checks]} {
+  if {![regexp {"source_clock": *"([^"]+)",\s*"source_clock_edge": *"(rise|fall)"} $text -> name transition]} {
     error "no path to $port"
   }
-  set check [lindex $checks 0]
-  set clock [get_clocks [dict get $check source_clock]]
-  set edge [expr {[dict get $check source_clock_edge] eq "rise" ? 0 : 1}]
-  list [expr {[lindex [$clock waveform] $edge] * 1e9}] [dict get $check source_clock] [dict get $check source_clock_edge]
+  set clock [get_clocks $name]
+  set edge [expr {$transition eq "rise" ? 0 : 1}]
+  list [expr {[lindex [$clock waveform] $edge] * 1e9}] $name $transition
 }
 
 # Worst arrival and slew at a port, in ns
@@ -166,4 +195,17 @@ proc write_port_figures {file} {
     puts $out [format "%s\tclock_tree_max_%s\t%s\t%s\t%.6f" $pin $sink $clock $source $max]
   }
   close $out
+}
+
+# Read an SDC as sign-off does, with every clock propagated on the built tree
+proc read_propagated_sdc {sdc} {
+  set ::clock_tree_built 1
+  source $sdc
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+  set ::sta_recovery_removal_checks_enabled 1
+  set ::sta_gated_clock_checks_enabled 1
 }

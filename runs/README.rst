@@ -228,6 +228,24 @@ utilization counts cells and macros over the core.
      - none
      - 0
      - 1.352 mm2, 56.13%; models at the board fail (-0.269)
+   * - 30, port registers at their pads, short divider clock, quiet chain ends
+     - cebb78c
+     - final layout
+     - +0.498 (ECO stage)
+     - 0
+     - +0.118 (ECO stage)
+     - none
+     - 0
+     - 1.342 mm2; bus through the models -0.121 on the clock-tree database
+   * - 31, a delay cell ahead of the out_clk pad
+     - (next commit)
+     - final layout, views
+     - +0.523 (ECO stage)
+     - 0
+     - +0.117 (ECO stage)
+     - none
+     - 0
+     - bus through the models +0.671; make views passes; trunk check fails
 
 Runs 12 to 14 tried a cluster span bound, an early output divider and a
 delayed rising edge of SCK; their figures are in the record of the clock tree
@@ -259,6 +277,8 @@ record of the routing runs. Records:
 * ``15_release_1p2.rst``, the normalized tracking loops of release 1.2, runs
   23 and 24, the models judged at the board, record run 24, the release run
   and the table against release 1.1.
+* ``17_release_1p4.rst``, the output interface and power runs 30 to 33 of
+  release 1.4.
 * ``16_release_1p3.rst``, the area recovery of release 1.3: release 1.2's area
   measured again, the candidates, runs 25 to 29, the outline, record run 29,
   the release run and the table against release 1.2.
