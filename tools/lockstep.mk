@@ -1,7 +1,7 @@
-# Lockstep runs against release 1.2
+# Lockstep runs against releases 1.2 and 1.3
 
 LOCKSTEP_BUILD ?= build/lockstep
-LOCKSTEP_REF ?= 1a1effe
+LOCKSTEP_REFS ?= release_1p2:1a1effe release_1p3:d8a12ff
 LOCKSTEP_THREADS ?= 4
 LOCKSTEP_EXTRA ?=
 LOCKSTEP_NEW_RTL ?= $(RTL)
@@ -10,7 +10,8 @@ PYTHON ?= python3
 
 LOCKSTEP_FORMS ?= four_state two_state
 
-LOCKSTEP_REF_DIR := $(LOCKSTEP_BUILD)/release_1p2
+LOCKSTEP_REF_NAMES := $(foreach ref,$(LOCKSTEP_REFS),$(firstword $(subst :, ,$(ref))))
+LOCKSTEP_SIDES := $(LOCKSTEP_REF_NAMES) candidate
 LOCKSTEP_CELLS := $(LOCKSTEP_BUILD)/cells.v
 LOCKSTEP_BENCH := tb/malvern_rake_tb.sv tests/lockstep/port_trace.sv
 LOCKSTEP_COMPARE := $(PYTHON) tests/lockstep/compare_traces.py --limit $(LOCKSTEP_DIFFS)
@@ -29,22 +30,32 @@ LOCKSTEP_TWO_STATE_JOBS = $(LOCKSTEP_THREADS)
 
 .PHONY: lockstep lockstep_runs
 
-# Compare every bench run of both RTLs, port by port and time step by time step
+# Compare every bench run of each release with the candidate, port by port and time step by time step
 lockstep: tests/lockstep/port_trace.sv tests/lockstep/compare_traces.py
-	@rm -rf $(LOCKSTEP_REF_DIR) $(LOCKSTEP_BUILD)/runs $(addprefix $(LOCKSTEP_BUILD)/,$(LOCKSTEP_FORMS))
-	@mkdir -p $(LOCKSTEP_REF_DIR) $(LOCKSTEP_BUILD)/runs $(addprefix $(LOCKSTEP_BUILD)/,$(LOCKSTEP_FORMS))
-	@echo "lockstep: taking release 1.2's RTL from commit $(LOCKSTEP_REF)"
-	@git cat-file -e '$(LOCKSTEP_REF)^{commit}' 2>/dev/null \
-	  || { echo "lockstep: FAIL commit $(LOCKSTEP_REF) is not in this repository"; exit 1; }
-	@git archive $(LOCKSTEP_REF) design.json rtl | tar -x -C $(LOCKSTEP_REF_DIR)
-	@$(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LOCKSTEP_REF_DIR)/design.json \
-	  | tr " " "\n" | sed 's|^|$(LOCKSTEP_REF_DIR)/|' > $(LOCKSTEP_BUILD)/reference.f
-	@for file in $$(cat $(LOCKSTEP_BUILD)/reference.f); do \
-	  test -s $$file || { echo "lockstep: FAIL $$file missing from commit $(LOCKSTEP_REF)"; exit 1; }; done
+	@rm -rf $(addprefix $(LOCKSTEP_BUILD)/,$(LOCKSTEP_REF_NAMES) runs $(LOCKSTEP_FORMS))
+	@mkdir -p $(addprefix $(LOCKSTEP_BUILD)/,$(LOCKSTEP_REF_NAMES) runs $(LOCKSTEP_FORMS))
+	@test -n "$(LOCKSTEP_REF_NAMES)" || { echo "lockstep: FAIL no reference release given"; exit 1; }
+	@for ref in $(LOCKSTEP_REFS); do \
+	  name=$${ref%%:*}; commit=$${ref#*:}; \
+	  test -n "$$name" -a -n "$$commit" -a "$$name" != "$$ref" || { echo "lockstep: FAIL reference $$ref is not NAME:COMMIT"; exit 1; }; \
+	  echo "lockstep: taking the RTL of $$name from commit $$commit"; \
+	  git cat-file -e "$$commit^{commit}" 2>/dev/null \
+	    || { echo "lockstep: FAIL commit $$commit of $$name is not in this repository"; exit 1; }; \
+	  git archive "$$commit" design.json rtl | tar -x -C $(LOCKSTEP_BUILD)/$$name \
+	    || { echo "lockstep: FAIL cannot take design.json and rtl from commit $$commit"; exit 1; }; \
+	  $(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(LOCKSTEP_BUILD)/$$name/design.json \
+	    | sed "s|^|$(LOCKSTEP_BUILD)/$$name/|" > $(LOCKSTEP_BUILD)/$$name.f \
+	    || { echo "lockstep: FAIL no file list in design.json of commit $$commit"; exit 1; }; \
+	  for file in $$(cat $(LOCKSTEP_BUILD)/$$name.f); do \
+	    test -s $$file || { echo "lockstep: FAIL $$file missing from commit $$commit"; exit 1; }; done; \
+	  test -s $(LOCKSTEP_BUILD)/$$name/rtl/malvern_rake.sv \
+	    || { echo "lockstep: FAIL no top module file in commit $$commit"; exit 1; }; \
+	  echo "lockstep: $$name has $$(wc -l < $(LOCKSTEP_BUILD)/$$name.f) files"; \
+	done
 	@printf '%s\n' $(LOCKSTEP_NEW_RTL) > $(LOCKSTEP_BUILD)/candidate.f
 	@for file in $$(cat $(LOCKSTEP_BUILD)/candidate.f); do \
 	  test -s $$file || { echo "lockstep: FAIL $$file missing"; exit 1; }; done
-	@echo "lockstep: reference $$(wc -l < $(LOCKSTEP_BUILD)/reference.f) files, candidate $$(wc -l < $(LOCKSTEP_BUILD)/candidate.f) files"
+	@echo "lockstep: candidate has $$(wc -l < $(LOCKSTEP_BUILD)/candidate.f) files"
 	@$(PYTHON) tb/models/liberty_models.py --output $(LOCKSTEP_CELLS) $(LIB_SLOW) $(IO_LIB_SLOW) > $(LOCKSTEP_BUILD)/cells.log 2>&1 \
 	  || { echo "lockstep: FAIL cell models, see $(LOCKSTEP_BUILD)/cells.log"; exit 1; }
 	@$(PYTHON) -c 'import json; design = json.load(open("design.json")); \
@@ -59,7 +70,7 @@ lockstep: tests/lockstep/port_trace.sv tests/lockstep/compare_traces.py
 	done
 	@count=$$(ls $(LOCKSTEP_BUILD)/runs | grep -c '\.args$$'); \
 	  test $$count -gt 0 || { echo "lockstep: FAIL no bench runs in design.json"; exit 1; }; \
-	  echo "lockstep: $$count runs on each RTL in $(words $(LOCKSTEP_FORMS)) forms ($(LOCKSTEP_FORMS))"
+	  echo "lockstep: $$count runs on each of $(words $(LOCKSTEP_SIDES)) RTLs ($(LOCKSTEP_SIDES)) in $(words $(LOCKSTEP_FORMS)) forms ($(LOCKSTEP_FORMS))"
 	@for form in $(LOCKSTEP_FORMS); do \
 	  case $$form in four_state|two_state) ;; *) echo "lockstep: FAIL unknown form $$form"; exit 1;; esac; done
 	@if [ -n "$(filter four_state,$(LOCKSTEP_FORMS))" ]; then \
@@ -67,19 +78,18 @@ lockstep: tests/lockstep/port_trace.sv tests/lockstep/compare_traces.py
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(LOCKSTEP_FOUR_STATE_JOBS) lockstep_runs LOCKSTEP_FORM=four_state; \
 	fi
 	@if [ -n "$(filter two_state,$(LOCKSTEP_FORMS))" ]; then \
-	  for side in reference candidate; do \
-	    echo "lockstep: building the two-state bench of the $$side"; \
-	    $(LOCKSTEP_TWO_STATE) -Mdir $(LOCKSTEP_BUILD)/two_state/$$side -o sim $(LOCKSTEP_CELLS) $(SRAM_MODELS) \
-	      $$(cat $(LOCKSTEP_BUILD)/$$side.f) $(LOCKSTEP_BENCH) > $(LOCKSTEP_BUILD)/two_state/$$side.build.log 2>&1 \
-	      || { echo "lockstep: FAIL building the $$side, see $(LOCKSTEP_BUILD)/two_state/$$side.build.log"; exit 1; }; \
-	  done; \
+	  echo "lockstep: building the two-state bench of $(LOCKSTEP_SIDES), $(LOCKSTEP_THREADS) side by side"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(LOCKSTEP_THREADS) \
+	    $(foreach side,$(LOCKSTEP_SIDES),$(LOCKSTEP_BUILD)/two_state/$(side)/sim) || exit 1; \
 	  echo "lockstep: two-state runs, $(LOCKSTEP_TWO_STATE_JOBS) side by side"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(LOCKSTEP_TWO_STATE_JOBS) lockstep_runs LOCKSTEP_FORM=two_state; \
 	fi
-	@expected=$$(( $$(ls $(LOCKSTEP_BUILD)/runs | grep -c '\.args$$') * $(words $(LOCKSTEP_FORMS)) )); \
+	@expected=$$(( $$(ls $(LOCKSTEP_BUILD)/runs | grep -c '\.args$$') * $(words $(LOCKSTEP_FORMS)) * $(words $(LOCKSTEP_REF_NAMES)) )); \
 	  passed=$$(cat $(addsuffix /*.verdict,$(addprefix $(LOCKSTEP_BUILD)/,$(LOCKSTEP_FORMS))) 2>/dev/null | grep -c '^PASS '); \
-	  if [ $$passed -eq $$expected ]; then echo "LOCKSTEP PASS $$passed runs"; \
-	  else echo "LOCKSTEP FAIL $$((expected - passed)) of $$expected runs differ or did not finish"; exit 1; fi
+	  for name in $(LOCKSTEP_REF_NAMES); do \
+	    echo "lockstep: $$name: $$(cat $(LOCKSTEP_BUILD)/*/*.$$name.verdict 2>/dev/null | grep -c '^PASS ') comparisons pass"; done; \
+	  if [ $$passed -eq $$expected ]; then echo "LOCKSTEP PASS $$passed comparisons"; \
+	  else echo "LOCKSTEP FAIL $$((expected - passed)) of $$expected comparisons differ or did not finish"; exit 1; fi
 
 # One run of one RTL
 # A run that crashes leaves an empty trace, and one that exits with an error
@@ -98,13 +108,23 @@ $(LOCKSTEP_BUILD)/two_state/%.trace:
 	  || { status=$$?; echo "lockstep: FAIL $(notdir $*) ended with exit $$status" | tee -a $(@:.trace=.log); }
 	@mv -f $@.part $@ 2>/dev/null || touch $@
 
-# Compare both traces of one run
-$(LOCKSTEP_BUILD)/%.verdict: $(LOCKSTEP_BUILD)/%.reference.trace $(LOCKSTEP_BUILD)/%.candidate.trace
-	@$(LOCKSTEP_COMPARE) --name $* --top-rtl $(LOCKSTEP_REF_DIR)/rtl/malvern_rake.sv \
-	  --top-rtl $(filter %/malvern_rake.sv,$(LOCKSTEP_NEW_RTL)) \
-	  --logs $(LOCKSTEP_BUILD)/$*.reference.log $(LOCKSTEP_BUILD)/$*.candidate.log $^ > $@.part 2>&1; \
-	  cat $@.part; mv $@.part $@
+# Two-state bench of one RTL
+$(LOCKSTEP_BUILD)/two_state/%/sim:
+	@$(LOCKSTEP_TWO_STATE) -Mdir $(@D) -o sim $(LOCKSTEP_CELLS) $(SRAM_MODELS) \
+	  $$(cat $(LOCKSTEP_BUILD)/$*.f) $(LOCKSTEP_BENCH) > $(@D).build.log 2>&1 \
+	  || { echo "lockstep: FAIL building $*, see $(@D).build.log"; exit 1; }
+	@test -x $@ || { echo "lockstep: FAIL no two-state bench of $*"; exit 1; }
+
+# Compare one run of a reference with the same run of the candidate
+define lockstep_compare
+$(LOCKSTEP_BUILD)/%.$(1).verdict: $(LOCKSTEP_BUILD)/%.$(1).trace $(LOCKSTEP_BUILD)/%.candidate.trace
+	@$$(LOCKSTEP_COMPARE) --name $$*.$(1) --top-rtl $(LOCKSTEP_BUILD)/$(1)/rtl/malvern_rake.sv \
+	  --top-rtl $$(filter %/malvern_rake.sv,$$(LOCKSTEP_NEW_RTL)) \
+	  --logs $(LOCKSTEP_BUILD)/$$*.$(1).log $(LOCKSTEP_BUILD)/$$*.candidate.log $$^ > $$@.part 2>&1; \
+	  cat $$@.part; mv $$@.part $$@
+endef
+$(foreach name,$(LOCKSTEP_REF_NAMES),$(eval $(call lockstep_compare,$(name))))
 
 .PRECIOUS: $(LOCKSTEP_BUILD)/four_state/%.trace $(LOCKSTEP_BUILD)/two_state/%.trace
 
-lockstep_runs: $(patsubst $(LOCKSTEP_BUILD)/runs/%.args,$(LOCKSTEP_BUILD)/$(LOCKSTEP_FORM)/%.verdict,$(wildcard $(LOCKSTEP_BUILD)/runs/*.args))
+lockstep_runs: $(foreach name,$(LOCKSTEP_REF_NAMES),$(patsubst $(LOCKSTEP_BUILD)/runs/%.args,$(LOCKSTEP_BUILD)/$(LOCKSTEP_FORM)/%.$(name).verdict,$(wildcard $(LOCKSTEP_BUILD)/runs/*.args)))
