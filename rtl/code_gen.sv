@@ -79,7 +79,6 @@ module code_gen
   logic                  pointer_clk;
   logic                  line_clk;
   logic                  lookahead_clk;
-  logic                  active_clk;
   logic                  info_clk;
 
   assign search_output = do_valid && !do_kind;
@@ -197,18 +196,13 @@ module code_gen
   assign pointer_now = do_first ? fill_pointer : active_pointer;
 
   // Shift the next chip into the running line
-  clock_gate u_active_gate (
-    .clk(clk),
-    .enable(!rst_n || search_output),
-    .test_enable(scan_en),
-    .gated_clk(active_clk)
-  );
-
-  always_ff @(posedge active_clk or negedge rst_n) begin
+  // The line shifts in nearly every cycle of a search, so it takes a load
+  // enable rather than a clock gate that would stay open.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_line <= '0;
       active_pointer <= '0;
-    end else begin
+    end else if (search_output) begin
       active_line <= {line_now[LANES-2:0], CODE_TABLE[pointer_now[9:1]]};
       active_pointer <= next_sample(pointer_now);
     end

@@ -139,6 +139,10 @@ module combiner
   logic [5:0] memory_addr;
   logic [63:0] memory_wdata;
   logic [63:0] memory_rdata;
+  logic memory_access;
+  logic memory_read;
+  logic memory_access_clk;
+  logic memory_read_clk;
 
   // Detect the tracking start
   always_ff @(posedge clk or negedge rst_n) begin
@@ -296,6 +300,21 @@ module combiner
     end
   end
 
+  // Gate the memory's address, write data and read capture
+  clock_gate u_memory_access_gate (
+    .clk(clk),
+    .enable(!rst_n || memory_access),
+    .test_enable(scan_en),
+    .gated_clk(memory_access_clk)
+  );
+
+  clock_gate u_memory_read_gate (
+    .clk(clk),
+    .enable(!rst_n || memory_read),
+    .test_enable(scan_en),
+    .gated_clk(memory_read_clk)
+  );
+
   sram_64x64 u_fgain (
     .clk(clk),
     .rst_n(rst_n),
@@ -308,7 +327,11 @@ module combiner
     .bist_req(bist_req),
     .bist_we(bist_we),
     .bist_addr(bist_addr),
-    .bist_wdata(bist_wdata)
+    .bist_wdata(bist_wdata),
+    .access_clk(memory_access_clk),
+    .read_clk(memory_read_clk),
+    .access_strobe(memory_access),
+    .read_strobe(memory_read)
   );
 
   assign bist_rdata = memory_rdata;

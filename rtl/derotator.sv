@@ -32,7 +32,6 @@ module derotator
   localparam int STAGES = 3;
   localparam int TAG_BITS = 5;
 
-  logic datapath_clk;
   logic datapath_enable;
   logic [STAGES-1:0] stage_valid;
   logic [TAG_BITS-1:0] stage_tag [STAGES];
@@ -44,7 +43,6 @@ module derotator
   logic [31:0] track_phase [4];
   /* verilator lint_on MULTIDRIVEN */
   logic [7:0] phase_index;
-  logic search_clk;
   logic step_clk;
   logic [31:0] track_next;
 
@@ -59,17 +57,10 @@ module derotator
     end
   end
 
-  // Gate the search phase and step
-  // The phase gates also open while rst_n is low. The synchronized reset
+  // Gate the search step
+  // The step gate also opens while rst_n is low. The synchronized reset
   // shows the simulator no falling edge at power-up, so the registers clear
   // only at the clock edges inside it.
-  clock_gate u_search_gate (
-    .clk(clk),
-    .enable(!rst_n || (fo_valid && !fo_kind)),
-    .test_enable(scan_en),
-    .gated_clk(search_clk)
-  );
-
   clock_gate u_step_gate (
     .clk(clk),
     .enable(!rst_n || (fo_valid && !fo_kind && fo_first)),
@@ -78,13 +69,17 @@ module derotator
   );
 
   // Advance the search phase, restarted by each pass
-  always_ff @(posedge search_clk or negedge rst_n) begin
+  // A search sample arrives in nearly every cycle of a pass, so the phase
+  // takes a load enable rather than a clock gate that would stay open.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       search_phase <= '0;
-    end else if (fo_first) begin
-      search_phase <= search_carr_step;
-    end else begin
-      search_phase <= search_phase + search_step;
+    end else if (fo_valid && !fo_kind) begin
+      if (fo_first) begin
+        search_phase <= search_carr_step;
+      end else begin
+        search_phase <= search_phase + search_step;
+      end
     end
   end
 
@@ -139,15 +134,10 @@ module derotator
   assign do_valid = stage_valid[STAGES-1];
   assign {do_kind, do_chan, do_first, do_last} = stage_tag[STAGES-1];
 
-  // Gate the datapath while the pipeline is empty
+  // Hold the datapath while the pipeline is empty
+  // The pipeline is busy in nearly every cycle, so a clock gate here would
+  // stay open. The registers take the enable as a load condition instead.
   assign datapath_enable = fo_valid | (|stage_valid[STAGES-2:0]);
-
-  clock_gate u_datapath_gate (
-    .clk(clk),
-    .enable(datapath_enable),
-    .test_enable(scan_en),
-    .gated_clk(datapath_clk)
-  );
 
   // Multiply by exp(-j * phase)
   cplx16_t sample_stage1;
@@ -163,7 +153,7 @@ module derotator
 
   // Register the sums' bits that the output reads
   // The LUT words stay within 2^14, so a sum stays within 2^30 and bit 32 always equals bit 31.
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_stage1 <= '0;
       cosine_stage1 <= '0;
@@ -171,7 +161,7 @@ module derotator
       sum_i_stage2 <= '0;
       sum_q_stage2 <= '0;
       do_sample <= '0;
-    end else begin
+    end else if (datapath_enable) begin
       sample_stage1 <= fo_sample;
       cosine_stage1 <= 15'(cos_lut(phase_index));
       sine_stage1 <= 15'(sin_lut(phase_index));

@@ -106,6 +106,7 @@ module finger
   logic [9:0] assign_p;
   logic assign_go;
   logic assign_clk;
+  logic table_clk;
 
   logic [4:0] issue_finger;
   logic [9:0] issue_p;
@@ -199,6 +200,10 @@ module finger
   logic [5:0] memory_addr;
   logic [63:0] memory_wdata;
   logic [63:0] memory_rdata;
+  logic memory_access;
+  logic memory_read;
+  logic memory_access_clk;
+  logic memory_read_clk;
 
   // Count the slot phase
   // Every finger takes one four-cycle slot: read word A, read word B, write
@@ -664,8 +669,18 @@ module finger
     end
   end
 
+  // Gate the finger table on its writes
+  // The assigned bits and the positions share one gate. The assigned bits
+  // then also clock at a position write-back, which holds them.
+  clock_gate u_table_gate (
+    .clk(clk),
+    .enable(!rst_n || bist_request || assign_second || (phase == 2'd2 && w_valid)),
+    .test_enable(scan_en),
+    .gated_clk(table_clk)
+  );
+
   // Update the finger registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       finger_assigned <= '0;
     end else if (bist_request) begin
@@ -675,7 +690,7 @@ module finger
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       finger_p <= '0;
     end else if (assign_second) begin
@@ -744,6 +759,21 @@ module finger
     endcase
   end
 
+  // Gate the memory's address, write data and read capture
+  clock_gate u_memory_access_gate (
+    .clk(clk),
+    .enable(!rst_n || memory_access),
+    .test_enable(scan_en),
+    .gated_clk(memory_access_clk)
+  );
+
+  clock_gate u_memory_read_gate (
+    .clk(clk),
+    .enable(!rst_n || memory_read),
+    .test_enable(scan_en),
+    .gated_clk(memory_read_clk)
+  );
+
   sram_64x64 u_fstate (
     .clk(clk),
     .rst_n(rst_n),
@@ -756,7 +786,11 @@ module finger
     .bist_req(bist_req),
     .bist_we(bist_we),
     .bist_addr(bist_addr),
-    .bist_wdata(bist_wdata)
+    .bist_wdata(bist_wdata),
+    .access_clk(memory_access_clk),
+    .read_clk(memory_read_clk),
+    .access_strobe(memory_access),
+    .read_strobe(memory_read)
   );
 
   assign bist_rdata = memory_rdata;

@@ -5,6 +5,7 @@ module history
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // Front-end write
   input  logic wr_valid,
@@ -51,6 +52,10 @@ module history
   logic [3:0] bank_we;
   logic [3:0][8:0] bank_addr;
   logic [7:0][31:0] bank_rdata;
+  logic [7:0] bank_access;
+  logic [7:0] bank_read;
+  logic [3:0] access_clk;
+  logic [3:0] read_clk;
 
   // Decode the front-end write
   assign write_row = wr_ptr[wr_chan][9:1];
@@ -138,6 +143,26 @@ module history
   logic unused_bist_wdata;
   assign unused_bist_wdata = ^bist_wdata[63:32];
 
+  // Gate the registers of both banks of a channel together
+  // Both banks read together, so the first bank's read strobe serves both.
+  // Only a write reaches one bank alone, and writes are rare beside the
+  // search and tracking reads, so one address gate serves both banks.
+  for (genvar c = 0; c < 4; c++) begin : gen_channel_gate
+    clock_gate u_access_gate (
+      .clk(clk),
+      .enable(!rst_n || bank_access[2*c] || bank_access[2*c+1]),
+      .test_enable(scan_en),
+      .gated_clk(access_clk[c])
+    );
+
+    clock_gate u_read_gate (
+      .clk(clk),
+      .enable(!rst_n || bank_read[2*c]),
+      .test_enable(scan_en),
+      .gated_clk(read_clk[c])
+    );
+  end
+
   // History memories, channel c and bank b
   sram_512x32 u_hist_c0_b0 (
     .clk(clk),
@@ -151,7 +176,11 @@ module history
     .bist_req(bist_req),
     .bist_we(bist_we),
     .bist_addr(bist_addr),
-    .bist_wdata(bist_wdata[31:0])
+    .bist_wdata(bist_wdata[31:0]),
+    .access_clk(access_clk[0]),
+    .read_clk(read_clk[0]),
+    .access_strobe(bank_access[0]),
+    .read_strobe(bank_read[0])
   );
 
   sram_512x32 u_hist_c0_b1 (
@@ -166,7 +195,11 @@ module history
     .bist_req(bist_req),
     .bist_we(bist_we),
     .bist_addr(bist_addr),
-    .bist_wdata(bist_wdata[31:0])
+    .bist_wdata(bist_wdata[31:0]),
+    .access_clk(access_clk[0]),
+    .read_clk(read_clk[0]),
+    .access_strobe(bank_access[1]),
+    .read_strobe(bank_read[1])
   );
 
   sram_512x32 u_hist_c1_b0 (
@@ -181,7 +214,11 @@ module history
     .bist_req(bist_req),
     .bist_we(bist_we),
     .bist_addr(bist_addr),
-    .bist_wdata(bist_wdata[31:0])
+    .bist_wdata(bist_wdata[31:0]),
+    .access_clk(access_clk[1]),
+    .read_clk(read_clk[1]),
+    .access_strobe(bank_access[2]),
+    .read_strobe(bank_read[2])
   );
 
   sram_512x32 u_hist_c1_b1 (
@@ -196,7 +233,11 @@ module history
     .bist_req(bist_req),
     .bist_we(bist_we),
     .bist_addr(bist_addr),
-    .bist_wdata(bist_wdata[31:0])
+    .bist_wdata(bist_wdata[31:0]),
+    .access_clk(access_clk[1]),
+    .read_clk(read_clk[1]),
+    .access_strobe(bank_access[3]),
+    .read_strobe(bank_read[3])
   );
 
   sram_512x32 u_hist_c2_b0 (
@@ -211,7 +252,11 @@ module history
     .bist_req(bist_req),
     .bist_we(bist_we),
     .bist_addr(bist_addr),
-    .bist_wdata(bist_wdata[31:0])
+    .bist_wdata(bist_wdata[31:0]),
+    .access_clk(access_clk[2]),
+    .read_clk(read_clk[2]),
+    .access_strobe(bank_access[4]),
+    .read_strobe(bank_read[4])
   );
 
   sram_512x32 u_hist_c2_b1 (
@@ -226,7 +271,11 @@ module history
     .bist_req(bist_req),
     .bist_we(bist_we),
     .bist_addr(bist_addr),
-    .bist_wdata(bist_wdata[31:0])
+    .bist_wdata(bist_wdata[31:0]),
+    .access_clk(access_clk[2]),
+    .read_clk(read_clk[2]),
+    .access_strobe(bank_access[5]),
+    .read_strobe(bank_read[5])
   );
 
   sram_512x32 u_hist_c3_b0 (
@@ -241,7 +290,11 @@ module history
     .bist_req(bist_req),
     .bist_we(bist_we),
     .bist_addr(bist_addr),
-    .bist_wdata(bist_wdata[31:0])
+    .bist_wdata(bist_wdata[31:0]),
+    .access_clk(access_clk[3]),
+    .read_clk(read_clk[3]),
+    .access_strobe(bank_access[6]),
+    .read_strobe(bank_read[6])
   );
 
   sram_512x32 u_hist_c3_b1 (
@@ -256,7 +309,11 @@ module history
     .bist_req(bist_req),
     .bist_we(bist_we),
     .bist_addr(bist_addr),
-    .bist_wdata(bist_wdata[31:0])
+    .bist_wdata(bist_wdata[31:0]),
+    .access_clk(access_clk[3]),
+    .read_clk(read_clk[3]),
+    .access_strobe(bank_access[7]),
+    .read_strobe(bank_read[7])
   );
 
 endmodule

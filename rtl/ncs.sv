@@ -77,6 +77,12 @@ module ncs
 
   logic [63:0]                    rdata_even;
   logic [63:0]                    rdata_odd;
+  logic                           access_even;
+  logic                           access_odd;
+  logic                           read_even;
+  logic                           read_odd;
+  logic                           memory_access_clk;
+  logic                           memory_read_clk;
   logic [32:0]                    stored;
   logic                           total_valid;
   logic                           total_final;
@@ -251,6 +257,23 @@ module ncs
   assign address = write_request ? total_phase[9:1] : select_phase[9:1];
   assign write_data = {31'b0, total[32:0]};
 
+  // Gate the registers of both sum memories together
+  // The two memories take alternate phases. A register whose clock ticks
+  // with the other memory's access loads a value that its macro ignores.
+  clock_gate u_memory_access_gate (
+    .clk(clk),
+    .enable(!rst_n || access_even || access_odd),
+    .test_enable(scan_en),
+    .gated_clk(memory_access_clk)
+  );
+
+  clock_gate u_memory_read_gate (
+    .clk(clk),
+    .enable(!rst_n || read_even || read_odd),
+    .test_enable(scan_en),
+    .gated_clk(memory_read_clk)
+  );
+
   // Sum memories, even and odd phase
   sram_512x64 u_ncs_even (
     .clk(clk),
@@ -264,7 +287,11 @@ module ncs
     .bist_req(bist_req),
     .bist_we(bist_we),
     .bist_addr(bist_addr),
-    .bist_wdata(bist_wdata)
+    .bist_wdata(bist_wdata),
+    .access_clk(memory_access_clk),
+    .read_clk(memory_read_clk),
+    .access_strobe(access_even),
+    .read_strobe(read_even)
   );
 
   sram_512x64 u_ncs_odd (
@@ -279,7 +306,11 @@ module ncs
     .bist_req(bist_req),
     .bist_we(bist_we),
     .bist_addr(bist_addr),
-    .bist_wdata(bist_wdata)
+    .bist_wdata(bist_wdata),
+    .access_clk(memory_access_clk),
+    .read_clk(memory_read_clk),
+    .access_strobe(access_odd),
+    .read_strobe(read_odd)
   );
 
   assign bist_rdata_even = rdata_even;

@@ -36,6 +36,7 @@ module peak_search (
   logic [3:0]             record_bin;
   logic                   record_taken;
   logic                   last_taken;
+  logic                   rank_clk;
 
   // Compare with every rank
   // Ties keep the earlier phase ahead, so the compare is strict.
@@ -51,8 +52,21 @@ module peak_search (
   assign record_taken = sending && peak_rec_ready;
   assign last_taken = record_taken && (rank == 2'(RANKS - 1));
 
+  // Gate the ranks on a sum and on their clear
+  // The gate stays open while the records are sent, so that its enable comes
+  // from registers and not from the ready of the output formatter. It also
+  // opens while rst_n is low. The synchronized reset shows the simulator no
+  // falling edge at power-up, so the ranks clear only at the clock edges
+  // inside it.
+  clock_gate u_rank_gate (
+    .clk(clk),
+    .enable(!rst_n || search_started || sending || sum_valid),
+    .test_enable(scan_en),
+    .gated_clk(rank_clk)
+  );
+
   // Insert the sum and move lower ranks down
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge rank_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_sum <= '0;
       best_phase <= '0;

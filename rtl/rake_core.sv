@@ -357,6 +357,7 @@ module rake_core
   history u_history (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .wr_valid(wr_valid),
     .restart(history_restart),
     .wr_chan(wr_chan),

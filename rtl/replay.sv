@@ -532,7 +532,6 @@ module replay
   slot_state_t slot_state;
   logic track_send;
   logic pass_clk;
-  logic count_clk;
 
   assign track_send = (slot_state == SLOT_SEND);
   assign pass_load = search_running && (latch_state == LATCH_READY) && !pass_running
@@ -549,19 +548,12 @@ module replay
     end
   end
 
-  // Gate the pass registers and the output count
+  // Gate the pass registers
   clock_gate u_pass_gate (
     .clk(clk),
     .enable(!rst_n || pass_load),
     .test_enable(scan_en),
     .gated_clk(pass_clk)
-  );
-
-  clock_gate u_count_gate (
-    .clk(clk),
-    .enable(!rst_n || pass_load || search_step),
-    .test_enable(scan_en),
-    .gated_clk(count_clk)
   );
 
   always_ff @(posedge pass_clk or negedge rst_n) begin
@@ -578,12 +570,15 @@ module replay
     end
   end
 
-  always_ff @(posedge count_clk or negedge rst_n) begin
+  // Count the outputs of the pass
+  // The count steps in nearly every cycle, so it takes a load enable rather
+  // than a clock gate that would stay open.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       output_count <= '0;
     end else if (pass_load) begin
       output_count <= '0;
-    end else begin
+    end else if (search_step) begin
       output_count <= output_count + 10'd1;
     end
   end
@@ -615,6 +610,7 @@ module replay
   logic window_ready;
   logic row_shift;
   logic row_arrival;
+  logic row_clk;
   logic [2:0] arrival_index;
   cplx16_t window_sample [6];
   cplx16_t [3:0] window_taps;
@@ -657,7 +653,14 @@ module replay
   end
 
   // Shift rows out and place arriving rows behind the valid ones
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_row_gate (
+    .clk(clk),
+    .enable(!rst_n || row_arrival || row_shift),
+    .test_enable(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int r = 0; r < ROWS; r++) begin
         row_even[r] <= '0;
@@ -759,7 +762,6 @@ module replay
   // Measure cycles from one pass start to the next
   logic [15:0] pass_cycle_count;
   logic pass_timing_valid;
-  logic cycle_count_clk;
   logic pass_cycles_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -772,14 +774,7 @@ module replay
     end
   end
 
-  // Gate the cycle count and its result
-  clock_gate u_cycle_count_gate (
-    .clk(clk),
-    .enable(!rst_n || first_sent || (pass_cycle_count != 16'hffff)),
-    .test_enable(scan_en),
-    .gated_clk(cycle_count_clk)
-  );
-
+  // Gate the pass cycle result
   clock_gate u_pass_cycles_gate (
     .clk(clk),
     .enable(!rst_n || (first_sent && pass_timing_valid)),
@@ -787,12 +782,15 @@ module replay
     .gated_clk(pass_cycles_clk)
   );
 
-  always_ff @(posedge cycle_count_clk or negedge rst_n) begin
+  // Count the cycles of a pass, held at its top value
+  // The count runs in every cycle of a search, so it takes a load enable
+  // rather than a clock gate that would stay open.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_cycle_count <= '0;
     end else if (first_sent) begin
       pass_cycle_count <= 16'd1;
-    end else begin
+    end else if (pass_cycle_count != 16'hffff) begin
       pass_cycle_count <= pass_cycle_count + 16'd1;
     end
   end

@@ -168,7 +168,7 @@ module spi_regs
   logic [4:0]  irq_enable;
   logic        bist_done_seen;
   logic        config_write;
-  logic [ADDR_CARR_RATIO:ADDR_NCO_INC_LO] config_clk;
+  logic        config_clk;
 
   // Count bits and shift in MOSI
   always_ff @(posedge spi_clk or negedge spi_clear_n) begin
@@ -276,10 +276,22 @@ module spi_regs
   assign locked_write = write_apply && search_busy
                         && write_address >= ADDR_BIN_LAST && write_address <= ADDR_CARR_STEP_HI;
 
-  // Write the small configuration registers
+  // Drop a write to a register that the running search locks
   assign config_write = write_apply && !locked_write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate every configuration register on the configuration write
+  // The gate also opens while rst_n is low. The synchronized reset shows a
+  // two-state simulation no falling edge at power-up, so these registers
+  // clear only at the clock edges inside it.
+  clock_gate u_config_gate (
+    .clk(clk),
+    .enable(!rst_n || config_write),
+    .test_enable(scan_en),
+    .gated_clk(config_clk)
+  );
+
+  // Load the register at the write address
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       track_enable <= 1'b0;
       fe_enable <= 1'b1;
@@ -290,6 +302,18 @@ module spi_regs
       pass_last <= LAST_PASS;
       power_shift <= 4'd8;
       level_min <= 6'd0;
+      nco_inc <= '0;
+      rate_base <= '0;
+      rate_step <= '0;
+      carr_base <= '0;
+      carr_step <= '0;
+      track_rate_nom <= '0;
+      track_carr_nom <= '0;
+      track_len <= 10'd1022;
+      dll_shift <= 5'd0;
+      kp_shift <= 5'd14;
+      ki_shift <= 5'd12;
+      carr_ratio <= 16'h8000;
     end else if (config_write) begin
       case (write_address)
         ADDR_CTRL: begin
@@ -303,169 +327,29 @@ module spi_regs
         ADDR_PASS_LAST: pass_last <= (write_data[5:0] > LAST_PASS) ? LAST_PASS : write_data[5:0];
         ADDR_POWER_SHIFT: power_shift <= write_data[3:0];
         ADDR_LEVEL_MIN: level_min <= write_data[5:0];
+        ADDR_NCO_INC_LO: nco_inc[15:0] <= write_data;
+        ADDR_NCO_INC_HI: nco_inc[31:16] <= write_data;
+        ADDR_RATE_BASE_LO: rate_base[15:0] <= write_data;
+        ADDR_RATE_BASE_HI: rate_base[31:16] <= write_data;
+        ADDR_RATE_STEP_LO: rate_step[15:0] <= write_data;
+        ADDR_RATE_STEP_HI: rate_step[31:16] <= write_data;
+        ADDR_CARR_BASE_LO: carr_base[15:0] <= write_data;
+        ADDR_CARR_BASE_HI: carr_base[31:16] <= write_data;
+        ADDR_CARR_STEP_LO: carr_step[15:0] <= write_data;
+        ADDR_CARR_STEP_HI: carr_step[31:16] <= write_data;
+        ADDR_TRACK_RATE_NOM_LO: track_rate_nom[15:0] <= write_data;
+        ADDR_TRACK_RATE_NOM_HI: track_rate_nom[31:16] <= write_data;
+        ADDR_TRACK_CARR_NOM_LO: track_carr_nom[15:0] <= write_data;
+        ADDR_TRACK_CARR_NOM_HI: track_carr_nom[31:16] <= write_data;
+        ADDR_TRACK_LEN: track_len <= write_data[9:0];
+        ADDR_LOOP_CFG: begin
+          dll_shift <= write_data[4:0];
+          kp_shift <= write_data[9:5];
+          ki_shift <= write_data[14:10];
+        end
+        ADDR_CARR_RATIO: carr_ratio <= write_data;
         default: ;
       endcase
-    end
-  end
-
-  // Gate the wide configuration registers, one gate an address
-  // Each gate also opens while rst_n is low. The synchronized reset shows a
-  // two-state simulation no falling edge at power-up, so these registers
-  // clear only at the clock edges inside it.
-  for (genvar address = int'(ADDR_NCO_INC_LO); address <= int'(ADDR_CARR_RATIO); address++) begin : gen_config
-    if (7'(address) inside {ADDR_NCO_INC_LO, ADDR_NCO_INC_HI, ADDR_RATE_BASE_LO, ADDR_RATE_BASE_HI,
-                            ADDR_RATE_STEP_LO, ADDR_RATE_STEP_HI, ADDR_CARR_BASE_LO, ADDR_CARR_BASE_HI,
-                            ADDR_CARR_STEP_LO, ADDR_CARR_STEP_HI, ADDR_TRACK_RATE_NOM_LO,
-                            ADDR_TRACK_RATE_NOM_HI, ADDR_TRACK_CARR_NOM_LO, ADDR_TRACK_CARR_NOM_HI,
-                            ADDR_TRACK_LEN, ADDR_LOOP_CFG, ADDR_CARR_RATIO}) begin : gen_gate
-      clock_gate u_gate (
-        .clk(clk),
-        .enable(!rst_n || (config_write && (write_address == 7'(address)))),
-        .test_enable(scan_en),
-        .gated_clk(config_clk[address])
-      );
-    end else begin : gen_ungated
-      assign config_clk[address] = 1'b0;
-    end
-  end
-
-  always_ff @(posedge config_clk[ADDR_NCO_INC_LO] or negedge rst_n) begin
-    if (!rst_n) begin
-      nco_inc[15:0] <= '0;
-    end else begin
-      nco_inc[15:0] <= write_data;
-    end
-  end
-
-  always_ff @(posedge config_clk[ADDR_NCO_INC_HI] or negedge rst_n) begin
-    if (!rst_n) begin
-      nco_inc[31:16] <= '0;
-    end else begin
-      nco_inc[31:16] <= write_data;
-    end
-  end
-
-  always_ff @(posedge config_clk[ADDR_RATE_BASE_LO] or negedge rst_n) begin
-    if (!rst_n) begin
-      rate_base[15:0] <= '0;
-    end else begin
-      rate_base[15:0] <= write_data;
-    end
-  end
-
-  always_ff @(posedge config_clk[ADDR_RATE_BASE_HI] or negedge rst_n) begin
-    if (!rst_n) begin
-      rate_base[31:16] <= '0;
-    end else begin
-      rate_base[31:16] <= write_data;
-    end
-  end
-
-  always_ff @(posedge config_clk[ADDR_RATE_STEP_LO] or negedge rst_n) begin
-    if (!rst_n) begin
-      rate_step[15:0] <= '0;
-    end else begin
-      rate_step[15:0] <= write_data;
-    end
-  end
-
-  always_ff @(posedge config_clk[ADDR_RATE_STEP_HI] or negedge rst_n) begin
-    if (!rst_n) begin
-      rate_step[31:16] <= '0;
-    end else begin
-      rate_step[31:16] <= write_data;
-    end
-  end
-
-  always_ff @(posedge config_clk[ADDR_CARR_BASE_LO] or negedge rst_n) begin
-    if (!rst_n) begin
-      carr_base[15:0] <= '0;
-    end else begin
-      carr_base[15:0] <= write_data;
-    end
-  end
-
-  always_ff @(posedge config_clk[ADDR_CARR_BASE_HI] or negedge rst_n) begin
-    if (!rst_n) begin
-      carr_base[31:16] <= '0;
-    end else begin
-      carr_base[31:16] <= write_data;
-    end
-  end
-
-  always_ff @(posedge config_clk[ADDR_CARR_STEP_LO] or negedge rst_n) begin
-    if (!rst_n) begin
-      carr_step[15:0] <= '0;
-    end else begin
-      carr_step[15:0] <= write_data;
-    end
-  end
-
-  always_ff @(posedge config_clk[ADDR_CARR_STEP_HI] or negedge rst_n) begin
-    if (!rst_n) begin
-      carr_step[31:16] <= '0;
-    end else begin
-      carr_step[31:16] <= write_data;
-    end
-  end
-
-  always_ff @(posedge config_clk[ADDR_TRACK_RATE_NOM_LO] or negedge rst_n) begin
-    if (!rst_n) begin
-      track_rate_nom[15:0] <= '0;
-    end else begin
-      track_rate_nom[15:0] <= write_data;
-    end
-  end
-
-  always_ff @(posedge config_clk[ADDR_TRACK_RATE_NOM_HI] or negedge rst_n) begin
-    if (!rst_n) begin
-      track_rate_nom[31:16] <= '0;
-    end else begin
-      track_rate_nom[31:16] <= write_data;
-    end
-  end
-
-  always_ff @(posedge config_clk[ADDR_TRACK_CARR_NOM_LO] or negedge rst_n) begin
-    if (!rst_n) begin
-      track_carr_nom[15:0] <= '0;
-    end else begin
-      track_carr_nom[15:0] <= write_data;
-    end
-  end
-
-  always_ff @(posedge config_clk[ADDR_TRACK_CARR_NOM_HI] or negedge rst_n) begin
-    if (!rst_n) begin
-      track_carr_nom[31:16] <= '0;
-    end else begin
-      track_carr_nom[31:16] <= write_data;
-    end
-  end
-
-  always_ff @(posedge config_clk[ADDR_TRACK_LEN] or negedge rst_n) begin
-    if (!rst_n) begin
-      track_len <= 10'd1022;
-    end else begin
-      track_len <= write_data[9:0];
-    end
-  end
-
-  always_ff @(posedge config_clk[ADDR_LOOP_CFG] or negedge rst_n) begin
-    if (!rst_n) begin
-      dll_shift <= 5'd0;
-      kp_shift <= 5'd14;
-      ki_shift <= 5'd12;
-    end else begin
-      dll_shift <= write_data[4:0];
-      kp_shift <= write_data[9:5];
-      ki_shift <= write_data[14:10];
-    end
-  end
-
-  always_ff @(posedge config_clk[ADDR_CARR_RATIO] or negedge rst_n) begin
-    if (!rst_n) begin
-      carr_ratio <= 16'h8000;
-    end else begin
-      carr_ratio <= write_data;
     end
   end
 

@@ -12,7 +12,11 @@ module sram_64x64 (
   input  logic        bist_req,
   input  logic        bist_we,
   input  logic [5:0]  bist_addr,
-  input  logic [63:0] bist_wdata
+  input  logic [63:0] bist_wdata,
+  input  logic        access_clk,
+  input  logic        read_clk,
+  output logic        access_strobe,
+  output logic        read_strobe
 );
 
   logic        bist_select;
@@ -25,6 +29,7 @@ module sram_64x64 (
   logic        memory_enable;
   logic        write_enable;
   logic        read_enable;
+  logic        macro_read;
   logic [5:0]  address;
   logic [63:0] write_data;
   logic [63:0] macro_dout;
@@ -52,18 +57,31 @@ module sram_64x64 (
   assign access_addr = bist_select ? bist_addr : addr;
   assign access_wdata = bist_select ? bist_wdata : wdata;
 
-  // Register the macro inputs
+  // Register the macro controls
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       memory_enable <= 1'b0;
       write_enable <= 1'b0;
       read_enable <= 1'b0;
-      address <= '0;
-      write_data <= '0;
+      macro_read <= 1'b0;
     end else begin
       memory_enable <= access;
       write_enable <= access && access_we;
       read_enable <= access && !access_we;
+      macro_read <= read_enable;
+    end
+  end
+
+  // Register the address and write data of each access
+  // The macro takes A_ADDR and A_DIN only with A_MEN high, one cycle after
+  // the access, so their gated clock needs to tick only with access_strobe.
+  assign access_strobe = access;
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= '0;
+      write_data <= '0;
+    end else begin
       address <= access_addr;
       write_data <= access_wdata;
     end
@@ -91,8 +109,11 @@ module sram_64x64 (
 
   // Capture the read data at the macro pins
   // These flops have no reset and no enable, so nothing stands between
-  // A_DOUT and their D pins.
-  always_ff @(posedge clk) begin
+  // A_DOUT and their D pins. A_DOUT changes only at an edge that reads, so
+  // their gated clock needs to tick only in the cycle after, with read_strobe.
+  assign read_strobe = macro_read;
+
+  always_ff @(posedge read_clk) begin
     read_data <= macro_dout;
   end
 
@@ -102,6 +123,12 @@ module sram_64x64 (
   bist_switch_quiet : assert property (
     @(posedge clk) disable iff (!rst_n)
     $changed(bist_pin) |-> !memory_enable && !$past(memory_enable)
+  );
+
+  // Check that the read capture holds what A_DOUT showed one edge before
+  read_data_current : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    read_data === $past(macro_dout)
   );
 
 endmodule
