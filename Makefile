@@ -175,10 +175,11 @@ include tools/checks.mk
 include tools/lockstep.mk
 include tools/update_cases.mk
 include tools/power.mk
+include tools/mutant_cases.mk
 
 # Checks of every landing
-# The function checks need only the sources, and the comparison with release 1.2's
-# RTL needs that release's commit in the repository. The flow runs through placement,
+# The function checks need only the sources, and the comparison with the RTL of
+# releases 1.2 and 1.3 needs their commits in the repository. The flow runs through placement,
 # whose netlist is proved equal to the RTL and whose constraints, taps, floorplan,
 # chains and SRAM wrappers are held to their rules.
 SIGNOFF_CONFIG := signoff/malvern_rake.toml
@@ -191,6 +192,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function
 	$(MAKE) update_cases
 	$(MAKE) lockstep LOCKSTEP_EXTRA="$(UPDATE_CASES)"
+	$(MAKE) mutant_cases_ci
 	$(MAKE) place
 	$(MAKE) check_floorplan
 	$(MAKE) check_wrappers WRAPPERS_ODB=$(BUILD)/place.odb
@@ -216,4 +218,5 @@ signoff:
 	$(MAKE) check_em EM_RUN=build/signoff/malvern_rake || status=1; \
 	$(MAKE) update_cases || status=1; \
 	$(MAKE) lockstep LOCKSTEP_EXTRA="$(UPDATE_CASES)" || status=1; \
+	$(MAKE) mutant_cases || status=1; \
 	exit $$status
