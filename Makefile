@@ -82,19 +82,31 @@ $(BUILD)/route.odb: $(STAMPS)/route.sha256
 # The trunk check on the routed layout lists the trunk nets that the ECO routes again.
 # It ends in 1 when it finds faults, so only its list shows that it ran to the end.
 # Both layouts are timed on the max and min RC corners, extracted by the tool that sign-off extracts with.
+# A trunk net that the ECO's second route leaves narrow or crowded is routed again from the final
+# layout, up to the last round; the trunk check of make signoff judges what is left.
+ECO_ROUNDS ?= 1 2 3
 ECO_RC := $(BUILD)/eco_rc
 PARASITICS = openroad -no_init -no_splash -threads $(THREADS) -exit flow/eco_parasitics.tcl
 $(BUILD)/final.def: $(STAMPS)/eco.sha256
-	rm -rf $(BUILD)/reports/route_trunk_nets.txt $(BUILD)/reports/route_trunk.txt $(ECO_RC)
-	$(PYTHON_EXE) flow/check_trunk.py --def $(BUILD)/route.def --lef $(LAYOUT_LEFS) --report $(BUILD)/reports/route_trunk.txt \
-	  --threads $(THREADS) --fault-nets $(BUILD)/reports/route_trunk_nets.txt 2>&1 | tee $(BUILD)/logs/route_trunk.log \
-	  || test -f $(BUILD)/reports/route_trunk_nets.txt
-	ECO_DEF=$(BUILD)/route.def ECO_SPEF_DIR=$(ECO_RC)/route $(PARASITICS) 2>&1 | grep -v 'wires extracted' \
-	  | tee $(BUILD)/logs/eco_parasitics_route.log
-	test -s $(ECO_RC)/route/max.spef && test -s $(ECO_RC)/route/min.spef
-	ECO_TRUNK_FAULTS=$(BUILD)/reports/route_trunk_nets.txt ECO_TRUNK_REPORT=$(BUILD)/reports/route_trunk.txt \
-	  ECO_SPEF_DIR=$(ECO_RC)/route $(ROUTER) flow/eco.tcl 2>&1 \
-	  | tee $(BUILD)/logs/eco.log
+	rm -rf $(BUILD)/reports/*trunk*.txt $(ECO_RC)
+	source=route; \
+	for round in $(ECO_ROUNDS); do \
+	  trunk=$(BUILD)/reports/$${source}_trunk; \
+	  $(PYTHON_EXE) flow/check_trunk.py --def $(BUILD)/$$source.def --lef $(LAYOUT_LEFS) --report $$trunk.txt \
+	    --threads $(THREADS) --fault-nets $${trunk}_nets.txt 2>&1 | tee $(BUILD)/logs/$${source}_trunk_$$round.log; \
+	  status=$${PIPESTATUS[0]}; \
+	  if [ $$source = final ] && [ $$status -eq 0 ]; then echo "eco: trunk rule met after round $$((round - 1))"; break; fi; \
+	  test $$status -eq 0 || test -f $${trunk}_nets.txt || exit 1; \
+	  if [ $$round = $(lastword $(ECO_ROUNDS)) ]; then echo "eco: trunk faults left after round $$((round - 1))"; break; fi; \
+	  ECO_DEF=$(BUILD)/$$source.def ECO_SPEF_DIR=$(ECO_RC)/$$source $(PARASITICS) 2>&1 | grep -v 'wires extracted' \
+	    | tee $(BUILD)/logs/eco_parasitics_$${source}_$$round.log; \
+	  test -s $(ECO_RC)/$$source/max.spef && test -s $(ECO_RC)/$$source/min.spef || exit 1; \
+	  ECO_SOURCE=$$source ECO_TRUNK_FAULTS=$${trunk}_nets.txt ECO_TRUNK_REPORT=$$trunk.txt \
+	    ECO_SPEF_DIR=$(ECO_RC)/$$source $(ROUTER) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_$$round.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  cp $$trunk.txt $$trunk.round$$round.txt; \
+	  source=final; \
+	done
 	ECO_DEF=$(BUILD)/final.def ECO_SPEF_DIR=$(ECO_RC)/final $(PARASITICS) 2>&1 | grep -v 'wires extracted' \
 	  | tee $(BUILD)/logs/eco_parasitics_final.log
 	test -s $(ECO_RC)/final/max.spef && test -s $(ECO_RC)/final/min.spef

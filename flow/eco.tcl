@@ -2,7 +2,9 @@
 
 source flow/common.tcl
 
-open_stage route
+# The routed layout, or the final one when a trunk net is routed once more
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route"}]
+open_stage $eco_source
 read_bist_mode
 set block [ord::get_db_block]
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
@@ -165,11 +167,13 @@ if {[llength $trunk_faults] > 0 && [llength $trunk_fault_places] == 0} {
 # Copy the routed database unchanged where nothing misses
 # A copy keeps its source's time, so it is stamped now, or make would find it older than its inputs.
 if {[dict get $missed setup] eq "" && [dict get $missed hold] eq "" && $limit_violations == 0 && $trunk_faults eq ""} {
-  foreach kind {odb def} {
-    file copy -force $build_dir/route.$kind $build_dir/final.$kind
-    file mtime $build_dir/final.$kind [clock seconds]
+  if {$eco_source ne "final"} {
+    foreach kind {odb def} {
+      file copy -force $build_dir/$eco_source.$kind $build_dir/final.$kind
+      file mtime $build_dir/final.$kind [clock seconds]
+    }
   }
-  puts "eco: nothing to repair; final.odb and final.def are copies of route.odb and route.def"
+  puts "eco: nothing to repair; final.odb and final.def are copies of $eco_source.odb and $eco_source.def"
   exit
 }
 
