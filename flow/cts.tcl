@@ -9,7 +9,8 @@ stage_hook cts
 
 # Build the trees of every clock, leaves at the kit's fanout limit
 # The trunk rule is given by hand below, so the tree builder adds no rule of its own.
-clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size -apply_ndr none
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_buffer $clock_leaf_buffers \
+  -sink_clustering_size $clock_cluster_size -apply_ndr none
 
 # Give the output clock divider a short branch of its own from the core clock mux
 # The forwarded clock and the bus registers share every cell from the clock pad to the output

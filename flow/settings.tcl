@@ -103,7 +103,10 @@ set divider_clock_spacing 300.0
 set out_clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_buf_8}
 
 # Clock tree, leaf clusters at the kit's fanout limit
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+# The leaves may take the smaller cells, sized to their loads: a leaf drives eight clock pins and a
+# short wire, and a smaller cell there takes less power each cycle.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_2 sg13g2_inv_2}
+set clock_leaf_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_2 sg13g2_inv_4}
 set clock_cluster_size 8
 
 # Hold margin, for the SRAM inputs above all, and more at the ADC input ports
