@@ -469,11 +469,17 @@ def main():
             table.add(name, found["kind"], flops, found["high"], found["cycles"],
                       "-" if not found["cycles"] else f"{100.0 * found['high'] / found['cycles']:.2f}")
         report.append(table.text())
+        # A measured group may since have gone behind a gate, but it must still name registers of the layout
+        all_groups = {register_name(name) for name in registers}
         measured = [name for name in duties if duties[name]["kind"] != "gate" and name != "core_clk"]
-        unmatched = [name for name in measured if name not in groups]
+        unmatched = [name for name in measured if name not in all_groups]
         if unmatched:
-            fail(f"{len(unmatched)} measured enables name no ungated core_clk register group of the layout, "
+            fail(f"{len(unmatched)} measured enables name no core_clk register group of the layout, "
                  f"first {unmatched[:3]}")
+        gated_now = sorted(name for name in measured if name not in groups)
+        if gated_now:
+            report.append(f"Measured groups that stand behind a gate in this layout ({len(gated_now)}), "
+                          f"their gates' duties above: {', '.join(gated_now)}\n")
         ungauged = [row[1] for row in gate_rows if row[9] is None]
         if ungauged:
             fail(f"{len(ungauged)} gates of the layout have no duty, first {ungauged[:3]}")
