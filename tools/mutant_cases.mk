@@ -10,7 +10,10 @@ MUTANT_PROOF_SECONDS ?= 120
 # Survivors that neither a case kills nor a proof settles yet
 # The test command prints them as OPEN and runs the rest, and sign-off counts them as misses.
 MUTANT_OPEN ?= 99
-MUTANT_OPEN_REASON_99 := no case found, and no proof that the next bin's shadow never comes while records are sent
+# 99: from the RTL, a bin's four peak records are all taken within 84 core cycles of its last sum
+# (measured at most 7), while the next bin's sums come 975 or more cycles later (measured 980);
+# a derivation and measurements, not a proof, so the mutant stays open.
+MUTANT_OPEN_REASON_99 := no case found, and no proof that the next bin's shadow never comes while records are sent (records leave within 84 cycles by the RTL, the next bin's sums come 975 or more cycles later)
 MUTANT_SKIP ?=
 
 # Bench with the kit's SRAM and cell models, as the update window runs take it
