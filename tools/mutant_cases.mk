@@ -3,7 +3,8 @@
 MUTANT_BUILD ?= build/mutants
 MUTANT_LIST ?= tests/mutants/survivors.csv
 MUTANT_CASES ?= 111:search_end
-MUTANT_PROOFS ?= 95:derotator
+# A proof names its scripts in tests/mutants, joined by +, and needs every one to pass.
+MUTANT_PROOFS ?= 95:derotator_env.sby+derotator_miter.tcl 112:code_gen_reset.sby
 MUTANT_UNCOVERED ?= 99
 MUTANT_PROOF_SECONDS ?= 120
 
@@ -62,34 +63,38 @@ mutant_cases:
 	  else echo "mutant $$number: FAIL, not killed by case $$case"; misses=$$((misses + 1)); fi; \
 	done; \
 	for item in $(MUTANT_PROOFS); do \
-	  number=$${item%%:*}; unit=$${item#*:}; \
+	  number=$${item%%:*}; scripts=$$(echo $${item#*:} | tr '+' ' '); \
 	  case " $(MUTANT_SKIP) " in *" $$number "*) continue;; esac; \
 	  if ! $(PYTHON) tests/mutants/apply_mutant.py --list $(MUTANT_LIST) --number $$number --rtl rtl \
 	    --out $(MUTANT_BUILD)/m$$number/rtl; then \
 	    echo "mutant $$number: FAIL the change was not applied"; misses=$$((misses + 1)); continue; fi; \
-	  proved=0; \
-	  script=tests/mutants/$${unit}_env.sby; \
-	  log=$(MUTANT_BUILD)/m$$number/env.log; \
-	  if test -f $$script; then \
-	    (cd tests/mutants && timeout $(MUTANT_PROOF_SECONDS) sby -f $${unit}_env.sby -d $(CURDIR)/$(MUTANT_BUILD)/m$$number/env) > $$log 2>&1; \
-	    status=$$?; \
-	    if [ $$status -eq 0 ] && grep -q 'DONE (PASS' $$log; then echo "mutant $$number: proof $$script PASS"; proved=$$((proved + 1)); \
-	    else echo "mutant $$number: proof $$script not proved (exit $$status, $$log)"; \
-	      grep -E 'DONE|failed assertion|Assert failed' $$log | tail -2 | cut -c 1-160 | sed 's/^/  /'; fi; \
-	  else echo "mutant $$number: FAIL no proof script $$script"; fi; \
-	  script=tests/mutants/$${unit}_miter.tcl; \
-	  log=$(MUTANT_BUILD)/m$$number/miter.log; \
-	  mkdir -p $(MUTANT_BUILD)/m$$number/miter; \
-	  if test -f $$script; then \
-	    (cd $(MUTANT_BUILD)/m$$number/miter && GOLD_RTL=$(CURDIR)/rtl GATE_RTL=$(CURDIR)/$(MUTANT_BUILD)/m$$number/rtl \
-	      timeout $(MUTANT_PROOF_SECONDS) yosys -q -l $(CURDIR)/$$log -c $(CURDIR)/$$script) > /dev/null 2>&1; \
-	    status=$$?; \
-	    if [ $$status -eq 0 ] && grep -q 'Equivalence successfully proven' $$log && grep -q 'derotator_miter: PASS' $$log; then \
-	      echo "mutant $$number: proof $$script PASS"; proved=$$((proved + 1)); \
-	    else echo "mutant $$number: proof $$script not proved (exit $$status, $$log)"; \
-	      grep -E 'ERROR|Unproven' $$log | head -2 | cut -c 1-160 | sed 's/^/  /'; fi; \
-	  else echo "mutant $$number: FAIL no proof script $$script"; fi; \
-	  if [ $$proved -eq 2 ]; then echo "mutant $$number: EQUIVALENT, proved"; \
+	  proved=0; needed=0; \
+	  for script in $$scripts; do \
+	    needed=$$((needed + 1)); name=$${script%.*}; \
+	    log=$(MUTANT_BUILD)/m$$number/$$name.log; \
+	    if ! test -f tests/mutants/$$script; then echo "mutant $$number: FAIL no proof script tests/mutants/$$script"; continue; fi; \
+	    case $$script in \
+	    *.sby) \
+	      (cd tests/mutants && GOLD_RTL=$(CURDIR)/rtl GATE_RTL=$(abspath $(MUTANT_BUILD))/m$$number/rtl \
+	        timeout $(MUTANT_PROOF_SECONDS) sby -j 1 -f $$script --prefix $(abspath $(MUTANT_BUILD))/m$$number/$$name) > $$log 2>&1; \
+	      status=$$?; \
+	      if [ $$status -eq 0 ] && grep -q 'DONE (PASS' $$log && ! grep -q 'DONE (\(FAIL\|ERROR\|UNKNOWN\|TIMEOUT\)' $$log; then \
+	        echo "mutant $$number: proof tests/mutants/$$script PASS"; proved=$$((proved + 1)); \
+	      else echo "mutant $$number: proof tests/mutants/$$script not proved (exit $$status, $$log)"; \
+	        grep -E 'DONE|failed assertion|Assert failed' $$log | tail -2 | cut -c 1-160 | sed 's/^/  /'; fi;; \
+	    *.tcl) \
+	      mkdir -p $(MUTANT_BUILD)/m$$number/$$name; \
+	      (cd $(MUTANT_BUILD)/m$$number/$$name && GOLD_RTL=$(CURDIR)/rtl GATE_RTL=$(abspath $(MUTANT_BUILD))/m$$number/rtl \
+	        timeout $(MUTANT_PROOF_SECONDS) yosys -q -l $(CURDIR)/$$log -c $(CURDIR)/tests/mutants/$$script) > /dev/null 2>&1; \
+	      status=$$?; \
+	      if [ $$status -eq 0 ] && grep -q 'Equivalence successfully proven' $$log && grep -q "$$name: PASS" $$log; then \
+	        echo "mutant $$number: proof tests/mutants/$$script PASS"; proved=$$((proved + 1)); \
+	      else echo "mutant $$number: proof tests/mutants/$$script not proved (exit $$status, $$log)"; \
+	        grep -E 'ERROR|Unproven' $$log | head -2 | cut -c 1-160 | sed 's/^/  /'; fi;; \
+	    *) echo "mutant $$number: FAIL proof script $$script is neither .sby nor .tcl";; \
+	    esac; \
+	  done; \
+	  if [ $$needed -gt 0 ] && [ $$proved -eq $$needed ]; then echo "mutant $$number: EQUIVALENT, proved"; \
 	  else echo "mutant $$number: FAIL, equivalence not proved"; misses=$$((misses + 1)); fi; \
 	done; \
 	for number in $(MUTANT_UNCOVERED); do \
