@@ -14,6 +14,7 @@ EXPRESSION = re.compile(
 CONDITION = re.compile(
     r"^(?P<file>[^:]+):(?P<line>\d+): (?P<signal>\S+) stuck at (?P<value>[01]) "
     r"as the condition of '(?P<statement>.+)', in the logic of (?P<target>\S+)$")
+NO_RESET = re.compile(r"^(?P<file>[^:]+):(?P<line>\d+): (?P<target>\S+) is never reset$")
 ASSIGNMENT = re.compile(r"^\s*(?P<target>[A-Za-z_]\w*)\s*(\[[^\]]*\]\s*)*<=")
 TOKEN = re.compile(r"\b(begin|end)\b")
 
@@ -63,9 +64,6 @@ def enclosing_block(lines, index):
 
 
 # Split the register's logic into a block of its own whose condition is held
-# The block is kept whole for every other register, and the register's own copy
-# sees the condition stuck. Both copies only hold nonblocking assignments of one
-# line each, so the split changes nothing else.
 def apply_condition(lines, match):
     index = int(match["line"]) - 1
     text = lines[index]
@@ -78,6 +76,17 @@ def apply_condition(lines, match):
         raise Refused(f"the condition of '{statement}' is not {leaf}")
     register = match["target"].split(".")[-1]
     start, stop = enclosing_block(lines, index)
+
+    def hold(own):
+        own[index - start] = own[index - start].replace(f"if ({leaf})", f"if (1'b{match['value']})")
+
+    return split_block(lines, start, stop, register, hold)
+
+
+# Split a block into a copy for every other register and the register's own copy, changed by edit
+# Both copies only hold nonblocking assignments of one line each, so the split
+# changes nothing else. The first copy is left out when it would assign nothing.
+def split_block(lines, start, stop, register, edit):
     block = lines[start:stop + 1]
     for offset, line in enumerate(block):
         code = line.split("//")[0]
@@ -87,16 +96,41 @@ def apply_condition(lines, match):
             raise Refused(f"the assignment on line {start + offset + 1} spans lines")
     targets = [ASSIGNMENT.match(line.split("//")[0]) for line in block]
     if not any(found and found["target"] == register for found in targets):
-        raise Refused(f"register {register} is not assigned in the block of line {index + 1}")
+        raise Refused(f"register {register} is not assigned in the block of line {start + 1}")
 
     def blank(line):
         return re.sub(r"\S.*$", ";", line)
 
     kept = [blank(line) if found and found["target"] == register else line for line, found in zip(block, targets)]
     own = [line if not found or found["target"] == register else blank(line) for line, found in zip(block, targets)]
-    own[index - start] = own[index - start].replace(f"if ({leaf})", f"if (1'b{match['value']})")
-    lines[start:stop + 1] = kept + [""] + own
+    edit(own)
+    others = any(found and found["target"] != register for found in targets)
+    lines[start:stop + 1] = kept + [""] + own if others else own
     return [start + 1, stop + 1]
+
+
+# Take the asynchronous reset away from the register's own copy of its block
+# The reset leaves the sensitivity list and its branch is never taken, so the
+# register keeps its clock, its enable and its data.
+def apply_no_reset(lines, match):
+    index = int(match["line"]) - 1
+    header = re.match(r"^(\s*always_ff @\(posedge \w+) or negedge (\w+)\) begin$", lines[index])
+    if header is None:
+        raise Refused(f"line {index + 1} opens no always_ff block with a reset low: '{lines[index].strip()}'")
+    reset = header.group(2)
+    start, stop = enclosing_block(lines, index)
+    if start != index:
+        raise Refused(f"line {index + 1} is not the first line of its block")
+    branch = [offset for offset in range(start + 1, stop) if lines[offset].strip() == f"if (!{reset}) begin"]
+    if len(branch) != 1 or branch[0] != start + 1:
+        raise Refused(f"the block of line {index + 1} does not begin with 'if (!{reset}) begin'")
+    register = match["target"].split(".")[-1]
+
+    def unreset(own):
+        own[0] = f"{header.group(1)}) begin"
+        own[1] = own[1].replace(f"if (!{reset})", "if (1'b0)")
+
+    return split_block(lines, start, stop, register, unreset)
 
 
 def main():
@@ -110,7 +144,7 @@ def main():
     try:
         change = read_change(args.list, args.number)
         print(f"mutant {args.number}: {change}")
-        match = EXPRESSION.match(change) or CONDITION.match(change)
+        match = EXPRESSION.match(change) or CONDITION.match(change) or NO_RESET.match(change)
         if match is None:
             raise Refused("the change is of no form that this script applies")
         relative = Path(match["file"])
@@ -124,8 +158,10 @@ def main():
             raise Refused(f"{source} has no line {match['line']}")
         if match.re is EXPRESSION:
             touched = apply_expression(lines, match)
-        else:
+        elif match.re is CONDITION:
             touched = apply_condition(lines, match)
+        else:
+            touched = apply_no_reset(lines, match)
     except Refused as reason:
         print(f"mutant {args.number}: CANNOT APPLY, {reason}")
         return 2
