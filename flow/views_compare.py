@@ -1,5 +1,8 @@
 """Compare the port timing of the chip's models with the flat netlist's, and fail where a model is optimistic."""
 
+# Printing grain of the models' figures, ns
+MODEL_GRAIN_NS = 1e-5
+
 import argparse
 import csv
 import re
@@ -226,7 +229,10 @@ def main():
             pessimism = flat - model if group in EARLY_GROUPS else model - flat
             row = "%-18s %-14s %-26s %-17s %9.3f %9.3f %+9.3f %+10.3f" % (
                 corner, port, check, "%s %s" % (clock, edge), flat, model, model - flat, pessimism)
-            if pessimism < 0:
+            # The models print 10 fs steps rounded toward the safe side, from a session of their own,
+            # and two sessions of the timer can give the same arc a few fs apart (4.91676 against
+            # 4.916762 ns in record run 33); a figure is optimistic beyond that grain only.
+            if pessimism < -MODEL_GRAIN_NS:
                 row += "  optimistic"
                 faults.append("%s %s %s %s %s: model %.5f, flat %.5f, optimistic by %.5f ns"
                               % (corner, port, check, clock, edge, model, flat, -pessimism))
