@@ -17,8 +17,10 @@ against the statement of work, and R49 to R55 from a review of the plan to
 normalize the tracking loops for release 1.2, made by working cases through
 the loop equations, R56 from the bench runs of release 1.2, R57 to R61 from a
 review of the plan to recover area for release 1.3, made by working its
-schedule, reset and timing cases through the design, and R62 and R63 from the
-checks of release 1.3. Each row gives
+schedule, reset and timing cases through the design, R62 and R63 from the
+checks of release 1.3, and R64 to R68 from a review of the plan to make the
+output bus meet its budget through the chip's models and to take power out
+for release 1.4. Each row gives
 the failing case, its severity, the fix that the design takes, and the test
 or run that covers it.
 
@@ -508,7 +510,7 @@ or run that covers it.
        the rate word past the pull-in limit. The magnitude of the complex sum
        of the products scales noise to full scale when paths return.
      - Serious
-     - W / 2 is half the sum of both prompts' powers, so |X| is at most
+     - W / 2 is half the sum of both prompts' powers, so ``|X|`` is at most
        W / 2 and the normalized error at most 2^30 x 1.031. A fading level
        lowers the gain.
      - Bench run test=doppler, e within its bound in the first update from both bin edges
@@ -526,7 +528,7 @@ or run that covers it.
      - Serious
      - Each finger divides its error by a shift from the leading one of its
        own prompt power, 1.1875 times over. At ``DLL_SHIFT`` 0, G lies from
-       0.42 to 0.84 at every level with |P| of 235 or more.
+       0.42 to 0.84 at every level with ``|P|`` of 235 or more.
      - Bench run test=doppler, G from 0.42 to 0.82 measured from the model's prompts
    * - R53
      - Normalized loops follow noise at full gain when the paths vanish, and
@@ -648,3 +650,75 @@ or run that covers it.
      - The update window runs place no ``LEVEL_MIN`` write in those cycles
        where a finger's decision would depend on it; the rule itself is not
        run
+   * - R64
+     - A new gate closed on its load strobe alone stays shut while the reset
+       is held from time zero, so its registers keep random values after
+       release in a two-state run; a wrapper gated on its access stops
+       clocking the BIST select and pin registers when ``bist_en`` falls,
+       and the switch guard then blocks every later access.
+     - Serious
+     - Every gate opens while its domain's reset is asserted and, through
+       its test enable, in shift. The SRAM wrappers' BIST select, BIST pin
+       and enable registers stay on the free clock; only address, write data
+       and read capture are gated, and an assertion holds the read capture
+       to what the macro showed one edge before.
+     - Bench runs reset_random, bist and bist_track on the RTL and in
+       gate-level simulation, the four-state check, the BIST simulations
+       clean and with the stuck bit, and ``make lockstep`` with releases 1.2
+       and 1.3 (record run 33); the read capture assertion fired on a copy
+       with one bank's read strobe left out of its gate
+   * - R65
+     - Activity counted as value changes overstates a gate's saving: a gate
+       is open whenever its enable is high, and the tree under a new gate
+       can eat what it saves.
+     - Serious
+     - ``make enable_duty`` counts the window's cycles in which each group's
+       load enable is high; the saving is predicted as (1 - duty) times the
+       group's clock-pin and leaf power less the gate and its tree, and
+       measured per gate from sign-off's power by instance on the routed
+       layout. Five gates open in 99% of cycles or more came out; the output
+       clock gate (-1.9 uW) stays, since it makes the forwarded clock.
+     - ``runs/17_release_1p4.rst``: predicted against measured power of
+       each new gate's group on run 32's routed layout; every new gate saves
+   * - R66
+     - Registers at their pads do not by themselves make the models meet
+       the output bus: the models read the clock path that the bus registers
+       and ``out_clk`` share late for one and early for the other.
+     - Serious
+     - The divider, output test mux, output gate and falling-edge inverter
+       stand at the ``out_clk`` pad, the divider takes four buffers of its
+       own from the core clock mux, the bus registers stand at their pads,
+       and a delay cell ahead of the ``out_clk`` pad moves the forwarded
+       edge about 0.7 ns later. Margin stated before run 31: the models'
+       bus setup at slow at least +0.15 ns.
+     - ``make views_cts`` on the clock-tree databases (run 30 -0.121 ns,
+       run 31 +0.564 ns, run 32 +0.572 ns) and ``make views`` on the routed
+       layouts (run 31 +0.671 ns, record run 33 +0.809 ns at slow and
+       +1.343 ns at fast), the worst and best bits named
+   * - R67
+     - Each gated clock is another clock for the simulator, and nothing
+       bounded the bench's run time as gates were added.
+     - Minor
+     - One gate for each distinct enable and one for groups that share a
+       strobe: the 17 configuration gates became one, five gates that saved
+       nothing came out, and new gates entered only while the bench total
+       stayed level with release 1.3's (114 gates against 118).
+     - Bench totals under ``signoff run --only lock,design,bench -j 8``,
+       eight alternating rounds: medians 41.9 s against release 1.3's
+       43.2 s, means 43.5 against 43.2; the simulator's instruction count
+       over six runs 0.26% under release 1.3's. Record run 33: 50.6 s on a
+       shared machine against record run 29's 47.2 s, gatesim 661 s (746),
+       mutants 1,402 s (1,503)
+   * - R68
+     - Moving the SPI and ADC captures toward their pads moves the chip's
+       worst setup path (the ``spi_cs_n`` recovery, whose margin comes from
+       the SCK tree) and the ADC ports' hold (minimum input delay 0), whose
+       hold cells count against the area bound.
+     - Minor
+     - Both are timed on the clock-tree database before routing, and the
+       hold cells on the ADC port paths are counted in the area.
+     - Run 31's clock-tree database: ``spi_cs_n`` recovery +0.314 ns at
+       slow, ADC hold +0.229 ns at fast; final layout +0.523 and +1.069 ns;
+       130 hold cells on ADC port paths against 94 in release 1.3 (run 30);
+       record run 33: ``spi_cs_n`` recovery +0.70 ns (slow), ADC hold
+       +1.25 ns (fast)

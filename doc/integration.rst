@@ -10,12 +10,15 @@ its results on a 16-bit bus with a forwarded clock. The function, the
 registers and the frame formats are in the Malvern-RAKE interface document,
 and the structure behind them in the Malvern-RAKE specification.
 
-This guide belongs to release 1.3 (commit d8a12ff). Unless a figure names
-another run, it comes from record run 29, the full sign-off run on the layout
-of release 1.3, which passed every check of the sign-off command and every own check in the same target but the read-back of the Liberty views at the board (see Known weaknesses). Release 1.3 keeps release 1.2's function cycle
-for cycle at the ports, in less area and a smaller die: the pads keep their
-sides and order, the macros their arrangement and the grid its straps, all
-derived again from the smaller core. The run records in ``runs/`` give the
+This guide belongs to release 1.4 (commit 544f765). Unless a figure names
+another run, it comes from record run 33, the full sign-off run on the layout
+of release 1.4, which passed every check of the sign-off command (see the
+README for the own checks). Release 1.4 keeps the function of releases 1.3
+and 1.2 cycle for cycle at the ports, in release 1.3's die: the pads keep
+their sides and order, the macros their arrangement and the grid its straps.
+Its port registers stand at their pads, the output bus meets its budget
+through the chip's Liberty views at the board, and it takes 28% less power at
+the peak workload than release 1.3. The run records in ``runs/`` give the
 lines of each run.
 
 
@@ -81,11 +84,11 @@ Current at the peak workload
 The peak workload is acquisition replay at one sample per cycle while all 32
 fingers track, with both ADC ports at their highest rate (the bench run
 ``test=workload``). Sign-off counts its activity over the replay passes that
-the bench measures (119.3 to 206.3 us of the run) and gives 44.78 mW at the
-typical corner, 5.30 mW of it in the pad cells. The static IR run spreads the
-core's power, 39.50 mW, over the grid from the six ``VDD`` and six ``VSS``
-pads. ``make ir_report`` reads the IR run's current files and gives the
-current of each pad below, from record run 29.
+the bench measures (119.3 to 206.3 us of the run) and gives 32.23 mW at the
+typical corner, 3.86 mW of it in the pad cells (release 1.3: 44.78 and 5.30
+mW). The static IR run spreads the core's power, 28.40 mW, over the grid from
+the six ``VDD`` and six ``VSS`` pads. ``make ir_report`` reads the IR run's
+current files and gives the current of each pad below, from record run 33.
 
 .. list-table::
    :header-rows: 1
@@ -97,44 +100,44 @@ current of each pad below, from record run 29.
      - ``VDD`` mA at 1.25 times
      - ``VSS`` mA at 1.25 times
    * - West 0 (south)
-     - 5.44
-     - 7.43
-     - 6.80
-     - 9.29
-   * - West 1 (north)
-     - 11.28
-     - 8.80
-     - 14.10
-     - 11.00
-   * - North 0 (west)
-     - 1.64
-     - 0.65
-     - 2.05
-     - 0.81
-   * - North 1 (east)
-     - 0.62
-     - 6.09
-     - 0.77
-     - 7.61
-   * - East 0
-     - 9.85
-     - 9.20
-     - 12.31
-     - 11.50
-   * - South 0
-     - 4.07
-     - 0.72
+     - 3.76
      - 5.09
-     - 0.91
+     - 4.69
+     - 6.36
+   * - West 1 (north)
+     - 8.13
+     - 6.51
+     - 10.16
+     - 8.14
+   * - North 0 (west)
+     - 1.21
+     - 0.49
+     - 1.51
+     - 0.61
+   * - North 1 (east)
+     - 0.46
+     - 4.69
+     - 0.57
+     - 5.87
+   * - East 0
+     - 7.30
+     - 6.36
+     - 9.13
+     - 7.96
+   * - South 0
+     - 2.79
+     - 0.50
+     - 3.49
+     - 0.62
    * - All six
-     - 32.90
-     - 32.90
-     - 41.12
-     - 41.12
+     - 23.64
+     - 23.64
+     - 29.55
+     - 29.56
 
 The pads are named ``u_pad_vdd_<side>_<n>`` and ``u_pad_vss_<side>_<n>`` in the
-pad table. The worst pad, ``u_pad_vdd_west_1``, carries 11.28 mA at the peak
-and 14.10 mA at 1.25 times it. The split between the pads follows from the
+pad table. The worst pad, ``u_pad_vdd_west_1``, carries 8.13 mA at the peak
+and 10.16 mA at 1.25 times it. The split between the pads follows from the
 grid and the placement. The IR runs leave out the pads' own current, and the
 ``IOVDD`` and ``IOVSS`` rails were not analysed, because they feed no logic
 cell or macro. The current that the output drivers draw from ``IOVDD`` into
@@ -244,7 +247,7 @@ pin, with a board driver of the strength of sg13g2_buf_4 on every input and a
 load of 10 pF on every output. The 10 pF lie above the output pad's
 capacitance limit in its Liberty view, but inside its delay tables. The table
 gives the worst slack of each interface in the functional mode as signed off
-in record run 29, taken from sign-off's table of endpoint slacks at each
+in record run 33, taken from sign-off's table of endpoint slacks at each
 corner. The bist mode gives the same figures.
 
 .. list-table::
@@ -258,26 +261,26 @@ corner. The bist mode gives the same figures.
    * - ``adc_fsync[1:0]``, ``adc_sdata[1:0]``
      - Valid at most 33 ns after the rising edge of ``adc_bclk``, held until
        the next rising edge
-     - 38.59 / 42.26 / 44.27
-     - 0.85 (fast)
+     - 41.05 / 43.83 / 45.37
+     - 1.25 (fast)
    * - ``out_data[15:0]``, ``out_valid``, ``out_last``
      - Valid 15 ns before the rising edge of ``out_clk``, hold 0 ns
-     - 0.39 / 0.93 / 1.21
-     - 16.70 (fast)
+     - 1.38 / 1.53 / 1.58
+     - 16.01 (slow)
    * - ``spi_mosi``, ``spi_cs_n``
      - Valid at most 18 ns after the falling edge of ``spi_sck``, held until
        the next falling edge
-     - 1.01 / 1.29 / 1.45 (``spi_mosi``), recovery 0.24 / 0.84 / 1.17
+     - 1.32 / 1.50 / 1.61 (``spi_mosi``), recovery 0.70 / 1.09 / 1.32
        (``spi_cs_n``)
-     - 19.56 (slow), removal 0.39 (fast)
+     - 19.11 (slow), removal 0.38 (fast)
    * - ``spi_miso``
      - Launched on the falling edge of ``spi_sck``, valid 10 ns before the
        next rising edge
-     - 2.24 / 5.14 / 6.61
-     - 22.41 (fast)
+     - 2.68 / 5.39 / 6.75
+     - 22.30 (fast)
 
-On the output bus a setup slack of 0.39 ns against 15 ns means that the data
-settle at the pins at least 15.39 ns before the rising edge of ``out_clk``,
+On the output bus a setup slack of 1.38 ns against 15 ns means that the data
+settle at the pins at least 16.38 ns before the rising edge of ``out_clk``,
 with the 0.26 ns setup uncertainty still held in reserve. The budget leaves you the difference for the
 board's skew between the data and clock traces and the receiver's setup
 time. The ``rst_n``, ``test_mode`` and ``scan_en`` pins are static or
@@ -310,34 +313,35 @@ chains take one cycle fewer than they have flops.
      - Shift cycles
      - Falling-edge flops
    * - 0
-     - 2,524
-     - 2,524
+     - 2,526
+     - 2,526
      - none
    * - 1
-     - 2,524
-     - 2,523
+     - 2,526
+     - 2,525
      - 18 (output port registers)
    * - 2
-     - 2,524
-     - 2,523
+     - 2,526
+     - 2,525
      - 16 (MISO shift register)
    * - 3
-     - 2,524
-     - 2,524
+     - 2,526
+     - 2,526
      - none
 
 Shift at 25 MHz. The shift mode was signed off with ``scan_en``, the scan
 inputs, ``rst_n`` and the other inputs applied by the tester 10 ns after the
 rising edge of ``scan_clk`` and held for that time, and with every output
 strobed 5 ns before the rising edge. Under these budgets the worst setup
-slack of ``scan_en`` and ``scan_in`` is 8.56 ns and their worst hold slack
-8.00 ns, both at the slow corner. At ``scan_out`` the worst setup slack is
-25.97 ns (slow) and the worst hold slack 2.78 ns (fast). All come from
-record run 29. The worst ``scan_en`` path ends at the MISO shift register,
+slack of ``scan_en`` and ``scan_in`` is 8.13 ns and their worst hold slack
+8.10 ns, both at the slow corner. At ``scan_out`` the worst setup slack is
+25.10 ns (slow) and the worst hold slack 2.86 ns (fast). All come from
+record run 33. Each chain ends on a configuration register of the SPI block,
+so the scan outputs hold still in function mode. The worst ``scan_en`` path ends at the MISO shift register,
 a falling-edge register, which has half a period to capture it.
 ``make check_scan_shift`` shifts a pattern through every chain of the routed
 netlist at 25 MHz, 256 bits longer than the longest chain, and it passed on
-the release layout: chains of 2,524 flops, a pattern of 2,780 bits.
+the release layout: chains of 2,526 flops, a pattern of 2,782 bits.
 
 Memory BIST
 -----------
@@ -395,8 +399,8 @@ with parasitics extracted at the matching RC corner and 5% on-chip variation.
      - min
      - Setup and hold
 
-The worst setup slack is +0.239 ns at the slow corner and the worst hold slack
-+0.057 ns at the fast corner, both in record run 29. The supply grid is held to
+The worst setup slack is +0.426 ns at the slow corner and the worst hold slack
++0.034 ns at the fast corner, both in record run 33. The supply grid is held to
 half of the LEF's DC current limit at 1.25 times the peak current, for a
 life of 15 years at up to 125 C junction.
 
@@ -458,16 +462,16 @@ but the chip launches each word on the falling edge of the divided clock, two
 ``make views`` times the views this way and fails on a negative slack. The
 views hold the clock path to the port registers and the one to ``out_clk`` as
 separate arcs, each with its own derate, so they cannot credit the clock path
-that the two share, and they read the bus about 0.55 ns below the flat
+that the two share, and they read the bus about 0.57 ns below the flat
 netlist at the slow corner. The chip keeps that path short: the divider, the
 test clock mux, the output clock gate and the falling-edge inverter stand at
 the ``out_clk`` pad, the divider takes its clock from the core clock mux
 through four buffers of its own, and the bus registers stand at their pads. A
 delay cell and a buffer ahead of the ``out_clk`` pad move the forwarded edge
 about 0.7 ns later at the slow corner, which the bus's hold at the board can spare. In
-layout run 31 the bus reads +0.671 ns of setup through the views at the slow
-corner (``out_data[1]``; +1.219 ns on the flat netlist) and +15.4 ns of hold,
-and the worst slack at the board is +0.293 ns (``spi_cs_n`` setup, slow).
+record run 33 the bus reads +0.809 ns of setup through the views at the slow
+corner (``out_data[1]``; +1.38 ns on the flat netlist) and +15.4 ns of hold,
+and the worst slack at the board is +0.472 ns (``spi_cs_n`` setup, slow).
 Time the bus on the flat netlist with the SPEF, or allow for the views' loss.
 With ideal clocks OpenSTA
 subtracts the clock-tree delay from the arcs and gives ``out_clk`` no
@@ -482,26 +486,27 @@ reset synchronizers, with no hold or removal arc. A scan input is not driven
 outside shift mode; where its chain starts on a register of the divided output
 clock, which the views relate to no pin (``scan_in[1]``), the functional views
 carry no arc for it and the check says so, and its budget is held in shift
-mode. In layout run 31 every bound holds by 0.61 ns or more at the slow corner
-(``scan_out``), and the ``rst_n`` rule holds at every corner.
+mode. In record run 33 every bound holds by 0.17 ns or more at the slow corner
+(``scan_out``, a shift path that is not used in function), and the ``rst_n`` rule holds at every corner.
 
 Time the shift mode with the shift views and the shift SDC view, leaving out
 its derates and board drivers in the same way. Every arc in them is related
 to ``scan_clk``, and ``out_clk`` has a rising and a falling arc, since it
 carries ``scan_clk`` itself. ``spi_cs_n`` has no arc, because ``test_mode``
-gates its clear off. In layout run 31 the worst setup slack at the board is
-+2.38 ns (``rst_n``, slow) and the worst hold slack +2.42 ns (``irq``, fast).
+gates its clear off. In record run 33 the worst setup slack at the board is
++2.01 ns (``rst_n``, slow) and the worst hold slack +2.57 ns (``bist_fail``,
+fast).
 
 
 Known weaknesses
 ================
 
-The worst hold slack is +0.057 ns at the fast corner, into a data input of
-the finger-state SRAM, above the ECO stage's repair margin of 0.05 ns. In
+The worst hold slack is +0.034 ns at the fast corner, into a data input of
+the finger-state SRAM, under the ECO stage's repair margin of 0.05 ns. In
 release 1.3 the output bus met its budget on the flat netlist by +0.392 ns at
 the slow corner but missed by 0.269 ns in the Liberty views at the board; its
-port registers stood up to 1.4 mm from their pads. Layout run 31, with the
-registers at their pads, meets it through the views (see Views).
+port registers stood up to 1.4 mm from their pads. Release 1.4, with the
+registers at their pads, meets it through the views by +0.809 ns (see Views).
 
 Since release 1.2 both tracking loops divide their errors by the prompt
 power, so one setting of ``LOOP_CFG`` serves every signal level and number
@@ -510,14 +515,18 @@ from the noise of your front end, which the chip does not measure, and set
 again when the noise or ``TRACK_LEN`` changes. The interface document gives
 the register changes and the specification's Doppler loop section the rule
 for ``LEVEL_MIN`` and how a setting of release 1.1 maps to release 1.2.
-Release 1.3 keeps the registers and their behaviour of release 1.2.
+Releases 1.3 and 1.4 keep the registers and their behaviour of release 1.2.
 
 The cell count is 2.1 times the statement's estimate (67,747 cells without
 buffers and ties at 16 lanes), so a full search takes 4,096 passes and about
-36 ms. The core of release 1.3 was derived again from its own final layout
-and reads 56.13% against the 56% target.
-Three mutants of the RTL survive the testbench in control logic: the bin of
-the peak records taken in every cycle, which needs a bin change that the
-design does not make; the derotator's step gate held open, which changes
-nothing because the first flag comes only with a valid search output; and
-the replay's sequence end held low, which the bench does not see.
+36 ms. The core of release 1.3 was derived again from its own final layout;
+release 1.4 reads 55.88% in it against the 56% target.
+Three mutants of the RTL survive the testbench in control logic in record
+run 33's draw: the bin of the peak records taken in every cycle, which needs
+a bin change while records wait that the design does not make (by the RTL the
+records leave within 84 cycles and the next bin comes 975 or more later; no
+case and no proof); the replay's sequence end held low, which a case of the
+project's own kills; and ``code_gen``'s look-ahead pass word left without its
+reset, which a proof shows changes no output under the specification's reset.
+The derotator's step gate opening on every first flag, a survivor of release
+1.3's draw, is proved to change no output.

@@ -1270,12 +1270,22 @@ enable on ``scan_en``. The lanes, ``farrow``, ``derotator``, ``finger``,
 an enable, a register group of about 8 bits or more that loads on one strobe
 takes a gated clock in place of a select in front of its flops in ``finger``,
 ``combiner``, ``doppler_loop``, ``code_gen``, ``replay``, ``spi_regs``,
-``derotator``, ``out_fmt`` and ``front_end``: 91 such gates, 118 gates in all.
-The SRAM wrappers, the SPI request captures and the replay window rows keep
-their selects. The registers load in exactly the
-cycles of their strobes. Each of the 91 gates also opens while the core reset
-is asserted, so that a two-state simulation, in which the reset may start low
-and show no edge, clears its registers. The divider of ``out_fmt``
+``derotator``, ``out_fmt``, ``front_end`` and ``peak_search``, and the SRAM
+wrappers' address and write data registers load on the access strobe and
+their read captures in the cycle after each read: 114 gates in all (release
+1.4). Groups that load on the same strobe share a gate: the configuration
+registers take one gate on the configuration write, each with its own address
+decode, and the two banks of a history channel share an access gate and a
+read gate. A gate whose enable was high in 99% of the peak workload's cycles
+or more and that saved nothing was taken out (release 1.4, the loading
+registers of ``replay``'s cycle counts, the ``derotator``'s search phase and
+datapath and ``code_gen``'s active state). The SPI request captures keep
+their selects. The registers load in exactly the cycles of their strobes.
+Each gate also opens while its domain's reset is asserted, so that a
+two-state simulation, in which the reset may start low and show no edge,
+clears its registers, and scan enable opens every gate in shift. The SRAM
+wrappers' BIST select, BIST pin and enable registers stay on the free clock.
+The divider of ``out_fmt``
 drives the out_clk pad through a clock gate whose enable is tied high, so the
 generated clock has a cell output to be defined on. In test mode the output
 port registers take the core clock, because the divider flop shifts scan data.
@@ -1297,11 +1307,13 @@ pins arrived within 30 ps of each other on average at the slow corner.
      - Value
      - Reason
    * - Tree cells
-     - sg13g2_buf_4, _8 and _16, sg13g2_inv_4, _8 and _16
-     - The kit has no dedicated clock buffer. Sizes 1 and 2 are left out
-       because their delay depends most on load and slew, and run 11 had an
-       inv_1 stage of 0.16 ns in the SPI tree. Inverters stay, because a tree
-       of buffers alone came 0.38 ns later at the tree stage.
+     - sg13g2_buf_4, _8 and _16, sg13g2_inv_4, _8 and _16; the leaf drivers
+       also sg13g2_buf_2 and sg13g2_inv_2, sized to their loads
+     - The kit has no dedicated clock buffer. Size 1 is left out because its
+       delay depends most on load and slew, and run 11 had an inv_1 stage of
+       0.16 ns in the SPI tree. Inverters stay, because a tree of buffers
+       alone came 0.38 ns later at the tree stage. Size 2 at the leaves took
+       0.29 mW off the tree at the peak workload (release 1.4).
    * - Leaf cluster
      - 8 sinks
      - Liberty's fanout limit of 8 holds for clock nets too.
@@ -1351,6 +1363,19 @@ after the core registers that feed them. Their hold is met with delay cells
 half of that away, but the divider then counts as a core register clocked
 0.9 ns early, and its output net, part of the clock's source path, gets no
 hold repair (run 12).
+
+Since release 1.4 the divider, the output test mux, the output clock gate and
+the falling-edge inverter stand at the out_clk pad, and the divider takes its
+clock from the core clock mux through four buffers of its own (about 1.1 mm)
+in place of a leaf of the core tree, so that the clock path that the output
+registers and out_clk share is short. The divider's register is a core
+register clocked early; the chain link after it goes through a buffer of its
+own, which hold repair can delay. Every register that drives an output pad or
+takes its D input from an input pad stands at the core edge in front of its
+pad. A delay cell and a buffer ahead of the out_clk pad move the forwarded
+edge about 0.7 ns later at the slow corner, for the output bus's setup through
+the chip's timing models at the board (the integration guide, Views); the
+bus's hold at the board has 16 ns to spare.
 
 The input pads pass a falling edge 0.5 to 0.7 ns later than a rising one at
 the slow corner, and about 0.2 ns later at the fast one. Registers on a falling
@@ -1543,7 +1568,11 @@ stitched by placement, from ``scan_in[3:0]`` to ``scan_out[3:0]``. With
 mux, the reset synchronizers are bypassed so that ``rst_n`` drives the domain
 resets directly, the ``spi_cs_n`` clear is gated off so that the SPI flops
 shift like the rest, and ``CTRL.adc_reset`` is masked from the ADC reset. No
-chain ends on the first stage of a synchronizer. Falling-edge flops (the
+chain ends on the first stage of a synchronizer. Each chain ends on a gated
+configuration register of ``spi_regs``, the one nearest its ``scan_out`` pad,
+so that the scan outputs hold still in function mode: the scan output pads
+drive the board's load in every mode (release 1.3's chain 1 ended on a Farrow
+register and its pad took 1.45 mW at the peak workload). Falling-edge flops (the
 output port registers and the MISO shift register) are ordered in their chains
 so that shift has no hold race between edges. Keep ``rst_n`` high while the
 chains shift.

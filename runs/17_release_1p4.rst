@@ -290,3 +290,381 @@ clock network at 11.644 mW (10.819).
      - not measured
      - FAIL: 42 narrow and 9 crowded shapes on one trunk net between the
        south-east SRAM pair, left by the ECO's second route of it
+
+Taking the power out (run 32)
+-----------------------------
+
+Candidates came from release 1.3's power report: for each ungated register
+group, the duty of its load enable in the window and its flops' internal power
+with their share of the leaf buffers, the saving predicted as (1 - duty) times
+that, less a gate and, for a group wider than 24 flops, a buffer of its own
+tree. Three measures were taken besides the gates: the scan chains end on
+quiet registers (run 30, the pads -1.45 mW), the clock tree's leaves take the
+smaller cells (below), and gates that saved nothing came out.
+
+Run 32 (commit 9fbd96c's RTL and flow: the gates of commit 6cb7ec8, the leaf
+cells of commit 9fbd96c) took 32.227 mW in sign-off's power check against
+release 1.3's 44.780, 28.0% less. The target was 40.3 mW or less (10%),
+aiming at 38.1 (15%).
+
+.. list-table:: Each new gate: predicted and measured saving (uW)
+   :header-rows: 1
+
+   * - Gate (flops, enable duty in the window)
+     - Predicted
+     - Release 1.3 group
+     - Under the gate in run 32
+     - Measured
+   * - ``u_finger.u_table_gate`` (352, 1.3%)
+     - 2,103
+     - 2,131
+     - 30
+     - 2,101
+   * - ``u_peak_search.u_rank_gate`` (168, 0.4%)
+     - 1,063
+     - 1,070
+     - 6
+     - 1,064
+   * - ``u_replay.u_row_gate`` (320, 50.6%)
+     - 994
+     - 2,044
+     - 1,059
+     - 984
+   * - ``u_ncs`` access (146, 2.5%) and read (128, 1.3%)
+     - 929 and 822
+     - 943 and 831
+     - 27 and 13
+     - 916 and 818
+   * - ``u_finger`` memory access (70, 5.0%) and read (64, 2.5%)
+     - 453 and 387
+     - 470 and 399
+     - 46 and 16
+     - 424 and 383
+   * - ``u_combiner`` memory access (70, 2.5%) and read (64, 1.3%)
+     - 449 and 385
+     - 460 and 391
+     - 18 and 9
+     - 442 and 382
+   * - ``u_history`` channel 0 access (82, 10.1%) and read (64, 10.1%)
+     - 424 and 337
+     - 442 and 381
+     - 61 and 44
+     - 381 and 337
+   * - ``u_history`` channel 1 access (82, 14.0%) and read (64, 13.9%)
+     - 420 and 311
+     - 443 and 369
+     - 80 and 62
+     - 363 and 307
+   * - ``u_history`` channel 2 access (82, 15.1%) and read (64, 15.1%)
+     - 416 and 300
+     - 440 and 362
+     - 87 and 65
+     - 353 and 296
+   * - ``u_history`` channel 3 access (82, 11.4%) and read (64, 11.4%)
+     - 425 and 309
+     - 445 and 356
+     - 68 and 48
+     - 378 and 308
+   * - All new gates
+     - 10,526
+     - 
+     - 
+     - 10,237
+
+Predicted is release 1.3's candidate table; release 1.3 group is the same
+flops' internal power with their leaf share in record run 29; under the gate
+is the gate, its tree and its flops' total power in run 32; measured is the
+difference. Every new gate saves; the history channels' gates save 10 to 20%
+less than predicted, because a bank of a channel also loads on its twin's
+access. ``u_spi_regs``' 17 configuration gates became one (duty 0): the unit
+fell from 0.651 to 0.448 mW, and 34 narrow configuration flops that loaded
+through selects now sit behind the gate. The five gates taken out were valued
+at -1.7 to -5.5 uW each in release 1.3. ``u_out_fmt.u_clock_gate`` reads
+-1.9 uW and stays: it makes the forwarded clock.
+
+The leaves of the clock tree (commit 9fbd96c) were judged alone on run 31's
+placement: 43.854 mW against 44.087, the tree 11.351 against 11.644 mW, its
+leaves 5.897 against 6.467 mW with 1,634 cells against 1,486, its trunk 3.999
+against 3.342 mW with 322 cells against 155; the trunk check passed with 263
+nets and the largest clock slew at a register was 100 ps as built.
+
+.. list-table:: Power at the peak workload by group (mW)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.3
+     - Run 32
+   * - Clock network
+     - 10.819
+     - 7.938
+   * - Sequential
+     - 23.233
+     - 15.119
+   * - Combinational
+     - 4.089
+     - 4.009
+   * - Macros
+     - 1.339
+     - 1.305
+   * - Pads
+     - 5.301
+     - 3.855
+   * - Total
+     - 44.780
+     - 32.227
+
+By unit in run 32: the clock tree 7.681 mW (2,528 cells), ``u_lane_array``
+5.683, ``u_farrow`` 4.219, pads 3.855, ``u_replay`` 3.074, ``u_history`` 2.262,
+``u_derotator`` 1.266, ``u_finger`` 0.872, ``u_combiner`` 0.734, every other
+unit under 0.45. The core tree by level: trunk 156 cells 2.890 mW, gates 114
+0.244, branch 565 cells 1.153, leaf 1,726 cells 3.537. Run 32's final layout:
+setup +0.425 ns (slow), hold +0.151 (slow) and +0.034 ns (fast, into the
+finger-state SRAM's data input) at the ECO stage; 1,341,417 um2 of standard
+cells, utilization 55.88%, the trunk rule met after the first ECO round, the
+wrapper check passed (2,348 pins), and sign-off's slack, clocks and
+electrical checks passed on it. The bus through the models on its clock-tree
+database: +0.572 ns at slow (flat +1.212, loss 0.640 ns), +1.103 ns at fast.
+
+What limits the saving now: the lane accumulators (about 1,700 flops under gates
+open 99% of the window) and the Farrow datapath (548 flops, 99.8%) run in every
+cycle of the peak workload, the replay rows load in half of its cycles, and
+the forwarded clock's pad takes 3.6 mW into its 10 pF board load.
+
+
+Sign-off: record run 33 and the release run
+-------------------------------------------
+
+Record run 33 is ``make signoff SIGNOFF_FLAGS=--record`` on commit 105a675, in
+a build folder that held run 32's layout stages: their inputs were the same
+files, so ``make eco`` had nothing to redo. It took 98 min 32 s and gave
+SIGNOFF PASS with 29 checks (frozen, rebuilt, levels, faults and record not
+applicable). While it ran, ``signoff run --record`` on the checks that make
+the 16 figures wrote ``runs/signoff.csv`` in the same build (commit 544f765),
+so that the release run could start early.
+
+.. code-block:: text
+
+   SIGNOFF PASS malvern_rake: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  bench        18 of 18 items passed      note: the runs took 51 s in all
+   PASS  gatesim      24 of 24 items passed, 661 s
+   PASS  mutants      2 of 2 items passed        30 of 30 caught; control 17 of 20 (3 proved equivalent)
+                      survivors: 99 (peak_search record bin), 111 (replay sequence end), 112 (code_gen lookahead_info never reset)
+   PASS  coverage     lines 99.758 %, branches 99.266 %
+   PASS  lvs          26 of 26 items passed
+   PASS  drc          3 of 3 items passed, 3710 s   (843 markers inside the kit's pad cells not counted)
+   figures: setup 0.425879, hold 0.03414, clock latency 3.089, skew 1.330, port skew 0.740 ns, slew 67.5 ps
+
+The project's own checks in the same target: floorplan (utilization 55.88%),
+scan shift (four chains), BIST clean and with the stuck bit, four-state, trunk
+(108 nets), wrappers (2,348 pins), EM, update window runs (8 of 8) and
+lockstep (``LOCKSTEP PASS 80 comparisons``, releases 1.2 and 1.3) passed. Two
+failed:
+
+* ``make views``: its comparison of the models with the flat netlist failed
+  on one figure of 468, ``out_clk``'s late falling clock-to-output at the
+  typical corner, 4.91676 ns in the model against 4.916762 ns flat: the models
+  print 10 fs steps rounded toward the safe side from a session of their own,
+  and the two sessions gave the arc 4 fs apart. Every other views check
+  passed, the bus among them (below). Commit 70cbbcd lets the comparison
+  allow the 10 fs grain; run again with it on the record build's views it
+  passed (468 figures), and it still fails a flat figure raised by 40 fs.
+* ``make mutant_cases``: mutant 99 has neither a case nor a proof (111 killed
+  by ``search_end``, 95 proved). Survivor 112 of this run's draw was given its
+  proof afterwards (commit 566397e); survivors' numbers belong to each draw.
+
+Through the models at the board, record run 33: the output bus's setup at
+the slow corner +0.809 ns (``out_data[1]``; flat netlist +1.380 ns with the flow's
+extraction), at the fast corner +1.343 ns; its hold +15.43 ns; the worst slack
+at the board +0.472 ns (``spi_cs_n``, slow). The bench runs took 50.6 s in all (record run
+29: 47.2 s), the machine shared with the release run's flow and a sign-off
+run; the run that wrote ``runs/signoff.csv`` measured 41.8 s. Gate-level
+simulation took 661 s (746 s in record run 29), the mutants 1,402 s (1,503 s).
+
+The release run
+~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit
+544f765 with an empty ``build/`` (the machine shared with record run 33's
+last checks): SIGNOFF PASS with 30 checks, the record check comparing all 18
+figures with record run 33's, in 84 min 24 s for the whole target; its final
+DEF is byte for byte record run 33's. Its own checks gave the record run's
+results: floorplan, scan shift (4 chains of 2,526 flops, 2,782 bits), BIST
+clean and with the stuck bit, four-state, trunk (108 nets), wrappers (2,348
+pins), EM, update window runs (8 of 8) and lockstep (80 comparisons) passed;
+the views failed on the same figure 2 fs inside the models' grain, and
+commit 70cbbcd's comparison passed on this run's views (468 figures);
+``make mutant_cases`` failed on mutant 99. A second release run from a fresh
+clone of 70cbbcd was started and stopped during its GDS step, because it
+could not end within the session; its results are not used.
+
+.. code-block:: text
+
+   SIGNOFF PASS malvern_rake: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed
+   LOCKSTEP PASS 80 comparisons
+   mutant_cases: 2 of 3 survivors covered, 1 missed (99)
+   views_compare (commit 70cbbcd, on the release run's views): PASS 468 figures at 3 corners
+
+Release 1.3 against release 1.4
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (record run 29)
+     - Release 1.4 (record run 33)
+   * - Die, core
+     - 2,789.76 x 2,789.64 um (7,782,426 um2), core 2,064.0 um
+     - the same
+   * - Utilization
+     - 56.13%
+     - 55.88%
+   * - Standard-cell area
+     - 1,352,053 um2
+     - 1,341,449 um2 (-0.8%)
+   * - Wire length
+     - 4,657,432 um
+     - 4,560,602 um
+   * - Cells at synthesis
+     - 70,377
+     - 70,980
+   * - Setup, func (slow / typical / fast)
+     - +0.239 / +0.840 / +1.169 ns
+     - +0.426 / +1.093 / +1.320 ns
+   * - Setup, shift (slow / typical / fast)
+     - +4.119 / +6.345 / +7.567 ns
+     - +2.295 / +5.241 / +6.848 ns
+   * - Hold, func (slow / typical / fast)
+     - +0.265 / +0.130 / +0.057 ns
+     - +0.151 / +0.086 / +0.034 ns
+   * - Hold, shift (slow / fast)
+     - +0.265 / +0.057 ns
+     - +0.151 / +0.034 ns
+   * - Clock latency, skew, port skew, slew
+     - 3.62, 0.65, 0.58 ns, 61 ps
+     - 3.09, 1.33, 0.74 ns, 67 ps
+   * - Clock gates, tree cells
+     - 118, 2,032
+     - 114, 2,510
+   * - Power at the peak workload
+     - 44.78 mW
+     - 32.23 mW (-28.0%)
+   * - Static IR drop at 1.25 times (VDD / VSS)
+     - 0.513% / 0.332%
+     - 0.355% / 0.258%
+   * - Supply EM, worst at 1.25 times
+     - Metal1 20.3% of the LEF limit
+     - Metal1 15.3%, TopMetal1 14.7% of the LEF limit
+   * - Trunk nets
+     - 110, no fault
+     - 108, no fault
+   * - DRC, LVS
+     - 0, match
+     - 0, match
+   * - Bench runs in all, under sign-off
+     - 47.2 s
+     - 50.6 s (shared machine); 41.8 s in the run that wrote the figures
+   * - Models at the board, bus setup at slow
+     - -0.269 ns
+     - +0.809 ns
+
+The clock skew rose because the divider of the output clock is a core
+register clocked early on its own branch (sign-off's clocks check passed).
+
+IR and EM reports
+-----------------
+
+The IR and EM reports of record run 33's layout, which is the release run's
+(``make ir_report`` and ``make em_report`` on record run 33's sign-off run):
+
+.. code-block:: text
+
+   Static IR drop and power of sign-off run build/signoff/malvern_rake (verdict PASS)
+   Power check: pass; 32.23 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   Workload length 87.0 us, energy 2805 nJ
+
+   | power group | mW | share |
+   | internal | 20.895 | 64.8% |
+   | switching | 11.312 | 35.1% |
+   | leakage | 0.019 | 0.1% |
+   | clock | 7.935 | 24.6% |
+   | sequential | 15.119 | 46.9% |
+   | combinational | 4.012 | 12.5% |
+   | macro | 1.305 | 4.1% |
+   | pad | 3.855 | 12.0% |
+   | total | 32.227 | 100.0% |
+
+   | unit or group | instances | mW | share |
+   | clock tree buffers | 2510 | 7.511 | 23.3% |
+   | u_lane_array | 6683 | 5.683 | 17.6% |
+   | u_farrow | 10694 | 4.219 | 13.1% |
+   | pads | 64 | 3.855 | 12.0% |
+   | u_replay | 6242 | 3.074 | 9.5% |
+   | u_history | 2199 | 2.262 | 7.0% |
+   | u_derotator | 5777 | 1.266 | 3.9% |
+   | u_finger | 11902 | 0.872 | 2.7% |
+   | u_combiner | 8149 | 0.734 | 2.3% |
+   | u_spi_regs | 2354 | 0.451 | 1.4% |
+   | u_adc_rx | 705 | 0.419 | 1.3% |
+   | u_mbist | 735 | 0.351 | 1.1% |
+   | other top-level cells (repair, hold, antenna, fill, taps) | 157255 | 0.348 | 1.1% |
+   | u_ncs | 2915 | 0.318 | 1.0% |
+   | u_code_gen | 579 | 0.241 | 0.7% |
+   | u_front_end | 6506 | 0.213 | 0.7% |
+   | u_out_fmt | 914 | 0.204 | 0.6% |
+   | u_doppler_loop | 4742 | 0.106 | 0.3% |
+   | u_peak_search | 1004 | 0.046 | 0.1% |
+   | rake_core, own cells | 709 | 0.031 | 0.1% |
+   | u_clk_rst | 40 | 0.023 | 0.1% |
+
+   Limit: 2% of 1.2 V (24.0 mV) at 1.25 times the workload's power, 1.6% at the workload's power
+   | net | solver power mW | nodes | average drop mV | worst drop mV | worst at 1.25x mV | % of supply at 1.25x | use of limit | worst node |
+   | VDD | 28.40 | 232632 | 2.86 | 3.41 | 4.26 | 0.355% | 17.8% | clkbuf_9_5_0_u_core__3232_/VDD on Metal1 at (1987.16, 1545.57) |
+   | VSS | 28.40 | 232620 | 1.62 | 2.48 | 3.10 | 0.258% | 12.9% | clkbuf_leaf_3_u_core__3232_/VSS on Metal1 at (1624.56, 1897.95) |
+
+   Current per supply pad at the workload's power and at 1.25 times it
+   | net | pad | mA | mA at 1.25x |
+   | VDD | u_pad_vdd_east_0 | 7.30 | 9.13 |
+   | VDD | u_pad_vdd_north_0 | 1.21 | 1.51 |
+   | VDD | u_pad_vdd_north_1 | 0.46 | 0.57 |
+   | VDD | u_pad_vdd_south_0 | 2.79 | 3.49 |
+   | VDD | u_pad_vdd_west_0 | 3.76 | 4.69 |
+   | VDD | u_pad_vdd_west_1 | 8.13 | 10.16 |
+   | VDD | all 6 | 23.64 | 29.55 |
+   | VSS | u_pad_vss_east_0 | 6.36 | 7.96 |
+   | VSS | u_pad_vss_north_0 | 0.49 | 0.61 |
+   | VSS | u_pad_vss_north_1 | 4.69 | 5.87 |
+   | VSS | u_pad_vss_south_0 | 0.50 | 0.62 |
+   | VSS | u_pad_vss_west_0 | 5.09 | 6.36 |
+   | VSS | u_pad_vss_west_1 | 6.51 | 8.14 |
+   | VSS | all 6 | 23.64 | 29.56 |
+
+   Sign-off IR check: pass
+     drop/VDD: 0.284 % (at most 1.6), 3.41 mV at clkbuf_9_5_0_u_core__3232_ (1987.16, 1545.57)
+     drop/VSS: 0.2065 % (at most 1.6), 2.48 mV at clkbuf_leaf_3_u_core__3232_ (1624.56, 1897.95)
+     note: the pads' own current is left out
+     note: not analysed, since they feed no logic cell or macro: IOVDD, IOVSS
+     note: static, with ideal supplies: VDD over its 6 pin shapes on Metal5, at pads; VSS over its 6 pin shapes on Metal5, at pads
+
+.. code-block:: text
+
+   Supply EM of run build/signoff/malvern_rake, layout build/signoff/malvern_rake/layout/final.def
+   Allowed: 0.5 of the LEF DCCURRENTDENSITY at 1.25 times the run's current
+   Zero-length connections to pins, not judged: 0
+   Segments or vias in no drawn shape, judged at minimum width or one cut: 29781
+
+   | layer | rows | LEF limit | allowed | worst | unit | share of LEF limit | use of allowed | net | where |
+   | Metal1 | 815931 | 1 | 0.5 | 0.1529 | mA/um | 15.3% | 30.6% | VSS | 0.260 um wide, (1163.700, 1814.400) to (1163.710, 1814.090) |
+   | Via1 | 14200 | 0.4 | 0.2 | 0.02804 | mA/cut | 7.0% | 14.0% | VSS | 1 cuts at (1461.250, 1897.560) |
+   | Metal2 | 12 | 2 | 1 | 0.01009 | mA/um | 0.5% | 1.0% | VDD | 70.000 um wide, (105.000, 2130.000) to (141.500, 2130.000) |
+   | Via2 | 14200 | 0.4 | 0.2 | 0.004166 | mA/cut | 1.0% | 2.1% | VDD | 8 cuts at (1312.880, 1742.580) |
+   | Metal3 | 572 | 2 | 1 | 0.1214 | mA/um | 6.1% | 12.1% | VDD | 18.000 um wide, (2480.000, 2304.000) to (2480.000, 2349.000) |
+   | Via3 | 14200 | 0.4 | 0.2 | 0.004166 | mA/cut | 1.0% | 2.1% | VDD | 8 cuts at (1312.880, 1742.580) |
+   | Metal4 | 9340 | 2 | 1 | 0.1214 | mA/um | 6.1% | 12.1% | VDD | 15.800 um wide, (2501.100, 2304.000) to (2501.100, 2349.000) |
+   | Via4 | 23072 | 0.4 | 0.2 | 0.01485 | mA/cut | 3.7% | 7.4% | VDD | 1 cuts at (2330.975, 599.232) |
+   | Metal5 | 10589 | 2 | 1 | 0.1214 | mA/um | 6.1% | 12.1% | VDD | 18.000 um wide, (2500.000, 2304.000) to (2500.000, 2349.000) |
+   | TopVia1 | 15930 | 1.4 | 0.7 | 0.07243 | mA/cut | 5.2% | 10.3% | VDD | 1 cuts at (2330.975, 2409.980) |
+   | TopMetal1 | 18318 | 15 | 7.5 | 2.204 | mA/um | 14.7% | 29.4% | VSS | 1.640 um wide, (2480.000, 2467.000) to (2485.880, 2403.635) |
+   | TopVia2 | 4731 | 10 | 5 | 0.5096 | mA/cut | 5.1% | 10.2% | VDD | 1 cuts at (412.880, 1787.940) |
+   | TopMetal2 | 16353 | 16 | 8 | 0.5722 | mA/um | 3.6% | 7.2% | VDD | 4.000 um wide, (338.880, 1612.880) to (348.880, 1612.880) |

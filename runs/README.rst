@@ -238,7 +238,7 @@ utilization counts cells and macros over the core.
      - 0
      - 1.342 mm2; bus through the models -0.121 on the clock-tree database
    * - 31, a delay cell ahead of the out_clk pad
-     - (next commit)
+     - 20a5424
      - final layout, views
      - +0.523 (ECO stage)
      - 0
@@ -246,6 +246,24 @@ utilization counts cells and macros over the core.
      - none
      - 0
      - bus through the models +0.671; make views passes; trunk check fails
+   * - 32, the RTL's new gates, leaf cells sized to load, trunk rerouted in rounds
+     - 105a675
+     - final layout
+     - +0.425 (ECO stage)
+     - 0
+     - +0.034 (ECO stage)
+     - none
+     - 0
+     - 1.341 mm2, 55.88%; 32.23 mW
+   * - 33, release 1.4 (run 32's layout, its stages up to date)
+     - 105a675
+     - sign-off (record run 33)
+     - +0.426 (sign-off)
+     - 0
+     - +0.034 (sign-off)
+     - none
+     - 0
+     - 1.341 mm2, 55.88%; 32.23 mW; bus through the models +0.809
 
 Runs 12 to 14 tried a cluster span bound, an early output divider and a
 delayed rising edge of SCK; their figures are in the record of the clock tree
