@@ -10,7 +10,7 @@ its results on a 16-bit bus with a forwarded clock. The function, the
 registers and the frame formats are in the Malvern-RAKE interface document,
 and the structure behind them in the Malvern-RAKE specification.
 
-This guide belongs to release 1.4 (commit 544f765). Unless a figure names
+This guide belongs to release 1.4 (commit 23d3abb). Unless a figure names
 another run, it comes from record run 33, the full sign-off run on the layout
 of release 1.4, which passed every check of the sign-off command (see the
 README for the own checks). Release 1.4 keeps the function of releases 1.3
