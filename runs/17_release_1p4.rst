@@ -493,9 +493,15 @@ clean and with the stuck bit, four-state, trunk (108 nets), wrappers (2,348
 pins), EM, update window runs (8 of 8) and lockstep (80 comparisons) passed;
 the views failed on the same figure 2 fs inside the models' grain, and
 commit 70cbbcd's comparison passed on this run's views (468 figures);
-``make mutant_cases`` failed on mutant 99. A second release run from a fresh
-clone of 70cbbcd was started and stopped during its GDS step, because it
-could not end within the session; its results are not used.
+``make mutant_cases`` failed on mutant 99.
+
+The release run proper is the second: ``make signoff SIGNOFF_FLAGS=--release``
+from a fresh clone of commit 23d3abb (release 1.4) with an empty ``build/``:
+SIGNOFF PASS with 30 checks, record 18 of 18, in 88 min 28 s for the whole
+target, its final DEF again record run 33's. Every own check passed, the views
+included (``views: PASS``), but ``make mutant_cases`` on mutant 99 (111
+killed, 95 and 112 proved). A run from a clone of 70cbbcd had been started
+before it and stopped during its GDS step; its results are not used.
 
 .. code-block:: text
 
@@ -503,7 +509,8 @@ could not end within the session; its results are not used.
    PASS  record       18 of 18 items passed
    LOCKSTEP PASS 80 comparisons
    mutant_cases: 2 of 3 survivors covered, 1 missed (99)
-   views_compare (commit 70cbbcd, on the release run's views): PASS 468 figures at 3 corners
+   views_compare (commit 70cbbcd, on the first release run's views): PASS 468 figures at 3 corners
+   second release run (23d3abb): views: PASS; mutant_cases: 3 of 4 survivors covered, 1 missed (99)
 
 Release 1.3 against release 1.4
 -------------------------------

@@ -263,7 +263,8 @@ utilization counts cells and macros over the core.
      - +0.034 (sign-off)
      - none
      - 0
-     - 1.341 mm2, 55.88%; 32.23 mW; bus through the models +0.809
+     - 1.341 mm2, 55.88%; 32.23 mW; bus through the models +0.809; the
+       release run on 23d3abb gave the same DEF and SIGNOFF PASS
 
 Runs 12 to 14 tried a cluster span bound, an early output divider and a
 delayed rising edge of SCK; their figures are in the record of the clock tree
