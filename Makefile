@@ -11,6 +11,19 @@ SDC_FUNC ?= constraints/func.sdc
 SDC_SHIFT ?= constraints/shift.sdc
 SDC_BIST ?= constraints/bist.sdc
 
+# Level and core period
+# Both levels sign off one layout, which is built at the speed grade's 7.69 ns. LEVEL names the sign-off
+# configuration, and its design file gives the core period to the checks that run at a level's clock.
+LEVEL ?= malvern_rake
+LEVEL_CONFIG = signoff/$(LEVEL).toml
+ifeq ($(wildcard signoff/$(LEVEL).toml),)
+$(error no sign-off configuration signoff/$(LEVEL).toml)
+endif
+LEVEL_DESIGN = $(shell awk -F'"' '$$1 ~ /^design = / {print $$2}' $(LEVEL_CONFIG))
+LEVEL_PERIOD_NS = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(LEVEL_DESIGN))
+FLOW_PERIOD_NS := 7.69
+export CORE_PERIOD_NS := $(FLOW_PERIOD_NS)
+
 export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth.v
 export FLOW_SDC := $(SDC_FUNC)
@@ -38,7 +51,7 @@ STAMPS := $(BUILD)/stamps
 define stage_inputs
 $$(STAMPS)/$(1).sha256: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo "THREADS=$$(THREADS)"; } > $$@.new
+	@{ sha256sum $(2); echo "THREADS=$$(THREADS) CORE_PERIOD_NS=$$(FLOW_PERIOD_NS)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else echo "stage $(1): inputs changed"; mv $$@.new $$@; fi
 endef
 

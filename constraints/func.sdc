@@ -1,6 +1,16 @@
 # Functional mode
 
-set core_period 8.51
+# Core clock period of the level being timed
+# Each sign-off configuration's modes set CORE_PERIOD_NS: 8.51 ns (117.5 MHz) for the mission's level and
+# 7.69 ns (130 MHz) for the speed grade. The flow builds the one layout of both levels at 7.69 ns and sets
+# it too. Without it these constraints stop, so that no run times the core at a period nobody chose.
+if {[info exists ::CORE_PERIOD_NS]} {
+  set core_period $::CORE_PERIOD_NS
+} elseif {[info exists ::env(CORE_PERIOD_NS)]} {
+  set core_period $::env(CORE_PERIOD_NS)
+} else {
+  error "func.sdc: CORE_PERIOD_NS is not set"
+}
 set adc_period 81.38
 set spi_period 40.0
 
@@ -90,14 +100,21 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sck]
 set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# Bound of the ports that no clock of the chip's own times
+# The host samples irq, bist_done and bist_fail without a clock, scan_out is not read in functional mode and
+# scan_in is not driven there, and the statement of work gives none of them a budget. Their bound is a fixed
+# 8.51 ns, the mission's core period, the same in both speed grades, so that it follows no clock: it keeps
+# these paths short, and a host that polls them at any rate sees the same figure from both grades.
+set host_bound 8.51
+
 # Unused scan inputs
-# scan_in is not driven in functional mode: a bound of one core period keeps its paths short.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# scan_in is not driven in functional mode: the fixed bound keeps its paths short.
+set_max_delay $host_bound -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # Status outputs read without a clock, and the scan outputs
 # irq, bist_done and bist_fail are sampled by the host at any time, and scan_out is not read in
-# functional mode: a bound of one core period keeps their paths short.
+# functional mode: the fixed bound keeps their paths short.
 set async_outputs [get_ports {irq bist_done bist_fail scan_out[*]}]
-set_max_delay $core_period -ignore_clock_latency -to $async_outputs
+set_max_delay $host_bound -ignore_clock_latency -to $async_outputs
 set_false_path -hold -to $async_outputs

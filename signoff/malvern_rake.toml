@@ -1,4 +1,4 @@
-# Malvern-RAKE sign-off configuration
+# Malvern-RAKE sign-off configuration, the mission's level at 117.5 MHz
 
 include = "signoff/malvern_rake.limits.toml"
 design = "design.json"
@@ -30,17 +30,21 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# The constraints read the core period from each mode (8.51 ns at this level)
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_NS = "8.51" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_NS = "8.51" }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
+vars = { CORE_PERIOD_NS = "8.51" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
