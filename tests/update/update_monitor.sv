@@ -16,6 +16,7 @@ module update_monitor;
   int dump_spacing_expected = 0;
 
   string test_name = "workload";
+  string landing_path;
   int faults = 0;
   int updates_checked = 0;
   int periods_checked = 0;
@@ -52,9 +53,11 @@ module update_monitor;
     logic [31:0] data;
     int value;
     void'($value$plusargs("test=%s", test_name));
-    file = $fopen({"tests/cases/", test_name, ".cmd"}, "r");
+    landing_path = {"tests/cases/", test_name, ".cmd"};
+    void'($value$plusargs("landings=%s", landing_path));
+    file = $fopen(landing_path, "r");
     if (file == 0) begin
-      fault({"cannot open the case of ", test_name});
+      fault({"cannot open ", landing_path});
     end else begin
       while (!$feof(file)) begin
         count = $fgets(line, file);
@@ -78,7 +81,7 @@ module update_monitor;
       end
       $fclose(file);
     end
-    $display("LANDING monitor: %0d landings expected in %s", landings, test_name);
+    $display("LANDING monitor: %0d landings expected in %s", landings, landing_path);
   end
 
   // Watched fields as register words
