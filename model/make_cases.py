@@ -54,12 +54,18 @@ AIMED_CASES = ("bist_track", "reset_core", "reset_adc", "realign")
 # case), found with the aim monitor. The bench times each access from an edge of another clock
 # plus 1 ns, so an edge that falls within 1 ns before a core edge puts the access one cycle late.
 # bist_track counts its BIST starts in core cycles over ADC frames timed in ns.
+# The shifts apply only to cases written with a suffix. The locked cases keep their commands, so at
+# 8.51 ns reset_core and reset_adc still miss the two accesses that their versions move.
 AIM_SHIFTS = {
     7.69: {
         "bist_track": {("bist", 1): 33, ("bist", 2): 33, ("bist", 3): 33},
         "reset_core": {("reset", 7): -1, ("reset", 14): -1, ("reset", 25): -1, ("reset", 33): -1},
         "reset_adc": {("adc_reset", 7): -1, ("adc_reset", 9): -1},
         "realign": {("adc_reset", number): -1 for number in range(2, 8)},
+    },
+    MISSION_PERIOD_NS: {
+        "reset_core": {("reset", 14): -1},
+        "reset_adc": {("adc_reset", 7): -1},
     },
 }
 
@@ -221,7 +227,8 @@ class Case:
             return fields
         kind, place, cycle, field = aim
         self.counts[kind] += 1
-        shift = AIM_SHIFTS.get(CORE_PERIOD_NS, {}).get(self.base, {}).get((kind, self.counts[kind]), 0)
+        shifts = AIM_SHIFTS.get(CORE_PERIOD_NS, {}) if CASE_SUFFIX else {}
+        shift = shifts.get(self.base, {}).get((kind, self.counts[kind]), 0)
         if shift:
             fields[field] = int(fields[field]) + shift
         self.aims.append((kind, place, cycle))
@@ -2631,17 +2638,19 @@ def edge_sessions():
     return sessions
 
 
-def generate(description, makers, graded, measured, setup=None):
+def generate(description, makers, graded, measured, setup=None, mission_graded=()):
     """Read the period and the case names from the command line and write the cases
 
-    At the mission's period every case keeps its own name. At any other period only the graded
-    cases are written, with the suffix, and only where measured holds figures for the period."""
+    At the mission's period every case keeps its own name, and with a suffix only the cases of
+    mission_graded are written, under new names. At any other period only the graded cases are
+    written, with the suffix, and only where measured holds figures for the period."""
     global CASES, CORE_PERIOD_NS, CASE_SUFFIX
     parser = argparse.ArgumentParser(description=description)
     parser.add_argument("--period-ns", type=float, required=True,
                         help="core clock period that the cases aim their accesses at")
     parser.add_argument("--suffix", default="",
-                        help="added to the names of the cases, and needed at any period but the mission's")
+                        help="added to the names of the cases; needed at any period but the mission's, "
+                        "where it writes only the cases whose aims are moved there")
     parser.add_argument("--cases", default=CASES, help="folder for the case files")
     parser.add_argument("names", nargs="*", help="cases to write, by their names at the mission's period")
     args = parser.parse_args()
@@ -2656,7 +2665,9 @@ def generate(description, makers, graded, measured, setup=None):
             parser.error("no figures measured at %.2f ns" % CORE_PERIOD_NS)
         makers = {name: makers[name] for name in graded}
     elif CASE_SUFFIX:
-        parser.error("the mission's period writes the locked cases under their own names")
+        if not mission_graded:
+            parser.error("the mission's period writes the locked cases under their own names")
+        makers = {name: makers[name] for name in mission_graded}
     unknown = [name for name in args.names if name not in makers]
     if unknown:
         parser.error("no case %s at %.2f ns" % (", ".join(unknown), CORE_PERIOD_NS))
@@ -2688,4 +2699,5 @@ if __name__ == "__main__":
         "bist": make_bist,
         "bist_track": lambda: make_bist_track("bist_track" + CASE_SUFFIX),
         "doppler": make_doppler,
-    }, AIMED_CASES, AIM_SHIFTS)
+    }, AIMED_CASES, AIM_SHIFTS,
+        mission_graded=[name for name in AIMED_CASES if name in AIM_SHIFTS[MISSION_PERIOD_NS]])
