@@ -100,7 +100,7 @@ set divider_clock_buffer sg13g2_buf_16
 set divider_clock_spacing 300.0
 
 # Cells ahead of the out_clk pad, in order from the clock gate's tree to the pad
-set out_clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_buf_8}
+set out_clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_buf_8}
 
 # Clock tree, leaf clusters at the kit's fanout limit
 # The leaves may take the smaller cells, sized to their loads: a leaf drives eight clock pins and a
