@@ -95,8 +95,10 @@ $(BUILD)/route.odb: $(STAMPS)/route.sha256
 # The trunk check on the routed layout lists the trunk nets that the ECO routes again.
 # It ends in 1 when it finds faults, so only its list shows that it ran to the end.
 # Both layouts are timed on the max and min RC corners, extracted by the tool that sign-off extracts with.
-# A trunk net that the ECO's second route leaves narrow or crowded is routed again from the final
-# layout, up to the last round; the trunk check of make signoff judges what is left.
+# The final layout is timed again on its own extraction and repaired in a further round while it misses
+# the ECO's margins or the trunk rule, because a round repairs on estimates of the nets that it routes
+# again, and a hold buffer's routed net can come out faster than its estimate.
+# Up to the last round, the trunk check of make signoff judges what is left.
 ECO_ROUNDS ?= 1 2 3
 ECO_RC := $(BUILD)/eco_rc
 PARASITICS = openroad -no_init -no_splash -threads $(THREADS) -exit flow/eco_parasitics.tcl
@@ -108,15 +110,20 @@ $(BUILD)/final.def: $(STAMPS)/eco.sha256
 	  $(PYTHON_EXE) flow/check_trunk.py --def $(BUILD)/$$source.def --lef $(LAYOUT_LEFS) --report $$trunk.txt \
 	    --threads $(THREADS) --fault-nets $${trunk}_nets.txt 2>&1 | tee $(BUILD)/logs/$${source}_trunk_$$round.log; \
 	  status=$${PIPESTATUS[0]}; \
-	  if [ $$source = final ] && [ $$status -eq 0 ]; then echo "eco: trunk rule met after round $$((round - 1))"; break; fi; \
 	  test $$status -eq 0 || test -f $${trunk}_nets.txt || exit 1; \
-	  if [ $$round = $(lastword $(ECO_ROUNDS)) ]; then echo "eco: trunk faults left after round $$((round - 1))"; break; fi; \
+	  if [ $$round = $(lastword $(ECO_ROUNDS)) ]; then \
+	    if [ $$status -eq 0 ]; then echo "eco: trunk rule met, the margins not timed again after round $$((round - 1))"; \
+	    else echo "eco: trunk faults left after round $$((round - 1))"; fi; \
+	    break; \
+	  fi; \
 	  ECO_DEF=$(BUILD)/$$source.def ECO_SPEF_DIR=$(ECO_RC)/$$source $(PARASITICS) 2>&1 | grep -v 'wires extracted' \
 	    | tee $(BUILD)/logs/eco_parasitics_$${source}_$$round.log; \
 	  test -s $(ECO_RC)/$$source/max.spef && test -s $(ECO_RC)/$$source/min.spef || exit 1; \
 	  ECO_SOURCE=$$source ECO_TRUNK_FAULTS=$${trunk}_nets.txt ECO_TRUNK_REPORT=$$trunk.txt \
 	    ECO_SPEF_DIR=$(ECO_RC)/$$source $(ROUTER) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_$$round.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  if [ $$source = final ] && grep -q '^eco: nothing to repair' $(BUILD)/logs/eco_$$round.log; then \
+	    echo "eco: trunk rule and margins met after round $$((round - 1))"; break; fi; \
 	  cp $$trunk.txt $$trunk.round$$round.txt; \
 	  source=final; \
 	done
