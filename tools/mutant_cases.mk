@@ -4,17 +4,14 @@ MUTANT_BUILD ?= build/mutants
 MUTANT_LIST ?= tests/mutants/survivors.csv
 MUTANT_CASES ?= 111:search_end
 # A proof names its scripts in tests/mutants, joined by +, and needs every one to pass.
-MUTANT_PROOFS ?= 95:derotator_env.sby+derotator_miter.tcl 112:code_gen_reset.sby
-MUTANT_UNCOVERED ?= 99
+MUTANT_PROOFS ?= 95:derotator_env.sby+derotator_miter.tcl 99:peak_search_spacing.sby+peak_search_miter.tcl \
+  112:code_gen_reset.sby
+MUTANT_UNCOVERED ?=
 MUTANT_PROOF_SECONDS ?= 120
 
 # Survivors that neither a case kills nor a proof settles yet
 # The test command prints them as OPEN and runs the rest, and sign-off counts them as misses.
-MUTANT_OPEN ?= 99
-# 99: from the RTL, a bin's four peak records are all taken within 84 core cycles of its last sum
-# (measured at most 7), while the next bin's sums come 975 or more cycles later (measured 980);
-# a derivation and measurements, not a proof, so the mutant stays open.
-MUTANT_OPEN_REASON_99 := no case found, and no proof that the next bin's shadow never comes while records are sent (records leave within 84 cycles by the RTL, the next bin's sums come 975 or more cycles later)
+MUTANT_OPEN ?=
 MUTANT_SKIP ?=
 
 # Bench with the kit's SRAM and cell models, as the update window runs take it
