@@ -405,11 +405,13 @@ or run that covers it.
        The bench checks that the four peak records of a bin carry one bin
        number and leave within 160 core cycles, far less than the 980 cycles
        before the bin number can change. 99 needs a bin change that cannot
-       happen, so it stays listed with its reason. 22 changed no output in
+       happen, and a proof under the record time and bin spacing rules
+       shows that it changes no record. 22 changed no output in
        that run; in the later runs of the mutant check the workload run
        catches it.
      - bench run test=bist_track (27), the peak group check in every bench
-       run (99, open), bench run test=workload (22)
+       run and the proofs ``peak_search_spacing.sby`` and
+       ``peak_search_miter.tcl`` (99), bench run test=workload (22)
    * - R40
      - The clock tree was built with stock settings apart from the cluster
        size, and no figure said where its 0.68 ns of skew came from.
