@@ -1,6 +1,7 @@
 # Surviving mutants of sign-off, each with a case that kills it or a proof that it changes nothing
 
-MUTANT_BUILD ?= build/mutants
+# Each level runs the cases at its own core period, in a folder of its own
+MUTANT_BUILD ?= build/mutants/$(LEVEL)
 MUTANT_LIST ?= tests/mutants/survivors.csv
 MUTANT_CASES ?= 111:search_end
 # A proof names its scripts in tests/mutants, joined by +, and needs every one to pass.
@@ -33,7 +34,7 @@ mutant_cases:
 	@rm -rf $(MUTANT_BUILD)
 	@mkdir -p $(MUTANT_BUILD)
 	@test -s $(MUTANT_LIST) || { echo "mutant_cases: FAIL no mutant list $(MUTANT_LIST)"; exit 1; }
-	@echo "mutant_cases: mutants from $(MUTANT_LIST), logs in $(MUTANT_BUILD)"
+	@echo "mutant_cases: level $(LEVEL) at $(LEVEL_PERIOD_NS) ns, mutants from $(MUTANT_LIST), logs in $(MUTANT_BUILD)"
 	@misses=0; \
 	for item in $(MUTANT_CASES); do \
 	  number=$${item%%:*}; case=$${item#*:}; \
@@ -47,7 +48,7 @@ mutant_cases:
 	    else files="$(MUTANT_BUILD)/m$$number/rtl/rake_pkg.sv $$(ls $(MUTANT_BUILD)/m$$number/rtl/*.sv | grep -v '/rake_pkg.sv$$')"; fi; \
 	    log=$(MUTANT_BUILD)/m$$number/$$case.$$side.log; \
 	    $(MUTANT_SIM) --cache $(MUTANT_BUILD)/m$$number/$$side.cache $(MUTANT_MODELS) $$files tb/malvern_rake_tb.sv \
-	      +test=$$case +period_ns=8.51 > $$log 2>&1; \
+	      +test=$$case +period_ns=$(LEVEL_PERIOD_NS) > $$log 2>&1; \
 	    status=$$?; \
 	    if ! grep -q "^BENCH run $$case" $$log; then verdict=NORUN; \
 	    elif [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then verdict=PASS; \
