@@ -9,19 +9,7 @@ module first_monitor (
 );
 
   // Start from a reset
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
-  always_comb begin
-    if (!reset_seen) begin
-      assume (!rst_n);
-    end
-  end
+  reset_start u_reset_start (.clk(clk), .rst_n(rst_n));
 
   // Set by a first flag without a sample, cleared by the first search sample
   logic armed;

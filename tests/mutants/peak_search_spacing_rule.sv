@@ -50,18 +50,9 @@ module peak_search_spacing_rule #(
   );
 
   // Start from a reset, with scan_en low as in function
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  reset_start u_reset_start (.clk(clk), .rst_n(rst_n));
 
   always_comb begin
-    if (!reset_seen) begin
-      assume (!rst_n);
-    end
     assume (!scan_en);
   end
 
@@ -98,8 +89,8 @@ module peak_search_spacing_rule #(
   end
 
   // Take every record within TAKE cycles of its offer
-  // out_fmt frees a record slot every 16 cycles and tracking records, which go
-  // first, come at least 32 cycles apart, so a peak record waits at most 64.
+  // out_fmt_take.sby proves that out_fmt takes a peak record within 64 cycles
+  // while tracking records come at least 32 cycles apart.
   localparam int WAIT_BITS = $clog2(TAKE);
 
   logic [WAIT_BITS-1:0] waiting;
