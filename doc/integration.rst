@@ -524,10 +524,10 @@ release 1.4 reads 55.88% in it against the 56% target.
 Three mutants of the RTL survive the testbench in control logic in record
 run 33's draw: the bin of the peak records taken in every cycle, which needs
 a bin change while records wait, and which a proof shows changes no record
-while each record is taken within 128 cycles and the bin number holds for 512
-cycles after a bin end (by the RTL it holds for about 975); the replay's
-sequence end held low, which a case of the project's own kills; and
-``code_gen``'s look-ahead pass word left without its reset, which a proof
-shows changes no output under the specification's reset.
+while the bin number holds for 512 cycles after a bin end (by the RTL it holds
+for about 975), with the output formatter proved to take each record within
+64 cycles; the replay's sequence end held low, which a case of the project's
+own kills; and ``code_gen``'s look-ahead pass word left without its reset,
+which a proof shows changes no output under the specification's reset.
 The derotator's step gate opening on every first flag, a survivor of release
 1.3's draw, is proved to change no output.
