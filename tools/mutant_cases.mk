@@ -1,20 +1,18 @@
 # Surviving mutants of sign-off, each with a case that kills it or a proof that it changes nothing
 
-MUTANT_BUILD ?= build/mutants
+# Each level runs the cases at its own core period, in a folder of its own
+MUTANT_BUILD ?= build/mutants/$(LEVEL)
 MUTANT_LIST ?= tests/mutants/survivors.csv
 MUTANT_CASES ?= 111:search_end
 # A proof names its scripts in tests/mutants, joined by +, and needs every one to pass.
-MUTANT_PROOFS ?= 95:derotator_env.sby+derotator_miter.tcl 112:code_gen_reset.sby
-MUTANT_UNCOVERED ?= 99
+MUTANT_PROOFS ?= 95:derotator_env.sby+derotator_miter.tcl 99:peak_search_spacing.sby+peak_search_miter.tcl+out_fmt_take.sby \
+  112:code_gen_reset.sby
+MUTANT_UNCOVERED ?=
 MUTANT_PROOF_SECONDS ?= 120
 
 # Survivors that neither a case kills nor a proof settles yet
 # The test command prints them as OPEN and runs the rest, and sign-off counts them as misses.
-MUTANT_OPEN ?= 99
-# 99: from the RTL, a bin's four peak records are all taken within 84 core cycles of its last sum
-# (measured at most 7), while the next bin's sums come 975 or more cycles later (measured 980);
-# a derivation and measurements, not a proof, so the mutant stays open.
-MUTANT_OPEN_REASON_99 := no case found, and no proof that the next bin's shadow never comes while records are sent (records leave within 84 cycles by the RTL, the next bin's sums come 975 or more cycles later)
+MUTANT_OPEN ?=
 MUTANT_SKIP ?=
 
 # Bench with the kit's SRAM and cell models, as the update window runs take it
@@ -36,7 +34,7 @@ mutant_cases:
 	@rm -rf $(MUTANT_BUILD)
 	@mkdir -p $(MUTANT_BUILD)
 	@test -s $(MUTANT_LIST) || { echo "mutant_cases: FAIL no mutant list $(MUTANT_LIST)"; exit 1; }
-	@echo "mutant_cases: mutants from $(MUTANT_LIST), logs in $(MUTANT_BUILD)"
+	@echo "mutant_cases: level $(LEVEL) at $(LEVEL_PERIOD_NS) ns, mutants from $(MUTANT_LIST), logs in $(MUTANT_BUILD)"
 	@misses=0; \
 	for item in $(MUTANT_CASES); do \
 	  number=$${item%%:*}; case=$${item#*:}; \
@@ -50,7 +48,7 @@ mutant_cases:
 	    else files="$(MUTANT_BUILD)/m$$number/rtl/rake_pkg.sv $$(ls $(MUTANT_BUILD)/m$$number/rtl/*.sv | grep -v '/rake_pkg.sv$$')"; fi; \
 	    log=$(MUTANT_BUILD)/m$$number/$$case.$$side.log; \
 	    $(MUTANT_SIM) --cache $(MUTANT_BUILD)/m$$number/$$side.cache $(MUTANT_MODELS) $$files tb/malvern_rake_tb.sv \
-	      +test=$$case +period_ns=8.51 > $$log 2>&1; \
+	      +test=$$case +period_ns=$(LEVEL_PERIOD_NS) > $$log 2>&1; \
 	    status=$$?; \
 	    if ! grep -q "^BENCH run $$case" $$log; then verdict=NORUN; \
 	    elif [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then verdict=PASS; \
