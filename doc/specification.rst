@@ -14,8 +14,10 @@ the resampler on the source's rate. Peaks and tracking results leave on a
 on an SPI port.
 
 The core runs at 117.5 MHz and holds about 33,000 cells and twelve SRAMs inside
-a ring of 64 pads. The chip is hardened flat as one level, ``malvern_rake``,
-with the core in ``rake_core``. What you see at the pins and registers is
+a ring of 64 pads. Release 1.5 adds a speed grade at 130 MHz. The chip is
+hardened flat, with the core in ``rake_core``, as one layout that is signed off
+at two levels: ``malvern_rake`` at 117.5 MHz and ``malvern_rake_130`` at
+130 MHz (see Speed grade). What you see at the pins and registers is
 specified in the Malvern-RAKE interface document. This document covers the
 structure, arithmetic, timing, floorplan and power grid.
 
@@ -1239,7 +1241,7 @@ Clocks
      - Registers
    * - ``core_clk``
      - pad ``clk``, north
-     - 8.51 ns
+     - 8.51 ns, or 7.69 ns in the speed grade
      - Everything except the ADC bit side and the SPI shifter
    * - ``adc_bclk``
      - pad ``adc_bclk``, west
@@ -1252,11 +1254,11 @@ Clocks
    * - ``out_div_clk``
      - core_clk divided by 4, defined at the clock gate after the divider
        register
-     - 34.04 ns
+     - 34.04 ns, or 30.76 ns in the speed grade
      - Output port registers, on the falling edge
    * - ``out_clk``
      - out_div_clk forwarded, generated on the ``out_clk`` port
-     - 34.04 ns
+     - 34.04 ns, or 30.76 ns in the speed grade
      - None. The output budgets count from it.
    * - ``scan_clk``
      - pad ``scan_clk``, south, shift mode only
@@ -1289,6 +1291,42 @@ The divider of ``out_fmt``
 drives the out_clk pad through a clock gate whose enable is tied high, so the
 generated clock has a cell output to be defined on. In test mode the output
 port registers take the core clock, because the divider flop shifts scan data.
+
+Speed grade
+-----------
+
+The speed grade runs the same layout with a core clock of 130 MHz. Only the
+core clock changes: ``core_clk`` is 7.69 ns, and ``out_div_clk`` and
+``out_clk`` are 30.76 ns. The ADC bit clock, the SPI clock, scan shift at
+25 MHz, the I/O budgets, the uncertainties, the 5% OCV, the corners, the
+outline, the pads, the macros, the grid and the trunk rule stay as they are
+at 117.5 MHz, and the function is the same cycle for cycle at the ports.
+
+Each level's sign-off configuration sets the core period in each of its modes
+(``CORE_PERIOD_NS``, 8.51 or 7.69 ns). The functional constraints read it and
+stop when it is missing. Each level also names its own design file
+(``design.json`` or ``design_130.json``), whose first clock gives the period
+to the testbench, gate-level simulation, the mutant runs and the power
+workload. The layout is built once, from the constraints at 7.69 ns. The
+project's own checks that take a period or a sign-off run take the level as
+``LEVEL`` on the make command line (R69).
+
+The crossing bounds and the bound on ``rst_n`` count core cycles, so they
+scale with the period. The bounds on ``irq``, ``bist_done``, ``bist_fail`` and
+``scan_out``, and on ``scan_in`` in the functional mode, are a fixed 8.51 ns
+in both grades. The host samples the status outputs without a clock,
+``scan_out`` is not read and ``scan_in`` not driven outside shift mode, and
+no budget is specified for any of them, so the bound only keeps these paths
+short and follows no clock. A bound of one core period would not hold in the
+grade. Through release 1.4's timing models ``scan_out`` met 8.51 ns by
+0.61 ns and would miss 7.69 ns by about 0.21 ns, because its chains end on
+quiet registers 835 to 1,137 um from the pads (R71).
+
+Where this document turns an ADC or SPI time into core cycles, or core cycles
+into time, it does so at 117.5 MHz. At 130 MHz a time holds 10.7% more
+cycles (a frame at the highest bit clock takes 677 cycles, not 612) and a
+count of cycles takes 9.6% less time, which only adds margin to the rules
+that use them.
 
 Clock tree
 ----------
@@ -1580,7 +1618,8 @@ chains shift.
 Memory BIST is started over SPI and reports on the ``bist_done`` and
 ``bist_fail`` pins and in registers. The March test of the twelve macros in
 parallel takes about 5,120 operations on the 512-word macros, and BIST ends
-within 20,000 core cycles (170 us) of the request.
+within 20,000 core cycles of the request (170 us at 117.5 MHz, 154 us at
+130 MHz).
 
 
 Pads
