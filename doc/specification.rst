@@ -1128,9 +1128,12 @@ holds it for 12 passes of a search over three bins, enough for the figure to
 settle, not for a full search.
 
 A bin takes ceil(1,022 / ``LANES``) passes a channel, which is 64 at 16 lanes.
-A full search of 16 bins and four channels takes 16 x 4 x 64 = 4,096 passes,
-which is 4.26 million cycles (36.3 ms) at 1,040 cycles a pass. Add up to one
-sample period for the start, when the write counts must be equal.
+A full search of 16 bins and four channels takes 16 x 4 x 64 = 4,096 passes.
+The workload run's ``FIGURE pass_cycles`` is 1,020 at both core periods in
+sign-off's bench runs of the two levels, so a full search takes 4.18 million
+cycles, which is 35.5 ms at 117.5 MHz and 32.1 ms at 130 MHz. At the limit of
+1,040 cycles a pass it takes 36.3 ms and 32.8 ms. Add up to one sample period
+for the start, when the write counts must be equal.
 
 The count k of samples that a channel has written since the search start
 saturates at 4,095, and a search must end before k gets there. At the highest
@@ -1183,10 +1186,17 @@ Memories
 Every SRAM sits behind a wrapper (``sram_512x32``, ``sram_512x64``,
 ``sram_64x64``) that registers all its inputs and captures A_DOUT in flops at
 the pin edge, with no logic between. At the slow corner the clock-to-output
-time is 6.45 ns for 512x32, 6.48 ns for 512x64 and 5.22 ns for 64x64. That
-leaves about 1.2 ns of the 8.51 ns period after 5% OCV, the 0.26 ns setup
-uncertainty and a scan flop's setup, so nothing may stand between A_DOUT and
-its capture flop. Input hold at the slow corner is 0.85 to 0.94 ns, so hold
+time is 6.45 ns for 512x32, 6.48 ns for 512x64 and 5.22 ns for 64x64. After
+5% OCV, the 0.26 ns setup uncertainty and a scan flop's setup at the slow
+corner (0.29 to 0.33 ns), about 1.14 ns of the 8.51 ns period is left, and
+about 0.32 ns of the 7.69 ns period. That remainder must cover the skew
+between the macro's A_CLK and its capture flops, the A_DOUT wire and OCV on
+the clock paths below their common point. Nothing may therefore stand
+between A_DOUT and its capture flop, and the capture flop's clock must not
+arrive earlier than A_CLK. In run 34 the worst read, into
+``u_hist_c1_b0``'s capture of A_DOUT[2], has +1.024 ns of setup slack at
+8.51 ns and +0.204 ns at 7.69 ns, which is the chip's worst setup path in
+the speed grade. Input hold at the slow corner is 0.85 to 0.94 ns, so hold
 buffers may stand between the input flops and the pins. A_DLY is tied high,
 A_BM is all ones in function, and A_BIST_CLK shares the A_CLK net, because the
 Liberty times A_DOUT from A_CLK alone. The capture flops have no reset. The
