@@ -1420,10 +1420,20 @@ registers and out_clk share is short. The divider's register is a core
 register clocked early; the chain link after it goes through a buffer of its
 own, which hold repair can delay. Every register that drives an output pad or
 takes its D input from an input pad stands at the core edge in front of its
-pad. A delay cell and a buffer ahead of the out_clk pad move the forwarded
-edge about 0.7 ns later at the slow corner, for the output bus's setup through
-the chip's timing models at the board (the integration guide, Views); the
-bus's hold at the board has 16 ns to spare.
+pad.
+
+Since release 1.5, four delay cells (sg13g2_dlygate4sd3_1) and an
+sg13g2_buf_8 stand ahead of the out_clk pad and move the forwarded edge later,
+each delay cell by about 0.56 ns at the slow corner. The bus leaves on the falling edge of
+``out_div_clk`` and the board captures it on the next rising edge of
+``out_clk`` with 15 ns of output delay, so the pads, the skew and the
+uncertainty share the half period of ``out_clk`` less 15 ns. That is 2.02 ns
+at 117.5 MHz but only 0.38 ns at 130 MHz, where release 1.4's single delay
+cell missed by 0.256 ns at the slow corner on the flat netlist. In run 34 the
+bus's setup at the board is +1.395 ns (slow), +0.933 ns (typical) and
++0.668 ns (fast) at 130 MHz, and +3.035 ns (slow) at 117.5 MHz. Its hold at
+the board keeps 12.58 ns or more, and the chip's timing models must meet the
+bus too (the integration guide, Views).
 
 The input pads pass a falling edge 0.5 to 0.7 ns later than a rising one at
 the slow corner, and about 0.2 ns later at the fast one. Registers on a falling
