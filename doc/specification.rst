@@ -1914,6 +1914,22 @@ width and spacing, because these nets toggle every cycle for 15 years. The
 LEF's minimum on those layers is 0.20 um width and 0.21 um spacing, so the
 trunk is 0.40 um wide with 0.42 um spacing.
 
+Repair after routing
+--------------------
+
+The ECO stage times the routed layout in every mode on the max and min RC
+corners, repairs setup slack below 0 ns and hold slack below 0.05 ns, and
+routes again every trunk net that the router left narrow or crowded. A round
+repairs on estimates of the nets that it routes again, and a hold buffer's
+routed net can come out faster than its estimate, so the final layout is
+extracted and timed again. Another round follows while it misses either
+margin or the trunk rule. The rounds end when one finds nothing to repair,
+or at the last round that ``ECO_ROUNDS`` allows, after which the trunk check
+of ``make signoff`` judges what is left. In run 34 the first round resized
+one cell and routed five nets again, two of them trunk nets. Run 35 rebuilt
+the same layout with the repeated rounds, and its second round found nothing
+to repair.
+
 
 Open weaknesses
 ===============
