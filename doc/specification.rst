@@ -969,6 +969,27 @@ places a write in a chosen cycle. These runs use N = 4, ``KI_SHIFT`` 4,
        each update applied after the slots of channels 2 and 3 of the same
        frame, 3 of its 11 records and the rate word would differ.
 
+Each of these runs but the last aims its writes at core cycles, so it holds
+only at the period that it was generated for. The case generators take the
+core period. For the speed grade they write ``_130`` versions of the seven
+runs that aim, with the bit clock at 15.38 ns (two core cycles of 7.69 ns)
+and the landing delay measured again at 7.69 ns: 152 cycles, and 155 for
+``update_fingers32_130``, against 152 and 153 at 8.51 ns.
+``update_nominal_clock`` aims at no cycle and runs unchanged.
+``make update_cases LEVEL=malvern_rake_130`` runs the grade's eight.
+
+The same holds for the bench runs that aim a chip reset, an ADC reset or a
+BIST start at a chosen cycle (``bist_track``, ``reset_core``, ``reset_adc``
+and ``realign``). The generator lists each aim in a ``.aim`` file beside the
+case, and a monitor bound into the testbench fails a run in which an access
+lands in another cycle. ``make aimed_cases`` runs the level's set: the
+``_130`` versions at 7.69 ns, and at 8.51 ns ``bist_track``, ``realign``,
+``reset_core_117`` and ``reset_adc_117``. The bench's own ``reset_core`` and
+``reset_adc`` each land one access a cycle late at 8.51 ns, because its
+reference edge falls less than 1 ns before a core edge and the bench places
+the access 1 ns after a whole number of periods. They run as listed misses,
+and the ``_117`` versions move that one access a cycle earlier (R70).
+
 A setting of release 1.1 maps to this one as follows. ``DISC_SHIFT`` is
 gone, and its address now holds ``LEVEL_MIN``. Keep ``TRACK_LEN``, set
 ``KI_SHIFT`` for the b that you used (nearest log2(pi N / (2 b))), and
