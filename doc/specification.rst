@@ -1763,7 +1763,8 @@ minus 2 points. On a routed layout it fails unless the utilization rounds to
 56% (55.5% to 56.5%). Run 28, the first layout of this outline, read 56.19%
 routed, since the denser core took 12,400 um2 more of buffers and hold cells
 than run 27 in the larger one, and record run 29, the layout of release 1.3,
-56.13%.
+56.13%. Run 34, the layout of release 1.5 built at 7.69 ns, reads 56.12% with
+1,351,802 um2 of cells.
 
 Macro placement
 ---------------
@@ -1836,7 +1837,10 @@ pitch from the core's edges, the via stacks stay, and the trunk keeps its
 rule.
 Record run 29 measured 0.513% (VDD) and 0.332% (VSS) at 1.25 times the peak
 power, and a worst share of 20.3% of the LEF limit (Metal1) at 1.25 times its
-current.
+current. The speed grade keeps the grid. Run 34 measured 0.359% (VDD) and
+0.255% (VSS) at 1.25 times the peak power at 117.5 MHz, and 0.397% and 0.281%
+at 130 MHz, where the peak power is 10% higher. The EM check was not run on
+run 34.
 
 IR drop limit
 -------------
