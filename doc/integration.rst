@@ -4,22 +4,28 @@ Malvern-RAKE integration
 
 Malvern-RAKE is a four-channel DSSS RAKE receiver in IHP SG13G2, delivered as
 one flat chip, ``malvern_rake``, with 64 pads on a die of 2,789.76 by
-2,789.64 um, seal ring included. It runs from one 117.5 MHz core clock and
-1.2 V and 3.3 V supplies, takes two TDM ADC ports and an SPI port, and sends
-its results on a 16-bit bus with a forwarded clock. The function, the
-registers and the frame formats are in the Malvern-RAKE interface document,
-and the structure behind them in the Malvern-RAKE specification.
+2,789.64 um, seal ring included. It runs from one core clock, at 117.5 MHz or
+at 130 MHz in the speed grade, and from 1.2 V and 3.3 V supplies, takes two
+TDM ADC ports and an SPI port, and sends its results on a 16-bit bus with a
+forwarded clock. The function, the registers and the frame formats are in the
+Malvern-RAKE interface document, and the structure behind them in the
+Malvern-RAKE specification.
 
-This guide belongs to release 1.4 (commit 23d3abb). Unless a figure names
-another run, it comes from record run 33, the full sign-off run on the layout
-of release 1.4, which passed every check of the sign-off command (see the
-README for the own checks). Release 1.4 keeps the function of releases 1.3
-and 1.2 cycle for cycle at the ports, in release 1.3's die: the pads keep
-their sides and order, the macros their arrangement and the grid its straps.
-Its port registers stand at their pads, the output bus meets its budget
-through the chip's Liberty views at the board, and it takes 28% less power at
-the peak workload than release 1.3. The run records in ``runs/`` give the
-lines of each run.
+This guide belongs to release 1.5, which adds a speed grade at 130 MHz to the
+117.5 MHz part. Both grades are one layout, built with the core clock at
+7.69 ns, and it is signed off at two levels: ``malvern_rake`` at 117.5 MHz
+(``signoff/malvern_rake.toml`` with ``design.json``) and
+``malvern_rake_130`` at 130 MHz (``signoff/malvern_rake_130.toml`` with
+``design_130.json``). Only the core clock and the output clock differ between
+the grades. Release 1.5 keeps the function of release 1.4 cycle for cycle at
+the ports, in the same die: the pads keep their sides and order, the macros
+their arrangement and the grid its straps.
+
+Unless a figure names another run, it comes from run 34, the layout of
+release 1.5. The sign-off command timed it in every mode at both levels,
+checked its placement, and measured its power and static IR drop at both
+grades. Its other checks were not run on run 34. The run records in
+``runs/`` give the lines of each run.
 
 
 Pad ring
@@ -206,7 +212,7 @@ Clocks
      - Use
    * - ``clk``
      - in
-     - 117.5 MHz (8.51 ns)
+     - 117.5 MHz (8.51 ns), or 130 MHz (7.69 ns) in the speed grade
      - Core clock, ``core_clk``
    * - ``adc_bclk``
      - in
@@ -223,7 +229,7 @@ Clocks
      - Shift clock, used only with ``test_mode`` high
    * - ``out_clk``
      - out
-     - 29.375 MHz (34.04 ns)
+     - 29.375 MHz (34.04 ns), or 32.5 MHz (30.76 ns) in the speed grade
      - ``clk`` divided by four and forwarded with the output bus
 
 Every clock was signed off at a 50% duty cycle, and the specification gives
@@ -235,8 +241,8 @@ by the divider, so its duty cycle does not depend on that of ``clk``.
 Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns on every clock.
 The specification does not divide this budget between the clock source's
 jitter and margin, so the source's jitter and any margin that you keep must
-fit in it together. At 8.51 ns the setup figure is 3.1% of the ``clk``
-period.
+fit in it together. The setup figure is 3.1% of the ``clk`` period at
+8.51 ns and 3.4% at 7.69 ns.
 
 
 Timing at the pins
@@ -353,8 +359,8 @@ BIST runs a March C- test of all twelve SRAMs at speed on ``clk``. Keep
    at the end of its pass, tracking stops and every finger is unassigned.
    ``STATUS.bist_busy`` is high until the results are set.
 #. Wait for ``bist_done`` to rise, or for ``IRQ_PENDING.bist_done`` if you
-   enabled it. BIST ends within 20,000 ``clk`` cycles (170 us) of the
-   request.
+   enabled it. BIST ends within 20,000 ``clk`` cycles of the request
+   (170 us at 117.5 MHz, 154 us at 130 MHz).
 #. Read ``bist_fail`` or ``STATUS.bist_fail``. High means that at least one
    SRAM failed, and ``BIST_FAIL_MAP`` (0x61) has one bit per SRAM.
 #. The SRAMs then hold test data. The history is valid again once 1,024
