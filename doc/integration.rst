@@ -90,63 +90,85 @@ Current at the peak workload
 The peak workload is acquisition replay at one sample per cycle while all 32
 fingers track, with both ADC ports at their highest rate (the bench run
 ``test=workload``). Sign-off counts its activity over the replay passes that
-the bench measures (119.3 to 206.3 us of the run) and gives 32.23 mW at the
-typical corner, 3.86 mW of it in the pad cells (release 1.3: 44.78 and 5.30
-mW). The static IR run spreads the core's power, 28.40 mW, over the grid from
-the six ``VDD`` and six ``VSS`` pads. ``make ir_report`` reads the IR run's
-current files and gives the current of each pad below, from record run 33.
+the bench measures, 119.3 to 206.3 us of the run at 117.5 MHz and 117.9 to
+196.8 us at 130 MHz. The same work takes the same energy in both grades
+(2,825 and 2,822 nJ), so the power rises by 10.3% with the clock's 10.7%.
+At 117.5 MHz the chip takes 0.7% more than release 1.4 (32.23 mW, 3.86 mW of
+it in the pad cells).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 40 30 30
+
+   * - Power at the typical corner
+     - 117.5 MHz
+     - 130 MHz
+   * - Total
+     - 32.45 mW
+     - 35.78 mW
+   * - Pad cells
+     - 3.85 mW
+     - 4.25 mW
+   * - Clock network
+     - 8.11 mW
+     - 8.96 mW
+
+The static IR run spreads the core's power, 28.60 mW at 117.5 MHz and
+31.50 mW at 130 MHz, over the grid from the six ``VDD`` and six ``VSS`` pads.
+``make ir_report`` reads the IR run's current files and gives the current of
+each pad below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
 
    * - Pad pair
-     - ``VDD`` mA
-     - ``VSS`` mA
-     - ``VDD`` mA at 1.25 times
-     - ``VSS`` mA at 1.25 times
+     - ``VDD`` mA, 117.5 MHz
+     - ``VSS`` mA, 117.5 MHz
+     - ``VDD`` mA, 130 MHz
+     - ``VSS`` mA, 130 MHz
    * - West 0 (south)
-     - 3.76
-     - 5.09
-     - 4.69
-     - 6.36
+     - 3.77
+     - 5.11
+     - 4.16
+     - 5.63
    * - West 1 (north)
-     - 8.13
-     - 6.51
-     - 10.16
-     - 8.14
+     - 8.20
+     - 6.57
+     - 9.05
+     - 7.25
    * - North 0 (west)
      - 1.21
      - 0.49
-     - 1.51
-     - 0.61
+     - 1.34
+     - 0.54
    * - North 1 (east)
      - 0.46
-     - 4.69
-     - 0.57
-     - 5.87
+     - 4.78
+     - 0.51
+     - 5.28
    * - East 0
-     - 7.30
-     - 6.36
-     - 9.13
-     - 7.96
+     - 7.38
+     - 6.38
+     - 8.14
+     - 7.01
    * - South 0
-     - 2.79
+     - 2.80
      - 0.50
-     - 3.49
-     - 0.62
+     - 3.08
+     - 0.55
    * - All six
-     - 23.64
-     - 23.64
-     - 29.55
-     - 29.56
+     - 23.83
+     - 23.83
+     - 26.27
+     - 26.27
 
-The pads are named ``u_pad_vdd_<side>_<n>`` and ``u_pad_vss_<side>_<n>`` in the
-pad table. The worst pad, ``u_pad_vdd_west_1``, carries 8.13 mA at the peak
-and 10.16 mA at 1.25 times it. The split between the pads follows from the
-grid and the placement. The IR runs leave out the pads' own current, and the
-``IOVDD`` and ``IOVSS`` rails were not analysed, because they feed no logic
-cell or macro. The current that the output drivers draw from ``IOVDD`` into
+The pads are named ``u_pad_vdd_<side>_<n>`` and ``u_pad_vss_<side>_<n>`` in
+the pad table. The worst pad, ``u_pad_vdd_west_1``, carries 8.20 mA at the
+peak and 10.25 mA at 1.25 times it at 117.5 MHz, and 9.05 and 11.31 mA at
+130 MHz. The split between the pads follows from the grid and the placement.
+The IR runs leave out the pads' own current, and the ``IOVDD`` and ``IOVSS``
+rails were not analysed, because they feed no logic cell or macro. The current that the output drivers draw from ``IOVDD`` into
 the 10 pF loads is therefore not given here.
 
 
