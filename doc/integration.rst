@@ -274,47 +274,70 @@ The budgets are counted at the pins, against the named clock edge at the
 pin, with a board driver of the strength of sg13g2_buf_4 on every input and a
 load of 10 pF on every output. The 10 pF lie above the output pad's
 capacitance limit in its Liberty view, but inside its delay tables. The table
-gives the worst slack of each interface in the functional mode as signed off
-in record run 33, taken from sign-off's table of endpoint slacks at each
-corner. The bist mode gives the same figures.
+gives the worst slack of each interface in the functional mode at each
+level, taken from sign-off's table of endpoint slacks at each corner in run
+34. The bist mode gives the same figures. Only the output bus depends on the
+grade.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 24 24
+   :widths: 20 26 18 18 18
 
    * - Interface
      - Budget at the pins
-     - Setup slack, slow / typical / fast (ns)
+     - Setup slack at 117.5 MHz, slow / typical / fast (ns)
+     - Setup slack at 130 MHz, slow / typical / fast (ns)
      - Hold slack, worst corner (ns)
    * - ``adc_fsync[1:0]``, ``adc_sdata[1:0]``
      - Valid at most 33 ns after the rising edge of ``adc_bclk``, held until
        the next rising edge
-     - 41.05 / 43.83 / 45.37
-     - 1.25 (fast)
+     - 40.19 / 43.35 / 45.07
+     - 40.19 / 43.35 / 45.07
+     - 1.30 (fast)
    * - ``out_data[15:0]``, ``out_valid``, ``out_last``
      - Valid 15 ns before the rising edge of ``out_clk``, hold 0 ns
-     - 1.38 / 1.53 / 1.58
-     - 16.01 (slow)
+     - 3.03 / 2.57 / 2.31
+     - 1.39 / 0.93 / 0.67
+     - 14.22 (slow) at 117.5 MHz, 12.58 (slow) at 130 MHz
    * - ``spi_mosi``, ``spi_cs_n``
      - Valid at most 18 ns after the falling edge of ``spi_sck``, held until
        the next falling edge
-     - 1.32 / 1.50 / 1.61 (``spi_mosi``), recovery 0.70 / 1.09 / 1.32
+     - 1.53 / 1.59 / 1.64 (``spi_mosi``), recovery 0.45 / 0.94 / 1.22
        (``spi_cs_n``)
-     - 19.11 (slow), removal 0.38 (fast)
+     - 1.53 / 1.59 / 1.64 (``spi_mosi``), recovery 0.45 / 0.94 / 1.22
+       (``spi_cs_n``)
+     - 19.02 (slow), removal 0.43 (fast)
    * - ``spi_miso``
      - Launched on the falling edge of ``spi_sck``, valid 10 ns before the
        next rising edge
-     - 2.68 / 5.39 / 6.75
-     - 22.30 (fast)
+     - 2.41 / 5.23 / 6.67
+     - 2.41 / 5.23 / 6.67
+     - 22.34 (fast)
 
-On the output bus a setup slack of 1.38 ns against 15 ns means that the data
-settle at the pins at least 16.38 ns before the rising edge of ``out_clk``,
-with the 0.26 ns setup uncertainty still held in reserve. The budget leaves you the difference for the
-board's skew between the data and clock traces and the receiver's setup
-time. The ``rst_n``, ``test_mode`` and ``scan_en`` pins are static or
-asynchronous in function. ``irq``, ``bist_done`` and ``bist_fail`` are levels
-that you read asynchronously.
+The output bus leaves on the falling edge of the divided clock, half an
+``out_clk`` period before the edge that captures it, so its setup slack
+shrinks with the period. With 3.03 ns of setup slack at 117.5 MHz the data
+settle at the pins at least 18.03 ns before the rising edge of ``out_clk``,
+and with 1.39 ns at 130 MHz at least 16.39 ns before it, with the 0.26 ns
+setup uncertainty still held in reserve. The budget leaves you the difference
+for the board's skew between the data and clock traces and the receiver's
+setup time. The forwarded edge passes four delay cells ahead of the
+``out_clk`` pad, which is why the slow corner has the most setup slack and the
+least hold slack.
 
+The ``rst_n``, ``test_mode`` and ``scan_en`` pins are static or asynchronous
+in function. ``irq``, ``bist_done`` and ``bist_fail`` are levels that you read
+asynchronously. The constraints bound the paths to these three outputs and
+to ``scan_out``, and the paths from ``scan_in`` in the functional mode, by a
+fixed 8.51 ns in both grades, without the chip's clock latency. No clock of
+the chip times them and no budget is specified for them, so the bound only
+keeps their paths short and does not follow the core clock. A bound of one
+core period would fail the speed grade's views at 130 MHz, because the scan
+chains end on quiet registers far from the ``scan_out`` pads. In run 34 these
+paths meet the bound on the flat netlist by 1.58 ns (``scan_out[2]``) and the
+status outputs by 3.13 ns (``bist_done``) at the slow corner, at both levels.
+The crossing bounds and the bound on ``rst_n`` count core cycles and scale
+with the period.
 
 Test
 ====
