@@ -350,10 +350,10 @@ The chip has full scan with four chains, from ``scan_in[n]`` to
 then takes ``scan_clk`` through its test clock mux, ``rst_n`` drives the
 domain resets directly, and the ``spi_cs_n`` clear and ``CTRL.adc_reset``
 are masked, so that every flop shifts. Keep ``rst_n`` high while the chains
-shift. The chain lengths below were traced on the routed netlist of the
-release layout by ``tb/scan_chains.py``. The output port registers and the
-MISO register work on the falling edge and sit in chains 1 and 2, so those
-chains take one cycle fewer than they have flops.
+shift. The chain lengths below were traced on the routed netlist of run 34
+by ``tb/scan_chains.py``, and are those of release 1.4. The output port
+registers and the MISO register work on the falling edge and sit in chains 1
+and 2, so those chains take one cycle fewer than they have flops.
 
 .. list-table::
    :header-rows: 1
@@ -384,15 +384,17 @@ Shift at 25 MHz. The shift mode was signed off with ``scan_en``, the scan
 inputs, ``rst_n`` and the other inputs applied by the tester 10 ns after the
 rising edge of ``scan_clk`` and held for that time, and with every output
 strobed 5 ns before the rising edge. Under these budgets the worst setup
-slack of ``scan_en`` and ``scan_in`` is 8.13 ns and their worst hold slack
+slack of ``scan_en`` and ``scan_in`` is 8.90 ns and their worst hold slack
 8.10 ns, both at the slow corner. At ``scan_out`` the worst setup slack is
-25.10 ns (slow) and the worst hold slack 2.86 ns (fast). All come from
-record run 33. Each chain ends on a configuration register of the SPI block,
-so the scan outputs hold still in function mode. The worst ``scan_en`` path ends at the MISO shift register,
-a falling-edge register, which has half a period to capture it.
-``make check_scan_shift`` shifts a pattern through every chain of the routed
-netlist at 25 MHz, 256 bits longer than the longest chain, and it passed on
-the release layout: chains of 2,526 flops, a pattern of 2,782 bits.
+25.22 ns (slow) and the worst hold slack 2.74 ns (fast). The shift mode does
+not depend on the grade, and both levels give these figures in run 34. Each
+chain ends on a configuration register of the SPI block, so the scan outputs
+hold still in function mode. The worst ``scan_en`` path ends at the MISO
+shift register, a falling-edge register, which has half a period to capture
+it. ``make check_scan_shift`` shifts a pattern through every chain of the
+routed netlist at 25 MHz, 256 bits longer than the longest chain. It passed
+on release 1.4's layout in record run 33 (chains of 2,526 flops, a pattern of
+2,782 bits) and has not been run on run 34.
 
 Memory BIST
 -----------
@@ -414,9 +416,9 @@ BIST runs a March C- test of all twelve SRAMs at speed on ``clk``. Keep
 
 ``bist_done`` and ``bist_fail`` rise together and stay until the next BIST
 or a reset. ``make check_bist_gate`` runs this procedure over SPI on the
-routed netlist of the release layout with the kit's SRAM models. It passed, and with one
-bit of the odd sum bank stuck at 1 it reported ``bist_fail`` with
-``BIST_FAIL_MAP`` 0x0200.
+routed netlist with the kit's SRAM models. On release 1.4's layout in record
+run 33 it passed, and with one bit of the odd sum bank stuck at 1 it reported
+``bist_fail`` with ``BIST_FAIL_MAP`` 0x0200. It has not been run on run 34.
 
 
 Operating corners
@@ -450,10 +452,13 @@ with parasitics extracted at the matching RC corner and 5% on-chip variation.
      - min
      - Setup and hold
 
-The worst setup slack is +0.426 ns at the slow corner and the worst hold slack
-+0.034 ns at the fast corner, both in record run 33. The supply grid is held to
-half of the LEF's DC current limit at 1.25 times the peak current, for a
-life of 15 years at up to 125 C junction.
+In run 34 the worst setup slack at the slow corner is +0.450 ns at 117.5 MHz
+(the ``spi_cs_n`` recovery into the SPI shifter) and +0.204 ns at 130 MHz (a
+read of a history SRAM into its capture flop). The worst hold slack is
++0.057 ns at the fast corner at both levels, into a data input of the
+path-gain SRAM. The supply grid is held to half of the LEF's DC current limit
+at 1.25 times the peak current, for a life of 15 years at up to 125 C
+junction.
 
 
 Hand-off views
