@@ -557,12 +557,16 @@ fast).
 Known weaknesses
 ================
 
-The worst hold slack is +0.034 ns at the fast corner, into a data input of
-the finger-state SRAM, under the ECO stage's repair margin of 0.05 ns. In
+The worst hold slack is +0.057 ns at the fast corner, into a data input of
+the path-gain SRAM, just above the ECO stage's repair margin of 0.05 ns
+(release 1.4: +0.034 ns into the finger-state SRAM, under that margin). In
 release 1.3 the output bus met its budget on the flat netlist by +0.392 ns at
 the slow corner but missed by 0.269 ns in the Liberty views at the board; its
 port registers stood up to 1.4 mm from their pads. Release 1.4, with the
-registers at their pads, meets it through the views by +0.809 ns (see Views).
+registers at their pads, meets it through the views by +0.809 ns in record
+run 33 (see Views). Release 1.5 moves the forwarded edge later by three more
+delay cells, because the speed grade leaves the bus 1.64 ns less of its half
+period.
 
 Since release 1.2 both tracking loops divide their errors by the prompt
 power, so one setting of ``LOOP_CFG`` serves every signal level and number
@@ -571,12 +575,13 @@ from the noise of your front end, which the chip does not measure, and set
 again when the noise or ``TRACK_LEN`` changes. The interface document gives
 the register changes and the specification's Doppler loop section the rule
 for ``LEVEL_MIN`` and how a setting of release 1.1 maps to release 1.2.
-Releases 1.3 and 1.4 keep the registers and their behaviour of release 1.2.
+Releases 1.3 to 1.5 keep the registers and their behaviour of release 1.2.
 
 The cell count is 2.1 times the statement's estimate (67,747 cells without
-buffers and ties at 16 lanes), so a full search takes 4,096 passes and about
-36 ms. The core of release 1.3 was derived again from its own final layout;
-release 1.4 reads 55.88% in it against the 56% target.
+buffers and ties at 16 lanes), so a full search takes 4,096 passes, 35.5 ms
+at 117.5 MHz and 32.1 ms at 130 MHz. The core of release 1.3 was derived
+again from its own final layout, and release 1.5 reads 56.12% in it against
+the 56% target.
 Three mutants of the RTL survive the testbench in control logic in record
 run 33's draw: the bin of the peak records taken in every cycle, which needs
 a bin change while records wait that the design does not make (by the RTL the
