@@ -18,11 +18,12 @@ normalize the tracking loops for release 1.2, made by working cases through
 the loop equations, R56 from the bench runs of release 1.2, R57 to R61 from a
 review of the plan to recover area for release 1.3, made by working its
 schedule, reset and timing cases through the design, R62 and R63 from the
-checks of release 1.3, and R64 to R68 from a review of the plan to make the
+checks of release 1.3, R64 to R68 from a review of the plan to make the
 output bus meet its budget through the chip's models and to take power out
-for release 1.4. Each row gives
-the failing case, its severity, the fix that the design takes, and the test
-or run that covers it.
+for release 1.4, and R69 to R71 from a review of the plan to close the same
+layout at 130 MHz and sign it off at both 117.5 and 130 MHz for release 1.5.
+Each row gives the failing case, its severity, the fix that the design
+takes, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -722,3 +723,27 @@ or run that covers it.
        130 hold cells on ADC port paths against 94 in release 1.3 (run 30);
        record run 33: ``spi_cs_n`` recovery +0.70 ns (slow), ADC hold
        +1.25 ns (fast)
+   * - R69
+     - The constraints set the core period as a constant, and sign-off gives
+       the period of its design file's first clock to every bench,
+       gate-level and mutant run and to the power workload. With one design
+       file the grade's power comes from 117.5 MHz activity, about 10% low,
+       and its IR and EM at 1.25 times with it; a period changed in the SDC
+       alone times the mission's level at 130 MHz. The lockstep and update
+       window runs took 8.51 ns from the design file or a fixed plusarg, and
+       the EM report read the mission's sign-off run.
+     - Serious
+     - The functional constraints read the core period from
+       ``CORE_PERIOD_NS``, which each level's modes set (8.51 and 7.69 ns),
+       and stop without it. The grade's configuration names
+       ``design_130.json``, whose clock is 7.69 ns. The layout is built from
+       the 7.69 ns constraints, and the own checks take the level as
+       ``LEVEL``.
+     - Run 34 at ``malvern_rake_130``: the report gives a period of 7.69 ns,
+       and the power check's workload runs ``clk`` at 7.69 ns (8.51 ns at
+       ``malvern_rake``). Sign-off's bench check at each level
+       (``--only bench``), 12 of 12 runs, the grade's clock check reading
+       that the runs applied 7.69 ns. Power
+       35.78 mW against 32.45 mW, a ratio of 1.103 against the clock ratio
+       of 1.107. ``runs/signoff.csv`` is to hold a row of each level from
+       the record runs
