@@ -747,3 +747,30 @@ takes, and the test or run that covers it.
        35.78 mW against 32.45 mW, a ratio of 1.103 against the clock ratio
        of 1.107. ``runs/signoff.csv`` is to hold a row of each level from
        the record runs
+   * - R70
+     - The case generators computed with 8.51 ns. The update window runs clock
+       the ADC at two core cycles, so every bit edge falls at one point of
+       the core cycle; at 7.69 ns a frame of that bit clock is 141.6 cycles
+       and a write aimed at a cycle of the 12-cycle update lands up to about
+       3 cycles away. The locked ``bist_track`` aims its BIST start at a
+       common write's cycle, and at 7.69 ns it lands 33 cycles early and
+       still passes.
+     - Serious
+     - The generators take the period. The grade has its own update window
+       runs (bit clock 15.38 ns, landing delay measured again: 152 cycles,
+       155 for ``update_fingers32_130``) and ``_130`` versions of
+       ``bist_track``, ``reset_core``, ``reset_adc`` and ``realign`` beside
+       the locked cases. Each aim is listed in a ``.aim`` file, and a monitor
+       fails a run whose access lands in another cycle. At 8.51 ns,
+       ``reset_core_117`` and ``reset_adc_117`` move the one access that the
+       locked cases land a cycle late.
+     - ``make update_cases``: 8 of 8 at 8.51 ns and 8 of 8 at 7.69 ns.
+       ``make aimed_cases``: 4 of 4 at each level, ``bist_track_130`` with
+       its first BIST request in the common write's cycle. Each monitor
+       failed once on an aim changed by one cycle. Open: the locked
+       ``reset_core`` (reset 14 in cycle 5, aimed at 4) and ``reset_adc``
+       (ADC reset 7 in cycle 9, aimed at 8) each miss one cycle at 8.51 ns
+       and run as listed misses. Lockstep against release 1.4 on every run
+       at both periods is planned in ``make signoff`` for the record runs;
+       so far the grade's cases ran in lockstep against releases 1.2 and 1.3
+       only
