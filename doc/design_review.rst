@@ -774,3 +774,20 @@ takes, and the test or run that covers it.
        at both periods is planned in ``make signoff`` for the record runs;
        so far the grade's cases ran in lockstep against releases 1.2 and 1.3
        only
+   * - R71
+     - The constraints bounded ``irq``, ``bist_done``, ``bist_fail`` and
+       ``scan_out`` by one core period, though the host samples them without
+       a clock and no budget is given. Through release 1.4's models
+       ``scan_out`` met 8.51 ns by 0.61 ns and would miss 7.69 ns by about
+       0.21 ns, because its chains end on quiet registers 835 to 1,137 um
+       from the pads.
+     - Serious
+     - These bounds and the functional-mode ``scan_in`` bound are a fixed
+       8.51 ns in both grades, with the reason in the constraints and the
+       integration guide. The crossing and ``rst_n`` bounds keep scaling,
+       because their reasons count core cycles.
+     - Run 34 on the flat netlist at the slow corner, the same at both
+       levels: ``scan_out[2]`` +1.58 ns and ``bist_done`` +3.13 ns against
+       8.51 ns. ``make views`` at both levels on the clock-tree and routed
+       layouts, every port bound through the models at the slow corner.
+       views: figures from the record runs.
