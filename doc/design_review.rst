@@ -728,7 +728,7 @@ takes, and the test or run that covers it.
        the period of its design file's first clock to every bench,
        gate-level and mutant run and to the power workload. With one design
        file the grade's power comes from 117.5 MHz activity, about 10% low,
-       and its IR and EM at 1.25 times with it; a period changed in the SDC
+       and its IR and EM at 1.25 times with it. A period changed in the SDC
        alone times the mission's level at 130 MHz. The lockstep and update
        window runs took 8.51 ns from the design file or a fixed plusarg, and
        the EM report read the mission's sign-off run.
@@ -750,7 +750,7 @@ takes, and the test or run that covers it.
    * - R70
      - The case generators computed with 8.51 ns. The update window runs clock
        the ADC at two core cycles, so every bit edge falls at one point of
-       the core cycle; at 7.69 ns a frame of that bit clock is 141.6 cycles
+       the core cycle. At 7.69 ns a frame of that bit clock is 141.6 cycles,
        and a write aimed at a cycle of the 12-cycle update lands up to about
        3 cycles away. The locked ``bist_track`` aims its BIST start at a
        common write's cycle, and at 7.69 ns it lands 33 cycles early and
@@ -771,8 +771,8 @@ takes, and the test or run that covers it.
        ``reset_core`` (reset 14 in cycle 5, aimed at 4) and ``reset_adc``
        (ADC reset 7 in cycle 9, aimed at 8) each miss one cycle at 8.51 ns
        and run as listed misses. Lockstep against release 1.4 on every run
-       at both periods is planned in ``make signoff`` for the record runs;
-       so far the grade's cases ran in lockstep against releases 1.2 and 1.3
+       at both periods is planned in ``make signoff`` for the record runs.
+       So far the grade's cases ran in lockstep against releases 1.2 and 1.3
        only
    * - R71
      - The constraints bounded ``irq``, ``bist_done``, ``bist_fail`` and

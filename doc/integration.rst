@@ -558,8 +558,8 @@ Known weaknesses
 ================
 
 The worst hold slack is +0.057 ns at the fast corner, into a data input of
-the path-gain SRAM, just above the ECO stage's repair margin of 0.05 ns
-(release 1.4: +0.034 ns into the finger-state SRAM, under that margin). In
+the path-gain SRAM, just above the ECO stage's repair margin of 0.05 ns.
+Release 1.4 had +0.034 ns into the finger-state SRAM, under that margin. In
 release 1.3 the output bus met its budget on the flat netlist by +0.392 ns at
 the slow corner but missed by 0.269 ns in the Liberty views at the board; its
 port registers stood up to 1.4 mm from their pads. Release 1.4, with the

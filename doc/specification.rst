@@ -973,8 +973,8 @@ Each of these runs but the last aims its writes at core cycles, so it holds
 only at the period that it was generated for. The case generators take the
 core period. For the speed grade they write ``_130`` versions of the seven
 runs that aim, with the bit clock at 15.38 ns (two core cycles of 7.69 ns)
-and the landing delay measured again at 7.69 ns: 152 cycles, and 155 for
-``update_fingers32_130``, against 152 and 153 at 8.51 ns.
+and the landing delay measured again at 7.69 ns. It is 152 cycles, and 155
+for ``update_fingers32_130``, against 152 and 153 at 8.51 ns.
 ``update_nominal_clock`` aims at no cycle and runs unchanged.
 ``make update_cases LEVEL=malvern_rake_130`` runs the grade's eight.
 
@@ -1327,7 +1327,7 @@ Speed grade
 -----------
 
 The speed grade runs the same layout with a core clock of 130 MHz. Only the
-core clock changes: ``core_clk`` is 7.69 ns, and ``out_div_clk`` and
+core clock changes, so ``core_clk`` is 7.69 ns, and ``out_div_clk`` and
 ``out_clk`` are 30.76 ns. The ADC bit clock, the SPI clock, scan shift at
 25 MHz, the I/O budgets, the uncertainties, the 5% OCV, the corners, the
 outline, the pads, the macros, the grid and the trunk rule stay as they are
