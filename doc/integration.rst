@@ -327,19 +327,18 @@ least hold slack.
 
 The ``rst_n``, ``test_mode`` and ``scan_en`` pins are static or asynchronous
 in function. ``irq``, ``bist_done`` and ``bist_fail`` are levels that you read
-asynchronously. The constraints bound the paths to these three outputs and
-to ``scan_out``, and the paths from ``scan_in`` in the functional mode, by a
+asynchronously. The constraints bound the paths to these three outputs and to
+``scan_out``, and the paths from ``scan_in`` in the functional mode, by a
 fixed 8.51 ns in both grades, without the chip's clock latency. No clock of
 the chip times them and no budget is specified for them, so the bound only
 keeps their paths short and does not follow the core clock. A bound of one
 core period is too tight for the views at 130 MHz, because the scan chains end
-on quiet registers far from the ``scan_out`` pads. Through release 1.4's
-views ``scan_out`` would have missed 7.69 ns by about 0.21 ns (the design
-review, R71). In run 34 these
-paths meet the bound on the flat netlist by 1.58 ns (``scan_out[2]``) and the
-status outputs by 3.13 ns (``bist_done``) at the slow corner, at both levels.
-The crossing bounds and the bound on ``rst_n`` count core cycles and scale
-with the period.
+on quiet registers far from the ``scan_out`` pads. Through release 1.4's views
+``scan_out`` would have missed 7.69 ns by about 0.21 ns (the design review,
+R71). In run 34 these paths meet the bound on the flat netlist by 1.58 ns
+(``scan_out[2]``) and the status outputs by 3.13 ns (``bist_done``) at the
+slow corner, at both levels. The crossing bounds and the bound on ``rst_n``
+count core cycles and scale with the period.
 
 Test
 ====
