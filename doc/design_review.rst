@@ -18,11 +18,12 @@ normalize the tracking loops for release 1.2, made by working cases through
 the loop equations, R56 from the bench runs of release 1.2, R57 to R61 from a
 review of the plan to recover area for release 1.3, made by working its
 schedule, reset and timing cases through the design, R62 and R63 from the
-checks of release 1.3, and R64 to R68 from a review of the plan to make the
+checks of release 1.3, R64 to R68 from a review of the plan to make the
 output bus meet its budget through the chip's models and to take power out
-for release 1.4. Each row gives
-the failing case, its severity, the fix that the design takes, and the test
-or run that covers it.
+for release 1.4, and R69 to R71 from a review of the plan to close the same
+layout at 130 MHz and sign it off at both 117.5 and 130 MHz for release 1.5.
+Each row gives the failing case, its severity, the fix that the design
+takes, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -724,3 +725,71 @@ or run that covers it.
        130 hold cells on ADC port paths against 94 in release 1.3 (run 30);
        record run 33: ``spi_cs_n`` recovery +0.70 ns (slow), ADC hold
        +1.25 ns (fast)
+   * - R69
+     - The constraints set the core period as a constant, and sign-off gives
+       the period of its design file's first clock to every bench,
+       gate-level and mutant run and to the power workload. With one design
+       file the grade's power comes from 117.5 MHz activity, about 10% low,
+       and its IR and EM at 1.25 times with it. A period changed in the SDC
+       alone times the mission's level at 130 MHz. The lockstep and update
+       window runs took 8.51 ns from the design file or a fixed plusarg, and
+       the EM report read the mission's sign-off run.
+     - Serious
+     - The functional constraints read the core period from
+       ``CORE_PERIOD_NS``, which each level's modes set (8.51 and 7.69 ns),
+       and stop without it. The grade's configuration names
+       ``design_130.json``, whose clock is 7.69 ns. The layout is built from
+       the 7.69 ns constraints, and the own checks take the level as
+       ``LEVEL``.
+     - Run 34 at ``malvern_rake_130``: the report gives a period of 7.69 ns,
+       and the power check's workload runs ``clk`` at 7.69 ns (8.51 ns at
+       ``malvern_rake``). Sign-off's bench check at each level
+       (``--only bench``), 12 of 12 runs, the grade's clock check reading
+       that the runs applied 7.69 ns. Power
+       35.78 mW against 32.45 mW, a ratio of 1.103 against the clock ratio
+       of 1.107. ``runs/signoff.csv`` is to hold a row of each level from
+       the record runs
+   * - R70
+     - The case generators computed with 8.51 ns. The update window runs clock
+       the ADC at two core cycles, so every bit edge falls at one point of
+       the core cycle. At 7.69 ns a frame of that bit clock is 141.6 cycles,
+       and a write aimed at a cycle of the 12-cycle update lands up to about
+       3 cycles away. The locked ``bist_track`` aims its BIST start at a
+       common write's cycle, and at 7.69 ns it lands 33 cycles early and
+       still passes.
+     - Serious
+     - The generators take the period. The grade has its own update window
+       runs (bit clock 15.38 ns, landing delay measured again: 152 cycles,
+       155 for ``update_fingers32_130``) and ``_130`` versions of
+       ``bist_track``, ``reset_core``, ``reset_adc`` and ``realign`` beside
+       the locked cases. Each aim is listed in a ``.aim`` file, and a monitor
+       fails a run whose access lands in another cycle. At 8.51 ns,
+       ``reset_core_117`` and ``reset_adc_117`` move the one access that the
+       locked cases land a cycle late.
+     - ``make update_cases``: 8 of 8 at 8.51 ns and 8 of 8 at 7.69 ns.
+       ``make aimed_cases``: 4 of 4 at each level, ``bist_track_130`` with
+       its first BIST request in the common write's cycle. Each monitor
+       failed once on an aim changed by one cycle. Open: the locked
+       ``reset_core`` (reset 14 in cycle 5, aimed at 4) and ``reset_adc``
+       (ADC reset 7 in cycle 9, aimed at 8) each miss one cycle at 8.51 ns
+       and run as listed misses. Lockstep against release 1.4 on every run
+       at both periods is planned in ``make signoff`` for the record runs.
+       So far the grade's cases ran in lockstep against releases 1.2 and 1.3
+       only
+   * - R71
+     - The constraints bounded ``irq``, ``bist_done``, ``bist_fail`` and
+       ``scan_out`` by one core period, though the host samples them without
+       a clock and no budget is given. Through release 1.4's models
+       ``scan_out`` met 8.51 ns by 0.61 ns and would miss 7.69 ns by about
+       0.21 ns, because its chains end on quiet registers 835 to 1,137 um
+       from the pads.
+     - Serious
+     - These bounds and the functional-mode ``scan_in`` bound are a fixed
+       8.51 ns in both grades, with the reason in the constraints and the
+       integration guide. The crossing and ``rst_n`` bounds keep scaling,
+       because their reasons count core cycles.
+     - Run 34 on the flat netlist at the slow corner, the same at both
+       levels: ``scan_out[2]`` +1.58 ns and ``bist_done`` +3.13 ns against
+       8.51 ns. ``make views`` at both levels on the clock-tree and routed
+       layouts, every port bound through the models at the slow corner.
+       views: figures from the record runs.

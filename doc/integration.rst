@@ -4,22 +4,28 @@ Malvern-RAKE integration
 
 Malvern-RAKE is a four-channel DSSS RAKE receiver in IHP SG13G2, delivered as
 one flat chip, ``malvern_rake``, with 64 pads on a die of 2,789.76 by
-2,789.64 um, seal ring included. It runs from one 117.5 MHz core clock and
-1.2 V and 3.3 V supplies, takes two TDM ADC ports and an SPI port, and sends
-its results on a 16-bit bus with a forwarded clock. The function, the
-registers and the frame formats are in the Malvern-RAKE interface document,
-and the structure behind them in the Malvern-RAKE specification.
+2,789.64 um, seal ring included. It runs from one core clock, at 117.5 MHz or
+at 130 MHz in the speed grade, and from 1.2 V and 3.3 V supplies, takes two
+TDM ADC ports and an SPI port, and sends its results on a 16-bit bus with a
+forwarded clock. The function, the registers and the frame formats are in the
+Malvern-RAKE interface document, and the structure behind them in the
+Malvern-RAKE specification.
 
-This guide belongs to release 1.4 (commit 23d3abb). Unless a figure names
-another run, it comes from record run 33, the full sign-off run on the layout
-of release 1.4, which passed every check of the sign-off command (see the
-README for the own checks). Release 1.4 keeps the function of releases 1.3
-and 1.2 cycle for cycle at the ports, in release 1.3's die: the pads keep
-their sides and order, the macros their arrangement and the grid its straps.
-Its port registers stand at their pads, the output bus meets its budget
-through the chip's Liberty views at the board, and it takes 28% less power at
-the peak workload than release 1.3. The run records in ``runs/`` give the
-lines of each run.
+This guide belongs to release 1.5, which adds a speed grade at 130 MHz to the
+117.5 MHz part. Both grades are one layout, built with the core clock at
+7.69 ns, and it is signed off at two levels: ``malvern_rake`` at 117.5 MHz
+(``signoff/malvern_rake.toml`` with ``design.json``) and
+``malvern_rake_130`` at 130 MHz (``signoff/malvern_rake_130.toml`` with
+``design_130.json``). Only the core clock and the output clock differ between
+the grades. Release 1.5 keeps the function of release 1.4 cycle for cycle at
+the ports, in the same die: the pads keep their sides and order, the macros
+their arrangement and the grid its straps.
+
+Unless a figure names another run, it comes from run 34, the layout of
+release 1.5. The sign-off command timed it in every mode at both levels,
+checked its placement, and measured its power and static IR drop at both
+grades. Its other checks were not run on run 34. The run records in
+``runs/`` give the lines of each run.
 
 
 Pad ring
@@ -84,63 +90,85 @@ Current at the peak workload
 The peak workload is acquisition replay at one sample per cycle while all 32
 fingers track, with both ADC ports at their highest rate (the bench run
 ``test=workload``). Sign-off counts its activity over the replay passes that
-the bench measures (119.3 to 206.3 us of the run) and gives 32.23 mW at the
-typical corner, 3.86 mW of it in the pad cells (release 1.3: 44.78 and 5.30
-mW). The static IR run spreads the core's power, 28.40 mW, over the grid from
-the six ``VDD`` and six ``VSS`` pads. ``make ir_report`` reads the IR run's
-current files and gives the current of each pad below, from record run 33.
+the bench measures, 119.3 to 206.3 us of the run at 117.5 MHz and 117.9 to
+196.8 us at 130 MHz. The same work takes the same energy in both grades
+(2,825 and 2,822 nJ), so the power rises by 10.3% with the clock's 10.7%.
+At 117.5 MHz the chip takes 0.7% more than release 1.4 (32.23 mW, 3.86 mW of
+it in the pad cells).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 40 30 30
+
+   * - Power at the typical corner
+     - 117.5 MHz
+     - 130 MHz
+   * - Total
+     - 32.45 mW
+     - 35.78 mW
+   * - Pad cells
+     - 3.85 mW
+     - 4.25 mW
+   * - Clock network
+     - 8.11 mW
+     - 8.96 mW
+
+The static IR run spreads the core's power, 28.60 mW at 117.5 MHz and
+31.50 mW at 130 MHz, over the grid from the six ``VDD`` and six ``VSS`` pads.
+``make ir_report`` reads the IR run's current files and gives the current of
+each pad below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
 
    * - Pad pair
-     - ``VDD`` mA
-     - ``VSS`` mA
-     - ``VDD`` mA at 1.25 times
-     - ``VSS`` mA at 1.25 times
+     - ``VDD`` mA, 117.5 MHz
+     - ``VSS`` mA, 117.5 MHz
+     - ``VDD`` mA, 130 MHz
+     - ``VSS`` mA, 130 MHz
    * - West 0 (south)
-     - 3.76
-     - 5.09
-     - 4.69
-     - 6.36
+     - 3.77
+     - 5.11
+     - 4.16
+     - 5.63
    * - West 1 (north)
-     - 8.13
-     - 6.51
-     - 10.16
-     - 8.14
+     - 8.20
+     - 6.57
+     - 9.05
+     - 7.25
    * - North 0 (west)
      - 1.21
      - 0.49
-     - 1.51
-     - 0.61
+     - 1.34
+     - 0.54
    * - North 1 (east)
      - 0.46
-     - 4.69
-     - 0.57
-     - 5.87
+     - 4.78
+     - 0.51
+     - 5.28
    * - East 0
-     - 7.30
-     - 6.36
-     - 9.13
-     - 7.96
+     - 7.38
+     - 6.38
+     - 8.14
+     - 7.01
    * - South 0
-     - 2.79
+     - 2.80
      - 0.50
-     - 3.49
-     - 0.62
+     - 3.08
+     - 0.55
    * - All six
-     - 23.64
-     - 23.64
-     - 29.55
-     - 29.56
+     - 23.83
+     - 23.83
+     - 26.27
+     - 26.27
 
-The pads are named ``u_pad_vdd_<side>_<n>`` and ``u_pad_vss_<side>_<n>`` in the
-pad table. The worst pad, ``u_pad_vdd_west_1``, carries 8.13 mA at the peak
-and 10.16 mA at 1.25 times it. The split between the pads follows from the
-grid and the placement. The IR runs leave out the pads' own current, and the
-``IOVDD`` and ``IOVSS`` rails were not analysed, because they feed no logic
-cell or macro. The current that the output drivers draw from ``IOVDD`` into
+The pads are named ``u_pad_vdd_<side>_<n>`` and ``u_pad_vss_<side>_<n>`` in
+the pad table. The worst pad, ``u_pad_vdd_west_1``, carries 8.20 mA at the
+peak and 10.25 mA at 1.25 times it at 117.5 MHz, and 9.05 and 11.31 mA at
+130 MHz. The split between the pads follows from the grid and the placement.
+The IR runs leave out the pads' own current, and the ``IOVDD`` and ``IOVSS``
+rails were not analysed, because they feed no logic cell or macro. The current that the output drivers draw from ``IOVDD`` into
 the 10 pF loads is therefore not given here.
 
 
@@ -206,7 +234,7 @@ Clocks
      - Use
    * - ``clk``
      - in
-     - 117.5 MHz (8.51 ns)
+     - 117.5 MHz (8.51 ns), or 130 MHz (7.69 ns) in the speed grade
      - Core clock, ``core_clk``
    * - ``adc_bclk``
      - in
@@ -223,7 +251,7 @@ Clocks
      - Shift clock, used only with ``test_mode`` high
    * - ``out_clk``
      - out
-     - 29.375 MHz (34.04 ns)
+     - 29.375 MHz (34.04 ns), or 32.5 MHz (30.76 ns) in the speed grade
      - ``clk`` divided by four and forwarded with the output bus
 
 Every clock was signed off at a 50% duty cycle, and the specification gives
@@ -235,8 +263,8 @@ by the divider, so its duty cycle does not depend on that of ``clk``.
 Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns on every clock.
 The specification does not divide this budget between the clock source's
 jitter and margin, so the source's jitter and any margin that you keep must
-fit in it together. At 8.51 ns the setup figure is 3.1% of the ``clk``
-period.
+fit in it together. The setup figure is 3.1% of the ``clk`` period at
+8.51 ns and 3.4% at 7.69 ns.
 
 
 Timing at the pins
@@ -246,47 +274,71 @@ The budgets are counted at the pins, against the named clock edge at the
 pin, with a board driver of the strength of sg13g2_buf_4 on every input and a
 load of 10 pF on every output. The 10 pF lie above the output pad's
 capacitance limit in its Liberty view, but inside its delay tables. The table
-gives the worst slack of each interface in the functional mode as signed off
-in record run 33, taken from sign-off's table of endpoint slacks at each
-corner. The bist mode gives the same figures.
+gives the worst slack of each interface in the functional mode at each
+level, taken from sign-off's table of endpoint slacks at each corner in run
+34. The bist mode gives the same figures. Only the output bus depends on the
+grade.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 24 24
+   :widths: 20 26 18 18 18
 
    * - Interface
      - Budget at the pins
-     - Setup slack, slow / typical / fast (ns)
+     - Setup slack at 117.5 MHz, slow / typical / fast (ns)
+     - Setup slack at 130 MHz, slow / typical / fast (ns)
      - Hold slack, worst corner (ns)
    * - ``adc_fsync[1:0]``, ``adc_sdata[1:0]``
      - Valid at most 33 ns after the rising edge of ``adc_bclk``, held until
        the next rising edge
-     - 41.05 / 43.83 / 45.37
-     - 1.25 (fast)
+     - 40.19 / 43.35 / 45.07
+     - 40.19 / 43.35 / 45.07
+     - 1.30 (fast)
    * - ``out_data[15:0]``, ``out_valid``, ``out_last``
      - Valid 15 ns before the rising edge of ``out_clk``, hold 0 ns
-     - 1.38 / 1.53 / 1.58
-     - 16.01 (slow)
+     - 3.03 / 2.57 / 2.31
+     - 1.39 / 0.93 / 0.67
+     - 14.22 (slow) at 117.5 MHz, 12.58 (slow) at 130 MHz
    * - ``spi_mosi``, ``spi_cs_n``
      - Valid at most 18 ns after the falling edge of ``spi_sck``, held until
        the next falling edge
-     - 1.32 / 1.50 / 1.61 (``spi_mosi``), recovery 0.70 / 1.09 / 1.32
+     - 1.53 / 1.59 / 1.64 (``spi_mosi``), recovery 0.45 / 0.94 / 1.22
        (``spi_cs_n``)
-     - 19.11 (slow), removal 0.38 (fast)
+     - 1.53 / 1.59 / 1.64 (``spi_mosi``), recovery 0.45 / 0.94 / 1.22
+       (``spi_cs_n``)
+     - 19.02 (slow), removal 0.43 (fast)
    * - ``spi_miso``
      - Launched on the falling edge of ``spi_sck``, valid 10 ns before the
        next rising edge
-     - 2.68 / 5.39 / 6.75
-     - 22.30 (fast)
+     - 2.41 / 5.23 / 6.67
+     - 2.41 / 5.23 / 6.67
+     - 22.34 (fast)
 
-On the output bus a setup slack of 1.38 ns against 15 ns means that the data
-settle at the pins at least 16.38 ns before the rising edge of ``out_clk``,
-with the 0.26 ns setup uncertainty still held in reserve. The budget leaves you the difference for the
-board's skew between the data and clock traces and the receiver's setup
-time. The ``rst_n``, ``test_mode`` and ``scan_en`` pins are static or
-asynchronous in function. ``irq``, ``bist_done`` and ``bist_fail`` are levels
-that you read asynchronously.
+The output bus leaves on the falling edge of the divided clock, half an
+``out_clk`` period before the edge that captures it, so its setup slack
+shrinks with the period. With 3.03 ns of setup slack at 117.5 MHz the data
+settle at the pins at least 18.03 ns before the rising edge of ``out_clk``,
+and with 1.39 ns at 130 MHz at least 16.39 ns before it, with the 0.26 ns
+setup uncertainty still held in reserve. The budget leaves you the difference
+for the board's skew between the data and clock traces and the receiver's
+setup time. The forwarded edge passes four delay cells ahead of the
+``out_clk`` pad, which is why the slow corner has the most setup slack and the
+least hold slack.
 
+The ``rst_n``, ``test_mode`` and ``scan_en`` pins are static or asynchronous
+in function. ``irq``, ``bist_done`` and ``bist_fail`` are levels that you read
+asynchronously. The constraints bound the paths to these three outputs and to
+``scan_out``, and the paths from ``scan_in`` in the functional mode, by a
+fixed 8.51 ns in both grades, without the chip's clock latency. No clock of
+the chip times them and no budget is specified for them, so the bound only
+keeps their paths short and does not follow the core clock. A bound of one
+core period is too tight for the views at 130 MHz, because the scan chains end
+on quiet registers far from the ``scan_out`` pads. Through release 1.4's views
+``scan_out`` would have missed 7.69 ns by about 0.21 ns (the design review,
+R71). In run 34 these paths meet the bound on the flat netlist by 1.58 ns
+(``scan_out[2]``) and the status outputs by 3.13 ns (``bist_done``) at the
+slow corner, at both levels. The crossing bounds and the bound on ``rst_n``
+count core cycles and scale with the period.
 
 Test
 ====
@@ -299,10 +351,10 @@ The chip has full scan with four chains, from ``scan_in[n]`` to
 then takes ``scan_clk`` through its test clock mux, ``rst_n`` drives the
 domain resets directly, and the ``spi_cs_n`` clear and ``CTRL.adc_reset``
 are masked, so that every flop shifts. Keep ``rst_n`` high while the chains
-shift. The chain lengths below were traced on the routed netlist of the
-release layout by ``tb/scan_chains.py``. The output port registers and the
-MISO register work on the falling edge and sit in chains 1 and 2, so those
-chains take one cycle fewer than they have flops.
+shift. The chain lengths below were traced on the routed netlist of run 34
+by ``tb/scan_chains.py``, and are those of release 1.4. The output port
+registers and the MISO register work on the falling edge and sit in chains 1
+and 2, so those chains take one cycle fewer than they have flops.
 
 .. list-table::
    :header-rows: 1
@@ -333,15 +385,17 @@ Shift at 25 MHz. The shift mode was signed off with ``scan_en``, the scan
 inputs, ``rst_n`` and the other inputs applied by the tester 10 ns after the
 rising edge of ``scan_clk`` and held for that time, and with every output
 strobed 5 ns before the rising edge. Under these budgets the worst setup
-slack of ``scan_en`` and ``scan_in`` is 8.13 ns and their worst hold slack
+slack of ``scan_en`` and ``scan_in`` is 8.90 ns and their worst hold slack
 8.10 ns, both at the slow corner. At ``scan_out`` the worst setup slack is
-25.10 ns (slow) and the worst hold slack 2.86 ns (fast). All come from
-record run 33. Each chain ends on a configuration register of the SPI block,
-so the scan outputs hold still in function mode. The worst ``scan_en`` path ends at the MISO shift register,
-a falling-edge register, which has half a period to capture it.
-``make check_scan_shift`` shifts a pattern through every chain of the routed
-netlist at 25 MHz, 256 bits longer than the longest chain, and it passed on
-the release layout: chains of 2,526 flops, a pattern of 2,782 bits.
+25.22 ns (slow) and the worst hold slack 2.74 ns (fast). The shift mode does
+not depend on the grade, and both levels give these figures in run 34. Each
+chain ends on a configuration register of the SPI block, so the scan outputs
+hold still in function mode. The worst ``scan_en`` path ends at the MISO
+shift register, a falling-edge register, which has half a period to capture
+it. ``make check_scan_shift`` shifts a pattern through every chain of the
+routed netlist at 25 MHz, 256 bits longer than the longest chain. It passed
+on release 1.4's layout in record run 33 (chains of 2,526 flops, a pattern of
+2,782 bits) and has not been run on run 34.
 
 Memory BIST
 -----------
@@ -353,8 +407,8 @@ BIST runs a March C- test of all twelve SRAMs at speed on ``clk``. Keep
    at the end of its pass, tracking stops and every finger is unassigned.
    ``STATUS.bist_busy`` is high until the results are set.
 #. Wait for ``bist_done`` to rise, or for ``IRQ_PENDING.bist_done`` if you
-   enabled it. BIST ends within 20,000 ``clk`` cycles (170 us) of the
-   request.
+   enabled it. BIST ends within 20,000 ``clk`` cycles of the request
+   (170 us at 117.5 MHz, 154 us at 130 MHz).
 #. Read ``bist_fail`` or ``STATUS.bist_fail``. High means that at least one
    SRAM failed, and ``BIST_FAIL_MAP`` (0x61) has one bit per SRAM.
 #. The SRAMs then hold test data. The history is valid again once 1,024
@@ -363,9 +417,9 @@ BIST runs a March C- test of all twelve SRAMs at speed on ``clk``. Keep
 
 ``bist_done`` and ``bist_fail`` rise together and stay until the next BIST
 or a reset. ``make check_bist_gate`` runs this procedure over SPI on the
-routed netlist of the release layout with the kit's SRAM models. It passed, and with one
-bit of the odd sum bank stuck at 1 it reported ``bist_fail`` with
-``BIST_FAIL_MAP`` 0x0200.
+routed netlist with the kit's SRAM models. On release 1.4's layout in record
+run 33 it passed, and with one bit of the odd sum bank stuck at 1 it reported
+``bist_fail`` with ``BIST_FAIL_MAP`` 0x0200. It has not been run on run 34.
 
 
 Operating corners
@@ -399,10 +453,13 @@ with parasitics extracted at the matching RC corner and 5% on-chip variation.
      - min
      - Setup and hold
 
-The worst setup slack is +0.426 ns at the slow corner and the worst hold slack
-+0.034 ns at the fast corner, both in record run 33. The supply grid is held to
-half of the LEF's DC current limit at 1.25 times the peak current, for a
-life of 15 years at up to 125 C junction.
+In run 34 the worst setup slack at the slow corner is +0.450 ns at 117.5 MHz
+(the ``spi_cs_n`` recovery into the SPI shifter) and +0.204 ns at 130 MHz (a
+read of a history SRAM into its capture flop). The worst hold slack is
++0.057 ns at the fast corner at both levels, into a data input of the
+path-gain SRAM. The supply grid is held to half of the LEF's DC current limit
+at 1.25 times the peak current, for a life of 15 years at up to 125 C
+junction.
 
 
 Hand-off views
@@ -501,12 +558,16 @@ fast).
 Known weaknesses
 ================
 
-The worst hold slack is +0.034 ns at the fast corner, into a data input of
-the finger-state SRAM, under the ECO stage's repair margin of 0.05 ns. In
+The worst hold slack is +0.057 ns at the fast corner, into a data input of
+the path-gain SRAM, just above the ECO stage's repair margin of 0.05 ns.
+Release 1.4 had +0.034 ns into the finger-state SRAM, under that margin. In
 release 1.3 the output bus met its budget on the flat netlist by +0.392 ns at
 the slow corner but missed by 0.269 ns in the Liberty views at the board; its
 port registers stood up to 1.4 mm from their pads. Release 1.4, with the
-registers at their pads, meets it through the views by +0.809 ns (see Views).
+registers at their pads, meets it through the views by +0.809 ns in record
+run 33 (see Views). Release 1.5 moves the forwarded edge later by three more
+delay cells, because the speed grade leaves the bus 1.64 ns less of its half
+period.
 
 Since release 1.2 both tracking loops divide their errors by the prompt
 power, so one setting of ``LOOP_CFG`` serves every signal level and number
@@ -515,12 +576,13 @@ from the noise of your front end, which the chip does not measure, and set
 again when the noise or ``TRACK_LEN`` changes. The interface document gives
 the register changes and the specification's Doppler loop section the rule
 for ``LEVEL_MIN`` and how a setting of release 1.1 maps to release 1.2.
-Releases 1.3 and 1.4 keep the registers and their behaviour of release 1.2.
+Releases 1.3 to 1.5 keep the registers and their behaviour of release 1.2.
 
 The cell count is 2.1 times the statement's estimate (67,747 cells without
-buffers and ties at 16 lanes), so a full search takes 4,096 passes and about
-36 ms. The core of release 1.3 was derived again from its own final layout;
-release 1.4 reads 55.88% in it against the 56% target.
+buffers and ties at 16 lanes), so a full search takes 4,096 passes, 35.5 ms
+at 117.5 MHz and 32.1 ms at 130 MHz. The core of release 1.3 was derived
+again from its own final layout, and release 1.5 reads 56.12% in it against
+the 56% target.
 Three mutants of the RTL survive the testbench in control logic in record
 run 33's draw: the bin of the peak records taken in every cycle, which needs
 a bin change while records wait, and which a proof shows changes no record

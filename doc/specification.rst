@@ -14,8 +14,10 @@ the resampler on the source's rate. Peaks and tracking results leave on a
 on an SPI port.
 
 The core runs at 117.5 MHz and holds about 33,000 cells and twelve SRAMs inside
-a ring of 64 pads. The chip is hardened flat as one level, ``malvern_rake``,
-with the core in ``rake_core``. What you see at the pins and registers is
+a ring of 64 pads. Release 1.5 adds a speed grade at 130 MHz. The chip is
+hardened flat, with the core in ``rake_core``, as one layout that is signed off
+at two levels: ``malvern_rake`` at 117.5 MHz and ``malvern_rake_130`` at
+130 MHz (see Speed grade). What you see at the pins and registers is
 specified in the Malvern-RAKE interface document. This document covers the
 structure, arithmetic, timing, floorplan and power grid.
 
@@ -967,6 +969,27 @@ places a write in a chosen cycle. These runs use N = 4, ``KI_SHIFT`` 4,
        each update applied after the slots of channels 2 and 3 of the same
        frame, 3 of its 11 records and the rate word would differ.
 
+Each of these runs but the last aims its writes at core cycles, so it holds
+only at the period that it was generated for. The case generators take the
+core period. For the speed grade they write ``_130`` versions of the seven
+runs that aim, with the bit clock at 15.38 ns (two core cycles of 7.69 ns)
+and the landing delay measured again at 7.69 ns. It is 152 cycles, and 155
+for ``update_fingers32_130``, against 152 and 153 at 8.51 ns.
+``update_nominal_clock`` aims at no cycle and runs unchanged.
+``make update_cases LEVEL=malvern_rake_130`` runs the grade's eight.
+
+The same holds for the bench runs that aim a chip reset, an ADC reset or a
+BIST start at a chosen cycle (``bist_track``, ``reset_core``, ``reset_adc``
+and ``realign``). The generator lists each aim in a ``.aim`` file beside the
+case, and a monitor bound into the testbench fails a run in which an access
+lands in another cycle. ``make aimed_cases`` runs the level's set: the
+``_130`` versions at 7.69 ns, and at 8.51 ns ``bist_track``, ``realign``,
+``reset_core_117`` and ``reset_adc_117``. The bench's own ``reset_core`` and
+``reset_adc`` each land one access a cycle late at 8.51 ns, because its
+reference edge falls less than 1 ns before a core edge and the bench places
+the access 1 ns after a whole number of periods. They run as listed misses,
+and the ``_117`` versions move that one access a cycle earlier (R70).
+
 A setting of release 1.1 maps to this one as follows. ``DISC_SHIFT`` is
 gone, and its address now holds ``LEVEL_MIN``. Keep ``TRACK_LEN``, set
 ``KI_SHIFT`` for the b that you used (nearest log2(pi N / (2 b))), and
@@ -1126,9 +1149,12 @@ holds it for 12 passes of a search over three bins, enough for the figure to
 settle, not for a full search.
 
 A bin takes ceil(1,022 / ``LANES``) passes a channel, which is 64 at 16 lanes.
-A full search of 16 bins and four channels takes 16 x 4 x 64 = 4,096 passes,
-which is 4.26 million cycles (36.3 ms) at 1,040 cycles a pass. Add up to one
-sample period for the start, when the write counts must be equal.
+A full search of 16 bins and four channels takes 16 x 4 x 64 = 4,096 passes.
+The workload run's ``FIGURE pass_cycles`` is 1,020 at both core periods in
+sign-off's bench runs of the two levels, so a full search takes 4.18 million
+cycles, which is 35.5 ms at 117.5 MHz and 32.1 ms at 130 MHz. At the limit of
+1,040 cycles a pass it takes 36.3 ms and 32.8 ms. Add up to one sample period
+for the start, when the write counts must be equal.
 
 The count k of samples that a channel has written since the search start
 saturates at 4,095, and a search must end before k gets there. At the highest
@@ -1181,10 +1207,17 @@ Memories
 Every SRAM sits behind a wrapper (``sram_512x32``, ``sram_512x64``,
 ``sram_64x64``) that registers all its inputs and captures A_DOUT in flops at
 the pin edge, with no logic between. At the slow corner the clock-to-output
-time is 6.45 ns for 512x32, 6.48 ns for 512x64 and 5.22 ns for 64x64. That
-leaves about 1.2 ns of the 8.51 ns period after 5% OCV, the 0.26 ns setup
-uncertainty and a scan flop's setup, so nothing may stand between A_DOUT and
-its capture flop. Input hold at the slow corner is 0.85 to 0.94 ns, so hold
+time is 6.45 ns for 512x32, 6.48 ns for 512x64 and 5.22 ns for 64x64. After
+5% OCV, the 0.26 ns setup uncertainty and a scan flop's setup at the slow
+corner (0.29 to 0.33 ns), about 1.14 ns of the 8.51 ns period is left, and
+about 0.32 ns of the 7.69 ns period. That remainder must cover the skew
+between the macro's A_CLK and its capture flops, the A_DOUT wire and OCV on
+the clock paths below their common point. Nothing may therefore stand
+between A_DOUT and its capture flop, and the capture flop's clock must not
+arrive earlier than A_CLK. In run 34 the worst read, into
+``u_hist_c1_b0``'s capture of A_DOUT[2], has +1.024 ns of setup slack at
+8.51 ns and +0.204 ns at 7.69 ns, which is the chip's worst setup path in
+the speed grade. Input hold at the slow corner is 0.85 to 0.94 ns, so hold
 buffers may stand between the input flops and the pins. A_DLY is tied high,
 A_BM is all ones in function, and A_BIST_CLK shares the A_CLK net, because the
 Liberty times A_DOUT from A_CLK alone. The capture flops have no reset. The
@@ -1239,7 +1272,7 @@ Clocks
      - Registers
    * - ``core_clk``
      - pad ``clk``, north
-     - 8.51 ns
+     - 8.51 ns, or 7.69 ns in the speed grade
      - Everything except the ADC bit side and the SPI shifter
    * - ``adc_bclk``
      - pad ``adc_bclk``, west
@@ -1252,11 +1285,11 @@ Clocks
    * - ``out_div_clk``
      - core_clk divided by 4, defined at the clock gate after the divider
        register
-     - 34.04 ns
+     - 34.04 ns, or 30.76 ns in the speed grade
      - Output port registers, on the falling edge
    * - ``out_clk``
      - out_div_clk forwarded, generated on the ``out_clk`` port
-     - 34.04 ns
+     - 34.04 ns, or 30.76 ns in the speed grade
      - None. The output budgets count from it.
    * - ``scan_clk``
      - pad ``scan_clk``, south, shift mode only
@@ -1289,6 +1322,42 @@ The divider of ``out_fmt``
 drives the out_clk pad through a clock gate whose enable is tied high, so the
 generated clock has a cell output to be defined on. In test mode the output
 port registers take the core clock, because the divider flop shifts scan data.
+
+Speed grade
+-----------
+
+The speed grade runs the same layout with a core clock of 130 MHz. Only the
+core clock changes, so ``core_clk`` is 7.69 ns, and ``out_div_clk`` and
+``out_clk`` are 30.76 ns. The ADC bit clock, the SPI clock, scan shift at
+25 MHz, the I/O budgets, the uncertainties, the 5% OCV, the corners, the
+outline, the pads, the macros, the grid and the trunk rule stay as they are
+at 117.5 MHz, and the function is the same cycle for cycle at the ports.
+
+Each level's sign-off configuration sets the core period in each of its modes
+(``CORE_PERIOD_NS``, 8.51 or 7.69 ns). The functional constraints read it and
+stop when it is missing. Each level also names its own design file
+(``design.json`` or ``design_130.json``), whose first clock gives the period
+to the testbench, gate-level simulation, the mutant runs and the power
+workload. The layout is built once, from the constraints at 7.69 ns. The
+project's own checks that take a period or a sign-off run take the level as
+``LEVEL`` on the make command line (R69).
+
+The crossing bounds and the bound on ``rst_n`` count core cycles, so they
+scale with the period. The bounds on ``irq``, ``bist_done``, ``bist_fail`` and
+``scan_out``, and on ``scan_in`` in the functional mode, are a fixed 8.51 ns
+in both grades. The host samples the status outputs without a clock,
+``scan_out`` is not read and ``scan_in`` not driven outside shift mode, and
+no budget is specified for any of them, so the bound only keeps these paths
+short and follows no clock. A bound of one core period would not hold in the
+grade. Through release 1.4's timing models ``scan_out`` met 8.51 ns by
+0.61 ns and would miss 7.69 ns by about 0.21 ns, because its chains end on
+quiet registers 835 to 1,137 um from the pads (R71).
+
+Where this document turns an ADC or SPI time into core cycles, or core cycles
+into time, it does so at 117.5 MHz. At 130 MHz a time holds 10.7% more
+cycles (a frame at the highest bit clock takes 677 cycles, not 612) and a
+count of cycles takes 9.6% less time, which only adds margin to the rules
+that use them.
 
 Clock tree
 ----------
@@ -1372,10 +1441,20 @@ registers and out_clk share is short. The divider's register is a core
 register clocked early; the chain link after it goes through a buffer of its
 own, which hold repair can delay. Every register that drives an output pad or
 takes its D input from an input pad stands at the core edge in front of its
-pad. A delay cell and a buffer ahead of the out_clk pad move the forwarded
-edge about 0.7 ns later at the slow corner, for the output bus's setup through
-the chip's timing models at the board (the integration guide, Views); the
-bus's hold at the board has 16 ns to spare.
+pad.
+
+Since release 1.5, four delay cells (sg13g2_dlygate4sd3_1) and an
+sg13g2_buf_8 stand ahead of the out_clk pad and move the forwarded edge later,
+each delay cell by about 0.56 ns at the slow corner. The bus leaves on the falling edge of
+``out_div_clk`` and the board captures it on the next rising edge of
+``out_clk`` with 15 ns of output delay, so the pads, the skew and the
+uncertainty share the half period of ``out_clk`` less 15 ns. That is 2.02 ns
+at 117.5 MHz but only 0.38 ns at 130 MHz, where release 1.4's single delay
+cell missed by 0.256 ns at the slow corner on the flat netlist. In run 34 the
+bus's setup at the board is +1.395 ns (slow), +0.933 ns (typical) and
++0.668 ns (fast) at 130 MHz, and +3.035 ns (slow) at 117.5 MHz. Its hold at
+the board keeps 12.58 ns or more, and the chip's timing models must meet the
+bus too (the integration guide, Views).
 
 The input pads pass a falling edge 0.5 to 0.7 ns later than a rising one at
 the slow corner, and about 0.2 ns later at the fast one. Registers on a falling
@@ -1580,7 +1659,8 @@ chains shift.
 Memory BIST is started over SPI and reports on the ``bist_done`` and
 ``bist_fail`` pins and in registers. The March test of the twelve macros in
 parallel takes about 5,120 operations on the 512-word macros, and BIST ends
-within 20,000 core cycles (170 us) of the request.
+within 20,000 core cycles of the request (170 us at 117.5 MHz, 154 us at
+130 MHz).
 
 
 Pads
@@ -1683,7 +1763,8 @@ minus 2 points. On a routed layout it fails unless the utilization rounds to
 56% (55.5% to 56.5%). Run 28, the first layout of this outline, read 56.19%
 routed, since the denser core took 12,400 um2 more of buffers and hold cells
 than run 27 in the larger one, and record run 29, the layout of release 1.3,
-56.13%.
+56.13%. Run 34, the layout of release 1.5 built at 7.69 ns, reads 56.12% with
+1,351,802 um2 of cells.
 
 Macro placement
 ---------------
@@ -1756,7 +1837,10 @@ pitch from the core's edges, the via stacks stay, and the trunk keeps its
 rule.
 Record run 29 measured 0.513% (VDD) and 0.332% (VSS) at 1.25 times the peak
 power, and a worst share of 20.3% of the LEF limit (Metal1) at 1.25 times its
-current.
+current. The speed grade keeps the grid. Run 34 measured 0.359% (VDD) and
+0.255% (VSS) at 1.25 times the peak power at 117.5 MHz, and 0.397% and 0.281%
+at 130 MHz, where the peak power is 10% higher. The EM check was not run on
+run 34.
 
 IR drop limit
 -------------
@@ -1854,6 +1938,22 @@ that drive leaf clusters is routed on Metal3 to Metal5 at twice the minimum
 width and spacing, because these nets toggle every cycle for 15 years. The
 LEF's minimum on those layers is 0.20 um width and 0.21 um spacing, so the
 trunk is 0.40 um wide with 0.42 um spacing.
+
+Repair after routing
+--------------------
+
+The ECO stage times the routed layout in every mode on the max and min RC
+corners, repairs setup slack below 0 ns and hold slack below 0.05 ns, and
+routes again every trunk net that the router left narrow or crowded. A round
+repairs on estimates of the nets that it routes again, and a hold buffer's
+routed net can come out faster than its estimate, so the final layout is
+extracted and timed again. Another round follows while it misses either
+margin or the trunk rule. The rounds end when one finds nothing to repair,
+or at the last round that ``ECO_ROUNDS`` allows, after which the trunk check
+of ``make signoff`` judges what is left. In run 34 the first round resized
+one cell and routed five nets again, two of them trunk nets. Run 35 rebuilt
+the same layout with the repeated rounds, and its second round found nothing
+to repair.
 
 
 Open weaknesses
