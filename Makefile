@@ -14,15 +14,41 @@ SDC_BIST ?= constraints/bist.sdc
 # Level and core period
 # Both levels sign off one layout, which is built at the speed grade's 7.69 ns. LEVEL names the sign-off
 # configuration, and its design file gives the core period to the checks that run at a level's clock.
+# A level whose configuration, limits or design file can't be read, or whose modes set another core
+# period than its design file, stops every target.
 LEVEL ?= malvern_rake
-LEVEL_CONFIG = signoff/$(LEVEL).toml
-ifeq ($(wildcard signoff/$(LEVEL).toml),)
-$(error no sign-off configuration signoff/$(LEVEL).toml)
+LEVEL_CONFIG := signoff/$(LEVEL).toml
+ifeq ($(wildcard $(LEVEL_CONFIG)),)
+$(error no sign-off configuration $(LEVEL_CONFIG) for LEVEL=$(LEVEL))
 endif
-LEVEL_DESIGN = $(shell awk -F'"' '$$1 ~ /^design = / {print $$2}' $(LEVEL_CONFIG))
-LEVEL_PERIOD_NS = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(LEVEL_DESIGN))
+LEVEL_LIMITS := $(shell awk -F'"' '$$1 ~ /^include = / {print $$2}' $(LEVEL_CONFIG))
+LEVEL_DESIGN := $(shell awk -F'"' '$$1 ~ /^design = / {print $$2}' $(LEVEL_CONFIG))
+ifeq ($(wildcard $(LEVEL_LIMITS)),)
+$(error no limits file '$(LEVEL_LIMITS)' included by $(LEVEL_CONFIG))
+endif
+LEVEL_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+  $(LEVEL_DESIGN) 2>/dev/null)
+ifeq ($(LEVEL_PERIOD_NS),)
+$(error no core period in the design file '$(LEVEL_DESIGN)' of $(LEVEL_CONFIG))
+endif
+LEVEL_MODE_PERIODS := $(sort $(shell sed -n 's/^vars = { *CORE_PERIOD_NS = "\([0-9.]*\)" *}$$/\1/p' $(LEVEL_CONFIG)))
+ifneq ($(LEVEL_MODE_PERIODS),$(LEVEL_PERIOD_NS))
+$(error the modes of $(LEVEL_CONFIG) set CORE_PERIOD_NS to '$(LEVEL_MODE_PERIODS)', its design file $(LEVEL_DESIGN) to $(LEVEL_PERIOD_NS))
+endif
 FLOW_PERIOD_NS := 7.69
 export CORE_PERIOD_NS := $(FLOW_PERIOD_NS)
+
+# Outputs of each level
+# Two levels can run their sign-off and checks side by side on the one layout, so every level writes
+# into folders of its own.
+SIGNOFF_RUN := build/signoff/$(LEVEL)
+LEVEL_CHECKS := build/checks/$(LEVEL)
+
+# Stop a recipe unless a sign-off run folder holds the report of this level at its core period
+level_run = python3 -c 'import json, sys; report = json.load(open(sys.argv[1] + "/report.json")); \
+  sys.exit(report["name"] != sys.argv[2] or abs(report["figures"]["period_clk_ns"] - float(sys.argv[3])) > 1e-6)' \
+  $(1) $(LEVEL) $(LEVEL_PERIOD_NS) 2>/dev/null \
+  || { echo "$@: FAIL $(1) holds no sign-off report of $(LEVEL) at $(LEVEL_PERIOD_NS) ns"; exit 1; }
 
 export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth.v
@@ -46,13 +72,15 @@ eco: $(BUILD)/final.def
 # Stage inputs by content
 # Each stage waits on a list of its inputs' checksums and its settings, which is
 # rewritten only when one of them changes. A file that is only touched, or a stage
-# that writes the same output again, then redoes nothing below it.
+# that writes the same output again, then redoes nothing below it. Each make writes
+# its list into a file of its own first, because two levels' sign-off may check the
+# same stages at once.
 STAMPS := $(BUILD)/stamps
 define stage_inputs
 $$(STAMPS)/$(1).sha256: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo "THREADS=$$(THREADS) CORE_PERIOD_NS=$$(FLOW_PERIOD_NS)"; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else echo "stage $(1): inputs changed"; mv $$@.new $$@; fi
+	@new=$$$$(mktemp $$@.XXXXXX) && { sha256sum $(2); echo "THREADS=$$(THREADS) CORE_PERIOD_NS=$$(FLOW_PERIOD_NS)"; } > $$$$new \
+	  && if cmp -s $$$$new $$@; then rm $$$$new; else echo "stage $(1): inputs changed"; mv $$$$new $$@; fi
 endef
 
 $(eval $(call stage_inputs,synth,$(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk))
@@ -132,9 +160,10 @@ STAGE ?= final
 report_modes:
 	FLOW_STAGE=$(STAGE) $(ROUTER) flow/report_modes.tcl 2>&1 | tee $(BUILD)/logs/report_modes_$(STAGE).log
 
-# Hold the placed design to the floorplan and scan rules
+# Hold the placed design to the floorplan and scan rules, and its layers to the level's limits
 check_floorplan: $(BUILD)/place.odb
-	$(ROUTER) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+	@mkdir -p $(LEVEL_CHECKS)/logs
+	CHECK_LIMITS=$(LEVEL_LIMITS) $(ROUTER) flow/check_floorplan.tcl 2>&1 | tee $(LEVEL_CHECKS)/logs/check_floorplan.log
 
 # GDS finishing, from the routed DEF by default
 GDS_DEF ?= $(BUILD)/final.def

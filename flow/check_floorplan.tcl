@@ -321,10 +321,15 @@ if {[llength $lengths] != $scan_chains || [tcl::mathfunc::max {*}$lengths] - [tc
   pass "$scan_chains chains of lengths $lengths"
 }
 
-# Check the routing layers against the specification's
-set limits [open signoff/malvern_rake.limits.toml]
+# Check the routing layers against the limits of the level
+set limits_file [expr {[info exists ::env(CHECK_LIMITS)] ? $::env(CHECK_LIMITS) : ""}]
+if {$limits_file eq "" || [catch {open $limits_file} limits]} {
+  puts "check_floorplan: FAIL no limits file '$limits_file' (CHECK_LIMITS)"
+  exit 1
+}
 set limits_text [read $limits]
 close $limits
+puts "check_floorplan: layers against $limits_file"
 if {![regexp {\[routing\][^\[]*top_layer\s*=\s*"([^"]+)"} $limits_text -> top_layer]} {
   fail "no routing top_layer in the limits"
   set top_layer ""
