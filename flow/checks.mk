@@ -2,43 +2,45 @@
 
 LAYOUT_LEFS = $(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(BOND_LEF) $(MACRO_LEFS)
 TRUNK_DEF ?= $(BUILD)/final.def
-TRUNK_REPORT ?= $(BUILD)/reports/trunk.txt
-EM_RUN ?= $(patsubst %/ir/VDD.current.csv,%,$(firstword $(shell ls -td build/signoff/ir_*/ir/VDD.current.csv 2>/dev/null)))
-EM_REPORT ?= $(BUILD)/reports/em.txt
+TRUNK_REPORT ?= $(LEVEL_CHECKS)/trunk.txt
+EM_RUN ?= $(SIGNOFF_RUN)
+EM_REPORT ?= $(LEVEL_CHECKS)/em.txt
 
 .PHONY: check_trunk check_em
 
 # Trunk width, spacing and layers on the routed layout
 check_trunk:
-	@mkdir -p $(dir $(TRUNK_REPORT)) $(BUILD)/logs
+	@mkdir -p $(dir $(TRUNK_REPORT)) $(LEVEL_CHECKS)/logs
 	$(PYTHON_EXE) flow/check_trunk.py --def $(TRUNK_DEF) --lef $(LAYOUT_LEFS) --report $(TRUNK_REPORT) \
-	  --threads $(THREADS) 2>&1 | tee $(BUILD)/logs/check_trunk.log
+	  --threads $(THREADS) 2>&1 | tee $(LEVEL_CHECKS)/logs/check_trunk.log
 
-# Supply EM from the current files of a sign-off IR run
+# Supply EM from the current files of the level's sign-off IR run
 check_em:
-	@mkdir -p $(dir $(EM_REPORT)) $(BUILD)/logs
-	@test -n "$(EM_RUN)" || { echo "check_em: FAIL no sign-off run with ir/VDD.current.csv under build/signoff; give EM_RUN"; exit 1; }
+	@mkdir -p $(dir $(EM_REPORT)) $(LEVEL_CHECKS)/logs
+	@$(call level_run,$(EM_RUN))
 	$(PYTHON_EXE) flow/check_em.py --run $(EM_RUN) --lef $(LAYOUT_LEFS) --report $(EM_REPORT) \
-	  2>&1 | tee $(BUILD)/logs/check_em.log
+	  2>&1 | tee $(LEVEL_CHECKS)/logs/check_em.log
 
-# IR and EM reports at the peak workload, from a full sign-off run's IR and power outputs
-REPORT_RUN ?= build/signoff/malvern_rake
-IR_REPORT ?= $(BUILD)/reports/ir_peak.txt
-EM_PEAK_REPORT ?= $(BUILD)/reports/em_peak.txt
+# IR and EM reports at the peak workload, from the level's full sign-off run's IR and power outputs
+REPORT_RUN ?= $(SIGNOFF_RUN)
+IR_REPORT ?= $(LEVEL_CHECKS)/ir_peak.txt
+EM_PEAK_REPORT ?= $(LEVEL_CHECKS)/em_peak.txt
 
 .PHONY: ir_report em_report
 
 # Drop at 1.25 times the workload's power against 2%, and power by group
 ir_report:
-	@mkdir -p $(dir $(IR_REPORT)) $(BUILD)/logs
+	@mkdir -p $(dir $(IR_REPORT)) $(LEVEL_CHECKS)/logs
+	@$(call level_run,$(REPORT_RUN))
 	$(PYTHON_EXE) flow/ir_report.py --run $(REPORT_RUN) --scale 1.25 --limit 2.0 --report $(IR_REPORT) \
-	  2>&1 | tee $(BUILD)/logs/ir_report.log
+	  2>&1 | tee $(LEVEL_CHECKS)/logs/ir_report.log
 
 # Every supply segment and via at 1.25 times the workload's current against 50% of the LEF limit
 em_report:
-	@mkdir -p $(dir $(EM_PEAK_REPORT)) $(BUILD)/logs
+	@mkdir -p $(dir $(EM_PEAK_REPORT)) $(LEVEL_CHECKS)/logs
+	@$(call level_run,$(REPORT_RUN))
 	$(PYTHON_EXE) flow/check_em.py --run $(REPORT_RUN) --lef $(LAYOUT_LEFS) --scale 1.25 --share 0.5 \
-	  --report $(EM_PEAK_REPORT) 2>&1 | tee $(BUILD)/logs/em_report.log
+	  --report $(EM_PEAK_REPORT) 2>&1 | tee $(LEVEL_CHECKS)/logs/em_report.log
 
 # Pad ring table of the integration guide, from the routed layout
 PAD_TABLE_ODB ?= $(BUILD)/final.odb
@@ -66,9 +68,9 @@ report_area:
 
 # Every SRAM input pin driven by a flop of its own wrapper
 check_wrappers:
-	@mkdir -p $(BUILD)/logs
-	WRAPPERS_ODB=$(WRAPPERS_ODB) $(ROUTER) flow/check_wrappers.tcl 2>&1 | tee $(BUILD)/logs/check_wrappers.log
-	@grep -q "^WRAPPERS PASS" $(BUILD)/logs/check_wrappers.log
+	@mkdir -p $(LEVEL_CHECKS)/logs
+	WRAPPERS_ODB=$(WRAPPERS_ODB) $(ROUTER) flow/check_wrappers.tcl 2>&1 | tee $(LEVEL_CHECKS)/logs/check_wrappers.log
+	@grep -q "^WRAPPERS PASS" $(LEVEL_CHECKS)/logs/check_wrappers.log
 
 # Core outline at the target utilization from a final layout and its placement
 OUTLINE_FINAL_DEF ?= $(BUILD)/final.def
