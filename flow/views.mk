@@ -1,6 +1,6 @@
 # Views of the signed-off chip for integration
 
-VIEWS ?= build/views
+VIEWS ?= build/views/$(LEVEL)
 VIEWS_WORK := $(VIEWS)/work
 VIEWS_LOGS := $(VIEWS)/logs
 VIEWS_REPORTS := $(VIEWS)/reports
@@ -9,7 +9,11 @@ VIEWS_GDS ?= $(BUILD)/final.gds
 VIEWS_NETLIST := $(VIEWS)/malvern_rake.v
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift bist
-STA_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# Timing sessions at the level's core period
+# The make exports the flow's period for the layout stages, so each session that reads a mode's SDC is
+# given the level's own. The views of each level go to a folder of their own.
+STA_RUN = CORE_PERIOD_NS=$(LEVEL_PERIOD_NS) openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # Liberty of each corner as sign-off reads it, with the pads' views from the kit
 IO_LIBS := $(KIT)/sg13g2_io/lib
@@ -39,6 +43,7 @@ VIEW_FILES := $(VIEWS)/malvern_rake.gds $(VIEWS)/malvern_rake.lef $(VIEWS_NETLIS
 
 # Build every view, then read each one back with a tool that uses it
 views:
+	@echo "views: level $(LEVEL), core clock $(LEVEL_PERIOD_NS) ns, into $(VIEWS)"
 	@start=$$(date +%s); status=0; \
 	$(MAKE) views_files || status=1; \
 	if [ $$status -eq 0 ]; then \
@@ -65,6 +70,13 @@ $(VIEWS_LAYOUT_STAMP): FORCE
 	@sha256sum $(VIEWS_DEF) $(VIEWS_GDS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else echo "views: layout changed"; mv $@.new $@; fi
 
+# Core period of the level by value, which the constraints and models are timed at
+VIEWS_PERIOD_STAMP := $(VIEWS_WORK)/period.txt
+$(VIEWS_PERIOD_STAMP): FORCE
+	@mkdir -p $(@D)
+	@echo "CORE_PERIOD_NS=$(LEVEL_PERIOD_NS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else echo "views: core period $(LEVEL_PERIOD_NS) ns"; mv $@.new $@; fi
+
 # Signed-off GDS with seal ring and fill
 $(VIEWS)/malvern_rake.gds: $(VIEWS_LAYOUT_STAMP)
 	mkdir -p $(@D)
@@ -86,7 +98,7 @@ $(VIEW_LAYOUT) &: $(VIEWS_LAYOUT_STAMP) flow/views_layout.tcl flow/views_lef.tcl
 	test -s $(VIEWS)/malvern_rake.lef && test -s $(VIEWS_NETLIST) && test -s $(VIEWS)/malvern_rake_lvs.v
 
 # Constraints of each mode as sign-off reads them
-$(VIEWS)/malvern_rake_%.sdc: constraints/%.sdc $(SDC_FUNC) flow/views_sdc.tcl $(VIEWS_LAYOUT_STAMP)
+$(VIEWS)/malvern_rake_%.sdc: constraints/%.sdc $(SDC_FUNC) flow/views_sdc.tcl $(VIEWS_LAYOUT_STAMP) $(VIEWS_PERIOD_STAMP)
 	mkdir -p $(VIEWS_LOGS)
 	VIEWS_LIBS="$(VIEW_LIBS_slow_1p08V_125C)" VIEWS_DEF=$(VIEWS_DEF) VIEWS_MODE_SDC=$< VIEWS_SDC=$@ \
 	  $(STA_RUN) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_LOGS)/sdc_$*.log
@@ -117,7 +129,8 @@ view_liberty = $(PYTHON) flow/views_liberty.py --model $(1)/model_$(3).lib --arc
 # Timing models of each corner and mode, one session a model: corner, mode, model name
 define view_model
 $$(call view_models,$(3)) &: $$(VIEWS_WORK)/$(2)_model.sdc $$(VIEWS_WORK)/$(2)_late_drivers.sdc \
-  $$(VIEWS)/malvern_rake_rc_$$(VIEW_RC_$(1)).spef $$(VIEWS_NETLIST) flow/views_model.tcl flow/views_ports.tcl flow/views_liberty.py
+  $$(VIEWS)/malvern_rake_rc_$$(VIEW_RC_$(1)).spef $$(VIEWS_NETLIST) $$(VIEWS_PERIOD_STAMP) flow/views_model.tcl flow/views_ports.tcl \
+  flow/views_liberty.py
 	mkdir -p $$(VIEWS_LOGS)
 	VIEWS_CORNER=$(1) VIEWS_MODE=$(2) VIEWS_LIBS="$$(VIEW_LIBS_$(1))" VIEWS_NETLIST=$$(VIEWS_NETLIST) VIEWS_WORK=$$(VIEWS_WORK) \
 	  VIEWS_MODEL_SDC=$$(VIEWS_WORK)/$(2)_model.sdc VIEWS_LATE_DRIVERS=$$(VIEWS_WORK)/$(2)_late_drivers.sdc \
@@ -162,7 +175,7 @@ views_check_models: $(VIEW_MODELS) $(foreach m,$(VIEW_MODEL_MODES),$(VIEWS)/malv
 	@for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODEL_MODES); do \
 	  name=malvern_rake_$$corner; if [ $$mode = shift ]; then name=$${name}_shift; fi; \
 	  log=$(VIEWS_LOGS)/check_$${mode}_malvern_rake_$$corner.log; \
-	  VIEWS_LATE_MODEL=$(VIEWS)/$${name}_late.lib VIEWS_EARLY_MODEL=$(VIEWS)/$${name}_early.lib VIEWS_MODE=$$mode \
+	  CORE_PERIOD_NS=$(LEVEL_PERIOD_NS) VIEWS_LATE_MODEL=$(VIEWS)/$${name}_late.lib VIEWS_EARLY_MODEL=$(VIEWS)/$${name}_early.lib VIEWS_MODE=$$mode \
 	    VIEWS_SDC=$(VIEWS)/malvern_rake_$$mode.sdc VIEWS_WORK=$(VIEWS_WORK) \
 	    sta -no_init -no_splash -exit flow/views_check_model.tcl > $$log 2>&1; \
 	  status=$$?; \
@@ -231,7 +244,7 @@ VIEWS_STAGE_DEF=$(VIEWS_CTS_DEF) VIEWS_LIBS="$(VIEW_LIBS_$(1))" VIEWS_WORK=$(VIE
   > $(VIEWS_CTS)/logs/liberty_$(1).log 2>&1 \
   && { VIEWS_MODE=func VIEWS_LATE_MODEL=$(VIEWS_CTS)/malvern_rake_$(1)_late.lib \
   VIEWS_EARLY_MODEL=$(VIEWS_CTS)/malvern_rake_$(1)_early.lib VIEWS_SDC=$(VIEWS_CTS)/func_$(1).sdc \
-  VIEWS_WORK=$(VIEWS_CTS)/work VIEWS_FLAT_SLACKS=$(VIEWS_CTS)/work/flat_slacks_$(1).tsv \
+  VIEWS_WORK=$(VIEWS_CTS)/work VIEWS_FLAT_SLACKS=$(VIEWS_CTS)/work/flat_slacks_$(1).tsv CORE_PERIOD_NS=$(LEVEL_PERIOD_NS) \
   sta -no_init -no_splash -exit flow/views_check_model.tcl > $(VIEWS_CTS)/logs/board_$(1).log 2>&1; true; } \
   && grep '^views: compare ' $(VIEWS_CTS)/logs/board_$(1).log | sed 's/^views: compare /$@: $(1) /' \
   && test $$(grep -c '^views: compare ' $(VIEWS_CTS)/logs/board_$(1).log) -eq 2 \
@@ -241,6 +254,7 @@ endef
 
 .PHONY: views_cts
 views_cts: $(VIEWS_WORK)/func_model.sdc $(VIEWS_WORK)/func_late_drivers.sdc
+	@echo "views_cts: level $(LEVEL), core clock $(LEVEL_PERIOD_NS) ns, into $(VIEWS_CTS)"
 	@test -s $(VIEWS_CTS_DEF) || { echo "$@: FAIL no clock-tree layout $(VIEWS_CTS_DEF)"; exit 1; }
 	@mkdir -p $(VIEWS_CTS)/work $(VIEWS_CTS)/logs
 	@start=$$(date +%s); $(foreach c,$(VIEW_CTS_CORNERS),$(call view_cts_corner,$(c))) \
