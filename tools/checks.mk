@@ -1,6 +1,6 @@
 # Gate-level and four-state checks
 
-GATE ?= build/gate
+GATE ?= build/gate/$(LEVEL)
 GATE_ODB ?= $(firstword $(wildcard $(BUILD)/final.odb) $(BUILD)/place.odb)
 GATE_NETLIST ?= $(GATE)/malvern_rake.v
 PYTHON ?= python3

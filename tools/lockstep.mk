@@ -1,9 +1,9 @@
-# Lockstep runs against releases 1.2 and 1.3
+# Lockstep runs against earlier releases
 
-LOCKSTEP_BUILD ?= build/lockstep
-LOCKSTEP_REFS ?= release_1p2:1a1effe release_1p3:d8a12ff
+LOCKSTEP_BUILD ?= build/lockstep/$(LEVEL)
+LOCKSTEP_REFS ?= release_1p2:1a1effe release_1p3:d8a12ff release_1p4:23d3abb
 LOCKSTEP_THREADS ?= 4
-LOCKSTEP_EXTRA ?=
+LOCKSTEP_EXTRA ?= $(UPDATE_CASES)
 LOCKSTEP_NEW_RTL ?= $(RTL)
 LOCKSTEP_DIFFS ?= 10
 PYTHON ?= python3
@@ -31,6 +31,8 @@ LOCKSTEP_TWO_STATE_JOBS = $(LOCKSTEP_THREADS)
 .PHONY: lockstep lockstep_runs
 
 # Compare every bench run of each release with the candidate, port by port and time step by time step
+# The runs and their core period come from the level's design file. A release's own design.json gives
+# only its file list, because the period in it is the mission's, whatever the level.
 lockstep: tests/lockstep/port_trace.sv tests/lockstep/compare_traces.py
 	@rm -rf $(addprefix $(LOCKSTEP_BUILD)/,$(LOCKSTEP_REF_NAMES) runs $(LOCKSTEP_FORMS))
 	@mkdir -p $(addprefix $(LOCKSTEP_BUILD)/,$(LOCKSTEP_REF_NAMES) runs $(LOCKSTEP_FORMS))
@@ -58,7 +60,8 @@ lockstep: tests/lockstep/port_trace.sv tests/lockstep/compare_traces.py
 	@echo "lockstep: candidate has $$(wc -l < $(LOCKSTEP_BUILD)/candidate.f) files"
 	@$(PYTHON) tb/models/liberty_models.py --output $(LOCKSTEP_CELLS) $(LIB_SLOW) $(IO_LIB_SLOW) > $(LOCKSTEP_BUILD)/cells.log 2>&1 \
 	  || { echo "lockstep: FAIL cell models, see $(LOCKSTEP_BUILD)/cells.log"; exit 1; }
-	@$(PYTHON) -c 'import json; design = json.load(open("design.json")); \
+	@echo "lockstep: level $(LEVEL), runs of $(LEVEL_DESIGN) at a core clock of $(LEVEL_PERIOD_NS) ns"
+	@$(PYTHON) -c 'import json; design = json.load(open("$(LEVEL_DESIGN)")); \
 	  print("\n".join(design["bench"]["plusargs"] + ["+test=" + name for name in "$(LOCKSTEP_EXTRA)".split()])); \
 	  print("+period_ns=%s" % design["clocks"][0]["period_ns"])' > $(LOCKSTEP_BUILD)/plusargs.txt
 	@period=$$(tail -n 1 $(LOCKSTEP_BUILD)/plusargs.txt); \
@@ -69,7 +72,7 @@ lockstep: tests/lockstep/port_trace.sv tests/lockstep/compare_traces.py
 	  echo "$$args $$period" > $(LOCKSTEP_BUILD)/runs/$$name.args; \
 	done
 	@count=$$(ls $(LOCKSTEP_BUILD)/runs | grep -c '\.args$$'); \
-	  test $$count -gt 0 || { echo "lockstep: FAIL no bench runs in design.json"; exit 1; }; \
+	  test $$count -gt 0 || { echo "lockstep: FAIL no bench runs in $(LEVEL_DESIGN)"; exit 1; }; \
 	  echo "lockstep: $$count runs on each of $(words $(LOCKSTEP_SIDES)) RTLs ($(LOCKSTEP_SIDES)) in $(words $(LOCKSTEP_FORMS)) forms ($(LOCKSTEP_FORMS))"
 	@for form in $(LOCKSTEP_FORMS); do \
 	  case $$form in four_state|two_state) ;; *) echo "lockstep: FAIL unknown form $$form"; exit 1;; esac; done

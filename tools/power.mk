@@ -1,9 +1,9 @@
 # Load enable duty on the simulator
 
-DUTY_BUILD ?= build/power_duty
+DUTY_BUILD ?= build/power_duty/$(LEVEL)
 DUTY_TEST ?= workload
 DUTY_REPORT ?= $(POWER_SIGNOFF)/../report.json
-DUTY_PERIOD_NS ?= $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+DUTY_PERIOD_NS ?= $(LEVEL_PERIOD_NS)
 DUTY_SOURCES := $(filter-out tests/update/update_monitor.sv,$(UPDATE_SOURCES)) tests/power/enable_duty.sv
 DUTY_FORM ?= two_state
 DUTY_SEED ?= 1
@@ -23,6 +23,7 @@ enable_duty:
 	@mkdir -p $(DUTY_BUILD)
 	@if [ -z "$(DUTY_FROM_NS)" ]; then \
 	  test -s $(DUTY_REPORT) || { echo "enable_duty: FAIL no window: give DUTY_FROM_NS and DUTY_TO_NS, or DUTY_REPORT"; exit 1; }; \
+	  $(call level_run,$(patsubst %/report.json,%,$(DUTY_REPORT))); \
 	  $(PYTHON) -c 'import json, sys; f = json.load(open(sys.argv[1]))["figures"]; print("%.0f %.0f" % (f["bench_peak_from_ns"], f["bench_peak_to_ns"]))' \
 	    $(DUTY_REPORT) > $(DUTY_BUILD)/window.txt; \
 	else \
