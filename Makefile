@@ -224,6 +224,10 @@ $(PICTURE): $(STAMPS)/picture.sha256
 clean:
 	rm -rf $(BUILD)
 
+# Folders of the update window runs and the mutant cases, one for each level
+UPDATE_BUILD ?= build/update_cases/$(LEVEL)
+MUTANT_BUILD ?= build/mutants/$(LEVEL)
+
 include tools/equiv.mk
 include tools/checks.mk
 include tools/lockstep.mk
@@ -232,33 +236,45 @@ include tools/power.mk
 include tools/mutant_cases.mk
 
 # Checks of every landing
-# The function checks need only the sources, and the comparison with the RTL of
-# releases 1.2 and 1.3 needs their commits in the repository. The flow runs through placement,
-# whose netlist is proved equal to the RTL and whose constraints, taps, floorplan,
-# chains and SRAM wrappers are held to their rules.
-SIGNOFF_CONFIG := signoff/malvern_rake.toml
+# The function checks need only the sources, and the comparison with the RTL of releases 1.2, 1.3
+# and 1.4 needs their commits in the repository. Both levels run the bench, coverage and mutants
+# under sign-off side by side, then the update window runs and the lockstep comparison at their own
+# core clock. The flow runs through placement, whose netlist is proved equal to the RTL and whose
+# constraints, taps, floorplan, chains and SRAM wrappers are held to the rules of each level.
 SIGNOFF_CORES ?= 8
+CI_CORES ?= 7
 SIGNOFF_FLAGS ?=
 
 .PHONY: ci
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function
-	$(MAKE) update_cases
-	$(MAKE) lockstep LOCKSTEP_EXTRA="$(UPDATE_CASES)"
-	$(MAKE) mutant_cases_ci
+	$(MAKE) -j 2 ci_function_malvern_rake ci_function_malvern_rake_130
+	$(MAKE) update_cases LEVEL=malvern_rake
+	$(MAKE) lockstep LEVEL=malvern_rake
+	$(MAKE) update_cases LEVEL=malvern_rake_130
+	$(MAKE) lockstep LEVEL=malvern_rake_130
+	$(MAKE) mutant_cases_ci LEVEL=malvern_rake
 	$(MAKE) place
-	$(MAKE) check_floorplan
+	$(MAKE) check_floorplan LEVEL=malvern_rake
+	$(MAKE) check_floorplan LEVEL=malvern_rake_130
 	$(MAKE) check_wrappers WRAPPERS_ODB=$(BUILD)/place.odb
 	$(MAKE) equiv
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(SIGNOFF_CORES) --out build/signoff/ci_early
+	signoff run signoff/malvern_rake.toml --early $(BUILD)/place.def -j $(SIGNOFF_CORES) --out build/signoff/ci/malvern_rake/early
+	signoff run signoff/malvern_rake_130.toml --early $(BUILD)/place.def -j $(SIGNOFF_CORES) --out build/signoff/ci/malvern_rake_130/early
+
+# Bench, coverage and mutants of one level under sign-off, each line marked with the level
+ci_function_%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci/$*/function \
+	  2>&1 | sed -u 's/^/$*: /'
+
 include flow/checks.mk
 include flow/views.mk
 include flow/power.mk
 
 # Everything from a clean checkout to GDS and the views, then the sign-off command and the project's own checks
-# The own checks run after sign-off, because the EM check reads its IR run's current files,
-# and each of them runs even when an earlier one fails.
+# The layout stages are shared by both levels. The views, the sign-off run and the own checks are the
+# level's, and the own checks run after sign-off, because the EM check reads its IR run's current files.
+# Each of them runs even when an earlier one fails.
 .PHONY: signoff
 
 signoff:
@@ -266,11 +282,12 @@ signoff:
 	$(MAKE) gds picture
 	status=0; \
 	$(MAKE) views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/malvern_rake || status=1; \
+	signoff run $(LEVEL_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN) || status=1; \
 	CHECK_ROUTED=1 CHECK_DEF=$(BUILD)/final.def $(MAKE) check_floorplan || status=1; \
 	$(MAKE) -k checks check_trunk check_wrappers || status=1; \
-	$(MAKE) check_em EM_RUN=build/signoff/malvern_rake || status=1; \
+	$(MAKE) check_em || status=1; \
 	$(MAKE) update_cases || status=1; \
-	$(MAKE) lockstep LOCKSTEP_EXTRA="$(UPDATE_CASES)" || status=1; \
+	$(MAKE) lockstep || status=1; \
 	$(MAKE) mutant_cases || status=1; \
+	echo "signoff: level $(LEVEL), run in $(SIGNOFF_RUN), own checks in $(LEVEL_CHECKS)"; \
 	exit $$status
