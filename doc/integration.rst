@@ -408,8 +408,11 @@ life of 15 years at up to 125 C junction.
 Hand-off views
 ==============
 
-``make views`` builds the views that you integrate from the routed layout
-into ``build/views/``.
+``make views LEVEL=<level>`` builds the views that you integrate from the
+routed layout into ``build/views/<level>/``, for the speed grade at
+117.5 MHz (``malvern_rake``, the default) or at 130 MHz
+(``malvern_rake_130``). Both grades have the same GDS, LEF, netlists and
+SPEF. Their Liberty views and SDC are timed at the grade's own core clock.
 
 .. list-table::
    :header-rows: 1
