@@ -46,9 +46,11 @@ LEVEL_CHECKS := build/checks/$(LEVEL)
 
 # Stop a recipe unless a sign-off run folder holds the report of this level at its core period
 level_run = python3 -c 'import json, sys; report = json.load(open(sys.argv[1] + "/report.json")); \
-  sys.exit(report["name"] != sys.argv[2] or abs(report["figures"]["period_clk_ns"] - float(sys.argv[3])) > 1e-6)' \
+  name, period = report["name"], report["figures"]["period_clk_ns"]; \
+  wrong = name != sys.argv[2] or abs(period - float(sys.argv[3])) > 1e-6; \
+  wrong and print("%s is a sign-off run of %s at %s ns" % (sys.argv[1], name, period)); sys.exit(wrong)' \
   $(1) $(LEVEL) $(LEVEL_PERIOD_NS) 2>/dev/null \
-  || { echo "$@: FAIL $(1) holds no sign-off report of $(LEVEL) at $(LEVEL_PERIOD_NS) ns"; exit 1; }
+  || { echo "$@: FAIL no full sign-off run of $(LEVEL) at $(LEVEL_PERIOD_NS) ns in $(1)"; exit 1; }
 
 export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth.v
