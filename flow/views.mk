@@ -11,8 +11,8 @@ VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift bist
 
 # Timing sessions at the level's core period
-# The make exports the flow's period for the layout stages, so each session that reads a mode's SDC is
-# given the level's own. The views of each level go to a folder of their own.
+# The Makefile exports the flow's 7.69 ns for the layout stages, so each session that reads a mode's SDC
+# is given the level's period instead. The views of each level go to a folder of their own.
 STA_RUN = CORE_PERIOD_NS=$(LEVEL_PERIOD_NS) openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # Liberty of each corner as sign-off reads it, with the pads' views from the kit
