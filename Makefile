@@ -14,15 +14,43 @@ SDC_BIST ?= constraints/bist.sdc
 # Level and core period
 # Both levels sign off one layout, which is built at the speed grade's 7.69 ns. LEVEL names the sign-off
 # configuration, and its design file gives the core period to the checks that run at a level's clock.
+# A level whose configuration, limits or design file can't be read, or whose modes set another core
+# period than its design file, stops every target.
 LEVEL ?= malvern_rake
-LEVEL_CONFIG = signoff/$(LEVEL).toml
-ifeq ($(wildcard signoff/$(LEVEL).toml),)
-$(error no sign-off configuration signoff/$(LEVEL).toml)
+LEVEL_CONFIG := signoff/$(LEVEL).toml
+ifeq ($(wildcard $(LEVEL_CONFIG)),)
+$(error no sign-off configuration $(LEVEL_CONFIG) for LEVEL=$(LEVEL))
 endif
-LEVEL_DESIGN = $(shell awk -F'"' '$$1 ~ /^design = / {print $$2}' $(LEVEL_CONFIG))
-LEVEL_PERIOD_NS = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(LEVEL_DESIGN))
+LEVEL_LIMITS := $(shell awk -F'"' '$$1 ~ /^include = / {print $$2}' $(LEVEL_CONFIG))
+LEVEL_DESIGN := $(shell awk -F'"' '$$1 ~ /^design = / {print $$2}' $(LEVEL_CONFIG))
+ifeq ($(wildcard $(LEVEL_LIMITS)),)
+$(error no limits file '$(LEVEL_LIMITS)' included by $(LEVEL_CONFIG))
+endif
+LEVEL_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+  $(LEVEL_DESIGN) 2>/dev/null)
+ifeq ($(LEVEL_PERIOD_NS),)
+$(error no core period in the design file '$(LEVEL_DESIGN)' of $(LEVEL_CONFIG))
+endif
+LEVEL_MODE_PERIODS := $(sort $(shell sed -n 's/^vars = { *CORE_PERIOD_NS = "\([0-9.]*\)" *}$$/\1/p' $(LEVEL_CONFIG)))
+ifneq ($(LEVEL_MODE_PERIODS),$(LEVEL_PERIOD_NS))
+$(error the modes of $(LEVEL_CONFIG) set CORE_PERIOD_NS to '$(LEVEL_MODE_PERIODS)', its design file $(LEVEL_DESIGN) to $(LEVEL_PERIOD_NS))
+endif
 FLOW_PERIOD_NS := 7.69
 export CORE_PERIOD_NS := $(FLOW_PERIOD_NS)
+
+# Outputs of each level
+# Two levels can run their sign-off and checks side by side on the one layout, so every level writes
+# into folders of its own.
+SIGNOFF_RUN := build/signoff/$(LEVEL)
+LEVEL_CHECKS := build/checks/$(LEVEL)
+
+# Stop a recipe unless a sign-off run folder holds the report of this level at its core period
+level_run = python3 -c 'import json, sys; report = json.load(open(sys.argv[1] + "/report.json")); \
+  name, period = report["name"], report["figures"]["period_clk_ns"]; \
+  wrong = name != sys.argv[2] or abs(period - float(sys.argv[3])) > 1e-6; \
+  wrong and print("%s is a sign-off run of %s at %s ns" % (sys.argv[1], name, period)); sys.exit(wrong)' \
+  $(1) $(LEVEL) $(LEVEL_PERIOD_NS) 2>/dev/null \
+  || { echo "$@: FAIL no full sign-off run of $(LEVEL) at $(LEVEL_PERIOD_NS) ns in $(1)"; exit 1; }
 
 export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth.v
@@ -46,13 +74,15 @@ eco: $(BUILD)/final.def
 # Stage inputs by content
 # Each stage waits on a list of its inputs' checksums and its settings, which is
 # rewritten only when one of them changes. A file that is only touched, or a stage
-# that writes the same output again, then redoes nothing below it.
+# that writes the same output again, then redoes nothing below it. Each make writes
+# its list into a file of its own first, because two levels' sign-off may check the
+# same stages at once.
 STAMPS := $(BUILD)/stamps
 define stage_inputs
 $$(STAMPS)/$(1).sha256: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo "THREADS=$$(THREADS) CORE_PERIOD_NS=$$(FLOW_PERIOD_NS)"; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else echo "stage $(1): inputs changed"; mv $$@.new $$@; fi
+	@new=$$$$(mktemp $$@.XXXXXX) && { sha256sum $(2); echo "THREADS=$$(THREADS) CORE_PERIOD_NS=$$(FLOW_PERIOD_NS)"; } > $$$$new \
+	  && if cmp -s $$$$new $$@; then rm $$$$new; else echo "stage $(1): inputs changed"; mv $$$$new $$@; fi
 endef
 
 $(eval $(call stage_inputs,synth,$(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk))
@@ -139,9 +169,10 @@ STAGE ?= final
 report_modes:
 	FLOW_STAGE=$(STAGE) $(ROUTER) flow/report_modes.tcl 2>&1 | tee $(BUILD)/logs/report_modes_$(STAGE).log
 
-# Hold the placed design to the floorplan and scan rules
+# Hold the placed design to the floorplan and scan rules, and its layers to the level's limits
 check_floorplan: $(BUILD)/place.odb
-	$(ROUTER) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+	@mkdir -p $(LEVEL_CHECKS)/logs
+	CHECK_LIMITS=$(LEVEL_LIMITS) $(ROUTER) flow/check_floorplan.tcl 2>&1 | tee $(LEVEL_CHECKS)/logs/check_floorplan.log
 
 # GDS finishing, from the routed DEF by default
 GDS_DEF ?= $(BUILD)/final.def
@@ -202,6 +233,10 @@ $(PICTURE): $(STAMPS)/picture.sha256
 clean:
 	rm -rf $(BUILD)
 
+# Folders of the update window runs and the mutant cases, one for each level
+UPDATE_BUILD ?= build/update_cases/$(LEVEL)
+MUTANT_BUILD ?= build/mutants/$(LEVEL)
+
 include tools/equiv.mk
 include tools/checks.mk
 include tools/lockstep.mk
@@ -210,33 +245,45 @@ include tools/power.mk
 include tools/mutant_cases.mk
 
 # Checks of every landing
-# The function checks need only the sources, and the comparison with the RTL of
-# releases 1.2 and 1.3 needs their commits in the repository. The flow runs through placement,
-# whose netlist is proved equal to the RTL and whose constraints, taps, floorplan,
-# chains and SRAM wrappers are held to their rules.
-SIGNOFF_CONFIG := signoff/malvern_rake.toml
+# The function checks need only the sources, and the comparison with the RTL of releases 1.2, 1.3
+# and 1.4 needs their commits in the repository. Both levels run the bench, coverage and mutants
+# under sign-off side by side, then the update window runs and the lockstep comparison at their own
+# core clock. The flow runs through placement, whose netlist is proved equal to the RTL and whose
+# constraints, taps, floorplan, chains and SRAM wrappers are held to the rules of each level.
 SIGNOFF_CORES ?= 8
+CI_CORES ?= 7
 SIGNOFF_FLAGS ?=
 
 .PHONY: ci
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function
-	$(MAKE) update_cases
-	$(MAKE) lockstep LOCKSTEP_EXTRA="$(UPDATE_CASES)"
-	$(MAKE) mutant_cases_ci
+	$(MAKE) -j 2 ci_function_malvern_rake ci_function_malvern_rake_130
+	$(MAKE) update_cases LEVEL=malvern_rake
+	$(MAKE) lockstep LEVEL=malvern_rake
+	$(MAKE) update_cases LEVEL=malvern_rake_130
+	$(MAKE) lockstep LEVEL=malvern_rake_130
+	$(MAKE) mutant_cases_ci LEVEL=malvern_rake
 	$(MAKE) place
-	$(MAKE) check_floorplan
+	$(MAKE) check_floorplan LEVEL=malvern_rake
+	$(MAKE) check_floorplan LEVEL=malvern_rake_130
 	$(MAKE) check_wrappers WRAPPERS_ODB=$(BUILD)/place.odb
 	$(MAKE) equiv
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(SIGNOFF_CORES) --out build/signoff/ci_early
+	signoff run signoff/malvern_rake.toml --early $(BUILD)/place.def -j $(SIGNOFF_CORES) --out build/signoff/ci/malvern_rake/early
+	signoff run signoff/malvern_rake_130.toml --early $(BUILD)/place.def -j $(SIGNOFF_CORES) --out build/signoff/ci/malvern_rake_130/early
+
+# Bench, coverage and mutants of one level under sign-off, each line marked with the level
+ci_function_%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci/$*/function \
+	  2>&1 | sed -u 's/^/$*: /'
+
 include flow/checks.mk
 include flow/views.mk
 include flow/power.mk
 
 # Everything from a clean checkout to GDS and the views, then the sign-off command and the project's own checks
-# The own checks run after sign-off, because the EM check reads its IR run's current files,
-# and each of them runs even when an earlier one fails.
+# The layout stages are shared by both levels. The views, the sign-off run and the own checks are the
+# level's, and the own checks run after sign-off, because the EM check reads its IR run's current files.
+# Each of them runs even when an earlier one fails.
 .PHONY: signoff
 
 signoff:
@@ -244,11 +291,12 @@ signoff:
 	$(MAKE) gds picture
 	status=0; \
 	$(MAKE) views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/malvern_rake || status=1; \
+	signoff run $(LEVEL_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN) || status=1; \
 	CHECK_ROUTED=1 CHECK_DEF=$(BUILD)/final.def $(MAKE) check_floorplan || status=1; \
 	$(MAKE) -k checks check_trunk check_wrappers || status=1; \
-	$(MAKE) check_em EM_RUN=build/signoff/malvern_rake || status=1; \
+	$(MAKE) check_em || status=1; \
 	$(MAKE) update_cases || status=1; \
-	$(MAKE) lockstep LOCKSTEP_EXTRA="$(UPDATE_CASES)" || status=1; \
+	$(MAKE) lockstep || status=1; \
 	$(MAKE) mutant_cases || status=1; \
+	echo "signoff: level $(LEVEL), run in $(SIGNOFF_RUN), own checks in $(LEVEL_CHECKS)"; \
 	exit $$status
