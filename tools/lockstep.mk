@@ -3,7 +3,7 @@
 LOCKSTEP_BUILD ?= build/lockstep/$(LEVEL)
 LOCKSTEP_REFS ?= release_1p2:1a1effe release_1p3:d8a12ff release_1p4:23d3abb
 LOCKSTEP_THREADS ?= 4
-LOCKSTEP_EXTRA ?= $(UPDATE_CASES)
+LOCKSTEP_EXTRA ?= $(UPDATE_CASES) $(AIMED_CASES)
 LOCKSTEP_NEW_RTL ?= $(RTL)
 LOCKSTEP_DIFFS ?= 10
 PYTHON ?= python3
@@ -62,7 +62,8 @@ lockstep: tests/lockstep/port_trace.sv tests/lockstep/compare_traces.py
 	  || { echo "lockstep: FAIL cell models, see $(LOCKSTEP_BUILD)/cells.log"; exit 1; }
 	@echo "lockstep: level $(LEVEL), runs of $(LEVEL_DESIGN) at a core clock of $(LEVEL_PERIOD_NS) ns"
 	@$(PYTHON) -c 'import json; design = json.load(open("$(LEVEL_DESIGN)")); \
-	  print("\n".join(design["bench"]["plusargs"] + ["+test=" + name for name in "$(LOCKSTEP_EXTRA)".split()])); \
+	  runs = " ".join(design["bench"]["plusargs"]).split(); \
+	  print("\n".join(design["bench"]["plusargs"] + ["+test=" + name for name in "$(LOCKSTEP_EXTRA)".split() if "+test=" + name not in runs])); \
 	  print("+period_ns=%s" % design["clocks"][0]["period_ns"])' > $(LOCKSTEP_BUILD)/plusargs.txt
 	@period=$$(tail -n 1 $(LOCKSTEP_BUILD)/plusargs.txt); \
 	head -n -1 $(LOCKSTEP_BUILD)/plusargs.txt | while read -r args; do \
