@@ -259,10 +259,13 @@ SIGNOFF_FLAGS ?=
 ci:
 	$(MAKE) -j 2 ci_function_malvern_rake ci_function_malvern_rake_130
 	$(MAKE) update_cases LEVEL=malvern_rake
+	$(MAKE) aimed_cases LEVEL=malvern_rake
 	$(MAKE) lockstep LEVEL=malvern_rake
 	$(MAKE) update_cases LEVEL=malvern_rake_130
+	$(MAKE) aimed_cases LEVEL=malvern_rake_130
 	$(MAKE) lockstep LEVEL=malvern_rake_130
 	$(MAKE) mutant_cases_ci LEVEL=malvern_rake
+	$(MAKE) mutant_cases_ci LEVEL=malvern_rake_130
 	$(MAKE) place
 	$(MAKE) check_floorplan LEVEL=malvern_rake
 	$(MAKE) check_floorplan LEVEL=malvern_rake_130
@@ -296,6 +299,7 @@ signoff:
 	$(MAKE) -k checks check_trunk check_wrappers || status=1; \
 	$(MAKE) check_em || status=1; \
 	$(MAKE) update_cases || status=1; \
+	$(MAKE) aimed_cases || status=1; \
 	$(MAKE) lockstep || status=1; \
 	$(MAKE) mutant_cases || status=1; \
 	echo "signoff: level $(LEVEL), run in $(SIGNOFF_RUN), own checks in $(LEVEL_CHECKS)"; \
