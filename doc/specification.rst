@@ -421,6 +421,14 @@ rank 0 first, and the table is cleared for the next bin. Each record is held
 until ``out_fmt`` takes it, so no peak record is ever dropped. After the last bin the
 search ends.
 
+A bin's sums reach ``peak_search`` one pass at a time, and a pass replays
+1,012 outputs at one a cycle, so the first channel-3 sum of the next bin comes
+at least 975 cycles after the last sum of a bin, once ``ncs`` has walked the
+pass's lanes (980 in the bench). The bin number at ``peak_search``'s input
+therefore holds for at least 975 cycles after a bin ends, while ``out_fmt``
+takes each of the four records within 64 cycles. The proof that mutant 99
+changes no record takes the bin number as held for 512 cycles.
+
 Fingers
 -------
 
