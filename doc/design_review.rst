@@ -792,4 +792,9 @@ takes, and the test or run that covers it.
        levels: ``scan_out[2]`` +1.58 ns and ``bist_done`` +3.13 ns against
        8.51 ns. ``make views`` at both levels on the clock-tree and routed
        layouts, every port bound through the models at the slow corner.
-       views: figures from the record runs.
+       On run 35's routed layout, the same at both levels: ``scan_out[2]``
+       +0.279 ns, ``bist_done`` +1.671, ``bist_fail`` +1.740, ``irq``
+       +1.951 and ``scan_in`` +5.178 ns against 8.51 ns, and ``rst_n``
+       +9.534 ns against 15.38 ns at 130 MHz (+11.174 against 17.02 ns at
+       117.5 MHz). ``make views_cts`` at 130 MHz on run 35's clock-tree
+       database: the bus +0.755 ns through the models (+1.382 flat).

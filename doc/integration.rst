@@ -526,12 +526,14 @@ that the two share, and they read the bus about 0.57 ns below the flat
 netlist at the slow corner. The chip keeps that path short: the divider, the
 test clock mux, the output clock gate and the falling-edge inverter stand at
 the ``out_clk`` pad, the divider takes its clock from the core clock mux
-through four buffers of its own, and the bus registers stand at their pads. A
-delay cell and a buffer ahead of the ``out_clk`` pad move the forwarded edge
-about 0.7 ns later at the slow corner, which the bus's hold at the board can spare. In
-record run 33 the bus reads +0.809 ns of setup through the views at the slow
-corner (``out_data[1]``; +1.38 ns on the flat netlist) and +15.4 ns of hold,
-and the worst slack at the board is +0.472 ns (``spi_cs_n`` setup, slow).
+through four buffers of its own, and the bus registers stand at their pads.
+Four delay cells and a buffer ahead of the ``out_clk`` pad move the forwarded
+edge about 2.2 ns later at the slow corner, which the bus's hold at the board
+can spare. On run 35's routed layout (``make views`` at each level) the bus
+reads +0.83 ns of setup through the views at the slow corner at 130 MHz
+(+0.58 typical, +0.44 fast; +1.39 ns on the flat netlist) and +2.47 ns at
+117.5 MHz, with +12.01 and +13.65 ns of hold, and the worst slack at the
+board is +0.222 ns at both levels (``spi_cs_n`` recovery, slow).
 Time the bus on the flat netlist with the SPEF, or allow for the views' loss.
 With ideal clocks OpenSTA
 subtracts the clock-tree delay from the arcs and gives ``out_clk`` no
@@ -546,16 +548,20 @@ reset synchronizers, with no hold or removal arc. A scan input is not driven
 outside shift mode; where its chain starts on a register of the divided output
 clock, which the views relate to no pin (``scan_in[1]``), the functional views
 carry no arc for it and the check says so, and its budget is held in shift
-mode. In record run 33 every bound holds by 0.17 ns or more at the slow corner
-(``scan_out``, a shift path that is not used in function), and the ``rst_n`` rule holds at every corner.
+mode. On run 35's layout every bound holds by 0.279 ns or more at the slow
+corner at both levels (``scan_out[2]`` against its fixed 8.51 ns, a shift path
+that is not used in function; ``bist_done`` +1.67, ``bist_fail`` +1.74,
+``irq`` +1.95, ``scan_in`` +5.18 ns), ``rst_n`` holds its two core periods by
+11.17 ns at 117.5 MHz and 9.53 ns at 130 MHz, and the ``rst_n`` rule holds at
+every corner.
 
 Time the shift mode with the shift views and the shift SDC view, leaving out
 its derates and board drivers in the same way. Every arc in them is related
 to ``scan_clk``, and ``out_clk`` has a rising and a falling arc, since it
 carries ``scan_clk`` itself. ``spi_cs_n`` has no arc, because ``test_mode``
-gates its clear off. In record run 33 the worst setup slack at the board is
-+2.01 ns (``rst_n``, slow) and the worst hold slack +2.57 ns (``bist_fail``,
-fast).
+gates its clear off. On run 35's layout the worst setup slack at the board is
++4.32 ns (``rst_n``, slow) and the worst hold slack +2.51 ns (``irq``, fast),
+the same at both levels, since shift runs at 25 MHz in both grades.
 
 
 Known weaknesses

@@ -33,7 +33,7 @@ clock edge at which the input is valid.
      - north
      - IOPadIn
      - core_clk
-     - 117.5 MHz (8.51 ns)
+     - 117.5 MHz (8.51 ns), or 130 MHz (7.69 ns) in the speed grade
    * - ``rst_n``
      - in
      - north
@@ -59,7 +59,7 @@ clock edge at which the input is valid.
      - east
      - IOPadOut16mA
      - out_clk
-     - core_clk divided by 4 (34.04 ns), forwarded
+     - core_clk divided by 4 (34.04 ns, or 30.76 ns in the speed grade), forwarded
    * - ``out_valid``, ``out_last``, ``out_data[15:0]``
      - out
      - east
