@@ -265,6 +265,26 @@ utilization counts cells and macros over the core.
      - 0
      - 1.341 mm2, 55.88%; 32.23 mW; bus through the models +0.809; the
        release run on 23d3abb gave the same DEF and SIGNOFF PASS
+   * - 34, layout at 7.69 ns from synthesis, four delay cells ahead of out_clk
+     - 6f6cfad
+     - final layout
+     - +0.204 at 130 MHz, +0.450 at 117.5 MHz (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - none
+     - 0
+     - 1.352 mm2, 56.12%; 32.45 mW at 117.5 MHz, 35.78 mW at 130 MHz; bus
+       through the models +0.83 (130 MHz) and +2.47 (117.5 MHz)
+   * - 35, run 34 again with the ECO's timing rounds
+     - 45dad80
+     - final layout, GDS, views
+     - +0.204 at 130 MHz (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - none
+     - 0
+     - final DEF identical to run 34's; the second ECO round found nothing
+       to repair
 
 Runs 12 to 14 tried a cluster span bound, an early output divider and a
 delayed rising edge of SCK; their figures are in the record of the clock tree
@@ -298,6 +318,9 @@ record of the routing runs. Records:
   and the table against release 1.1.
 * ``17_release_1p4.rst``, the output interface and power runs 30 to 33 of
   release 1.4.
+* ``18_release_1p5.rst``, the speed grade at 130 MHz of release 1.5: release
+  1.4's layout timed at 7.69 ns by class of path, the plan of causes, runs 34
+  and 35, and the sign-off runs at both levels.
 * ``16_release_1p3.rst``, the area recovery of release 1.3: release 1.2's area
   measured again, the candidates, runs 25 to 29, the outline, record run 29,
   the release run and the table against release 1.2.
