@@ -15,3 +15,19 @@ malvern_rake,setup_slack_ns,0.425879
 malvern_rake,synth_cells,70980
 malvern_rake,timed_endpoints,103886
 malvern_rake,wire_length_um,4.5606e+06
+malvern_rake_130,bench_pass_cycles,1020
+malvern_rake_130,bench_peak_from_ns,117901
+malvern_rake_130,bench_peak_to_ns,196781
+malvern_rake_130,cell_area_um2,1.3518e+06
+malvern_rake_130,core_area_um2,4.25985e+06
+malvern_rake_130,die_area_um2,7.78243e+06
+malvern_rake_130,excepted_endpoints,892
+malvern_rake_130,exceptions,18
+malvern_rake_130,hold_slack_ns,0.05734
+malvern_rake_130,max_delays_ns,152.96
+malvern_rake_130,period_ns,7.69
+malvern_rake_130,power_mw,35.7779
+malvern_rake_130,setup_slack_ns,0.204327
+malvern_rake_130,synth_cells,71772
+malvern_rake_130,timed_endpoints,103886
+malvern_rake_130,wire_length_um,4.49769e+06
