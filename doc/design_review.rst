@@ -747,8 +747,9 @@ takes, and the test or run that covers it.
        (``--only bench``), 12 of 12 runs, the grade's clock check reading
        that the runs applied 7.69 ns. Power
        35.78 mW against 32.45 mW, a ratio of 1.103 against the clock ratio
-       of 1.107. ``runs/signoff.csv`` is to hold a row of each level from
-       the record runs
+       of 1.107. Record runs 36 and 37 (SIGNOFF PASS at each level) left
+       ``runs/signoff.csv`` with the rows of both levels, periods 8.51 and
+       7.69 ns
    * - R70
      - The case generators computed with 8.51 ns. The update window runs clock
        the ADC at two core cycles, so every bit edge falls at one point of
@@ -772,10 +773,10 @@ takes, and the test or run that covers it.
        failed once on an aim changed by one cycle. Open: the locked
        ``reset_core`` (reset 14 in cycle 5, aimed at 4) and ``reset_adc``
        (ADC reset 7 in cycle 9, aimed at 8) each miss one cycle at 8.51 ns
-       and run as listed misses. Lockstep against release 1.4 on every run
-       at both periods is planned in ``make signoff`` for the record runs.
-       So far the grade's cases ran in lockstep against releases 1.2 and 1.3
-       only
+       and run as listed misses. ``make lockstep`` in record runs 36 and 37
+       against releases 1.4, 1.3 and 1.2 on every bench run, update window
+       run and aimed case: 132 comparisons at 8.51 ns and 144 at 7.69 ns,
+       all equal
    * - R71
      - The constraints bounded ``irq``, ``bist_done``, ``bist_fail`` and
        ``scan_out`` by one core period, though the host samples them without

@@ -285,6 +285,25 @@ utilization counts cells and macros over the core.
      - 0
      - final DEF identical to run 34's; the second ECO round found nothing
        to repair
+   * - 36, release 1.5 at 117.5 MHz (run 35's layout, its stages up to date)
+     - 69f92ed
+     - sign-off (record run 36)
+     - +0.450 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - none
+     - 0
+     - 1.352 mm2, 56.12%; 32.45 mW; every own check passing
+   * - 37, release 1.5 at 130 MHz (the same layout)
+     - 69f92ed
+     - sign-off (record run 37)
+     - +0.204 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - none
+     - 0
+     - 35.78 mW; IR 0.397% and EM 16.5% at 1.25 times; every own check
+       passing
 
 Runs 12 to 14 tried a cluster span bound, an early output divider and a
 delayed rising edge of SCK; their figures are in the record of the clock tree
@@ -320,7 +339,8 @@ record of the routing runs. Records:
   release 1.4.
 * ``18_release_1p5.rst``, the speed grade at 130 MHz of release 1.5: release
   1.4's layout timed at 7.69 ns by class of path, the plan of causes, runs 34
-  and 35, and the sign-off runs at both levels.
+  and 35, record runs 36 and 37 and the release runs at both levels, and the
+  table against release 1.4.
 * ``16_release_1p3.rst``, the area recovery of release 1.3: release 1.2's area
   measured again, the candidates, runs 25 to 29, the outline, record run 29,
   the release run and the table against release 1.2.
@@ -339,7 +359,10 @@ flow) it took 16 min 26 s while record run 29 shared the machine: the bench
 runs now take about 50 s under sign-off against 34 s, the mutants 526 s, and
 the update window runs and the lockstep comparison (40 runs) are added. On
 commit 443c5a3 it took 15 min 32 s in a fresh clone with an empty HOME on an
-otherwise idle machine. Its aim is 20 minutes.
+otherwise idle machine. Its aim is 20 minutes. With both levels (commit
+69f92ed, release 1.5's flow) it took 50 min 17 s in a fresh clone with an
+empty HOME at ``CI_CORES=3 SIGNOFF_CORES=3 THREADS=4`` while both record runs
+shared the machine, and passed.
 
 ``signoff.csv`` is generated: the sign-off command writes it with the
 figures of a run made by ``make signoff SIGNOFF_FLAGS=--record``, and later
