@@ -111,6 +111,93 @@ read_constraints
 estimate_parasitics -placement
 report_stage_timing cts_tree
 
+# Clock each SRAM's read captures no earlier than the macro
+# The tree builder balances a wrapper's read gate branch to the registers' mean arrival, not to the
+# macro's A_CLK, and left captures up to 0.17 ns ahead of it at the slow corner. Buffers after the
+# read gate move the captures later until they follow A_CLK, timed without derates at both corners.
+# Release 1.5 was signed off with none (the limit 0); run 38 tried a limit of 3.
+proc sram_capture_lead {macro wrapper scene} {
+  set report_file $::build_dir/reports/sram_capture.rpt
+  report_checks -scenes $scene -path_delay max -from [get_pins $macro/A_CLK] -to [get_pins $wrapper/read_data*/D] \
+    -format full_clock -group_path_count 1000 -endpoint_path_count 1 -digits 3 > $report_file
+  set channel [open $report_file]
+  set text [read $channel]
+  close $channel
+  set period [get_property [get_clocks core_clk] period]
+  set macro_clock ""
+  set earliest 1e9
+  foreach line [split $text \n] {
+    if {[regexp {^\s*\S+\s+(\S+)\s+\^ \S+/A_CLK } $line -> time]} {
+      set macro_clock $time
+    } elseif {[regexp {^\s*\S+\s+(\S+)\s+\^ \S+/read_data\[\d+\]\S*/CLK } $line -> time]} {
+      set earliest [expr {min($earliest, $time - $period)}]
+    }
+  }
+  if {$macro_clock eq "" || $earliest == 1e9} {
+    error "flow: no read path from $macro to its captures"
+  }
+  return [expr {$earliest - $macro_clock}]
+}
+
+proc read_gate_net {wrapper} {
+  set flop [lindex [get_cells $wrapper/read_data*] 0]
+  set net [[[ord::get_db_block] findInst [get_full_name $flop]] findITerm CLK]
+  set net [$net getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "flow: the read captures of $wrapper have no clock driver"
+    }
+    set inst [$driver getInst]
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+set sram_capture_buffer sg13g2_buf_4
+set sram_capture_buffers 0
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set gate_wrappers [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro [$inst getName]
+    set wrapper [string range $macro 0 [expr {[string last / $macro] - 1}]]
+    dict lappend gate_wrappers [[read_gate_net $wrapper] getName] [list $macro $wrapper]
+  }
+}
+set delay_buffers 0
+dict for {gate_net pairs} $gate_wrappers {
+  for {set round 0} {$round <= $sram_capture_buffers} {incr round} {
+    set lead 1e9
+    foreach pair $pairs {
+      foreach scene {func_slow func_fast} {
+        set lead [expr {min($lead, [sram_capture_lead {*}$pair $scene])}]
+      }
+    }
+    puts [format "flow: read captures behind %s lead their A_CLK by %.3f ns after %d buffers" $gate_net [expr {-$lead}] $round]
+    if {$lead >= 0.0 || $round == $sram_capture_buffers} {
+      break
+    }
+    set net [$block findNet $gate_net]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    insert_buffer -buffer_cell $sram_capture_buffer -load_pins [get_pins $loads] -buffer_name sram_capture_delay \
+      -net_name sram_capture_delay
+    incr delay_buffers
+    estimate_parasitics -placement
+  }
+}
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+puts "flow: $delay_buffers buffers after the SRAM read gates"
+
 # Find the core clock network from its pad, through the test clock mux, down to the leaf clusters
 proc clock_network_nets {net} {
   set nets [list $net]
