@@ -260,12 +260,24 @@ gate branch to the mean arrival of the registers, not to the macro's clock
 pin. Release 1.4's layout had the same property, up to 0.098 ns early at the
 slow corner. The read paths meet the 130 MHz clock by +0.204 ns with these
 arrivals, so timing holds, but the rule that a capture clock must not arrive
-before ``A_CLK`` is not met. The fix would delay each wrapper's capture leaf
-nets after the tree is built (an inserted buffer per leaf net, timed at both
-corners). It was not made in this release, because the layout had passed
-sign-off's timing at both levels when the measurement was made and a new
-layout would not have gone through both levels' record and release runs in
-the time left.
+before ``A_CLK`` is not met. Run 38 tried the fix while the release runs ran: after the tree is built,
+``flow/cts.tcl`` times each wrapper's read captures against the macro's
+``A_CLK`` without derates at both corners (placement parasitics) and puts a
+``sg13g2_buf_4`` after the read gate while the captures arrive first, up to
+three (commit 0c3b3b7 keeps the code with a limit of 0, which only reports).
+From run 35's placement, at 8 threads, it placed 8 buffers (two after the
+history gate of channel 1, one after each other read gate), and the clock-tree
+estimates put every capture 0.005 to 0.058 ns after its ``A_CLK``. The routed
+layout, timed by ``signoff run signoff/malvern_rake_130.toml --only
+timing``, gave setup +0.353 ns and hold +0.066 ns at 130 MHz (run 34: +0.204
+and +0.057), and ``flow/report_sram_clocks.tcl`` put the captures after
+``A_CLK`` at the slow corner (worst +0.001 ns, ``u_fstate``) but still 0.018
+ns (``u_fstate``) and 0.012 ns (``u_fgain``) ahead at the fast corner. The
+extraction moves the captures about 0.07 ns earlier than the estimate, so a
+second attempt would aim at about 0.08 ns after ``A_CLK`` at the clock tree.
+Run 38 was not taken further: a new layout would not have gone through both
+levels' record and release runs in the time left, so release 1.5 is run 34's
+layout with the rule open.
 
 .. list-table:: Earliest read capture clock against the macro's A_CLK, run 34 (ns)
    :header-rows: 1

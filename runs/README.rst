@@ -304,6 +304,16 @@ utilization counts cells and macros over the core.
      - 0
      - 35.78 mW; IR 0.397% and EM 16.5% at 1.25 times; every own check
        passing
+   * - 38, read captures delayed after the SRAM read gates (a trial)
+     - 0c3b3b7 with the limit at 3
+     - final layout
+     - +0.353 at 130 MHz (sign-off's timing)
+     - 0
+     - +0.066 (sign-off's timing)
+     - none
+     - 0
+     - captures after A_CLK at the slow corner, 0.018 ns ahead at the fast
+       corner; not signed off
 
 Runs 12 to 14 tried a cluster span bound, an early output divider and a
 delayed rising edge of SCK; their figures are in the record of the clock tree
