@@ -275,6 +275,8 @@ and +0.057), and ``flow/report_sram_clocks.tcl`` put the captures after
 ns (``u_fstate``) and 0.012 ns (``u_fgain``) ahead at the fast corner. The
 extraction moves the captures about 0.07 ns earlier than the estimate, so a
 second attempt would aim at about 0.08 ns after ``A_CLK`` at the clock tree.
+With the limit back at 0, commit b6f8469 rebuilt the stages from the clock
+tree on at 8 threads to run 34's global routes and final DEF, byte for byte.
 Run 38 was not taken further: a new layout would not have gone through both
 levels' record and release runs in the time left, so release 1.5 is run 34's
 layout with the rule open.
