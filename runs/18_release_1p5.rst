@@ -573,7 +573,26 @@ The release runs, ``make signoff SIGNOFF_FLAGS=--release`` at each level from
 a fresh clone with an empty ``build/``, were started from commit 54017c4
 (130 MHz) and commit fedf477 (117.5 MHz; it adds only the mission's rows of
 ``runs/signoff.csv``), side by side with ``SIGNOFF_CORES=6``. Both rebuilt
-the layout from synthesis to a final DEF identical to run 34's.
+the layout from synthesis to a final DEF identical to run 34's. Both passed
+with every own check:
+
+* 130 MHz, commit 54017c4: SIGNOFF PASS with 29 checks (record 18 of 18;
+  lock not applicable outside the project's workspace), 88 min 41 s for the
+  whole target; views, floorplan, scan shift, BIST, four-state, trunk (123
+  nets), wrappers, EM, update window runs 8 of 8, aimed cases 4 of 4,
+  lockstep 144 comparisons and mutant cases 4 of 4 all passing; bench runs
+  45.2 s.
+* 117.5 MHz, commit fedf477: SIGNOFF PASS with 29 checks (record 18 of 18),
+  87 min 57 s; the same own checks passing, aimed cases 4 of 4 with the two
+  locked misses listed open, lockstep 132 comparisons; bench runs 42.0 s.
+
+::
+
+    SIGNOFF PASS malvern_rake_130: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS malvern_rake: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 2079 s
+    PASS  lvs          26 of 26 items passed, 2261 s
 
 Release 1.4 against release 1.5
 -------------------------------
@@ -652,10 +671,10 @@ and 37, with the views of run 35.
      - 0, match
      - 0, match
      - 0, match
-   * - Bench run time under sign-off (s)
-     - 43.1 (50.6 in record run 33)
-     - 53.5
-     - 50.2
+   * - Bench run time under sign-off (s), release run and record run
+     - 43.1 and 50.6
+     - 42.0 and 53.5
+     - 45.2 and 50.2
    * - Output bus at the board through the models, slow (ns)
      - +0.809
      - +2.47
@@ -666,12 +685,11 @@ and 37, with the views of run 35.
      - +0.222 (``spi_cs_n``)
 
 The bench runs of both record runs took 53.5 and 50.2 s while the two record
-runs and the test command shared the machine (load 16 to 25 on 15 cores). The
-RTL and the bench are release 1.4's, so the simulator's work is the same as in
-release 1.4; on a quieter machine at ``-j 4`` the twelve runs took 42.3 s at
-8.51 ns and 43.1 s at 7.69 ns, against 43.1 s in release 1.4's release run.
-The bench time was not measured back to back with release 1.4's in this
-release.
+runs and the test command shared the machine (load 16 to 25 on 15 cores), and
+42.0 and 45.2 s in the release runs, against release 1.4's 43.1 s in its
+release run and 50.6 s in its record run. The RTL and the bench are release
+1.4's, so the simulator's work is the same as in release 1.4. The bench time
+was not measured back to back with release 1.4's in this release.
 
 The test command
 ----------------

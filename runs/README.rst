@@ -303,7 +303,8 @@ utilization counts cells and macros over the core.
      - none
      - 0
      - 35.78 mW; IR 0.397% and EM 16.5% at 1.25 times; every own check
-       passing
+       passing; the release runs of both levels (commits 54017c4 and
+       fedf477) gave the same DEF and SIGNOFF PASS
    * - 38, read captures delayed after the SRAM read gates (a trial)
      - 0c3b3b7 with the limit at 3
      - final layout
