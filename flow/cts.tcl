@@ -114,8 +114,11 @@ report_stage_timing cts_tree
 # Clock each SRAM's read captures no earlier than the macro
 # The tree builder balances a wrapper's read gate branch to the registers' mean arrival, not to the
 # macro's A_CLK, and left captures up to 0.17 ns ahead of it at the slow corner. Buffers after the
-# read gate move the captures later until they follow A_CLK, timed without derates at both corners.
-# Release 1.5 was signed off with none (the limit 0); run 38 tried a limit of 3.
+# read gate move the captures later until they follow A_CLK by the margin, timed without derates at
+# both corners. The margin covers the routed wires: in run 38 (limit 3, margin 0) extraction put the
+# captures about 0.07 ns earlier than these placement estimates, up to 0.018 ns ahead of A_CLK.
+# Run 40 (limit 4, margin 0.09 ns): 19 buffers, and the routed captures followed A_CLK by 0.199 ns
+# or more at the slow corner and 0.045 ns or more at the fast corner.
 proc sram_capture_lead {macro wrapper scene} {
   set report_file $::build_dir/reports/sram_capture.rpt
   report_checks -scenes $scene -path_delay max -from [get_pins $macro/A_CLK] -to [get_pins $wrapper/read_data*/D] \
@@ -157,7 +160,8 @@ proc read_gate_net {wrapper} {
 }
 
 set sram_capture_buffer sg13g2_buf_4
-set sram_capture_buffers 0
+set sram_capture_buffers 4
+set sram_capture_margin 0.09
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set gate_wrappers [dict create]
@@ -178,7 +182,7 @@ dict for {gate_net pairs} $gate_wrappers {
       }
     }
     puts [format "flow: read captures behind %s lead their A_CLK by %.3f ns after %d buffers" $gate_net [expr {-$lead}] $round]
-    if {$lead >= 0.0 || $round == $sram_capture_buffers} {
+    if {$lead >= $sram_capture_margin || $round == $sram_capture_buffers} {
       break
     }
     set net [$block findNet $gate_net]
