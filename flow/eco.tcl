@@ -13,6 +13,17 @@ keep_clock_trunk_layers
 
 set scenes {func_slow func_fast shift_slow shift_fast bist_slow bist_fast}
 
+# Margin of the input ports' slow paths on the flat netlist
+# The chip's timing models put the board driver's delay in front of an input's late figures once more,
+# so an input path reads about 0.23 ns less through them than on the flat netlist (spi_cs_n in run 40:
+# +0.209 ns flat, -0.019 ns through the models). Under this margin the ECO makes the delay cells and
+# one-drive buffers on such a path buffers of the set drive, where hold through them keeps the spare.
+# These settings stand here, not in flow/settings.tcl, which every stage reads.
+set eco_port_setup_margin 0.35
+set eco_port_hold_spare 0.2
+set eco_port_weak_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1}
+set eco_port_buffer sg13g2_buf_4
+
 # Tighten the slew limit of every mode
 foreach mode {func shift bist} {
   set_mode $mode
@@ -127,6 +138,49 @@ read_rc_corners $::env(ECO_SPEF_DIR) $scenes
 set missed [report_slack before]
 set limit_violations [report_limits before]
 
+# Find the delay cells and one-drive buffers on the input ports' slow paths under the port margin
+# A hold repair of an earlier stage can leave such cells on the trunk that an input shares with the
+# removal or hold paths of other registers, whose own branches carry their delay. In run 40 a
+# sg13g2_dlygate4sd1_1 and a sg13g2_buf_1 stood on the spi_cs_n trunk ahead of the SPI shifter's
+# recovery checks. A cell is taken only where every scene's hold through its output keeps the spare.
+proc port_path_cells {} {
+  set cells [dict create]
+  foreach port [all_inputs -no_clocks] {
+    foreach scene {func_slow bist_slow} {
+      set end [lindex [find_timing_paths -from $port -path_delay max -scenes $scene -sort_by_slack] 0]
+      if {$end eq "" || [get_property $end slack] >= $::eco_port_setup_margin} {
+        continue
+      }
+      foreach point [get_property $end points] {
+        set name [get_full_name [get_property $point pin]]
+        set iterm [$::block findITerm $name]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ni $::eco_port_weak_cells} {
+          continue
+        }
+        set spare 1e9
+        foreach hold_scene $::scenes {
+          set hold [lindex [find_timing_paths -through [get_pins $name] -path_delay min -scenes $hold_scene -sort_by_slack] 0]
+          if {$hold ne ""} {
+            set spare [expr {min($spare, [get_property $hold slack])}]
+          }
+        }
+        puts [format "eco: %s at %.3f ns in %s passes %s (%s), hold spare %.3f ns" [get_full_name $port] \
+          [get_property $end slack] $scene [$inst getName] [[$inst getMaster] getName] $spare]
+        if {$spare >= $::eco_port_hold_spare} {
+          dict set cells [$inst getName] 1
+        }
+      }
+    }
+  }
+  return [dict keys $cells]
+}
+set port_cells [port_path_cells]
+puts "eco: [llength $port_cells] cells on input paths under the port margin to make $eco_port_buffer"
+
 # Read the trunk nets that the trunk check found narrow or crowded on the routed layout
 # The router can leave a default-width jog on a trunk net away from its pins. Such a net is
 # routed again below, alone among the routed nets, and the trunk check judges the result.
@@ -166,7 +220,8 @@ if {[llength $trunk_faults] > 0 && [llength $trunk_fault_places] == 0} {
 
 # Copy the routed database unchanged where nothing misses
 # A copy keeps its source's time, so it is stamped now, or make would find it older than its inputs.
-if {[dict get $missed setup] eq "" && [dict get $missed hold] eq "" && $limit_violations == 0 && $trunk_faults eq ""} {
+if {[dict get $missed setup] eq "" && [dict get $missed hold] eq "" && $limit_violations == 0 && $trunk_faults eq ""
+    && $port_cells eq ""} {
   if {$eco_source ne "final"} {
     foreach kind {odb def} {
       file copy -force $build_dir/$eco_source.$kind $build_dir/final.$kind
@@ -182,6 +237,11 @@ remove_fillers
 set cells_before [cell_states]
 set pins_before [net_pins]
 global_route -start_incremental
+
+# Make the weak cells on the input paths buffers
+foreach name $port_cells {
+  replace_cell $name $eco_port_buffer
+}
 
 # Repair what misses, by sizing and buffering
 # The nets of board-load pads and SRAM outputs are held, because repair cannot bring them under
