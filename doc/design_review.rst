@@ -749,7 +749,8 @@ takes, and the test or run that covers it.
        35.78 mW against 32.45 mW, a ratio of 1.103 against the clock ratio
        of 1.107. Record runs 36 and 37 (SIGNOFF PASS at each level) left
        ``runs/signoff.csv`` with the rows of both levels, periods 8.51 and
-       7.69 ns
+       7.69 ns. On run 41's layout, record runs 42 and 43: 35.89 mW against
+       32.55 mW (1.103), the same two periods in ``runs/signoff.csv``
    * - R70
      - The case generators computed with 8.51 ns. The update window runs clock
        the ADC at two core cycles, so every bit edge falls at one point of
@@ -773,10 +774,10 @@ takes, and the test or run that covers it.
        failed once on an aim changed by one cycle. Open: the locked
        ``reset_core`` (reset 14 in cycle 5, aimed at 4) and ``reset_adc``
        (ADC reset 7 in cycle 9, aimed at 8) each miss one cycle at 8.51 ns
-       and run as listed misses. ``make lockstep`` in record runs 36 and 37
-       against releases 1.4, 1.3 and 1.2 on every bench run, update window
-       run and aimed case: 132 comparisons at 8.51 ns and 144 at 7.69 ns,
-       all equal
+       and run as listed misses. ``make lockstep`` in record runs 36 and 37,
+       and again in record runs 42 and 43, against releases 1.4, 1.3 and 1.2
+       on every bench run, update window run and aimed case: 132 comparisons
+       at 8.51 ns and 144 at 7.69 ns, all equal
    * - R71
      - The constraints bounded ``irq``, ``bist_done``, ``bist_fail`` and
        ``scan_out`` by one core period, though the host samples them without
@@ -798,4 +799,10 @@ takes, and the test or run that covers it.
        +1.951 and ``scan_in`` +5.178 ns against 8.51 ns, and ``rst_n``
        +9.534 ns against 15.38 ns at 130 MHz (+11.174 against 17.02 ns at
        117.5 MHz). ``make views_cts`` at 130 MHz on run 35's clock-tree
-       database: the bus +0.755 ns through the models (+1.382 flat).
+       database: the bus +0.755 ns through the models (+1.382 flat). On
+       run 41's routed layout (record runs 42 and 43): ``scan_out[2]``
+       +0.560 ns, ``bist_done`` +1.428, ``bist_fail`` +1.714, ``irq``
+       +1.954 and ``scan_in`` +4.990 ns against 8.51 ns, ``rst_n`` +12.024
+       ns against 15.38 ns (+13.664 against 17.02 ns); ``make views_cts`` on
+       run 40's clock-tree database, which run 41 shares: the bus +0.636 ns
+       through the models at 130 MHz (+1.262 flat).

@@ -21,11 +21,11 @@ the grades. Release 1.5 keeps the function of release 1.4 cycle for cycle at
 the ports, in the same die: the pads keep their sides and order, the macros
 their arrangement and the grid its straps.
 
-Unless a figure names another run, it comes from run 34, the layout of
-release 1.5. The sign-off command timed it in every mode at both levels,
-checked its placement, and measured its power and static IR drop at both
-grades. Its other checks were not run on run 34. The run records in
-``runs/`` give the lines of each run.
+Unless a figure names another run, it comes from run 41, the layout of
+release 1.5, and from its record runs: record run 42 at ``malvern_rake`` and
+record run 43 at ``malvern_rake_130``, each a whole sign-off run with the
+project's own checks. The run records in ``runs/`` give the lines of each
+run.
 
 
 Pad ring
@@ -92,8 +92,8 @@ fingers track, with both ADC ports at their highest rate (the bench run
 ``test=workload``). Sign-off counts its activity over the replay passes that
 the bench measures, 119.3 to 206.3 us of the run at 117.5 MHz and 117.9 to
 196.8 us at 130 MHz. The same work takes the same energy in both grades
-(2,825 and 2,822 nJ), so the power rises by 10.3% with the clock's 10.7%.
-At 117.5 MHz the chip takes 0.7% more than release 1.4 (32.23 mW, 3.86 mW of
+(2,833 and 2,831 nJ), so the power rises by 10.3% with the clock's 10.7%.
+At 117.5 MHz the chip takes 1.0% more than release 1.4 (32.23 mW, 3.86 mW of
 it in the pad cells).
 
 .. list-table::
@@ -104,17 +104,17 @@ it in the pad cells).
      - 117.5 MHz
      - 130 MHz
    * - Total
-     - 32.45 mW
-     - 35.78 mW
+     - 32.55 mW
+     - 35.89 mW
    * - Pad cells
      - 3.85 mW
      - 4.25 mW
    * - Clock network
-     - 8.11 mW
-     - 8.96 mW
+     - 8.19 mW
+     - 9.05 mW
 
-The static IR run spreads the core's power, 28.60 mW at 117.5 MHz and
-31.50 mW at 130 MHz, over the grid from the six ``VDD`` and six ``VSS`` pads.
+The static IR run spreads the core's power, 28.70 mW at 117.5 MHz and
+31.60 mW at 130 MHz, over the grid from the six ``VDD`` and six ``VSS`` pads.
 ``make ir_report`` reads the IR run's current files and gives the current of
 each pad below.
 
@@ -128,44 +128,44 @@ each pad below.
      - ``VDD`` mA, 130 MHz
      - ``VSS`` mA, 130 MHz
    * - West 0 (south)
-     - 3.77
-     - 5.11
-     - 4.16
-     - 5.63
+     - 3.79
+     - 5.13
+     - 4.17
+     - 5.65
    * - West 1 (north)
-     - 8.20
-     - 6.57
-     - 9.05
-     - 7.25
+     - 8.23
+     - 6.59
+     - 9.08
+     - 7.28
    * - North 0 (west)
-     - 1.21
+     - 1.22
      - 0.49
      - 1.34
      - 0.54
    * - North 1 (east)
      - 0.46
-     - 4.78
+     - 4.80
      - 0.51
-     - 5.28
+     - 5.30
    * - East 0
-     - 7.38
-     - 6.38
-     - 8.14
-     - 7.01
+     - 7.40
+     - 6.40
+     - 8.17
+     - 7.03
    * - South 0
-     - 2.80
+     - 2.81
      - 0.50
-     - 3.08
+     - 3.09
      - 0.55
    * - All six
-     - 23.83
-     - 23.83
-     - 26.27
-     - 26.27
+     - 23.91
+     - 23.91
+     - 26.36
+     - 26.36
 
 The pads are named ``u_pad_vdd_<side>_<n>`` and ``u_pad_vss_<side>_<n>`` in
-the pad table. The worst pad, ``u_pad_vdd_west_1``, carries 8.20 mA at the
-peak and 10.25 mA at 1.25 times it at 117.5 MHz, and 9.05 and 11.31 mA at
+the pad table. The worst pad, ``u_pad_vdd_west_1``, carries 8.23 mA at the
+peak and 10.29 mA at 1.25 times it at 117.5 MHz, and 9.08 and 11.35 mA at
 130 MHz. The split between the pads follows from the grid and the placement.
 The IR runs leave out the pads' own current, and the ``IOVDD`` and ``IOVSS``
 rails were not analysed, because they feed no logic cell or macro. The current that the output drivers draw from ``IOVDD`` into
@@ -335,8 +335,8 @@ keeps their paths short and does not follow the core clock. A bound of one
 core period is too tight for the views at 130 MHz, because the scan chains end
 on quiet registers far from the ``scan_out`` pads. Through release 1.4's views
 ``scan_out`` would have missed 7.69 ns by about 0.21 ns (the design review,
-R71). In run 34 these paths meet the bound on the flat netlist by 1.58 ns
-(``scan_out[2]``) and the status outputs by 3.13 ns (``bist_done``) at the
+R71). In run 41 these paths meet the bound on the flat netlist by 1.85 ns
+(``scan_out[2]``) and the status outputs by 2.93 ns (``bist_done``) at the
 slow corner, at both levels. The crossing bounds and the bound on ``rst_n``
 count core cycles and scale with the period.
 
@@ -351,8 +351,9 @@ The chip has full scan with four chains, from ``scan_in[n]`` to
 then takes ``scan_clk`` through its test clock mux, ``rst_n`` drives the
 domain resets directly, and the ``spi_cs_n`` clear and ``CTRL.adc_reset``
 are masked, so that every flop shifts. Keep ``rst_n`` high while the chains
-shift. The chain lengths below were traced on the routed netlist of run 34
-by ``tb/scan_chains.py``, and are those of release 1.4. The output port
+shift. The chain lengths below are those of release 1.4; the floorplan
+check traced four chains of 2,526 flops on run 41's netlist, and
+``tb/scan_chains.py`` shifted them in record runs 42 and 43. The output port
 registers and the MISO register work on the falling edge and sit in chains 1
 and 2, so those chains take one cycle fewer than they have flops.
 
@@ -385,17 +386,17 @@ Shift at 25 MHz. The shift mode was signed off with ``scan_en``, the scan
 inputs, ``rst_n`` and the other inputs applied by the tester 10 ns after the
 rising edge of ``scan_clk`` and held for that time, and with every output
 strobed 5 ns before the rising edge. Under these budgets the worst setup
-slack of ``scan_en`` and ``scan_in`` is 8.90 ns and their worst hold slack
-8.10 ns, both at the slow corner. At ``scan_out`` the worst setup slack is
-25.22 ns (slow) and the worst hold slack 2.74 ns (fast). The shift mode does
-not depend on the grade, and both levels give these figures in run 34. Each
+slack of ``scan_en`` and ``scan_in`` is 8.62 ns and their worst hold slack
+8.12 ns, both at the slow corner. At ``scan_out`` the worst setup slack is
+25.50 ns (slow) and the worst hold slack 2.75 ns (fast). The shift mode does
+not depend on the grade, and both levels give these figures in run 41. Each
 chain ends on a configuration register of the SPI block, so the scan outputs
 hold still in function mode. The worst ``scan_en`` path ends at the MISO
 shift register, a falling-edge register, which has half a period to capture
 it. ``make check_scan_shift`` shifts a pattern through every chain of the
 routed netlist at 25 MHz, 256 bits longer than the longest chain. It passed
-on release 1.4's layout in record run 33 (chains of 2,526 flops, a pattern of
-2,782 bits) and has not been run on run 34.
+on run 41's layout in record runs 42 and 43 (chains of 2,526 flops, a
+pattern of 2,782 bits).
 
 Memory BIST
 -----------
@@ -417,9 +418,9 @@ BIST runs a March C- test of all twelve SRAMs at speed on ``clk``. Keep
 
 ``bist_done`` and ``bist_fail`` rise together and stay until the next BIST
 or a reset. ``make check_bist_gate`` runs this procedure over SPI on the
-routed netlist with the kit's SRAM models. On release 1.4's layout in record
-run 33 it passed, and with one bit of the odd sum bank stuck at 1 it reported
-``bist_fail`` with ``BIST_FAIL_MAP`` 0x0200. It has not been run on run 34.
+routed netlist with the kit's SRAM models. On run 41's layout in record runs
+42 and 43 it passed, and with one bit of the odd sum bank stuck at 1 it
+reported ``bist_fail`` with ``BIST_FAIL_MAP`` 0x0200.
 
 
 Operating corners
@@ -453,11 +454,11 @@ with parasitics extracted at the matching RC corner and 5% on-chip variation.
      - min
      - Setup and hold
 
-In run 34 the worst setup slack at the slow corner is +0.450 ns at 117.5 MHz
-(the ``spi_cs_n`` recovery into the SPI shifter) and +0.204 ns at 130 MHz (a
-read of a history SRAM into its capture flop). The worst hold slack is
-+0.057 ns at the fast corner at both levels, into a data input of the
-path-gain SRAM. The supply grid is held to half of the LEF's DC current limit
+In run 41 the worst setup slack at the slow corner is +0.555 ns at 117.5 MHz
+(the ``spi_cs_n`` recovery into the SPI shifter) and +0.438 ns at 130 MHz (a
+product register of the combiner); the SRAM reads have +1.360 and +0.540 ns.
+The worst hold slack is +0.113 ns at the fast corner at both levels, into a
+scan input of a correlator lane. The supply grid is held to half of the LEF's DC current limit
 at 1.25 times the peak current, for a life of 15 years at up to 125 C
 junction.
 
@@ -529,11 +530,13 @@ the ``out_clk`` pad, the divider takes its clock from the core clock mux
 through four buffers of its own, and the bus registers stand at their pads.
 Four delay cells and a buffer ahead of the ``out_clk`` pad move the forwarded
 edge about 2.2 ns later at the slow corner, which the bus's hold at the board
-can spare. On run 35's routed layout (``make views`` at each level) the bus
-reads +0.83 ns of setup through the views at the slow corner at 130 MHz
-(+0.58 typical, +0.44 fast; +1.39 ns on the flat netlist) and +2.47 ns at
-117.5 MHz, with +12.01 and +13.65 ns of hold, and the worst slack at the
-board is +0.222 ns at both levels (``spi_cs_n`` recovery, slow).
+can spare. On run 41's routed layout (``make views`` at each level in record
+runs 42 and 43) the bus reads +0.77 ns of setup through the views at the slow
+corner at 130 MHz (+0.54 typical, +0.41 fast; +1.34 ns on the flat netlist)
+and +2.41 ns at 117.5 MHz, with +11.98 and +13.62 ns of hold, and the worst
+slack at the board is +0.327 ns at both levels (``spi_cs_n`` recovery, slow).
+The views read every input path about 0.23 ns lower than the flat netlist,
+because they put the board driver in front of its late figures once more.
 Time the bus on the flat netlist with the SPEF, or allow for the views' loss.
 With ideal clocks OpenSTA
 subtracts the clock-tree delay from the arcs and gives ``out_clk`` no
@@ -548,28 +551,29 @@ reset synchronizers, with no hold or removal arc. A scan input is not driven
 outside shift mode; where its chain starts on a register of the divided output
 clock, which the views relate to no pin (``scan_in[1]``), the functional views
 carry no arc for it and the check says so, and its budget is held in shift
-mode. On run 35's layout every bound holds by 0.279 ns or more at the slow
+mode. On run 41's layout every bound holds by 0.560 ns or more at the slow
 corner at both levels (``scan_out[2]`` against its fixed 8.51 ns, a shift path
-that is not used in function; ``bist_done`` +1.67, ``bist_fail`` +1.74,
-``irq`` +1.95, ``scan_in`` +5.18 ns), ``rst_n`` holds its two core periods by
-11.17 ns at 117.5 MHz and 9.53 ns at 130 MHz, and the ``rst_n`` rule holds at
+that is not used in function; ``bist_done`` +1.43, ``bist_fail`` +1.71,
+``irq`` +1.95, ``scan_in`` +4.99 ns), ``rst_n`` holds its two core periods by
+13.66 ns at 117.5 MHz and 12.02 ns at 130 MHz, and the ``rst_n`` rule holds at
 every corner.
 
 Time the shift mode with the shift views and the shift SDC view, leaving out
 its derates and board drivers in the same way. Every arc in them is related
 to ``scan_clk``, and ``out_clk`` has a rising and a falling arc, since it
 carries ``scan_clk`` itself. ``spi_cs_n`` has no arc, because ``test_mode``
-gates its clear off. On run 35's layout the worst setup slack at the board is
-+4.32 ns (``rst_n``, slow) and the worst hold slack +2.51 ns (``irq``, fast),
+gates its clear off. On run 41's layout the worst setup slack at the board is
++4.78 ns (``out_clk``, slow) and the worst hold slack +2.50 ns (``irq``, fast),
 the same at both levels, since shift runs at 25 MHz in both grades.
 
 
 Known weaknesses
 ================
 
-The worst hold slack is +0.057 ns at the fast corner, into a data input of
-the path-gain SRAM, just above the ECO stage's repair margin of 0.05 ns.
-Release 1.4 had +0.034 ns into the finger-state SRAM, under that margin. In
+The worst hold slack is +0.113 ns at the fast corner, into a scan input of a
+correlator lane, above the ECO stage's repair margin of 0.05 ns. Release 1.4
+had +0.034 ns into the finger-state SRAM, under that margin, and release
+1.5's first layout (run 34) +0.057 ns into the path-gain SRAM. In
 release 1.3 the output bus met its budget on the flat netlist by +0.392 ns at
 the slow corner but missed by 0.269 ns in the Liberty views at the board; its
 port registers stood up to 1.4 mm from their pads. Release 1.4, with the

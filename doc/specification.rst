@@ -1222,10 +1222,12 @@ about 0.32 ns of the 7.69 ns period. That remainder must cover the skew
 between the macro's A_CLK and its capture flops, the A_DOUT wire and OCV on
 the clock paths below their common point. Nothing may therefore stand
 between A_DOUT and its capture flop, and the capture flop's clock must not
-arrive earlier than A_CLK. In run 34 the worst read, into
-``u_hist_c1_b0``'s capture of A_DOUT[2], has +1.024 ns of setup slack at
-8.51 ns and +0.204 ns at 7.69 ns, which is the chip's worst setup path in
-the speed grade. Input hold at the slow corner is 0.85 to 0.94 ns, so hold
+arrive earlier than A_CLK. In run 41 every capture clock follows its
+macro's A_CLK, by 0.198 ns or more at the slow corner and 0.045 ns or more at
+the fast corner, and the worst read, into ``u_hist_c1_b0``'s capture of
+A_DOUT[2], has +1.360 ns of setup slack at 8.51 ns and +0.540 ns at 7.69 ns
+(run 34, with the captures up to 0.168 ns ahead of A_CLK: +1.024 and
++0.204 ns). Input hold at the slow corner is 0.85 to 0.94 ns, so hold
 buffers may stand between the input flops and the pins. A_DLY is tied high,
 A_BM is all ones in function, and A_BIST_CLK shares the A_CLK net, because the
 Liberty times A_DOUT from A_CLK alone. The capture flops have no reset. The
@@ -1458,10 +1460,10 @@ each delay cell by about 0.56 ns at the slow corner. The bus leaves on the falli
 ``out_clk`` with 15 ns of output delay, so the pads, the skew and the
 uncertainty share the half period of ``out_clk`` less 15 ns. That is 2.02 ns
 at 117.5 MHz but only 0.38 ns at 130 MHz, where release 1.4's single delay
-cell missed by 0.256 ns at the slow corner on the flat netlist. In run 34 the
-bus's setup at the board is +1.395 ns (slow), +0.933 ns (typical) and
-+0.668 ns (fast) at 130 MHz, and +3.035 ns (slow) at 117.5 MHz. Its hold at
-the board keeps 12.58 ns or more, and the chip's timing models must meet the
+cell missed by 0.256 ns at the slow corner on the flat netlist. In run 41 the
+bus's setup at the board is +1.344 ns (slow), +0.898 ns (typical) and
++0.647 ns (fast) at 130 MHz, and +2.984 ns (slow) at 117.5 MHz. Its hold at
+the board keeps 12.55 ns or more, and the chip's timing models must meet the
 bus too (the integration guide, Views).
 
 The input pads pass a falling edge 0.5 to 0.7 ns later than a rising one at
@@ -1847,8 +1849,10 @@ Record run 29 measured 0.513% (VDD) and 0.332% (VSS) at 1.25 times the peak
 power, and a worst share of 20.3% of the LEF limit (Metal1) at 1.25 times its
 current. The speed grade keeps the grid. Run 34 measured 0.359% (VDD) and
 0.255% (VSS) at 1.25 times the peak power at 117.5 MHz, and 0.397% and 0.281%
-at 130 MHz, where the peak power is 10% higher. The EM check was not run on
-run 34.
+at 130 MHz, where the peak power is 10% higher. Run 41, release 1.5's final
+layout, measured 0.361% and 0.255% at 117.5 MHz and 0.399% and 0.281% at
+130 MHz, and a worst share of 15.7% and 17.3% of the LEF limit (Metal1) at
+1.25 times each grade's peak current (record runs 42 and 43).
 
 IR drop limit
 -------------
@@ -1962,6 +1966,18 @@ of ``make signoff`` judges what is left. In run 34 the first round resized
 one cell and routed five nets again, two of them trunk nets. Run 35 rebuilt
 the same layout with the repeated rounds, and its second round found nothing
 to repair.
+
+The chip's timing models read an input's paths about 0.23 ns lower than the
+flat netlist, because they put the board driver in front of its late
+figures once more. Since run 41 the ECO therefore also takes an input's
+worst path at the slow corner, in func and bist, where it is under 0.35 ns,
+and makes each delay cell and one-drive buffer on it an sg13g2_buf_4 where
+hold through that cell keeps 0.2 ns in every scene. In run 41 the first
+round made two such cells on the ``spi_cs_n`` trunk buffers (hold had put
+them there for the MISO shifter's removal checks, whose branches carry hold
+cells of their own); with the hold repair of the same round it resized 24
+cells, those two among them, and inserted 226 buffers, and the second round
+found nothing to repair.
 
 
 Open weaknesses

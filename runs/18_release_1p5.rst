@@ -9,6 +9,13 @@ configuration and at level ``malvern_rake_130`` with the grade's
 release 1.4's, cycle for cycle at the ports, and the testbench and cases of
 release 1.2 are the locked files.
 
+Release 1.5 was first signed off on run 34's layout (record runs 36 and 37,
+commit fedf477 and its release runs), with the read capture clocks of 11 of
+the 12 SRAMs up to 0.168 ns ahead of their macro's ``A_CLK``. Runs 40 and 41
+delay those captures after ``A_CLK`` and mend an input path that the change
+moved, and run 41's layout, signed off in record runs 42 and 43 and in the
+release runs of commit 8ae5781, is release 1.5's final layout.
+
 Release 1.4's layout at 130 MHz, before any change
 ---------------------------------------------------
 
@@ -281,6 +288,89 @@ Run 38 was not taken further: a new layout would not have gone through both
 levels' record and release runs in the time left, so release 1.5 is run 34's
 layout with the rule open.
 
+Runs 39 and 40: the read captures after A_CLK
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs 39 and 40 ran on another machine of the same kind. Run 39 built commit
+681da75 (the limit at 0) from synthesis at 8 threads, and ``signoff run
+signoff/malvern_rake_130.toml --only timing`` gave setup +0.204 ns and hold
++0.057 ns, run 34's figures, so the new machine repeats the flow.
+
+Run 40 (commit f8e0fe1) gives the step a margin: buffers go after a read gate
+until its captures follow ``A_CLK`` by 0.09 ns in the placement estimates,
+which covers the 0.07 ns that extraction moved them in run 38, up to four
+buffers a gate. From synthesis at 8 threads (12 minutes to the final DEF) it
+placed 19 ``sg13g2_buf_4``: two to four after each of the seven read gates,
+each gate ending 0.093 to 0.135 ns after its earliest ``A_CLK`` in the
+estimates. A second build of the stages from the clock tree on, after a
+change to the step's comment, gave the same clock-tree database and the same
+final DEF byte for byte. ``signoff run signoff/malvern_rake_130.toml --only
+timing`` on run 40 gave setup +0.209 ns and hold +0.113 ns at 130 MHz (run 34:
++0.204 and +0.057), and ``flow/report_sram_clocks.tcl`` on that run put every
+capture after its macro's ``A_CLK`` at both corners:
+
+.. list-table:: Earliest read capture clock against the macro's A_CLK, run 40 (ns)
+   :header-rows: 1
+
+   * - Wrapper
+     - Slow
+     - Fast
+   * - ``u_combiner/u_fgain``
+     - +0.221
+     - +0.073
+   * - ``u_finger/u_fstate``
+     - +0.199
+     - +0.045
+   * - ``u_history/u_hist_c0_b0``, ``c0_b1``
+     - +0.210, +0.202
+     - +0.114, +0.110
+   * - ``u_history/u_hist_c1_b0``, ``c1_b1``
+     - +0.234, +0.237
+     - +0.115, +0.116
+   * - ``u_history/u_hist_c2_b0``, ``c2_b1``
+     - +0.301, +0.302
+     - +0.142, +0.142
+   * - ``u_history/u_hist_c3_b0``, ``c3_b1``
+     - +0.225, +0.226
+     - +0.085, +0.085
+   * - ``u_ncs/u_ncs_even``, ``u_ncs_odd``
+     - +0.389, +0.400
+     - +0.149, +0.181
+
+Both record runs of run 40 were stopped about 17 minutes in, when ``make views``
+failed at both levels: the recovery of ``spi_cs_n`` into the SPI shifter's
+``shift_in[0]`` read +0.209 ns on the flat netlist and -0.019 ns through the
+models at the slow corner (run 34: +0.450 and +0.222 ns). The models put the
+board driver in front of an input's late figures once more, which costs an
+input path about 0.23 ns. The path passed a ``sg13g2_dlygate4sd1_1`` (0.246
+ns) and a ``sg13g2_buf_1`` (0.299 ns) on the ``spi_cs_n`` trunk: the hold
+repair after the tree had made the first of a ``sg13g2_buf_16`` for the
+removal checks of the MISO shifter's falling-edge registers, and global
+route's repair had made the second of another. Those removal paths carry
+hold cells on their own branches, and their removal slack was +0.431 ns at
+the fast corner with the trunk's delay cell.
+
+Run 41 (commit 71230ea) adds a step to the ECO: where an input's worst path
+at the slow corner is under 0.35 ns, its delay cells and one-drive buffers
+become ``sg13g2_buf_4``, if hold through each keeps 0.2 ns in every scene.
+On run 40's routed layout it took the two cells (hold spare 0.434 ns), and
+the second round found nothing to repair. The final layout reads setup
++0.437 ns and hold +0.113 ns at 7.69 ns on the ECO's extraction, and
+``make views`` at 130 MHz passed: ``spi_cs_n`` +0.327 ns through the models
+at the slow corner, the bus +0.771 ns (+0.413 fast), ``scan_out[2]`` +0.560
+ns against its fixed bound, 468 figures safe.
+
+``flow/report_sram_clocks.tcl`` on record run 43 (run 41's layout at 130 MHz)
+gives the same arrivals as on run 40 to the picosecond, but ``u_fstate`` at
++0.198 ns at the slow corner: every capture follows its ``A_CLK``, by 0.198
+ns or more at the slow corner and 0.045 ns or more at the fast corner. The
+worst SRAM read, into ``u_hist_c1_b0``'s capture of ``A_DOUT[2]``, has
++1.360 ns of setup slack at 8.51 ns and +0.540 ns at 7.69 ns (run 34: +1.024
+and +0.204).
+
+Run 41's layout is release 1.5's final layout; the sections below give its
+sign-off runs beside run 34's.
+
 .. list-table:: Earliest read capture clock against the macro's A_CLK, run 34 (ns)
    :header-rows: 1
 
@@ -527,6 +617,44 @@ assumes is not proved on the combiner or the SPI block.
 Sign-off at both levels
 -----------------------
 
+Run 41's layout
+~~~~~~~~~~~~~~~
+
+Both record runs ran on commit 71230ea in the build of runs 40 and 41, whose
+layout stages, GDS and picture were up to date, side by side with
+``SIGNOFF_CORES=7``:
+
+* record run 43: ``make signoff LEVEL=malvern_rake_130
+  SIGNOFF_FLAGS=--record``, SIGNOFF PASS with 29 checks, 124 min 31 s for the
+  whole target, every own check passing (views, floorplan with utilization 56.10%, scan
+  shift, BIST clean and stuck, four-state, trunk with 123 nets, wrappers,
+  EM, update window runs 8 of 8, aimed cases 4 of 4, lockstep 144
+  comparisons, mutant cases 4 of 4 survivors covered).
+* record run 42: ``make signoff SIGNOFF_FLAGS=--record`` at
+  ``malvern_rake``, SIGNOFF PASS with 29 checks, 125 min 56 s for the whole
+  target, every own check passing (views, floorplan with utilization 56.10%, scan
+  shift, BIST clean and stuck, four-state, trunk with 123 nets, wrappers,
+  EM, update window runs 8 of 8, aimed cases 4 of 4 with the two
+  locked misses listed open, lockstep 132
+  comparisons, mutant cases 4 of 4 survivors covered).
+
+::
+
+    SIGNOFF PASS malvern_rake_130: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS malvern_rake: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  drc          3 of 3 items passed, 5800 s (130 MHz), 5895 s (117.5 MHz)
+    PASS  lvs          26 of 26 items passed, 4025 s (130 MHz), 3752 s (117.5 MHz)
+    figures: setup_slack_ns=0.43791 hold_slack_ns=0.11272 power_mw=35.886 (130 MHz)
+    figures: setup_slack_ns=0.55497 hold_slack_ns=0.11272 power_mw=32.548 (117.5 MHz)
+
+Both wrote their rows into ``runs/signoff.csv`` (commit 8ae5781). The bench
+took 75 s at 117.5 MHz and 81 s at 130 MHz in these runs, which shared the
+machine with each other and with ``make views`` of both levels (load up to
+about 16 on 15 cores).
+
+Run 34's layout
+~~~~~~~~~~~~~~~
+
 Both record runs ran on commit 69f92ed in the build of run 35, whose layout
 stages were up to date, side by side with ``SIGNOFF_CORES=7`` (the mission's
 with 6 after its restart):
@@ -569,7 +697,15 @@ afterwards (the file was unchanged).
 The release runs
 ~~~~~~~~~~~~~~~~
 
-The release runs, ``make signoff SIGNOFF_FLAGS=--release`` at each level from
+The release runs of run 41's layout, ``make signoff SIGNOFF_FLAGS=--release``
+at each level from a fresh clone of commit 8ae5781 with an empty ``build/``,
+side by side with ``SIGNOFF_CORES=6``, were started while the record runs'
+own checks ran. Both rebuilt the layout from synthesis at 8 threads to run
+41's final DEF, byte for byte (SHA-256 a3058043...), although run 41 itself
+had been built in steps (the clock tree again after a comment changed, then
+the ECO again). Their sign-off had not ended when this was written.
+
+The release runs of run 34's layout, ``make signoff SIGNOFF_FLAGS=--release`` at each level from
 a fresh clone with an empty ``build/``, were started from commit 54017c4
 (130 MHz) and commit fedf477 (117.5 MHz; it adds only the mission's rows of
 ``runs/signoff.csv``), side by side with ``SIGNOFF_CORES=6``. Both rebuilt
@@ -597,8 +733,10 @@ with every own check:
 Release 1.4 against release 1.5
 -------------------------------
 
-Release 1.4 is its release run (commit 23d3abb); release 1.5 is record runs 36
-and 37, with the views of run 35.
+Release 1.4 is its release run (commit 23d3abb); release 1.5 is run 41's
+layout in record runs 42 and 43, with their views. Run 34's figures, the
+first sign-off of release 1.5 (record runs 36 and 37), follow each of
+release 1.5's in brackets where they differ.
 
 .. list-table::
    :header-rows: 1
@@ -609,60 +747,64 @@ and 37, with the views of run 35.
      - Release 1.5, 130 MHz
    * - Setup, func and bist, slow / typical / fast (ns)
      - +0.426 / +1.093 / +1.320
-     - +0.450 / +0.943 / +1.217
-     - +0.204 / +0.933 / +0.668
+     - +0.555 / +0.982 / +1.235 (+0.450 / +0.943 / +1.217)
+     - +0.438 / +0.898 / +0.647 (+0.204 / +0.933 / +0.668)
    * - Setup, shift, slow (ns)
      - +2.295
-     - +4.612
-     - +4.612
+     - +4.784 (+4.612)
+     - +4.784 (+4.612)
    * - Hold, func and bist, slow / typical / fast (ns)
      - +0.151 / +0.086 / +0.034
-     - +0.289 / +0.139 / +0.057
-     - +0.289 / +0.139 / +0.057
+     - +0.339 / +0.206 / +0.113 (+0.289 / +0.139 / +0.057)
+     - the same
    * - Hold, shift, fast (ns)
      - +0.034
-     - +0.057
-     - +0.057
+     - +0.113 (+0.057)
+     - +0.113 (+0.057)
+   * - SRAM read captures against ``A_CLK``, slow / fast (ns)
+     - up to 0.098 before (slow)
+     - +0.198 / +0.045 after (0.168 / 0.103 before)
+     - the same
    * - Clock latency, skew, port skew (ns), slew (ps)
      - 3.09, 1.33, 0.74, 67
-     - 3.01, 1.29, 0.81, 64
+     - 3.04, 1.32, 0.82, 64 (3.01, 1.29, 0.81, 64)
      - the same
    * - Clock gates, clock tree buffers and inverters
      - 114, 499 and 2,023
-     - 114, 502 and 2,180
+     - 114, 521 and 2,180 (114, 502 and 2,180)
      - the same
    * - Hold delay cells
      - 1,201
-     - 1,306
+     - 1,396 (1,306)
      - the same
    * - Cells from synthesis (sign-off's count), placed cells
      - 70,980, 83,742
-     - 71,772, 84,756
+     - 71,772, 84,076 (71,772, 84,756)
      - the same
    * - Standard-cell area (um2), utilization
      - 1,341,449, 55.88%
-     - 1,351,802, 56.12%
+     - 1,350,997, 56.10% (1,351,802, 56.12%)
      - the same
    * - Wire length (um), vias
      - 4,560,602, 670,627
-     - 4,497,693, 664,210
+     - 4,549,561, 668,844 (4,497,693, 664,210)
      - the same
    * - Power at the peak workload (mW): total, clock, flops, pads
      - 32.23, 7.94, 15.12, 3.86
-     - 32.45, 8.11, 15.11, 3.85
-     - 35.78, 8.96, 16.68, 4.25
+     - 32.55, 8.19, 15.11, 3.85 (32.45, 8.11, 15.11, 3.85)
+     - 35.89, 9.05, 16.68, 4.25 (35.78, 8.96, 16.68, 4.25)
    * - Workload energy (nJ)
      - 2,805
-     - 2,825
-     - 2,822
+     - 2,833 (2,825)
+     - 2,831 (2,822)
    * - IR at 1.25 times, VDD / VSS
      - 0.355% / 0.258%
-     - 0.359% / 0.255%
-     - 0.397% / 0.281%
+     - 0.361% / 0.255% (0.359% / 0.255%)
+     - 0.399% / 0.281% (0.397% / 0.281%)
    * - EM at 1.25 times, worst share of the LEF limit
      - Metal1 15.3%, TopMetal1 14.7%
-     - TopMetal1 15.0%, Metal1 14.6%
-     - TopMetal1 16.5%, Metal1 16.2%
+     - Metal1 15.7%, TopMetal1 15.0% (TopMetal1 15.0%, Metal1 14.6%)
+     - Metal1 17.3%, TopMetal1 16.6% (TopMetal1 16.5%, Metal1 16.2%)
    * - Trunk nets, faults
      - 108, none
      - 123, none
@@ -673,23 +815,25 @@ and 37, with the views of run 35.
      - 0, match
    * - Bench run time under sign-off (s), release run and record run
      - 43.1 and 50.6
-     - 42.0 and 53.5
-     - 45.2 and 50.2
-   * - Output bus at the board through the models, slow (ns)
+     - 75 in record run 42 (42.0 and 53.5)
+     - 81 in record run 43 (45.2 and 50.2)
+   * - Output bus at the board through the models, slow / fast (ns)
      - +0.809
-     - +2.47
-     - +0.83
+     - +2.41 / +2.05 (+2.47 / +2.08)
+     - +0.77 / +0.41 (+0.83 / +0.44)
    * - Worst port at the board through the models (ns)
      - +0.472 (``spi_cs_n``)
-     - +0.222 (``spi_cs_n``)
-     - +0.222 (``spi_cs_n``)
+     - +0.327 (``spi_cs_n``; +0.222)
+     - +0.327 (``spi_cs_n``; +0.222)
 
-The bench runs of both record runs took 53.5 and 50.2 s while the two record
-runs and the test command shared the machine (load 16 to 25 on 15 cores), and
-42.0 and 45.2 s in the release runs, against release 1.4's 43.1 s in its
-release run and 50.6 s in its record run. The RTL and the bench are release
-1.4's, so the simulator's work is the same as in release 1.4. The bench time
-was not measured back to back with release 1.4's in this release.
+The bench runs of record runs 42 and 43 took 75 and 81 s while both record
+runs and both levels' views shared the machine (load up to about 16 on 15
+cores). On run 34's layout they took 53.5 and 50.2 s in record runs 36 and
+37, and 42.0 and 45.2 s in its release runs, against release 1.4's 43.1 s in
+its release run and 50.6 s in its record run. The RTL and the bench are
+release 1.4's, so the simulator's work is the same as in release 1.4. The
+bench time was not measured back to back with release 1.4's in this
+release.
 
 The test command
 ----------------
@@ -703,77 +847,85 @@ comparisons, mutant cases 4 of 4 at both levels, the flow through placement,
 the floorplan check at both levels, the wrapper check (2,348 pins), the
 equivalence proof and both early sign-off runs.
 
+On the machine of runs 39 to 43, ``bash .ci/run`` in a fresh clone of commit
+f8e0fe1 with an empty HOME and the default cores passed in 34 min 37 s,
+while runs 39 and 40 were built beside it, with the same checks and
+results. The later commits change the ECO stage, which the test command does
+not run, and records.
+
 IR and EM reports of the grade
 ------------------------------
 
 ``make ir_report LEVEL=malvern_rake_130`` and ``make em_report
-LEVEL=malvern_rake_130`` on record run 37:
+LEVEL=malvern_rake_130`` on record run 43 (run 41's layout). Record run 37's
+reports on run 34's layout read 35.78 mW, 0.397% and 0.281% at 1.25 times,
+and a worst share of 16.5% of the LEF limit (TopMetal1).
 
 ::
 
     Static IR drop and power of sign-off run build/signoff/malvern_rake_130 (verdict PASS)
-    Power check: pass; 35.78 mW on the run test=workload, mode func, corner typ_1p20V_25C
-    Workload length 78.9 us, energy 2822 nJ
+    Power check: pass; 35.89 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    Workload length 78.9 us, energy 2831 nJ
 
     | power group | mW | share |
-    | internal | 23.489 | 65.7% |
-    | switching | 12.270 | 34.3% |
+    | internal | 23.465 | 65.4% |
+    | switching | 12.401 | 34.6% |
     | leakage | 0.020 | 0.1% |
-    | clock | 8.962 | 25.0% |
-    | sequential | 16.684 | 46.6% |
-    | combinational | 4.438 | 12.4% |
+    | clock | 9.052 | 25.2% |
+    | sequential | 16.677 | 46.5% |
+    | combinational | 4.462 | 12.4% |
     | macro | 1.444 | 4.0% |
-    | pad | 4.250 | 11.9% |
-    | total | 35.778 | 100.0% |
+    | pad | 4.250 | 11.8% |
+    | total | 35.886 | 100.0% |
 
     | unit or group | instances | mW | share |
-    | clock tree buffers | 2668 | 8.491 | 23.7% |
-    | u_lane_array | 6760 | 6.288 | 17.6% |
-    | u_farrow | 10806 | 4.655 | 13.0% |
-    | pads | 64 | 4.250 | 11.9% |
-    | u_replay | 6420 | 3.438 | 9.6% |
-    | u_history | 2063 | 2.482 | 6.9% |
-    | u_derotator | 5786 | 1.381 | 3.9% |
-    | u_finger | 12129 | 0.871 | 2.4% |
-    | u_combiner | 8105 | 0.804 | 2.2% |
-    | u_spi_regs | 2356 | 0.490 | 1.4% |
-    | u_adc_rx | 741 | 0.458 | 1.3% |
-    | other top-level cells (repair, hold, antenna, fill, taps) | 154601 | 0.457 | 1.3% |
+    | clock tree buffers | 2668 | 8.572 | 23.9% |
+    | u_lane_array | 6731 | 6.248 | 17.4% |
+    | u_farrow | 10678 | 4.667 | 13.0% |
+    | pads | 64 | 4.250 | 11.8% |
+    | u_replay | 6366 | 3.438 | 9.6% |
+    | u_history | 2096 | 2.489 | 6.9% |
+    | u_derotator | 5718 | 1.388 | 3.9% |
+    | u_finger | 11973 | 0.874 | 2.4% |
+    | u_combiner | 8204 | 0.807 | 2.2% |
+    | u_spi_regs | 2315 | 0.490 | 1.4% |
+    | other top-level cells (repair, hold, antenna, fill, taps) | 157140 | 0.484 | 1.3% |
+    | u_adc_rx | 739 | 0.458 | 1.3% |
     | u_mbist | 739 | 0.393 | 1.1% |
-    | u_ncs | 3014 | 0.355 | 1.0% |
-    | u_code_gen | 586 | 0.264 | 0.7% |
-    | u_front_end | 6572 | 0.232 | 0.6% |
-    | u_out_fmt | 934 | 0.224 | 0.6% |
-    | u_doppler_loop | 4851 | 0.119 | 0.3% |
-    | u_peak_search | 1030 | 0.052 | 0.1% |
-    | rake_core, own cells | 726 | 0.047 | 0.1% |
-    | u_clk_rst | 48 | 0.025 | 0.1% |
+    | u_ncs | 3023 | 0.355 | 1.0% |
+    | u_code_gen | 582 | 0.265 | 0.7% |
+    | u_front_end | 6488 | 0.232 | 0.6% |
+    | u_out_fmt | 923 | 0.224 | 0.6% |
+    | u_doppler_loop | 4828 | 0.119 | 0.3% |
+    | rake_core, own cells | 712 | 0.054 | 0.1% |
+    | u_peak_search | 1010 | 0.052 | 0.1% |
+    | u_clk_rst | 37 | 0.025 | 0.1% |
 
     Limit: 2% of 1.2 V (24.0 mV) at 1.25 times the workload's power, 1.6% at the workload's power
     | net | solver power mW | nodes | average drop mV | worst drop mV | worst at 1.25x mV | % of supply at 1.25x | use of limit | worst node |
-    | VDD | 31.50 | 230953 | 3.18 | 3.81 | 4.76 | 0.397% | 19.8% | clkbuf_2_0_0_u_core_u_lane_array__0006_/VDD on Metal1 at (2017.99, 1674.98) |
-    | VSS | 31.50 | 230941 | 1.80 | 2.70 | 3.38 | 0.281% | 14.1% | clkbuf_2_0_0_u_core_u_lane_array__0006_/VSS on Metal1 at (2017.66, 1677.89) |
+    | VDD | 31.60 | 232988 | 3.19 | 3.83 | 4.79 | 0.399% | 19.9% | clkbuf_2_0_0_u_core_u_lane_array__0006_/VDD on Metal1 at (2017.99, 1674.98) |
+    | VSS | 31.60 | 232976 | 1.81 | 2.70 | 3.38 | 0.281% | 14.1% | clkbuf_2_0_0_u_core_u_lane_array__0006_/VSS on Metal1 at (2017.66, 1677.89) |
 
     Current per supply pad at the workload's power and at 1.25 times it
     | net | pad | mA | mA at 1.25x |
-    | VDD | u_pad_vdd_east_0 | 8.14 | 10.18 |
-    | VDD | u_pad_vdd_north_0 | 1.34 | 1.67 |
+    | VDD | u_pad_vdd_east_0 | 8.17 | 10.21 |
+    | VDD | u_pad_vdd_north_0 | 1.34 | 1.68 |
     | VDD | u_pad_vdd_north_1 | 0.51 | 0.64 |
-    | VDD | u_pad_vdd_south_0 | 3.08 | 3.85 |
-    | VDD | u_pad_vdd_west_0 | 4.16 | 5.20 |
-    | VDD | u_pad_vdd_west_1 | 9.05 | 11.31 |
-    | VDD | all 6 | 26.27 | 32.84 |
-    | VSS | u_pad_vss_east_0 | 7.01 | 8.76 |
+    | VDD | u_pad_vdd_south_0 | 3.09 | 3.86 |
+    | VDD | u_pad_vdd_west_0 | 4.17 | 5.21 |
+    | VDD | u_pad_vdd_west_1 | 9.08 | 11.35 |
+    | VDD | all 6 | 26.36 | 32.95 |
+    | VSS | u_pad_vss_east_0 | 7.03 | 8.79 |
     | VSS | u_pad_vss_north_0 | 0.54 | 0.68 |
-    | VSS | u_pad_vss_north_1 | 5.28 | 6.60 |
+    | VSS | u_pad_vss_north_1 | 5.30 | 6.62 |
     | VSS | u_pad_vss_south_0 | 0.55 | 0.69 |
-    | VSS | u_pad_vss_west_0 | 5.63 | 7.04 |
-    | VSS | u_pad_vss_west_1 | 7.25 | 9.07 |
-    | VSS | all 6 | 26.27 | 32.84 |
+    | VSS | u_pad_vss_west_0 | 5.65 | 7.07 |
+    | VSS | u_pad_vss_west_1 | 7.28 | 9.10 |
+    | VSS | all 6 | 26.36 | 32.95 |
 
     Sign-off IR check: pass
-      drop/VDD: 0.31758 % (at most 1.6), 3.81 mV at clkbuf_2_0_0_u_core_u_lane_array__0006_ (2017.99, 1674.98)
-      drop/VSS: 0.22517 % (at most 1.6), 2.7 mV at clkbuf_2_0_0_u_core_u_lane_array__0006_ (2017.66, 1677.89)
+      drop/VDD: 0.31883 % (at most 1.6), 3.83 mV at clkbuf_2_0_0_u_core_u_lane_array__0006_ (2017.99, 1674.98)
+      drop/VSS: 0.22508 % (at most 1.6), 2.7 mV at clkbuf_2_0_0_u_core_u_lane_array__0006_ (2017.66, 1677.89)
       note: the pads' own current is left out
       note: not analysed, since they feed no logic cell or macro: IOVDD, IOVSS
       note: static, with ideal supplies: VDD over its 6 pin shapes on Metal5, at pads; VSS over its 6 pin shapes on Metal5, at pads
@@ -783,19 +935,19 @@ LEVEL=malvern_rake_130`` on record run 37:
     Supply EM of run build/signoff/malvern_rake_130, layout build/signoff/malvern_rake_130/layout/final.def
     Allowed: 0.5 of the LEF DCCURRENTDENSITY at 1.25 times the run's current
     Zero-length connections to pins, not judged: 0
-    Segments or vias in no drawn shape, judged at minimum width or one cut: 31153
+    Segments or vias in no drawn shape, judged at minimum width or one cut: 30473
 
     | layer | rows | LEF limit | allowed | worst | unit | share of LEF limit | use of allowed | net | where |
-    | Metal1 | 823869 | 1 | 0.5 | 0.1615 | mA/um | 16.2% | 32.3% | VDD | 0.260 um wide, (1388.350, 1900.720) to (1388.510, 1901.340) |
-    | Via1 | 14200 | 0.4 | 0.2 | 0.03431 | mA/cut | 8.6% | 17.2% | VDD | 1 cuts at (1430.870, 1901.340) |
-    | Metal2 | 12 | 2 | 1 | 0.01123 | mA/um | 0.6% | 1.1% | VDD | 70.000 um wide, (105.000, 2130.000) to (141.500, 2130.000) |
-    | Via2 | 14200 | 0.4 | 0.2 | 0.004452 | mA/cut | 1.1% | 2.2% | VDD | 8 cuts at (1372.880, 1364.580) |
-    | Metal3 | 572 | 2 | 1 | 0.1353 | mA/um | 6.8% | 13.5% | VDD | 18.000 um wide, (2480.000, 2304.000) to (2480.000, 2349.000) |
-    | Via3 | 14200 | 0.4 | 0.2 | 0.004452 | mA/cut | 1.1% | 2.2% | VDD | 8 cuts at (1372.880, 1364.580) |
-    | Metal4 | 9340 | 2 | 1 | 0.1354 | mA/um | 6.8% | 13.5% | VDD | 15.800 um wide, (2501.100, 2304.000) to (2501.100, 2349.000) |
-    | Via4 | 23072 | 0.4 | 0.2 | 0.0143 | mA/cut | 3.6% | 7.1% | VDD | 1 cuts at (2330.975, 599.232) |
-    | Metal5 | 10589 | 2 | 1 | 0.1353 | mA/um | 6.8% | 13.5% | VDD | 18.000 um wide, (2500.000, 2304.000) to (2500.000, 2349.000) |
-    | TopVia1 | 15930 | 1.4 | 0.7 | 0.08214 | mA/cut | 5.9% | 11.7% | VDD | 1 cuts at (2330.975, 2409.980) |
-    | TopMetal1 | 18318 | 15 | 7.5 | 2.479 | mA/um | 16.5% | 33.1% | VSS | 1.640 um wide, (2480.000, 2467.000) to (2485.880, 2403.635) |
-    | TopVia2 | 4731 | 10 | 5 | 0.5696 | mA/cut | 5.7% | 11.4% | VDD | 1 cuts at (2392.880, 2150.820) |
-    | TopMetal2 | 16353 | 16 | 8 | 0.64 | mA/um | 4.0% | 8.0% | VDD | 4.000 um wide, (338.880, 1612.880) to (348.880, 1612.880) |
+    | Metal1 | 825006 | 1 | 0.5 | 0.1734 | mA/um | 17.3% | 34.7% | VDD | 0.260 um wide, (1388.220, 1902.080) to (1388.350, 1901.340) |
+    | Via1 | 14200 | 0.4 | 0.2 | 0.03306 | mA/cut | 8.3% | 16.5% | VSS | 1 cuts at (1221.080, 1746.360) |
+    | Metal2 | 12 | 2 | 1 | 0.01127 | mA/um | 0.6% | 1.1% | VDD | 70.000 um wide, (105.000, 2130.000) to (141.500, 2130.000) |
+    | Via2 | 14200 | 0.4 | 0.2 | 0.004448 | mA/cut | 1.1% | 2.2% | VDD | 8 cuts at (1372.880, 1364.580) |
+    | Metal3 | 572 | 2 | 1 | 0.1357 | mA/um | 6.8% | 13.6% | VDD | 18.000 um wide, (2480.000, 2304.000) to (2480.000, 2349.000) |
+    | Via3 | 14200 | 0.4 | 0.2 | 0.004448 | mA/cut | 1.1% | 2.2% | VDD | 8 cuts at (1372.880, 1364.580) |
+    | Metal4 | 9340 | 2 | 1 | 0.1358 | mA/um | 6.8% | 13.6% | VDD | 15.800 um wide, (2501.100, 2304.000) to (2501.100, 2349.000) |
+    | Via4 | 23072 | 0.4 | 0.2 | 0.01446 | mA/cut | 3.6% | 7.2% | VDD | 1 cuts at (2330.975, 599.232) |
+    | Metal5 | 10589 | 2 | 1 | 0.1357 | mA/um | 6.8% | 13.6% | VDD | 18.000 um wide, (2500.000, 2304.000) to (2500.000, 2349.000) |
+    | TopVia1 | 15930 | 1.4 | 0.7 | 0.08236 | mA/cut | 5.9% | 11.8% | VDD | 1 cuts at (2330.975, 2409.980) |
+    | TopMetal1 | 18318 | 15 | 7.5 | 2.487 | mA/um | 16.6% | 33.2% | VSS | 1.640 um wide, (2480.000, 2467.000) to (2485.880, 2403.635) |
+    | TopVia2 | 4731 | 10 | 5 | 0.5713 | mA/cut | 5.7% | 11.4% | VDD | 1 cuts at (2392.880, 2150.820) |
+    | TopMetal2 | 16353 | 16 | 8 | 0.6425 | mA/um | 4.0% | 8.0% | VDD | 4.000 um wide, (338.880, 1612.880) to (348.880, 1612.880) |

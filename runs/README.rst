@@ -315,6 +315,58 @@ utilization counts cells and macros over the core.
      - 0
      - captures after A_CLK at the slow corner, 0.018 ns ahead at the fast
        corner; not signed off
+   * - 39, release 1.5's flow rebuilt on another machine of the same kind
+     - 681da75
+     - final layout
+     - +0.204 at 130 MHz (sign-off's timing)
+     - 0
+     - +0.057 (sign-off's timing)
+     - none
+     - 0
+     - run 34's timing figures
+   * - 40, read captures delayed after the SRAM read gates to 0.09 ns after
+       A_CLK at the clock tree
+     - f8e0fe1
+     - final layout, GDS, views
+     - +0.209 at 130 MHz (sign-off's timing)
+     - 0
+     - +0.113 (sign-off's timing)
+     - none
+     - 0
+     - 19 buffers after the read gates; every capture after A_CLK, by
+       +0.199 ns or more at the slow corner and +0.045 ns or more at the
+       fast corner; ``make views`` failed, ``spi_cs_n`` at -0.019 ns
+       through the models
+   * - 41, run 40's routed layout with the ECO's input path step
+     - 71230ea
+     - final layout, GDS, views
+     - +0.437 at 130 MHz (the ECO's extraction)
+     - 0
+     - +0.113 (the ECO's extraction)
+     - none
+     - 0
+     - two cells on the ``spi_cs_n`` trunk made buffers; ``make views`` at
+       130 MHz passed, ``spi_cs_n`` +0.327 ns through the models
+   * - 42, release 1.5 at 117.5 MHz (run 41's layout)
+     - 71230ea
+     - sign-off (record run 42)
+     - +0.555 (sign-off)
+     - 0
+     - +0.113 (sign-off)
+     - none
+     - 0
+     - 1.351 mm2, 56.10%; 32.55 mW; every own check passing
+   * - 43, release 1.5 at 130 MHz (the same layout)
+     - 71230ea
+     - sign-off (record run 43)
+     - +0.438 (sign-off)
+     - 0
+     - +0.113 (sign-off)
+     - none
+     - 0
+     - 35.89 mW; IR 0.399% and EM 17.3% at 1.25 times; every own check
+       passing; the release runs of both levels (commit 8ae5781) rebuilt
+       the same final DEF
 
 Runs 12 to 14 tried a cluster span bound, an early output divider and a
 delayed rising edge of SCK; their figures are in the record of the clock tree
@@ -350,8 +402,8 @@ record of the routing runs. Records:
   release 1.4.
 * ``18_release_1p5.rst``, the speed grade at 130 MHz of release 1.5: release
   1.4's layout timed at 7.69 ns by class of path, the plan of causes, runs 34
-  and 35, record runs 36 and 37 and the release runs at both levels, and the
-  table against release 1.4.
+  to 41, record runs 36, 37, 42 and 43 and the release runs at both levels,
+  and the table against release 1.4.
 * ``16_release_1p3.rst``, the area recovery of release 1.3: release 1.2's area
   measured again, the candidates, runs 25 to 29, the outline, record run 29,
   the release run and the table against release 1.2.
