@@ -826,6 +826,14 @@ release 1.5's in brackets where they differ.
      - +0.327 (``spi_cs_n``; +0.222)
      - +0.327 (``spi_cs_n``; +0.222)
 
+``make report_area`` on both final layouts (run 39 stands for run 34, whose
+final DEF it repeats in timing): run 41 has 19 more clock tree buffers (the
+capture delays), 90 more hold delay cells, 43 more other inverters and 833
+fewer other buffers (9,342 against 10,175), so 681 fewer placed cells and
+811 um2 less. The repairs after the clock tree took another course once the
+capture delays stood; where the 90 hold delay cells went against run 34 was
+not compared.
+
 The bench runs of record runs 42 and 43 took 75 and 81 s while both record
 runs and both levels' views shared the machine (load up to about 16 on 15
 cores). On run 34's layout they took 53.5 and 50.2 s in record runs 36 and
