@@ -839,9 +839,17 @@ runs and both levels' views shared the machine (load up to about 16 on 15
 cores). On run 34's layout they took 53.5 and 50.2 s in record runs 36 and
 37, and 42.0 and 45.2 s in its release runs, against release 1.4's 43.1 s in
 its release run and 50.6 s in its record run. The RTL and the bench are
-release 1.4's, so the simulator's work is the same as in release 1.4. The
-bench time was not measured back to back with release 1.4's in this
-release.
+release 1.4's, so the simulator's work is the same as in release 1.4.
+
+Back to back, ``signoff run signoff/malvern_rake.toml --only
+lock,design,bench -j 4`` in a checkout of release 1.4 (commit 23d3abb) and
+in this one (commit 419c238), four times each and alternating, while the
+release runs and the test command loaded the machine (load 13 to 15 on 15
+cores): release 1.4's bench took 51, 55, 69 and 57 s (mean 58.0 s) and
+release 1.5's 56, 50, 53 and 59 s (mean 54.5 s) at 117.5 MHz. The grade's
+bench (``signoff/malvern_rake_130.toml``, the same command) took 58 and
+61 s. Under the same load release 1.5's bench is no slower than release
+1.4's; every figure is over the 40 s that sign-off advises.
 
 The test command
 ----------------
