@@ -866,8 +866,12 @@ equivalence proof and both early sign-off runs.
 On the machine of runs 39 to 43, ``bash .ci/run`` in a fresh clone of commit
 f8e0fe1 with an empty HOME and the default cores passed in 34 min 37 s,
 while runs 39 and 40 were built beside it, with the same checks and
-results. The later commits change the ECO stage, which the test command does
-not run, and records.
+results. On commit 419c238 it passed again in 43 min 22 s with
+``CI_CORES=3 SIGNOFF_CORES=3 THREADS=4``, beside both release runs: update
+window runs 8 of 8 and aimed cases 4 of 4 at both periods, lockstep 132 and
+144 comparisons, mutant cases 4 of 4 at both levels, the floorplan check at
+both levels, the wrapper check (2,348 pins), the equivalence proof and both
+early sign-off runs.
 
 IR and EM reports of the grade
 ------------------------------
