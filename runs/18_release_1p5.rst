@@ -703,7 +703,26 @@ side by side with ``SIGNOFF_CORES=6``, were started while the record runs'
 own checks ran. Both rebuilt the layout from synthesis at 8 threads to run
 41's final DEF, byte for byte (SHA-256 a3058043...), although run 41 itself
 had been built in steps (the clock tree again after a comment changed, then
-the ECO again). Their sign-off had not ended when this was written.
+the ECO again). Both passed with every own check:
+
+* 130 MHz: SIGNOFF PASS with 29 checks (record 18 of 18; lock not
+  applicable outside the project's workspace), 115 min 42 s for the whole
+  target; views, floorplan, scan shift, BIST, four-state, trunk (123 nets),
+  wrappers, EM, update window runs 8 of 8, aimed cases 4 of 4, lockstep 144
+  comparisons and mutant cases 4 of 4 all passing; bench runs 65 s.
+* 117.5 MHz: SIGNOFF PASS with 29 checks (record 18 of 18), 115 min 14 s;
+  the same own checks passing, aimed cases 4 of 4 with the two locked misses
+  listed open, lockstep 132 comparisons; bench runs 56 s.
+
+The test command ran beside them for the first 43 minutes.
+
+::
+
+    SIGNOFF PASS malvern_rake_130: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS malvern_rake: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 2126 s (130 MHz), 2703 s (117.5 MHz)
+    PASS  lvs          26 of 26 items passed, 2980 s (130 MHz), 3033 s (117.5 MHz)
 
 The release runs of run 34's layout, ``make signoff SIGNOFF_FLAGS=--release`` at each level from
 a fresh clone with an empty ``build/``, were started from commit 54017c4
@@ -815,8 +834,8 @@ release 1.5's in brackets where they differ.
      - 0, match
    * - Bench run time under sign-off (s), release run and record run
      - 43.1 and 50.6
-     - 75 in record run 42 (42.0 and 53.5)
-     - 81 in record run 43 (45.2 and 50.2)
+     - 56 and 75 (42.0 and 53.5)
+     - 65 and 81 (45.2 and 50.2)
    * - Output bus at the board through the models, slow / fast (ns)
      - +0.809
      - +2.41 / +2.05 (+2.47 / +2.08)
@@ -834,7 +853,9 @@ fewer other buffers (9,342 against 10,175), so 681 fewer placed cells and
 capture delays stood; where the 90 hold delay cells went against run 34 was
 not compared.
 
-The bench runs of record runs 42 and 43 took 75 and 81 s while both record
+The release runs' bench took 56 s at 117.5 MHz and 65 s at 130 MHz, beside
+the other release run and the test command. The bench runs of record runs
+42 and 43 took 75 and 81 s while both record
 runs and both levels' views shared the machine (load up to about 16 on 15
 cores). On run 34's layout they took 53.5 and 50.2 s in record runs 36 and
 37, and 42.0 and 45.2 s in its release runs, against release 1.4's 43.1 s in

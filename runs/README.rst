@@ -366,7 +366,7 @@ utilization counts cells and macros over the core.
      - 0
      - 35.89 mW; IR 0.399% and EM 17.3% at 1.25 times; every own check
        passing; the release runs of both levels (commit 8ae5781) rebuilt
-       the same final DEF
+       the same final DEF and passed with every own check
 
 Runs 12 to 14 tried a cluster span bound, an early output divider and a
 delayed rising edge of SCK; their figures are in the record of the clock tree
