@@ -173,8 +173,9 @@ rising edge samples bit 0.
 
 A frame is complete when bit 47 has been sampled. A frame sync at any other
 place than bit 0 of the next frame realigns the port to it, drops the frame in
-progress and sets ``STATUS.adc_sync_error``. After a reset of the ADC domain a
-port accepts no frame until its first frame sync.
+progress and sets ``STATUS.adc_sync_error``. A frame sync sampled with bit 47
+drops that frame too. After a reset of the ADC domain a port accepts no frame
+until its first frame sync.
 
 Drive both ports with the same frame timing, with ``adc_fsync[0]`` and
 ``adc_fsync[1]`` high in the same bit period. The chip then takes the four
@@ -188,10 +189,10 @@ realignment. ``STATUS.adc_realign`` is high while this runs, about 26 frames
 (135 us at 192 kHz). When it happens:
 
 * A search in progress, pending or requested before the bit falls is
-  aborted at the end of its current pass, and ``STATUS.search_aborted`` is
-  set. Start a new search once
-  1,024 samples have been written after the bit falls (about 21 ms at
-  48 kS/s) if it must see only new samples.
+  aborted, at the end of its current pass if it is running, and
+  ``STATUS.search_aborted`` is set. A search that is not running is aborted
+  at once. Start a new search once 1,024 samples have been written after the
+  bit falls (about 21 ms at 48 kS/s) if it must see only new samples.
 * Tracking stops and ``STATUS.tracking`` falls, while ``CTRL.track_enable``
   stays set. Clear and set the bit again, after writing the ``FINGER``
   registers if you want new finger positions, once the bit has fallen and
@@ -433,13 +434,15 @@ to it.
      - SEARCH_POS
      - RO
      - 0x0000
-     - [11:8] bin, [7:6] channel, [5:0] pass of the current pass
+     - [11:8] bin, [7:6] channel, [5:0] pass of the current pass. It keeps
+       its value between searches.
    * - 0x24
      - PASS_CYCLES
      - RO
      - 0x0000
      - [15:0] core cycles from the start of the last completed pass to the
-       start of the next, saturating at 0xFFFF
+       start of the next, saturating at 0xFFFF. It keeps its value between
+       searches.
    * - 0x25
      - LEVEL_MIN
      - RW
@@ -451,7 +454,8 @@ to it.
      - RW
      - 0x0000
      - [15] assigned, [9:0] code sample index p. Reads return the live
-       assigned bit and p.
+       assigned bit and p. A write with bit 15 clear sets p too, and p then
+       holds.
    * - 0x60
      - BIST_CTRL
      - W1
@@ -499,13 +503,14 @@ finger tracks, p moves on by one or two samples with every tracking output of
 its channel.
 
 ``CTRL.search_start`` requests a search. ``STATUS.search_busy`` rises with the
-request and stays high while the search waits for its start, runs and sends
-its last records. The search then ends, ``search_busy`` falls and
+request and stays high until the last bin's fourth peak record has entered
+the output FIFO, or, after an abort, until the end of the stopped pass. The
+search then ends, ``search_busy`` falls and, without an abort,
 ``IRQ_PENDING.search_done`` is set. ``IRQ_PENDING.bin_done`` is set each time
 a bin's four peak records have been offered to the FIFO.
 
-``CTRL.track_enable`` starts tracking when it rises, at the first point at
-which all four channels have written the same number of samples.
+Tracking starts at the first history write after ``CTRL.track_enable``
+rises at which all four write counts are equal.
 ``STATUS.tracking`` is high from then until the bit is cleared, or BIST or a
 port realignment stops tracking. ``IRQ_PENDING.track_period`` is set at each
 tracking record. Raise the bit only after each channel has written at least
@@ -535,9 +540,10 @@ time given in the specification under Test.
 
 ``STATUS.doppler_hold`` is set by a period in which the Doppler loop made
 no update because of its level test, and ``STATUS.dll_hold`` by a finger's
-dump that made no delay-loop update for the same reason. Neither is set in
-the first two periods after a tracking start or at a finger's first dump
-after its ``FINGER`` write.
+dump that made no delay-loop update for the same reason. ``doppler_hold`` is
+not set in the first two periods after a tracking start, and ``dll_hold``
+not at a finger's first dump after a tracking start or after its ``FINGER``
+write.
 
 ``IRQ_PENDING.error`` is set in every cycle in which one of the sticky STATUS
 bits 5 to 9 is being set, even if that bit was set already. The two hold
@@ -623,7 +629,8 @@ register, memory or resource, or says that the order is free.
 
    * - Case
      - Outcome
-   * - Register write to 0x0A to 0x17 while ``STATUS.search_busy`` is high
+   * - Register write to 0x0A to 0x17 (the unlisted 0x0E and 0x0F
+       included) while ``STATUS.search_busy`` is high
      - The write is ignored and ``STATUS.config_locked_write`` is set. Other
        registers are written as usual during a search.
    * - ``CTRL.search_start`` while ``STATUS.search_busy`` is high
@@ -637,8 +644,10 @@ register, memory or resource, or says that the order is free.
    * - ``CTRL.search_abort`` during a search
      - A running search stops at the end of the current pass. The unfinished
        bin sends no records, ``STATUS.search_aborted`` is set and
-       ``search_done`` is not raised. A search still waiting for its start is
-       cancelled in the same way. With no search busy, the abort does nothing.
+       ``search_done`` is not raised. An abort in a bin's last pass lets that
+       bin finish, and its four records and ``bin_done`` follow the fall of
+       ``search_busy``. A search still waiting for its start is cancelled in
+       the same way. With no search busy, the abort does nothing.
        If the abort comes in the cycle in which the last bin ends, the order
        is free, and either ``search_done`` or ``search_aborted`` is set.
    * - ``BIST_CTRL.start`` during traffic
@@ -701,6 +710,9 @@ register, memory or resource, or says that the order is free.
    * - ``CTRL.fe_enable`` changed between the writes of one sample set
      - The change is applied at the next point at which all four channels
        have written the same number of samples.
+   * - ``CTRL.search_start``, or a rise of ``CTRL.track_enable``, while a
+       sample set is being written
+     - The order is free, and the start is at that set or at the next.
    * - ``CTRL.adc_reset`` during a frame
      - The frame in progress is lost. No frame is accepted until the bit is
        cleared and each port has seen its next frame sync. If the two ports
@@ -713,7 +725,7 @@ register, memory or resource, or says that the order is free.
        the port realigns to the stray sync and again to the next regular one.
        If the port has then lost a frame against the other, the ports are
        realigned and the history restarts. A stray sync after bit 47 of a
-       frame loses no frame and changes nothing else.
+       frame loses no frame and only sets ``STATUS.adc_sync_error``.
    * - ``BIST_CTRL.start`` and the start of tracking in one cycle
      - The order is free. Tracking either does not start, or starts for one
        cycle, reloading ``TRACK_RATE`` and ``TRACK_CARR`` from their NOM
@@ -740,7 +752,9 @@ No port accepts a transfer while the logic behind it is in reset.
        high, and two adc_bclk edges after either ends). The core also
        ignores the ports for 4 core cycles after its own reset ends and while
        ``CTRL.adc_reset`` is high.
-     - The first frame that begins with a frame sync after the release
+     - The first frame that begins with a frame sync after the release. The
+       third adc_bclk edge after the reset ends is the first that can sample
+       a frame sync.
    * - SPI
      - The core reset is asserted (``rst_n`` low and two core cycles after),
        or ``spi_cs_n`` is high. MOSI is not shifted and MISO is low.

@@ -231,12 +231,14 @@ Unequal numbers start a realignment, which runs as follows.
    ``STATUS.search_aborted`` is set. Tracking stops as it does for BIST.
 #. The next frame of each port is its restart frame. It is taken as step 0 of
    a new decimation block, and the port's NCO phase restarts at zero with it.
-   The filter states are not cleared.
+   Both ports count frames afresh from their restart frames. The filter
+   states are not cleared.
 #. The first five blocks from the restart frame are filtered but not written.
    The comb and compensation filter stages still hold values taken at the old
    block boundaries, and only from the sixth block on are their outputs those
-   of the filter above started on the new boundaries. ``STATUS.adc_realign``
-   falls after the fifth block.
+   of the filter above started on the new boundaries. Blocks that end while
+   BIST runs are not counted among the five. ``STATUS.adc_realign`` falls
+   after the fifth block.
 #. The sixth block writes sample 0 of all four channels, and writes continue
    as after reset, with ``CTRL.fe_enable`` applied at the first sample set.
 
@@ -330,14 +332,14 @@ Tracking slots
 Each channel has a tracking position, an integer sample number T_c (12 bits,
 compared mod 4,096 with the write count) and a 32-bit fraction tmu_c. All
 channels share the tracking rate offset ``TRACK_RATE``. Tracking starts at the
-first point after ``CTRL.track_enable`` rises at which all four write counts
-are equal at W. Then T_c = W - 3, tmu_c = 0 and the carrier phase of every
-channel is zero. After every write of channel c, and while T_c + 2 is at most
-the newest sample number written to c, ``replay`` emits a slot with the taps
-x[T_c - 1] to x[T_c + 2] and mu16 = tmu_c[31:16], and then advances tmu_c by
-``TRACK_RATE`` with the same rule as the phase accumulator. A written sample
-thus gives zero, one or two slots. Each slot reads two rows of channel c and
-takes the place of one search output in ``farrow``.
+first history write after ``CTRL.track_enable`` rises at which all four write
+counts are equal at W. Then T_c = W - 3, tmu_c = 0 and the carrier phase of
+every channel is zero. After every write of channel c, and while T_c + 2 is
+at most the newest sample number written to c, ``replay`` emits a slot with
+the taps x[T_c - 1] to x[T_c + 2] and mu16 = tmu_c[31:16], and then advances
+tmu_c by ``TRACK_RATE`` with the same rule as the phase accumulator. A written
+sample thus gives zero, one or two slots. Each slot reads two rows of channel c
+and takes the place of one search output in ``farrow``.
 
 Farrow resampler
 ----------------
@@ -413,7 +415,8 @@ Peak search
 
 ``peak_search`` keeps the four highest sums of the bin with their phases,
 sorted, rank 0 being the highest. A new sum enters only if it is strictly
-greater than rank 3, so among equal sums the earlier phase stays. Phases arrive
+greater than rank 3, so among equal sums the earlier phase stays, and an entry
+ranks below every earlier entry with an equal sum. Phases arrive
 in ascending order within a pass, and passes ascend. The table starts each bin
 at power 0 and phase 0, and entries of power 0 are reported as well. When the
 last channel-3 sum of a bin is done, the four peak records go to ``out_fmt``,
@@ -499,7 +502,8 @@ be short or hold outputs from before. The second dump makes its update if its
 level L is at least ``LEVEL_MIN``, and is not compared with the first, whose
 sum may be short. At every later dump the finger makes its update only if L is
 at least ``LEVEL_MIN``, the level of its previous dump was too, and the two
-differ by 3 or less. The levels are
+differ by 3 or less. A dump of zero prompt power fails at every ``LEVEL_MIN``
+and counts as below it for the next test. The levels are
 powers of two of the prompt power, so the test always passes for two dumps
 within a factor of 4 in power (6 dB) and never for 16 or more. A dump that
 fails makes no update, keeps frac, sets ``STATUS.dll_hold`` and stores its
@@ -701,11 +705,12 @@ period updates only if its L is at least ``LEVEL_MIN`` and, unless it is the
 first period with a reference since the tracking start, the previous period
 with a reference passed ``LEVEL_MIN`` as well and the two levels differ by 3
 or less. Levels within a factor of 4 in power (6 dB) always pass this, and
-levels 16 or more apart never do. A period that fails makes no update, keeps
-integ and both words, and sets ``STATUS.doppler_hold``, which stays set until
-you clear it. When the paths fade below ``LEVEL_MIN`` the loop thus holds the
-last rate and carrier, and it updates again from the second period in which
-they are back above it.
+levels 16 or more apart never do. A period of zero prompt power fails at
+every ``LEVEL_MIN`` and counts as below it for the next test. A period that
+fails makes no update, keeps integ and both words, and sets
+``STATUS.doppler_hold``, which stays set until you clear it. When the paths
+fade below ``LEVEL_MIN`` the loop thus holds the last rate and carrier, and it
+updates again from the second period in which they are back above it.
 
 A tracking start loads the working words from ``TRACK_RATE_NOM`` and
 ``TRACK_CARR_NOM`` and clears integ. The first two periods after it make no
@@ -1255,8 +1260,9 @@ cannot show a violation. The design keeps the rule as follows:
   finger unassigned.
 
 An assertion in each wrapper checks the rule in simulation. After BIST the
-memories hold test data. The write pointers keep their values, so the history
-is valid again once 1,024 new samples a channel have been written.
+memories hold test data. The four write pointers and counts restart at zero,
+and the history is valid again once 1,024 new samples a channel have been
+written.
 
 Memory maps
 -----------
