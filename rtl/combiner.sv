@@ -17,7 +17,7 @@ module combiner
   input  logic gain_clear_valid,
   input  logic [4:0] gain_clear_finger,
   output logic combiner_busy,
-  input  logic track_enable,
+  input  logic track_begin,
 
   // Discriminator and power sum to the Doppler loop
   output logic period_valid,
@@ -48,8 +48,6 @@ module combiner
   output logic [63:0] bist_rdata
 );
 
-  logic track_enable_previous;
-  logic track_start;
 
   logic [CHANNELS-1:0] channel_dumped;
   logic [CHANNELS-1:0] channel_done;
@@ -144,17 +142,6 @@ module combiner
   logic memory_access_clk;
   logic memory_read_clk;
 
-  // Detect the tracking start
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      track_enable_previous <= 1'b0;
-    end else begin
-      track_enable_previous <= track_enable;
-    end
-  end
-
-  assign track_start = track_enable && !track_enable_previous;
-
   // Decide the period end at the dump
   // A channel without assigned fingers counts as done, and only the last
   // dump of a channel's set may close the period, so no set is split.
@@ -166,7 +153,7 @@ module combiner
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       channel_dumped <= '0;
-    end else if (track_start || period_end) begin
+    end else if (track_begin || period_end) begin
       channel_dumped <= '0;
     end else if (dump_valid) begin
       channel_dumped <= channel_dumped | dump_channel;
@@ -178,7 +165,7 @@ module combiner
     if (!rst_n) begin
       stage_valid <= '0;
       stage_end <= '0;
-    end else if (track_start) begin
+    end else if (track_begin) begin
       stage_valid <= '0;
       stage_end <= '0;
     end else begin
@@ -229,7 +216,7 @@ module combiner
       if (stage_valid[3]) begin
         gain_valid[hold_finger] <= 1'b1;
       end
-      if (track_start) begin
+      if (track_begin) begin
         finger_dumped <= '0;
         finger_reference <= '0;
       end else if (dump_valid) begin
@@ -366,7 +353,7 @@ module combiner
     if (!rst_n) begin
       referenced <= 1'b0;
       power_restart <= 1'b1;
-    end else if (track_start || (stage_valid[6] && stage_end[6])) begin
+    end else if (track_begin || (stage_valid[6] && stage_end[6])) begin
       power_restart <= 1'b1;
     end else if (stage_valid[3]) begin
       referenced <= hold_reference || (referenced && !power_restart);
@@ -377,7 +364,7 @@ module combiner
   // Gate the power sum
   clock_gate u_power_gate (
     .clk(clk),
-    .enable(!rst_n || (stage_valid[3] && (hold_reference || power_restart) && !track_start
+    .enable(!rst_n || (stage_valid[3] && (hold_reference || power_restart) && !track_begin
       && !(stage_valid[6] && stage_end[6]))),
     .test_enable(scan_en),
     .gated_clk(power_clk)
@@ -431,7 +418,7 @@ module combiner
       select_gain <= 1'b0;
       select_held <= 1'b0;
       select_cross <= 1'b0;
-    end else if (track_start) begin
+    end else if (track_begin) begin
       select_power <= 1'b0;
       select_gain <= 1'b0;
       select_held <= 1'b0;
@@ -513,7 +500,7 @@ module combiner
   // Gate the combined prompt
   clock_gate u_combined_gate (
     .clk(clk),
-    .enable(!rst_n || track_start || stage_valid[6]),
+    .enable(!rst_n || track_begin || stage_valid[6]),
     .test_enable(scan_en),
     .gated_clk(combined_clk)
   );
@@ -522,7 +509,7 @@ module combiner
     if (!rst_n) begin
       combined_i <= '0;
       combined_q <= '0;
-    end else if (track_start || (stage_valid[6] && stage_end[6])) begin
+    end else if (track_begin || (stage_valid[6] && stage_end[6])) begin
       combined_i <= '0;
       combined_q <= '0;
     end else begin
@@ -538,7 +525,7 @@ module combiner
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cross_restart <= 1'b1;
-    end else if (track_start) begin
+    end else if (track_begin) begin
       cross_restart <= 1'b1;
     end else if (stage_valid[6]) begin
       cross_restart <= stage_end[6];
@@ -548,7 +535,7 @@ module combiner
   // Gate the discriminator
   clock_gate u_cross_gate (
     .clk(clk),
-    .enable(!rst_n || (stage_valid[6] && !track_start)),
+    .enable(!rst_n || (stage_valid[6] && !track_begin)),
     .test_enable(scan_en),
     .gated_clk(cross_clk)
   );
@@ -595,7 +582,7 @@ module combiner
   // Count the periods since the tracking start
   clock_gate u_count_gate (
     .clk(clk),
-    .enable(!rst_n || track_start || loop_done),
+    .enable(!rst_n || track_begin || loop_done),
     .test_enable(scan_en),
     .gated_clk(count_clk)
   );
@@ -603,7 +590,7 @@ module combiner
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       period_count <= 12'd0;
-    end else if (track_start) begin
+    end else if (track_begin) begin
       period_count <= 12'd0;
     end else begin
       period_count <= period_count + 12'd1;

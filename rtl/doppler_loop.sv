@@ -5,8 +5,11 @@ module doppler_loop (
   input  logic rst_n,
   input  logic scan_en,
 
-  // Loop settings
+  // Tracking start, and the enable that the checks read
+  input  logic track_begin,
   input  logic track_enable,
+
+  // Loop settings
   input  logic [5:0] level_min,
   input  logic [4:0] kp_shift,
   input  logic [4:0] ki_shift,
@@ -34,9 +37,6 @@ module doppler_loop (
     14'd8322, 14'd8595, 14'd8886, 14'd9198, 14'd9533, 14'd9892, 14'd10280, 14'd10700,
     14'd11155, 14'd11651, 14'd12193, 14'd12788, 14'd13443, 14'd14170, 14'd14980, 14'd15888
   };
-
-  logic track_enable_previous;
-  logic track_start;
 
   logic [4:1] stage_valid;
   logic [4:1] stage_update;
@@ -74,17 +74,6 @@ module doppler_loop (
   logic control_clk;
   logic word_clk;
 
-  // Detect the tracking start
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      track_enable_previous <= 1'b0;
-    end else begin
-      track_enable_previous <= track_enable;
-    end
-  end
-
-  assign track_start = track_enable && !track_enable_previous;
-
   // Find the level of the power sum
   always_comb begin
     level = 6'd0;
@@ -109,7 +98,7 @@ module doppler_loop (
       previous_ok <= 1'b0;
       previous_level <= 6'd0;
       doppler_hold <= 1'b0;
-    end else if (track_start) begin
+    end else if (track_begin) begin
       first_reference <= 1'b1;
       previous_ok <= 1'b0;
       previous_level <= 6'd0;
@@ -129,7 +118,7 @@ module doppler_loop (
     if (!rst_n) begin
       stage_valid <= '0;
       stage_update <= '0;
-    end else if (track_start) begin
+    end else if (track_begin) begin
       stage_valid <= '0;
       stage_update <= '0;
     end else begin
@@ -206,14 +195,14 @@ module doppler_loop (
   // Gate the filter state
   clock_gate u_integral_gate (
     .clk(clk),
-    .enable(!rst_n || track_start || stage_update[2]),
+    .enable(!rst_n || track_begin || stage_update[2]),
     .test_enable(scan_en),
     .gated_clk(integral_clk)
   );
 
   clock_gate u_control_gate (
     .clk(clk),
-    .enable(!rst_n || (stage_update[2] && !track_start)),
+    .enable(!rst_n || (stage_update[2] && !track_begin)),
     .test_enable(scan_en),
     .gated_clk(control_clk)
   );
@@ -221,7 +210,7 @@ module doppler_loop (
   always_ff @(posedge integral_clk or negedge rst_n) begin
     if (!rst_n) begin
       integral <= '0;
-    end else if (track_start) begin
+    end else if (track_begin) begin
       integral <= '0;
     end else begin
       integral <= integral_next;
@@ -241,7 +230,7 @@ module doppler_loop (
     if (!rst_n) begin
       track_update <= 1'b0;
       loop_done <= 1'b0;
-    end else if (track_start) begin
+    end else if (track_begin) begin
       track_update <= 1'b1;
       loop_done <= 1'b0;
     end else begin
@@ -253,7 +242,7 @@ module doppler_loop (
   // Gate the working words
   clock_gate u_word_gate (
     .clk(clk),
-    .enable(!rst_n || track_start || stage_update[4]),
+    .enable(!rst_n || track_begin || stage_update[4]),
     .test_enable(scan_en),
     .gated_clk(word_clk)
   );
@@ -262,7 +251,7 @@ module doppler_loop (
     if (!rst_n) begin
       track_rate <= 32'd0;
       track_carr <= 32'd0;
-    end else if (track_start) begin
+    end else if (track_begin) begin
       track_rate <= track_rate_nom;
       track_carr <= track_carr_nom;
     end else begin
@@ -278,7 +267,7 @@ module doppler_loop (
   // tracking start in the window strobes the update itself.
   rate_word_latency : assert property (
     @(posedge clk)
-    $past(period_dump, 14) && track_enable_previous |->
+    $past(period_dump, 14) && $past(track_enable) |->
       track_update || skipped || $past(track_update || skipped, 1)
       || $past(track_update || skipped, 2) || $past(track_update || skipped, 3)
       || $past(track_update || skipped, 4) || $past(track_update || skipped, 5)
@@ -297,7 +286,7 @@ module doppler_loop (
   );
   period_end_loop_done : assert property (
     @(posedge clk) disable iff (!rst_n)
-    $past(period_dump, 12) && $past(track_enable_previous, 12) && track_enable_previous |-> loop_done
+    $past(period_dump, 12) && $past(track_enable, 13) && $past(track_enable) |-> loop_done
   );
 
 endmodule

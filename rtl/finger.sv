@@ -25,7 +25,7 @@ module finger
   input  logic [9:0] track_len,
   input  logic [4:0] dll_shift,
   input  logic [5:0] level_min,
-  input  logic track_enable,
+  input  logic track_begin,
 
   // Dumps and gain clears to the combiner
   output logic dump_valid,
@@ -65,8 +65,6 @@ module finger
   logic [3:0] phase_clk;
   logic [3:0] phase_enable;
 
-  logic track_enable_previous;
-  logic track_start;
 
   logic [1:0] queue_chan [QUEUE_DEPTH];
   cplx16_t queue_sample [QUEUE_DEPTH];
@@ -216,17 +214,6 @@ module finger
     end
   end
 
-  // Detect the tracking start
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      track_enable_previous <= 1'b0;
-    end else begin
-      track_enable_previous <= track_enable;
-    end
-  end
-
-  assign track_start = track_enable && !track_enable_previous;
-
   // Queue the tracking outputs
   assign queue_full = queue_count == 4'(QUEUE_DEPTH);
   assign queue_push = do_valid && do_kind && !queue_full;
@@ -306,7 +293,7 @@ module finger
     // Gate the channel's previous output and period count
     clock_gate u_gate (
       .clk(clk),
-      .enable(!rst_n || (track_start || (pop && head_chan == 2'(chan)))),
+      .enable(!rst_n || (track_begin || (pop && head_chan == 2'(chan)))),
       .test_enable(scan_en),
       .gated_clk(channel_clk[chan])
     );
@@ -316,7 +303,7 @@ module finger
       if (!rst_n) begin
         previous_sample[chan] <= '0;
         period_count[chan] <= 10'd0;
-      end else if (track_start) begin
+      end else if (track_begin) begin
         previous_sample[chan] <= '0;
         period_count[chan] <= 10'd0;
       end else begin

@@ -112,6 +112,7 @@ module rake_core
   logic [11:0] search_position;
   logic [15:0] pass_cycles;
   logic        tracking;
+  logic        track_begin;
   logic        track_start;
 
   // Farrow input
@@ -415,6 +416,7 @@ module rake_core
     .track_enable(track_enable),
     .track_rate(track_rate),
     .tracking(tracking),
+    .track_begin(track_begin),
     .track_start(track_start),
     .wr_ptr(wr_ptr),
     .wr_strobe(wr_strobe),
@@ -608,7 +610,7 @@ module rake_core
     .finger_dumped(finger_dumped),
     .finger_reference(finger_reference),
     .dll_hold(dll_hold),
-    .track_enable(track_enable),
+    .track_begin(track_begin),
     .dump_valid(dump_valid),
     .dump_finger(dump_finger),
     .dump_p_i(dump_p_i),
@@ -641,7 +643,7 @@ module rake_core
     .gain_clear_valid(gain_clear_valid),
     .gain_clear_finger(gain_clear_finger),
     .combiner_busy(combiner_busy),
-    .track_enable(track_enable),
+    .track_begin(track_begin),
     .period_valid(period_valid),
     .period_dump(period_dump),
     .period_disc(period_disc),
@@ -670,6 +672,7 @@ module rake_core
     .clk(core_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .track_begin(track_begin),
     .track_enable(track_enable),
     .level_min(level_min),
     .kp_shift(kp_shift),

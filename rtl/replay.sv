@@ -36,6 +36,7 @@ module replay
   input  logic track_enable,
   input  logic [31:0] track_rate,
   output logic tracking,
+  output logic track_begin,
   output logic track_start,
 
   // History writes
@@ -241,7 +242,7 @@ module replay
       search_done <= 1'b0;
       search_aborted <= 1'b0;
     end else begin
-      search_bin_done <= bin_results_done && (search_running || results_wait);
+      search_bin_done <= bin_results_done;
       search_done <= search_finish;
       search_aborted <= search_stop || (abort_request && (search_pending || results_wait));
     end
@@ -807,7 +808,6 @@ module replay
   // BIST and a history restart stop tracking until the enable rises again.
   logic track_enable_delayed;
   logic track_pending;
-  logic track_begin;
   logic track_stop;
 
   assign track_stop = bist_request || history_restart;

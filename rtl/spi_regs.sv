@@ -163,6 +163,7 @@ module spi_regs
   logic [6:0]  sticky_event;
   logic [6:0]  sticky_clear;
   logic        locked_write;
+  logic        start_ignored;
   logic [4:0]  irq_pending;
   logic [4:0]  irq_event;
   logic [4:0]  irq_enable;
@@ -373,11 +374,16 @@ module spi_regs
   assign finger_wr_index = write_address[4:0];
   assign finger_wr_data = write_data;
 
+  // Flag a search start that a busy search ignores
+  // It is judged in the cycle in which replay takes or ignores the start. A
+  // start during BIST is ignored without a flag.
+  assign start_ignored = search_start && search_busy && !bist_busy;
+
   // Collect the sticky flags
   // An event in the same cycle as a clear of its bit leaves the bit set. The
   // two loop holds sit above adc_realign, at STATUS bits 11 and 12.
-  assign sticky_event = {dll_hold, doppler_hold, search_aborted, locked_write, |adc_sync_error, finger_overrun,
-                         fifo_overflow};
+  assign sticky_event = {dll_hold, doppler_hold, search_aborted, locked_write || start_ignored, |adc_sync_error,
+                         finger_overrun, fifo_overflow};
   assign sticky_clear = (write_apply && write_address == ADDR_STATUS_CLEAR)
                         ? {write_data[12:11], write_data[9:5]} : 7'd0;
 
