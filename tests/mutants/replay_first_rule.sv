@@ -76,6 +76,7 @@ module replay_first_rule
     .track_enable(track_enable),
     .track_rate(track_rate),
     .tracking(),
+    .track_begin(),
     .track_start(),
     .wr_ptr(wr_ptr),
     .wr_strobe(wr_strobe),

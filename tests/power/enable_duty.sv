@@ -184,7 +184,7 @@ module register_duty_monitor;
   logic finger_mark_load;
   assign gain_valid_load = malvern_rake_tb.dut.u_core.u_combiner.stage_valid[3]
     || malvern_rake_tb.dut.u_core.u_combiner.gain_clear_valid;
-  assign finger_mark_load = malvern_rake_tb.dut.u_core.u_combiner.track_start
+  assign finger_mark_load = malvern_rake_tb.dut.u_core.u_combiner.track_begin
     || malvern_rake_tb.dut.u_core.u_combiner.dump_valid || malvern_rake_tb.dut.u_core.u_combiner.gain_clear_valid;
   duty_counter u_gain_valid (.clk(clk), .enable(gain_valid_load));
   duty_counter u_finger_dumped (.clk(clk), .enable(finger_mark_load));

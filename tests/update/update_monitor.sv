@@ -133,7 +133,7 @@ module update_monitor;
 
   // Sample every core cycle in its middle
   always @(negedge malvern_rake_tb.clk) begin
-    if (malvern_rake_tb.dut.u_core.u_doppler_loop.track_start) start_cycle = cycle;
+    if (malvern_rake_tb.dut.u_core.u_doppler_loop.track_begin) start_cycle = cycle;
     tracking = malvern_rake_tb.dut.u_core.tracking;
 
     // Dumps and their spacing
