@@ -107,3 +107,61 @@ $(UPDATE_BUILD)/%.verdict: case_force
 
 $(AIMED_BUILD)/%.verdict: case_force
 	$(call case_run,AIM,$(AIMED_SOURCES),$(AIMED_PLUSARGS),$(if $(filter $*,$(AIMED_OPEN)),$(AIMED_MISS_$(LEVEL)_$*)))
+
+# Cases of repaired faults
+# Each case must pass on the RTL and fail on the RTL of the release whose fault it shows, so every
+# run of the target also shows that the case can fail. The bench runs them without a monitor.
+REPAIR_BUILD ?= build/repair_cases/$(LEVEL)
+REPAIR_CASES ?= stop_bin_done busy_start_flag track_start_load
+REPAIR_BASE ?= release_1p5:8ae5781
+REPAIR_JOBS ?= 4
+REPAIR_MODELS := $(filter-out $(RTL) tb/malvern_rake_tb.sv,$(CASE_MODELS))
+
+.PHONY: repair_cases
+
+repair_cases:
+	@rm -rf $(REPAIR_BUILD)
+	@mkdir -p $(REPAIR_BUILD)/base
+	@name=$(firstword $(subst :, ,$(REPAIR_BASE))); commit=$(lastword $(subst :, ,$(REPAIR_BASE))); \
+	  git cat-file -e "$$commit^{commit}" 2>/dev/null \
+	    || { echo "repair_cases: FAIL commit $$commit of $$name is not in this repository"; exit 1; }; \
+	  git archive "$$commit" design.json rtl | tar -x -C $(REPAIR_BUILD)/base \
+	    || { echo "repair_cases: FAIL cannot take design.json and rtl from commit $$commit"; exit 1; }; \
+	  $(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(REPAIR_BUILD)/base/design.json \
+	    | sed "s|^|$(REPAIR_BUILD)/base/|" > $(REPAIR_BUILD)/base.f \
+	    || { echo "repair_cases: FAIL no file list in design.json of commit $$commit"; exit 1; }; \
+	  for file in $$(cat $(REPAIR_BUILD)/base.f); do \
+	    test -s $$file || { echo "repair_cases: FAIL $$file missing from commit $$commit"; exit 1; }; done; \
+	  echo "repair_cases: level $(LEVEL), core clock $(LEVEL_PERIOD_NS) ns, $(words $(REPAIR_CASES)) cases on the RTL and on $$name (commit $$commit), logs in $(REPAIR_BUILD)"
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j $(REPAIR_JOBS) LEVEL=$(LEVEL) \
+	  $(foreach case,$(REPAIR_CASES),$(REPAIR_BUILD)/$(case).design.verdict $(REPAIR_BUILD)/$(case).base.verdict) || true
+	@passed=0; failed=0; \
+	for name in $(REPAIR_CASES); do \
+	  design=$$(cat $(REPAIR_BUILD)/$$name.design.verdict 2>/dev/null); base=$$(cat $(REPAIR_BUILD)/$$name.base.verdict 2>/dev/null); \
+	  if [ "$$design" = PASS ] && [ "$$base" = FAIL ]; then passed=$$((passed + 1)); echo "$$name: passes on the RTL and fails on $(firstword $(subst :, ,$(REPAIR_BASE)))"; \
+	  else failed=$$((failed + 1)); echo "$$name: FAIL, the RTL gives $${design:-no verdict} (PASS wanted) and $(firstword $(subst :, ,$(REPAIR_BASE))) $${base:-no verdict} (FAIL wanted)"; fi; \
+	done; \
+	echo "repair_cases: $$passed passed, $$failed failed of $(words $(REPAIR_CASES)) at $(LEVEL_PERIOD_NS) ns"; \
+	test $$failed -eq 0
+
+# One run of a repair case: PASS, FAIL when the bench ran and failed, or NORUN
+# $(1) side, $(2) sources
+define repair_run
+	@log=$(REPAIR_BUILD)/$*.$(1).log; start=$$(date +%s); \
+	test -s tests/cases/$*.cmd || { echo "$*: FAIL no case file tests/cases/$*.cmd" | tee $$log; echo NORUN > $@; exit 0; }; \
+	$(CASE_SIM) --cache $(REPAIR_BUILD)/$*.$(1).cache $(2) +test=$* +period_ns=$(LEVEL_PERIOD_NS) > $$log 2>&1; \
+	status=$$?; seconds=$$(($$(date +%s) - start)); \
+	if ! grep -q "^BENCH run $*" $$log; then verdict=NORUN; \
+	elif [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then verdict=PASS; \
+	elif grep -q 'BENCH FAIL' $$log; then verdict=FAIL; \
+	else verdict=NORUN; fi; \
+	echo $$verdict > $@; \
+	echo "$*: $(1) $$verdict in $$seconds s (exit $$status, $$log)"; \
+	grep -m 4 'BENCH FAIL' $$log | sed 's/^/  /'; true
+endef
+
+$(REPAIR_BUILD)/%.design.verdict: case_force
+	$(call repair_run,design,$(REPAIR_MODELS) $(RTL) tb/malvern_rake_tb.sv)
+
+$(REPAIR_BUILD)/%.base.verdict: case_force
+	$(call repair_run,base,$(REPAIR_MODELS) $$(cat $(REPAIR_BUILD)/base.f) tb/malvern_rake_tb.sv)
