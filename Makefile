@@ -246,9 +246,9 @@ include tools/mutant_cases.mk
 
 # Checks of every landing
 # The function checks need only the sources, and the comparison with the RTL of releases 1.2, 1.3
-# and 1.4 needs their commits in the repository. Both levels run the bench, coverage and mutants
-# under sign-off side by side, then the update window runs and the lockstep comparison at their own
-# core clock. The flow runs through placement, whose netlist is proved equal to the RTL and whose
+# and 1.4 and the cases of faults repaired since release 1.5 need their commits in the repository.
+# Both levels run the bench, coverage and mutants under sign-off side by side, then the update window
+# runs, the aimed cases, the repair cases and the lockstep comparison at their own core clock. The flow runs through placement, whose netlist is proved equal to the RTL and whose
 # constraints, taps, floorplan, chains and SRAM wrappers are held to the rules of each level.
 SIGNOFF_CORES ?= 8
 CI_CORES ?= 7
@@ -260,9 +260,11 @@ ci:
 	$(MAKE) -j 2 ci_function_malvern_rake ci_function_malvern_rake_130
 	$(MAKE) update_cases LEVEL=malvern_rake
 	$(MAKE) aimed_cases LEVEL=malvern_rake
+	$(MAKE) repair_cases LEVEL=malvern_rake
 	$(MAKE) lockstep LEVEL=malvern_rake
 	$(MAKE) update_cases LEVEL=malvern_rake_130
 	$(MAKE) aimed_cases LEVEL=malvern_rake_130
+	$(MAKE) repair_cases LEVEL=malvern_rake_130
 	$(MAKE) lockstep LEVEL=malvern_rake_130
 	$(MAKE) mutant_cases_ci LEVEL=malvern_rake
 	$(MAKE) mutant_cases_ci LEVEL=malvern_rake_130
@@ -300,6 +302,7 @@ signoff:
 	$(MAKE) check_em || status=1; \
 	$(MAKE) update_cases || status=1; \
 	$(MAKE) aimed_cases || status=1; \
+	$(MAKE) repair_cases || status=1; \
 	$(MAKE) lockstep || status=1; \
 	$(MAKE) mutant_cases || status=1; \
 	echo "signoff: level $(LEVEL), run in $(SIGNOFF_RUN), own checks in $(LEVEL_CHECKS)"; \
