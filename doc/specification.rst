@@ -429,7 +429,7 @@ A bin's sums reach ``peak_search`` one pass at a time, and a pass replays
 at least 975 cycles after the last sum of a bin, once ``ncs`` has walked the
 pass's lanes (980 in the bench). The bin number at ``peak_search``'s input
 therefore holds for at least 975 cycles after a bin ends, while ``out_fmt``
-takes each of the four records within 64 cycles. The proof that mutant 99
+takes each of the four records within 64 cycles. The proof that mutant 100
 changes no record takes the bin number as held for 512 cycles.
 
 Fingers
