@@ -24,6 +24,18 @@ set eco_port_hold_spare 0.2
 set eco_port_weak_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1}
 set eco_port_buffer sg13g2_buf_4
 
+# Margin of the unclocked outputs' paths on the flat netlist
+# The chip's timing models count these outputs' fixed bound from the least clock-tree delay of the
+# launching clock, so a register on a gated branch reads its extra latency once more: scan_out[0] in
+# run 44, from a level_min register behind the configuration gate, read +1.348 ns flat and -0.084 ns
+# through the models. Under this margin the ECO makes the one- and two-drive inverters and buffers on
+# such a path four times stronger, where hold through them keeps the port spare. The ports are the
+# constraints' status and scan outputs.
+set eco_output_bound_margin 2.0
+set eco_bound_outputs {irq bist_done bist_fail scan_out[*]}
+set eco_output_stronger {sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_8 sg13g2_buf_1 sg13g2_buf_4
+  sg13g2_buf_2 sg13g2_buf_8}
+
 # Tighten the slew limit of every mode
 foreach mode {func shift bist} {
   set_mode $mode
@@ -181,6 +193,44 @@ proc port_path_cells {} {
 set port_cells [port_path_cells]
 puts "eco: [llength $port_cells] cells on input paths under the port margin to make $eco_port_buffer"
 
+# Find the weak inverters and buffers on the unclocked outputs' paths under the output margin
+proc output_path_cells {} {
+  set cells [dict create]
+  foreach port [get_ports $::eco_bound_outputs] {
+    set end [lindex [find_timing_paths -to $port -path_delay max -scenes func_slow -sort_by_slack] 0]
+    if {$end eq "" || [get_property $end slack] >= $::eco_output_bound_margin} {
+      continue
+    }
+    foreach point [get_property $end points] {
+      set name [get_full_name [get_property $point pin]]
+      set iterm [$::block findITerm $name]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![dict exists $::eco_output_stronger $master]} {
+        continue
+      }
+      set spare 1e9
+      foreach hold_scene $::scenes {
+        set hold [lindex [find_timing_paths -through [get_pins $name] -path_delay min -scenes $hold_scene -sort_by_slack] 0]
+        if {$hold ne ""} {
+          set spare [expr {min($spare, [get_property $hold slack])}]
+        }
+      }
+      puts [format "eco: %s at %.3f ns passes %s (%s), hold spare %.3f ns" [get_full_name $port] \
+        [get_property $end slack] [$inst getName] $master $spare]
+      if {$spare >= $::eco_port_hold_spare} {
+        dict set cells [$inst getName] [dict get $::eco_output_stronger $master]
+      }
+    }
+  }
+  return $cells
+}
+set output_cells [output_path_cells]
+puts "eco: [dict size $output_cells] cells on unclocked output paths under the output margin to make stronger"
+
 # Read the trunk nets that the trunk check found narrow or crowded on the routed layout
 # The router can leave a default-width jog on a trunk net away from its pins. Such a net is
 # routed again below, alone among the routed nets, and the trunk check judges the result.
@@ -221,7 +271,7 @@ if {[llength $trunk_faults] > 0 && [llength $trunk_fault_places] == 0} {
 # Copy the routed database unchanged where nothing misses
 # A copy keeps its source's time, so it is stamped now, or make would find it older than its inputs.
 if {[dict get $missed setup] eq "" && [dict get $missed hold] eq "" && $limit_violations == 0 && $trunk_faults eq ""
-    && $port_cells eq ""} {
+    && $port_cells eq "" && [dict size $output_cells] == 0} {
   if {$eco_source ne "final"} {
     foreach kind {odb def} {
       file copy -force $build_dir/$eco_source.$kind $build_dir/final.$kind
@@ -241,6 +291,11 @@ global_route -start_incremental
 # Make the weak cells on the input paths buffers
 foreach name $port_cells {
   replace_cell $name $eco_port_buffer
+}
+
+# Make the weak cells on the unclocked outputs' paths stronger
+dict for {name master} $output_cells {
+  replace_cell $name $master
 }
 
 # Repair what misses, by sizing and buffering
