@@ -150,6 +150,18 @@ read_rc_corners $::env(ECO_SPEF_DIR) $scenes
 set missed [report_slack before]
 set limit_violations [report_limits before]
 
+# Least hold slack through a pin in every scene
+proc hold_spare {name} {
+  set spare 1e9
+  foreach scene $::scenes {
+    set hold [lindex [find_timing_paths -through [get_pins $name] -path_delay min -scenes $scene -sort_by_slack] 0]
+    if {$hold ne ""} {
+      set spare [expr {min($spare, [get_property $hold slack])}]
+    }
+  }
+  return $spare
+}
+
 # Find the delay cells and one-drive buffers on the input ports' slow paths under the port margin
 # A hold repair of an earlier stage can leave such cells on the trunk that an input shares with the
 # removal or hold paths of other registers, whose own branches carry their delay. In run 40 a
@@ -173,13 +185,7 @@ proc port_path_cells {} {
         if {[[$inst getMaster] getName] ni $::eco_port_weak_cells} {
           continue
         }
-        set spare 1e9
-        foreach hold_scene $::scenes {
-          set hold [lindex [find_timing_paths -through [get_pins $name] -path_delay min -scenes $hold_scene -sort_by_slack] 0]
-          if {$hold ne ""} {
-            set spare [expr {min($spare, [get_property $hold slack])}]
-          }
-        }
+        set spare [hold_spare $name]
         puts [format "eco: %s at %.3f ns in %s passes %s (%s), hold spare %.3f ns" [get_full_name $port] \
           [get_property $end slack] $scene [$inst getName] [[$inst getMaster] getName] $spare]
         if {$spare >= $::eco_port_hold_spare} {
@@ -212,13 +218,7 @@ proc output_path_cells {} {
       if {![dict exists $::eco_output_stronger $master]} {
         continue
       }
-      set spare 1e9
-      foreach hold_scene $::scenes {
-        set hold [lindex [find_timing_paths -through [get_pins $name] -path_delay min -scenes $hold_scene -sort_by_slack] 0]
-        if {$hold ne ""} {
-          set spare [expr {min($spare, [get_property $hold slack])}]
-        }
-      }
+      set spare [hold_spare $name]
       puts [format "eco: %s at %.3f ns passes %s (%s), hold spare %.3f ns" [get_full_name $port] \
         [get_property $end slack] [$inst getName] $master $spare]
       if {$spare >= $::eco_port_hold_spare} {
