@@ -367,6 +367,39 @@ utilization counts cells and macros over the core.
      - 35.89 mW; IR 0.399% and EM 17.3% at 1.25 times; every own check
        passing; the release runs of both levels (commit 8ae5781) rebuilt
        the same final DEF and passed with every own check
+   * - 44, the repaired RTL from synthesis with release 1.5's flow
+     - fc0e7a4
+     - final layout, GDS, views
+     - +0.280 at 130 MHz (sign-off's timing)
+     - 0
+     - +0.106 (sign-off's timing)
+     - none
+     - 0
+     - 72,894 cells from synthesis; 1.359 mm2, 56.30%; ``make views``
+       failed at both levels, ``scan_out[0]`` -0.084 ns through the models
+       (+1.348 flat)
+   * - 45 and 46, record runs of run 44 at both levels
+     - fc0e7a4
+     - stopped in sign-off
+     - not used
+     -
+     -
+     -
+     -
+     - stopped about 40 minutes in, after the views failed and a check run at
+       2 threads in the same build folder rebuilt synthesis, the floorplan
+       and the placement under them
+   * - 47, the ECO's output path step, from synthesis in an empty build
+       folder
+     - d9404fa
+     - final layout, GDS, views
+     - +0.279 at 130 MHz (the ECO's extraction)
+     - 0
+     - +0.106 (the ECO's extraction)
+     - none
+     - 0
+     - five cells on the ``scan_out`` paths made stronger; ``scan_out`` +0.648
+       ns through the models
 
 Runs 12 to 14 tried a cluster span bound, an early output divider and a
 delayed rising edge of SCK; their figures are in the record of the clock tree
@@ -404,6 +437,9 @@ record of the routing runs. Records:
   1.4's layout timed at 7.69 ns by class of path, the plan of causes, runs 34
   to 41, record runs 36, 37, 42 and 43 and the release runs at both levels,
   and the table against release 1.4.
+* ``19_release_1p6.rst``, the three faults at the ports repaired in release
+  1.6 with their cases, runs 44 to 47, record runs 48 and 49 and the table
+  against release 1.5.
 * ``16_release_1p3.rst``, the area recovery of release 1.3: release 1.2's area
   measured again, the candidates, runs 25 to 29, the outline, record run 29,
   the release run and the table against release 1.2.
