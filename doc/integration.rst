@@ -11,19 +11,22 @@ forwarded clock. The function, the registers and the frame formats are in the
 Malvern-RAKE interface document, and the structure behind them in the
 Malvern-RAKE specification.
 
-This guide belongs to release 1.5, which adds a speed grade at 130 MHz to the
-117.5 MHz part. Both grades are one layout, built with the core clock at
-7.69 ns, and it is signed off at two levels: ``malvern_rake`` at 117.5 MHz
-(``signoff/malvern_rake.toml`` with ``design.json``) and
-``malvern_rake_130`` at 130 MHz (``signoff/malvern_rake_130.toml`` with
-``design_130.json``). Only the core clock and the output clock differ between
-the grades. Release 1.5 keeps the function of release 1.4 cycle for cycle at
-the ports, in the same die: the pads keep their sides and order, the macros
-their arrangement and the grid its straps.
+This guide belongs to release 1.6, which is release 1.5's chip with three
+faults at its ports repaired in the RTL. Both grades are one layout, built
+with the core clock at 7.69 ns, and it is signed off at two levels:
+``malvern_rake`` at 117.5 MHz (``signoff/malvern_rake.toml`` with
+``design.json``) and ``malvern_rake_130`` at 130 MHz
+(``signoff/malvern_rake_130.toml`` with ``design_130.json``). Only the core
+clock and the output clock differ between the grades. Release 1.6 keeps
+release 1.5's clocks, port budgets and function at the ports outside the
+three repairs, in the same die: the pads keep their sides and order, the
+macros their arrangement and the grid its straps. The interface document
+gives the repaired behaviour under Register behaviour and Where requests
+meet.
 
-Unless a figure names another run, it comes from run 41, the layout of
-release 1.5, and from its record runs: record run 42 at ``malvern_rake`` and
-record run 43 at ``malvern_rake_130``, each a whole sign-off run with the
+Unless a figure names another run, it comes from run 47, the layout of
+release 1.6, and from its record runs: record run 48 at ``malvern_rake`` and
+record run 49 at ``malvern_rake_130``, each a whole sign-off run with the
 project's own checks. The run records in ``runs/`` give the lines of each
 run.
 
@@ -92,8 +95,8 @@ fingers track, with both ADC ports at their highest rate (the bench run
 ``test=workload``). Sign-off counts its activity over the replay passes that
 the bench measures, 119.3 to 206.3 us of the run at 117.5 MHz and 117.9 to
 196.8 us at 130 MHz. The same work takes the same energy in both grades
-(2,833 and 2,831 nJ), so the power rises by 10.3% with the clock's 10.7%.
-At 117.5 MHz the chip takes 1.0% more than release 1.4 (32.23 mW, 3.86 mW of
+(2,877 and 2,874 nJ), so the power rises by 10.2% with the clock's 10.7%.
+At 117.5 MHz the chip takes 2.5% more than release 1.4 (32.23 mW, 3.86 mW of
 it in the pad cells).
 
 .. list-table::
@@ -104,17 +107,17 @@ it in the pad cells).
      - 117.5 MHz
      - 130 MHz
    * - Total
-     - 32.55 mW
-     - 35.89 mW
+     - 33.05 mW
+     - 36.44 mW
    * - Pad cells
-     - 3.85 mW
+     - 3.86 mW
      - 4.25 mW
    * - Clock network
-     - 8.19 mW
-     - 9.05 mW
+     - 8.66 mW
+     - 9.57 mW
 
-The static IR run spreads the core's power, 28.70 mW at 117.5 MHz and
-31.60 mW at 130 MHz, over the grid from the six ``VDD`` and six ``VSS`` pads.
+The static IR run spreads the core's power, 29.20 mW at 117.5 MHz and
+32.20 mW at 130 MHz, over the grid from the six ``VDD`` and six ``VSS`` pads.
 ``make ir_report`` reads the IR run's current files and gives the current of
 each pad below.
 
@@ -128,44 +131,44 @@ each pad below.
      - ``VDD`` mA, 130 MHz
      - ``VSS`` mA, 130 MHz
    * - West 0 (south)
-     - 3.79
-     - 5.13
-     - 4.17
-     - 5.65
+     - 4.13
+     - 5.77
+     - 4.55
+     - 6.35
    * - West 1 (north)
-     - 8.23
-     - 6.59
-     - 9.08
-     - 7.28
+     - 8.00
+     - 6.07
+     - 8.82
+     - 6.70
    * - North 0 (west)
-     - 1.22
+     - 1.16
+     - 0.44
+     - 1.28
      - 0.49
-     - 1.34
-     - 0.54
    * - North 1 (east)
-     - 0.46
-     - 4.80
-     - 0.51
-     - 5.30
+     - 0.47
+     - 4.59
+     - 0.52
+     - 5.07
    * - East 0
-     - 7.40
-     - 6.40
-     - 8.17
-     - 7.03
+     - 7.46
+     - 6.89
+     - 8.23
+     - 7.58
    * - South 0
-     - 2.81
-     - 0.50
-     - 3.09
-     - 0.55
+     - 3.11
+     - 0.57
+     - 3.42
+     - 0.63
    * - All six
-     - 23.91
-     - 23.91
-     - 26.36
-     - 26.36
+     - 24.33
+     - 24.33
+     - 26.82
+     - 26.82
 
 The pads are named ``u_pad_vdd_<side>_<n>`` and ``u_pad_vss_<side>_<n>`` in
-the pad table. The worst pad, ``u_pad_vdd_west_1``, carries 8.23 mA at the
-peak and 10.29 mA at 1.25 times it at 117.5 MHz, and 9.08 and 11.35 mA at
+the pad table. The worst pad, ``u_pad_vdd_west_1``, carries 8.00 mA at the
+peak and 10.00 mA at 1.25 times it at 117.5 MHz, and 8.82 and 11.03 mA at
 130 MHz. The split between the pads follows from the grid and the placement.
 The IR runs leave out the pads' own current, and the ``IOVDD`` and ``IOVSS``
 rails were not analysed, because they feed no logic cell or macro. The current that the output drivers draw from ``IOVDD`` into
@@ -276,7 +279,7 @@ load of 10 pF on every output. The 10 pF lie above the output pad's
 capacitance limit in its Liberty view, but inside its delay tables. The table
 gives the worst slack of each interface in the functional mode at each
 level, taken from sign-off's table of endpoint slacks at each corner in run
-34. The bist mode gives the same figures. Only the output bus depends on the
+47. The bist mode gives the same figures. Only the output bus depends on the
 grade.
 
 .. list-table::
@@ -291,34 +294,34 @@ grade.
    * - ``adc_fsync[1:0]``, ``adc_sdata[1:0]``
      - Valid at most 33 ns after the rising edge of ``adc_bclk``, held until
        the next rising edge
-     - 40.19 / 43.35 / 45.07
-     - 40.19 / 43.35 / 45.07
-     - 1.30 (fast)
+     - 35.05 / 40.06 / 42.81
+     - 35.05 / 40.06 / 42.81
+     - 1.10 (fast)
    * - ``out_data[15:0]``, ``out_valid``, ``out_last``
      - Valid 15 ns before the rising edge of ``out_clk``, hold 0 ns
-     - 3.03 / 2.57 / 2.31
-     - 1.39 / 0.93 / 0.67
-     - 14.22 (slow) at 117.5 MHz, 12.58 (slow) at 130 MHz
+     - 2.93 / 2.50 / 2.26
+     - 1.29 / 0.86 / 0.62
+     - 14.23 (slow) at 117.5 MHz, 12.59 (slow) at 130 MHz
    * - ``spi_mosi``, ``spi_cs_n``
      - Valid at most 18 ns after the falling edge of ``spi_sck``, held until
        the next falling edge
-     - 1.53 / 1.59 / 1.64 (``spi_mosi``), recovery 0.45 / 0.94 / 1.22
+     - 1.84 / 1.80 / 1.77 (``spi_mosi``), recovery 0.61 / 1.02 / 1.25
        (``spi_cs_n``)
-     - 1.53 / 1.59 / 1.64 (``spi_mosi``), recovery 0.45 / 0.94 / 1.22
+     - 1.84 / 1.80 / 1.77 (``spi_mosi``), recovery 0.61 / 1.02 / 1.25
        (``spi_cs_n``)
-     - 19.02 (slow), removal 0.43 (fast)
+     - 18.38 (slow), removal 0.38 (fast)
    * - ``spi_miso``
      - Launched on the falling edge of ``spi_sck``, valid 10 ns before the
        next rising edge
-     - 2.41 / 5.23 / 6.67
-     - 2.41 / 5.23 / 6.67
-     - 22.34 (fast)
+     - 2.04 / 4.97 / 6.47
+     - 2.04 / 4.97 / 6.47
+     - 22.55 (fast)
 
 The output bus leaves on the falling edge of the divided clock, half an
 ``out_clk`` period before the edge that captures it, so its setup slack
-shrinks with the period. With 3.03 ns of setup slack at 117.5 MHz the data
-settle at the pins at least 18.03 ns before the rising edge of ``out_clk``,
-and with 1.39 ns at 130 MHz at least 16.39 ns before it, with the 0.26 ns
+shrinks with the period. With 2.93 ns of setup slack at 117.5 MHz the data
+settle at the pins at least 17.93 ns before the rising edge of ``out_clk``,
+and with 1.29 ns at 130 MHz at least 16.29 ns before it, with the 0.26 ns
 setup uncertainty still held in reserve. The budget leaves you the difference
 for the board's skew between the data and clock traces and the receiver's
 setup time. The forwarded edge passes four delay cells ahead of the
@@ -335,8 +338,8 @@ keeps their paths short and does not follow the core clock. A bound of one
 core period is too tight for the views at 130 MHz, because the scan chains end
 on quiet registers far from the ``scan_out`` pads. Through release 1.4's views
 ``scan_out`` would have missed 7.69 ns by about 0.21 ns (the design review,
-R71). In run 41 these paths meet the bound on the flat netlist by 1.85 ns
-(``scan_out[2]``) and the status outputs by 2.93 ns (``bist_done``) at the
+R71). In run 47 these paths meet the bound on the flat netlist by 2.08 ns
+(``scan_out[2]``) and the status outputs by 3.03 ns (``bist_fail``) at the
 slow corner, at both levels. The crossing bounds and the bound on ``rst_n``
 count core cycles and scale with the period.
 
@@ -351,9 +354,8 @@ The chip has full scan with four chains, from ``scan_in[n]`` to
 then takes ``scan_clk`` through its test clock mux, ``rst_n`` drives the
 domain resets directly, and the ``spi_cs_n`` clear and ``CTRL.adc_reset``
 are masked, so that every flop shifts. Keep ``rst_n`` high while the chains
-shift. The chain lengths below are those of release 1.4; the floorplan
-check traced four chains of 2,526 flops on run 41's netlist, and
-``tb/scan_chains.py`` shifted them in record runs 42 and 43. The output port
+shift. The chain lengths below are those of run 47's netlist, which
+``tb/scan_chains.py`` traced and shifted in record runs 48 and 49. The output port
 registers and the MISO register work on the falling edge and sit in chains 1
 and 2, so those chains take one cycle fewer than they have flops.
 
@@ -370,33 +372,33 @@ and 2, so those chains take one cycle fewer than they have flops.
      - 2,526
      - none
    * - 1
-     - 2,526
      - 2,525
+     - 2,524
      - 18 (output port registers)
    * - 2
-     - 2,526
      - 2,525
+     - 2,524
      - 16 (MISO shift register)
    * - 3
-     - 2,526
-     - 2,526
+     - 2,525
+     - 2,525
      - none
 
 Shift at 25 MHz. The shift mode was signed off with ``scan_en``, the scan
 inputs, ``rst_n`` and the other inputs applied by the tester 10 ns after the
 rising edge of ``scan_clk`` and held for that time, and with every output
 strobed 5 ns before the rising edge. Under these budgets the worst setup
-slack of ``scan_en`` and ``scan_in`` is 8.62 ns and their worst hold slack
-8.12 ns, both at the slow corner. At ``scan_out`` the worst setup slack is
-25.50 ns (slow) and the worst hold slack 2.75 ns (fast). The shift mode does
-not depend on the grade, and both levels give these figures in run 41. Each
+slack of ``scan_en`` and ``scan_in`` is 8.54 ns and their worst hold slack
+7.92 ns, both at the slow corner. At ``scan_out`` the worst setup slack is
+25.50 ns (slow) and the worst hold slack 2.91 ns (fast). The shift mode does
+not depend on the grade, and both levels give these figures in run 47. Each
 chain ends on a configuration register of the SPI block, so the scan outputs
-hold still in function mode. The worst ``scan_en`` path ends at the MISO
-shift register, a falling-edge register, which has half a period to capture
+hold still in function mode. The worst ``scan_en`` path ends at an output
+port register, a falling-edge register, which has half a period to capture
 it. ``make check_scan_shift`` shifts a pattern through every chain of the
 routed netlist at 25 MHz, 256 bits longer than the longest chain. It passed
-on run 41's layout in record runs 42 and 43 (chains of 2,526 flops, a
-pattern of 2,782 bits).
+on run 47's layout in record runs 48 and 49 (chains of 2,525 and 2,526
+flops, a pattern of 2,782 bits).
 
 Memory BIST
 -----------
@@ -418,8 +420,8 @@ BIST runs a March C- test of all twelve SRAMs at speed on ``clk``. Keep
 
 ``bist_done`` and ``bist_fail`` rise together and stay until the next BIST
 or a reset. ``make check_bist_gate`` runs this procedure over SPI on the
-routed netlist with the kit's SRAM models. On run 41's layout in record runs
-42 and 43 it passed, and with one bit of the odd sum bank stuck at 1 it
+routed netlist with the kit's SRAM models. On run 47's layout in record runs
+48 and 49 it passed, and with one bit of the odd sum bank stuck at 1 it
 reported ``bist_fail`` with ``BIST_FAIL_MAP`` 0x0200.
 
 
@@ -454,11 +456,11 @@ with parasitics extracted at the matching RC corner and 5% on-chip variation.
      - min
      - Setup and hold
 
-In run 41 the worst setup slack at the slow corner is +0.555 ns at 117.5 MHz
-(the ``spi_cs_n`` recovery into the SPI shifter) and +0.438 ns at 130 MHz (a
-product register of the combiner); the SRAM reads have +1.360 and +0.540 ns.
-The worst hold slack is +0.113 ns at the fast corner at both levels, into a
-scan input of a correlator lane. The supply grid is held to half of the LEF's DC current limit
+In run 47 the worst setup slack at the slow corner is +0.610 ns at 117.5 MHz
+(the ``spi_cs_n`` recovery into the SPI shifter) and +0.282 ns at 130 MHz (a
+product register of the combiner); the SRAM reads have +1.359 and +0.539 ns.
+The worst hold slack is +0.106 ns at the fast corner at both levels, into the
+memory enable of a history SRAM. The supply grid is held to half of the LEF's DC current limit
 at 1.25 times the peak current, for a life of 15 years at up to 125 C
 junction.
 
@@ -523,18 +525,18 @@ but the chip launches each word on the falling edge of the divided clock, two
 ``make views`` times the views this way and fails on a negative slack. The
 views hold the clock path to the port registers and the one to ``out_clk`` as
 separate arcs, each with its own derate, so they cannot credit the clock path
-that the two share, and they read the bus about 0.57 ns below the flat
+that the two share, and they read the bus about 0.55 ns below the flat
 netlist at the slow corner. The chip keeps that path short: the divider, the
 test clock mux, the output clock gate and the falling-edge inverter stand at
 the ``out_clk`` pad, the divider takes its clock from the core clock mux
 through four buffers of its own, and the bus registers stand at their pads.
 Four delay cells and a buffer ahead of the ``out_clk`` pad move the forwarded
 edge about 2.2 ns later at the slow corner, which the bus's hold at the board
-can spare. On run 41's routed layout (``make views`` at each level in record
-runs 42 and 43) the bus reads +0.77 ns of setup through the views at the slow
-corner at 130 MHz (+0.54 typical, +0.41 fast; +1.34 ns on the flat netlist)
-and +2.41 ns at 117.5 MHz, with +11.98 and +13.62 ns of hold, and the worst
-slack at the board is +0.327 ns at both levels (``spi_cs_n`` recovery, slow).
+can spare. On run 47's routed layout (``make views`` at each level in record
+runs 48 and 49) the bus reads +0.74 ns of setup through the views at the slow
+corner at 130 MHz (+0.51 typical, +0.40 fast; +1.29 ns on the flat netlist)
+and +2.38 ns at 117.5 MHz, with +12.03 and +13.67 ns of hold, and the worst
+slack at the board is +0.382 ns at both levels (``spi_cs_n`` recovery, slow).
 The views read every input path about 0.23 ns lower than the flat netlist,
 because they put the board driver in front of its late figures once more.
 Time the bus on the flat netlist with the SPEF, or allow for the views' loss.
@@ -551,27 +553,27 @@ reset synchronizers, with no hold or removal arc. A scan input is not driven
 outside shift mode; where its chain starts on a register of the divided output
 clock, which the views relate to no pin (``scan_in[1]``), the functional views
 carry no arc for it and the check says so, and its budget is held in shift
-mode. On run 41's layout every bound holds by 0.560 ns or more at the slow
+mode. On run 47's layout every bound holds by 0.648 ns or more at the slow
 corner at both levels (``scan_out[2]`` against its fixed 8.51 ns, a shift path
-that is not used in function; ``bist_done`` +1.43, ``bist_fail`` +1.71,
-``irq`` +1.95, ``scan_in`` +4.99 ns), ``rst_n`` holds its two core periods by
-13.66 ns at 117.5 MHz and 12.02 ns at 130 MHz, and the ``rst_n`` rule holds at
+that is not used in function; ``bist_done`` +1.41, ``bist_fail`` +1.41,
+``irq`` +1.89, ``scan_in`` +5.01 ns), ``rst_n`` holds its two core periods by
+13.60 ns at 117.5 MHz and 11.96 ns at 130 MHz, and the ``rst_n`` rule holds at
 every corner.
 
 Time the shift mode with the shift views and the shift SDC view, leaving out
 its derates and board drivers in the same way. Every arc in them is related
 to ``scan_clk``, and ``out_clk`` has a rising and a falling arc, since it
 carries ``scan_clk`` itself. ``spi_cs_n`` has no arc, because ``test_mode``
-gates its clear off. On run 41's layout the worst setup slack at the board is
-+4.78 ns (``out_clk``, slow) and the worst hold slack +2.50 ns (``irq``, fast),
+gates its clear off. On run 47's layout the worst setup slack at the board is
++4.53 ns (``out_clk``, slow) and the worst hold slack +2.54 ns (``irq``, fast),
 the same at both levels, since shift runs at 25 MHz in both grades.
 
 
 Known weaknesses
 ================
 
-The worst hold slack is +0.113 ns at the fast corner, into a scan input of a
-correlator lane, above the ECO stage's repair margin of 0.05 ns. Release 1.4
+The worst hold slack is +0.106 ns at the fast corner, into the memory enable
+of a history SRAM, above the ECO stage's repair margin of 0.05 ns. Release 1.4
 had +0.034 ns into the finger-state SRAM, under that margin, and release
 1.5's first layout (run 34) +0.057 ns into the path-gain SRAM. In
 release 1.3 the output bus met its budget on the flat netlist by +0.392 ns at
@@ -589,20 +591,19 @@ from the noise of your front end, which the chip does not measure, and set
 again when the noise or ``TRACK_LEN`` changes. The interface document gives
 the register changes and the specification's Doppler loop section the rule
 for ``LEVEL_MIN`` and how a setting of release 1.1 maps to release 1.2.
-Releases 1.3 to 1.5 keep the registers and their behaviour of release 1.2.
+Releases 1.3 to 1.6 keep the registers of release 1.2, and release 1.6
+repairs three behaviours at the ports as the interface document states
+them.
 
 The cell count is 2.1 times the statement's estimate (67,747 cells without
 buffers and ties at 16 lanes), so a full search takes 4,096 passes, 35.5 ms
 at 117.5 MHz and 32.1 ms at 130 MHz. The core of release 1.3 was derived
-again from its own final layout, and release 1.5 reads 56.12% in it against
+again from its own final layout, and release 1.6 reads 56.30% in it against
 the 56% target.
-Three mutants of the RTL survive the testbench in control logic in record
-run 33's draw: the bin of the peak records taken in every cycle, which needs
+Two mutants of the RTL survive the testbench in control logic in the draw of
+record runs 48 and 49: the bin of the peak records taken in every cycle, which needs
 a bin change while records wait, and which a proof shows changes no record
 while the bin number holds for 512 cycles after a bin end (by the RTL it holds
 for about 975), with the output formatter proved to take each record within
-64 cycles; the replay's sequence end held low, which a case of the project's
-own kills; and ``code_gen``'s look-ahead pass word left without its reset,
-which a proof shows changes no output under the specification's reset.
-The derotator's step gate opening on every first flag, a survivor of release
-1.3's draw, is proved to change no output.
+64 cycles; and the replay's sequence end held low, which a case of the
+project's own kills.

@@ -1227,10 +1227,10 @@ about 0.32 ns of the 7.69 ns period. That remainder must cover the skew
 between the macro's A_CLK and its capture flops, the A_DOUT wire and OCV on
 the clock paths below their common point. Nothing may therefore stand
 between A_DOUT and its capture flop, and the capture flop's clock must not
-arrive earlier than A_CLK. In run 41 every capture clock follows its
-macro's A_CLK, by 0.198 ns or more at the slow corner and 0.045 ns or more at
-the fast corner, and the worst read, into ``u_hist_c1_b0``'s capture of
-A_DOUT[2], has +1.360 ns of setup slack at 8.51 ns and +0.540 ns at 7.69 ns
+arrive earlier than A_CLK. In run 47 every capture clock follows its
+macro's A_CLK, by 0.201 ns or more at the slow corner and 0.066 ns or more at
+the fast corner, and the worst read, into ``u_hist_c2_b0``'s capture of
+A_DOUT[9], has +1.359 ns of setup slack at 8.51 ns and +0.539 ns at 7.69 ns
 (run 34, with the captures up to 0.168 ns ahead of A_CLK: +1.024 and
 +0.204 ns). Input hold at the slow corner is 0.85 to 0.94 ns, so hold
 buffers may stand between the input flops and the pins. A_DLY is tied high,
@@ -1466,10 +1466,10 @@ each delay cell by about 0.56 ns at the slow corner. The bus leaves on the falli
 ``out_clk`` with 15 ns of output delay, so the pads, the skew and the
 uncertainty share the half period of ``out_clk`` less 15 ns. That is 2.02 ns
 at 117.5 MHz but only 0.38 ns at 130 MHz, where release 1.4's single delay
-cell missed by 0.256 ns at the slow corner on the flat netlist. In run 41 the
-bus's setup at the board is +1.344 ns (slow), +0.898 ns (typical) and
-+0.647 ns (fast) at 130 MHz, and +2.984 ns (slow) at 117.5 MHz. Its hold at
-the board keeps 12.55 ns or more, and the chip's timing models must meet the
+cell missed by 0.256 ns at the slow corner on the flat netlist. In run 47 the
+bus's setup at the board is +1.286 ns (slow), +0.859 ns (typical) and
++0.623 ns (fast) at 130 MHz, and +2.926 ns (slow) at 117.5 MHz. Its hold at
+the board keeps 12.59 ns or more, and the chip's timing models must meet the
 bus too (the integration guide, Views).
 
 The input pads pass a falling edge 0.5 to 0.7 ns later than a rising one at
@@ -1984,6 +1984,17 @@ them there for the MISO shifter's removal checks, whose branches carry hold
 cells of their own); with the hold repair of the same round it resized 24
 cells, those two among them, and inserted 226 buffers, and the second round
 found nothing to repair.
+
+The models count the fixed bound of an unclocked output from the least
+clock-tree delay of its clock, so a register behind a clock gate reads its
+extra latency once more, about 1.4 ns for a configuration register. Since
+run 47 the ECO therefore also takes the worst path of ``irq``,
+``bist_done``, ``bist_fail`` and each ``scan_out`` where it is under 2.0 ns
+to its bound on the flat netlist, and makes each one- and two-drive inverter
+and buffer on it four times stronger where hold through that cell keeps
+0.2 ns in every scene. In run 47 the first round took five cells on the
+paths of ``scan_out[0]``, ``[1]`` and ``[3]``, and the second round found
+nothing to repair.
 
 
 Open weaknesses

@@ -68,7 +68,7 @@ Run 44: the repaired RTL from synthesis
 
 Run 44 built commit fc0e7a4's RTL with release 1.5's flow at 8 threads, from
 synthesis to the final GDS and picture, in 55 minutes. Synthesis gave 72,894
-cells (run 41: 71,772), and the routed layout fills 56.30% of the frozen
+cells by its own count (72,862 by sign-off's, against run 41's 71,772), and the routed layout fills 56.30% of the frozen
 core with 1,359,256 um2 of standard cells. Where the extra 1,122 cells of
 synthesis come from was not traced. Sign-off's timing at 130 MHz
 (``signoff run signoff/malvern_rake_130.toml --only
@@ -132,7 +132,81 @@ Record runs 48 and 49
 Record run 48 (``make signoff SIGNOFF_FLAGS=--record``, level
 ``malvern_rake``) and record run 49 (the same at ``LEVEL=malvern_rake_130``)
 ran side by side on run 47's layout at commit d9404fa, each with 8 cores,
-from 22:09 UTC.
+from 22:09 UTC. Both gave SIGNOFF PASS with 29 checks, the DRC after
+8,921 s and 8,762 s (its extra rules on one core, with memory in swap), and
+the sign-off command wrote their figures to ``runs/signoff.csv`` (commit
+f24f16b). Their memory peaked at about 47 GB with up to 10 GB of the 24 GB
+swap file while both DRC runs overlapped::
+
+    SIGNOFF PASS malvern_rake: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS malvern_rake_130: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures of run 47's layout, record runs 48 and 49
+   :header-rows: 1
+
+   * - Figure
+     - 117.5 MHz
+     - 130 MHz
+   * - Setup, func slow (ns)
+     - +0.610
+     - +0.282
+   * - Setup, func typical
+     - +1.015
+     - +0.858
+   * - Setup, func fast
+     - +1.253
+     - +0.623
+   * - Setup, shift slow
+     - +4.525
+     - +4.525
+   * - Hold, fast
+     - +0.106
+     - +0.106
+   * - Hold, slow
+     - +0.327
+     - +0.327
+   * - Hold, typical
+     - +0.196
+     - +0.196
+   * - Clock latency (ns)
+     - 2.80
+     - 2.80
+   * - Clock skew (ns)
+     - 1.46
+     - 1.46
+   * - Port skew (ns)
+     - 0.95
+     - 0.95
+   * - Power at the peak workload (mW)
+     - 33.05
+     - 36.44
+   * - Cell area (um2)
+     - 1359299
+     - 1359299
+   * - Wire length (um)
+     - 4711860
+     - 4711860
+   * - Cells from synthesis
+     - 72862
+     - 72862
+
+Against release 1.5 (record runs 42 and 43 on run 41's layout), setup at
+117.5 MHz rose from +0.555 to +0.610 ns and at 130 MHz fell from +0.438 to
++0.282 ns (the ``spi_cs_n`` recovery and a combiner product, as before), and hold fell from +0.113 to
++0.106 ns, now into a history SRAM's memory enable. Power rose from 32.55 to
+33.05 mW at 117.5 MHz (the target of 33.2 mW holds) and from 35.89 to
+36.44 mW at 130 MHz, with the clock network at 8.66 mW against 8.19 mW. The
+cell area rose by 8,302 um2 (0.61%) and the wire length by 3.6%
+(4,711,860 um against 4,549,561 um). The clock tree's latency fell from
+3.04 to 2.80 ns and its skew rose from 1.32 to 1.46 ns. The trunk check
+finds 88 trunk nets against 123. None of these changes was traced to its
+cause beyond the three repairs and a new synthesis.
+
+``flow/report_sram_clocks.tcl`` on record run 49 puts every read capture
+after its macro's ``A_CLK``, by 0.201 ns or more at the slow corner and
+0.066 ns or more at the fast corner (run 41: 0.198 and 0.045 ns). The static
+IR drop at 1.25 times the peak power (``make ir_report``) is 0.401% (VDD) and
+0.245% (VSS) at 117.5 MHz and 0.443% and 0.270% at 130 MHz, against 2%.
 
 The views through the models at the board, ``make views`` in the same runs
 (slack in ns at the slow corner, the typical and the fast one in brackets):

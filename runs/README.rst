@@ -400,6 +400,24 @@ utilization counts cells and macros over the core.
      - 0
      - five cells on the ``scan_out`` paths made stronger; ``scan_out`` +0.648
        ns through the models
+   * - 48, release 1.6 at 117.5 MHz (run 47's layout)
+     - d9404fa
+     - sign-off (record run 48)
+     - +0.610 (sign-off)
+     - 0
+     - +0.106 (sign-off)
+     - none
+     - 0
+     - 1.359 mm2, 56.30%; 33.05 mW; SIGNOFF PASS
+   * - 49, release 1.6 at 130 MHz (the same layout)
+     - d9404fa
+     - sign-off (record run 49)
+     - +0.282 (sign-off)
+     - 0
+     - +0.106 (sign-off)
+     - none
+     - 0
+     - 36.44 mW; IR 0.443% at 1.25 times; SIGNOFF PASS
 
 Runs 12 to 14 tried a cluster span bound, an early output divider and a
 delayed rising edge of SCK; their figures are in the record of the clock tree
