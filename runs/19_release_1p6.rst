@@ -135,7 +135,13 @@ ran side by side on run 47's layout at commit d9404fa, each with 8 cores,
 from 22:09 UTC. Both gave SIGNOFF PASS with 29 checks, the DRC after
 8,921 s and 8,762 s (its extra rules on one core, with memory in swap), and
 the sign-off command wrote their figures to ``runs/signoff.csv`` (commit
-f24f16b). Their memory peaked at about 47 GB with up to 10 GB of the 24 GB
+f24f16b). Every own check passed in the same runs: ``make views``,
+the routed floorplan check (56.30%), scan shift, BIST clean and with a stuck
+bit, four-state, the trunk check (88 nets), the wrapper check (2,348 pins),
+the EM check, the update window runs (8 of 8), the aimed cases (4 of 4, with
+the two listed misses at 8.51 ns), the repair cases (3 of 3), the lockstep
+comparison (132 and 144 comparisons) and the mutant cases (2 of 2). Both
+``make signoff`` runs ended with exit 0. Their memory peaked at about 47 GB with up to 10 GB of the 24 GB
 swap file while both DRC runs overlapped::
 
     SIGNOFF PASS malvern_rake: 29 passed; not applicable: frozen, rebuilt, levels, faults, record

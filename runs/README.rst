@@ -408,7 +408,7 @@ utilization counts cells and macros over the core.
      - +0.106 (sign-off)
      - none
      - 0
-     - 1.359 mm2, 56.30%; 33.05 mW; SIGNOFF PASS
+     - 1.359 mm2, 56.30%; 33.05 mW; SIGNOFF PASS, every own check passing
    * - 49, release 1.6 at 130 MHz (the same layout)
      - d9404fa
      - sign-off (record run 49)
@@ -417,7 +417,8 @@ utilization counts cells and macros over the core.
      - +0.106 (sign-off)
      - none
      - 0
-     - 36.44 mW; IR 0.443% at 1.25 times; SIGNOFF PASS
+     - 36.44 mW; IR 0.443% at 1.25 times; SIGNOFF PASS, every own check
+       passing
 
 Runs 12 to 14 tried a cluster span bound, an early output divider and a
 delayed rising edge of SCK; their figures are in the record of the clock tree
