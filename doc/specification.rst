@@ -1855,10 +1855,11 @@ Record run 29 measured 0.513% (VDD) and 0.332% (VSS) at 1.25 times the peak
 power, and a worst share of 20.3% of the LEF limit (Metal1) at 1.25 times its
 current. The speed grade keeps the grid. Run 34 measured 0.359% (VDD) and
 0.255% (VSS) at 1.25 times the peak power at 117.5 MHz, and 0.397% and 0.281%
-at 130 MHz, where the peak power is 10% higher. Run 41, release 1.5's final
-layout, measured 0.361% and 0.255% at 117.5 MHz and 0.399% and 0.281% at
-130 MHz, and a worst share of 15.7% and 17.3% of the LEF limit (Metal1) at
-1.25 times each grade's peak current (record runs 42 and 43).
+at 130 MHz, where the peak power is 10% higher. Run 47, release 1.6's
+layout, measured 0.401% and 0.245% at 117.5 MHz and 0.443% and 0.270% at
+130 MHz, and a worst share of 22.8% and 25.2% of the LEF limit (Metal1, one
+0.26 um segment) at 1.25 times each grade's peak current (record runs 48 and
+49).
 
 IR drop limit
 -------------

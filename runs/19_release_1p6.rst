@@ -212,7 +212,11 @@ cause beyond the three repairs and a new synthesis.
 after its macro's ``A_CLK``, by 0.201 ns or more at the slow corner and
 0.066 ns or more at the fast corner (run 41: 0.198 and 0.045 ns). The static
 IR drop at 1.25 times the peak power (``make ir_report``) is 0.401% (VDD) and
-0.245% (VSS) at 117.5 MHz and 0.443% and 0.270% at 130 MHz, against 2%.
+0.245% (VSS) at 117.5 MHz and 0.443% and 0.270% at 130 MHz, against 2%. The
+EM table at 1.25 times the peak current (``make em_report``) puts the worst
+segment, one 0.26 um piece of a Metal1 rail, at 22.8% and 25.2% of the LEF
+limit against 50% (release 1.5: 15.7% and 17.3%), and TopMetal1 at 14.4% and
+15.9%. The rise on Metal1 was not traced.
 
 The views through the models at the board, ``make views`` in the same runs
 (slack in ns at the slow corner, the typical and the fast one in brackets):
