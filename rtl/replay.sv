@@ -20,6 +20,7 @@ module replay
   input  logic [31:0] cfg_carr_base,
   input  logic [31:0] cfg_carr_step,
   input  logic ncs_busy,
+  input  logic peak_rec_valid,
   input  logic bin_results_done,
 
   // Search status
@@ -169,7 +170,9 @@ module replay
   latch_state_t latch_state;
 
   assign abort_request = search_abort || bist_request || history_restart;
-  assign search_begin = search_pending && common_event && !ncs_busy;
+  // A search begins only once ncs has summed the last bin and peak_search has
+  // offered that bin's four records, since the start clears its ranks.
+  assign search_begin = search_pending && common_event && !ncs_busy && !peak_rec_valid;
   assign search_started = search_begin && !abort_request;
   assign search_finish = bin_results_done && (search_running || results_wait) && (bins_reported == cfg_bin_last);
   assign search_stop = search_running && abort_pending && !pass_running;
