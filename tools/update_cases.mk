@@ -111,9 +111,17 @@ $(AIMED_BUILD)/%.verdict: case_force
 # Cases of repaired faults
 # Each case must pass on the RTL and fail on the RTL of the release whose fault it shows, so every
 # run of the target also shows that the case can fail. The bench runs them without a monitor.
+# REPAIR_BASES names each release (name:commit), and REPAIR_CASES_<name> its cases at the level.
+# A case aimed at core cycles has a version for each level, named with the level's suffix (_117 at
+# malvern_rake).
 REPAIR_BUILD ?= build/repair_cases/$(LEVEL)
-REPAIR_CASES ?= stop_bin_done busy_start_flag track_start_load
-REPAIR_BASE ?= release_1p5:8ae5781
+REPAIR_BASES ?= release_1p5:8ae5781 release_1p6:f24f16b
+REPAIR_SUFFIX := $(if $(CASE_SUFFIX),$(CASE_SUFFIX),_117)
+REPAIR_CASES_release_1p5 ?= stop_bin_done busy_start_flag track_start_load
+REPAIR_CASES_release_1p6 ?= start_after_stop$(REPAIR_SUFFIX)
+REPAIR_NAMES := $(foreach base,$(REPAIR_BASES),$(firstword $(subst :, ,$(base))))
+REPAIR_PAIRS := $(foreach name,$(REPAIR_NAMES),$(addsuffix :$(name),$(REPAIR_CASES_$(name))))
+REPAIR_CASES := $(foreach pair,$(REPAIR_PAIRS),$(firstword $(subst :, ,$(pair))))
 REPAIR_JOBS ?= 4
 REPAIR_MODELS := $(filter-out $(RTL) tb/malvern_rake_tb.sv,$(CASE_MODELS))
 
@@ -121,28 +129,36 @@ REPAIR_MODELS := $(filter-out $(RTL) tb/malvern_rake_tb.sv,$(CASE_MODELS))
 
 repair_cases:
 	@rm -rf $(REPAIR_BUILD)
-	@mkdir -p $(REPAIR_BUILD)/base
-	@name=$(firstword $(subst :, ,$(REPAIR_BASE))); commit=$(lastword $(subst :, ,$(REPAIR_BASE))); \
+	@test -n "$(strip $(REPAIR_CASES))" || { echo "repair_cases: FAIL no cases named for level $(LEVEL)"; exit 1; }
+	@for base in $(REPAIR_BASES); do \
+	  name=$${base%%:*}; commit=$${base##*:}; \
+	  mkdir -p $(REPAIR_BUILD)/$$name; \
 	  git cat-file -e "$$commit^{commit}" 2>/dev/null \
 	    || { echo "repair_cases: FAIL commit $$commit of $$name is not in this repository"; exit 1; }; \
-	  git archive "$$commit" design.json rtl | tar -x -C $(REPAIR_BUILD)/base \
+	  git archive "$$commit" design.json rtl | tar -x -C $(REPAIR_BUILD)/$$name \
 	    || { echo "repair_cases: FAIL cannot take design.json and rtl from commit $$commit"; exit 1; }; \
-	  $(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(REPAIR_BUILD)/base/design.json \
-	    | sed "s|^|$(REPAIR_BUILD)/base/|" > $(REPAIR_BUILD)/base.f \
+	  $(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(REPAIR_BUILD)/$$name/design.json \
+	    | sed "s|^|$(REPAIR_BUILD)/$$name/|" > $(REPAIR_BUILD)/$$name.f \
 	    || { echo "repair_cases: FAIL no file list in design.json of commit $$commit"; exit 1; }; \
-	  for file in $$(cat $(REPAIR_BUILD)/base.f); do \
+	  for file in $$(cat $(REPAIR_BUILD)/$$name.f); do \
 	    test -s $$file || { echo "repair_cases: FAIL $$file missing from commit $$commit"; exit 1; }; done; \
-	  echo "repair_cases: level $(LEVEL), core clock $(LEVEL_PERIOD_NS) ns, $(words $(REPAIR_CASES)) cases on the RTL and on $$name (commit $$commit), logs in $(REPAIR_BUILD)"
+	done; \
+	echo "repair_cases: level $(LEVEL), core clock $(LEVEL_PERIOD_NS) ns, $(words $(REPAIR_CASES)) cases on the RTL and on $(REPAIR_BASES), logs in $(REPAIR_BUILD)"
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j $(REPAIR_JOBS) LEVEL=$(LEVEL) \
 	  $(foreach case,$(REPAIR_CASES),$(REPAIR_BUILD)/$(case).design.verdict $(REPAIR_BUILD)/$(case).base.verdict) || true
 	@passed=0; failed=0; \
-	for name in $(REPAIR_CASES); do \
-	  design=$$(cat $(REPAIR_BUILD)/$$name.design.verdict 2>/dev/null); base=$$(cat $(REPAIR_BUILD)/$$name.base.verdict 2>/dev/null); \
-	  if [ "$$design" = PASS ] && [ "$$base" = FAIL ]; then passed=$$((passed + 1)); echo "$$name: passes on the RTL and fails on $(firstword $(subst :, ,$(REPAIR_BASE)))"; \
-	  else failed=$$((failed + 1)); echo "$$name: FAIL, the RTL gives $${design:-no verdict} (PASS wanted) and $(firstword $(subst :, ,$(REPAIR_BASE))) $${base:-no verdict} (FAIL wanted)"; fi; \
+	for pair in $(REPAIR_PAIRS); do \
+	  name=$${pair%%:*}; base=$${pair##*:}; \
+	  on_design=$$(cat $(REPAIR_BUILD)/$$name.design.verdict 2>/dev/null); on_base=$$(cat $(REPAIR_BUILD)/$$name.base.verdict 2>/dev/null); \
+	  if [ "$$on_design" = PASS ] && [ "$$on_base" = FAIL ]; then passed=$$((passed + 1)); echo "$$name: passes on the RTL and fails on $$base"; \
+	  else failed=$$((failed + 1)); echo "$$name: FAIL, the RTL gives $${on_design:-no verdict} (PASS wanted) and $$base $${on_base:-no verdict} (FAIL wanted)"; fi; \
 	done; \
 	echo "repair_cases: $$passed passed, $$failed failed of $(words $(REPAIR_CASES)) at $(LEVEL_PERIOD_NS) ns"; \
 	test $$failed -eq 0
+
+# The release of each case's base run
+$(foreach pair,$(REPAIR_PAIRS),$(eval $(REPAIR_BUILD)/$(firstword $(subst :, ,$(pair))).base.verdict: \
+  REPAIR_NAME := $(lastword $(subst :, ,$(pair)))))
 
 # One run of a repair case: PASS, FAIL when the bench ran and failed, or NORUN
 # $(1) side, $(2) sources
@@ -164,4 +180,4 @@ $(REPAIR_BUILD)/%.design.verdict: case_force
 	$(call repair_run,design,$(REPAIR_MODELS) $(RTL) tb/malvern_rake_tb.sv)
 
 $(REPAIR_BUILD)/%.base.verdict: case_force
-	$(call repair_run,base,$(REPAIR_MODELS) $$(cat $(REPAIR_BUILD)/base.f) tb/malvern_rake_tb.sv)
+	$(call repair_run,base,$(REPAIR_MODELS) $$(cat $(REPAIR_BUILD)/$(REPAIR_NAME).f) tb/malvern_rake_tb.sv)
