@@ -284,7 +284,9 @@ wrapping. The replay rate is rho_b = 1 + R_b / 2^32 input samples per output,
 so a positive R_b stands for a receding source.
 
 A search starts at the first history write after the request at which all
-four channels have written the same number of samples. The sample number of
+four channels have written the same number of samples, once ``ncs`` has
+delivered the last sum of an earlier bin and ``peak_search`` has offered
+that bin's four records. The sample number of
 that last write is n_s, and k_c counts the writes to channel c since then
 (12 bits, saturating at 4,095). All channels share the reference position
 X_ref = n_s - 1,021. When a pass of channel c is prepared (its look-ahead code
