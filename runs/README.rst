@@ -419,6 +419,49 @@ utilization counts cells and macros over the core.
      - 0
      - 36.44 mW; IR 0.443% at 1.25 times; SIGNOFF PASS, every own check
        passing
+   * - 50, the RTL with the search start repair from synthesis in an empty
+       build folder
+     - 61f0acc
+     - final layout, GDS, views
+     - +0.170 at 130 MHz (the ECO's extraction)
+     - 0
+     - +0.113 (the ECO's extraction)
+     - none
+     - 0
+     - 71,979 cells from synthesis; two buffers on ``scan_out[1]`` made
+       stronger; ``make views`` failed at both levels, ``spi_cs_n`` -0.057 ns
+       through the models (+0.170 flat)
+   * - 51, release 1.7 at 117.5 MHz (run 50's layout)
+     - 66712a4
+     - sign-off (record run 51)
+     - +0.170 (sign-off)
+     - 0
+     - +0.112 (sign-off)
+     - none
+     - 0
+     - 1.364 mm2, 56.42%; 32.66 mW; SIGNOFF PASS; every own check passing
+       but ``make views``
+   * - 52, release 1.7 at 130 MHz (the same layout)
+     - 66712a4
+     - sign-off (record run 52)
+     - +0.170 (sign-off)
+     - 0
+     - +0.112 (sign-off)
+     - none
+     - 0
+     - 35.99 mW; IR 0.434% at 1.25 times; SIGNOFF PASS; every own check
+       passing but ``make views``
+   * - 53, a load tree for the SPI shifter's reset net by ECO, in a copy of
+       run 50's build folder
+     - not committed
+     - stopped in the ECO's second round
+     - -0.036 at 130 MHz (the ECO's extraction)
+     -
+     - +0.113 (the ECO's extraction)
+     -
+     -
+     - the tree broke the removal checks at the fast corner and the hold
+       repair put nine buffers back on the path
 
 Runs 12 to 14 tried a cluster span bound, an early output divider and a
 delayed rising edge of SCK; their figures are in the record of the clock tree
@@ -459,6 +502,9 @@ record of the routing runs. Records:
 * ``19_release_1p6.rst``, the three faults at the ports repaired in release
   1.6 with their cases, runs 44 to 47, record runs 48 and 49 and the table
   against release 1.5.
+* ``20_release_1p7.rst``, the search start repaired in release 1.7 with its
+  case, run 50, record runs 51 and 52, the views miss of ``spi_cs_n``, the
+  ECO trial of run 53 and the table against release 1.6.
 * ``16_release_1p3.rst``, the area recovery of release 1.3: release 1.2's area
   measured again, the candidates, runs 25 to 29, the outline, record run 29,
   the release run and the table against release 1.2.
