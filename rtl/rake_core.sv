@@ -404,6 +404,7 @@ module rake_core
     .cfg_carr_base(carr_base),
     .cfg_carr_step(carr_step),
     .ncs_busy(ncs_busy),
+    .shadow_ready(shadow_ready),
     .peak_rec_valid(peak_rec_valid),
     .bin_results_done(bin_results_done),
     .search_busy(search_busy),

@@ -20,6 +20,7 @@ module replay
   input  logic [31:0] cfg_carr_base,
   input  logic [31:0] cfg_carr_step,
   input  logic ncs_busy,
+  input  logic shadow_ready,
   input  logic peak_rec_valid,
   input  logic bin_results_done,
 
@@ -146,6 +147,7 @@ module replay
   logic results_wait;
   logic abort_pending;
   logic abort_request;
+  logic pass_in_flight;
   logic search_begin;
   logic search_finish;
   logic search_stop;
@@ -170,9 +172,10 @@ module replay
   latch_state_t latch_state;
 
   assign abort_request = search_abort || bist_request || history_restart;
-  // A search begins only once ncs has summed the last bin and peak_search has
-  // offered that bin's four records, since the start clears its ranks.
-  assign search_begin = search_pending && common_event && !ncs_busy && !peak_rec_valid;
+  // A search begins only once the last pass sent has reached ncs as the lanes'
+  // shadow, ncs has summed it and peak_search has offered any records that it
+  // completes, since the start clears the ranks and the bin count.
+  assign search_begin = search_pending && common_event && !pass_in_flight && !ncs_busy && !peak_rec_valid;
   assign search_started = search_begin && !abort_request;
   assign search_finish = bin_results_done && (search_running || results_wait) && (bins_reported == cfg_bin_last);
   assign search_stop = search_running && abort_pending && !pass_running;
@@ -184,6 +187,7 @@ module replay
       search_running <= 1'b0;
       results_wait <= 1'b0;
       abort_pending <= 1'b0;
+      pass_in_flight <= 1'b0;
       bins_reported <= '0;
     end else begin
       if (search_start && !search_busy && !bist_request) begin
@@ -202,6 +206,13 @@ module replay
         results_wait <= 1'b1;
       end else if (search_finish || abort_request) begin
         results_wait <= 1'b0;
+      end
+
+      // From a pass's last output to the lanes' shadow of it
+      if (last_sent) begin
+        pass_in_flight <= 1'b1;
+      end else if (shadow_ready) begin
+        pass_in_flight <= 1'b0;
       end
 
       if (search_running && abort_request) begin
@@ -1045,6 +1056,9 @@ module replay
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) rows_valid_next <= 3'(ROWS));
+  // Each pass's last output reaches the lanes' shadow eleven cycles later
+  assert property (@(posedge clk) disable iff (!rst_n) $past(last_sent, 11) |-> shadow_ready);
+  assert property (@(posedge clk) disable iff (!rst_n) shadow_ready |-> pass_in_flight);
   assert property (@(posedge clk) disable iff (!rst_n) !(tr_rvalid && (slot_state != SLOT_FETCH)));
   /* verilator lint_on SYNCASYNCNET */
 
