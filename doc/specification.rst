@@ -285,8 +285,8 @@ so a positive R_b stands for a receding source.
 
 A search starts at the first history write after the request at which all
 four channels have written the same number of samples, once ``ncs`` has
-delivered the last sum of an earlier bin and ``peak_search`` has offered
-that bin's four records. The sample number of
+summed the last pass of an earlier search and ``peak_search`` has offered any
+records that this pass completes. The sample number of
 that last write is n_s, and k_c counts the writes to channel c since then
 (12 bits, saturating at 4,095). All channels share the reference position
 X_ref = n_s - 1,021. When a pass of channel c is prepared (its look-ahead code
