@@ -115,10 +115,11 @@ $(AIMED_BUILD)/%.verdict: case_force
 # A case aimed at core cycles has a version for each level, named with the level's suffix (_117 at
 # malvern_rake).
 REPAIR_BUILD ?= build/repair_cases/$(LEVEL)
-REPAIR_BASES ?= release_1p5:8ae5781 release_1p6:f24f16b
+REPAIR_BASES ?= release_1p5:8ae5781 release_1p6:f24f16b release_1p7:9127516
 REPAIR_SUFFIX := $(if $(CASE_SUFFIX),$(CASE_SUFFIX),_117)
 REPAIR_CASES_release_1p5 ?= stop_bin_done busy_start_flag track_start_load
 REPAIR_CASES_release_1p6 ?= start_after_stop$(REPAIR_SUFFIX)
+REPAIR_CASES_release_1p7 ?= stop_in_flight$(REPAIR_SUFFIX)
 REPAIR_NAMES := $(foreach base,$(REPAIR_BASES),$(firstword $(subst :, ,$(base))))
 REPAIR_PAIRS := $(foreach name,$(REPAIR_NAMES),$(addsuffix :$(name),$(REPAIR_CASES_$(name))))
 REPAIR_CASES := $(foreach pair,$(REPAIR_PAIRS),$(firstword $(subst :, ,$(pair))))
