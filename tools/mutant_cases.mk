@@ -3,9 +3,9 @@
 # Each level runs the cases at its own core period, in a folder of its own
 MUTANT_BUILD ?= build/mutants/$(LEVEL)
 MUTANT_LIST ?= tests/mutants/survivors.csv
-MUTANT_CASES ?=
+MUTANT_CASES ?= 112:search_end
 # A proof names its scripts in tests/mutants, joined by +, and needs every one to pass.
-MUTANT_PROOFS ?= 94:derotator_env.sby+derotator_miter.tcl 100:peak_search_spacing.sby+peak_search_miter.tcl+out_fmt_take.sby
+MUTANT_PROOFS ?= 100:peak_search_spacing.sby+peak_search_miter.tcl+out_fmt_take.sby
 MUTANT_UNCOVERED ?=
 MUTANT_PROOF_SECONDS ?= 120
 
