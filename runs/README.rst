@@ -462,6 +462,37 @@ utilization counts cells and macros over the core.
      -
      - the tree broke the removal checks at the fast corner and the hold
        repair put nine buffers back on the path
+   * - 54, the RTL with the stopped pass's hand-over repair from synthesis in
+       an empty build folder
+     - 4682aac
+     - final layout, GDS, views
+     - +0.277 at 130 MHz (the ECO's extraction)
+     - 0
+     - +0.075 (the ECO's extraction)
+     - none
+     - 0
+     - 72,063 cells from synthesis by its own count; one delay cell on
+       ``spi_cs_n``'s path made a four-drive buffer; ``make views`` passed at
+       both levels, ``spi_cs_n`` +0.390 ns through the models
+   * - 55, release 1.8 at 117.5 MHz (run 54's layout)
+     - e6f49bb
+     - sign-off (record run 55)
+     - +0.619 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - none
+     - 0
+     - 1.350 mm2, 56.08%; 32.34 mW; SIGNOFF PASS; every own check passing
+   * - 56, release 1.8 at 130 MHz (the same layout)
+     - e6f49bb
+     - sign-off (record run 56)
+     - +0.277 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - none
+     - 0
+     - 35.66 mW; IR 0.399% at 1.25 times; SIGNOFF PASS; every own check
+       passing
 
 Runs 12 to 14 tried a cluster span bound, an early output divider and a
 delayed rising edge of SCK; their figures are in the record of the clock tree
@@ -505,6 +536,9 @@ record of the routing runs. Records:
 * ``20_release_1p7.rst``, the search start repaired in release 1.7 with its
   case, run 50, record runs 51 and 52, the views miss of ``spi_cs_n``, the
   ECO trial of run 53 and the table against release 1.6.
+* ``21_release_1p8.rst``, the search start after a stopped pass repaired in
+  release 1.8 with its case, run 54, record runs 55 and 56 and the table
+  against release 1.7.
 * ``16_release_1p3.rst``, the area recovery of release 1.3: release 1.2's area
   measured again, the candidates, runs 25 to 29, the outline, record run 29,
   the release run and the table against release 1.2.
@@ -526,7 +560,9 @@ commit 443c5a3 it took 15 min 32 s in a fresh clone with an empty HOME on an
 otherwise idle machine. Its aim is 20 minutes. With both levels (commit
 69f92ed, release 1.5's flow) it took 50 min 17 s in a fresh clone with an
 empty HOME at ``CI_CORES=3 SIGNOFF_CORES=3 THREADS=4`` while both record runs
-shared the machine, and passed.
+shared the machine, and passed. On commit e6f49bb (release 1.8's RTL, cases
+and flow) it took 82 min 11 s in a fresh clone with an empty HOME at the
+same settings while record runs 55 and 56 shared the machine, and passed.
 
 ``signoff.csv`` is generated: the sign-off command writes it with the
 figures of a run made by ``make signoff SIGNOFF_FLAGS=--record``, and later
