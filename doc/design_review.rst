@@ -749,8 +749,8 @@ takes, and the test or run that covers it.
        35.78 mW against 32.45 mW, a ratio of 1.103 against the clock ratio
        of 1.107. Record runs 36 and 37 (SIGNOFF PASS at each level) left
        ``runs/signoff.csv`` with the rows of both levels, periods 8.51 and
-       7.69 ns. On run 50's layout, record runs 51 and 52: 35.99 mW against
-       32.66 mW (1.102), the same two periods in ``runs/signoff.csv``
+       7.69 ns. On run 54's layout, record runs 55 and 56: 35.66 mW against
+       32.34 mW (1.102), the same two periods in ``runs/signoff.csv``
    * - R70
      - The case generators computed with 8.51 ns. The update window runs clock
        the ADC at two core cycles, so every bit edge falls at one point of
@@ -800,9 +800,9 @@ takes, and the test or run that covers it.
        +9.534 ns against 15.38 ns at 130 MHz (+11.174 against 17.02 ns at
        117.5 MHz). ``make views_cts`` at 130 MHz on run 35's clock-tree
        database: the bus +0.755 ns through the models (+1.382 flat). On
-       run 50's routed layout (record runs 51 and 52): ``scan_out[3]``
-       +0.790 ns, ``bist_done`` +1.265, ``bist_fail`` +1.054, ``irq``
-       +1.968 and ``scan_in`` +5.199 ns against 8.51 ns, ``rst_n`` +10.928
-       ns against 15.38 ns (+12.568 against 17.02 ns); ``make views_cts`` on
+       run 54's routed layout (record runs 55 and 56): ``scan_out[2]``
+       +1.172 ns, ``bist_done`` +1.575, ``bist_fail`` +1.942, ``irq``
+       +1.929 and ``scan_in`` +5.468 ns against 8.51 ns, ``rst_n`` +11.830
+       ns against 15.38 ns (+13.470 against 17.02 ns); ``make views_cts`` on
        run 40's clock-tree database, which run 41 shares: the bus +0.636 ns
        through the models at 130 MHz (+1.262 flat).

@@ -11,25 +11,26 @@ forwarded clock. The function, the registers and the frame formats are in the
 Malvern-RAKE interface document, and the structure behind them in the
 Malvern-RAKE specification.
 
-This guide belongs to release 1.7, which is release 1.6's chip with one
+This guide belongs to release 1.8, which is release 1.7's chip with one
 more fault at its ports repaired in the RTL: a search requested after an
-abort in a bin's last pass now waits until that bin's four records have
-been offered. Both grades are one layout, built
+abort now waits until the stopped pass has reached ``ncs``, has been summed
+and, where it ends a bin, that bin's four records have been offered. Both
+grades are one layout, built
 with the core clock at 7.69 ns, and it is signed off at two levels:
 ``malvern_rake`` at 117.5 MHz (``signoff/malvern_rake.toml`` with
 ``design.json``) and ``malvern_rake_130`` at 130 MHz
 (``signoff/malvern_rake_130.toml`` with ``design_130.json``). Only the core
-clock and the output clock differ between the grades. Release 1.7 keeps
+clock and the output clock differ between the grades. Release 1.8 keeps
 release 1.5's clocks, port budgets and function at the ports outside the
-four repairs of releases 1.6 and 1.7, in the same die: the pads keep their sides and order, the
+five repairs of releases 1.6 to 1.8, in the same die: the pads keep their sides and order, the
 macros their arrangement and the grid its straps. The interface document
 gives the repaired behaviour under Register behaviour and Where requests
 meet, and the Malvern-RAKE specification, under Replay, when a search
 starts.
 
-Unless a figure names another run, it comes from run 50, the layout of
-release 1.7, and from its record runs: record run 51 at ``malvern_rake`` and
-record run 52 at ``malvern_rake_130``, each a whole sign-off run with the
+Unless a figure names another run, it comes from run 54, the layout of
+release 1.8, and from its record runs: record run 55 at ``malvern_rake`` and
+record run 56 at ``malvern_rake_130``, each a whole sign-off run with the
 project's own checks. The run records in ``runs/`` give the lines of each
 run.
 
@@ -98,8 +99,8 @@ fingers track, with both ADC ports at their highest rate (the bench run
 ``test=workload``). Sign-off counts its activity over the replay passes that
 the bench measures, 119.3 to 206.3 us of the run at 117.5 MHz and 117.9 to
 196.8 us at 130 MHz. The same work takes the same energy in both grades
-(2,843 and 2,839 nJ), so the power rises by 10.2% with the clock's 10.7%.
-At 117.5 MHz the chip takes 1.3% more than release 1.4 (32.23 mW, 3.86 mW of
+(2,815 and 2,813 nJ), so the power rises by 10.2% with the clock's 10.7%.
+At 117.5 MHz the chip takes 0.4% more than release 1.4 (32.23 mW, 3.86 mW of
 it in the pad cells).
 
 .. list-table::
@@ -110,14 +111,14 @@ it in the pad cells).
      - 117.5 MHz
      - 130 MHz
    * - Total
-     - 32.66 mW
-     - 35.99 mW
+     - 32.34 mW
+     - 35.66 mW
    * - Pad cells
      - 3.85 mW
      - 4.25 mW
    * - Clock network
-     - 8.21 mW
-     - 9.07 mW
+     - 7.92 mW
+     - 8.75 mW
 
 The static IR run spreads the core's power, 28.80 mW at 117.5 MHz and
 31.70 mW at 130 MHz, over the grid from the six ``VDD`` and six ``VSS`` pads.
@@ -341,9 +342,9 @@ keeps their paths short and does not follow the core clock. A bound of one
 core period is too tight for the views at 130 MHz, because the scan chains end
 on quiet registers far from the ``scan_out`` pads. Through release 1.4's views
 ``scan_out`` would have missed 7.69 ns by about 0.21 ns (the design review,
-R71). In run 50 these paths meet the bound on the flat netlist by 2.13 ns
-(``scan_out[3]``) and the status outputs by 2.54 ns (``bist_fail``) at the
-slow corner on the ECO's extraction, at both levels. The crossing bounds and the bound on ``rst_n``
+R71). In run 54 ``scan_out`` meets the bound on the flat netlist by 2.35 ns
+(``scan_out[2]``) at the slow corner on the ECO's extraction, at both
+levels. The crossing bounds and the bound on ``rst_n``
 count core cycles and scale with the period.
 
 Test
@@ -357,8 +358,8 @@ The chip has full scan with four chains, from ``scan_in[n]`` to
 then takes ``scan_clk`` through its test clock mux, ``rst_n`` drives the
 domain resets directly, and the ``spi_cs_n`` clear and ``CTRL.adc_reset``
 are masked, so that every flop shifts. Keep ``rst_n`` high while the chains
-shift. The chain lengths below are those of run 50's netlist, which
-``tb/scan_chains.py`` traced and shifted in record runs 51 and 52. The output port
+shift. The chain lengths below are those of run 54's netlist, which
+``tb/scan_chains.py`` traced and shifted in record runs 55 and 56. The output port
 registers and the MISO register work on the falling edge and sit in chains 1
 and 2, so those chains take one cycle fewer than they have flops.
 
@@ -375,8 +376,8 @@ and 2, so those chains take one cycle fewer than they have flops.
      - 2,526
      - none
    * - 1
+     - 2,526
      - 2,525
-     - 2,524
      - 18 (output port registers)
    * - 2
      - 2,525
@@ -391,17 +392,16 @@ Shift at 25 MHz. The shift mode was signed off with ``scan_en``, the scan
 inputs, ``rst_n`` and the other inputs applied by the tester 10 ns after the
 rising edge of ``scan_clk`` and held for that time, and with every output
 strobed 5 ns before the rising edge. Under these budgets the shift views give
-``scan_en`` and ``scan_in`` a worst setup slack of 7.99 ns (``scan_en``) and
-a worst hold slack of 8.35 ns (``scan_in[0]``), both at the slow corner. At
-``scan_out`` the worst setup slack is 25.82 ns (slow) and the worst hold
-slack 2.67 ns (fast). The shift mode does not depend on the grade, and both
-levels give these figures in run 50. Each
+``scan_en`` and ``scan_in`` a worst setup slack of 8.30 ns (``scan_en``) and
+a worst hold slack of 8.12 ns (``scan_in[0]``), both at the slow corner. At
+``scan_out`` the worst setup slack is 26.11 ns (slow). The shift mode does
+not depend on the grade, and both levels give these figures in run 54. Each
 chain ends on a configuration register of the SPI block, so the scan outputs
 hold still in function mode. The worst ``scan_en`` path ends at an output
 port register, a falling-edge register, which has half a period to capture
 it. ``make check_scan_shift`` shifts a pattern through every chain of the
 routed netlist at 25 MHz, 256 bits longer than the longest chain. It passed
-on run 50's layout in record runs 51 and 52 (chains of 2,525 and 2,526
+on run 54's layout in record runs 55 and 56 (chains of 2,525 and 2,526
 flops, a pattern of 2,782 bits).
 
 Memory BIST
@@ -424,8 +424,8 @@ BIST runs a March C- test of all twelve SRAMs at speed on ``clk``. Keep
 
 ``bist_done`` and ``bist_fail`` rise together and stay until the next BIST
 or a reset. ``make check_bist_gate`` runs this procedure over SPI on the
-routed netlist with the kit's SRAM models. On run 50's layout in record runs
-51 and 52 it passed, and with one bit of the odd sum bank stuck at 1 it
+routed netlist with the kit's SRAM models. On run 54's layout in record runs
+55 and 56 it passed, and with one bit of the odd sum bank stuck at 1 it
 reported ``bist_fail`` with ``BIST_FAIL_MAP`` 0x0200.
 
 
@@ -460,11 +460,10 @@ with parasitics extracted at the matching RC corner and 5% on-chip variation.
      - min
      - Setup and hold
 
-In run 50 the worst setup slack at the slow corner is +0.170 ns at both
-levels (the ``spi_cs_n`` recovery into the SPI shifter's reset); the core
-clock's worst path at 7.69 ns, a finger product, has +0.41 ns on the ECO's
-extraction. The worst hold slack is +0.112 ns at the fast corner at both
-levels, into the write data of a history SRAM. The supply grid is held to half of the LEF's DC current limit
+In run 54 the worst setup slack at the slow corner is +0.619 ns at
+117.5 MHz (the ``spi_cs_n`` recovery into the SPI shifter's reset) and
++0.277 ns at 130 MHz (a derotator sum of the core clock). The worst hold
+slack is +0.075 ns at the fast corner at both levels. The supply grid is held to half of the LEF's DC current limit
 at 1.25 times the peak current, for a life of 15 years at up to 125 C
 junction.
 
@@ -536,14 +535,14 @@ the ``out_clk`` pad, the divider takes its clock from the core clock mux
 through four buffers of its own, and the bus registers stand at their pads.
 Four delay cells and a buffer ahead of the ``out_clk`` pad move the forwarded
 edge about 2.2 ns later at the slow corner, which the bus's hold at the board
-can spare. On run 50's routed layout (``make views`` at each level in record
-runs 51 and 52) the bus reads +0.86 ns of setup through the views at the slow
-corner at 130 MHz (+0.58 typical, +0.43 fast) and +2.50 ns at 117.5 MHz,
-with +12.06 and +13.70 ns of hold. The worst slack at the board is -0.057 ns
-at both levels (``spi_cs_n`` recovery, slow), against +0.170 ns on the flat
-netlist, so ``make views`` fails on that port in this release. The views
-read every input path about 0.23 ns lower than the flat netlist, because
-they put the board driver in front of its late figures once more.
+can spare. On run 54's routed layout (``make views`` at each level in record
+runs 55 and 56) the bus reads +0.59 ns of setup through the views at the slow
+corner at 130 MHz (+0.43 typical, +0.34 fast) and +2.23 ns at 117.5 MHz,
+with +13.59 ns of hold at 117.5 MHz. The worst slack at the board is
++0.390 ns at both levels (``spi_cs_n`` recovery, slow), against +0.619 ns on
+the flat netlist at 117.5 MHz. The views read every input path about 0.23 ns
+lower than the flat netlist, because they put the board driver in front of
+its late figures once more.
 Time the bus on the flat netlist with the SPEF, or allow for the views' loss.
 With ideal clocks OpenSTA
 subtracts the clock-tree delay from the arcs and gives ``out_clk`` no
@@ -558,27 +557,27 @@ reset synchronizers, with no hold or removal arc. A scan input is not driven
 outside shift mode; where its chain starts on a register of the divided output
 clock, which the views relate to no pin (``scan_in[1]``), the functional views
 carry no arc for it and the check says so, and its budget is held in shift
-mode. On run 50's layout every bound holds by 0.790 ns or more at the slow
-corner at both levels (``scan_out[3]`` against its fixed 8.51 ns, a shift path
-that is not used in function; ``bist_done`` +1.27, ``bist_fail`` +1.05,
-``irq`` +1.97, ``scan_in`` +5.20 ns), ``rst_n`` holds its two core periods by
-13.60 ns at 117.5 MHz and 11.96 ns at 130 MHz, and the ``rst_n`` rule holds at
+mode. On run 54's layout every bound holds by 1.172 ns or more at the slow
+corner at both levels (``scan_out[2]`` against its fixed 8.51 ns, a shift path
+that is not used in function; ``bist_done`` +1.58, ``bist_fail`` +1.94,
+``irq`` +1.93, ``scan_in`` +5.47 ns), ``rst_n`` holds its two core periods by
+13.47 ns at 117.5 MHz and 11.83 ns at 130 MHz, and the ``rst_n`` rule holds at
 every corner.
 
 Time the shift mode with the shift views and the shift SDC view, leaving out
 its derates and board drivers in the same way. Every arc in them is related
 to ``scan_clk``, and ``out_clk`` has a rising and a falling arc, since it
 carries ``scan_clk`` itself. ``spi_cs_n`` has no arc, because ``test_mode``
-gates its clear off. On run 50's layout the worst setup slack at the board is
-+2.77 ns (``rst_n``, slow) and the worst hold slack +2.45 ns (``irq``, fast),
-the same at both levels, since shift runs at 25 MHz in both grades.
+gates its clear off. On run 54's layout the worst setup slack at the board is
++4.92 ns (``out_clk``, slow) and the worst hold slack +2.47 ns (``bist_fail``,
+fast), the same at both levels, since shift runs at 25 MHz in both grades.
 
 
 Known weaknesses
 ================
 
-The worst hold slack is +0.106 ns at the fast corner, into the memory enable
-of a history SRAM, above the ECO stage's repair margin of 0.05 ns. Release 1.4
+The worst hold slack is +0.075 ns at the fast corner, above the ECO stage's
+repair margin of 0.05 ns. Release 1.4
 had +0.034 ns into the finger-state SRAM, under that margin, and release
 1.5's first layout (run 34) +0.057 ns into the path-gain SRAM. In
 release 1.3 the output bus met its budget on the flat netlist by +0.392 ns at
@@ -596,21 +595,21 @@ from the noise of your front end, which the chip does not measure, and set
 again when the noise or ``TRACK_LEN`` changes. The interface document gives
 the register changes and the specification's Doppler loop section the rule
 for ``LEVEL_MIN`` and how a setting of release 1.1 maps to release 1.2.
-Releases 1.3 to 1.7 keep the registers of release 1.2; release 1.6
+Releases 1.3 to 1.8 keep the registers of release 1.2; release 1.6
 repairs three behaviours at the ports as the interface document states
-them, and release 1.7 makes a requested search wait for the last bin's
-records, as the specification's Replay section states.
+them, and releases 1.7 and 1.8 make a requested search wait for the last
+pass of an earlier search and its records, as the specification's Replay
+section states.
 
 The cell count is 2.1 times the statement's estimate (67,747 cells without
 buffers and ties at 16 lanes), so a full search takes 4,096 passes, 35.5 ms
 at 117.5 MHz and 32.1 ms at 130 MHz. The core of release 1.3 was derived
-again from its own final layout, and release 1.7 reads 56.42% in it against
+again from its own final layout, and release 1.8 reads 56.08% in it against
 the 56% target.
 Two mutants of the RTL survive the testbench in control logic in the draw of
-record runs 51 and 52: the bin of the peak records taken in every cycle, which needs
+record runs 55 and 56: the bin of the peak records taken in every cycle, which needs
 a bin change while records wait, and which a proof shows changes no record
 while the bin number holds for 512 cycles after a bin end (by the RTL it holds
 for about 975), with the output formatter proved to take each record within
-64 cycles; and the derotator's step gate held open, which a proof shows
-changes nothing while the replay keeps the first-sample rule, itself proved
-on the replay and the Farrow.
+64 cycles; and the replay's end-of-sequence flag cleared in every cycle,
+which a case of the project outside sign-off's bench kills.

@@ -1229,9 +1229,9 @@ about 0.32 ns of the 7.69 ns period. That remainder must cover the skew
 between the macro's A_CLK and its capture flops, the A_DOUT wire and OCV on
 the clock paths below their common point. Nothing may therefore stand
 between A_DOUT and its capture flop, and the capture flop's clock must not
-arrive earlier than A_CLK. In run 50 every capture clock follows its
-macro's A_CLK, by 0.209 ns or more at the slow corner and 0.084 ns or more at
-the fast corner. In run 47 (0.201 and 0.066 ns) the worst read, into
+arrive earlier than A_CLK. In run 54 every capture clock follows its
+macro's A_CLK, by 0.152 ns or more at the slow corner and 0.052 ns or more at
+the fast corner (run 50: 0.209 and 0.084 ns). In run 47 (0.201 and 0.066 ns) the worst read, into
 ``u_hist_c2_b0``'s capture of A_DOUT[9], had +1.359 ns of setup slack at
 8.51 ns and +0.539 ns at 7.69 ns (run 34, with the captures up to 0.168 ns ahead of A_CLK: +1.024 and
 +0.204 ns). Input hold at the slow corner is 0.85 to 0.94 ns, so hold
@@ -1864,6 +1864,9 @@ layout, measured 0.401% and 0.245% at 117.5 MHz and 0.443% and 0.270% at
 49). Run 50, release 1.7's layout, measured 0.394% and 0.220% at 117.5 MHz
 and 0.434% and 0.243% at 130 MHz, and a worst share of 15.1% and 16.7% of
 the LEF limit on the same kind of Metal1 segment (record runs 51 and 52).
+Run 54, release 1.8's layout, measured 0.361% and 0.253% at 117.5 MHz and
+0.399% and 0.279% at 130 MHz, and a worst share of 17.1% and 18.9% on the
+same kind of Metal1 segment (record runs 55 and 56).
 
 IR drop limit
 -------------
@@ -2000,6 +2003,7 @@ and buffer on it four times stronger where hold through that cell keeps
 0.2 ns in every scene. In run 47 the first round took five cells on the
 paths of ``scan_out[0]``, ``[1]`` and ``[3]``, and in run 50 two on the
 path of ``scan_out[1]``; in both the second round found nothing to repair.
+In run 54 no such path was under the margin.
 
 
 Open weaknesses
